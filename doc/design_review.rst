@@ -1,0 +1,202 @@
+Torrent-SF design review
+========================
+
+The architecture was reviewed against the requirements before design work, by
+working concrete cases through it. Every finding below changed the design.
+A second review of the changed architecture found six more cases. The last
+column names the testbench run (``+test=<name>``), the protocol model or the
+flow run that covers each case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - Two lookups of one full set one cycle apart. The second compares
+       before the first's update exists, picks the same victim way, and one
+       of the two fills is lost. At distance 3 the first's write lands
+       between the second's read and compare.
+     - high
+     - A read of the set read in the previous access waits a cycle. The
+       compare stage bypasses every update to the set registered or written
+       after the reader's read.
+     - pipeline model, ``same_set``
+   * - R2
+     - An Evict empties an issued pool entry, the entry is reused for another
+       victim, and the first recall's completion frees the new one, whose
+       holders are never invalidated.
+     - high
+     - An issued entry is freed only by its completion, which carries entry,
+       transaction number and line address, all checked by the bank.
+     - message model, ``recall_races``
+   * - R3
+     - A dirty recall completes on its responses while its data still waits
+       in the dirty buffer, and a new fill reads the stale line from the
+       slice.
+     - high
+     - A dirty recall completes only when its second writeback beat is
+       accepted, and lookups of the line wait until then.
+     - message model (data), ``dirty_stall``
+   * - R4
+     - The top sends a snoop for an entry while a lookup in the bank still
+       sees it nominated and cancels it. The line returns to the tags with
+       its invalidation on the mesh.
+     - high
+     - Only the bank changes pool status. The scheduler asks, the bank grants
+       in its update stage in order with lookups, and no snoop leaves before
+       the grant.
+     - message model, ``pool_races``
+   * - R5
+     - A lookup cancels a nominated demand victim whose set is full, so the
+       line has no way to return to.
+     - medium
+     - The line takes a free way, or swaps with the set's oldest way, which
+       takes the freed entry as nominated.
+     - ``pool_races``
+   * - R6
+     - ReadUnique raises demand probes, but the home node is not told when
+       they are done and can grant ownership while another core holds the
+       line.
+     - high
+     - ``hn_rsp_probe`` marks such a lookup, and ``hn_cmp`` reports the last
+       response and any writeback acceptance.
+     - message model, every bench run (``hn_cmp`` check)
+   * - R7
+     - ``rst_n`` alone mid-traffic. The mesh keeps its credit count and old
+       responses arrive, so credits are lost or overrun and a late response
+       matches a reused transaction number.
+     - high
+     - A link-active handshake voids credits while the link is down.
+       Transaction numbers carry a generation bit, and a response that is
+       not outstanding, or from a core that was not a target, is dropped and
+       counted.
+     - message model (link reset), ``core_reset``, ``link_reset``,
+       ``reset_random``
+   * - R8
+     - With ``cs_wb_ready`` low the dirty buffer fills, response credits
+       stop for demand probes too, and a slice that waits on a demand probe
+       deadlocks.
+     - high
+     - A buffer line is reserved when a snoop of a possibly dirty line is
+       issued, response credits return on arrival, and back-invalidations
+       stop at a demand reserve of lines, tracker entries and credits.
+     - message model (deadlock), ``dirty_stall``
+   * - R9
+     - A reset of one domain in mid-handshake leaves the other side
+       half-way, so a configuration write is applied as zero, applied twice
+       or read back with mixed bits.
+     - high
+     - Each reset is synchronized into the other domain and clears both
+       sides of every crossing, the AHB slave waits for an idle crossing
+       before it answers an error, and the minimum reset lengths cover the
+       handshake round trip.
+     - ``fabric_reset``, ``core_reset``, ``reset_random``
+   * - R10
+     - The demand reserve is set at or above the mesh's credit count, or
+       the high-water mark to the pool size, so the pool never drains or
+       demand victims find no entry.
+     - medium
+     - The high-water mark is clamped to leave four entries. While a fill
+       waits on a full pool, its bank's oldest nominated entry is issued at
+       demand priority. The credit count is readable.
+     - ``ahb_limits``
+   * - R11
+     - One datapath faced by four tag macros a side makes the bank 168 um
+       tall and the top 265 x 353 um, not square.
+     - high
+     - Two datapath strips, each faced by two columns of two tag macros,
+       with the age macro across the far end. The bank is about
+       127 x 132 um and the top 315 um square.
+     - bank floorplan run, floorplan check in CI
+   * - R12
+     - The pocket below the keep-out leaves a 45 um channel beside the
+       northeast bank, and the dirty buffer's 33 um macros widen any channel
+       they stand in.
+     - high
+     - The dirty buffer's macros stand in the pocket against the east edge,
+       11.75 um from the bank. The south arm belongs to the spine, and its
+       width is derived so that every channel is 12 um or less.
+     - top floorplan run, channel-width check
+   * - R13
+     - With home nodes interleaved on ``addr[10:6]``, every lookup goes to
+       one bank and 32 of its sets, so the bank serves half a lookup a cycle
+       and nearly every fill waits.
+     - medium
+     - The bank and set are hashed with higher address bits (see case 3
+       below for the final hash).
+     - ``interleave``
+   * - R14
+     - Responses are in order with no ready, so one fill waiting about 50
+       cycles on a recall stops every later lookup, about 8% of the lookup
+       rate at a 1% fill-wait rate.
+     - medium
+     - A waiting fill parks beside the pool and its bank goes on. The order
+       window is 64 responses deep.
+     - ``workload`` (``lookup_rate_pct``, ``fill_wait_pct``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 1
+     - ReadShared of a line that another core holds unique leaves the owner
+       unique beside a new sharer.
+     - high
+     - Fixed: the lookup sends a downgrade probe (SnpShared) to the owner
+       and the line becomes shared with both cores.
+     - message model, every bench run (outcome table)
+   * - 2
+     - A probe or recall reaches a core before the home node has granted it
+       the line. The core answers that it holds nothing, then receives the
+       data and holds the line untracked, or as unique beside a sharer.
+     - high
+     - Open. The block has no input that tells it the grant is done. The
+       integration notes require the core to apply such a snoop after its
+       data arrives, and the message model assumes it.
+     - message model (with the core rule); no bench run
+   * - 3
+     - With home nodes interleaved on ``addr[10:6]``, the bank hash of R13
+       on ``addr[17:16]`` still makes the set's two low bits equal in every
+       bank, so only 64 sets of 256 are used.
+     - medium
+     - Fixed: the bank is ``addr[7:6] ^ addr[12:11]``.
+     - ``interleave``
+   * - 4
+     - A later lookup of a line overtakes a fill parked on that line and is
+       answered from the state before the fill.
+     - high
+     - Fixed: parked lookups are matched by later lookups, which wait behind
+       them, and replay from the start.
+     - ``pool_races``, ``recall_races``
+   * - 5
+     - After a core reset an old snoop response still in the mesh completes
+       a new transaction with the same number.
+     - high
+     - Fixed: the block raises ``mesh_link_active`` only after seeing
+       ``mesh_link_ack`` low, and the mesh lowers it only after discarding
+       every earlier snoop and response.
+     - message model (link reset), ``link_reset``, ``core_reset``
+   * - 6
+     - A parity error in the tag or meta field has no stated outcome.
+     - medium
+     - Partly open. A meta error in a matching way takes the presence as
+       all ones and probes every other core. A tag error drops the way and
+       sets a sticky status bit and a counter, but the home-node interface
+       has no error signal.
+     - ``parity``

@@ -1,0 +1,105 @@
+Torrent-SF integration notes
+============================
+
+Torrent-SF is placed once per home node, beside the home node's pipeline,
+the mesh interface and the cache slice of its tile. The ports, registers and
+outcomes are in the Torrent-SF interface document. This note gives what the
+tile and the system must do for the block to work.
+
+Address interleave
+------------------
+
+The bank and set hashes assume that the chip interleaves home nodes on
+``addr[10:6]``, so that this home node sees lines with one value of those
+bits. The hashes spread such lines over every bank and set. Another
+interleave must leave ``addr[12:11]`` and ``addr[23:8]`` varying, or the
+filter loses capacity and fills wait.
+
+Home node
+---------
+
+The home node must take every response in the cycle it is given, because
+``hn_rsp`` has no ready. A lookup with ``hn_rsp_probe`` set must not be
+granted until its ``hn_cmp``. For a fill, the home node reads the line from
+the slice after the response. The block makes a fill wait until any dirty
+recall of the line has been written back, so that read is current. The home
+node writes the data of a core's WriteBack to the slice before it issues a
+later lookup of that line.
+
+The block cannot tell when the home node has granted a line to its
+requester. A snoop can therefore reach a core that has asked for the line and
+not yet received it. The core must then hold the snoop until the data
+arrives, apply it to the line it received, and answer. The protocol model
+relies on this rule.
+
+Two lookups of one line from one core with demand probes outstanding at the
+same time give ``hn_cmp`` with the same address and core, which the home
+node cannot tell apart. The home node must not issue them.
+
+Mesh
+----
+
+The mesh must deliver the snoops to one core in the order the block sent
+them, and every core must answer every snoop once, holding the line or not.
+It must not send a response beat without a response credit.
+
+Link handshake: the mesh lowers ``mesh_link_ack`` only when
+``mesh_link_active`` falls, and only after it has discarded every snoop and
+response of this block that is in flight and cleared its credit counts. It
+raises ``mesh_link_ack`` after ``mesh_link_active`` rises, then grants snoop
+credits. It may grant up to 63. An old response that survives a core reset
+would complete a new transaction with the same number, which the generation
+bit cannot prevent because it restarts with the tracker.
+
+Cache slice
+-----------
+
+The slice takes writeback beats by valid and ready. It may stall for any
+time. While it stalls, back-invalidations stop and fills can wait on a full
+pool, but demand probes and their responses go on, so a slice that waits on a
+demand probe does not deadlock the block.
+
+Resets
+------
+
+===========  =================  ============================================
+reset        minimum length     effect
+===========  =================  ============================================
+``rst_n``    16 ``clk`` cycles  tracking lost, array clear of 256 cycles,
+                                link down, configuration to reset values
+``hresetn``  6 ``hclk`` cycles  configuration to reset values, lookups go on
+===========  =================  ============================================
+
+A core-domain reset restarts the filter empty, so every private cache must
+hold no line of this home node when ``rst_n`` ends. The system must flush
+(write back and invalidate) those lines before asserting ``rst_n``, or
+invalidate them during it and accept the loss of modified data. Lines in the
+dirty recall buffer and a writeback cut between its beats are lost. The home
+node and the cache slice must be reset with ``rst_n``. The mesh need not be,
+because the link handshake restarts its credits. After a core-domain reset
+firmware must write the configuration again.
+
+Scan
+----
+
+==============  =====================================  ===================================
+level           ports                                  chains
+==============  =====================================  ===================================
+``torrent_sf``  ``scan_in[38:0]``, ``scan_out[38:0]``  0 to 31 the banks (``8*b + k``),
+                                                       32 to 37 on ``clk``, 38 on ``hclk``
+``tsf_bank``    ``scan_in[7:0]``, ``scan_out[7:0]``    0 to 7 on ``clk``
+==============  =====================================  ===================================
+
+Chains hold at most 1,000 flip-flops and shift at 10 ns with ``scan_en``
+high and both clocks at 10 ns. Resets are synchronous, so none needs a scan
+bypass. Clock gates take ``scan_en`` on their test enable.
+
+Hand-off views
+--------------
+
+The top is handed over with its GDS (the banks merged), LEF, Liberty for the
+``SS``, ``SS_aged``, ``TT``, ``FF`` and ``FF_aged`` corners, the netlist, SPEF
+and the SDC of each mode (``func``, ``shift``). The bank's views of the same
+kinds are used inside the top. ``SS_aged`` and ``FF_aged`` are written by the
+grade script over the installed kit. The SRAM views are typical only, so
+timing that rests on them is an estimate.

@@ -1,0 +1,685 @@
+Torrent-SF specification
+========================
+
+Torrent-SF is the snoop filter of one home node in a 32-core server processor.
+It tracks 8,192 lines of the private caches (those of this home node's share)
+in four banks of 256 sets and eight ways, answers one home-node lookup per
+cycle, and removes victims ahead of need by back-invalidating them in probe
+slots that demand probes leave idle. It is built on ASAP7 at 900 MHz as two
+levels: the bank partition ``tsf_bank``, placed four times, and the top
+``torrent_sf``, which holds the banks, the probe slot scheduler, the recall
+tracker, the dirty recall buffer and the AHB-Lite registers.
+
+Every port, register and point where requests meet on one address or
+resource is specified in the Torrent-SF interface document. The integration
+notes cover what the surrounding tile must do.
+
+Overview
+--------
+
+A lookup enters on the home-node pipeline, is routed to one bank by its
+address, and is answered in request order with the line's presence before the
+update. A fill (a ReadShared, ReadUnique or CleanUnique that misses) takes a
+free way of its set. Where the set is full, the oldest way moves into the
+bank's victim pool as nominated, and the fill takes that way in the same
+update. The top's probe slot scheduler asks a bank for a nominated entry, the
+bank grants it in order with lookups, and the scheduler sends a
+back-invalidation snoop (SnpInvalid) to each holder. When every holder has
+answered, and any dirty data has been accepted by the cache slice, the
+completion frees the pool entry.
+
+Demand probes (SnpUnique, SnpShared) are raised by lookups that must take a
+line from other cores. They have priority over back-invalidations in every
+probe slot. The home node learns that they are done from ``hn_cmp``.
+
+The design holds 39 SRAM macros: 32 tag macros and four age macros in the
+banks, one recall tracker macro and two dirty recall buffer macros at the
+top.
+
+Address mapping
+---------------
+
+A line address is ``addr[39:6]``. Bank, set and tag are:
+
+=========  ================================  =====
+field      function                          bits
+=========  ================================  =====
+bank       ``addr[7:6] ^ addr[12:11]``       2
+set        ``addr[15:8] ^ addr[23:16]``      8
+tag        ``addr[39:16]``                   24
+=========  ================================  =====
+
+The line address is recovered from tag, set and bank: ``addr[15:8]`` is the
+set XOR ``tag[7:0]``, and ``addr[7:6]`` is the bank XOR ``addr[12:11]``.
+
+The bank hash departs from the architecture plan, which took
+``addr[17:16]``. The chip interleaves home nodes on ``addr[10:6]``, so every
+line of this home node has the same ``addr[10:6]``. With ``addr[17:16]`` the
+set bits 1 and 0 (``addr[9:8] ^ addr[17:16]``) then equal the bank bits XOR a
+constant in every bank, and only 64 of the 256 sets of a bank are used. With
+``addr[12:11]`` every set of every bank is reachable when ``addr[10:6]`` is
+constant.
+
+Lookups
+-------
+
+Opcodes
+~~~~~~~
+
+===  ===========  =============================================
+op   name         meaning for the filter
+===  ===========  =============================================
+0    ReadShared   the requesting core will hold a shared copy
+1    ReadUnique   the requesting core will hold the line unique
+2    CleanUnique  as ReadUnique, the core already has the data
+3    Evict        the core dropped a clean copy
+4    WriteBack    the core wrote back and dropped the line
+5-7  reserved     looked up and answered, no change
+===  ===========  =============================================
+
+Line states
+~~~~~~~~~~~
+
+A tracked line has a 32-bit presence vector ``P`` and a state. Shared (1)
+allows any number of holders, none of which may hold the line modified.
+Unique (2) has exactly one holder, which may hold it modified. Invalid is 0,
+and 3 is not written and is read as unique.
+
+Outcome table
+~~~~~~~~~~~~~
+
+For a lookup by core ``c``, with ``o`` the owner of a unique line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - miss (tags and pool)
+     - hit shared
+     - hit unique, ``o != c``
+     - hit unique, ``o == c``
+   * - ReadShared
+     - fill, ``P = {c}``, shared
+     - ``P |= {c}``, no probe
+     - SnpShared to ``o``, ``P = {o, c}``, shared, probe dirty
+     - no change
+   * - ReadUnique, CleanUnique
+     - fill, ``P = {c}``, unique
+     - SnpUnique to ``P & ~{c}`` (none if empty), ``P = {c}``, unique
+     - SnpUnique to ``o``, ``P = {c}``, unique, probe dirty
+     - no change
+   * - Evict, WriteBack
+     - no change
+     - ``P &= ~{c}``, an empty ``P`` frees the way
+     - ``P &= ~{c}``
+     - ``P`` becomes empty, frees the way
+   * - reserved
+     - no change
+     - no change
+     - no change
+     - no change
+
+The response carries ``hit`` (the line was tracked in the tags or the pool
+when the lookup was applied) and the presence before the update (zero on a
+miss). A lookup that sends demand probes answers with ``probe`` set at once.
+"Probe dirty" means that a target may hold the line modified, so a line of
+the dirty recall buffer is reserved for it. A snoop response to SnpShared
+from a core that held the line modified returns the data dirty, and the core
+keeps a shared copy.
+
+Every hit or fill makes the accessed way the youngest of its set.
+
+Bank pipeline
+-------------
+
+The bank makes one SRAM access per cycle: a read of all nine macros of a set,
+or a write. The lookup pipeline, counted in ``clk`` edges from the edge that
+accepts ``hn_req`` at the top, is:
+
+====  ===========================================  =================================
+edge  work in the cycle before the edge            register written at the edge
+====  ===========================================  =================================
+1     top ingress, bank decode                     top request register
+2     spine to the bank                            bank input register
+3     arbiter, SRAM address and enable             SRAM access (the macros sample)
+4     SRAM read                                    512-bit tag and 32-bit age registers
+5     tag compare, way select, pool match,         compare register
+      oldest and free way, bypass
+6     new presence, state and age, response        bank response and update registers
+7     bank to top, order window                    ``hn_rsp`` output registers
+====  ===========================================  =================================
+
+An uncontended lookup accepted at edge ``n`` is answered at edge ``n + 7``.
+Uncontended means that the bank's ingress queue is empty, no older response
+is waiting in the order window, and no same-set stall applies. There is no
+spare stage.
+
+Arbiter
+~~~~~~~
+
+The arbiter picks one access each cycle in this order: the pending update
+(a write), a parked lookup being replayed, the oldest lookup of the ingress
+queue, a scanner read. An update is written in the cycle after it is
+registered, because writes come first and at most one update is registered
+a cycle. The bank holds ``LK_CREDITS`` = 8 ingress entries and returns a
+credit each time it takes one.
+
+Same-set stall and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update is only computed in the cycle after its compare, so a read of the
+set read in the previous access waits one cycle. Every later reader of a set
+takes, by bypass in the compare stage, each update to that set that was
+registered or written after its own SRAM read. With the write in the cycle
+after the update register, these are two sources, checked per way: the update
+register (newest) and the update written in the previous access. A reader
+takes the way words and the age word from the update register where its set
+matches, else from the last written update where that matches, else from the
+SRAM read.
+
+The bank pipeline model (section Protocol models) checks these two rules
+cycle by cycle.
+
+Victim pool
+-----------
+
+The pool holds ``POOL_ENTRIES`` = 32 entries a bank (the parameter allows 16
+to 64). An entry holds the line address, presence, line state, the
+transaction number of its recall and a status: free, nominated or issued.
+Only the bank changes an entry's status. The pool is matched against every
+lookup in the compare stage, against registered copies of the lookup address,
+one copy for every eight entries, to keep the fan-out off the compare cycle.
+
+Entry rules:
+
+* A fill into a full set moves the set's oldest way into a free entry as
+  nominated and takes its way, in one update. With no free entry the fill
+  parks and ``nom_urgent`` is raised while it waits.
+* A ReadShared, ReadUnique or CleanUnique that hits a nominated entry cancels
+  it. The line returns to a free way of its set, or else swaps with the set's
+  oldest way, which takes the freed entry as nominated. The lookup is then
+  applied to the line as in the outcome table.
+* An Evict or WriteBack that hits a nominated entry clears the core's
+  presence bit. An empty presence frees the entry, else it stays nominated.
+* A ReadShared, ReadUnique or CleanUnique that hits an issued entry parks
+  until that recall completes, then replays. Evict, WriteBack and reserved
+  opcodes that hit an issued entry are answered at once with ``hit`` set, the
+  entry's presence and no change.
+* An issued entry is freed only by a recall completion whose entry index,
+  transaction number and line address all match it.
+
+Grant
+~~~~~
+
+The scheduler asks for a nominated entry with ``nom_req`` and a transaction
+number. The request passes through the update stage in order with lookups.
+The bank answers with ``nom_ack`` and either grants its oldest nominated
+entry, which becomes issued with that transaction number, or answers that it
+has none. At most one request is outstanding a bank. No snoop leaves before
+the grant, so a lookup never cancels a recall that has been sent.
+
+Parked lookups and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank parks at most ``PARK_DEPTH`` = 4 lookups. A parked lookup is replayed
+from the start (SRAM read and pool match again), ahead of new lookups, when
+any pool entry frees or when the recall it waits on completes. A new lookup of
+a line that a parked lookup holds waits behind it, so that lookups of one line
+are applied in request order. The arbiter issues a new lookup only while the
+free park slots outnumber the lookups in flight, so a lookup that must park
+always finds a slot. Responses of one bank leave out of order only for parked
+lookups, and the top's order window restores request order.
+
+Victim scanner
+~~~~~~~~~~~~~~
+
+The scanner holds a queue of sets that a fill has just made full and, while
+``CTRL.sweep_enable`` is set, a background sweep over every set. In an idle
+access slot it reads a full set and moves the oldest way into the pool as
+nominated. It moves a way only while pool occupancy (nominated and issued) is
+below the high-water mark, which the hardware clamps to at most
+``POOL_ENTRIES - 4``. Scanner reads pass through the same stall and bypass as
+lookups.
+
+Age rule
+~~~~~~~~
+
+Each set has eight 4-bit ages in the age macro. A hit or fill makes the
+accessed way's age 0 and adds one, saturating at 15, to every other valid way.
+The oldest way is the valid way with the largest age, the lowest index on a
+tie. A freed way keeps no meaning for its age.
+
+Parity
+~~~~~~
+
+Each tag word carries even parity over the tag and even parity over presence
+and state. On a read:
+
+* A tag parity error in a way makes that way invalid for the lookup.
+* A meta parity error in a way whose tag matches takes the presence as all
+  ones and the state as unique. Every core but the requester is then probed
+  with SnpUnique, with probe dirty set.
+
+Both errors pulse ``evt_parity_error``, which is counted and sets the sticky
+``STATUS.parity_error`` bit. The home-node interface has no error signal, so
+a tag parity error that drops a tracked line is seen only in that bit and
+the counter. A line dropped this way can stay in a private cache untracked.
+
+Array clear
+~~~~~~~~~~~
+
+The SRAMs keep no reset state. After ``rst_n`` each bank writes every set
+invalid with zero ages (256 write cycles) and holds ``bank_ready`` low until
+that is done.
+
+Top units
+---------
+
+Lookup ingress and order window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress registers the request, decodes the bank, tags the lookup with a
+6-bit order number and spends one of the bank's credits. ``hn_req_ready`` is
+registered. It is high only while every bank is ready and has a credit to
+spare, the order window has room, and the demand-probe queue has room. The
+order window holds 64 responses and releases them in request order.
+
+A fill that waits on a recall holds the window while later lookups go on.
+The window covers a wait of about 57 cycles (64 entries less the seven-cycle
+pipeline) without dropping ``hn_req_ready``. A recall at the mesh's slowest
+answer of 60 cycles, with the grant and the replay (about 15 cycles), can
+drop it for up to about 20 cycles. This is an estimate, and the sustained
+workload measures the cost.
+
+Probe slot scheduler
+~~~~~~~~~~~~~~~~~~~~
+
+One snoop flit leaves per cycle, to one target core. Demand probes go first,
+in the order their lookups were answered. A back-invalidation is sent only in
+a slot that demand probes leave idle, and only while snoop credits, free
+tracker entries and free dirty-buffer lines are each above their demand
+reserve (``RESERVE``). While a bank raises ``nom_urgent``, that bank's
+request is made at demand priority and ignores the reserves. The scheduler
+asks the banks for grants in turn, one request outstanding a bank, and sends
+one SnpInvalid to each holder of a granted entry.
+
+Recall tracker
+~~~~~~~~~~~~~~
+
+The tracker has 128 entries. A transaction number is the entry index (7 bits)
+under a generation bit that toggles each time the entry is freed. An entry is
+taken when a grant arrives or a lookup raises demand probes, and is freed on
+completion. A response is checked against the entry: one whose entry is free,
+whose generation differs, or whose core is not an outstanding target is
+dropped, its data discarded and its credit returned, and counted. When the
+last target has answered and any dirty line has been written back, the entry
+completes to the owning bank (``rcl_valid``) or to ``hn_cmp``.
+
+Dirty recall buffer
+~~~~~~~~~~~~~~~~~~~
+
+The buffer holds 64 lines. A line is reserved when a snoop is issued to a
+line whose state is unique (a target may hold it modified), so a dirty
+response always has room, and response credits return on arrival. A line is
+released when its second writeback beat is accepted, or when the response
+comes back clean.
+
+Writeback
+~~~~~~~~~
+
+Dirty lines leave to the cache slice in the order their last beat arrived,
+two 256-bit beats a line. A recall or demand probe whose line came back dirty
+completes only when its second beat has been accepted, and a lookup of that
+line waits until then, so the home node never reads stale data from the
+slice. When the slice stalls, free dirty-buffer lines fall to the demand
+reserve and back-invalidations stop, while demand probes and response credits
+go on. Fills then wait on a full pool. This is back-pressure, not deadlock.
+
+Mesh link
+~~~~~~~~~
+
+Snoops leave under snoop credits, which the mesh grants, and responses arrive
+under response credits, which the block grants. The link is active while
+``mesh_link_active`` and ``mesh_link_ack`` are both high. While it is not,
+both sides treat every credit as returned, no snoop leaves and no response is
+accepted. After reset the block raises ``mesh_link_active`` only once it has
+seen ``mesh_link_ack`` low. The mesh lowers ``mesh_link_ack`` only after it
+has discarded every snoop and response of the earlier link, so no response
+of a transaction from before a reset can complete one issued after it.
+
+AHB-Lite registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave and the configuration registers run on ``hclk``. Writes
+reach the ``clk`` domain, and counter snapshots come back, through four-phase
+request and acknowledge handshakes over two-flop synchronizers, so a request
+raised while the other side is in reset waits for it. Single-bit status is
+synchronized level by level. Event counters run in ``clk`` and are read
+through the snapshot. Each reset is synchronized into the other domain and
+clears both sides of every crossing.
+
+Memories
+--------
+
+Every macro sits behind a wrapper whose read data is valid in the cycle after
+a read. Sizes are from the kit's LEF.
+
+===================  =====  ============  =================================  ====================
+macro                count  size (um)     use                                wrapper
+===================  =====  ============  =================================  ====================
+``fakeram_256x64``   32     16.72 x 42.0  tag way, one per way               ``tsf_sram_tag``
+``fakeram7_256x32``  4      8.36 x 42.0   ages, one per bank                 ``tsf_sram_age``
+``fakeram7_128x64``  1      16.72 x 21.6  recall tracker                     ``tsf_sram_tracker``
+``fakeram7_64x256``  2      33.25 x 46.8  dirty recall buffer, one per beat  ``tsf_sram_dbuf``
+===================  =====  ============  =================================  ====================
+
+Word layouts:
+
+======================  =========  ==========================================
+word                    bits       field
+======================  =========  ==========================================
+tag (by set)            [23:0]     tag
+                        [55:24]    presence
+                        [57:56]    state
+                        [58]       tag parity, even over [23:0]
+                        [59]       meta parity, even over [57:24]
+                        [63:60]    zero
+age (by set)            [4w+3:4w]  age of way ``w``
+tracker (by entry)      [31:0]     targets still to answer
+                        [55:32]    tag of the line
+                        [63:56]    set of the line
+dirty buffer (by line)  [255:0]    beat 0 (bytes 0 to 31) in the first macro,
+                                   beat 1 in the second
+======================  =========  ==========================================
+
+The tracker entry's bank, kind (recall or demand probe), pool entry or
+requesting core, and generation bit are kept in flip-flops.
+
+The kit's SRAM views are typical only, so timing derates them by 10% at every
+corner, and every figure that rests on them is an estimate.
+
+Clocks
+------
+
+=========  ========  =====================================================
+clock      period    drives
+=========  ========  =====================================================
+``clk``    1.111 ns  every bank, the top's lookup, probe, tracker, buffer,
+                     writeback and mesh logic, event counters
+``hclk``   2.5 ns    the AHB-Lite slave, configuration registers, its side
+                     of the crossings
+=========  ========  =====================================================
+
+The two clocks are asynchronous. Every signal that crosses between them goes
+through a two-flop synchronizer (``tsf_sync``), either as a level or inside a
+four-phase handshake whose data is held stable until it is acknowledged.
+Each crossing is bounded to one ``clk`` period (1.111 ns) from launch to the
+first synchronizer stage. In shift mode both clocks run at 10 ns with
+``scan_en`` high. Clock gates are the kit's integrated clock gate behind
+``tsf_clock_gate``, with ``scan_en`` on the test enable.
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are active low and synchronous to their own
+clocks. Each is registered on entry, and the registered reset is
+synchronized into the other domain. Because resets are synchronous, scan
+needs no reset bypass.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A reset of ``clk`` alone discards every tracking state, so the filter
+restarts empty. ``hn_req_ready`` and ``mesh_link_active`` fall and stay low
+through the 256-cycle array clear. Lookups in flight are not answered, and
+lines in the dirty recall buffer are lost (the integration notes give the
+flush that goes with this reset). The event counters clear. The
+configuration registers return to their reset values in both domains, so
+readback always shows what the hardware uses, and an AHB access that needs
+the core domain returns an error while the core domain is seen in reset.
+After the clear, the link comes up again by the mesh link handshake.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+A reset of ``hclk`` alone returns the configuration to its reset values in
+both domains, clears the snapshot and status registers, and ends any AHB
+transfer. Lookups, probes and recalls go on, under the reset values from the
+cycle the ``clk`` side sees the reset.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must outlast the round trip of the handshake that it clears across
+the other domain. The reset register of domain A falls at its first low
+edge. A synchronizer in domain B acts at the latest ``d + 4 T_B`` after its
+input changes, with ``d`` the crossing bound of 1.111 ns (the first edge may
+go metastable, then two stages, then the logic). The other side clears its
+handshake flop then, and the change comes back to A through A's own
+synchronizer. Domain A must still be in reset when it first acts on the
+returned value, so the first edge out of reset must come no earlier than the
+edge at which the returned value takes effect. The synchronizers have no
+reset, so this round trip cannot be shortened.
+
+For ``rst_n`` (``T_A`` 1.111 ns, ``T_B`` 2.5 ns): the ``hclk`` side acts by
+``1.111 + 10.0`` = 11.1 ns, its cleared request reaches ``clk`` by 12.2 ns,
+the first ``clk`` edge after that is at worst the twelfth, and the logic
+acts three edges later, at the fifteenth. The reset must be held for at
+least 14 ``clk`` cycles. The specified minimum is **16 clk cycles**, which leaves two
+cycles of margin.
+
+For ``hresetn`` (``T_A`` 2.5 ns, ``T_B`` 1.111 ns): the ``clk`` side acts
+by ``1.111 + 4.444`` = 5.6 ns, its cleared acknowledge reaches ``hclk`` by
+6.7 ns, the first ``hclk`` edge after that is the third, and the logic acts
+at the sixth. The reset must be held for at least 5 ``hclk`` cycles. The
+specified minimum is **6 hclk
+cycles**, which leaves one cycle of margin. Both minimums also cover three
+cycles of the other clock beyond the reset's own two-register pipeline.
+
+Test
+----
+
+Scan is full scan with synchronous resets. Each chain has one clock and at
+most 1,000 flip-flops, and shifts at 10 ns.
+
+==============  ==========================  ================================
+level           chains                      clock
+==============  ==========================  ================================
+``tsf_bank``    ``scan_in[7:0]``, 8 chains  ``clk``
+``torrent_sf``  ``8*b + k`` (0 to 31)       bank ``b`` chain ``k``, ``clk``
+``torrent_sf``  32 to 37                    the top's own ``clk`` flip-flops
+``torrent_sf``  38                          the top's ``hclk`` flip-flops
+==============  ==========================  ================================
+
+A bank of about 5,000 flip-flops fills its eight chains to about 625 each.
+The longest chain of 1,000 flip-flops shifts in 10 us. In the RTL the scan
+outputs are tied low and the flow stitches the chains by location after a
+first global placement. Clock gates take ``scan_en`` on their test enable.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank is about 127 um wide and 132 um tall, with its ports on the north
+edge (its spine edge) at the ends of two north to south datapath strips.
+Every fakeram pin is on the macro's west edge, so each strip is faced by two
+columns of two tag macros with their pin edges turned toward it (the west
+column mirrored). The age macro lies across the far (south) end of the
+strips. The clock pin is at the middle of the north edge. The bank routes to
+M6, with its supply pins on M6.
+
+The outline follows from the 52% starting utilization. The eight tag macros
+cover 5,618 um² and the age macro 351 um², 5,969 um² in all. About 20,000
+cells at an average of 0.14 um² (scan flip-flops are
+0.36 um², small gates 0.05 to 0.1 um²) take about 2,800 um², an estimate.
+The bank then needs about 16,800 um², and 127 x 132 um gives 16,764 um². The
+width holds four macro columns (66.9 um) and two strips of about 26 um with
+4 um margins. The height holds two macros of 42 um, the turned age macro
+(8.4 um) and about 40 um of pool and port logic at the spine edge.
+
+Top
+~~~
+
+The top is 315 um square. The spine runs east to west across the middle; the
+northwest (``u_bank2``) and northeast (``u_bank3``) banks lie north of it,
+mirrored about the x axis so that their ports face the spine, and the
+southwest (``u_bank0``) and southeast (``u_bank1``) banks lie south of it.
+The 45 x 45 um aging-monitor keep-out sits at the northeast corner, with a
+placement blockage and routing blockages on M1 to M7. The top routes to M7.
+
+The sizes are derived with an 8 um gap at every die edge and between the
+north banks:
+
+* Width, north row: 8 + 127 + 8 + 127 + 45 (keep-out) = 315 um.
+* Height: 8 + 132 + spine + 132 + 8 = 315 um, so the spine is 35 um.
+* South row: 8 + 127 + arm + 127 + 8 = 315 um, so the south arm between the
+  southwest and southeast banks is 45 um wide.
+* The pocket below the keep-out spans from the north banks' south edge
+  (y = 175 um) to the keep-out (y = 270 um), 95 um, which holds the two dirty
+  buffer macros stacked (2 x 46.8 = 93.6 um) against the east edge. The gap
+  between them and the northeast bank is 45 - 33.25 = 11.75 um. A north gap
+  below 6.6 um would push the macros into the spine.
+
+The spine and the arm are the top's placement regions and hold its logic; the
+recall tracker macro stands at the middle of the spine, and the mesh
+interface in the arm. Every other space between a bank and another bank, a
+macro or the die edge is a channel of at most 12 um (8 um, or 11.75 um at the
+dirty buffer). The dirty buffer's pins face the 11.75 um channel; their nets
+rise to M7 there and run south over the northeast bank to the spine.
+
+The home-node and AHB-Lite pins and both clock pins are on the west edge at
+the spine, the cache-slice pins on the east edge at the spine, and the mesh
+pins on the south edge at the arm. The top's clock trunk runs on M6 and M7
+from the west clock pin along the spine to each bank's clock pin at the
+middle of its spine edge; the bank's trunk runs on M5 and M6.
+
+Budgets
+-------
+
+Period and corners
+~~~~~~~~~~~~~~~~~~
+
+Setup is closed at ``SS_aged`` (SS, 0.63 V, 100 C, with a 5% aging derate)
+against 1.111 ns less 35 ps uncertainty, with 5% OCV on cells and nets and
+10% on the SRAM instances. Hold is closed at SS and FF, fresh and aged, with
+10 ps uncertainty.
+
+Top port delays
+~~~~~~~~~~~~~~~
+
+Port delays are external delays, counted from the mean clock arrival at the
+registers. Minimum delays are zero.
+
+======================================  ==============  ===============  ========
+ports                                   clock           share of period  delay
+======================================  ==============  ===============  ========
+``hn_*``, ``rst_n``                     ``clk``         40%              0.444 ns
+``mesh_*``                              ``clk``         50%              0.556 ns
+``cs_*``                                ``clk``         45%              0.500 ns
+``ahb_*``, ``hresetn``                  ``hclk``        45%              1.125 ns
+``scan_en``, ``scan_in``, ``scan_out``  ``clk`` (func)  10%              0.111 ns
+``scan_in``, ``scan_out``               shift clocks    40%              4.0 ns
+======================================  ==============  ===============  ========
+
+Every port has a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The scan
+ports have a small external share because they pass straight to the banks'
+pins across the top. In shift mode ``scan_en`` is held high.
+
+Bank port delays
+~~~~~~~~~~~~~~~~
+
+Every bank port is registered on both sides: a top flip-flop drives each
+bank input and a top flip-flop captures each bank output. Of the 1,076 ps
+left after setup uncertainty, the spine wire takes 140 ps and the skew
+between the two levels' registers up to 100 ps. Every bank input and output
+(``scan_en`` and ``rst_n`` included) therefore gets an external delay of
+**50% of the period, 0.556 ns**. That leaves the bank 520 ps from its pin to
+a register, or from a register to its pin, and leaves the top 556 - 140 - 100
+= 316 ps for its register's clock-to-output or setup and its buffering. In
+shift mode the bank's scan ports take 40% of 10 ns.
+
+Clock tree, power and cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================  =========================================
+item                            budget
+==============================  =========================================
+insertion delay                 600 ps flat, of which 300 ps in the bank
+skew                            100 ps flat across both levels
+clock transition                60 ps
+data transition                 110 ps
+static IR drop                  0.6% in the bank, 1.4% at the top
+SLVT cells                      at most 25% of the cells at each level
+cells                           about 20,000 a bank, 14,000 at the top,
+                                94,000 placed in all
+==============================  =========================================
+
+The IR budget splits the 2% per rail between the levels because their drops
+add. The macros dissipate 1.5 mW each (256x64, 256x32, 128x64) and 3 mW each
+(64x256). Hold repair at the SRAM inputs can add about 3,000 buffers a bank,
+which the placed count includes. At least 90% of the non-leaf clock wire lies
+on the trunk layers.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol before its RTL is trusted: one of the
+messages between the banks, the top, the cores, the mesh and the cache slice,
+and one of the bank pipeline cycle by cycle. They are built and run by
+``make model``, outside CI.
+
+Verification plan
+-----------------
+
+The self-checking testbench ``tsf_tb`` drives the top as it stands, with a
+reference model written from this specification and the interface document.
+Its runs, selected by ``+test=<name>``, are:
+
+=================  =========================================================
+run                covers
+=================  =========================================================
+``workload``       the sustained workload and its figures
+``interleave``     the workload with ``addr[10:6]`` held constant
+``same_set``       same-set lookups at distances 1 to 4, fills into one free
+                   way, a scanner read racing a fill
+``pool_races``     cancel into a full set, a lookup in each cycle around a
+                   grant
+``recall_races``   an Evict crossing an issued recall, completions with a
+                   wrong transaction or address
+``dirty_stall``    ``cs_wb_ready`` held low while the line is requested
+                   again, a long stall while demand probes go on
+``link_reset``     link handshake, credits across a link reset, old
+                   responses after a reset
+``core_reset``     ``rst_n`` alone mid-traffic at its minimum length, a
+                   lookup in the first cycle after the array clear
+``fabric_reset``   ``hresetn`` alone mid-traffic, in each cycle of a
+                   configuration write and of a counter snapshot, both
+                   resets together
+``reset_random``   both resets at their minimum lengths from a random start
+                   state
+``ahb_limits``     AHB settings at their limits during traffic
+``parity``         parity errors, where the ports can inject them
+=================  =========================================================
+
+The sustained workload models 32 cores, each with a private cache of 256
+lines of this home node's share, over a footprint eight times the filter's
+capacity. It offers one lookup every cycle, with fills about one lookup in
+four, half of the core evictions notified and half silent, and the mesh
+answering after 20 to 60 cycles with dirty data in one response in five. Over
+its measurement window after warm-up it prints ``FIGURE lookup_rate_pct``
+(at least 99.0), ``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE
+fills`` (at least 4,000).
+
+The bench checks the tracking invariant (a core that holds a line has its
+presence bit set), the outcome table, response order, the seven-cycle bound,
+the ``hn_cmp`` rule, writeback data, both credit flows, the link handshake,
+dropped-response counting and the AHB registers. Every run must also pass in
+the four-state simulator.
+
+The project's own scripts cover what the sign-off command does not: a scan
+shift simulation through every chain of both levels, a short four-state run
+in which no control output is unknown after reset, flat timing across the
+hierarchy, the floorplan and scan check (utilization, keep-out, pin sides,
+macro orientation, chains, routing layers), and the protocol models.
