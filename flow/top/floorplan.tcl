@@ -1,0 +1,101 @@
+source [file dirname [info script]]/open.tcl
+
+read_verilog $::env(TOP_NETLIST)
+link_design torrent_sf
+read_sdc $::env(TOP_SDC)
+source $kit/setRC.tcl
+
+# outline
+# the die is 1167 rows and 5835 sites on a side, so both grids end on its edge
+set die 315.09
+set gap 8.0
+set keepout 45.0
+initialize_floorplan -die_area [list 0 0 $die $die] -core_area [list 0 0 $die $die] -site asap7sc7p5t
+source $kit/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+# banks
+# the north pair is mirrored about the x axis so that every bank's ports face the spine
+set bank [[$block findInst u_bank0] getMaster]
+set bank_width [expr {double([$bank getWidth]) / $dbu}]
+set bank_height [expr {double([$bank getHeight]) / $dbu}]
+set west [snap $gap 0.054]
+set south [snap $gap 0.27]
+set north [snap [expr {$die - $gap - $bank_height}] 0.27]
+set east_south [snap [expr {$die - $gap - $bank_width}] 0.054]
+set east_north [snap [expr {$die - $keepout - $bank_width}] 0.054]
+place_macro -macro_name u_bank0 -location [list $west $south] -orientation R0 -exact
+place_macro -macro_name u_bank1 -location [list $east_south $south] -orientation R0 -exact
+place_macro -macro_name u_bank2 -location [list $west $north] -orientation MX -exact
+place_macro -macro_name u_bank3 -location [list $east_north $north] -orientation MX -exact
+set spine_low [expr {$south + $bank_height}]
+set spine_high $north
+puts "spine [format %.2f $spine_low]-[format %.2f $spine_high] um, width [format %.2f [expr {$spine_high - $spine_low}]] um"
+puts "south arm [format %.2f [expr {$west + $bank_width}]]-[format %.2f $east_south] um, width [format %.2f [expr {$east_south - $west - $bank_width}]] um"
+
+# SRAMs
+set tracker {}
+set buffer {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_128x64 { lappend tracker [$inst getName] }
+    fakeram7_64x256 { lappend buffer [$inst getName] }
+  }
+}
+set tracker_master [[$block findInst [lindex $tracker 0]] getMaster]
+set tracker_x [snap [expr {($die - double([$tracker_master getWidth]) / $dbu) / 2}] 0.054]
+set tracker_y [snap [expr {($spine_low + $spine_high - double([$tracker_master getHeight]) / $dbu) / 2}] 0.27]
+place_macro -macro_name [lindex $tracker 0] -location [list $tracker_x $tracker_y] -orientation R0 -exact
+set buffer_master [[$block findInst [lindex $buffer 0]] getMaster]
+set buffer_width [expr {double([$buffer_master getWidth]) / $dbu}]
+set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
+set buffer_x [expr {$die - $buffer_width}]
+set buffer_y [snap [expr {$spine_high + 0.27}] 0.27]
+foreach name [lsort $buffer] {
+  place_macro -macro_name $name -location [list $buffer_x $buffer_y] -orientation R0 -exact
+  set buffer_y [expr {$buffer_y + $buffer_height}]
+}
+
+# aging-monitor keep-out
+set keepout_low [expr {$die - $keepout}]
+set box [lmap value [list $keepout_low $keepout_low $die $die] { expr {round($value * $dbu)} }]
+odb::dbBlockage_create $block {*}$box
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= [lindex $box 1] || [$row_box xMax] <= [lindex $box 0]} continue
+  set name [$row getName]
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set sites [expr {([lindex $box 0] - [lindex $origin 0]) / [$site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# taps
+# row pieces under 14 um wide would get no tap, so the narrow channels keep no rows
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 1.5 -halo_width_y 1.08 -row_min_width 14
+
+# pins
+set clock_y [snap [expr {($spine_low + $spine_high) / 2}] 0.064]
+place_pin -pin_name clk -layer M6 -location [list 0 [expr {$clock_y + 0.016}]] -force_to_die_boundary
+place_pin -pin_name hclk -layer M6 -location [list 0 [expr {$clock_y + 2.016}]] -force_to_die_boundary
+set spine_span "[expr {$spine_low + 1}]-[expr {$spine_high - 1}]"
+set west_ports [get_ports {hn_* ahb_* rst_n hresetn scan_*}]
+set_io_pin_constraint -pin_names $west_ports -region left:$spine_span
+set_io_pin_constraint -pin_names [get_ports cs_*] -region right:$spine_span
+set_io_pin_constraint -pin_names [get_ports mesh_*] \
+  -region bottom:[expr {$west + $bank_width + 1}]-[expr {$east_south - 1}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+source [file dirname [info script]]/grid.tcl
+
+write_db $::env(TOP_OUT)/1_floorplan.odb
+write_def $::env(TOP_OUT)/1_floorplan.def

@@ -1,0 +1,30 @@
+source [file dirname [info script]]/open.tcl
+
+read_db $::env(TOP_OUT)/1_floorplan.odb
+read_sdc $::env(TOP_SDC)
+source $kit/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# port buffers
+buffer_ports
+
+global_placement -timing_driven -density 0.6
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+set reports $::env(TOP_OUT)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $reports/2_place_setup.txt
+report_checks -path_delay min -group_path_count 20 > $reports/2_place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_electrical.txt
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+
+write_db $::env(TOP_OUT)/2_place.odb
+write_def $::env(TOP_OUT)/2_place.def
