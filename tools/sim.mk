@@ -1,0 +1,47 @@
+# bench in Verilator and in the four-state simulator (Poppy)
+
+SIM_OUT := $(BUILD)/tb
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_PERIOD := +period_ns=1.111
+
+BENCH_FILES := tb/tsf_tb_util.sv tb/tsf_ref_model.sv tb/tsf_caches.sv tb/tsf_scoreboard.sv \
+  tb/tsf_mesh.sv tb/tsf_hn_driver.sv tb/tsf_ahb_master.sv tb/tsf_tb.sv
+MACRO_MODELS := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_256x32.sv \
+  tb/macros/fakeram7_128x64.sv tb/macros/fakeram7_64x256.sv
+
+# the design's own list where it is written, else the RTL folders with the package first
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/torrent_sf.json"))["files"]))' 2>/dev/null || \
+  echo rtl/common/tsf_pkg.sv $(filter-out rtl/common/tsf_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/bank/*.sv rtl/top/*.sv))
+DUT_FILES ?= $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(RTL_FILES))
+
+SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall link_reset core_reset \
+  fabric_reset reset_random ahb_limits
+
+.PHONY: sim sim-build sim-poppy xcheck
+
+$(SIM_OUT)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(DUT_FILES) $(BENCH_FILES) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+FORCE:
+
+sim-build: $(SIM_OUT)/files.f
+	tools/sim_verilator.sh build $(SIM_OUT)/verilator $(SIM_OUT)/files.f $(SIM_THREADS)
+
+sim: sim-build
+	@rm -f $(SIM_OUT)/verilator/times.txt
+	@status=0; for run in $(SIM_RUNS); do \
+	  tools/sim_verilator.sh run $(SIM_OUT)/verilator $$run +test=$$run $(SIM_PERIOD) || status=1; \
+	done; cat $(SIM_OUT)/verilator/times.txt; exit $$status
+
+sim-poppy: $(SIM_OUT)/files.f
+	@status=0; for run in $(SIM_RUNS); do \
+	  tools/sim_poppy.sh $(SIM_OUT)/poppy $(SIM_OUT)/files.f $$run $(SIM_SEED) +test=$$run $(SIM_PERIOD) || status=1; \
+	done; exit $$status
+
+# short four-state run: no control output of the top is unknown after reset
+xcheck: $(SIM_OUT)/files.f
+	tools/sim_poppy.sh $(SIM_OUT)/xcheck $(SIM_OUT)/files.f xcheck $(SIM_SEED) +test=xcheck $(SIM_PERIOD)
