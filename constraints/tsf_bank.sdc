@@ -1,0 +1,47 @@
+# tsf_bank, functional mode (times in ps, loads in fF)
+
+# core clock
+set period 1111
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_max_transition 60 -clock_path [get_clocks clk]
+set_max_transition 110 [current_design]
+
+# variation: 5% on cells and nets, 10% on the SRAMs, whose views are typical only
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# boundary drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# Every bank port is registered at both ends. The top keeps half the period
+# for its register, the spine and the skew between the levels.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {0.50 * $period}]
+
+# lookup, grant, recall completion and configuration from the top
+set from_top [get_ports {bank_id* lk_valid lk_addr* lk_op* lk_core* lk_seq* nom_req nom_txn* rcl_* cfg_*}]
+set_input_delay {*}$outside -max $budget $from_top
+set_input_delay {*}$outside -min 0 $from_top
+
+# response, nomination, status and events to the top
+set to_top [get_ports {lk_credit bank_ready rsp_* nom_ack nom_granted nom_entry* nom_addr* nom_presence* nom_dirty nom_avail nom_urgent evt_* pool_count*}]
+set_output_delay {*}$outside -max $budget $to_top
+set_output_delay {*}$outside -min 0 $to_top
+
+# reset, synchronous and driven by a register of the top
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan
+set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,68 @@
+BANK_BUILD := build/bank
+GRADE_DIR := build/grade
+STAGE := $(PYTHON) flow/common/stage.py
+BANK_SDC := constraints/tsf_bank.sdc
+BANK_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tsf_bank.json"))["files"]))')
+BANK_TCL := flow/bank/settings.tcl flow/bank/libraries.tcl flow/bank/pins.tcl flow/common/checks.tcl flow/common/scan.tcl
+BANK_ENV = env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$(GRADE_DIR)/SS_aged SDC_FUNC=$(BANK_SDC)
+KIT_LEF := $(KIT_DIR)/lef
+BANK_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef
+
+.PHONY: grade synth-bank floorplan-bank global-bank place-bank equiv-bank check-floorplan-bank early-bank ci-bank images-bank
+
+grade:
+	$(STAGE) --name grade --dir $(GRADE_DIR) --in flow/grade/grade.py \
+	  --out $(GRADE_DIR)/SS_aged/fakeram_256x64.lib $(GRADE_DIR)/FF_aged/fakeram_256x64.lib \
+	  -- $(PYTHON) flow/grade/grade.py --out $(GRADE_DIR) --jobs $(TOOL_THREADS)
+
+synth-bank: grade
+	mkdir -p $(BANK_BUILD)/synth
+	printf '%s\n' $(BANK_RTL) > $(BANK_BUILD)/synth/files.txt
+	$(STAGE) --name synth --dir $(BANK_BUILD)/synth \
+	  --in $(BANK_RTL) tools/synth_bank.tcl $(BANK_SDC) $(GRADE_DIR)/grade.stamp \
+	  --out $(BANK_BUILD)/synth/tsf_bank.v \
+	  -- $(call SYNTH_BANK,$(BANK_BUILD)/synth,$(BANK_BUILD)/synth/files.txt,$(BANK_SDC),$(GRADE_DIR)/SS_aged)
+
+floorplan-bank: synth-bank
+	$(STAGE) --name floorplan --dir $(BANK_BUILD)/floorplan \
+	  --in $(BANK_BUILD)/synth/tsf_bank.v $(BANK_SDC) flow/bank/floorplan.tcl $(BANK_TCL) $(GRADE_DIR)/grade.stamp \
+	  --out $(BANK_BUILD)/floorplan/floorplan.odb $(BANK_BUILD)/floorplan/floorplan.def \
+	  -- $(BANK_ENV) NETLIST=$(BANK_BUILD)/synth/tsf_bank.v STAGE_OUT=$(BANK_BUILD)/floorplan \
+	  $(PNR_RUN) flow/bank/floorplan.tcl
+
+global-bank: floorplan-bank
+	$(STAGE) --name global --dir $(BANK_BUILD)/global \
+	  --in $(BANK_BUILD)/floorplan/floorplan.odb $(BANK_SDC) flow/bank/global.tcl $(BANK_TCL) \
+	  --out $(BANK_BUILD)/global/global.odb $(BANK_BUILD)/global/global.def $(BANK_BUILD)/global/global.v \
+	  -- $(BANK_ENV) STAGE_IN=$(BANK_BUILD)/floorplan STAGE_OUT=$(BANK_BUILD)/global \
+	  $(PNR_RUN) flow/bank/global.tcl
+
+place-bank: global-bank
+	$(STAGE) --name place --dir $(BANK_BUILD)/place \
+	  --in $(BANK_BUILD)/global/global.odb $(BANK_SDC) flow/bank/place.tcl $(BANK_TCL) \
+	  --out $(BANK_BUILD)/place/place.odb $(BANK_BUILD)/place/place.def $(BANK_BUILD)/place/place.v \
+	  -- $(BANK_ENV) STAGE_IN=$(BANK_BUILD)/global STAGE_OUT=$(BANK_BUILD)/place \
+	  $(PNR_RUN) flow/bank/place.tcl
+
+equiv-bank: global-bank
+	$(STAGE) --name equiv --dir $(BANK_BUILD)/equiv \
+	  --in $(BANK_BUILD)/global/global.v $(BANK_RTL) tools/equiv_bank.py \
+	  -- $(EQUIV_BANK) --netlist $(BANK_BUILD)/global/global.v --files $(BANK_BUILD)/synth/files.txt \
+	  --stages $(BANK_BUILD)/synth/stages --work $(BANK_BUILD)/equiv/job
+
+check-floorplan-bank: place-bank
+	$(PYTHON) scripts/check_floorplan.py --settings flow/bank/settings.tcl \
+	  --floorplan $(BANK_BUILD)/floorplan/floorplan.def --placed $(BANK_BUILD)/place/place.def
+
+early-bank: place-bank
+	signoff run signoff/tsf_bank.toml --early $(BANK_BUILD)/place/place.def --out $(BANK_BUILD)/early
+
+ci-bank: equiv-bank check-floorplan-bank early-bank
+
+images-bank: place-bank
+	for stage in floorplan place; do \
+	  env KIT_DIR=$(KIT_DIR) IMAGE_LEFS="$(BANK_LEFS)" IMAGE_DEF=$(BANK_BUILD)/$$stage/$$stage.def \
+	    IMAGE_PNG=$(abspath $(BANK_BUILD))/$$stage/$$stage.png IMAGE_RESOLUTION=0.25 \
+	    $(IMAGE_RUN) flow/common/image.tcl || exit 1; \
+	done

@@ -1,0 +1,31 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/libraries.tcl
+source $flow_dir/../common/checks.tcl
+set out $::env(STAGE_OUT)
+
+read_bank_liberty
+read_db $::env(STAGE_IN)/global.odb
+read_strict_sdc $::env(SDC_FUNC)
+read_bank_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# repair and legal placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies
+
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end > $out/place_endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout input_pins} -digits 3 > $out/place_paths.txt
+report_design_area
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v

@@ -1,0 +1,32 @@
+# floorplan
+set utilization 0.52
+set site asap7sc7p5t
+set core_margin 1.08
+set tag_macro fakeram_256x64
+set age_macro fakeram7_256x32
+set tag_ways 8
+# two tag macros, the age macro below them and a channel of 22 rows
+set core_rows 489
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set pin_layer M5
+set clock_pin_layer M5
+
+# power grid
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.62
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
+
+# scan
+set scan_chains 8
+set scan_chain_limit 1000
+
+# routing
+set signal_layers M2-M6
+set clock_layers M2-M6

@@ -1,0 +1,60 @@
+include = "signoff/tsf_bank.limits.toml"
+design = "designs/tsf_bank.json"
+
+[files]
+synth = "build/bank/synth/tsf_bank.v"
+def = "build/bank/final/tsf_bank.def"
+gds = "build/bank/final/tsf_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsf_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsf_bank_shift.sdc"]
+
+# the aged corners read the grade script's copies of the kit's Liberty
+[[corner]]
+name = "SS_aged"
+lib = ["build/grade/SS_aged/asap7sc7p5t_*.lib"]
+
+[[corner]]
+name = "FF_aged"
+lib = ["build/grade/FF_aged/asap7sc7p5t_*.lib"]
+
+# typical-only views, the same file at every fresh corner
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+lib = { SS = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", TT = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", FF = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", SS_aged = "build/grade/SS_aged/fakeram_256x64.lib", FF_aged = "build/grade/FF_aged/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+lib = { SS = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", TT = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", FF = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", SS_aged = "build/grade/SS_aged/fakeram7_256x32.lib", FF_aged = "build/grade/FF_aged/fakeram7_256x32.lib" }
+
+# Port budgets of the bank, shared with the top: each port is registered at
+# both ends, and the top keeps half the period for its side, the spine and the
+# skew between the levels.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
