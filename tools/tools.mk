@@ -1,0 +1,20 @@
+# machine tools; other make files name them only through these variables
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+OPENROAD := openroad
+PYTHON ?= python3
+TOOL_THREADS := 8
+KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# bank synthesis: out folder, RTL file list, SDC, Liberty folder
+SYNTH_BANK = $(SYNTH) --run-record $(1)/run-record.json tools/synth_bank.tcl $(1) $(2) $(3) $(4) $(KIT_DIR)
+
+# a layout stage script
+PNR_RUN = $(PNR) -exit -no_splash -threads $(TOOL_THREADS)
+
+# bank netlist against the RTL
+EQUIV_BANK = $(PYTHON) tools/equiv_bank.py --kit $(KIT_DIR) --threads $(TOOL_THREADS)
+
+# layout pictures
+IMAGE_RUN = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -gui
