@@ -55,26 +55,27 @@ set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" ahb_*]
 set_output_delay {*}$fabric -max [expr {0.45 * $hclk_period}] [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" ahb_*]
 
-# resets, each synchronous to its own clock
-set_input_delay {*}$core -max [expr {0.50 * $clk_period}] [get_ports rst_n]
+# resets, each synchronous to its own clock and budgeted like its interface
+set_input_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$fabric -max [expr {0.50 * $hclk_period}] [get_ports hresetn]
+set_input_delay {*}$fabric -max [expr {0.45 * $hclk_period}] [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
-# scan, quiet in this mode; chain 38 is the hclk chain
+# scan, quiet in this mode; the bank chains run straight across the top to the banks' pins, so the
+# outside keeps only 10%, and chain 38 is the hclk chain
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 38} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max [expr {0.50 * $clk_period}] $core_scan_in
+set_input_delay {*}$core -max [expr {0.10 * $clk_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max [expr {0.50 * $clk_period}] $core_scan_out
+set_output_delay {*}$core -max [expr {0.10 * $clk_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max [expr {0.50 * $hclk_period}] [get_ports {scan_in[38]}]
+set_input_delay {*}$fabric -max [expr {0.10 * $hclk_period}] [get_ports {scan_in[38]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[38]}]
-set_output_delay {*}$fabric -max [expr {0.50 * $hclk_period}] [get_ports {scan_out[38]}]
+set_output_delay {*}$fabric -max [expr {0.10 * $hclk_period}] [get_ports {scan_out[38]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[38]}]
 
 # clock-domain crossings

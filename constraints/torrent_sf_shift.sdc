@@ -30,8 +30,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# every port is driven and sampled at 30% of the shift period; chain 38 and the AHB-Lite side are on hclk
-set budget [expr {0.30 * $shift_period}]
+# every port is driven and sampled at 40% of the shift period; chain 38 and the AHB-Lite side are on hclk
+set budget [expr {0.40 * $shift_period}]
 set fabric_names [lmap port [get_ports {ahb_* hresetn scan_in[38] scan_out[38]}] { get_full_name $port }]
 set core_inputs {}
 set core_outputs {}

@@ -19,18 +19,24 @@ proc snap {value step} { expr {round($value / $step) * $step} }
 
 # banks
 # the north pair is mirrored about the x axis so that every bank's ports face the spine
-set bank [[$block findInst u_bank0] getMaster]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tsf_bank" && [regexp {(\d)} [$inst getName] -> index]} {
+    dict set banks $index [$inst getName]
+  }
+}
+set bank [[$block findInst [dict get $banks 0]] getMaster]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
 set west [snap $gap 0.054]
 set south [snap $gap 0.27]
 set north [snap [expr {$die - $gap - $bank_height}] 0.27]
 set east_south [snap [expr {$die - $gap - $bank_width}] 0.054]
-set east_north [snap [expr {$die - $keepout - $bank_width}] 0.054]
-place_macro -macro_name u_bank0 -location [list $west $south] -orientation R0 -exact
-place_macro -macro_name u_bank1 -location [list $east_south $south] -orientation R0 -exact
-place_macro -macro_name u_bank2 -location [list $west $north] -orientation MX -exact
-place_macro -macro_name u_bank3 -location [list $east_north $north] -orientation MX -exact
+set east_north [expr {floor(($die - $keepout - $bank_width) / 0.054) * 0.054}]
+place_macro -macro_name [dict get $banks 0] -location [list $west $south] -orientation R0 -exact
+place_macro -macro_name [dict get $banks 1] -location [list $east_south $south] -orientation R0 -exact
+place_macro -macro_name [dict get $banks 2] -location [list $west $north] -orientation MX -exact
+place_macro -macro_name [dict get $banks 3] -location [list $east_north $north] -orientation MX -exact
 set spine_low [expr {$south + $bank_height}]
 set spine_high $north
 puts "spine [format %.2f $spine_low]-[format %.2f $spine_high] um, width [format %.2f [expr {$spine_high - $spine_low}]] um"

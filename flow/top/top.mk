@@ -1,0 +1,51 @@
+TOP_BUILD := build/top
+TOP_PNR := $(TOP_BUILD)/pnr
+TOP_THREADS ?= 4
+TOP_STAGE := $(PYTHON) flow/common/stage.py
+TOP_LIB_DIR := build/grade/SS_aged
+TOP_SDC := constraints/torrent_sf.sdc
+TOP_BANK_LEF ?= build/bank/views/tsf_bank.lef
+TOP_BANK_LIB ?= build/bank/views/tsf_bank_SS_aged.lib
+TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/torrent_sf.json"))["files"] if not f.startswith("rtl/bank/")))')
+TOP_TCL := flow/top/open.tcl
+TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB) build/grade/grade.stamp
+TOP_ENV = env TOP_KIT=$(KIT_DIR) TOP_LIB_DIR=$(TOP_LIB_DIR) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
+  TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) TOP_OUT=$(TOP_PNR)
+
+.PHONY: synth-top floorplan-top place-top check-floorplan-top early-top images-top ci-top
+
+synth-top: grade
+	mkdir -p $(TOP_BUILD)/synth
+	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth/files.txt
+	$(TOP_STAGE) --name synth --dir $(TOP_BUILD)/synth \
+	  --in $(TOP_RTL) tools/synth_top.tcl $(TOP_SDC) $(TOP_VIEWS) \
+	  --out $(TOP_BUILD)/synth/torrent_sf.v \
+	  -- $(call SYNTH_TOP,$(TOP_BUILD)/synth,$(TOP_BUILD)/synth/files.txt,$(TOP_SDC),$(TOP_LIB_DIR),$(TOP_BANK_LIB))
+
+floorplan-top: synth-top
+	$(TOP_STAGE) --name floorplan --dir $(TOP_PNR) \
+	  --in $(TOP_BUILD)/synth/torrent_sf.v $(TOP_SDC) flow/top/floorplan.tcl flow/top/grid.tcl $(TOP_TCL) $(TOP_VIEWS) \
+	  --out $(TOP_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.def \
+	  -- $(TOP_ENV) TOP_NETLIST=$(TOP_BUILD)/synth/torrent_sf.v $(TOP_PNR_RUN) flow/top/floorplan.tcl
+
+place-top: floorplan-top
+	$(TOP_STAGE) --name place --dir $(TOP_PNR) \
+	  --in $(TOP_PNR)/1_floorplan.odb $(TOP_SDC) flow/top/place.tcl $(TOP_TCL) $(TOP_VIEWS) \
+	  --out $(TOP_PNR)/2_place.odb $(TOP_PNR)/2_place.def \
+	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/place.tcl
+
+check-floorplan-top: place-top
+	$(PYTHON) scripts/check_floorplan_top.py --lef $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef \
+	  $(TOP_BANK_LEF) --settings flow/top/place.tcl --def $(TOP_PNR)/2_place.def
+
+early-top: place-top
+	signoff run signoff/torrent_sf.toml --early $(TOP_PNR)/2_place.def --out $(TOP_BUILD)/early
+
+ci-top: check-floorplan-top early-top
+
+images-top: place-top
+	for stage in 1_floorplan 2_place; do \
+	  env KIT_DIR=$(KIT_DIR) IMAGE_LEFS="$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(abspath $(TOP_BANK_LEF))" \
+	    IMAGE_DEF=$(TOP_PNR)/$$stage.def IMAGE_PNG=$(abspath $(TOP_PNR))/$$stage.png IMAGE_RESOLUTION=0.25 \
+	    $(IMAGE_RUN) flow/common/image.tcl || exit 1; \
+	done
