@@ -29,12 +29,46 @@
   "bench": {
     "top": "tsf_tb",
     "files": [
+      "rtl/common/tsf_sync.sv",
+      "rtl/common/tsf_sram_tracker.sv",
+      "rtl/common/tsf_sram_dbuf.sv",
+      "rtl/top/tsf_reset_control.sv",
+      "rtl/top/tsf_lookup_ingress.sv",
+      "rtl/top/tsf_order_window.sv",
+      "rtl/top/tsf_probe_scheduler.sv",
+      "rtl/top/tsf_recall_tracker.sv",
+      "rtl/top/tsf_mesh_link.sv",
+      "rtl/top/tsf_dirty_buffer.sv",
+      "rtl/top/tsf_writeback.sv",
+      "rtl/top/tsf_event_counters.sv",
+      "rtl/top/tsf_config_cdc.sv",
+      "rtl/top/tsf_ahb_slave.sv",
+      "rtl/top/torrent_sf.sv",
+      "tb/macros/fakeram7_128x64.sv",
+      "tb/macros/fakeram7_64x256.sv",
+      "tb/tsf_tb_util.sv",
+      "tb/tsf_ref_model.sv",
+      "tb/tsf_caches.sv",
+      "tb/tsf_scoreboard.sv",
+      "tb/tsf_mesh.sv",
+      "tb/tsf_hn_driver.sv",
+      "tb/tsf_ahb_master.sv",
       "tb/tsf_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=interleave",
+      "+test=same_set",
+      "+test=pool_races",
+      "+test=recall_races",
+      "+test=dirty_stall",
+      "+test=link_reset",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_random",
+      "+test=ahb_limits"
     ]
   },
   "spec": "doc/specification.rst",

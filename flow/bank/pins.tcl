@@ -17,7 +17,7 @@ proc place_bank_pins {} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box yMax] < [$core yMax]} {
+    if {[$box yMax] < [$core yMax] - 5 * $dbu} {
       continue
     }
     set west [expr {max(0.0, double([$box xMin]) / $dbu - $macro_halo_x)}]
