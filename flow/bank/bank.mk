@@ -9,7 +9,7 @@ KIT_LEF := $(KIT_DIR)/lef
 BANK_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef
 
-.PHONY: grade synth-bank floorplan-bank global-bank place-bank equiv-bank check-floorplan-bank early-bank ci-bank images-bank
+.PHONY: grade synth-bank floorplan-bank global-bank place-bank equiv-bank check-floorplan-bank early-bank ci-bank images-bank views-bank
 
 grade:
 	$(STAGE) --name grade --dir $(GRADE_DIR) --in flow/grade/grade.py \
@@ -65,4 +65,24 @@ images-bank: place-bank
 	  env KIT_DIR=$(KIT_DIR) IMAGE_LEFS="$(BANK_LEFS)" IMAGE_DEF=$(BANK_BUILD)/$$stage/$$stage.def \
 	    IMAGE_PNG=$(abspath $(BANK_BUILD))/$$stage/$$stage.png IMAGE_RESOLUTION=0.25 \
 	    $(IMAGE_RUN) flow/common/image.tcl || exit 1; \
+	done
+
+# Timing views are written one corner a session, from constraints without the
+# boundary's driving cells, which the top would otherwise count twice.
+VIEWS_FROM ?= place
+VIEW_CORNERS := SS:$(KIT_DIR)/lib/NLDM:SS SS_aged:$(GRADE_DIR)/SS_aged:SS TT:$(KIT_DIR)/lib/NLDM:TT \
+  FF:$(KIT_DIR)/lib/NLDM:FF FF_aged:$(GRADE_DIR)/FF_aged:FF
+
+views-bank: $(VIEWS_FROM)-bank
+	mkdir -p $(BANK_BUILD)/views
+	grep -v '^set_driving_cell' $(BANK_SDC) > $(BANK_BUILD)/views/tsf_bank_views.sdc
+	lef=1; for entry in $(VIEW_CORNERS); do \
+	  corner=$${entry%%:*}; rest=$${entry#*:}; libs=$${rest%:*}; kit_corner=$${rest##*:}; \
+	  $(STAGE) --name views_$$corner --dir $(BANK_BUILD)/views \
+	    --in $(BANK_BUILD)/$(VIEWS_FROM)/$(VIEWS_FROM).odb $(BANK_BUILD)/views/tsf_bank_views.sdc flow/bank/views.tcl $(BANK_TCL) \
+	    --out $(BANK_BUILD)/views/tsf_bank_$$corner.lib \
+	    -- env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$$libs CORNER_KIT=$$kit_corner VIEW_CORNER=$$corner VIEW_LEF=$$lef \
+	    VIEW_DB=$(BANK_BUILD)/$(VIEWS_FROM)/$(VIEWS_FROM).odb VIEW_SDC=$(BANK_BUILD)/views/tsf_bank_views.sdc \
+	    STAGE_OUT=$(BANK_BUILD)/views $(PNR_RUN) flow/bank/views.tcl || exit 1; \
+	  lef=0; \
 	done

@@ -1,5 +1,9 @@
 set kit $::env(KIT_DIR)
 set corner_libs $::env(CORNER_LIBS)
+set corner_kit SS
+if {[info exists ::env(CORNER_KIT)]} {
+  set corner_kit $::env(CORNER_KIT)
+}
 
 proc read_bank_lefs {} {
   global kit tag_macro age_macro
@@ -11,11 +15,16 @@ proc read_bank_lefs {} {
   read_lef $kit/lef/$age_macro.lef
 }
 
+# one corner a session; the kit ships each group under its own date
 proc read_bank_liberty {} {
-  global corner_libs tag_macro age_macro
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
+  global corner_libs corner_kit tag_macro age_macro
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
     foreach flavour {RVT LVT SLVT} {
-      read_liberty [glob $corner_libs/asap7sc7p5t_${group}_${flavour}_*.lib]
+      set found [glob -nocomplain $corner_libs/asap7sc7p5t_${group}_${flavour}_${corner_kit}_nldm_${date}.lib*]
+      if {[llength $found] != 1} {
+        error "expected one $group $flavour $corner_kit library in $corner_libs, found [llength $found]"
+      }
+      read_liberty [lindex $found 0]
     }
   }
   read_liberty $corner_libs/$tag_macro.lib
