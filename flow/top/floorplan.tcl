@@ -68,26 +68,63 @@ foreach name [lsort $buffer] {
 # aging-monitor keep-out
 set keepout_low [expr {$die - $keepout}]
 set box [lmap value [list $keepout_low $keepout_low $die $die] { expr {round($value * $dbu)} }]
-odb::dbBlockage_create $block {*}$box
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
 }
+
+# Cells stay in the spine, the south arm and the dirty buffer's channel. A cell in a channel along a bank's
+# far side would reach the spine only over the bank, where no repeater can stand.
+set arm_low [expr {$west + $bank_width}]
+set closed [list \
+    [list $keepout_low $keepout_low $die $die] \
+    [list 0 0 $west $spine_low] \
+    [list 0 $spine_high $west $die] \
+    [list 0 0 $arm_low $south] \
+    [list $east_south 0 $die $south] \
+    [list [expr {$east_south + $bank_width}] 0 $die $spine_low] \
+    [list 0 [expr {$north + $bank_height}] $keepout_low $die] \
+    [list $arm_low $spine_high $east_north $die]]
+set closed [lmap strip $closed { lmap value $strip { expr {round($value * $dbu)} } }]
+foreach strip $closed {
+  odb::dbBlockage_create $block {*}$strip
+}
+
+# rows lose the closed strips before the taps go in
 foreach row [$block getRows] {
   set row_box [$row getBBox]
-  if {[$row_box yMax] <= [lindex $box 1] || [$row_box xMax] <= [lindex $box 0]} continue
+  set open [list [list [$row_box xMin] [$row_box xMax]]]
+  foreach strip $closed {
+    lassign $strip x1 y1 x2 y2
+    if {$y2 <= [$row_box yMin] || $y1 >= [$row_box yMax]} continue
+    set pieces {}
+    foreach piece $open {
+      lassign $piece low high
+      if {$x1 > $low} { lappend pieces [list $low [expr {min($high, $x1)}]] }
+      if {$x2 < $high} { lappend pieces [list [expr {max($low, $x2)}] $high] }
+    }
+    set open [lmap piece $pieces { if {[lindex $piece 1] > [lindex $piece 0]} { set piece } else continue }]
+  }
   set name [$row getName]
   set site [$row getSite]
-  set origin [$row getOrigin]
+  set step [$site getWidth]
   set orient [$row getOrient]
-  set sites [expr {([lindex $box 0] - [lindex $origin 0]) / [$site getWidth]}]
+  set y [$row_box yMin]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+  set index 0
+  foreach piece $open {
+    lassign $piece low high
+    set low [expr {(($low + $step - 1) / $step) * $step}]
+    set sites [expr {($high - $low) / $step}]
+    if {$sites < 1} continue
+    odb::dbRow_create $block ${name}_$index $site $low $y $orient HORIZONTAL $sites $step
+    incr index
+  }
 }
 
 # taps
-# row pieces under 14 um wide would get no tap, so the narrow channels keep no rows
+# the tap is also the end cap, so every row piece in the narrow channels holds taps at both ends
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 1.5 -halo_width_y 1.08 -row_min_width 14
+  -halo_width_x 1.5 -halo_width_y 1.08 -row_min_width 4
 
 # pins
 set clock_y [snap [expr {($spine_low + $spine_high) / 2}] 0.064]

@@ -11,8 +11,11 @@ buffer_ports
 
 global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
-repair_design
+
+# the mesh and dirty-buffer buses cross the arm and the pocket, so long nets get repeaters by length too
+repair_design -max_wire_length 50
 repair_timing -setup
+repair_design -max_wire_length 50
 detailed_placement
 check_placement
 
