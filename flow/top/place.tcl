@@ -13,9 +13,9 @@ global_placement -timing_driven -density 0.6
 estimate_parasitics -placement
 
 # the mesh and dirty-buffer buses cross the arm and the pocket, so long nets get repeaters by length too
-repair_design -max_wire_length 50
+repair_design -max_wire_length 100
 repair_timing -setup
-repair_design -max_wire_length 50
+repair_design -max_wire_length 100
 detailed_placement
 check_placement
 
