@@ -35,8 +35,9 @@ place-top: floorplan-top
 	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/place.tcl
 
 check-floorplan-top: place-top
-	$(PYTHON) scripts/check_floorplan_top.py --lef $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef \
-	  $(TOP_BANK_LEF) --settings flow/top/place.tcl --def $(TOP_PNR)/2_place.def
+	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_PNR)/2_place.def --settings flow/top/place.tcl \
+	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix $(KIT_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
+	  $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(TOP_BANK_LEF)
 
 early-top: place-top
 	signoff run signoff/torrent_sf.toml --early $(TOP_PNR)/2_place.def --out $(TOP_BUILD)/early
