@@ -16,6 +16,8 @@ KEEPOUT_LAYERS = [f"M{index}" for index in range(1, 8)]
 TOP_LAYER = "M7"
 LAYER_ORDER = [f"M{index}" for index in range(1, 10)]
 SAMPLE_UM = 0.5
+SCAN_CHAINS = range(32, 39)
+SCAN_LIMIT = 1000
 
 
 class CheckError(Exception):
@@ -110,6 +112,11 @@ def read_def(path):
         design["vias"][name.group(1)] = via_shapes(item, scale)
     design["special"] = wires(section(text, "SPECIALNETS"), scale)
     design["nets"] = wires(section(text, "NETS"), scale)
+    design["connections"] = {}
+    for item in statements(section(text, "NETS")):
+        name = re.match(r"- (\S+)", item).group(1)
+        head = re.split(r"\+ ", item, maxsplit=1)[0]
+        design["connections"][name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
     return design
 
 
@@ -135,6 +142,50 @@ def via_shapes(item, scale):
     if not shapes:
         raise CheckError(f"via without metal shapes: {item[:80]}")
     return shapes
+
+
+def scan_chains(design, chains):
+    """The flip-flops of each chain, traced from its scan_in port through buffers and SI pins to its scan_out."""
+    pins = {}
+    for net, members in design["connections"].items():
+        for inst, pin in members:
+            pins.setdefault(inst, {})[pin] = net
+    masters = {component[0]: component[1] for component in design["components"]}
+    lengths = {}
+    for chain in chains:
+        start = [net for net, members in design["connections"].items() if ("PIN", f"scan_in[{chain}]") in members]
+        if not start:
+            raise CheckError(f"scan_in[{chain}] drives no net")
+        net = start[0]
+        count = 0
+        while True:
+            # the next SI or the scan_out port, through repair buffers and inverters
+            found = []
+            frontier = [net]
+            for _ in range(40):
+                following = []
+                for hop in frontier:
+                    for inst, pin in design["connections"].get(hop, []):
+                        if inst == "PIN" and pin == f"scan_out[{chain}]":
+                            found.append(("PIN", None))
+                        elif pin == "SI":
+                            found.append((inst, "QN"))
+                        elif pin == "A" and re.match(r"(BUF|INV)", masters.get(inst, "")) and "Y" in pins.get(inst, {}):
+                            following.append(pins[inst]["Y"])
+                frontier = following
+                if found or not frontier:
+                    break
+            if len(found) != 1:
+                raise CheckError(f"chain {chain} has {len(found)} ways on from net {net} after {count} flip-flops")
+            inst, out = found[0]
+            if inst == "PIN":
+                break
+            count += 1
+            if count > 100000 or out not in pins.get(inst, {}):
+                raise CheckError(f"chain {chain} is broken at {inst}")
+            net = pins[inst][out]
+        lengths[chain] = count
+    return lengths
 
 
 def wires(body, scale):
@@ -359,6 +410,10 @@ def check(arguments):
                + (f", such as {wrong[0]}" if wrong else ""))
     high = [pin[0] for pin in design["pins"] if LAYER_ORDER.index(pin[1]) > LAYER_ORDER.index(TOP_LAYER)]
     report(not high, "pins/layers", f"{len(high)} pins above {TOP_LAYER}")
+
+    # scan chains of the top's own flip-flops
+    for chain, length in scan_chains(design, SCAN_CHAINS).items():
+        report(0 < length <= SCAN_LIMIT, f"scan/chain/{chain}", f"{length} flip-flops, at most {SCAN_LIMIT} allowed")
 
     # routing layers
     with open(arguments.settings, encoding="utf-8") as stream:

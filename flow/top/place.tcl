@@ -6,16 +6,19 @@ source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+source [file dirname [info script]]/scan_swap.tcl
+
 # port buffers
 buffer_ports
 
 global_placement -timing_driven -density 0.6
+source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 
 # the mesh and dirty-buffer buses cross the arm and the pocket, so long nets get repeaters by length too
-repair_design -max_wire_length 100
+repair_design -max_wire_length 100 -case_ports
 repair_timing -setup
-repair_design -max_wire_length 100
+repair_design -max_wire_length 100 -case_ports
 detailed_placement
 check_placement
 

@@ -30,7 +30,7 @@ floorplan-top: synth-top
 
 place-top: floorplan-top
 	$(TOP_STAGE) --name place --dir $(TOP_PNR) \
-	  --in $(TOP_PNR)/1_floorplan.odb $(TOP_SDC) flow/top/place.tcl $(TOP_TCL) $(TOP_VIEWS) \
+	  --in $(TOP_PNR)/1_floorplan.odb $(TOP_SDC) flow/top/place.tcl flow/top/scan_swap.tcl flow/top/scan_stitch.tcl $(TOP_TCL) $(TOP_VIEWS) \
 	  --out $(TOP_PNR)/2_place.odb $(TOP_PNR)/2_place.def \
 	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/place.tcl
 
