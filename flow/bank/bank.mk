@@ -9,7 +9,7 @@ KIT_LEF := $(KIT_DIR)/lef
 BANK_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef
 
-.PHONY: grade synth-bank floorplan-bank global-bank place-bank equiv-bank check-floorplan-bank early-bank ci-bank images-bank views-bank
+.PHONY: grade synth-bank floorplan-bank global-bank place-bank cts-bank route-bank eco-bank gds-bank equiv-bank check-floorplan-bank early-bank ci-bank images-bank views-bank
 
 grade:
 	$(STAGE) --name grade --dir $(GRADE_DIR) --in flow/grade/grade.py \
@@ -45,6 +45,41 @@ place-bank: global-bank
 	  -- $(BANK_ENV) STAGE_IN=$(BANK_BUILD)/global STAGE_OUT=$(BANK_BUILD)/place \
 	  $(PNR_RUN) flow/bank/place.tcl
 
+# setup at the aged slow corner and hold at the fresh fast one, in one session
+BANK_CORNERS = SS_aged:$(GRADE_DIR)/SS_aged:SS FF:$(KIT_DIR)/lib/NLDM:FF
+
+cts-bank: place-bank
+	$(STAGE) --name cts --dir $(BANK_BUILD)/cts \
+	  --in $(BANK_BUILD)/place/place.odb $(BANK_SDC) flow/bank/cts.tcl $(BANK_TCL) \
+	  --out $(BANK_BUILD)/cts/cts.odb $(BANK_BUILD)/cts/cts.def $(BANK_BUILD)/cts/cts.v \
+	  -- $(BANK_ENV) TIMING_CORNERS="$(BANK_CORNERS)" STAGE_IN=$(BANK_BUILD)/place STAGE_OUT=$(BANK_BUILD)/cts \
+	  $(PNR_RUN) flow/bank/cts.tcl
+
+route-bank: cts-bank
+	$(STAGE) --name route --dir $(BANK_BUILD)/route \
+	  --in $(BANK_BUILD)/cts/cts.odb $(BANK_SDC) flow/bank/route.tcl $(BANK_TCL) \
+	  --out $(BANK_BUILD)/route/route.odb $(BANK_BUILD)/route/route.def $(BANK_BUILD)/route/route.v \
+	  -- $(BANK_ENV) TIMING_CORNERS="$(BANK_CORNERS)" STAGE_IN=$(BANK_BUILD)/cts STAGE_OUT=$(BANK_BUILD)/route \
+	  $(PNR_RUN) flow/bank/route.tcl
+
+eco-bank: route-bank
+	$(STAGE) --name eco --dir $(BANK_BUILD)/final \
+	  --in $(BANK_BUILD)/route/route.odb $(BANK_SDC) flow/bank/eco.tcl $(BANK_TCL) \
+	  --out $(BANK_BUILD)/final/tsf_bank.odb $(BANK_BUILD)/final/tsf_bank.def $(BANK_BUILD)/final/tsf_bank.v \
+	  -- $(BANK_ENV) TIMING_CORNERS="$(BANK_CORNERS)" STAGE_IN=$(BANK_BUILD)/route STAGE_OUT=$(BANK_BUILD)/final \
+	  $(PNR_RUN) flow/bank/eco.tcl
+
+BANK_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds-bank: eco-bank
+	$(STAGE) --name gds --dir $(BANK_BUILD)/final \
+	  --in $(BANK_BUILD)/final/tsf_bank.def flow/common/gds.py \
+	  --out $(BANK_BUILD)/final/tsf_bank.gds \
+	  -- $(KLAYOUT_PYTHON) flow/common/gds.py --def $(BANK_BUILD)/final/tsf_bank.def \
+	  --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(KIT_LEF)/asap7_tech_1x_201209.lef $(BANK_LEFS) \
+	  --gds $(BANK_GDS) --black-boxes fakeram_256x64 fakeram7_256x32 --top tsf_bank --out $(BANK_BUILD)/final/tsf_bank.gds
+
 equiv-bank: global-bank
 	$(STAGE) --name equiv --dir $(BANK_BUILD)/equiv \
 	  --in $(BANK_BUILD)/global/global.v $(BANK_RTL) tools/equiv_bank.py \
@@ -69,7 +104,9 @@ images-bank: place-bank
 
 # Timing views are written one corner a session, from constraints without the
 # boundary's driving cells, which the top would otherwise count twice.
-VIEWS_FROM ?= place
+VIEWS_FROM ?= eco
+VIEWS_DB_place := $(BANK_BUILD)/place/place.odb
+VIEWS_DB_eco := $(BANK_BUILD)/final/tsf_bank.odb
 VIEW_CORNERS := SS:$(KIT_DIR)/lib/NLDM:SS SS_aged:$(GRADE_DIR)/SS_aged:SS TT:$(KIT_DIR)/lib/NLDM:TT \
   FF:$(KIT_DIR)/lib/NLDM:FF FF_aged:$(GRADE_DIR)/FF_aged:FF
 
@@ -79,10 +116,10 @@ views-bank: $(VIEWS_FROM)-bank
 	lef=1; for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; rest=$${entry#*:}; libs=$${rest%:*}; kit_corner=$${rest##*:}; \
 	  $(STAGE) --name views_$$corner --dir $(BANK_BUILD)/views \
-	    --in $(BANK_BUILD)/$(VIEWS_FROM)/$(VIEWS_FROM).odb $(BANK_BUILD)/views/tsf_bank_views.sdc flow/bank/views.tcl $(BANK_TCL) \
+	    --in $(VIEWS_DB_$(VIEWS_FROM)) $(BANK_BUILD)/views/tsf_bank_views.sdc flow/bank/views.tcl $(BANK_TCL) \
 	    --out $(BANK_BUILD)/views/tsf_bank_$$corner.lib \
 	    -- env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$$libs CORNER_KIT=$$kit_corner VIEW_CORNER=$$corner VIEW_LEF=$$lef \
-	    VIEW_DB=$(BANK_BUILD)/$(VIEWS_FROM)/$(VIEWS_FROM).odb VIEW_SDC=$(BANK_BUILD)/views/tsf_bank_views.sdc \
+	    VIEW_DB=$(VIEWS_DB_$(VIEWS_FROM)) VIEW_SDC=$(BANK_BUILD)/views/tsf_bank_views.sdc \
 	    STAGE_OUT=$(BANK_BUILD)/views $(PNR_RUN) flow/bank/views.tcl || exit 1; \
 	  lef=0; \
 	done

@@ -81,7 +81,7 @@ set top_y [snap [expr {$core_y + $core_height - $tag_height - $core_y}] 0.048]
 set top_y [expr {$core_y + $top_y}]
 set way 0
 foreach x $column_x orient $column_orient {
-  foreach y [list $top_y [expr {$top_y - $tag_height}]] {
+  foreach y [list $top_y [expr {$top_y - $tag_height - $macro_stack_gap}]] {
     place_macro -macro_name [lindex $tags $way] -location [list [snap $x 0.001] [snap $y 0.048]] -orientation $orient
     incr way
   }

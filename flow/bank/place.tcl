@@ -11,8 +11,9 @@ read_bank_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# repair and legal placement
+# port buffers, repair and legal placement
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 repair_timing -setup
@@ -20,6 +21,7 @@ detailed_placement
 check_placement -verbose
 check_macros
 check_supplies
+check_slvt_share $slvt_limit
 
 report_worst_slack -max
 report_tns

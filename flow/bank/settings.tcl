@@ -9,6 +9,8 @@ set tag_ways 8
 set core_rows 489
 set macro_halo_x 2.16
 set macro_halo_y 1.08
+# a wire to a tag macro's lowest pin needs M4 spacing from the macro below
+set macro_stack_gap 0.96
 set pin_layer M5
 set clock_pin_layer M5
 
@@ -23,10 +25,27 @@ set tap_distance 25
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
 
+# cells
+set slvt_limit 25
+
 # scan
 set scan_chains 8
 set scan_chain_limit 1000
 
+# clock tree: trunk on M5 and M6, leaves below
+set trunk_layers M5-M6
+set clock_max_skew 40
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 5
+
 # routing
 set signal_layers M2-M6
-set clock_layers M2-M6
+set clock_layers M5-M6
+set layer_adjustment 0.25
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

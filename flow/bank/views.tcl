@@ -6,9 +6,25 @@ set corner $::env(VIEW_CORNER)
 
 read_bank_liberty
 read_db $::env(VIEW_DB)
+
+# a routed database has its tree: ports then count from its mean arrival
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set ::clock_tree_built $routed
 read_sdc $::env(VIEW_SDC)
 read_bank_parasitics
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name tsf_bank_$corner -cell_name tsf_bank $out/tsf_bank_$corner.lib
 if {$::env(VIEW_LEF) eq "1"} {

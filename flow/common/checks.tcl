@@ -119,3 +119,24 @@ proc check_supplies {args} {
   }
   puts "check: every supply pin is connected and the grid is whole"
 }
+
+# SLVT cells, taps and fill aside, stay within their share of the cells.
+proc check_slvt_share {limit} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {100.0 * $slvt / max($cells, 1)}]
+  puts "check: $slvt SLVT cells of $cells, [format %.1f $share]%"
+  if {$share > $limit} {
+    error "SLVT cells are [format %.1f $share]% of the cells, over $limit%"
+  }
+}
