@@ -18,3 +18,6 @@ EQUIV_BANK = $(PYTHON) tools/equiv_bank.py --kit $(KIT_DIR) --threads $(TOOL_THR
 
 # layout pictures
 IMAGE_RUN = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit -gui
+
+# KLayout's Python, for the GDS merge
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
