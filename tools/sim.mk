@@ -7,13 +7,14 @@ SIM_PERIOD := +period_ns=1.111
 
 BENCH_FILES := tb/tsf_tb_util.sv tb/tsf_ref_model.sv tb/tsf_caches.sv tb/tsf_scoreboard.sv \
   tb/tsf_mesh.sv tb/tsf_hn_driver.sv tb/tsf_ahb_master.sv tb/tsf_tb.sv
+KIT_CELL_MODELS := tb/tsf_kit_cells.sv
 MACRO_MODELS := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_256x32.sv \
   tb/macros/fakeram7_128x64.sv tb/macros/fakeram7_64x256.sv
 
 # the design's own list where it is written, else the RTL folders with the package first
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/torrent_sf.json"))["files"]))' 2>/dev/null || \
   echo rtl/common/tsf_pkg.sv $(filter-out rtl/common/tsf_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/bank/*.sv rtl/top/*.sv))
-DUT_FILES ?= $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(RTL_FILES))
+DUT_FILES ?= $(KIT_CELL_MODELS) $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(RTL_FILES))
 
 SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall link_reset core_reset \
   fabric_reset reset_random ahb_limits
