@@ -26,6 +26,8 @@ CLOCK_PIN_TOLERANCE_UM = 2.0
 TAG_MACRO = "fakeram_256x64"
 AGE_MACRO = "fakeram7_256x32"
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+TRUNK_LAYERS = ("M5", "M6")
+TRUNK_SHARE = 0.90
 UPRIGHT = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 
 
@@ -70,6 +72,25 @@ def read_lef_sizes(kit):
     return sizes
 
 
+def wire_lengths(statement, dbu):
+    """Length of a net's routed wire on each layer, in um."""
+    lengths = {}
+    routed = statement.split("+ ROUTED", 1)
+    if len(routed) < 2:
+        return lengths
+    for chunk in re.split(r"\bNEW\b", routed[1].split("+ USE")[0]):
+        words = chunk.split()
+        if not words or "RECT" in words or "VIRTUAL" in words:
+            continue
+        points = []
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+-?\d+)?\s*\)", chunk):
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+        length = sum(abs(b[0] - a[0]) + abs(b[1] - a[1]) for a, b in zip(points, points[1:]))
+        lengths[words[0]] = lengths.get(words[0], 0.0) + length / dbu
+    return lengths
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -89,6 +110,7 @@ class Def:
                                  text, re.M):
             x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
             self.rows.append((x / self.dbu, y / self.dbu, (x + count_x * step_x) / self.dbu))
+        self.clock_wires = {}
         self.components = self._components(self._section(text, "COMPONENTS"))
         self.pins = self._pins(self._section(text, "PINS"))
         self.nets = self._nets(self._section(text, "NETS"))
@@ -139,6 +161,8 @@ class Def:
             connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
             layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement))
             nets[name] = (connections, layers)
+            if "USE CLOCK" in statement:
+                self.clock_wires[name] = wire_lengths(statement, self.dbu)
         return nets
 
 
@@ -302,7 +326,7 @@ def check_chains(design, settings, faults):
                     found.append(("PIN", pin))
                 elif pin == "SI" and inst in flops:
                     found.append((inst, pin))
-                elif pin == "A" and design.components[inst][0].startswith(("BUF", "HB", "INV")):
+                elif pin == "A" and design.components[inst][0].startswith(("BUF", "HB", "INV", "CKINV")):
                     pending.append(by_pin.get((inst, "Y")))
         return found
 
@@ -363,11 +387,35 @@ def check_layers(design, settings, faults):
           f"signal wires on {', '.join(sorted(wired)) or 'none yet'}")
 
 
+def check_clock_trunk(design, faults):
+    """Non-leaf clock wire, which reaches no register or macro clock pin, on the trunk layers."""
+    sinks = 0
+    trunk = 0.0
+    total = 0.0
+    for net, lengths in design.clock_wires.items():
+        connections = design.nets[net][0]
+        leaf = any(inst != "PIN" and (design.components[inst][0].startswith(("SDFH", "DFF"))
+                                      or design.components[inst][0] in (TAG_MACRO, AGE_MACRO))
+                   and pin.upper() == "CLK" for inst, pin in connections)
+        if leaf:
+            sinks += 1
+            continue
+        total += sum(lengths.values())
+        trunk += sum(length for layer, length in lengths.items() if layer in TRUNK_LAYERS)
+    if total == 0:
+        raise CheckError(f"{design.path}: no routed clock trunk")
+    share = trunk / total
+    print(f"clock: {total:.0f} um of trunk wire, {100 * share:.1f}% on {' and '.join(TRUNK_LAYERS)}; {sinks} leaf nets")
+    if share < TRUNK_SHARE:
+        faults.append(f"only {100 * share:.1f}% of the non-leaf clock wire is on {' and '.join(TRUNK_LAYERS)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of a placed or later stage")
+    parser.add_argument("--routed", help="DEF of a routed stage, for the clock trunk and wire layers")
     parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     arguments = parser.parse_args()
 
@@ -383,6 +431,10 @@ def main():
         check_pins(placed, boxes, settings, faults)
         check_chains(placed, settings, faults)
         check_layers(placed, settings, faults)
+        if arguments.routed:
+            routed = Def(arguments.routed)
+            check_layers(routed, settings, faults)
+            check_clock_trunk(routed, faults)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2

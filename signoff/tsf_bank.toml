@@ -53,6 +53,11 @@ output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+[[allow]]
+what = "unread_input"
+names = ["lk_addr[6]", "lk_addr[7]", "rcl_addr[6]", "rcl_addr[7]"]
+reason = "bits 7:6 of a line address follow from the bank number and bits 12:11, so the bank does not read them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

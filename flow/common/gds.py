@@ -1,7 +1,7 @@
 """Stream a routed DEF to GDS, with the kit's cell layouts merged in.
 
 Run by KLayout's Python. The cells are kept as instances of the kit's own
-layouts; macros without a layout stay empty cells of their name.
+layouts.
 """
 
 import argparse
@@ -40,6 +40,13 @@ def main():
 
     for path in arguments.gds:
         layout.read(path)
+
+    # A macro without a layout stays an empty cell, so that sign-off takes it as
+    # a black box drawn by its LEF pins, not as a layout of the DEF reader's pins.
+    for name in arguments.black_boxes:
+        cell = layout.cell(name)
+        if cell is not None:
+            cell.clear()
 
     children = [layout.cell(index) for index in top.each_child_cell()]
     empty = sorted(cell.name for cell in children if cell.is_empty() or cell.is_ghost_cell())
