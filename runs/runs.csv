@@ -2,6 +2,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 bank_pool_size,place,0.079,0.000,,,,9653,23439,POOL_ENTRIES 32; placed timing at SS_aged on estimated wires; ideal clock
 bank_macro_stack_before,route,,,,,4,,,tag macros abutted in each column; M4 spacing at the upper macro's lowest pin
 bank_macro_stack_after,route,0.024,0.000,0.008,0,0,,26774,columns 0.96 um apart; slacks on global-route estimates
-bank_route_signoff,route,0.034,0.000,0.006,0,0,9981,26809,sign-off slack and hold over all corners on the routed DEF before the ECO round; port buffers missing on 2 ports
 bank_drc_black_box_before,final,,,,,72,,,sign-off DRC: SRAM cells streamed with pin shapes and taken as drawn
 bank_drc_black_box_after,final,0.050,0.000,0.007,0,0,9940,25097,SRAM cells empty in the GDS; sign-off DRC passes on 37 of 182 windows; slacks from the flow's own extraction
+bank_signoff_route,route,0.034,0.000,0.006,0,0,9981,26809,sign-off on the routed DEF; electrical failed on 2 ports without buffers
+bank_signoff_eco,final,0.060,0.000,0.006,0,0,9906,25812,sign-off on the DEF after the ECO round; 17 checks passed; IR 0.22%

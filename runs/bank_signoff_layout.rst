@@ -1,0 +1,53 @@
+Bank: sign-off of the routed layout
+===================================
+
+The bank was taken from synthesis to GDS with the clock tree, routing and
+one ECO round on extracted wires, and its layout, timing and logic checks
+were run by sign-off, group by group (``--only``), on the routed DEF and
+then on the DEF after the ECO round.
+
+The first run on the routed DEF failed one item::
+
+    FAIL  electrical   20 of 21 items passed
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: cfg_high_water[1], cfg_sweep_enable
+
+The placement stage had no port buffers, and two inputs drove logic
+directly. The stage now runs ``buffer_ports`` before its repair, and the
+item passes. Every other check of the run passed, with setup slack of
+33.7 ps at ``SS_aged`` and hold slack of 6.4 ps at FF.
+
+On the DEF after the ECO round, 17 checks passed: placement, macros, grid,
+routing, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, corners, size, structure, equiv, rtl and crossings::
+
+    figures: synth_cells=15699 die_area_um2=17239 core_area_um2=16676 cell_area_um2=3937.3
+             setup_slack_ns=0.060031 hold_slack_ns=0.006353
+
+DRC and LVS passed on the GDS of the same flow (DRC on 37 of the die's 182
+windows), and power and IR on a run of the workload: 42.0 mW, of which
+36.6 mW is the SRAMs' own, and 0.22% static drop, against the bank's 0.6%.
+The power and IR run used a copy of the bench settings that names the bank
+instance ``dut.g_bank[0].u_bank``, as the top's RTL names it; the committed
+settings name ``dut.u_bank0``, the instance name that the specification
+fixes, and cannot run those two checks until the two agree.
+
+=====================  ===========  ============
+figure                 routed       after ECO
+=====================  ===========  ============
+setup slack (ps)       33.7         60.0
+hold slack (ps)        6.4          6.4
+clock latency (ps)     315          302
+clock skew (ps)        39.6         36.7
+port register skew     22.8         19.3
+(ps)
+placed cells           26,809       25,812
+cell area (um²)        4,012        3,937
+utilization            59.6%        59.8%
+router markers         0            0
+=====================  ===========  ============
+
+The two columns come from two runs of the flow on RTL that changed between
+them, so they do not isolate the ECO round's own gain. Figures on paths
+through the SRAMs rest on their typical-only views and are estimates. Not
+run here: bench, coverage, mutants and gate simulation (the bench's own
+checks), and a whole sign-off run.
