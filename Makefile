@@ -1,0 +1,51 @@
+# Torrent-SF build: models, bench, both levels to GDS, hand-off views and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD := build
+
+include tools/tools.mk
+-include mk/model.mk
+-include tools/sim.mk
+-include flow/bank/bank.mk
+-include flow/top/top.mk
+-include scripts/own_checks.mk
+
+SIGNOFF := signoff
+CI_OUT := $(BUILD)/ci
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: help lock ci ci-function ci-function-bank ci-function-top ci-early-top signoff signoff-bank signoff-top views
+
+help:
+	@echo "make ci        checks of every landing: bench and mutants, bank flow to placement, equivalence, early sign-off, floorplan checks"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make sim       every bench run in the simulator"
+	@echo "make signoff   both levels from a clean checkout to GDS, then the sign-off runs and the own checks"
+	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+
+lock:
+	$(SIGNOFF) lock
+
+# every landing
+ci: ci-function-bank ci-function-top ci-bank ci-early-top
+
+ci-function: ci-function-bank ci-function-top
+
+ci-function-bank: grade
+	$(SIGNOFF) run signoff/tsf_bank.toml --only $(CI_CHECKS) --out $(CI_OUT)/bank_function
+
+ci-function-top: grade
+	$(SIGNOFF) run signoff/torrent_sf.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function
+
+ci-early-top: synth-top
+	$(SIGNOFF) run signoff/torrent_sf.toml --early $(TOP_BUILD)/synth/torrent_sf.v --out $(CI_OUT)/top_early
+
+# outside CI: every level to GDS, then sign-off
+signoff: signoff-bank signoff-top own-checks
+
+signoff-bank: gds-bank views-bank
+	$(SIGNOFF) run signoff/tsf_bank.toml
+
+signoff-top: gds-top
+	$(SIGNOFF) run signoff/torrent_sf.toml
