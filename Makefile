@@ -27,8 +27,18 @@ help:
 lock:
 	$(SIGNOFF) lock
 
-# every landing
-ci: ci-function-bank ci-function-top ci-bank ci-early-top
+# every landing: each piece runs and is counted, and any failure fails the whole
+CI_PIECES := ci-function-bank ci-function-top ci-bank ci-early-top
+
+ci:
+	@passed=0; failed=0; \
+	for piece in $(CI_PIECES); do \
+	  echo "=== make $$piece"; \
+	  if $(MAKE) --no-print-directory $$piece; then passed=$$((passed + 1)); \
+	  else echo "=== make $$piece failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 ci-function: ci-function-bank ci-function-top
 
