@@ -11,6 +11,7 @@ read_strict_sdc $::env(SDC_FUNC)
 read_bank_parasitics
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # timing on extracted wires, as sign-off reads it

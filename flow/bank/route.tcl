@@ -12,6 +12,7 @@ read_bank_parasitics
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 

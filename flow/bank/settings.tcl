@@ -37,7 +37,9 @@ set trunk_layers M5-M6
 set clock_max_skew 40
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-set hold_margin 5
+set hold_margin 10
+# the kit's delay cells, barred with the other small cells, serve hold repair
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set signal_layers M2-M6
