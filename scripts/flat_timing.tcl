@@ -1,0 +1,197 @@
+proc input {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flat timing: $name is not set"
+  }
+  return $::env($name)
+}
+
+proc input_file {name} {
+  set path [input $name]
+  if {![file readable $path]} {
+    error "flat timing: $name names $path, which cannot be read"
+  }
+  return $path
+}
+
+set mode [input FLAT_MODE]
+set corner [input FLAT_CORNER]
+set out [input FLAT_OUT]
+file mkdir $out
+file delete -force $out/${mode}_$corner.txt $out/${mode}_$corner.latency
+
+# libraries: the kit's groups at their release dates, for every threshold flavour
+set lib_dir [input FLAT_LIB_DIR]
+set kit_corner [input FLAT_KIT_CORNER]
+foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+  foreach flavour {RVT LVT SLVT} {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_${date}.lib*]
+    if {[llength $found] != 1} {
+      error "flat timing: expected one $group $flavour $kit_corner library in $lib_dir, found [llength $found]"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+set sram_dir [input FLAT_SRAM_DIR]
+foreach sram {fakeram_256x64 fakeram7_256x32 fakeram7_128x64 fakeram7_64x256} {
+  if {![file readable $sram_dir/$sram.lib]} {
+    error "flat timing: no $sram.lib in $sram_dir"
+  }
+  read_liberty $sram_dir/$sram.lib
+}
+
+# netlists
+read_verilog [input_file FLAT_BANK_NETLIST]
+set flat [expr {[info exists ::env(FLAT_TOP_NETLIST)] && $::env(FLAT_TOP_NETLIST) ne ""}]
+if {$flat} {
+  read_verilog [input_file FLAT_TOP_NETLIST]
+  link_design torrent_sf
+  set banks [lmap cell [get_cells -filter "ref_name == tsf_bank" *] { get_full_name $cell }]
+  if {[llength $banks] != [input FLAT_BANK_COUNT]} {
+    error "flat timing: [llength $banks] instances of tsf_bank in the top, [input FLAT_BANK_COUNT] expected"
+  }
+} else {
+  link_design tsf_bank
+  set banks {}
+}
+
+# parasitics, every net annotated
+set bank_spef [input_file FLAT_BANK_SPEF]
+foreach bank $banks {
+  read_spef -path $bank $bank_spef
+}
+if {$flat} {
+  read_spef [input_file FLAT_TOP_SPEF]
+} else {
+  read_spef $bank_spef
+}
+# A driver with no load (an unused adder output, an unread port) has no
+# parasitics in the extraction, so only loaded drivers must be annotated.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  puts $annotation
+  error "flat timing: no parasitic annotation report"
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend unannotated $name
+  }
+}
+# Parasitics estimated from placement leave out some short nets. Such a run
+# is marked as an estimate and never stands for the final figure.
+set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE) eq "1"}]
+if {[llength $unannotated] && !$estimate} {
+  error "flat timing: [llength $unannotated] loaded drivers have no parasitics, such as [lrange $unannotated 0 4]"
+}
+
+# constraints of the mode, with the clock tree built
+set ::clock_tree_built 1
+read_sdc [input_file FLAT_SDC]
+set_propagated_clock [all_clocks]
+
+# The top's constraints derate only the SRAMs that the top holds. Every SRAM
+# view is typical only, so the bank's tag macros take the same 10% here, as
+# they do in the bank's own constraints.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -no_clock}
+if {[regexp {\S} $unconstrained]} {
+  puts $unconstrained
+  error "flat timing: unclocked or unconstrained points"
+}
+
+# worst slack over every path, and over paths through a bank's pins
+proc worst {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set setup [worst [find_timing_paths -path_delay max -group_path_count 1]]
+set hold [worst [find_timing_paths -path_delay min -group_path_count 1]]
+set cross_setup ""
+set cross_hold ""
+if {$flat} {
+  set boundary {}
+  foreach bank $banks {
+    foreach pin [get_pins $bank/*] {
+      if {[get_property $pin direction] ne "internal" && [get_full_name $pin] ne "$bank/clk"} {
+        lappend boundary $pin
+      }
+    }
+  }
+  set cross_setup [worst [find_timing_paths -path_delay max -through $boundary -group_path_count 1]]
+  set cross_hold [worst [find_timing_paths -path_delay min -through $boundary -group_path_count 1]]
+}
+if {$setup eq "" || $hold eq "" || ($flat && ($cross_setup eq "" || $cross_hold eq ""))} {
+  error "flat timing: no timed path found"
+}
+
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/${mode}_${corner}_hold.rpt
+
+# clock latency at every standard-cell register, for the clock report
+if {$mode eq "func"} {
+  set table [open $out/${mode}_$corner.latency w]
+  puts $table "clock\tregister\tearly_ps\tlate_ps"
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      puts $table "[get_name $clock]\t[get_full_name $pin]\t$early\t$late"
+    }
+  }
+  close $table
+}
+
+proc figure {slack} {
+  if {$slack eq ""} {
+    return "-"
+  }
+  format %.1f $slack
+}
+
+set line "flat $mode $corner: setup [figure $setup] ps, hold [figure $hold] ps"
+if {$flat} {
+  append line ", across the bank boundary setup [figure $cross_setup] ps, hold [figure $cross_hold] ps"
+} else {
+  append line " (bank alone)"
+}
+set missed 0
+foreach slack [list $setup $hold $cross_setup $cross_hold] {
+  if {$slack ne "" && $slack < 0} {
+    set missed 1
+  }
+}
+if {$estimate} {
+  append line ", ESTIMATE with [llength $unannotated] loaded drivers unannotated"
+}
+if {$missed} {
+  append line ", FAIL"
+}
+# The summary is written before a miss exits 1, so that make can tell a miss
+# from a session that could not run.
+set summary [open $out/${mode}_$corner.txt w]
+puts $summary $line
+close $summary
+puts $line
+exit $missed

@@ -1,0 +1,100 @@
+# targets of the specification that the sign-off command does not measure
+
+OWN_BUILD := $(BUILD)/own
+OWN_THREADS ?= 4
+OWN_STA ?= sta
+OWN_VERILATOR ?= verilator
+OWN_GRADE_DIR ?= $(BUILD)/grade
+OWN_KIT_LIB = $(KIT_DIR)/lib/NLDM
+
+OWN_SLVT_PCT := 25
+OWN_SKEW_PS := 100
+OWN_INSERTION_PS := 600
+OWN_TRUNK_PCT := 90
+
+# newest sign-off run of each level that holds a final netlist
+own_latest = $(patsubst %/layout/final.v,%,$(firstword $(shell ls -t $(1) 2>/dev/null)))
+OWN_BANK_RUN ?= $(or $(call own_latest,$(BUILD)/signoff/tsf_bank/layout/final.v $(BUILD)/bank/so_*/layout/final.v),$(BUILD)/signoff/tsf_bank)
+OWN_TOP_RUN ?= $(or $(call own_latest,$(BUILD)/signoff/torrent_sf/layout/final.v $(BUILD)/top/so_*/layout/final.v),$(BUILD)/signoff/torrent_sf)
+OWN_BANK_NETLIST ?= $(OWN_BANK_RUN)/layout/final.v
+OWN_TOP_NETLIST ?= $(OWN_TOP_RUN)/layout/final.v
+OWN_BANK_SPEF_DIR ?= $(OWN_BANK_RUN)/parasitics
+OWN_TOP_SPEF_DIR ?= $(OWN_TOP_RUN)/parasitics
+
+# routed DEF of each level, as its sign-off configuration names it
+own_def = $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(1)", "rb"))["files"]["def"])')
+OWN_BANK_DEF ?= $(call own_def,signoff/tsf_bank.toml)
+OWN_TOP_DEF ?= $(call own_def,signoff/torrent_sf.toml)
+
+# fails a recipe at once on an input that is not there
+own_need = for file in $(1); do [ -s "$$file" ] || { echo "own checks: $$file is missing"; exit 2; }; done
+
+OWN_MODES := func shift
+OWN_CORNERS := SS SS_aged TT FF FF_aged
+OWN_SDC_func := constraints/torrent_sf.sdc
+OWN_SDC_shift := constraints/torrent_sf_shift.sdc
+
+# corner: Liberty folder, the kit's corner name, SRAM view folder
+OWN_LIBS_SS = $(OWN_KIT_LIB) SS $(OWN_KIT_LIB)
+OWN_LIBS_TT = $(OWN_KIT_LIB) TT $(OWN_KIT_LIB)
+OWN_LIBS_FF = $(OWN_KIT_LIB) FF $(OWN_KIT_LIB)
+OWN_LIBS_SS_aged = $(OWN_GRADE_DIR)/SS_aged SS $(OWN_GRADE_DIR)/SS_aged
+OWN_LIBS_FF_aged = $(OWN_GRADE_DIR)/FF_aged FF $(OWN_GRADE_DIR)/FF_aged
+
+# a flat session is set to 1 only for a top with parasitics estimated from placement
+OWN_FLAT_ESTIMATE ?= 0
+OWN_FLAT := $(OWN_BUILD)/flat
+OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/$(mode)_$(corner).txt))
+
+.PHONY: own-checks own-flat own-clock own-trunk own-vt own-scan
+
+own-checks: own-flat own-clock own-trunk own-vt own-scan
+
+# One session a mode and corner. A session that ends without its summary line
+# could not run; one that wrote it and exited 1 has negative slack, which
+# own-flat reports once every session is in.
+$(OWN_FLAT)/%.txt: scripts/flat_timing.tcl $(OWN_SDC_func) $(OWN_SDC_shift) $(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST)
+	@$(call own_need,$(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST))
+	@mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	libs="$(OWN_LIBS_$(patsubst $(firstword $(subst _, ,$*))_%,%,$*))"; set -- $$libs; \
+	[ $$# -eq 3 ] || { echo "own checks: no libraries for corner $$corner"; exit 2; }; \
+	mkdir -p $(OWN_FLAT); \
+	env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(OWN_FLAT) FLAT_SDC=$(OWN_SDC_$(firstword $(subst _, ,$*))) \
+	  FLAT_LIB_DIR=$$1 FLAT_KIT_CORNER=$$2 FLAT_SRAM_DIR=$$3 FLAT_BANK_COUNT=4 FLAT_ESTIMATE=$(OWN_FLAT_ESTIMATE) \
+	  FLAT_BANK_NETLIST=$(OWN_BANK_NETLIST) FLAT_BANK_SPEF=$(OWN_BANK_SPEF_DIR)/$$corner.spef \
+	  FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF_DIR)/$$corner.spef \
+	  $(OWN_STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_FLAT)/$*.log 2>&1; \
+	[ -s $@ ] || { tail -5 $(OWN_FLAT)/$*.log; echo "own checks: flat session $* did not finish"; exit 2; }
+
+own-flat: $(OWN_FLAT_RUNS)
+	@echo "flat timing of $(OWN_TOP_NETLIST) with $(OWN_BANK_NETLIST)"
+	@cat $(OWN_FLAT_RUNS)
+	@! grep -q FAIL $(OWN_FLAT_RUNS)
+
+own-clock: $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).txt)
+	$(PYTHON) scripts/clock_report.py latency --skew $(OWN_SKEW_PS) --insertion $(OWN_INSERTION_PS) \
+	  $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).latency)
+
+# The bank's floorplan check already measures its trunk on M5 and M6, so the
+# bank is judged there and only the top is measured here.
+own-trunk:
+	@$(call own_need,$(OWN_BANK_DEF) $(OWN_TOP_DEF))
+	$(PYTHON) scripts/check_floorplan.py --settings flow/bank/settings.tcl \
+	  --floorplan $(BANK_BUILD)/floorplan/floorplan.def --placed $(BANK_BUILD)/place/place.def --routed $(OWN_BANK_DEF)
+	$(PYTHON) scripts/clock_report.py trunk --level torrent_sf --def $(OWN_TOP_DEF) --layers M6 M7 --share $(OWN_TRUNK_PCT)
+
+own-vt:
+	@$(call own_need,$(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST))
+	$(PYTHON) scripts/vt_share.py --level tsf_bank --netlist $(OWN_BANK_NETLIST) --module tsf_bank --limit $(OWN_SLVT_PCT)
+	$(PYTHON) scripts/vt_share.py --level torrent_sf --netlist $(OWN_TOP_NETLIST) --module torrent_sf --limit $(OWN_SLVT_PCT)
+
+OWN_SCAN_MODELS := --kit-models $(KIT_DIR)/verilog/stdcell --verilator "$(OWN_VERILATOR)" --threads $(OWN_THREADS)
+
+own-scan:
+	@$(call own_need,$(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST))
+	$(PYTHON) scripts/scan_shift.py --top tsf_bank --netlist $(OWN_BANK_NETLIST) \
+	  --macro-models tb/macros/fakeram_256x64.sv tb/macros/fakeram7_256x32.sv \
+	  --clocks clk --hold rst_n=1 --out $(OWN_BUILD)/scan_bank $(OWN_SCAN_MODELS)
+	$(PYTHON) scripts/scan_shift.py --top torrent_sf --netlist $(OWN_TOP_NETLIST) $(OWN_BANK_NETLIST) \
+	  --macro-models tb/macros/fakeram_256x64.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_128x64.sv tb/macros/fakeram7_64x256.sv \
+	  --clocks clk hclk --hold rst_n=1 hresetn=1 --out $(OWN_BUILD)/scan_top $(OWN_SCAN_MODELS)
