@@ -1,0 +1,44 @@
+MODEL_DIR := $(BUILD)/model
+MODEL_SRC := model/murphi
+MODEL_THREADS := 2
+MODEL_SECONDS := 300
+
+# the message model runs in three configurations of its constants; the reset
+# run parks one lookup at a time to stay inside the time limit
+MODEL_MESSAGE_RUNS := messages_main messages_reset messages_stall
+messages_main_CONSTANTS :=
+messages_reset_CONSTANTS := RESETS=1 PARKS=1
+messages_stall_CONSTANTS := SLICE_STALLS=true
+
+.PHONY: model model-tools
+
+model: model-tools $(MODEL_DIR)/pipeline.pass $(foreach run,$(MODEL_MESSAGE_RUNS),$(MODEL_DIR)/$(run).pass)
+	@echo "model: every run passed"
+
+model-tools:
+	@command -v rumur >/dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	@command -v cc >/dev/null || { echo "model: no C compiler"; exit 1; }
+
+$(MODEL_DIR)/pipeline.m: $(MODEL_SRC)/tsf_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/messages_%.m: $(MODEL_SRC)/tsf_messages.m
+	@mkdir -p $(MODEL_DIR)
+	$(PYTHON) model/murphi/set_constants.py $< $@ $(messages_$*_CONSTANTS)
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+
+$(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+# a run passes only when the verifier says so within the time limit
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
+	@rm -f $@
+	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "model $*: over $(MODEL_SECONDS) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$*.log; then \
+	  echo "model $*: failed, see $(MODEL_DIR)/$*.log"; grep -m3 -i "failed\|error\|deadlock" $(MODEL_DIR)/$*.log; exit 1; fi; \
+	grep -m1 "states," $(MODEL_DIR)/$*.log | sed "s/^[[:space:]]*/model $*: /"
+	@touch $@
