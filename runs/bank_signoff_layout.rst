@@ -26,10 +26,10 @@ exceptions, corners, size, structure, equiv, rtl and crossings::
 DRC and LVS passed on the GDS of the same flow (DRC on 37 of the die's 182
 windows), and power and IR on a run of the workload: 42.0 mW, of which
 36.6 mW is the SRAMs' own, and 0.22% static drop, against the bank's 0.6%.
-The power and IR run used a copy of the bench settings that names the bank
-instance ``dut.g_bank[0].u_bank``, as the top's RTL names it; the committed
-settings name ``dut.u_bank0``, the instance name that the specification
-fixes, and cannot run those two checks until the two agree.
+The power and IR run used a copy of the bench settings that named the bank
+instance ``dut.g_bank[0].u_bank``, as the top's RTL named it at the time.
+The top's RTL has since taken the specification's ``u_bank0``, and the
+committed settings pass lock, design and bench with it.
 
 =====================  ===========  ============
 figure                 routed       after ECO

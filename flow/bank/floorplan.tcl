@@ -63,6 +63,10 @@ proc snap {value step} {
   expr {floor($value / $step + 1e-9) * $step}
 }
 
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
 # Columns from west to east: A faces east into strip 1, B faces west into it,
 # C faces east into strip 2 and D west into it. B and C stand back to back.
 set tag_master [[ord::get_db] findMaster $tag_macro]
@@ -77,18 +81,18 @@ set column_x [list \
 set column_orient {MY R0 MY R0}
 
 # M4 pins on track: macro origins step by the M4 pitch
-set top_y [snap [expr {$core_y + $core_height - $tag_height - $core_y}] 0.048]
-set top_y [expr {$core_y + $top_y}]
+set m4_pitch 0.048
+set top_y [snap [expr {$core_y + $core_height - $tag_height}] $m4_pitch]
 set way 0
 foreach x $column_x orient $column_orient {
   foreach y [list $top_y [expr {$top_y - $tag_height - $macro_stack_gap}]] {
-    place_macro -macro_name [lindex $tags $way] -location [list [snap $x 0.001] [snap $y 0.048]] -orientation $orient
+    place_macro -macro_name [lindex $tags $way] -location [list [snap $x 0.001] [snap $y $m4_pitch]] -orientation $orient
     incr way
   }
 }
 
 # the age macro at the far end, below column A, facing east into the band
-place_macro -macro_name [lindex $ages 0] -location [list $core_x $core_y] -orientation MY
+place_macro -macro_name [lindex $ages 0] -location [list $core_x [snap_up $core_y $m4_pitch]] -orientation MY
 puts "floorplan: strips [format %.3f $strip_width] um wide"
 
 # rows, taps and keep-outs round the macros
