@@ -41,15 +41,19 @@ def latency(arguments):
     for path in arguments.tables:
         corner = re.sub(r"^func_|\.latency$", "", os.path.basename(path))
         for clock, registers in sorted(read_latencies(path).items()):
-            earliest = min(registers, key=lambda register: register[2])
-            latest = max(registers, key=lambda register: register[2])
-            skew = latest[2] - earliest[2]
-            spread = latest[2] - min(register[1] for register in registers)
-            print(f"clock {corner} {clock}: {len(registers)} registers, insertion {latest[2]:.1f} ps "
+            # each register's latency is taken midway between its early and
+            # late arrival, as the sign-off command takes it for one level
+            middle = [(name, (early + late) / 2) for name, early, late in registers]
+            earliest = min(middle, key=lambda register: register[1])
+            latest = max(middle, key=lambda register: register[1])
+            insertion = latest[1]
+            skew = latest[1] - earliest[1]
+            spread = max(late for _, _, late in registers) - min(early for _, early, _ in registers)
+            print(f"clock {corner} {clock}: {len(registers)} registers, insertion {insertion:.1f} ps "
                   f"(limit {arguments.insertion:g}), skew {skew:.1f} ps (limit {arguments.skew:g}), "
-                  f"{spread:.1f} ps with on-chip variation; latest {latest[0]}, earliest {earliest[0]}")
-            if latest[2] > arguments.insertion:
-                print(f"FAIL clock {corner} {clock}: insertion delay {latest[2]:.1f} ps")
+                  f"{spread:.1f} ps from earliest early to latest late; latest {latest[0]}, earliest {earliest[0]}")
+            if insertion > arguments.insertion:
+                print(f"FAIL clock {corner} {clock}: insertion delay {insertion:.1f} ps")
                 faults += 1
             if skew > arguments.skew:
                 print(f"FAIL clock {corner} {clock}: skew {skew:.1f} ps")

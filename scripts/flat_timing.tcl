@@ -105,7 +105,13 @@ set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -no_clock}
+# In shift the case on scan_en leaves every functional data input without a
+# path, so only the functional mode is held to constrained endpoints.
+set checks {-no_clock}
+if {$mode eq "func"} {
+  lappend checks -unconstrained_endpoints
+}
+with_output_to_variable unconstrained {check_setup {*}$checks}
 if {[regexp {\S} $unconstrained]} {
   puts $unconstrained
   error "flat timing: unclocked or unconstrained points"
