@@ -200,3 +200,57 @@ Second review
        sets a sticky status bit and a counter, but the home-node interface
        has no error signal.
      - ``parity``
+
+Protocol model findings
+-----------------------
+
+The protocol models, run before the RTL was trusted, found four more cases.
+They were reviewed like the others and changed the design or its
+integration rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - M1
+     - Two fills into full sets of one bank, one cycle apart, both find the
+       last free pool entry free and move their victims into it. One
+       victim's holders are never invalidated.
+     - high
+     - The compare stage treats the entry claimed by the lookup in the
+       update stage as taken.
+     - pipeline model, ``same_set``, ``pool_races``
+   * - M2
+     - A line downgraded by SnpShared is granted for recall, and the
+       SnpInvalid reaches the owner first. The owner answers it with
+       modified data, for which the recall reserved no buffer line, and the
+       SnpShared's clean answer gives ``hn_cmp`` before the data is in the
+       slice.
+     - high
+     - No back-invalidation flit leaves while a demand probe that has
+       reached the top is unsent, and the mesh keeps the order of snoops to
+       one core.
+     - message model, ``pool_races``, ``dirty_stall``
+   * - M3
+     - After ``rst_n`` the array clear ends before the mesh has discarded an
+       old snoop. The snoop invalidates a line that a core took again after
+       the reset, and its modified data is discarded with the old traffic.
+     - high
+     - ``hn_req_ready`` stays low after ``rst_n`` until ``mesh_link_ack`` has
+       been seen low.
+     - message model (reset), ``core_reset``, ``link_reset``
+   * - M4
+     - A ReadShared downgrades a modified line, and its data waits in the
+       dirty recall buffer for the slice. A second read of the line hits the
+       tags with no probe, and the home node reads the slice before the
+       writeback.
+     - high
+     - The home node issues no read of a line while another read of it is in
+       progress (integration notes), so the second read follows the first's
+       ``hn_cmp``. The block cannot check it.
+     - message model

@@ -27,21 +27,33 @@ node writes the data of a core's WriteBack to the slice before it issues a
 later lookup of that line.
 
 The block cannot tell when the home node has granted a line to its
-requester. A snoop can therefore reach a core that has asked for the line and
-not yet received it. The core must then hold the snoop until the data
-arrives, apply it to the line it received, and answer. The protocol model
-relies on this rule.
+requester, so two rules outside the block keep the filter exact. Both are
+needed for the protocol model to pass:
 
-Two lookups of one line from one core with demand probes outstanding at the
-same time give ``hn_cmp`` with the same address and core, which the home
-node cannot tell apart. The home node must not issue them.
+* From the time the home node has answered a core's read until the data (or
+  the grant of a CleanUnique) arrives, the core holds any snoop of that line,
+  then applies it to the line it received and answers. Without this, a
+  back-invalidation that reaches the core first is answered clean and the
+  core keeps a line that the filter no longer tracks.
+* The home node does not issue a read lookup (ReadShared, ReadUnique,
+  CleanUnique) of a line while an earlier read of that line has not been
+  granted. A downgrade's modified data stays in the dirty recall buffer until
+  its writeback is accepted, while the line stays in the tags. Without this
+  rule a second read hits the line with no probe and the home node reads the
+  slice before the writeback. It also keeps two cores that wait for their
+  grants from holding each other's snoops.
+
+A CleanUnique whose response shows the requester's presence bit clear, or
+that misses, means that the core lost its copy. The home node must then
+supply the data, as for ReadUnique.
 
 Mesh
 ----
 
 The mesh must deliver the snoops to one core in the order the block sent
-them, and every core must answer every snoop once, holding the line or not.
-It must not send a response beat without a response credit.
+them, because a downgrade must reach a core before a later back-invalidation
+of the same line. Every core must answer every snoop once, holding the line
+or not. The mesh must not send a response beat without a response credit.
 
 Link handshake: the mesh lowers ``mesh_link_ack`` only when
 ``mesh_link_active`` falls, and only after it has discarded every snoop and
@@ -49,7 +61,9 @@ response of this block that is in flight and cleared its credit counts. It
 raises ``mesh_link_ack`` after ``mesh_link_active`` rises, then grants snoop
 credits. It may grant up to 63. An old response that survives a core reset
 would complete a new transaction with the same number, which the generation
-bit cannot prevent because it restarts with the tracker.
+bit cannot prevent because it restarts with the tracker. The block takes no
+lookup after a core reset until it has seen ``mesh_link_ack`` low, so a slow
+discard delays lookups.
 
 Cache slice
 -----------

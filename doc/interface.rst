@@ -339,7 +339,16 @@ Demand probes and a later lookup of the line
 A lookup of a line whose earlier lookup's demand probes are still out is
 applied to the presence that the earlier lookup left, and may probe the
 earlier requester before the home node has granted it the line. The
-integration notes give what the core must do then.
+integration notes give what the home node and the core must do then.
+
+Demand probe and back-invalidation of one line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A line downgraded by a SnpShared can be nominated and granted for recall
+before the SnpShared is sent. No SnpInvalid flit leaves while a demand probe
+that has reached the top is unsent, so the owner always receives the
+SnpShared first. The SnpShared then carries the dirty data, and the
+SnpInvalid is answered clean.
 
 Lookup of a line whose dirty recall is writing back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,7 +370,7 @@ high. The sequence is:
 2. The mesh discards every snoop and response of this block that is in
    flight, then lowers ``mesh_link_ack``.
 3. After the array clear, and once it has seen ``mesh_link_ack`` low, the
-   block raises ``mesh_link_active``.
+   block raises ``mesh_link_active`` and ``hn_req_ready`` may rise again.
 4. The mesh raises ``mesh_link_ack`` and then grants snoop credits.
 5. Having seen ``mesh_link_ack`` high, the block grants ``RSP_CREDITS`` = 8
    response credits, one pulse a cycle.

@@ -177,8 +177,15 @@ takes the way words and the age word from the update register where its set
 matches, else from the last written update where that matches, else from the
 SRAM read.
 
-The bank pipeline model (section Protocol models) checks these two rules
-cycle by cycle.
+Pool entries need the same care across sets. A lookup that takes a free pool
+entry (a fill into a full set, or a scanner read) claims it in the compare
+stage, and the claim reaches the pool only at the end of the update stage.
+The compare stage therefore treats the entry claimed by the lookup in the
+update stage as taken. Without this, two fills into full sets one cycle apart
+take the same entry and one victim is lost.
+
+The bank pipeline model (section Protocol models) checks these rules cycle by
+cycle.
 
 Victim pool
 -----------
@@ -303,6 +310,15 @@ request is made at demand priority and ignores the reserves. The scheduler
 asks the banks for grants in turn, one request outstanding a bank, and sends
 one SnpInvalid to each holder of a granted entry.
 
+A back-invalidation flit is sent only while no demand probe that has reached
+the top is waiting to be sent. A downgrade (SnpShared) leaves a line shared in
+the filter while its owner still holds it modified, and the line can then be
+granted for recall as shared. The owner must see the downgrade first, so that
+it answers the back-invalidation clean, and the mesh keeps the order of
+snoops to one core. The dirty-buffer line of a recall whose entry is unique
+is reserved when its flit is sent, above the buffer's demand reserve unless
+the bank is urgent.
+
 Recall tracker
 ~~~~~~~~~~~~~~
 
@@ -346,6 +362,12 @@ accepted. After reset the block raises ``mesh_link_active`` only once it has
 seen ``mesh_link_ack`` low. The mesh lowers ``mesh_link_ack`` only after it
 has discarded every snoop and response of the earlier link, so no response
 of a transaction from before a reset can complete one issued after it.
+
+After ``rst_n``, ``hn_req_ready`` stays low until the array clear is done and
+the block has seen ``mesh_link_ack`` low. A snoop of the earlier link that
+the mesh still holds would otherwise reach a core that has taken the line
+again after the reset, and its modified data would be discarded with the old
+link's traffic.
 
 AHB-Lite registers and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,7 +453,8 @@ Core reset alone
 
 A reset of ``clk`` alone discards every tracking state, so the filter
 restarts empty. ``hn_req_ready`` and ``mesh_link_active`` fall and stay low
-through the 256-cycle array clear. Lookups in flight are not answered, and
+through the 256-cycle array clear, and ``hn_req_ready`` stays low until the
+mesh has lowered ``mesh_link_ack``. Lookups in flight are not answered, and
 lines in the dirty recall buffer are lost (the integration notes give the
 flush that goes with this reset). The event counters clear. The
 configuration registers return to their reset values in both domains, so
@@ -572,16 +595,17 @@ Top port delays
 Port delays are external delays, counted from the mean clock arrival at the
 registers. Minimum delays are zero.
 
-======================================  ==============  ===============  ========
-ports                                   clock           share of period  delay
-======================================  ==============  ===============  ========
-``hn_*``, ``rst_n``                     ``clk``         40%              0.444 ns
-``mesh_*``                              ``clk``         50%              0.556 ns
-``cs_*``                                ``clk``         45%              0.500 ns
-``ahb_*``, ``hresetn``                  ``hclk``        45%              1.125 ns
-``scan_en``, ``scan_in``, ``scan_out``  ``clk`` (func)  10%              0.111 ns
-``scan_in``, ``scan_out``               shift clocks    40%              4.0 ns
-======================================  ==============  ===============  ========
+==================================  ============  ===============  ========
+ports                               clock         share of period  delay
+==================================  ============  ===============  ========
+``hn_*``, ``rst_n``                 ``clk``       40%              0.444 ns
+``mesh_*``                          ``clk``       50%              0.556 ns
+``cs_*``                            ``clk``       45%              0.500 ns
+``ahb_*``, ``hresetn``              ``hclk``      45%              1.125 ns
+``scan_en``, chains 0 to 37 (func)  ``clk``       10%              0.111 ns
+chain 38 (func)                     ``hclk``      10%              0.250 ns
+``scan_in``, ``scan_out`` (shift)   shift clocks  40%              4.0 ns
+==================================  ============  ===============  ========
 
 Every port has a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The scan
 ports have a small external share because they pass straight to the banks'
@@ -616,8 +640,11 @@ cells                           about 20,000 a bank, 14,000 at the top,
                                 94,000 placed in all
 ==============================  =========================================
 
-The IR budget splits the 2% per rail between the levels because their drops
-add. The macros dissipate 1.5 mW each (256x64, 256x32, 128x64) and 3 mW each
+The top's 300 ps of insertion covers its trunk from the west clock pin to the
+farthest bank clock pin, the northeast bank's at about (206, 175) um, some
+210 um of M6 and M7. The IR budget splits the 2% per rail between the levels
+because their drops add. At the slow corner's 0.63 V that is 3.8 mV in the
+bank and 8.8 mV at the top. The macros dissipate 1.5 mW each (256x64, 256x32, 128x64) and 3 mW each
 (64x256). Hold repair at the SRAM inputs can add about 3,000 buffers a bank,
 which the placed count includes. At least 90% of the non-leaf clock wire lies
 on the trunk layers.
@@ -625,10 +652,148 @@ on the trunk layers.
 Protocol models
 ---------------
 
-Two Murphi models check the protocol before its RTL is trusted: one of the
-messages between the banks, the top, the cores, the mesh and the cache slice,
-and one of the bank pipeline cycle by cycle. They are built and run by
-``make model``, outside CI.
+Two Murphi models check the protocol: one of the messages between the banks,
+the top, the cores, the mesh and the cache slice, and one of the bank
+pipeline cycle by cycle. ``make model`` builds and runs them outside CI, and
+fails when a run finds an error or runs past five minutes. Each model has
+constants that switch its design rules off one at a time, so that the fault
+each rule prevents can be shown, and every such counterexample is kept as a
+test case (``tests/cases/model_*.md``).
+
+Message model
+~~~~~~~~~~~~~
+
+The message model holds one bank with one set of one way, a pool of one
+entry, two park slots, two tracker entries, a dirty recall buffer of two
+lines with a demand reserve of one, two cores and two lines. Each line has a
+version number that a core's write raises. Its messages are the lookup of
+each opcode, the fill, the nomination, the grant request and answer, the
+cancel and swap, demand probes and back-invalidations, clean and dirty
+responses, the recall completion, the writeback acceptance, the demand
+completion and the home node's grant, and the core reset with the link
+handshake. A message that its receiver does not expect is an error: a
+response for a free entry, another generation or a core that is not a
+target, a completion that does not match its entry, a dirty response without
+a reserved line, and a grant without a request.
+
+===========  ==============================================================
+property     check
+===========  ==============================================================
+ownership    a core that holds a line unique is its only holder
+tracking     a core that holds a line has its presence bit in the tags or
+             the pool, or an outstanding snoop of that line
+data         a shared copy is the latest version, a core writes only the
+             latest version, and the home node never reads a stale line
+             from the slice
+order        no lookup is applied while an earlier lookup of its line is
+             parked
+progress     from every state every request, lookup and snoop can complete
+             (deadlock freedom), with the slice taking writebacks after any
+             delay
+stall        with the slice stalled for good, every snoop is answered and
+             every response taken, except a snoop that a core holds until
+             its grant
+===========  ==============================================================
+
+It runs in three configurations: ``main``, ``reset`` (one core-domain reset
+at any point, with old snoops and responses left in the mesh, and one park
+slot) and ``stall`` (the slice never takes a writeback).
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model has two sets of two ways and a pool of one entry. One rule
+firing is one ``clk`` edge, at which every register of the bank input,
+arbiter, SRAM access, read, compare and update stages and the write are
+loaded together. A way word is a small counter and the age word names the
+youngest way, so a lost or stale update changes the set. A reference copy of
+every set is updated in request order at the update stage. At every compare
+the bypassed view must equal the reference set, no pool entry may be claimed
+twice, and an idle pipeline's SRAM must equal the reference.
+
+Results
+~~~~~~~
+
+Every run passes on two threads (state counts and times as measured on the
+project's machine):
+
+==================  ==========  ========
+run                 states      time (s)
+==================  ==========  ========
+pipeline            4,969,431   119
+messages, main      4,187,392   141
+messages, reset     3,635,449   122
+messages, stall     4,187,392   89
+==================  ==========  ========
+
+With one design rule switched off, each model finds the fault below. The
+three new rules of the design and the two integration rules were written
+from these results.
+
+===================  =========================================  ==========================
+rule switched off    counterexample                             outcome
+===================  =========================================  ==========================
+same-set stall       a read of the set read in the previous     rule of the plan confirmed
+                     access misses the update being computed
+compare bypass       reads at distance 2 and 3 miss an update   rule of the plan confirmed
+                     registered or written after them
+pool claim           two fills into full sets one cycle apart   new rule (section Same-set
+                     take one pool entry                        stall and bypass)
+completion check     an Evict frees an issued entry, and the    rule of the plan confirmed
+                     old completion frees its next victim
+demand first         a back-invalidation reaches an owner       new rule (section Probe
+                     before its downgrade and finds modified    slot scheduler)
+                     data
+parked line order    a later lookup is applied ahead of a       rule of the plan confirmed
+                     parked lookup of its line
+ack low              an old response arrives after the link     rule of the plan confirmed
+                     is up again
+link before lookups  an old snoop invalidates a line taken      new rule (section Mesh
+                     again after a reset, and its data is lost  link)
+core holds snoop     a recall reaches a core before its grant,  integration rule, second
+                     and the core keeps an untracked line       review case 2 stays open
+home read order      a second read of a line hits while the     integration rule
+                     first read's downgrade data is still in
+                     the dirty buffer, and the home node reads
+                     the slice before the writeback
+===================  =========================================  ==========================
+
+Decisions
+~~~~~~~~~
+
+Writing the models forced these decisions, which the design follows:
+
+* A core whose read has been answered holds a snoop of that line until its
+  data arrives, then applies it, and the home node does not issue a read of a
+  line while another read of it is in progress. The block cannot enforce
+  either, because it has no input that marks a grant as done.
+* A CleanUnique whose copy is invalidated before its grant leaves the core
+  unique without data. The home node supplies the data when the response
+  shows the requester's presence bit clear.
+* A recall's dirty-buffer line is reserved when its flit is sent, because the
+  entry's state is known only at the grant.
+
+Limits
+~~~~~~
+
+The models were cut down to finish in under five minutes, and leave out the
+following:
+
+* In the message model a lookup is applied in one step (the pipeline model
+  covers its cycles), and there is one set of one way and a lookup queue of
+  one.
+* Snoop and response credits are not counted. The mesh holds one snoop a
+  core, so the order of two snoops to one core is assumed, not checked.
+* The home node takes a request in the step the core makes it, so a snoop
+  never meets a WriteBack that the home node has not yet taken.
+* The grant reaches the core in the step of the response or of ``hn_cmp``.
+  Its latency in a real home node is covered only by the core's hold rule.
+* The order window, the AHB registers, parity, the scanner's sweep and the
+  high-water mark are not modelled. The scheduler may ask for any nominated
+  entry.
+* The reset configuration parks one lookup at a time and resets once.
+* The pipeline model leaves out the replay of parked lookups, grants and
+  completions (a pool release is an input) and the outcome table.
 
 Verification plan
 -----------------
