@@ -319,15 +319,23 @@ snoops to one core. The dirty-buffer line of a recall whose entry is unique
 is reserved when its flit is sent, above the buffer's demand reserve unless
 the bank is urgent.
 
+Demand probes leave without waiting for their lookup's response to leave the
+order window. Only ``hn_cmp`` waits for that response. Otherwise a fill
+parked on a full pool would hold a later lookup's response in the window,
+that lookup's demand probe would wait for the response, and the urgent
+recall that the fill waits on would wait for the demand probe.
+
 Recall tracker
 ~~~~~~~~~~~~~~
 
 The tracker has 128 entries. A transaction number is the entry index (7 bits)
 under a generation bit that toggles each time the entry is freed. An entry is
-taken when a grant arrives or a lookup raises demand probes, and is freed on
-completion. A response is checked against the entry: one whose entry is free,
-whose generation differs, or whose core is not an outstanding target is
-dropped, its data discarded and its credit returned, and counted. When the
+set aside when the scheduler asks a bank for a grant (its number goes with
+``nom_req``) and released if nothing is granted, or taken when a lookup's
+demand probes start. It is freed on completion. A response is checked
+against the entry: one whose entry is free, whose generation differs, or
+whose core is not an outstanding target is dropped, its data discarded and
+its credit returned, and counted. When the
 last target has answered and any dirty line has been written back, the entry
 completes to the owning bank (``rcl_valid``) or to ``hn_cmp``.
 
@@ -344,10 +352,12 @@ Writeback
 ~~~~~~~~~
 
 Dirty lines leave to the cache slice in the order their last beat arrived,
-two 256-bit beats a line. A recall or demand probe whose line came back dirty
-completes only when its second beat has been accepted, and a lookup of that
-line waits until then, so the home node never reads stale data from the
-slice. When the slice stalls, free dirty-buffer lines fall to the demand
+two 256-bit beats a line. A recall whose line came back dirty completes only
+when its second beat has been accepted, and a fill of that line parks until
+then. A demand probe whose line came back dirty gives ``hn_cmp`` only then,
+and the home node holds later reads of the line until the probing read is
+granted (integration notes). So the home node never reads stale data from
+the slice. When the slice stalls, free dirty-buffer lines fall to the demand
 reserve and back-invalidations stop, while demand probes and response credits
 go on. Fills then wait on a full pool. This is back-pressure, not deadlock.
 
@@ -486,18 +496,18 @@ reset, so this round trip cannot be shortened.
 
 For ``rst_n`` (``T_A`` 1.111 ns, ``T_B`` 2.5 ns): the ``hclk`` side acts by
 ``1.111 + 10.0`` = 11.1 ns, its cleared request reaches ``clk`` by 12.2 ns,
-the first ``clk`` edge after that is at worst the twelfth, and the logic
-acts three edges later, at the fifteenth. The reset must be held for at
-least 14 ``clk`` cycles. The specified minimum is **16 clk cycles**, which leaves two
+the first ``clk`` edge after that is at worst the twelfth, and the logic acts
+three edges later, at the fifteenth. The reset must be held for at least 14
+``clk`` cycles. The specified minimum is **16 clk cycles**, which leaves two
 cycles of margin.
 
-For ``hresetn`` (``T_A`` 2.5 ns, ``T_B`` 1.111 ns): the ``clk`` side acts
-by ``1.111 + 4.444`` = 5.6 ns, its cleared acknowledge reaches ``hclk`` by
-6.7 ns, the first ``hclk`` edge after that is the third, and the logic acts
-at the sixth. The reset must be held for at least 5 ``hclk`` cycles. The
-specified minimum is **6 hclk
-cycles**, which leaves one cycle of margin. Both minimums also cover three
-cycles of the other clock beyond the reset's own two-register pipeline.
+For ``hresetn`` (``T_A`` 2.5 ns, ``T_B`` 1.111 ns): the ``clk`` side acts by
+``1.111 + 4.444`` = 5.6 ns, its cleared acknowledge reaches ``hclk`` by 6.7
+ns, the first ``hclk`` edge after that is the third, and the logic acts at the
+sixth. The reset must be held for at least 5 ``hclk`` cycles. The specified
+minimum is **6 hclk cycles**, which leaves one cycle of margin. Both minimums
+also cover three cycles of the other clock beyond the reset's own two-register
+pipeline.
 
 Test
 ----
@@ -525,11 +535,11 @@ Floorplan
 Bank
 ~~~~
 
-The bank is about 127 um wide and 132 um tall, with its ports on the north
-edge (its spine edge) at the ends of two north to south datapath strips.
-Every fakeram pin is on the macro's west edge, so each strip is faced by two
-columns of two tag macros with their pin edges turned toward it (the west
-column mirrored). The age macro lies across the far (south) end of the
+The bank is planned at about 127 um wide and 132 um tall, with its ports on
+the north edge (its spine edge) at the ends of two north to south datapath
+strips. Every fakeram pin is on the macro's west edge, so each strip is faced
+by two columns of two tag macros with their pin edges turned toward it (the
+west column mirrored). The age macro lies across the far (south) end of the
 strips. The clock pin is at the middle of the north edge. The bank routes to
 M6, with its supply pins on M6.
 
@@ -552,25 +562,32 @@ southwest (``u_bank0``) and southeast (``u_bank1``) banks lie south of it.
 The 45 x 45 um aging-monitor keep-out sits at the northeast corner, with a
 placement blockage and routing blockages on M1 to M7. The top routes to M7.
 
-The sizes are derived with an 8 um gap at every die edge and between the
-north banks:
+The sizes follow from the bank outline, ``W`` wide and ``H`` tall, and the
+gaps at the west, east, south and north die edges (``g_w``, ``g_e``,
+``g_s``, ``g_n``). The bank's layout sets its outline, 128.5 to 129.8 x
+134.2 um so far against the estimate of 127 x 132 um, and the figures below
+take 129.8 x 134.2 um with gaps of 4 um:
 
-* Width, north row: 8 + 127 + 8 + 127 + 45 (keep-out) = 315 um.
-* Height: 8 + 132 + spine + 132 + 8 = 315 um, so the spine is 35 um.
-* South row: 8 + 127 + arm + 127 + 8 = 315 um, so the south arm between the
-  southwest and southeast banks is 45 um wide.
-* The pocket below the keep-out spans from the north banks' south edge
-  (y = 175 um) to the keep-out (y = 270 um), 95 um, which holds the two dirty
-  buffer macros stacked (2 x 46.8 = 93.6 um) against the east edge. The gap
-  between them and the northeast bank is 45 - 33.25 = 11.75 um. A north gap
-  below 6.6 um would push the macros into the spine.
+* North row: ``g_w + W + g_m + W + 45 = 315``, so the gap between the north
+  banks is ``g_m = 270 - 2W - g_w``, 6.4 um.
+* South row: the south arm between the southwest and southeast banks is
+  ``315 - 2W - g_w - g_e``, 47.5 um wide.
+* Height: the spine is ``315 - 2H - g_s - g_n``, 38.2 um with the north gap
+  below.
+* The pocket below the keep-out runs from the north banks' south edge
+  (``315 - g_n - H``) to the keep-out (270 um). It must hold the two dirty
+  buffer macros stacked against the east edge, 2 x 46.8 = 93.6 um, so
+  ``g_n >= 138.6 - H``, at least 4.4 um, and 4.5 um is taken. With a north
+  gap of 4 um the upper macro would reach 0.4 um into the keep-out.
+* The gap between the dirty buffer and the northeast bank is
+  45 - 33.25 = 11.75 um.
 
 The spine and the arm are the top's placement regions and hold its logic; the
-recall tracker macro stands at the middle of the spine, and the mesh
-interface in the arm. Every other space between a bank and another bank, a
-macro or the die edge is a channel of at most 12 um (8 um, or 11.75 um at the
-dirty buffer). The dirty buffer's pins face the 11.75 um channel; their nets
-rise to M7 there and run south over the northeast bank to the spine.
+recall tracker macro stands at the middle of the spine, and the mesh interface
+in the arm. Every other space between a bank and another bank, a macro or the
+die edge is a channel of at most 12 um (4 to 6.4 um, or 11.75 um at the dirty
+buffer). The dirty buffer's pins face the 11.75 um channel; their nets rise to
+M7 there and run south over the northeast bank to the spine.
 
 The home-node and AHB-Lite pins and both clock pins are on the west edge at
 the spine, the cache-slice pins on the east edge at the spine, and the mesh
@@ -641,13 +658,13 @@ cells                           about 20,000 a bank, 14,000 at the top,
 ==============================  =========================================
 
 The top's 300 ps of insertion covers its trunk from the west clock pin to the
-farthest bank clock pin, the northeast bank's at about (206, 175) um, some
-210 um of M6 and M7. The IR budget splits the 2% per rail between the levels
+farthest bank clock pin, the northeast bank's at about (205, 177) um, some 210
+um of M6 and M7. The IR budget splits the 2% per rail between the levels
 because their drops add. At the slow corner's 0.63 V that is 3.8 mV in the
-bank and 8.8 mV at the top. The macros dissipate 1.5 mW each (256x64, 256x32, 128x64) and 3 mW each
-(64x256). Hold repair at the SRAM inputs can add about 3,000 buffers a bank,
-which the placed count includes. At least 90% of the non-leaf clock wire lies
-on the trunk layers.
+bank and 8.8 mV at the top. The macros dissipate 1.5 mW each (256x64, 256x32,
+128x64) and 3 mW each (64x256). Hold repair at the SRAM inputs can add about
+3,000 buffers a bank, which the placed count includes. At least 90% of the
+non-leaf clock wire lies on the trunk layers.
 
 Protocol models
 ---------------
