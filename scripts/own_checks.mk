@@ -12,8 +12,10 @@ OWN_SKEW_PS := 100
 OWN_INSERTION_PS := 600
 OWN_TRUNK_PCT := 90
 
-# newest sign-off run of each level that holds a final netlist
-own_latest = $(patsubst %/layout/final.v,%,$(firstword $(shell ls -t $(1) 2>/dev/null)))
+# newest sign-off run of each level that holds a final netlist and parasitics at every corner
+OWN_CORNERS := SS SS_aged TT FF FF_aged
+own_complete = $(if $(word 5,$(wildcard $(addprefix $(dir $(1))../parasitics/,$(addsuffix .spef,$(OWN_CORNERS))))),$(1))
+own_latest = $(patsubst %/layout/final.v,%,$(firstword $(foreach file,$(shell ls -t $(1) 2>/dev/null),$(call own_complete,$(file)))))
 OWN_BANK_RUN ?= $(or $(call own_latest,$(BUILD)/signoff/tsf_bank/layout/final.v $(BUILD)/bank/so_*/layout/final.v),$(BUILD)/signoff/tsf_bank)
 OWN_TOP_RUN ?= $(or $(call own_latest,$(BUILD)/signoff/torrent_sf/layout/final.v $(BUILD)/top/so_*/layout/final.v),$(BUILD)/signoff/torrent_sf)
 OWN_BANK_NETLIST ?= $(OWN_BANK_RUN)/layout/final.v
@@ -30,7 +32,6 @@ OWN_TOP_DEF ?= $(call own_def,signoff/torrent_sf.toml)
 own_need = for file in $(1); do [ -s "$$file" ] || { echo "own checks: $$file is missing"; exit 2; }; done
 
 OWN_MODES := func shift
-OWN_CORNERS := SS SS_aged TT FF FF_aged
 OWN_SDC_func := constraints/torrent_sf.sdc
 OWN_SDC_shift := constraints/torrent_sf_shift.sdc
 
@@ -46,19 +47,29 @@ OWN_FLAT_ESTIMATE ?= 0
 OWN_FLAT := $(OWN_BUILD)/flat
 OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/$(mode)_$(corner).txt))
 
-.PHONY: own-checks own-flat own-clock own-trunk own-vt own-scan
+.PHONY: own-checks own-flat own-clock own-trunk own-vt own-scan own-force
+
+own-force:
 
 own-checks: own-flat own-clock own-trunk own-vt own-scan
+
+# The sessions rerun whenever another run is named or any of its files changes.
+$(OWN_FLAT)/inputs.txt: own-force
+	@$(call own_need,$(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST) $(foreach corner,$(OWN_CORNERS),$(OWN_BANK_SPEF_DIR)/$(corner).spef $(OWN_TOP_SPEF_DIR)/$(corner).spef))
+	@mkdir -p $(@D)
+	@{ echo "estimate $(OWN_FLAT_ESTIMATE)"; ls -l --time-style=+%s $(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST) \
+	  $(OWN_BANK_SPEF_DIR)/*.spef $(OWN_TOP_SPEF_DIR)/*.spef $(OWN_GRADE_DIR)/*/*.lib; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
 
 # One session a mode and corner. A session that ends without its summary line
 # could not run; one that wrote it and exited 1 has negative slack, which
 # own-flat reports once every session is in.
-$(OWN_FLAT)/%.txt: scripts/flat_timing.tcl $(OWN_SDC_func) $(OWN_SDC_shift) $(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST)
-	@$(call own_need,$(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST))
+$(OWN_FLAT)/%.txt: scripts/flat_timing.tcl $(OWN_SDC_func) $(OWN_SDC_shift) $(OWN_FLAT)/inputs.txt
 	@mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
 	libs="$(OWN_LIBS_$(patsubst $(firstword $(subst _, ,$*))_%,%,$*))"; set -- $$libs; \
 	[ $$# -eq 3 ] || { echo "own checks: no libraries for corner $$corner"; exit 2; }; \
-	mkdir -p $(OWN_FLAT); \
+	rm -f $@ $(@:.txt=.latency); \
 	env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(OWN_FLAT) FLAT_SDC=$(OWN_SDC_$(firstword $(subst _, ,$*))) \
 	  FLAT_LIB_DIR=$$1 FLAT_KIT_CORNER=$$2 FLAT_SRAM_DIR=$$3 FLAT_BANK_COUNT=4 FLAT_ESTIMATE=$(OWN_FLAT_ESTIMATE) \
 	  FLAT_BANK_NETLIST=$(OWN_BANK_NETLIST) FLAT_BANK_SPEF=$(OWN_BANK_SPEF_DIR)/$$corner.spef \
