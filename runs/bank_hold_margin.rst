@@ -43,4 +43,6 @@ timing, logic, DRC (37 of 182 windows), LVS, power and IR among them::
 
 Its hold slack at FF is 8.2 ps, 2 ps under the flow's own extraction, with
 27,168 placed cells, 0.17% static drop, 322 ps of clock latency at
-``SS_aged`` and 23 ps of skew.
+``SS_aged`` and 23 ps of skew. A second DRC draw (``--seed 2``) on a later
+layout of the same flow, over another draw of 37 windows, passed too; windows
+that neither draw took were not checked.

@@ -10,7 +10,7 @@ read_strict_sdc $::env(SDC_FUNC)
 read_bank_parasitics
 set_dont_use $dont_use
 unset_dont_use $hold_cells
-set_routing_layers -signal $signal_layers -clock $trunk_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # clock wires are estimated as the trunk layer, not the platform's average
 set_wire_rc -clock -layer M5

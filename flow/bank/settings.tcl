@@ -5,7 +5,7 @@ set core_margin 1.08
 set tag_macro fakeram_256x64
 set age_macro fakeram7_256x32
 set tag_ways 8
-# two tag macros, the age macro below them and a channel of 22 rows
+# two stacked tag macros, the age macro below them and a channel of about 5 um
 set core_rows 489
 set macro_halo_x 2.16
 set macro_halo_y 1.08
@@ -32,8 +32,7 @@ set slvt_limit 25
 set scan_chains 8
 set scan_chain_limit 1000
 
-# clock tree: trunk on M5 and M6, leaves below
-set trunk_layers M5-M6
+# clock tree
 set clock_max_skew 40
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
@@ -41,7 +40,7 @@ set hold_margin 10
 # the kit's delay cells, barred with the other small cells, serve hold repair
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# routing
+# routing; clock layers hold the trunk, which reaches no register, and leaves take the signal layers
 set signal_layers M2-M6
 set clock_layers M5-M6
 set layer_adjustment 0.25
