@@ -11,7 +11,7 @@ messages_reset_CONSTANTS := RESETS=1 PARKS=1
 messages_stall_CONSTANTS := SLICE_STALLS=true
 
 .PHONY: model model-tools
-.PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
+.PRECIOUS: $(MODEL_DIR)/messages_%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
 
 model: model-tools $(MODEL_DIR)/pipeline.pass $(foreach run,$(MODEL_MESSAGE_RUNS),$(MODEL_DIR)/$(run).pass)
 	@echo "model: every run passed"
