@@ -27,8 +27,8 @@ node writes the data of a core's WriteBack to the slice before it issues a
 later lookup of that line.
 
 The block cannot tell when the home node has granted a line to its
-requester, so two rules outside the block keep the filter exact. Both are
-needed for the protocol model to pass:
+requester, so two rules outside the block keep the filter exact. The
+protocol model fails without either of them:
 
 * From the time the home node has answered a core's read until the data (or
   the grant of a CleanUnique) arrives, the core holds any snoop of that line,
@@ -46,6 +46,13 @@ needed for the protocol model to pass:
 A CleanUnique whose response shows the requester's presence bit clear, or
 that misses, means that the core lost its copy. The home node must then
 supply the data, as for ReadUnique.
+
+A core that has sent a WriteBack which the home node has not yet taken
+answers the first snoop of that line with the data, dirty, and the WriteBack
+then carries no data. The snoop's reserved buffer line takes the data, and
+the probing read waits for its writeback. The protocol model takes a
+WriteBack into the home node in the step the core sends it, so it does not
+cover this case.
 
 Mesh
 ----

@@ -357,7 +357,9 @@ The recall's pool entry stays issued until the second writeback beat of the
 line has been accepted. A fill of the line parks until then, so the home
 node reads the slice only after the new data is in it. An Evict or WriteBack
 answers as against an issued entry. A demand probe that returned dirty data
-gives ``hn_cmp`` only after the same acceptance.
+gives ``hn_cmp`` only after the same acceptance. Its line stays in the tags,
+so a later read of it would hit with no probe. The home node holds such a
+read until the earlier read is granted (integration notes).
 
 Credits across a link reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -525,6 +525,8 @@ level           chains                      clock
 ==============  ==========================  ================================
 
 A bank of about 5,000 flip-flops fills its eight chains to about 625 each.
+The top's own ``clk`` flip-flops must number at most 6,000 to fit chains 32
+to 37, and its ``hclk`` flip-flops at most 1,000.
 The longest chain of 1,000 flip-flops shifts in 10 us. In the RTL the scan
 outputs are tied low and the flow stitches the chains by location after a
 first global placement. Clock gates take ``scan_en`` on their test enable.
