@@ -733,16 +733,16 @@ twice, and an idle pipeline's SRAM must equal the reference.
 Results
 ~~~~~~~
 
-Every run passes on two threads (state counts and times as measured on the
-project's machine):
+Every run passes on two threads. The state counts and times of one ``make
+model`` run on the project's machine are:
 
 ==================  ==========  ========
 run                 states      time (s)
 ==================  ==========  ========
-pipeline            4,969,431   119
-messages, main      4,187,392   141
-messages, reset     3,635,449   122
-messages, stall     4,187,392   89
+pipeline            4,969,431   118
+messages, main      4,187,392   137
+messages, reset     3,635,449   118
+messages, stall     4,187,392   86
 ==================  ==========  ========
 
 With one design rule switched off, each model finds the fault below. The
