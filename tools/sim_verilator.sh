@@ -9,7 +9,7 @@ if [ "$mode" = "build" ]; then
   list="$2"
   threads="${3:-4}"
   mkdir -p "$out"
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
     -j "$threads" --top-module tsf_tb -Mdir "$out/obj" -f "$list" > "$out/build.log" 2>&1
   status=$?
   if [ $status -ne 0 ]; then
@@ -24,7 +24,7 @@ name="$2"
 shift 2
 log="$out/$name.log"
 start=$(date +%s.%N)
-timeout 300 "$out/obj/Vtsf_tb" "$@" > "$log" 2>&1
+timeout 300 "$out/obj/Vtsf_tb" +verilator+seed+1 +verilator+rand+reset+2 "$@" > "$log" 2>&1
 status=$?
 end=$(date +%s.%N)
 printf '%s seconds %.1f\n' "$name" "$(echo "$end - $start" | bc)" >> "$out/times.txt"
