@@ -27,3 +27,23 @@ count in the registers that order them, so each step of 16 entries costs
 about 5,000 to 7,000 synthesized cells. The figures above rest on the
 typical-only SRAM views and are estimates. The RTL has changed since (5,161
 registers at 32 entries), and the later runs carry their own counts.
+
+Later, with the RTL at its current state and the whole flow (scan, clock
+tree, hold repair to 10 ps, routing and the ECO round), the bank was built
+again at three pool sizes. The 16 and 24 entry builds set the parameter in a
+copy of the synthesis script under the build folder; the committed flow
+builds the RTL's default of 32.
+
+==============  ==========  ================  ============  ============
+entries         synthesis   after ECO round   core (um)     setup (ps)
+==============  ==========  ================  ============  ============
+16              10,434      17,632            113.2 x 132.0  29.7
+24              12,748      21,835            119.2 x 132.0  59.2
+32              15,750      25,866            126.4 x 132.0  16.9
+==============  ==========  ================  ============  ============
+
+Setup is the flow's own extracted figure at ``SS_aged``; every build met
+hold at FF with 10 ps in hand and left the router no markers. About 20,000
+cells after the ECO round fall between 16 and 24 entries, while the outline
+of about 127 x 132 um that the top's floorplan takes comes with 32. Only the
+32 entry build was simulated.

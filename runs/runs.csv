@@ -11,3 +11,6 @@ bank_hold_margin_15,final,0.019,0.000,0.015,0,0,,28353,hold margin 15 ps; 3820 h
 bank_hold_margin_10,final,0.017,0.000,0.010,0,0,,27613,hold margin 10 ps; 3169 hold cells
 bank_hold_margin_10_hb,final,0.046,0.000,0.010,0,0,,27133,hold margin 10 ps with the HB delay cells; 3156 hold cells
 bank_signoff_hold10,final,0.054,0.000,0.008,0,0,9991,27168,sign-off on the 10 ps hold layout; 21 checks passed; IR 0.17%; power 42.3 mW
+bank_pool_16,final,0.030,0.000,0.010,0,0,8659,17632,POOL_ENTRIES 16 from a build-folder copy of the synthesis script; own extraction
+bank_pool_24,final,0.059,0.000,0.010,0,0,9283,21835,POOL_ENTRIES 24 from a build-folder copy of the synthesis script; own extraction
+bank_pool_32,final,0.017,0.000,0.010,0,0,9949,25866,POOL_ENTRIES 32 as committed; own extraction
