@@ -64,6 +64,7 @@ if {$flat} {
 } else {
   read_spef $bank_spef
 }
+
 # A driver with no load (an unused adder output, an unread port) has no
 # parasitics in the extraction, so only loaded drivers must be annotated.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -82,10 +83,11 @@ foreach line [split $annotation "\n"] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
     lappend unannotated $name
   }
 }
+
 # Parasitics estimated from placement leave out some short nets. Such a run
 # is marked as an estimate and never stands for the final figure.
 set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE) eq "1"}]
