@@ -1,0 +1,162 @@
+Own checks
+==========
+
+The project's own checks measure the targets that the sign-off command does
+not: timing of both levels flat, clock skew and insertion delay over the
+registers of both levels, the share of the clock trunk on its layers, the
+SLVT share of each level and a scan shift through every chain. They read the
+newest sign-off run of each level that holds a final netlist and parasitics
+at every corner (``layout/final.v`` and ``parasitics/CORNER.spef``), and the
+routed DEF that each level's sign-off configuration names. Each exits 1 on a
+miss and 2 when it cannot run.
+
+=============================  ===========  ==========================================
+target                         make target  script
+=============================  ===========  ==========================================
+setup and hold, flat           own-flat     scripts/flat_timing.tcl, one session a mode and corner
+skew 100 ps, insertion 600 ps  own-clock    scripts/clock_report.py latency
+trunk share 90%                own-trunk    scripts/check_floorplan.py (bank), scripts/clock_report.py trunk (top)
+SLVT share 25%                 own-vt       scripts/vt_share.py
+scan shift                     own-scan     scripts/scan_shift.py
+=============================  ===========  ==========================================
+
+``make -k -j4 own-checks`` runs them all. Make variables such as
+``OWN_BANK_RUN``, ``OWN_TOP_NETLIST`` and ``OWN_TOP_SPEF_DIR`` name other
+inputs.
+
+Definitions
+-----------
+
+Flat timing links the top's final netlist with the bank's, reads the bank's
+parasitics once for each of the four copies (``read_spef -path``) and the
+top's for the rest, and reads the committed constraints of the mode with
+propagated clocks. The top's constraints derate only the SRAMs of the top,
+so the session gives the bank's tag macros the same 10% as the bank's own
+constraints do. A path across the bank boundary is one through any bank pin
+but the clock. A loaded driver without parasitics stops the session.
+
+A register's clock latency is taken midway between its early and late
+arrival, as the sign-off command takes it for one level. Insertion delay is
+the largest latency of a clock, and skew the spread of latency over every
+standard-cell register of that clock in both levels. The line also gives the
+spread from the earliest early to the latest late arrival, which includes
+the 5% derates.
+
+The bank's floorplan check already measures its non-leaf clock wire on M5
+and M6 from the routed DEF, so ``own-trunk`` runs that check for the bank
+and measures only the top (M6 and M7). A non-leaf clock net is one that
+reaches no flip-flop or SRAM clock pin. At the top the nets into the banks'
+clock pins count as trunk, since the trunk runs to those pins.
+
+The scan check traces each chain back from its scan output through scan
+flip-flops, buffers and inverters (and through a bank's own chains at the
+top), which gives its length and polarity. The testbench holds ``scan_en``
+high, runs every clock at 10 ns, and shifts a random pattern into every scan
+input at once for twice the longest chain and 64 cycles more. Each output
+must repeat its own input, delayed by the chain's length and inverted where
+the chain inverts. The kit's standard-cell models are used, with copies
+under the LVT and SLVT names. Its flip-flops, latches and clock gates are
+modelled afresh at run time with nonblocking updates. With the kit's UDP
+flip-flops the simulator shifted some chains two places in one edge, so
+every output followed its input through about 330 of its 649 flip-flops.
+
+Development run
+---------------
+
+The top had no routed database when the checks were written. The figures
+below come from the top's clock tree stage (``3_cts.def``, written out as a
+netlist) with parasitics estimated from placement, and from the bank's
+sign-off run ``so_final3``. The estimate leaves 439 short top nets without
+parasitics. They are estimates and do not stand for the final figure. The
+scripts were at commit cf64c5e.
+
+==========  ==========  =========  ==================  =================
+mode        corner      setup, ps  hold, ps            across the bank
+==========  ==========  =========  ==================  =================
+func        SS          -76.2      9.0                 -76.2 / 58.3
+func        SS_aged     -139.4     13.9                -139.4 / 65.4
+func        TT          178.8      -20.8               269.2 / 19.4
+func        FF          249.9      -39.8               465.8 / -4.7
+func        FF_aged     240.0      -37.2               434.8 / -1.5
+shift       SS          407.9      20.7                5258.4 / 61.8
+shift       SS_aged     367.7      26.3                5219.7 / 67.3
+shift       TT          641.3      -13.7               5482.4 / 24.1
+shift       FF          766.2      -32.0               5605.8 / 0.2
+shift       FF_aged     747.1      -29.4               5587.9 / 2.6
+==========  ==========  =========  ==================  =================
+
+The worst setup path runs from the bank's ``rsp_probe`` register to the
+enable of a clock gate in the top's probe scheduler. It leaves the bank at a
+clock latency of 652 ps and is captured at a clock gate whose clock arrives
+at 354 ps, so about 300 ps of the period go to the difference::
+
+    Startpoint: g_bank[2].u_bank/u_pipeline.rsp_probe$_DFF_P_
+    Endpoint: u_scheduler.g_demand[10].u_gate.u_icg
+                          652.2  652.2   clock network delay (propagated)
+                         1529.1   data arrival time
+                          353.8 1464.8   clock network delay (propagated)
+
+The worst hold paths at FF run from the recall tracker's entry registers,
+each behind its own clock gate, to the scan inputs of flip-flops on the
+main tree, with 106 ps between the two clocks. The clock tree stage of the
+top has had no hold repair at routing yet.
+
+=========  ==================  =============  =========
+corner     clk insertion, ps   clk skew, ps   hclk skew
+=========  ==================  =============  =========
+SS         584.1               99.3           6.5
+SS_aged    613.6 (FAIL)        103.4 (FAIL)   6.6
+TT         441.2               82.7           7.1
+FF         358.5               74.7           7.5
+FF_aged    372.9               76.4           7.5
+=========  ==================  =============  =========
+
+Each corner counts 29,179 registers on ``clk`` and 86 on ``hclk``. The
+latest register on ``clk`` is inside a bank at every corner.
+
+On the same inputs the SLVT share is 0.4% in the bank (112 of 27,168 cells)
+and 0% at the top (0 of 41,484). The bank's trunk is 95.5% on M5 and M6 in
+its floorplan check, and the top's cannot be measured before routing. The
+scan shift passed at both levels: 8 chains and 5,196 flip-flops in the bank,
+39 chains and 29,251 flip-flops at the top, where 14 synchronizer
+flip-flops have no scan. The top's own clk chains hold 1,398 or 1,399
+flip-flops, over the specification's 1,000 (its floorplan check lists the
+same).
+
+Seen to fail
+------------
+
+Each check was run once on a bad input and failed.
+
+=========  ======================================================  ======================================================================
+check      bad input                                               result
+=========  ======================================================  ======================================================================
+own-flat   the functional constraints with ``clk`` at 900 ps        ``setup -350.4 ps ... FAIL``, exit 1
+own-flat   a sign-off run without extraction (``so_bench``)         ``FLAT_BANK_SPEF names ... which cannot be read``, exit 1
+own-flat   the estimated top parasitics without the estimate flag  ``439 loaded drivers have no parasitics``, exit 1
+own-flat   shift mode, before it was exempted from the endpoint    ``unclocked or unconstrained points`` (24,248 data inputs), exit 1
+           check
+own-clock  a bank latency table with one register 150 ps late      ``FAIL clock SS clk: skew 160.8 ps``, exit 1
+own-clock  a table without its columns                             ``not a latency table``, exit 2
+own-trunk  the routed bank with its clock wires moved to M3         ``0.0% on M5 and M6 ... FAIL``, exit 1
+own-trunk  the top's clock tree stage, not yet routed               ``no routed non-leaf clock wire``, exit 2
+own-vt     the bank netlist with every third RVT cell made SLVT    ``FAIL vt tsf_bank: SLVT share 32.8% is over 25%``, exit 1
+own-vt     a missing netlist, and a module that is not in it        ``cannot measure``, exit 2
+own-scan   the bank netlist with the scan inputs of flip-flop 300  both chains traced to the other's input, and
+           of chain 0 and flip-flop 400 of chain 1 swapped          ``chain 0: 399 of 813 bits wrong ... follows scan_in[1] through
+                                                                   749 flip-flops``, exit 1
+=========  ======================================================  ======================================================================
+
+The bad inputs were made under ``build/own/bad`` from the bank's
+``so_final1`` netlist and the bank's routed DEF: the 900 ps constraints by
+``sed 's/^set clk_period 1111$/set clk_period 900/'``, the swapped chains by
+exchanging the two ``.SI`` connections in a copy of the netlist, and the M3
+trunk by renaming ``M5`` and ``M6`` in the routing of every ``USE CLOCK``
+net.
+
+Not checked
+-----------
+
+No figure above is final. The top was not routed, so flat timing, skew and
+insertion rest on estimated top parasitics, and the top's trunk share and
+SLVT share of its final netlist are unmeasured.
