@@ -12,7 +12,7 @@ set_max_transition 110 [current_design]
 # inputs of the flip-flops and clock gates are timed in this mode.
 set_case_analysis 1 [get_ports scan_en]
 
-# variation: 5% on cells and nets, 10% on the SRAMs, whose views are typical only
+# derates of 5%, and 10% on the SRAMs, whose views are typical only
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]

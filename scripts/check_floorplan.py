@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the bank's layout and flow settings to its floorplan and scan targets.
-
-Reads the floorplan and placed DEF files and the flow's settings, and fails
-on a miss of utilization, outline, keep-outs, pin sides, macro orientation,
-scan chains or routing layers. A file or section that cannot be read fails
-too.
-"""
+"""Hold the bank's layout and flow settings to its floorplan and scan targets."""
 
 import argparse
 import glob

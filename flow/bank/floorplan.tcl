@@ -80,7 +80,7 @@ set column_x [list \
   [expr {$core_x + $core_width - $tag_width}]]
 set column_orient {MY R0 MY R0}
 
-# M4 pins on track: macro origins step by the M4 pitch
+# macro origins on the M4 pitch, so that their pins lie on track
 set m4_pitch 0.048
 set top_y [snap [expr {$core_y + $core_height - $tag_height}] $m4_pitch]
 set way 0

@@ -17,7 +17,7 @@ proc read_bank_lefs {} {
 
 # The kit ships each group under its own date. With TIMING_CORNERS set
 # (name:folder:kit corner, a word each) the session times those corners
-# together, the slow one first; else it times one corner.
+# together, the slow one first. Else it times one corner.
 proc read_bank_liberty {} {
   global corner_libs corner_kit
   if {[info exists ::env(TIMING_CORNERS)]} {

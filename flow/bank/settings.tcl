@@ -40,7 +40,7 @@ set hold_margin 10
 # the kit's delay cells, barred with the other small cells, serve hold repair
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# routing; clock layers hold the trunk, which reaches no register, and leaves take the signal layers
+# routing, with the clock trunk on the clock layers and its leaves on the signal layers
 set signal_layers M2-M6
 set clock_layers M5-M6
 set layer_adjustment 0.25

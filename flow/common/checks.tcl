@@ -120,7 +120,7 @@ proc check_supplies {args} {
   puts "check: every supply pin is connected and the grid is whole"
 }
 
-# SLVT cells, taps and fill aside, stay within their share of the cells.
+# SLVT cells stay within their share of the cells, taps and fill aside.
 proc check_slvt_share {limit} {
   set cells 0
   set slvt 0

@@ -110,7 +110,7 @@ proc connect_chain {order input output} {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # the scan output is tied low until stitched: drop the tie and take the last flop's output
+  # the scan output is tied low until stitched, so its tie goes and the last flop drives it
   set old [$output_term getNet]
   if {$old ne "NULL"} {
     $output_term disconnect

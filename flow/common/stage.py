@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Run one flow stage unless its inputs and command are unchanged.
+"""Run one flow stage unless the content of its inputs or its command changed.
 
-A stage is judged by the content of its inputs, not by their dates, so a
-fresh checkout or a touched file does not rerun it. The stamp beside the
-outputs holds a digest of the command line, the named environment variables
-and every input file.
+The stamp beside the outputs holds a digest of the command line, the named
+environment variables and every input file, so dates play no part.
 """
 
 import argparse

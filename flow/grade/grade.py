@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Write the aged corners' Liberty from the installed ASAP7 kit.
 
-Every delay and transition table of each library is scaled by the aging
-factor. Any table that cannot be read stops the run with an error, so that a
-corner is never written from a partly scaled library.
+A table that cannot be read stops the run, so that no corner is written
+from a partly scaled library.
 """
 
 import argparse
