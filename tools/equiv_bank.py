@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
 """Prove a bank netlist from the layout flow equal to the RTL with eqcheck.
 
-The scan outputs are taken off both designs and the scan enable is held low,
-so the proof covers functional mode. eqcheck refuses paths through symbolic
-links and inputs in its own folder, so the job runs in the real build folder
-with its inputs one folder below.
+eqcheck refuses paths through symbolic links and inputs in its own folder,
+so the job runs in the real build folder with its inputs one folder below.
 """
 
 import argparse

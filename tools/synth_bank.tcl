@@ -1,7 +1,7 @@
 lassign $argv out_dir file_list sdc_file lib_dir kit_dir
 set_thread_count 8
 
-# libraries: cells first, since the first gives the units, then the macros
+# cell libraries ahead of the macros, since the first gives the units
 foreach group {AO INVBUF OA SEQ SIMPLE} {
   foreach flavour {RVT LVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_*.lib]

@@ -1,4 +1,4 @@
-# machine tools; other make files name them only through these variables
+# machine tools, named elsewhere only through these variables
 SYNTH := gatesyn
 PNR := laypnr
 EQUIV := eqcheck
@@ -7,7 +7,7 @@ PYTHON ?= python3
 TOOL_THREADS := 8
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# bank synthesis: out folder, RTL file list, SDC, Liberty folder
+# bank synthesis (out folder, RTL file list, SDC, Liberty folder)
 SYNTH_BANK = $(SYNTH) --run-record $(1)/run-record.json tools/synth_bank.tcl $(1) $(2) $(3) $(4) $(KIT_DIR)
 
 # a layout stage script
