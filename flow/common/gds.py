@@ -58,7 +58,10 @@ def main():
     for index in list(layout.each_top_cell()):
         if index != top.cell_index():
             layout.delete_cell_rec(index)
-    layout.write(arguments.out)
+    # no time stamps, so that the same DEF streams to the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments.out, save)
     print(f"gds: wrote {arguments.out}; cells without a layout: {', '.join(empty) or 'none'}")
     return 0
 
