@@ -11,7 +11,7 @@ source [file dirname [info script]]/scan_swap.tcl
 # port buffers
 buffer_ports
 
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -routability_driven -density 0.6
 source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 

@@ -1,3 +1,5 @@
+include tools/top.mk
+
 TOP_BUILD := build/top
 TOP_PNR := $(TOP_BUILD)/pnr
 TOP_THREADS ?= 4
@@ -6,13 +8,15 @@ TOP_LIB_DIR := build/grade/SS_aged
 TOP_SDC := constraints/torrent_sf.sdc
 TOP_BANK_LEF ?= build/bank/views/tsf_bank.lef
 TOP_BANK_LIB ?= build/bank/views/tsf_bank_SS_aged.lib
+TOP_FAST_BANK_LIB ?= build/bank/views/tsf_bank_FF.lib
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("designs/torrent_sf.json"))["files"] if not f.startswith("rtl/bank/")))')
 TOP_TCL := flow/top/open.tcl
-TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB) build/grade/grade.stamp
-TOP_ENV = env TOP_KIT=$(KIT_DIR) TOP_LIB_DIR=$(TOP_LIB_DIR) TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) \
+TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_FAST_BANK_LIB) build/grade/grade.stamp
+TOP_ENV = env TOP_KIT=$(KIT_DIR) TOP_LIB_DIR=$(TOP_LIB_DIR) TOP_FAST_LIB_DIR=$(KIT_DIR)/lib/NLDM \
+  TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) TOP_FAST_BANK_LIB=$(TOP_FAST_BANK_LIB) \
   TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) TOP_OUT=$(TOP_PNR)
 
-.PHONY: synth-top floorplan-top place-top check-floorplan-top early-top images-top ci-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top check-floorplan-top early-top images-top ci-top
 
 synth-top: grade
 	mkdir -p $(TOP_BUILD)/synth
@@ -33,6 +37,18 @@ place-top: floorplan-top
 	  --in $(TOP_PNR)/1_floorplan.odb $(TOP_SDC) flow/top/place.tcl flow/top/scan_swap.tcl flow/top/scan_stitch.tcl $(TOP_TCL) $(TOP_VIEWS) \
 	  --out $(TOP_PNR)/2_place.odb $(TOP_PNR)/2_place.def \
 	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/place.tcl
+
+cts-top: place-top
+	$(TOP_STAGE) --name cts --dir $(TOP_PNR) \
+	  --in $(TOP_PNR)/2_place.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_TCL) $(TOP_VIEWS) \
+	  --out $(TOP_PNR)/3_cts.odb $(TOP_PNR)/3_cts.def \
+	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/cts.tcl
+
+route-top: cts-top
+	$(TOP_STAGE) --name route --dir $(TOP_PNR) \
+	  --in $(TOP_PNR)/3_cts.odb $(TOP_SDC) flow/top/route.tcl $(TOP_TCL) $(TOP_VIEWS) \
+	  --out $(TOP_PNR)/4_route.odb $(TOP_PNR)/4_route.def $(TOP_PNR)/4_route.v \
+	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/route.tcl
 
 check-floorplan-top: place-top
 	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_PNR)/2_place.def --settings flow/top/place.tcl \
