@@ -1,6 +1,6 @@
 -- Torrent-SF message model: one bank with one set of one way, a pool of one
 -- entry, two park slots, two tracker entries, two dirty-buffer lines, two
--- cores and two lines. The mesh holds one snoop a core.
+-- cores and two lines. The mesh holds two snoops a core.
 
 const
   CORES: 2;
@@ -11,7 +11,7 @@ const
   PARKS: 2;
   QUEUE: 1;
   DEMANDS: 1;
-  SNOOPS: 1;
+  SNOOPS: 2;
   MAXVER: 1;
   RESETS: 0;
   SLICE_STALLS: false;
@@ -24,6 +24,7 @@ const
   LINE_ORDER_RULE: true;
   DEMAND_FIRST_RULE: true;
   HOME_ORDER_RULE: true;
+  MESH_ORDER_RULE: true;
 
 type
   Core: scalarset(CORES);
@@ -673,20 +674,21 @@ ruleset c: Core; l: Line do
 
 endruleset;
 
--- a core answers the snoop at the head of its queue
-ruleset c: Core do
+-- a core answers the snoop at the head of its queue, or any snoop where the
+-- mesh may reorder them
+ruleset c: Core; i: 0..SNOOPS-1 do
   rule "core answers a snoop"
-    snoops[c].count > 0
-    & !(CORE_HOLDS_SNOOP & cores[c].ordered & cores[c].busy_line = snoops[c].entries[0].line)
+    i < snoops[c].count & (i = 0 | !MESH_ORDER_RULE)
+    & !(CORE_HOLDS_SNOOP & cores[c].ordered & cores[c].busy_line = snoops[c].entries[i].line)
   ==>
   var
     s: Snoop;
     dirty: boolean;
     version: Version;
   begin
-    s := snoops[c].entries[0];
+    s := snoops[c].entries[i];
     for j: 0..SNOOPS-1 do
-      if j + 1 < snoops[c].count then snoops[c].entries[j] := snoops[c].entries[j + 1]; endif;
+      if j >= i & j + 1 < snoops[c].count then snoops[c].entries[j] := snoops[c].entries[j + 1]; endif;
     endfor;
     snoops[c].count := snoops[c].count - 1;
     undefine snoops[c].entries[snoops[c].count];
