@@ -2,7 +2,8 @@ Torrent-SF design review
 ========================
 
 The architecture was reviewed against the requirements before design work, by
-working concrete cases through it. Every finding below changed the design.
+working concrete cases through it. Every finding of the first review changed
+the design.
 A second review of the changed architecture found six more cases. The last
 column names the testbench run (``+test=<name>``), the protocol model or the
 flow run that covers each case.
@@ -199,7 +200,8 @@ Second review
        all ones and probes every other core. A tag error drops the way and
        sets a sticky status bit and a counter, but the home-node interface
        has no error signal.
-     - ``parity``
+     - none: no port reaches the tag SRAMs, so the bench cannot inject an
+       error (a listed miss)
 
 Protocol model findings
 -----------------------

@@ -59,7 +59,7 @@ Mesh
 
 The mesh must deliver the snoops to one core in the order the block sent
 them, because a downgrade must reach a core before a later back-invalidation
-of the same line. Every core must answer every snoop once, holding the line
+of the same line. The protocol model fails without this. Every core must answer every snoop once, holding the line
 or not. The mesh must not send a response beat without a response credit.
 
 Link handshake: the mesh lowers ``mesh_link_ack`` only when

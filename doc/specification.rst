@@ -684,8 +684,9 @@ Message model
 
 The message model holds one bank with one set of one way, a pool of one
 entry, two park slots, two tracker entries, a dirty recall buffer of two
-lines with a demand reserve of one, two cores and two lines. Each line has a
-version number that a core's write raises. Its messages are the lookup of
+lines with a demand reserve of one, two cores and two lines, and the mesh
+holds up to two snoops for each core. Each line has a version number that a
+core's write raises. Its messages are the lookup of
 each opcode, the fill, the nomination, the grant request and answer, the
 cancel and swap, demand probes and back-invalidations, clean and dirty
 responses, the recall completion, the writeback acceptance, the demand
@@ -733,21 +734,21 @@ twice, and an idle pipeline's SRAM must equal the reference.
 Results
 ~~~~~~~
 
-Every run passes on two threads. The state counts and times of one ``make
-model`` run on the project's machine are:
+Every run passes on two threads. The state counts and times of one
+``make model`` run on the project's machine are:
 
 ==================  ==========  ========
 run                 states      time (s)
 ==================  ==========  ========
-pipeline            4,969,431   118
-messages, main      4,187,392   137
-messages, reset     3,635,449   118
-messages, stall     4,187,392   86
+pipeline            4,969,431   122
+messages, main      4,379,628   150
+messages, reset     3,772,385   133
+messages, stall     4,379,628   94
 ==================  ==========  ========
 
 With one design rule switched off, each model finds the fault below. The
-three new rules of the design and the two integration rules were written
-from these results.
+three new rules of the design and three integration rules were written from
+these results.
 
 ===================  =========================================  ==========================
 rule switched off    counterexample                             outcome
@@ -763,6 +764,8 @@ completion check     an Evict frees an issued entry, and the    rule of the plan
 demand first         a back-invalidation reaches an owner       new rule (section Probe
                      before its downgrade and finds modified    slot scheduler)
                      data
+mesh order           the same, with the flits sent in order     integration rule
+                     and delivered out of order
 parked line order    a later lookup is applied ahead of a       rule of the plan confirmed
                      parked lookup of its line
 ack low              an old response arrives after the link     rule of the plan confirmed
@@ -801,8 +804,8 @@ following:
 * In the message model a lookup is applied in one step (the pipeline model
   covers its cycles), and there is one set of one way and a lookup queue of
   one.
-* Snoop and response credits are not counted. The mesh holds one snoop a
-  core, so the order of two snoops to one core is assumed, not checked.
+* Snoop and response credits are not counted, and the mesh holds at most two
+  snoops a core.
 * The home node takes a request in the step the core makes it, so a snoop
   never meets a WriteBack that the home node has not yet taken.
 * The grant reaches the core in the step of the response or of ``hn_cmp``.
@@ -844,8 +847,11 @@ run                covers
 ``reset_random``   both resets at their minimum lengths from a random start
                    state
 ``ahb_limits``     AHB settings at their limits during traffic
-``parity``         parity errors, where the ports can inject them
 =================  =========================================================
+
+A twelfth run for parity errors is planned but cannot be written, because no
+port reaches the tag SRAMs to inject an error. It stays a listed miss, and the
+parity rules are unchecked by simulation.
 
 The sustained workload models 32 cores, each with a private cache of 256
 lines of this home node's share, over a footprint eight times the filter's
@@ -860,7 +866,9 @@ The bench checks the tracking invariant (a core that holds a line has its
 presence bit set), the outcome table, response order, the seven-cycle bound,
 the ``hn_cmp`` rule, writeback data, both credit flows, the link handshake,
 dropped-response counting and the AHB registers. Every run must also pass in
-the four-state simulator.
+the four-state simulator. Each counterexample of the protocol models is kept
+as a case file (``tests/cases/model_*.md``) that names the run whose directed
+test covers it.
 
 The project's own scripts cover what the sign-off command does not: a scan
 shift simulation through every chain of both levels, a short four-state run
