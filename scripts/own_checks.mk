@@ -47,7 +47,7 @@ OWN_FLAT_ESTIMATE ?= 0
 OWN_FLAT := $(OWN_BUILD)/flat
 OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/$(mode)_$(corner).txt))
 
-.PHONY: own-checks own-flat own-clock own-trunk own-vt own-scan own-force
+.PHONY: own-checks own-flat own-clock own-trunk own-vt own-scan own-force own-flat-estimate
 
 own-force:
 
@@ -85,6 +85,23 @@ own-flat: $(OWN_FLAT_RUNS)
 own-clock: $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).txt)
 	$(PYTHON) scripts/clock_report.py latency --skew $(OWN_SKEW_PS) --insertion $(OWN_INSERTION_PS) \
 	  $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).latency)
+
+# Before the top is routed: its clock tree stage with parasitics estimated
+# from placement, the same at every corner. These figures are estimates and
+# go to a folder of their own.
+OWN_ESTIMATE := $(OWN_BUILD)/estimate
+OWN_ESTIMATE_DEF ?= $(BUILD)/top/pnr/3_cts.def
+
+own-flat-estimate:
+	@$(call own_need,$(OWN_ESTIMATE_DEF) $(BUILD)/bank/views/tsf_bank.lef $(BUILD)/bank/views/tsf_bank_SS.lib)
+	mkdir -p $(OWN_ESTIMATE)
+	env KIT_DIR=$(KIT_DIR) ESTIMATE_DEF=$(OWN_ESTIMATE_DEF) ESTIMATE_OUT=$(OWN_ESTIMATE) \
+	  ESTIMATE_BANK_LEF=$(BUILD)/bank/views/tsf_bank.lef ESTIMATE_BANK_LIB=$(BUILD)/bank/views/tsf_bank_SS.lib \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/flat_estimate.tcl > $(OWN_ESTIMATE)/estimate.log 2>&1 \
+	  || { tail -5 $(OWN_ESTIMATE)/estimate.log; exit 2; }
+	for corner in $(OWN_CORNERS); do ln -sf estimate.spef $(OWN_ESTIMATE)/$$corner.spef; done
+	$(MAKE) --no-print-directory -k own-flat own-clock OWN_FLAT=$(OWN_BUILD)/flat_estimate OWN_FLAT_ESTIMATE=1 \
+	  OWN_TOP_NETLIST=$(OWN_ESTIMATE)/torrent_sf.v OWN_TOP_SPEF_DIR=$(OWN_ESTIMATE)
 
 # The bank's floorplan check already measures its trunk on M5 and M6, so the
 # bank is judged there and only the top is measured here.
