@@ -63,63 +63,67 @@ every output followed its input through about 330 of its 649 flip-flops.
 Development run
 ---------------
 
-The top had no routed database when the checks were written. The figures
-below come from the top's clock tree stage (``3_cts.def``, written out as a
-netlist) with parasitics estimated from placement, and from the bank's
-sign-off run ``so_final3``. The estimate leaves 439 short top nets without
-parasitics. They are estimates and do not stand for the final figure. The
-scripts were at commit cf64c5e.
+The top had no routed database when the checks were written.
+``make own-flat-estimate`` times the top's clock tree stage (``3_cts.def``,
+written out as a netlist by ``scripts/flat_estimate.tcl``) with parasitics
+estimated from placement, the same at every corner, against the bank's
+sign-off run ``so_final3``, and writes to ``build/own/flat_estimate``. The
+estimate leaves 436 short top nets without parasitics. These figures are
+estimates and do not stand for the final figure. The scripts were at commit
+ba947d6.
 
-==========  ==========  =========  ==================  =================
-mode        corner      setup, ps  hold, ps            across the bank
-==========  ==========  =========  ==================  =================
-func        SS          -76.2      9.0                 -76.2 / 58.3
-func        SS_aged     -139.4     13.9                -139.4 / 65.4
-func        TT          178.8      -20.8               269.2 / 19.4
-func        FF          249.9      -39.8               465.8 / -4.7
-func        FF_aged     240.0      -37.2               434.8 / -1.5
-shift       SS          407.9      20.7                5258.4 / 61.8
-shift       SS_aged     367.7      26.3                5219.7 / 67.3
-shift       TT          641.3      -13.7               5482.4 / 24.1
-shift       FF          766.2      -32.0               5605.8 / 0.2
-shift       FF_aged     747.1      -29.4               5587.9 / 2.6
-==========  ==========  =========  ==================  =================
+==========  ==========  =========  ========  =================================
+mode        corner      setup, ps  hold, ps  across the bank, setup / hold, ps
+==========  ==========  =========  ========  =================================
+func        SS          -76.6      12.6      -76.6 / 64.8
+func        SS_aged     -140.8     16.6      -140.8 / 70.9
+func        TT          130.8      -16.8     273.8 / 20.9
+func        FF          219.5      -33.0     472.7 / -3.5
+func        FF_aged     207.5      -31.0     441.4 / -1.0
+shift       SS          415.2      13.2      5263.3 / 64.8
+shift       SS_aged     374.8      17.4      5224.2 / 70.9
+shift       TT          650.0      -16.8     5488.3 / 23.9
+shift       FF          777.0      -33.0     5612.7 / 1.2
+shift       FF_aged     758.2      -31.0     5595.5 / 3.9
+==========  ==========  =========  ========  =================================
 
-The worst setup path runs from the bank's ``rsp_probe`` register to the
-enable of a clock gate in the top's probe scheduler. It leaves the bank at a
-clock latency of 652 ps and is captured at a clock gate whose clock arrives
-at 354 ps, so about 300 ps of the period go to the difference::
+The worst setup paths run from the bank's ``rsp_probe`` register to the
+enables of the clock gates in the top's probe scheduler. They leave the bank
+at a clock latency of 672 ps and are captured at clock gates whose clock
+arrives at 366 ps, so about 300 ps of the period go to the difference::
 
-    Startpoint: g_bank[2].u_bank/u_pipeline.rsp_probe$_DFF_P_
+    Startpoint: u_bank2/u_pipeline.rsp_probe$_DFF_P_
     Endpoint: u_scheduler.g_demand[10].u_gate.u_icg
-                          652.2  652.2   clock network delay (propagated)
-                         1529.1   data arrival time
-                          353.8 1464.8   clock network delay (propagated)
+                          672.5  672.5   clock network delay (propagated)
+                                1555.7   data arrival time
+                          366.2 1477.2   clock network delay (propagated)
+                                -140.8   slack (VIOLATED)
 
-The worst hold paths at FF run from the recall tracker's entry registers,
-each behind its own clock gate, to the scan inputs of flip-flops on the
-main tree, with 106 ps between the two clocks. The clock tree stage of the
-top has had no hold repair at routing yet.
+The worst hold paths at FF stay in the top, from registers with a clock of
+about 277 ps to registers with one of about 370 ps (recall tracker to
+writeback, demand probe words to the scheduler's slots). The clock tree
+stage of the top has had no hold repair at routing yet.
 
 =========  ==================  =============  =========
 corner     clk insertion, ps   clk skew, ps   hclk skew
 =========  ==================  =============  =========
-SS         584.1               99.3           6.5
-SS_aged    613.6 (FAIL)        103.4 (FAIL)   6.6
-TT         441.2               82.7           7.1
-FF         358.5               74.7           7.5
-FF_aged    372.9               76.4           7.5
+SS         602.3 (FAIL)        117.6 (FAIL)   1.6
+SS_aged    632.0 (FAIL)        122.4 (FAIL)   1.6
+TT         457.5               96.1           1.7
+FF         373.8               83.7           1.8
+FF_aged    388.1               85.9           1.8
 =========  ==================  =============  =========
 
-Each corner counts 29,179 registers on ``clk`` and 86 on ``hclk``. The
-latest register on ``clk`` is inside a bank at every corner.
+Each corner counts 28,301 registers on ``clk`` and 86 on ``hclk``. The
+latest register on ``clk`` is inside a bank at every corner, and the
+earliest at the top.
 
 On the same inputs the SLVT share is 0.4% in the bank (112 of 27,168 cells)
-and 0% at the top (0 of 41,484). The bank's trunk is 95.5% on M5 and M6 in
+and 0% at the top (0 of 37,189). The bank's trunk is 95.5% on M5 and M6 in
 its floorplan check, and the top's cannot be measured before routing. The
 scan shift passed at both levels: 8 chains and 5,196 flip-flops in the bank,
-39 chains and 29,251 flip-flops at the top, where 14 synchronizer
-flip-flops have no scan. The top's own clk chains hold 1,398 or 1,399
+39 chains and 28,373 flip-flops at the top, where 14 synchronizer
+flip-flops have no scan. The top's own clk chains hold 1,252 or 1,253
 flip-flops, over the specification's 1,000 (its floorplan check lists the
 same).
 
