@@ -78,7 +78,8 @@ def trunk(arguments):
             if instance == "PIN":
                 continue
             master = design.components[instance][0]
-            register = pin in REGISTER_CLOCK_PINS and master.startswith(("SDF", "DFF"))
+            # a clock gate is a sink of the tree above it, as a register is
+            register = pin in REGISTER_CLOCK_PINS and master.startswith(("SDF", "DFF", "ICG"))
             sram = pin in SRAM_CLOCK_PINS and master.startswith("fakeram")
             if register or sram:
                 leaf = True
