@@ -45,8 +45,10 @@ the 5% derates.
 The bank's floorplan check already measures its non-leaf clock wire on M5
 and M6 from the routed DEF, so ``own-trunk`` runs that check for the bank
 and measures only the top (M6 and M7). A non-leaf clock net is one that
-reaches no flip-flop or SRAM clock pin. At the top the nets into the banks'
-clock pins count as trunk, since the trunk runs to those pins.
+reaches no flip-flop, clock gate or SRAM clock pin, since a clock gate is a
+sink of the tree above it as a register is (the tree builder names the nets
+into clock gates as leaves). At the top the nets into the banks' clock pins
+count as trunk, since the trunk runs to those pins.
 
 The scan check traces each chain back from its scan output through scan
 flip-flops, buffers and inverters (and through a bank's own chains at the
@@ -120,7 +122,11 @@ earliest at the top.
 
 On the same inputs the SLVT share is 0.4% in the bank (112 of 27,168 cells)
 and 0% at the top (0 of 37,189). The bank's trunk is 95.5% on M5 and M6 in
-its floorplan check, and the top's cannot be measured before routing. The
+its floorplan check. The top's first routed stage (``4_route.def``, before
+its final folder was written) has 5,948 um of non-leaf clock wire, 94.3% of
+it on M6 and M7. Counted with the nets into clock gates as trunk, as the
+first version of the script did, it was 88.5%, because those nets drop to
+M2 to M4 to reach the gates' pins. The
 scan shift passed at both levels: 8 chains and 5,196 flip-flops in the bank,
 39 chains and 28,373 flip-flops at the top, where 14 synchronizer
 flip-flops have no scan. The top's own clk chains hold 1,252 or 1,253
@@ -146,10 +152,16 @@ own-trunk  the routed bank with its clock wires moved to M3         ``0.0% on M5
 own-trunk  the top's clock tree stage, not yet routed               ``no routed non-leaf clock wire``, exit 2
 own-vt     the bank netlist with every third RVT cell made SLVT    ``FAIL vt tsf_bank: SLVT share 32.8% is over 25%``, exit 1
 own-vt     a missing netlist, and a module that is not in it        ``cannot measure``, exit 2
-own-scan   the bank netlist with the scan inputs of flip-flop 300  both chains traced to the other's input, and
-           of chain 0 and flip-flop 400 of chain 1 swapped          ``chain 0: 399 of 813 bits wrong ... follows scan_in[1] through
-                                                                   749 flip-flops``, exit 1
+own-scan   the bank netlist with the scan inputs of flip-flop 300  ``chain 0: 399 of 813 bits wrong``, exit 1 (below)
+           of chain 0 and flip-flop 400 of chain 1 swapped
 =========  ======================================================  ======================================================================
+
+On the swapped chains the trace and the simulation both failed::
+
+    FAIL scan tsf_bank chain 0: scan_out[0] traces back to scan_in[1]
+    FAIL scan tsf_bank chain 1: scan_out[1] traces back to scan_in[0]
+    FAIL scan tsf_bank chain 0: 399 of 813 bits wrong, first at cycle 751, the output follows scan_in[1] through 749 flip-flops, inverted
+    FAIL scan tsf_bank chain 1: 500 of 1013 bits wrong, first at cycle 551, the output follows scan_in[0] through 549 flip-flops, inverted
 
 The bad inputs were made under ``build/own/bad`` from the bank's
 ``so_final1`` netlist and the bank's routed DEF: the 900 ps constraints by
@@ -161,6 +173,7 @@ net.
 Not checked
 -----------
 
-No figure above is final. The top was not routed, so flat timing, skew and
-insertion rest on estimated top parasitics, and the top's trunk share and
-SLVT share of its final netlist are unmeasured.
+No figure above is final. No sign-off run of the routed top was there, so
+flat timing, skew and insertion rest on estimated top parasitics, and the
+top's trunk share, SLVT share and scan shift are not yet taken from its
+final DEF and netlist.
