@@ -106,8 +106,8 @@ Scan
 ==============  =====================================  ===================================
 level           ports                                  chains
 ==============  =====================================  ===================================
-``torrent_sf``  ``scan_in[38:0]``, ``scan_out[38:0]``  0 to 31 the banks (``8*b + k``),
-                                                       32 to 37 on ``clk``, 38 on ``hclk``
+``torrent_sf``  ``scan_in[42:0]``, ``scan_out[42:0]``  0 to 31 the banks (``8*b + k``),
+                                                       32 to 41 on ``clk``, 42 on ``hclk``
 ``tsf_bank``    ``scan_in[7:0]``, ``scan_out[7:0]``    0 to 7 on ``clk``
 ==============  =====================================  ===================================
 

@@ -22,10 +22,10 @@ port               dir  width  clock   function
 ``rst_n``          in   1      clk     core reset, active low, synchronous
 ``hresetn``        in   1      hclk    fabric reset, active low, synchronous
 ``scan_en``        in   1      clk     scan enable, low in functional mode
-``scan_in``        in   39     clk     chain inputs, ``8*b + k`` is bank ``b``
-                                       chain ``k``, 32 to 37 the top's ``clk``
-                                       chains, 38 its ``hclk`` chain
-``scan_out``       out  39     clk     chain outputs, numbered as ``scan_in``
+``scan_in``        in   43     clk     chain inputs, ``8*b + k`` is bank ``b``
+                                       chain ``k``, 32 to 41 the top's ``clk``
+                                       chains, 42 its ``hclk`` chain
+``scan_out``       out  43     clk     chain outputs, numbered as ``scan_in``
 =================  ===  =====  ======  =========================================
 
 Home-node pipeline
@@ -159,8 +159,8 @@ offset  name           access   reset        content
 ======  =============  =======  ===========  ========================================
 0x000   ID             RO       0x5453_4601  identifier
 0x004   CTRL           RW       0x1          [0] sweep enable
-0x008   HIGH_WATER     RW       24           [6:0] pool high-water mark, clamped on
-                                             write to 28 and read back clamped
+0x008   HIGH_WATER     RW       18           [6:0] pool high-water mark, clamped on
+                                             write to 20 and read back clamped
 0x00C   RESERVE        RW       0x0008_1002  [5:0] snoop credit reserve, [14:8]
                                              tracker reserve, [21:16] dirty-buffer
                                              reserve

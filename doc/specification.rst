@@ -190,8 +190,10 @@ cycle.
 Victim pool
 -----------
 
-The pool holds ``POOL_ENTRIES`` = 32 entries a bank (the parameter allows 16
-to 64). An entry holds the line address, presence, line state, the
+The pool holds ``POOL_ENTRIES`` = 24 entries a bank (the parameter allows 16
+to 64). The plan took 32. With 24 the laid-out bank comes nearest its
+planned 20,000 cells (the record of the pool-size runs has the counts), and
+the sustained workload still shows no measurable fill wait. An entry holds the line address, presence, line state, the
 transaction number of its recall and a status: free, nominated or issued.
 Only the bank changes an entry's status. The pool is matched against every
 lookup in the compare stage, against registered copies of the lookup address,
@@ -520,13 +522,14 @@ level           chains                      clock
 ==============  ==========================  ================================
 ``tsf_bank``    ``scan_in[7:0]``, 8 chains  ``clk``
 ``torrent_sf``  ``8*b + k`` (0 to 31)       bank ``b`` chain ``k``, ``clk``
-``torrent_sf``  32 to 37                    the top's own ``clk`` flip-flops
-``torrent_sf``  38                          the top's ``hclk`` flip-flops
+``torrent_sf``  32 to 41                    the top's own ``clk`` flip-flops
+``torrent_sf``  42                          the top's ``hclk`` flip-flops
 ==============  ==========================  ================================
 
-A bank of about 5,000 flip-flops fills its eight chains to about 625 each.
-The top's own ``clk`` flip-flops must number at most 6,000 to fit chains 32
-to 37, and its ``hclk`` flip-flops at most 1,000.
+A bank of about 4,000 flip-flops fills its eight chains to about 500 each.
+The top's own ``clk`` flip-flops (about 8,400 at the first synthesis) must
+number at most 10,000 to fit chains 32 to 41, and its ``hclk`` flip-flops at
+most 1,000.
 The longest chain of 1,000 flip-flops shifts in 10 us. In the RTL the scan
 outputs are tied low and the flow stitches the chains by location after a
 first global placement. Clock gates take ``scan_en`` on their test enable.
