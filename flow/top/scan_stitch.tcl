@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 set column [expr {10 * $dbu}]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set longest 0
-foreach {clock chains} {clk {32 33 34 35 36 37} hclk {38}} {
+foreach {clock chains} {clk {32 33 34 35 36 37 38 39 40 41} hclk {42}} {
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
