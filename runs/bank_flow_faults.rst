@@ -37,3 +37,10 @@ planted fault: 84 ports stood over the middle tag columns, because the pin
 placer's exclusions skipped macros whose top edge lay a few nanometres below
 the core's after snapping to the M4 pitch. The exclusion now takes every
 macro within 5 um of the spine edge, and the check passes.
+
+The same cases now stand as ``[[fault]]`` entries in the bank's sign-off
+settings, each planted in a copy of the project by sign-off's ``faults``
+check. All six were caught (``faults  6 of 6 items passed``). In the copy,
+the overlapping macros were already refused by the macro placement command
+itself (MPL-0041), ahead of the flow's own macro check, and the unconnected
+supply left 14,710 supply pins off their net in the floorplan stage.

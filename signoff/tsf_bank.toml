@@ -63,3 +63,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Each of these must stop the bank's flow through global placement, or fail
+# the project's own check, with the message given.
+[[fault]]
+name = "bank_unconstrained_output"
+build = '''sed -i '/get_ports scan_out/d' constraints/tsf_bank.sdc'''
+command = "make global-bank"
+says = "unconstrained"
+
+[[fault]]
+name = "bank_constraint_matching_nothing"
+build = '''sed -i 's/nom_avail/nom_availble/' constraints/tsf_bank.sdc'''
+command = "make global-bank"
+says = "matches nothing"
+
+[[fault]]
+name = "bank_overlapping_macros"
+build = '''sed -i 's/^set macro_stack_gap .*/set macro_stack_gap -10/' flow/bank/settings.tcl'''
+command = "make global-bank"
+says = "overlap"
+
+[[fault]]
+name = "bank_unconnected_supply"
+build = '''sed -i 's/-net VDD -pin_pattern {^VDD$}/-net VDD -pin_pattern {^VDDX$}/' flow/bank/floorplan.tcl'''
+command = "make global-bank"
+says = "is not on a POWER net"
+
+[[fault]]
+name = "bank_macro_facing_away"
+build = '''make place-bank && python3 -c 'import re, pathlib; p = pathlib.Path("build/bank/place/place.def"); p.write_text(re.sub(r"(fakeram_256x64 \+ FIXED \( \d+ \d+ \)) N ;", r"\1 FN ;", p.read_text(), count=1))' '''
+command = "make check-floorplan-bank"
+says = "with its pins"
+
+[[fault]]
+name = "grade_unreadable_table"
+build = '''make grade && sed -i '0,/"0.2289, 0.2289"/s//"0.2289, n\/a"/' build/grade/SS_aged/fakeram_256x64.lib'''
+command = "python3 flow/grade/grade.py --input build/grade/SS_aged/fakeram_256x64.lib --out build/grade/check"
+says = "is not a number"
