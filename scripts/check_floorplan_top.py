@@ -196,7 +196,7 @@ def wires(body, scale):
         if not net:
             raise CheckError(f"unparsed net: {item[:80]}")
         for route in re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b|\bNEW\b", item)[1:]:
-            tokens = re.sub(r"\+ (SHAPE|STYLE|MASK) \S+|\bMASK \d+|\bVIRTUAL\b", " ", route)
+            tokens = re.sub(r"\+ (SHAPE|STYLE|MASK) \S+|\bMASK \d+|\bVIRTUAL\b|\bTAPER\b|\bTAPERRULE \S+", " ", route)
             tokens = tokens.replace("(", " ( ").replace(")", " ) ").split()
             if not tokens:
                 continue
@@ -221,12 +221,13 @@ def wires(body, scale):
                                                                     max(last[0], x), max(last[1], y)), width))
                     last = (x, y)
                 elif token == "RECT":
-                    values = [int(value) / scale for value in tokens[position + 2:position + 4] + tokens[position + 6:position + 8]]
-                    if last is None:
-                        raise CheckError(f"RECT without a point in {net.group(1)}")
+                    # a patch of wire: RECT ( dx1 dy1 dx2 dy2 ) around the last point
+                    if last is None or tokens[position + 1] != "(" or tokens[position + 6] != ")":
+                        raise CheckError(f"unparsed RECT in {net.group(1)}")
+                    values = [int(value) / scale for value in tokens[position + 2:position + 6]]
                     found.append((net.group(1), layer, "rect", (last[0] + values[0], last[1] + values[1],
                                                                 last[0] + values[2], last[1] + values[3]), 0.0))
-                    position += 10
+                    position += 7
                 elif re.fullmatch(r"[A-Za-z]\w*", token) and last is not None:
                     found.append((net.group(1), token, "via", (last[0], last[1], last[0], last[1]), None))
                     position += 1

@@ -12,7 +12,7 @@ set_wire_rc -clock -layer M6
 # The banks' clock pins count with the insertion delay of their views, so the tree reaches them early by
 # what the bank spends inside.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -max_skew 40 -apply_ndr root_only
+  -max_skew 40 -max_slew 48 -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the tree's mean arrival

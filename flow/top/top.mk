@@ -16,7 +16,7 @@ TOP_ENV = env TOP_KIT=$(KIT_DIR) TOP_LIB_DIR=$(TOP_LIB_DIR) TOP_FAST_LIB_DIR=$(K
   TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) TOP_FAST_BANK_LIB=$(TOP_FAST_BANK_LIB) \
   TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) TOP_OUT=$(TOP_PNR)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top check-floorplan-top early-top images-top ci-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top check-routed-top check-floorplan-top early-top images-top ci-top
 
 synth-top: grade
 	mkdir -p $(TOP_BUILD)/synth
@@ -50,10 +50,29 @@ route-top: cts-top
 	  --out $(TOP_PNR)/4_route.odb $(TOP_PNR)/4_route.def $(TOP_PNR)/4_route.v \
 	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/route.tcl
 
+# the routed top, with the bank's own layout and the kit's cells merged in
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_KIT_GDS := $(addprefix $(KIT_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+TOP_BANK_GDS ?= build/bank/final/tsf_bank.gds
+TOP_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix $(KIT_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(TOP_BANK_LEF)
+
+gds-top: route-top
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_PNR)/4_route.def $(TOP_FINAL)/torrent_sf.def
+	cp $(TOP_PNR)/4_route.v $(TOP_FINAL)/torrent_sf.v
+	$(TOP_STAGE) --name gds --dir $(TOP_FINAL) \
+	  --in $(TOP_FINAL)/torrent_sf.def $(TOP_BANK_GDS) flow/common/gds.py \
+	  --out $(TOP_FINAL)/torrent_sf.gds \
+	  -- $(KLAYOUT_PYTHON) flow/common/gds.py --def $(TOP_FINAL)/torrent_sf.def --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_LEFS) --gds $(TOP_KIT_GDS) $(TOP_BANK_GDS) --black-boxes fakeram7_128x64 fakeram7_64x256 \
+	  --top torrent_sf --out $(TOP_FINAL)/torrent_sf.gds
+
+check-routed-top: gds-top
+	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_FINAL)/torrent_sf.def --settings flow/top/route.tcl --lef $(TOP_LEFS)
+
 check-floorplan-top: place-top
-	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_PNR)/2_place.def --settings flow/top/place.tcl \
-	  --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix $(KIT_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
-	  $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(TOP_BANK_LEF)
+	$(PYTHON) scripts/check_floorplan_top.py --def $(TOP_PNR)/2_place.def --settings flow/top/place.tcl --lef $(TOP_LEFS)
 
 early-top: place-top
 	signoff run signoff/torrent_sf.toml --early $(TOP_PNR)/2_place.def --out $(TOP_BUILD)/early
