@@ -19,7 +19,7 @@ DUT_FILES ?= $(KIT_CELL_MODELS) $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(R
 SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall link_reset core_reset \
   fabric_reset reset_random ahb_limits
 
-.PHONY: sim sim-build sim-poppy xcheck
+.PHONY: sim sim-build sim-poppy xcheck xcheck-fault
 
 $(SIM_OUT)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -46,3 +46,14 @@ sim-poppy: $(SIM_OUT)/files.f
 # short four-state run: no control output of the top is unknown after reset
 xcheck: $(SIM_OUT)/files.f
 	tools/sim_poppy.sh $(SIM_OUT)/xcheck $(SIM_OUT)/files.f xcheck $(SIM_SEED) +test=xcheck $(SIM_PERIOD)
+
+# the same check on a stand-in whose hn_cmp_valid is never driven must fail
+xcheck-fault:
+	@printf '%s\n' tests/cases/xcheck_unknown_output.sv $(BENCH_FILES) > $(SIM_OUT)/xcheck_fault.f
+	@if tools/sim_poppy.sh $(SIM_OUT)/xcheck_fault $(SIM_OUT)/xcheck_fault.f xcheck $(SIM_SEED) +test=xcheck $(SIM_PERIOD) > /dev/null; then \
+	  echo "FAIL xcheck passed a design with an unknown control output"; exit 1; \
+	elif grep -q 'unknown control output' $(SIM_OUT)/xcheck_fault/xcheck.log; then \
+	  echo "PASS xcheck rejects an unknown hn_cmp_valid: $$(grep -m1 'unknown control output' $(SIM_OUT)/xcheck_fault/xcheck.log)"; \
+	else \
+	  echo "FAIL xcheck failed on the stand-in for another reason, see $(SIM_OUT)/xcheck_fault/xcheck.log"; exit 1; \
+	fi
