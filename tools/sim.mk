@@ -17,7 +17,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 DUT_FILES ?= $(KIT_CELL_MODELS) $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(RTL_FILES))
 
 SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall link_reset core_reset \
-  fabric_reset reset_random ahb_limits
+  fabric_reset reset_random ahb_limits hot_sets
 
 .PHONY: sim sim-build sim-poppy xcheck xcheck-fault
 
