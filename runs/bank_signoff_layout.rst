@@ -51,3 +51,15 @@ them, so they do not isolate the ECO round's own gain. Figures on paths
 through the SRAMs rest on their typical-only views and are estimates. Not
 run here: bench, coverage, mutants and gate simulation (the bench's own
 checks), and a whole sign-off run.
+
+With the pool at 24 entries, the flow was run from a fresh clone of the
+repository (``make gds-bank views-bank``), and sign-off was run on it with
+every check but lock, mutants and the project group. 25 checks passed and
+antenna was not applicable::
+
+    figures: synth_cells=12739 die_area_um2=16290 core_area_um2=15742 cell_area_um2=3257.1
+             power_mw=41.46 setup_slack_ns=0.073685 hold_slack_ns=0.009858
+
+The bank then measures 121.4 x 134.2 um (core 119.2 x 132.0 um) with 21,870
+placed cells, 308 ps of clock latency at ``SS_aged``, 32 ps of skew, 0.22%
+static drop and 96.9% of the non-leaf clock wire on M5 and M6.

@@ -14,3 +14,4 @@ bank_signoff_hold10,final,0.054,0.000,0.008,0,0,9991,27168,sign-off on the 10 ps
 bank_pool_16,final,0.030,0.000,0.010,0,0,8659,17632,POOL_ENTRIES 16 from a build-folder copy of the synthesis script; own extraction
 bank_pool_24,final,0.059,0.000,0.010,0,0,9283,21835,POOL_ENTRIES 24 from a build-folder copy of the synthesis script; own extraction
 bank_pool_32,final,0.017,0.000,0.010,0,0,9949,25866,POOL_ENTRIES 32 as committed; own extraction
+bank_signoff_pool24,final,0.074,0.000,0.010,0,0,9226,21870,fresh clone at 24 pool entries; 25 checks passed; IR 0.22%
