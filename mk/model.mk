@@ -3,12 +3,14 @@ MODEL_SRC := model/murphi
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
 
-# the message model runs in three configurations of its constants; the reset
-# run parks one lookup at a time to stay inside the time limit
-MODEL_MESSAGE_RUNS := messages_main messages_reset messages_stall
+# the message model runs in four configurations of its constants; the reset
+# run parks one lookup at a time and the order window run has no writes, to
+# stay inside the time limit
+MODEL_MESSAGE_RUNS := messages_main messages_reset messages_stall messages_window
 messages_main_CONSTANTS :=
 messages_reset_CONSTANTS := RESETS=1 PARKS=1
 messages_stall_CONSTANTS := SLICE_STALLS=true
+messages_window_CONSTANTS := ORDER_WINDOW=true SNOOPS=1 MAXVER=0
 
 .PHONY: model model-tools
 .PRECIOUS: $(MODEL_DIR)/messages_%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin

@@ -15,16 +15,19 @@ const
   MAXVER: 1;
   RESETS: 0;
   SLICE_STALLS: false;
+  ORDER_WINDOW: false;
 
   -- design rules, each switched off only to show its counterexample
   ACK_LOW_RULE: true;
   COMPLETION_CHECK: true;
   WAIT_FOR_LINK: true;
   CORE_HOLDS_SNOOP: true;
+  HOLD_AT_APPLY: true;
   LINE_ORDER_RULE: true;
   DEMAND_FIRST_RULE: true;
   HOME_ORDER_RULE: true;
   MESH_ORDER_RULE: true;
+  WINDOW_RULE: true;
 
 type
   Core: scalarset(CORES);
@@ -37,7 +40,7 @@ type
   CacheState: enum {Invalid, Shared, Unique};
   SnoopOp: enum {SnpInvalid, SnpUnique, SnpShared};
   PoolStatus: enum {Free, Nominated, Issued};
-  HomePhase: enum {Idle, Waiting, WaitCompletion};
+  HomePhase: enum {Idle, Waiting, Answered, WaitCompletion};
 
   Presence: array[Core] of boolean;
 
@@ -128,6 +131,8 @@ type
     line: Line;
     op: Op;
     was_present: boolean;
+    probed: boolean;
+    completed: boolean;
   end;
 
 var
@@ -163,6 +168,9 @@ var
 
   snoops: array[Core] of SnoopQueue;
   responses: array[TrackerIndex] of array[Gen] of array[Core] of Response;
+
+  window_count: 0..CORES;
+  window: array[0..CORES-1] of Core;
 
   link_active: boolean;
   link_ack: boolean;
@@ -362,19 +370,40 @@ begin
   undefine home[c].line;
   undefine home[c].op;
   undefine home[c].was_present;
+  undefine home[c].probed;
+  undefine home[c].completed;
 end;
 
 -- answer of the bank to a read that was applied
+-- the home node gets the bank's answer: a read without demand probes, or
+-- whose probes are done, is granted
+procedure Release(c: Core);
+begin
+  cores[c].ordered := true;
+  if home[c].probed & !home[c].completed then
+    home[c].phase := WaitCompletion;
+  else
+    Grant(c);
+  endif;
+end;
+
+-- with the order window modelled, the bank's answer waits there until every
+-- older read's answer has left it
 procedure Answer(lk: Lookup; present: boolean; probed: boolean);
 begin
   if ReadOp(lk.op) then
     assert home[lk.core].phase = Waiting "answer without a waiting home node";
+    home[lk.core].phase := Answered;
     home[lk.core].was_present := present;
-    if probed then
-      home[lk.core].phase := WaitCompletion;
+    home[lk.core].probed := probed;
+    home[lk.core].completed := false;
+    -- second review case 2 is open: the model takes the core's snoop hold
+    -- from the bank's answer, not from the home node's
+    if HOLD_AT_APPLY then
       cores[lk.core].ordered := true;
-    else
-      Grant(lk.core);
+    endif;
+    if !ORDER_WINDOW then
+      Release(lk.core);
     endif;
   endif;
 end;
@@ -498,6 +527,9 @@ begin
     completion_index := t;
     completion_gen := trackers[t].gen;
     completion_line := trackers[t].line;
+  elsif home[trackers[t].requester].phase = Answered then
+    -- hn_cmp never comes before the lookup's response
+    home[trackers[t].requester].completed := true;
   else
     assert home[trackers[t].requester].phase = WaitCompletion "completion without a waiting lookup";
     Grant(trackers[t].requester);
@@ -547,7 +579,11 @@ begin
     undefine home[c].line;
     undefine home[c].op;
     undefine home[c].was_present;
+    undefine home[c].probed;
+    undefine home[c].completed;
   endfor;
+  window_count := 0;
+  undefine window;
 end;
 
 -- the home node takes a core's request into the lookup queue; it writes the
@@ -571,6 +607,10 @@ begin
     home[c].phase := Waiting;
     home[c].line := l;
     home[c].op := op;
+    if ORDER_WINDOW then
+      window[window_count] := c;
+      window_count := window_count + 1;
+    endif;
   endif;
   queue[queue_count].op := op;
   queue[queue_count].line := l;
@@ -715,6 +755,22 @@ ruleset c: Core; i: 0..SNOOPS-1 do
   end;
 endruleset;
 
+-- order window
+
+rule "order window releases a response"
+  window_count > 0 & home[window[0]].phase = Answered
+==>
+var c: Core;
+begin
+  c := window[0];
+  for j: 0..CORES-1 do
+    if j + 1 < window_count then window[j] := window[j + 1]; endif;
+  endfor;
+  window_count := window_count - 1;
+  undefine window[window_count];
+  Release(c);
+end;
+
 -- bank
 
 rule "bank replays a parked lookup"
@@ -832,6 +888,7 @@ end;
 
 rule "top starts demand probes"
   demand_count > 0 & FreeTrackers() > 0 & (!demands[0].dirty | buffer_used < BUFFER)
+  & (WINDOW_RULE | home[demands[0].requester].phase != Answered)
 ==>
 var
   t: TrackerIndex;

@@ -28,6 +28,24 @@ notes' rule.
 Core 0 holds X and the filter does not track it. The model stops with "every
 holder is tracked" failed.
 
+## The same through the order window
+
+The order window configuration, with `HOLD_AT_APPLY` set to false (the core
+holds snoops only from the home node's answer), fails the same way with no
+demand probe at all:
+
+1. Core 1 ReadShared X: a miss and a fill, whose response waits in the order
+   window.
+2. Core 0 ReadShared Y: X moves into the pool as nominated and Y fills.
+3. The bank grants X's entry and SnpInvalid X goes to core 1, which has no
+   answer yet and answers clean.
+4. The order window releases core 1's response and the home node grants X.
+5. The recall completes and X's entry is freed while core 1 holds X.
+
+A response can wait in the order window behind a parked fill for a whole
+recall round trip, so this part of case 2 is the wider one. The model runs
+with the hold taken from the bank's answer.
+
 ## Expected behaviour
 
 The integration notes require a core whose read the home node has ordered
