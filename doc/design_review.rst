@@ -169,7 +169,9 @@ Second review
      - high
      - Open. The block has no input that tells it the grant is done. The
        integration notes require the core to apply such a snoop after its
-       data arrives, and the message model assumes it.
+       data arrives. A read's answer can also wait in the order window, and
+       a recall can reach the core before any answer. The message model
+       takes the hold from the bank's answer, which no port shows.
      - message model (with the core rule); no bench run
    * - 3
      - With home nodes interleaved on ``addr[10:6]``, the bank hash of R13
@@ -206,7 +208,7 @@ Second review
 Protocol model findings
 -----------------------
 
-The protocol models, run before the RTL was trusted, found four more cases.
+The protocol models, run before the RTL was trusted, found five more cases.
 They were reviewed like the others and changed the design or its
 integration rules.
 
@@ -256,3 +258,12 @@ integration rules.
        progress (integration notes), so the second read follows the first's
        ``hn_cmp``. The block cannot check it.
      - message model
+   * - M5
+     - A lookup's demand probes wait until its response leaves the order
+       window, behind a lookup parked on a recall. The parked lookup cannot
+       replay while the demand-probe queue is full, and an urgent recall
+       would wait behind the demand probes, so nothing moves.
+     - high
+     - Demand probes start as soon as their lookup is applied. Only
+       ``hn_cmp`` waits for the response to leave the window.
+     - message model (window), ``pool_races``, ``workload``

@@ -43,6 +43,11 @@ protocol model fails without either of them:
   slice before the writeback. It also keeps two cores that wait for their
   grants from holding each other's snoops.
 
+These rules do not cover the time before the home node's answer. A read's
+answer can wait in the order window behind a parked lookup, and a
+back-invalidation of the line can reach the core in that time. Nothing at the
+ports closes this (the design review, second review case 2).
+
 A CleanUnique whose response shows the requester's presence bit clear, or
 that misses, means that the core lost its copy. The home node must then
 supply the data, as for ReadUnique.

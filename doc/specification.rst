@@ -325,7 +325,9 @@ Demand probes leave without waiting for their lookup's response to leave the
 order window. Only ``hn_cmp`` waits for that response. Otherwise a fill
 parked on a full pool would hold a later lookup's response in the window,
 that lookup's demand probe would wait for the response, and the urgent
-recall that the fill waits on would wait for the demand probe.
+recall that the fill waits on would wait for the demand probe. The message
+model's order window configuration shows such a deadlock when demand probes
+wait for their response.
 
 Recall tracker
 ~~~~~~~~~~~~~~
@@ -685,19 +687,18 @@ test case (``tests/cases/model_*.md``).
 Message model
 ~~~~~~~~~~~~~
 
-The message model holds one bank with one set of one way, a pool of one
-entry, two park slots, two tracker entries, a dirty recall buffer of two
-lines with a demand reserve of one, two cores and two lines, and the mesh
-holds up to two snoops for each core. Each line has a version number that a
-core's write raises. Its messages are the lookup of
-each opcode, the fill, the nomination, the grant request and answer, the
-cancel and swap, demand probes and back-invalidations, clean and dirty
-responses, the recall completion, the writeback acceptance, the demand
-completion and the home node's grant, and the core reset with the link
-handshake. A message that its receiver does not expect is an error: a
-response for a free entry, another generation or a core that is not a
-target, a completion that does not match its entry, a dirty response without
-a reserved line, and a grant without a request.
+The message model holds one bank with one set of one way, a pool of one entry,
+two park slots, two tracker entries, a dirty recall buffer of two lines with a
+demand reserve of one, two cores and two lines, and the mesh holds up to two
+snoops for each core. Each line has a version number that a core's write
+raises. Its messages are the lookup of each opcode, the fill, the nomination,
+the grant request and answer, the cancel and swap, demand probes and
+back-invalidations, clean and dirty responses, the recall completion, the
+writeback acceptance, the demand completion and the home node's grant, and the
+core reset with the link handshake. A message that its receiver does not
+expect is an error: a response for a free entry, another generation or a core
+that is not a target, a completion that does not match its entry, a dirty
+response without a reserved line, and a grant without a request.
 
 ===========  ==============================================================
 property     check
@@ -718,9 +719,11 @@ stall        with the slice stalled for good, every snoop is answered and
              its grant
 ===========  ==============================================================
 
-It runs in three configurations: ``main``, ``reset`` (one core-domain reset
+It runs in four configurations: ``main``, ``reset`` (one core-domain reset
 at any point, with old snoops and responses left in the mesh, and one park
-slot) and ``stall`` (the slice never takes a writeback).
+slot), ``stall`` (the slice never takes a writeback) and ``window`` (the
+order window, which holds a read's answer until every older read's answer
+has left it, with one snoop a core and no writes).
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -743,14 +746,15 @@ Every run passes on two threads. The state counts and times of one
 ==================  ==========  ========
 run                 states      time (s)
 ==================  ==========  ========
-pipeline            4,969,431   122
-messages, main      4,379,628   150
-messages, reset     3,772,385   133
-messages, stall     4,379,628   94
+pipeline            4,969,431   117
+messages, main      4,379,628   161
+messages, reset     3,772,385   135
+messages, stall     4,379,628   96
+messages, window    1,915,504   63
 ==================  ==========  ========
 
 With one design rule switched off, each model finds the fault below. The
-three new rules of the design and three integration rules were written from
+four new rules of the design and three integration rules were written from
 these results.
 
 ===================  =========================================  ==========================
@@ -769,6 +773,9 @@ demand first         a back-invalidation reaches an owner       new rule (sectio
                      data
 mesh order           the same, with the flits sent in order     integration rule
                      and delivered out of order
+window rule          a demand probe waits for its response,     new rule (section Probe
+                     which waits behind a parked lookup that    slot scheduler)
+                     waits for room in the demand queue
 parked line order    a later lookup is applied ahead of a       rule of the plan confirmed
                      parked lookup of its line
 ack low              an old response arrives after the link     rule of the plan confirmed
@@ -777,6 +784,9 @@ link before lookups  an old snoop invalidates a line taken      new rule (sectio
                      again after a reset, and its data is lost  link)
 core holds snoop     a recall reaches a core before its grant,  integration rule, second
                      and the core keeps an untracked line       review case 2 stays open
+hold at the bank's   with the hold taken from the home node's   second review case 2 stays
+answer               answer, a recall reaches a core whose      open
+                     answer waits in the order window
 home read order      a second read of a line hits while the     integration rule
                      first read's downgrade data is still in
                      the dirty buffer, and the home node reads
@@ -792,6 +802,10 @@ Writing the models forced these decisions, which the design follows:
   data arrives, then applies it, and the home node does not issue a read of a
   line while another read of it is in progress. The block cannot enforce
   either, because it has no input that marks a grant as done.
+* A read's answer can wait in the order window behind a parked lookup, and a
+  recall of the line can reach the core in that time, before any answer has
+  told it to hold snoops. This is the open part of second review case 2. The
+  message model takes the hold from the bank's answer, which no port shows.
 * A CleanUnique whose copy is invalidated before its grant leaves the core
   unique without data. The home node supplies the data when the response
   shows the requester's presence bit clear.
@@ -813,9 +827,10 @@ following:
   never meets a WriteBack that the home node has not yet taken.
 * The grant reaches the core in the step of the response or of ``hn_cmp``.
   Its latency in a real home node is covered only by the core's hold rule.
-* The order window, the AHB registers, parity, the scanner's sweep and the
-  high-water mark are not modelled. The scheduler may ask for any nominated
-  entry.
+* The order window is modelled only in the window configuration, which has
+  one snoop a core and no writes. The AHB registers, parity, the scanner's
+  sweep and the high-water mark are not modelled, and the scheduler may ask
+  for any nominated entry.
 * The reset configuration parks one lookup at a time and resets once.
 * The pipeline model leaves out the replay of parked lookups, grants and
   completions (a pool release is an input) and the outcome table.
