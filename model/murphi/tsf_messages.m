@@ -1,6 +1,6 @@
--- Torrent-SF message model: one bank with one set of one way, a pool of one
--- entry, two park slots, two tracker entries, two dirty-buffer lines, two
--- cores and two lines. The mesh holds two snoops a core.
+-- one bank with one set of one way, a pool of one entry, two park slots, two
+-- tracker entries, two dirty-buffer lines, two cores and two lines; the mesh
+-- holds two snoops a core
 
 const
   CORES: 2;
@@ -374,7 +374,6 @@ begin
   undefine home[c].completed;
 end;
 
--- answer of the bank to a read that was applied
 -- the home node gets the bank's answer: a read without demand probes, or
 -- whose probes are done, is granted
 procedure Release(c: Core);
@@ -430,7 +429,8 @@ begin
       if ReadOp(lk.op) then
         return false;
       endif;
-      -- without the completion check, the first plan freed an issued entry here
+      -- without the completion check, an Evict frees an issued entry, as the
+      -- first version of the design did
       if !COMPLETION_CHECK then
         pool.presence[c] := false;
         if Empty(pool.presence) then FreePool(); WakeParks(); endif;

@@ -1,7 +1,5 @@
--- Torrent-SF bank pipeline model, one rule firing per clk edge: ingress
--- register, arbiter and SRAM access, read register, compare register, update
--- register, write. Two sets of two ways; a way word is a small counter, zero
--- meaning a free way, and the age word names the youngest way.
+-- one rule firing per clk edge; two sets of two ways, where a way word is a
+-- small counter (zero for a free way) and the age word names the youngest way
 
 const
   SETS: 2;
