@@ -552,12 +552,12 @@ M6, with its supply pins on M6.
 
 The outline follows from the 52% starting utilization. The eight tag macros
 cover 5,618 um² and the age macro 351 um², 5,969 um² in all. About 20,000
-cells at an average of 0.14 um² (scan flip-flops are
-0.36 um², small gates 0.05 to 0.1 um²) take about 2,800 um², an estimate.
-The bank then needs about 16,800 um², and 127 x 132 um gives 16,764 um². The
-width holds four macro columns (66.9 um) and two strips of about 26 um with
-4 um margins. The height holds two macros of 42 um, the turned age macro
-(8.4 um) and about 40 um of pool and port logic at the spine edge.
+cells at an average of 0.14 um² (scan flip-flops are 0.36 um², small gates
+0.05 to 0.1 um²) take about 2,800 um², an estimate. The bank then needs about
+16,800 um², and 127 x 132 um gives 16,764 um². The width holds four macro
+columns (66.9 um) and two strips of about 26 um with 4 um margins. The height
+holds two macros of 42 um, the turned age macro (8.4 um) and about 40 um of
+pool and port logic at the spine edge.
 
 Top
 ~~~
