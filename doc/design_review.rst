@@ -227,7 +227,8 @@ integration rules.
        victim's holders are never invalidated.
      - high
      - The compare stage treats the entry claimed by the lookup in the
-       update stage as taken.
+       update stage as taken, or the entry is chosen in the update stage
+       from the pool's registers.
      - pipeline model, ``same_set``, ``pool_races``
    * - M2
      - A line downgraded by SnpShared is granted for recall, and the

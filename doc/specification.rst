@@ -178,11 +178,13 @@ matches, else from the last written update where that matches, else from the
 SRAM read.
 
 Pool entries need the same care across sets. A lookup that takes a free pool
-entry (a fill into a full set, or a scanner read) claims it in the compare
-stage, and the claim reaches the pool only at the end of the update stage.
-The compare stage therefore treats the entry claimed by the lookup in the
-update stage as taken. Without this, two fills into full sets one cycle apart
-take the same entry and one victim is lost.
+entry (a fill into a full set, or a scanner read) must see every entry taken
+by the lookup ahead of it. Where the entry is chosen in the compare stage,
+the claim reaches the pool only at the end of the update stage, so the
+compare stage treats the entry claimed by the lookup in the update stage as
+taken. Choosing the entry in the update stage from the pool's registers, one
+lookup a cycle, needs no such bypass. Without either, two fills into full
+sets one cycle apart take the same entry and one victim is lost.
 
 The bank pipeline model (section Protocol models) checks these rules cycle by
 cycle.
