@@ -62,10 +62,11 @@ set_input_delay {*}$fabric -max [expr {0.45 * $hclk_period}] [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # scan, quiet in this mode; the bank chains run straight across the top to the banks' pins, so the
-# outside keeps only 10%, and chain 38 is the hclk chain
+# outside keeps only 10%, and the last chain is the hclk chain
+set fabric_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
-for {set chain 0} {$chain < 38} {incr chain} {
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -73,10 +74,10 @@ set_input_delay {*}$core -max [expr {0.10 * $clk_period}] $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max [expr {0.10 * $clk_period}] $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max [expr {0.10 * $hclk_period}] [get_ports {scan_in[38]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[38]}]
-set_output_delay {*}$fabric -max [expr {0.10 * $hclk_period}] [get_ports {scan_out[38]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[38]}]
+set_input_delay {*}$fabric -max [expr {0.10 * $hclk_period}] [get_ports "scan_in\[$fabric_chain\]"]
+set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
+set_output_delay {*}$fabric -max [expr {0.10 * $hclk_period}] [get_ports "scan_out\[$fabric_chain\]"]
+set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # clock-domain crossings
 # clk and hclk are asynchronous. Every path between them ends in a two-stage synchronizer, or carries data

@@ -30,9 +30,10 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
-# every port is driven and sampled at 40% of the shift period; chain 38 and the AHB-Lite side are on hclk
+# every port is driven and sampled at 40% of the shift period; the last chain and the AHB-Lite side are on hclk
 set budget [expr {0.40 * $shift_period}]
-set fabric_names [lmap port [get_ports {ahb_* hresetn scan_in[38] scan_out[38]}] { get_full_name $port }]
+set fabric_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set fabric_names [lmap port [get_ports [list ahb_* hresetn "scan_in\[$fabric_chain\]" "scan_out\[$fabric_chain\]"]] { get_full_name $port }]
 set core_inputs {}
 set core_outputs {}
 foreach port [all_inputs] {
@@ -52,10 +53,12 @@ set_output_delay {*}$core -max $budget $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # hclk ports
-set_input_delay {*}$fabric -max $budget [get_ports -filter "direction == input" {ahb_* hresetn scan_in[38]}]
-set_input_delay {*}$fabric -min 0 [get_ports -filter "direction == input" {ahb_* hresetn scan_in[38]}]
-set_output_delay {*}$fabric -max $budget [get_ports -filter "direction == output" {ahb_* scan_out[38]}]
-set_output_delay {*}$fabric -min 0 [get_ports -filter "direction == output" {ahb_* scan_out[38]}]
+set fabric_inputs [get_ports -filter "direction == input" [list ahb_* hresetn "scan_in\[$fabric_chain\]"]]
+set fabric_outputs [get_ports -filter "direction == output" [list ahb_* "scan_out\[$fabric_chain\]"]]
+set_input_delay {*}$fabric -max $budget $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max $budget $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # clock-domain crossings
 # the functional crossings keep their bound of one clk period in shift

@@ -16,7 +16,7 @@ KEEPOUT_LAYERS = [f"M{index}" for index in range(1, 8)]
 TOP_LAYER = "M7"
 LAYER_ORDER = [f"M{index}" for index in range(1, 10)]
 SAMPLE_UM = 0.5
-SCAN_CHAINS = range(32, 39)
+BANK_CHAINS = 32
 SCAN_LIMIT = 1000
 
 
@@ -413,7 +413,9 @@ def check(arguments):
     report(not high, "pins/layers", f"{len(high)} pins above {TOP_LAYER}")
 
     # scan chains of the top's own flip-flops
-    for chain, length in scan_chains(design, SCAN_CHAINS).items():
+    chains = range(BANK_CHAINS, len([pin for pin in design["pins"] if pin[0].startswith("scan_in[")]))
+    report(len(chains) > 1, "scan/ports", f"chains {chains.start} to {chains.stop - 1} are the top's own")
+    for chain, length in scan_chains(design, chains).items():
         report(0 < length <= SCAN_LIMIT, f"scan/chain/{chain}", f"{length} flip-flops, at most {SCAN_LIMIT} allowed")
 
     # routing layers

@@ -2,6 +2,8 @@ source [file dirname [info script]]/open.tcl
 
 read_db $::env(TOP_OUT)/2_place.odb
 read_sdc $::env(TOP_SDC)
+# scan_en stays free in the flow, so that its tree is buffered for slew and the shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
 source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
@@ -18,9 +20,10 @@ set_propagated_clock [all_clocks]
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-repair_design -max_wire_length 100 -case_ports
+repair_design -max_wire_length 100 -slew_margin 15
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement

@@ -2,6 +2,8 @@ source [file dirname [info script]]/open.tcl
 
 read_db $::env(TOP_OUT)/1_floorplan.odb
 read_sdc $::env(TOP_SDC)
+# scan_en stays free in the flow, so that its tree is buffered for slew and the shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
 source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -16,9 +18,9 @@ source [file dirname [info script]]/scan_stitch.tcl
 estimate_parasitics -placement
 
 # the mesh and dirty-buffer buses cross the arm and the pocket, so long nets get repeaters by length too
-repair_design -max_wire_length 100 -case_ports
+repair_design -max_wire_length 100 -slew_margin 15
 repair_timing -setup
-repair_design -max_wire_length 100 -case_ports
+repair_design -max_wire_length 100 -slew_margin 15
 detailed_placement
 check_placement
 

@@ -7,7 +7,13 @@ set dbu [$block getDbUnitsPerMicron]
 set column [expr {10 * $dbu}]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set longest 0
-foreach {clock chains} {clk {32 33 34 35 36 37 38 39 40 41} hclk {42}} {
+# chains past the banks' 32 are the top's own, the last of them on hclk
+set last [expr {[llength [lsearch -all -glob [lmap term [$block getBTerms] { $term getName }] {scan_in\[*}]] - 1}]
+set core_chains {}
+for {set chain 32} {$chain < $last} {incr chain} {
+  lappend core_chains $chain
+}
+foreach {clock chains} [list clk $core_chains hclk [list $last]] {
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
