@@ -63,5 +63,6 @@ antenna was not applicable::
 The bank then measures 121.4 x 134.2 um (core 119.2 x 132.0 um) with 21,870
 placed cells, 308 ps of clock latency at ``SS_aged``, 32 ps of skew, 0.22%
 static drop and 96.9% of the non-leaf clock wire on M5 and M6.
+
 Two more DRC draws at 24 entries (``--seed 3`` and ``--seed 4``, 37
 windows each) passed as well. Windows that no draw took were not checked.
