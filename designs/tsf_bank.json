@@ -68,7 +68,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_random",
-      "+test=ahb_limits"
+      "+test=ahb_limits",
+      "+test=hot_sets"
     ]
   },
   "spec": "doc/specification.rst",
