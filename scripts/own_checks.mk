@@ -32,8 +32,8 @@ OWN_TOP_DEF ?= $(call own_def,signoff/torrent_sf.toml)
 own_need = for file in $(1); do [ -s "$$file" ] || { echo "own checks: $$file is missing"; exit 2; }; done
 
 OWN_MODES := func shift
-OWN_SDC_func := constraints/torrent_sf.sdc
-OWN_SDC_shift := constraints/torrent_sf_shift.sdc
+OWN_SDC_func = $(OWN_FLAT)/torrent_sf.sdc
+OWN_SDC_shift = $(OWN_FLAT)/torrent_sf_shift.sdc
 
 # corner: Liberty folder, the kit's corner name, SRAM view folder
 OWN_LIBS_SS = $(OWN_KIT_LIB) SS $(OWN_KIT_LIB)
@@ -53,11 +53,19 @@ own-force:
 
 own-checks: own-flat own-clock own-trunk own-vt own-scan
 
-# The sessions rerun whenever another run is named or any of its files changes.
+# The sessions rerun whenever another run is named, any of its files changes
+# or a committed constraint file changes. The constraints are taken as
+# committed, not from the work tree.
 $(OWN_FLAT)/inputs.txt: own-force
 	@$(call own_need,$(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST) $(foreach corner,$(OWN_CORNERS),$(OWN_BANK_SPEF_DIR)/$(corner).spef $(OWN_TOP_SPEF_DIR)/$(corner).spef))
 	@mkdir -p $(@D)
-	@{ echo "estimate $(OWN_FLAT_ESTIMATE)"; ls -l --time-style=+%s $(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST) \
+	@for name in torrent_sf torrent_sf_shift; do \
+	  git show HEAD:constraints/$$name.sdc > $(@D)/$$name.sdc.new || exit 2; \
+	  cmp -s $(@D)/$$name.sdc.new $(@D)/$$name.sdc || mv $(@D)/$$name.sdc.new $(@D)/$$name.sdc; \
+	  rm -f $(@D)/$$name.sdc.new; \
+	done
+	@{ echo "estimate $(OWN_FLAT_ESTIMATE)"; git rev-parse HEAD:constraints/torrent_sf.sdc HEAD:constraints/torrent_sf_shift.sdc; \
+	  ls -l --time-style=+%s $(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST) \
 	  $(OWN_BANK_SPEF_DIR)/*.spef $(OWN_TOP_SPEF_DIR)/*.spef $(OWN_GRADE_DIR)/*/*.lib; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
@@ -65,7 +73,7 @@ $(OWN_FLAT)/inputs.txt: own-force
 # One session a mode and corner. A session that ends without its summary line
 # could not run; one that wrote it and exited 1 has negative slack, which
 # own-flat reports once every session is in.
-$(OWN_FLAT)/%.txt: scripts/flat_timing.tcl $(OWN_SDC_func) $(OWN_SDC_shift) $(OWN_FLAT)/inputs.txt
+$(OWN_FLAT)/%.txt: scripts/flat_timing.tcl $(OWN_FLAT)/inputs.txt
 	@mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
 	libs="$(OWN_LIBS_$(patsubst $(firstword $(subst _, ,$*))_%,%,$*))"; set -- $$libs; \
 	[ $$# -eq 3 ] || { echo "own checks: no libraries for corner $$corner"; exit 2; }; \
@@ -86,16 +94,18 @@ own-clock: $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).txt)
 	$(PYTHON) scripts/clock_report.py latency --skew $(OWN_SKEW_PS) --insertion $(OWN_INSERTION_PS) \
 	  $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).latency)
 
-# Before the top is routed: its clock tree stage with parasitics estimated
-# from placement, the same at every corner. These figures are estimates and
-# go to a folder of their own.
+# Before the top's sign-off run: a stage of the top with parasitics estimated
+# from placement, or extracted by OpenROAD where OWN_ESTIMATE_EXTRACT is 1 and
+# the stage is routed, the same at every corner.
+# These figures are estimates and go to a folder of their own.
 OWN_ESTIMATE := $(OWN_BUILD)/estimate
 OWN_ESTIMATE_DEF ?= $(BUILD)/top/pnr/3_cts.def
+OWN_ESTIMATE_EXTRACT ?= 0
 
 own-flat-estimate:
 	@$(call own_need,$(OWN_ESTIMATE_DEF) $(BUILD)/bank/views/tsf_bank.lef $(BUILD)/bank/views/tsf_bank_SS.lib)
 	mkdir -p $(OWN_ESTIMATE)
-	env KIT_DIR=$(KIT_DIR) ESTIMATE_DEF=$(OWN_ESTIMATE_DEF) ESTIMATE_OUT=$(OWN_ESTIMATE) \
+	env KIT_DIR=$(KIT_DIR) ESTIMATE_DEF=$(OWN_ESTIMATE_DEF) ESTIMATE_OUT=$(OWN_ESTIMATE) ESTIMATE_EXTRACT=$(OWN_ESTIMATE_EXTRACT) \
 	  ESTIMATE_BANK_LEF=$(BUILD)/bank/views/tsf_bank.lef ESTIMATE_BANK_LIB=$(BUILD)/bank/views/tsf_bank_SS.lib \
 	  $(OPENROAD) -no_splash -threads 1 -exit scripts/flat_estimate.tcl > $(OWN_ESTIMATE)/estimate.log 2>&1 \
 	  || { tail -5 $(OWN_ESTIMATE)/estimate.log; exit 2; }
