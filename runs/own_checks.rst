@@ -62,76 +62,80 @@ modelled afresh at run time with nonblocking updates. With the kit's UDP
 flip-flops the simulator shifted some chains two places in one edge, so
 every output followed its input through about 330 of its 649 flip-flops.
 
-Development run
----------------
+Development runs
+----------------
 
-The top had no routed database when the checks were written.
-``make own-flat-estimate`` times the top's clock tree stage (``3_cts.def``,
-written out as a netlist by ``scripts/flat_estimate.tcl``) with parasitics
-estimated from placement, the same at every corner, against the bank's
-sign-off run ``so_final3``, and writes to ``build/own/flat_estimate``. The
-estimate leaves 436 short top nets without parasitics. These figures are
-estimates and do not stand for the final figure. The scripts were at commit
-ba947d6.
+No sign-off run of the routed top was there when the checks were written.
+``make own-flat-estimate`` writes a stage of the top out as a netlist with
+its own parasitics (``scripts/flat_estimate.tcl``), the same at every
+corner, and runs the flat and clock checks on it against the bank's sign-off
+run ``so_final3`` in ``build/own/flat_estimate``. These figures are
+estimates and do not stand for the final figure.
+
+The top's first routed stage (``4_route.def``), with parasitics extracted by
+OpenROAD (``OWN_ESTIMATE_EXTRACT=1``), gave the figures below at commit
+ba947d6 with the extraction step added. The extraction writes 502 nets with
+an empty connection section, which the timer refuses, so they are left out.
+Every one of them touches a bank pin (135, 134, 124 and 109 of the roughly
+340 nets at banks 0 to 3), and 446 of them drive a load, so paths across the
+bank boundary are timed there without wire parasitics.
 
 ==========  ==========  =========  ========  =================================
 mode        corner      setup, ps  hold, ps  across the bank, setup / hold, ps
 ==========  ==========  =========  ========  =================================
-func        SS          -76.6      12.6      -76.6 / 64.8
-func        SS_aged     -140.8     16.6      -140.8 / 70.9
-func        TT          130.8      -16.8     273.8 / 20.9
-func        FF          219.5      -33.0     472.7 / -3.5
-func        FF_aged     207.5      -31.0     441.4 / -1.0
-shift       SS          415.2      13.2      5263.3 / 64.8
-shift       SS_aged     374.8      17.4      5224.2 / 70.9
-shift       TT          650.0      -16.8     5488.3 / 23.9
-shift       FF          777.0      -33.0     5612.7 / 1.2
-shift       FF_aged     758.2      -31.0     5595.5 / 3.9
+func        SS          -43.0      23.4      -43.0 / 84.3
+func        SS_aged     -107.8     24.6      -107.8 / 90.0
+func        TT          174.9      13.6      314.1 / 43.4
+func        FF          260.7      6.3       502.1 / 16.9
+func        FF_aged     248.5      7.2       472.0 / 19.7
+shift       SS          399.5      29.0      5220.7 / 84.3
+shift       SS_aged     357.9      31.6      5178.5 / 90.0
+shift       TT          638.9      13.6      5462.1 / 46.5
+shift       FF          768.9      6.3       5595.7 / 22.2
+shift       FF_aged     749.6      7.2       5575.8 / 24.8
 ==========  ==========  =========  ========  =================================
 
-The worst setup paths run from the bank's ``rsp_probe`` register to the
-enables of the clock gates in the top's probe scheduler. They leave the bank
-at a clock latency of 672 ps and are captured at clock gates whose clock
-arrives at 366 ps, so about 300 ps of the period go to the difference::
+The worst setup paths leave a bank's response register and end in the top's
+ingress, whose registers are clocked about 160 ps earlier than the bank's::
 
-    Startpoint: u_bank2/u_pipeline.rsp_probe$_DFF_P_
-    Endpoint: u_scheduler.g_demand[10].u_gate.u_icg
-                          672.5  672.5   clock network delay (propagated)
-                                1555.7   data arrival time
-                          366.2 1477.2   clock network delay (propagated)
-                                -140.8   slack (VIOLATED)
-
-The worst hold paths at FF stay in the top, from registers with a clock of
-about 277 ps to registers with one of about 370 ps (recall tracker to
-writeback, demand probe words to the scheduler's slots). The clock tree
-stage of the top has had no hold repair at routing yet.
+    Startpoint: u_bank1/u_pipeline.rsp_seq[0]$_DFF_P_
+    Endpoint: u_ingress.outstanding[6]$_SDFF_PP0_
+                          570.4  570.4   clock network delay (propagated)
+                                1596.8   data arrival time
+                          411.8 1522.8   clock network delay (propagated)
+                                -107.8   slack (VIOLATED)
 
 =========  ==================  =============  =========
 corner     clk insertion, ps   clk skew, ps   hclk skew
 =========  ==================  =============  =========
-SS         602.3 (FAIL)        117.6 (FAIL)   1.6
-SS_aged    632.0 (FAIL)        122.4 (FAIL)   1.6
-TT         457.5               96.1           1.7
-FF         373.8               83.7           1.8
-FF_aged    388.1               85.9           1.8
+SS         508.0               96.3           7.6
+SS_aged    536.4               101.0 (FAIL)   7.7
+TT         369.4               76.5           7.4
+FF         292.4               66.9           6.8
+FF_aged    305.9               68.7           6.9
 =========  ==================  =============  =========
 
-Each corner counts 28,301 registers on ``clk`` and 86 on ``hclk``. The
+Each corner counts 29,336 registers on ``clk`` and 86 on ``hclk``. The
 latest register on ``clk`` is inside a bank at every corner, and the
 earliest at the top.
 
-On the same inputs the SLVT share is 0.4% in the bank (112 of 27,168 cells)
-and 0% at the top (0 of 37,189). The bank's trunk is 95.5% on M5 and M6 in
+The top's clock tree stage (``3_cts.def``) with parasitics estimated from
+placement had given setup of -140.8 ps at SS_aged, from the bank's
+``rsp_probe`` register to the clock gates of the top's probe scheduler,
+hold of -33.0 ps at FF inside the top, and skew of 122.4 ps at SS_aged.
+
+The SLVT share is 0.4% in the bank's ``so_final3`` netlist (112 of 27,168
+cells) and 0% in the top's routed netlist ``4_route.v`` (0 of 44,044). The bank's trunk is 95.5% on M5 and M6 in
 its floorplan check. The top's first routed stage (``4_route.def``, before
 its final folder was written) has 5,948 um of non-leaf clock wire, 94.3% of
 it on M6 and M7. Counted with the nets into clock gates as trunk, as the
 first version of the script did, it was 88.5%, because those nets drop to
 M2 to M4 to reach the gates' pins. The
 scan shift passed at both levels: 8 chains and 5,196 flip-flops in the bank,
-39 chains and 28,373 flip-flops at the top, where 14 synchronizer
-flip-flops have no scan. The top's own clk chains hold 1,252 or 1,253
-flip-flops, over the specification's 1,000 (its floorplan check lists the
-same).
+39 chains and 29,408 flip-flops at the top (``4_route.v`` with the bank's
+``so_final3``), where 14 synchronizer flip-flops have no scan. The top's own
+clk chains hold 1,424 or 1,425 flip-flops there, over the specification's
+1,000 (its floorplan check lists the same).
 
 Seen to fail
 ------------
@@ -174,6 +178,7 @@ Not checked
 -----------
 
 No figure above is final. No sign-off run of the routed top was there, so
-flat timing, skew and insertion rest on estimated top parasitics, and the
-top's trunk share, SLVT share and scan shift are not yet taken from its
-final DEF and netlist.
+flat timing, skew and insertion rest on the project's own extraction of the
+top's first routed stage, without parasitics on 446 loaded nets at the bank
+pins, and the top's trunk share, SLVT share and scan shift come from that
+stage rather than from its final DEF and netlist.
