@@ -73,8 +73,8 @@ run ``so_final3`` in ``build/own/flat_estimate``. These figures are
 estimates and do not stand for the final figure.
 
 The top's first routed stage (``4_route.def``), with parasitics extracted by
-OpenROAD (``OWN_ESTIMATE_EXTRACT=1``), gave the figures below at commit
-ba947d6 with the extraction step added. The extraction writes 502 nets with
+OpenROAD (``OWN_ESTIMATE_EXTRACT=1``), gave the figures below with the
+scripts of commit 0fbdb3d. The extraction writes 502 nets with
 an empty connection section, which the timer refuses, so they are left out.
 Every one of them touches a bank pin (135, 134, 124 and 109 of the roughly
 340 nets at banks 0 to 3), and 446 of them drive a load, so paths across the
