@@ -83,7 +83,8 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
-# bump feed points of the grid, written by flow/top/bumps.py --grid flow/top/grid.tcl --die 315.09
+
+# bump feed points of the grid, written by flow/top/bumps.py --grid flow/top/grid.tcl --die 311.58
 [power]
 sources.VDD = [["M9", 14.2, 14.0], ["M9", 14.2, 20.0], ["M9", 14.2, 26.0], ["M9", 94.2, 14.0], ["M9", 94.2, 20.0], ["M9", 94.2, 26.0], ["M9", 174.2, 14.0], ["M9", 174.2, 20.0], ["M9", 174.2, 26.0], ["M9", 254.2, 14.0], ["M9", 254.2, 20.0], ["M9", 254.2, 26.0], ["M9", 54.2, 54.0], ["M9", 54.2, 60.0], ["M9", 54.2, 66.0], ["M9", 134.2, 54.0], ["M9", 134.2, 60.0], ["M9", 134.2, 66.0], ["M9", 214.2, 54.0], ["M9", 214.2, 60.0], ["M9", 214.2, 66.0], ["M9", 294.2, 54.0], ["M9", 294.2, 60.0], ["M9", 294.2, 66.0], ["M9", 14.2, 94.0], ["M9", 14.2, 100.0], ["M9", 14.2, 106.0], ["M9", 94.2, 94.0], ["M9", 94.2, 100.0], ["M9", 94.2, 106.0], ["M9", 174.2, 94.0], ["M9", 174.2, 100.0], ["M9", 174.2, 106.0], ["M9", 254.2, 94.0], ["M9", 254.2, 100.0], ["M9", 254.2, 106.0], ["M9", 54.2, 134.0], ["M9", 54.2, 140.0], ["M9", 54.2, 146.0], ["M9", 134.2, 134.0], ["M9", 134.2, 140.0], ["M9", 134.2, 146.0], ["M9", 214.2, 134.0], ["M9", 214.2, 140.0], ["M9", 214.2, 146.0], ["M9", 294.2, 134.0], ["M9", 294.2, 140.0], ["M9", 294.2, 146.0], ["M9", 14.2, 174.0], ["M9", 14.2, 180.0], ["M9", 14.2, 186.0], ["M9", 94.2, 174.0], ["M9", 94.2, 180.0], ["M9", 94.2, 186.0], ["M9", 174.2, 174.0], ["M9", 174.2, 180.0], ["M9", 174.2, 186.0], ["M9", 254.2, 174.0], ["M9", 254.2, 180.0], ["M9", 254.2, 186.0], ["M9", 54.2, 214.0], ["M9", 54.2, 220.0], ["M9", 54.2, 226.0], ["M9", 134.2, 214.0], ["M9", 134.2, 220.0], ["M9", 134.2, 226.0], ["M9", 214.2, 214.0], ["M9", 214.2, 220.0], ["M9", 214.2, 226.0], ["M9", 294.2, 214.0], ["M9", 294.2, 220.0], ["M9", 294.2, 226.0], ["M9", 14.2, 254.0], ["M9", 14.2, 260.0], ["M9", 14.2, 266.0], ["M9", 94.2, 254.0], ["M9", 94.2, 260.0], ["M9", 94.2, 266.0], ["M9", 174.2, 254.0], ["M9", 174.2, 260.0], ["M9", 174.2, 266.0], ["M9", 254.2, 254.0], ["M9", 254.2, 260.0], ["M9", 254.2, 266.0], ["M9", 54.2, 294.0], ["M9", 54.2, 300.0], ["M9", 54.2, 306.0], ["M9", 134.2, 294.0], ["M9", 134.2, 300.0], ["M9", 134.2, 306.0], ["M9", 214.2, 294.0], ["M9", 214.2, 300.0], ["M9", 214.2, 306.0], ["M9", 294.2, 294.0], ["M9", 294.2, 300.0], ["M9", 294.2, 306.0]]
 sources.VSS = [["M9", 64.2, 14.0], ["M9", 64.2, 20.0], ["M9", 64.2, 26.0], ["M9", 144.2, 14.0], ["M9", 144.2, 20.0], ["M9", 144.2, 26.0], ["M9", 224.2, 14.0], ["M9", 224.2, 20.0], ["M9", 224.2, 26.0], ["M9", 304.2, 14.0], ["M9", 304.2, 20.0], ["M9", 304.2, 26.0], ["M9", 24.2, 54.0], ["M9", 24.2, 60.0], ["M9", 24.2, 66.0], ["M9", 104.2, 54.0], ["M9", 104.2, 60.0], ["M9", 104.2, 66.0], ["M9", 184.2, 54.0], ["M9", 184.2, 60.0], ["M9", 184.2, 66.0], ["M9", 264.2, 54.0], ["M9", 264.2, 60.0], ["M9", 264.2, 66.0], ["M9", 64.2, 94.0], ["M9", 64.2, 100.0], ["M9", 64.2, 106.0], ["M9", 144.2, 94.0], ["M9", 144.2, 100.0], ["M9", 144.2, 106.0], ["M9", 224.2, 94.0], ["M9", 224.2, 100.0], ["M9", 224.2, 106.0], ["M9", 304.2, 94.0], ["M9", 304.2, 100.0], ["M9", 304.2, 106.0], ["M9", 24.2, 134.0], ["M9", 24.2, 140.0], ["M9", 24.2, 146.0], ["M9", 104.2, 134.0], ["M9", 104.2, 140.0], ["M9", 104.2, 146.0], ["M9", 184.2, 134.0], ["M9", 184.2, 140.0], ["M9", 184.2, 146.0], ["M9", 264.2, 134.0], ["M9", 264.2, 140.0], ["M9", 264.2, 146.0], ["M9", 64.2, 174.0], ["M9", 64.2, 180.0], ["M9", 64.2, 186.0], ["M9", 144.2, 174.0], ["M9", 144.2, 180.0], ["M9", 144.2, 186.0], ["M9", 224.2, 174.0], ["M9", 224.2, 180.0], ["M9", 224.2, 186.0], ["M9", 304.2, 174.0], ["M9", 304.2, 180.0], ["M9", 304.2, 186.0], ["M9", 24.2, 214.0], ["M9", 24.2, 220.0], ["M9", 24.2, 226.0], ["M9", 104.2, 214.0], ["M9", 104.2, 220.0], ["M9", 104.2, 226.0], ["M9", 184.2, 214.0], ["M9", 184.2, 220.0], ["M9", 184.2, 226.0], ["M9", 264.2, 214.0], ["M9", 264.2, 220.0], ["M9", 264.2, 226.0], ["M9", 64.2, 254.0], ["M9", 64.2, 260.0], ["M9", 64.2, 266.0], ["M9", 144.2, 254.0], ["M9", 144.2, 260.0], ["M9", 144.2, 266.0], ["M9", 224.2, 254.0], ["M9", 224.2, 260.0], ["M9", 224.2, 266.0], ["M9", 304.2, 254.0], ["M9", 304.2, 260.0], ["M9", 304.2, 266.0], ["M9", 24.2, 294.0], ["M9", 24.2, 300.0], ["M9", 24.2, 306.0], ["M9", 104.2, 294.0], ["M9", 104.2, 300.0], ["M9", 104.2, 306.0], ["M9", 184.2, 294.0], ["M9", 184.2, 300.0], ["M9", 184.2, 306.0], ["M9", 264.2, 294.0], ["M9", 264.2, 300.0], ["M9", 264.2, 306.0]]

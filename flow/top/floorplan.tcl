@@ -5,21 +5,11 @@ link_design torrent_sf
 read_sdc $::env(TOP_SDC)
 source $kit/setRC.tcl
 
-# outline
-# The die is 1167 rows and 5835 sites on a side, so both grids end on its edge. The banks stand 4 um
-# from the die's edges, which leaves the spine and the arm the rest for the top's logic and wiring.
-set die 315.09
-set gap 4.0
-set keepout 45.0
-initialize_floorplan -die_area [list 0 0 $die $die] -core_area [list 0 0 $die $die] -site asap7sc7p5t
-source $kit/openRoad/make_tracks.tcl
-
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc snap {value step} { expr {round($value / $step) * $step} }
 
-# banks
-# the north pair is mirrored about the x axis so that every bank's ports face the spine
+# banks by index; the north pair will be mirrored about the x axis so that every bank's ports face the spine
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tsf_bank" && [regexp {(\d)} [$inst getName] -> index]} {
@@ -30,13 +20,24 @@ set bank [[$block findInst [dict get $banks 0]] getMaster]
 set bank_width [expr {double([$bank getWidth]) / $dbu}]
 set bank_height [expr {double([$bank getHeight]) / $dbu}]
 
+# outline
+# The north row holds two banks and the 45 um keep-out, and neither of its two channels may pass 12 um,
+# so the square die is at most the keep-out, two banks and 24 um wide, in whole rows. The banks stand
+# 2 um from the south and east edges, which leaves the spine and the arm the rest.
+set keepout 45.0
+set channel 12.0
+set gap 2.0
+set die [expr {floor(($keepout + 2 * $bank_width + 2 * $channel - 0.1) / 0.27) * 0.27}]
+initialize_floorplan -die_area [list 0 0 $die $die] -core_area [list 0 0 $die $die] -site asap7sc7p5t
+source $kit/openRoad/make_tracks.tcl
+
 # The northeast bank's height sets the pocket under the keep-out, which must hold the dirty buffer's two
-# macros, a row apart and a halo below the keep-out, so the north gap grows past 4 um where they need it.
+# macros, a row apart and a halo below the keep-out, so the north gap grows past the others where they need it.
 set buffer_master [[ord::get_db] findMaster fakeram7_64x256]
 set buffer_height [expr {double([$buffer_master getHeight]) / $dbu}]
 set pocket [expr {2 * $buffer_height + 0.27 + 1.08 + 0.27}]
 set north_gap [expr {max($gap, $pocket + $keepout - $bank_height)}]
-set west [snap $gap 0.054]
+set west [expr {ceil(($die - $keepout - 2 * $bank_width) / 2 / 0.054) * 0.054}]
 set south [snap $gap 0.27]
 set north [expr {floor(($die - $north_gap - $bank_height) / 0.27) * 0.27}]
 set east_south [snap [expr {$die - $gap - $bank_width}] 0.054]
@@ -53,6 +54,7 @@ set east_south [expr {[[dict get $placed 1] xMin] / double($dbu)}]
 set east_north [expr {[[dict get $placed 3] xMin] / double($dbu)}]
 set spine_low [expr {[[dict get $placed 0] yMax] / double($dbu)}]
 set spine_high [expr {[[dict get $placed 2] yMin] / double($dbu)}]
+puts "die [format %.2f $die] um"
 puts "spine [format %.2f $spine_low]-[format %.2f $spine_high] um, width [format %.2f [expr {$spine_high - $spine_low}]] um"
 puts "south arm [format %.2f [expr {$west + $bank_width}]]-[format %.2f $east_south] um, width [format %.2f [expr {$east_south - $west - $bank_width}]] um"
 
