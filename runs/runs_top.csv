@@ -4,3 +4,9 @@ top_place_channels_after,place,0.000,0.000,-0.176,,,75579,,placeholder bank view
 top_place_wire50,place,-0.058,-0.173,0.006,,,78268,,bank view from the bank's placement; repeaters every 50 um
 top_place_wire100,place,0.020,0.000,0.006,,,78247,,repeaters from 100 um; 3 slew violations
 top_place_scan,place,0.052,0.000,0.023,0.099,,78972,38860,scan swapped and stitched; no slew violation; chains 32 to 37 hold 1308 flip-flops
+top_route_gap8,global route,,,,4651 gcells,,,,8 um gaps; spine 30.5 um; global routing stopped on congestion
+top_route_gap4,global route,,,,484 gcells,,,,4 um gaps; spine 36.5 um; routability-driven placement
+top_route_m2_reserve,route,0.000,0.000,0.007,passed,31,,,reserve on M2 only; rail vias at the south pins and the keep-out corner
+top_route_pocket,route,0.000,0.000,0.007,passed,0,79908,,north gap from the pocket; bank views from the bank's routed database
+top_route_scan_free,route,0.053,0.000,0.006,passed,0,79984,,sign-off slack and electrical pass; 43 scan chains
+top_route_die311,route,0.000,0.000,0.007,passed,0,,,die 311.58 um from the bank's final view 121.4 um wide; floorplan check 58 of 58

@@ -79,8 +79,8 @@ early-top: place-top
 
 ci-top: check-floorplan-top early-top
 
-images-top: place-top
-	for stage in 1_floorplan 2_place; do \
+images-top: route-top
+	for stage in 1_floorplan 2_place 4_route; do \
 	  env KIT_DIR=$(KIT_DIR) IMAGE_LEFS="$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(abspath $(TOP_BANK_LEF))" \
 	    IMAGE_DEF=$(TOP_PNR)/$$stage.def IMAGE_PNG=$(abspath $(TOP_PNR))/$$stage.png IMAGE_RESOLUTION=0.25 \
 	    $(IMAGE_RUN) flow/common/image.tcl || exit 1; \
