@@ -62,80 +62,89 @@ modelled afresh at run time with nonblocking updates. With the kit's UDP
 flip-flops the simulator shifted some chains two places in one edge, so
 every output followed its input through about 330 of its 649 flip-flops.
 
-Development runs
-----------------
+Sign-off runs
+-------------
 
-No sign-off run of the routed top was there when the checks were written.
-``make own-flat-estimate`` writes a stage of the top out as a netlist with
-its own parasitics (``scripts/flat_estimate.tcl``), the same at every
-corner, and runs the flat and clock checks on it against the bank's sign-off
-run ``so_final3`` in ``build/own/flat_estimate``. These figures are
-estimates and do not stand for the final figure.
+The first run on sign-off outputs took the top's run ``so_layout`` (the
+layout in ``build/top/final`` of that time, since rerun) and the bank's
+``so_final3``, with the scripts of commit 74ab35d.
 
-The top's first routed stage (``4_route.def``), with parasitics extracted by
-OpenROAD (``OWN_ESTIMATE_EXTRACT=1``), gave the figures below with the
-scripts of commit 0fbdb3d. The extraction writes 502 nets with
-an empty connection section, which the timer refuses, so they are left out.
-Every one of them touches a bank pin (135, 134, 124 and 109 of the roughly
-340 nets at banks 0 to 3), and 446 of them drive a load, so paths across the
-bank boundary are timed there without wire parasitics.
+``make own-flat`` could not run. The top's extraction has no parasitics on
+433 loaded nets, and every one checked joins a bank pin (for example
+``_10599_``, from ``_27734_/Y`` to ``u_bank0`` pin ``cfg_high_water[3]``, is
+named in the SPEF but has no ``*D_NET``)::
+
+    Error: flat_timing.tcl, 96 flat timing: 433 loaded drivers have no parasitics, such as _27734_/Y _27737_/Y _27743_/Y _27746_/Y _27777_/Y
+
+With ``OWN_FLAT_ESTIMATE=1`` the same inputs give the figures below, with
+those nets timed without wire parasitics. They are not the final figure.
 
 ==========  ==========  =========  ========  =================================
 mode        corner      setup, ps  hold, ps  across the bank, setup / hold, ps
 ==========  ==========  =========  ========  =================================
-func        SS          -43.0      23.4      -43.0 / 84.3
-func        SS_aged     -107.8     24.6      -107.8 / 90.0
-func        TT          174.9      13.6      314.1 / 43.4
-func        FF          260.7      6.3       502.1 / 16.9
-func        FF_aged     248.5      7.2       472.0 / 19.7
-shift       SS          399.5      29.0      5220.7 / 84.3
-shift       SS_aged     357.9      31.6      5178.5 / 90.0
-shift       TT          638.9      13.6      5462.1 / 46.5
-shift       FF          768.9      6.3       5595.7 / 22.2
-shift       FF_aged     749.6      7.2       5575.8 / 24.8
+func        SS          0.1        23.4      0.1 / 86.4
+func        SS_aged     -60.0      24.6      -60.0 / 92.4
+func        TT          197.5      12.2      322.0 / 43.4
+func        FF          270.0      6.0       500.4 / 16.4
+func        FF_aged     259.0      7.1       470.9 / 19.2
+shift       SS          244.8      27.6      5266.5 / 86.4
+shift       SS_aged     194.5      30.0      5225.4 / 92.4
+shift       TT          528.1      12.2      5493.1 / 46.4
+shift       FF          682.3      6.0       5620.0 / 21.6
+shift       FF_aged     658.3      7.1       5601.4 / 24.4
 ==========  ==========  =========  ========  =================================
 
 The worst setup paths leave a bank's response register and end in the top's
-ingress, whose registers are clocked about 160 ps earlier than the bank's::
+order window or ingress, whose registers are clocked about 160 ps earlier
+than the bank's::
 
     Startpoint: u_bank1/u_pipeline.rsp_seq[0]$_DFF_P_
-    Endpoint: u_ingress.outstanding[6]$_SDFF_PP0_
-                          570.4  570.4   clock network delay (propagated)
-                                1596.8   data arrival time
-                          411.8 1522.8   clock network delay (propagated)
-                                -107.8   slack (VIOLATED)
+    Endpoint: u_order_window.hn_rsp_presence[1]$_SDFFE_PP0P_
+                          572.6  572.6   clock network delay (propagated)
+                                1546.9   data arrival time
+                          409.8 1520.8   clock network delay (propagated)
+                                 -60.0   slack (VIOLATED)
 
 =========  ==================  =============  =========
 corner     clk insertion, ps   clk skew, ps   hclk skew
 =========  ==================  =============  =========
-SS         508.0               96.3           7.6
-SS_aged    536.4               101.0 (FAIL)   7.7
-TT         369.4               76.5           7.4
-FF         292.4               66.9           6.8
-FF_aged    305.9               68.7           6.9
+SS         514.4               99.3           1.2
+SS_aged    543.3               103.9 (FAIL)   1.2
+TT         372.5               78.4           1.2
+FF         293.8               67.7           1.4
+FF_aged    307.4               69.6           1.4
 =========  ==================  =============  =========
 
-Each corner counts 29,336 registers on ``clk`` and 86 on ``hclk``. The
+Each corner counts 29,617 registers on ``clk`` and 86 on ``hclk``. The
 latest register on ``clk`` is inside a bank at every corner, and the
 earliest at the top.
 
-The top's clock tree stage (``3_cts.def``) with parasitics estimated from
-placement had given setup of -140.8 ps at SS_aged, from the bank's
-``rsp_probe`` register to the clock gates of the top's probe scheduler,
-hold of -33.0 ps at FF inside the top, and skew of 122.4 ps at SS_aged.
+``make own-trunk`` passed: the bank's floorplan check gave 96.9% of 6,317 um
+on M5 and M6, and the top's final DEF 94.8% of 7,776 um on M6 and M7 (90.1%
+with the nets into clock gates counted as trunk). ``make own-vt`` passed:
+0.4% SLVT in the bank (112 of 27,168 cells) and 0% at the top (0 of
+44,936). ``make own-scan`` passed at both levels, on the top's run
+``so_layout2`` (the newest complete run while ``so_layout`` was being
+rerun): 8 chains and 5,196 flip-flops in the bank, and 43 chains and 29,408
+flip-flops at the top, whose own clk chains now hold 854 or 855 flip-flops.
+The top's 14 synchronizer flip-flops have no scan.
 
-The SLVT share is 0.4% in the bank's ``so_final3`` netlist (112 of 27,168
-cells) and 0% in the top's routed netlist ``4_route.v`` (0 of 44,044). The bank's trunk is 95.5% on M5 and M6 in
-its floorplan check. The top's first routed stage (``4_route.def``, before
-its final folder was written) has 5,948 um of non-leaf clock wire, 94.3% of
-it on M6 and M7. Counted with the nets into clock gates as trunk, as the
-first version of the script did, it was 88.5%, because those nets drop to
-M2 to M4 to reach the gates' pins. The
-scan shift passed at both levels: 8 chains and 5,196 flip-flops in the bank,
-39 chains and 29,408 flip-flops at the top (``4_route.v`` with the bank's
-``so_final3``), where 14 synchronizer flip-flops have no scan. The top's own
-clk chains hold 1,424 or 1,425 flip-flops there, over the specification's
-1,000 (its floorplan check lists the same).
+Development runs
+----------------
+
+Before the top's sign-off run, ``make own-flat-estimate`` timed stages of
+the top written out as netlists with their own parasitics
+(``scripts/flat_estimate.tcl``), against the bank's ``so_final3``, in
+``build/own/flat_estimate``. On the clock tree stage with parasitics
+estimated from placement, setup was -140.8 ps at SS_aged (from the bank's
+``rsp_probe`` register to the clock gates of the top's probe scheduler),
+hold -33.0 ps at FF inside the top and skew 122.4 ps at SS_aged. On the
+first routed stage with parasitics extracted by OpenROAD
+(``OWN_ESTIMATE_EXTRACT=1``, scripts of commit 0fbdb3d), setup was
+-107.8 ps at SS_aged on the same kind of path as in the sign-off run, hold
+was met, and skew was 101.0 ps at SS_aged. That extraction wrote 502 nets
+with an empty connection section, which the timer refuses, every one at a
+bank pin, so the script leaves such nets out.
 
 Seen to fail
 ------------
@@ -177,8 +186,8 @@ net.
 Not checked
 -----------
 
-No figure above is final. No sign-off run of the routed top was there, so
-flat timing, skew and insertion rest on the project's own extraction of the
-top's first routed stage, without parasitics on 446 loaded nets at the bank
-pins, and the top's trunk share, SLVT share and scan shift come from that
-stage rather than from its final DEF and netlist.
+Flat timing has no final figure: the top's sign-off extraction leaves 433
+loaded nets at the bank pins without parasitics, so ``own-flat`` cannot run,
+and the figures above time those nets without wires. Skew and insertion come
+from the same sessions. The top's layout was still changing, so the flat,
+trunk and scan figures do not all rest on one top run.
