@@ -42,7 +42,8 @@ OWN_LIBS_FF = $(OWN_KIT_LIB) FF $(OWN_KIT_LIB)
 OWN_LIBS_SS_aged = $(OWN_GRADE_DIR)/SS_aged SS $(OWN_GRADE_DIR)/SS_aged
 OWN_LIBS_FF_aged = $(OWN_GRADE_DIR)/FF_aged FF $(OWN_GRADE_DIR)/FF_aged
 
-# a flat session is set to 1 only for a top with parasitics estimated from placement
+# 1 only where the top's parasitics are not its sign-off run's, which marks
+# every figure as an estimate and lets unannotated nets pass
 OWN_FLAT_ESTIMATE ?= 0
 OWN_FLAT := $(OWN_BUILD)/flat
 OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/$(mode)_$(corner).txt))
@@ -96,8 +97,8 @@ own-clock: $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).txt)
 
 # Before the top's sign-off run: a stage of the top with parasitics estimated
 # from placement, or extracted by OpenROAD where OWN_ESTIMATE_EXTRACT is 1 and
-# the stage is routed, the same at every corner.
-# These figures are estimates and go to a folder of their own.
+# the stage is routed, the same at every corner. These figures are estimates
+# and go to a folder of their own.
 OWN_ESTIMATE := $(OWN_BUILD)/estimate
 OWN_ESTIMATE_DEF ?= $(BUILD)/top/pnr/3_cts.def
 OWN_ESTIMATE_EXTRACT ?= 0
