@@ -30,22 +30,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tsf_tb",
-    "files": ["tb/tsf_tb.sv"],
+    "files": [
+      "tb/tsf_tb_util.sv",
+      "tb/tsf_ref_model.sv",
+      "tb/tsf_caches.sv",
+      "tb/tsf_scoreboard.sv",
+      "tb/tsf_mesh.sv",
+      "tb/tsf_hn_driver.sv",
+      "tb/tsf_ahb_master.sv",
+      "tb/tsf_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=interleave",
+      "+test=same_set",
+      "+test=pool_races",
+      "+test=recall_races",
+      "+test=dirty_stall",
+      "+test=link_reset",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=reset_random",
+      "+test=ahb_limits",
+      "+test=hot_sets"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64", "fakeram7_64x256", "tsf_bank"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "tsf_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/top.mk", "sdc": ["constraints/torrent_sf.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/top.mk",
+    "sdc": [
+      "constraints/torrent_sf.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
