@@ -150,32 +150,56 @@ edge  work in the cycle before the edge            register written at the edge
 ====  ===========================================  =================================
 
 An uncontended lookup accepted at edge ``n`` is answered at edge ``n + 7``.
-Uncontended means that the bank's ingress queue is empty, no older response
-is waiting in the order window, and no same-set stall applies. There is no
-spare stage.
+A lookup is uncontended when the bank's ingress queue is empty, no older
+response is waiting in the order window, no same-set stall applies, and no
+other access (an update, a grant or a scanner nomination) holds the bank's
+single SRAM port in the lookup's access cycle. There is no spare stage.
 
 Arbiter
 ~~~~~~~
 
 The arbiter picks one access each cycle in this order: the pending update
 (a write), a parked lookup being replayed, the oldest lookup of the ingress
-queue, a scanner read. An update is written in the cycle after it is
-registered, because writes come first and at most one update is registered
-a cycle. The bank holds ``LK_CREDITS`` = 8 ingress entries and returns a
+queue, a scanner read. No read is issued during the array clear, or while a
+grant request holds off reads so that the update stage drains (section
+Grant). The bank holds ``LK_CREDITS`` = 8 ingress entries and returns a
 credit each time it takes one.
+
+A pending update gives its slot, once, to the oldest lookup of the ingress
+queue when all of the following hold:
+
+* the lookup is of another set than the update,
+* the lookup could otherwise issue in this cycle (a park slot is free for it
+  and no same-set stall holds it),
+* no parked lookup is ready to replay,
+* the array clear is over and no grant request is holding off reads,
+* the compare stage holds no lookup, no replay and no scanner read of a full
+  set, so that no second update is registered in the next cycle.
+
+The update then stays in the update register and is written in the next
+cycle, when it cannot give its slot again. Later readers of its set take it
+by the usual bypass. Otherwise an update is written in the cycle after it is
+registered. The hand-over keeps most background updates out of the way of a
+lookup at a quiet bank, but not all of them, so the uncontended latency
+above excludes a cycle in which another access holds the port.
 
 Same-set stall and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An update is only computed in the cycle after its compare, so a read of the
-set read in the previous access waits one cycle. Every later reader of a set
-takes, by bypass in the compare stage, each update to that set that was
-registered or written after its own SRAM read. With the write in the cycle
-after the update register, these are two sources, checked per way: the update
-register (newest) and the update written in the previous access. A reader
-takes the way words and the age word from the update register where its set
-matches, else from the last written update where that matches, else from the
-SRAM read.
+An update is only computed in the cycle after its compare, so a lookup or
+replay of the set read by a lookup or replay in the previous access waits one
+cycle. A scanner read waits behind a lookup or replay of its set in the same
+way, but no read waits behind a scanner read. Instead, a scanner read whose
+set is read again in the next access gives up its nomination. It moves no way
+into the pool, and the way is left to the sweep or to the next fill of the
+set.
+
+Every later reader of a set takes, by bypass in the compare stage, each
+update to that set that was registered or written after its own SRAM read.
+These are two sources, checked per way: the update register (newest) and the update written in the
+previous access. A reader takes the way words and the age word from the update
+register where its set matches, else from the last written update where that
+matches, else from the SRAM read.
 
 Pool entries need the same care across sets. A lookup that takes a free pool
 entry (a fill into a full set, or a scanner read) must see every entry taken
@@ -187,19 +211,29 @@ lookup a cycle, needs no such bypass. Without either, two fills into full
 sets one cycle apart take the same entry and one victim is lost.
 
 The bank pipeline model (section Protocol models) checks these rules cycle by
-cycle.
+cycle, with a stricter arbiter than the bank's (section Limits).
 
 Victim pool
 -----------
 
 The pool holds ``POOL_ENTRIES`` = 24 entries a bank (the parameter allows 16
-to 64). The plan took 32. With 24 the laid-out bank comes nearest its
-planned 20,000 cells (the record of the pool-size runs has the counts), and
-the sustained workload still shows no measurable fill wait. An entry holds the line address, presence, line state, the
-transaction number of its recall and a status: free, nominated or issued.
-Only the bank changes an entry's status. The pool is matched against every
-lookup in the compare stage, against registered copies of the lookup address,
-one copy for every eight entries, to keep the fan-out off the compare cycle.
+to 64). The plan took 32. The bank was built through the whole flow at
+three sizes, and 24 comes nearest the planned 20,000 placed cells:
+
+=======  ==========================
+entries  placed cells after the ECO
+=======  ==========================
+16       17,632
+24       21,835
+32       25,866
+=======  ==========================
+
+At 24 entries the workload run still measures a fill wait of 0.000%. An entry
+holds the line address, presence, line state, the transaction number of its
+recall and a status: free, nominated or issued. Only the bank changes an
+entry's status. The pool is matched against every lookup in the compare stage,
+against registered copies of the lookup address, one copy for every eight
+entries, to keep the fan-out off the compare cycle.
 
 Entry rules:
 
@@ -229,6 +263,10 @@ entry, which becomes issued with that transaction number, or answers that it
 has none. At most one request is outstanding a bank. No snoop leaves before
 the grant, so a lookup never cancels a recall that has been sent.
 
+A request waits while the compare stage holds a read that may change the
+pool (a pool match, or a fill or scanner read of a full set). After one such
+cycle it holds off new reads until the grant can be made.
+
 Parked lookups and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -249,8 +287,11 @@ The scanner holds a queue of sets that a fill has just made full and, while
 access slot it reads a full set and moves the oldest way into the pool as
 nominated. It moves a way only while pool occupancy (nominated and issued) is
 below the high-water mark, which the hardware clamps to at most
-``POOL_ENTRIES - 4``. Scanner reads pass through the same stall and bypass as
-lookups.
+``POOL_ENTRIES - 4``. Scanner reads take the same bypass as lookups and wait
+behind a lookup or replay of their set, but never hold back a read (section
+Same-set stall and bypass). The queue holds four sets, and a set pushed
+while it is full is dropped, because a fill into a full set takes its own
+victim. Queued sets go ahead of the sweep.
 
 Age rule
 ~~~~~~~~
@@ -289,11 +330,26 @@ Top units
 Lookup ingress and order window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress registers the request, decodes the bank, tags the lookup with a
-6-bit order number and spends one of the bank's credits. ``hn_req_ready`` is
-registered. It is high only while every bank is ready and has a credit to
-spare, the order window has room, and the demand-probe queue has room. The
-order window holds 64 responses and releases them in request order.
+The ingress decodes the bank from ``hn_req_valid`` and the address ahead of
+its request register, tags the lookup with a 6-bit order number (the bank
+and a slot of its window) and spends one of the bank's credits.
+``hn_req_ready`` is registered, and is high in the next cycle only while all
+of the following hold:
+
+* every bank is ready and keeps a credit after this cycle's accept,
+* every bank keeps a free window slot and the whole window holds fewer than
+  64 responses after this cycle's accept,
+* the mesh link is active, so after a reset no lookup is taken before the
+  mesh has dropped the old link (section Mesh link),
+* the demand queue has room for a probe of every probing lookup still at the
+  banks, plus one. With ``q`` probes queued and ``p`` lookups (ReadShared,
+  ReadUnique or CleanUnique) accepted whose bank response has not yet come
+  back, this cycle's included, ``12 - q >= p + 1`` must hold.
+
+The order window has 16 slots a bank, 64 in all, and releases responses in
+request order. It also counts epochs: an epoch ends once every lookup
+accepted before it began has left the window, so a lookup accepted in
+epoch ``e`` has had its response sent by epoch ``e + 2``.
 
 A fill that waits on a recall holds the window while later lookups go on.
 The window covers a wait of about 57 cycles (64 entries less the seven-cycle
@@ -306,10 +362,15 @@ Probe slot scheduler
 ~~~~~~~~~~~~~~~~~~~~
 
 One snoop flit leaves per cycle, to one target core. Demand probes go first,
-in the order their lookups were answered. A back-invalidation is sent only in
-a slot that demand probes leave idle, and only while snoop credits, free
-tracker entries and free dirty-buffer lines are each above their demand
-reserve (``RESERVE``). While a bank raises ``nom_urgent``, that bank's
+in the order their lookups were answered by the banks. A bank response with
+``rsp_probe`` set enters the demand queue of 12 entries (75 bits each). The
+head of the queue takes a tracker entry, and a dirty-buffer line if it is
+probe dirty, and moves to one of two allocated entries, where it waits for its
+tracker record to be written and then sends its flits.
+
+A back-invalidation is sent only in a slot that demand probes leave idle, and
+only while snoop credits, free tracker entries and free dirty-buffer lines
+are each above their demand reserve (``RESERVE``). While a bank raises ``nom_urgent``, that bank's
 request is made at demand priority and ignores the reserves. The scheduler
 asks the banks for grants in turn, one request outstanding a bank, and sends
 one SnpInvalid to each holder of a granted entry.
@@ -319,9 +380,10 @@ the top is waiting to be sent. A downgrade (SnpShared) leaves a line shared in
 the filter while its owner still holds it modified, and the line can then be
 granted for recall as shared. The owner must see the downgrade first, so that
 it answers the back-invalidation clean, and the mesh keeps the order of
-snoops to one core. The dirty-buffer line of a recall whose entry is unique
-is reserved when its flit is sent, above the buffer's demand reserve unless
-the bank is urgent.
+snoops to one core. A recall whose entry is unique takes its dirty-buffer
+line when the granted entry is written into the tracker, and only while the
+free lines are above the buffer's demand reserve, unless its bank is urgent.
+A demand probe needs only one free line.
 
 Demand probes leave without waiting for their lookup's response to leave the
 order window. Only ``hn_cmp`` waits for that response. Otherwise a fill
@@ -341,18 +403,24 @@ set aside when the scheduler asks a bank for a grant (its number goes with
 demand probes start. It is freed on completion. A response is checked
 against the entry: one whose entry is free, whose generation differs, or
 whose core is not an outstanding target is dropped, its data discarded and
-its credit returned, and counted. When the
-last target has answered and any dirty line has been written back, the entry
-completes to the owning bank (``rcl_valid``) or to ``hn_cmp``.
+its credit returned, and counted. When the last target has answered and any
+dirty line has been written back, the entry completes to the owning bank
+(``rcl_valid``) or to ``hn_cmp``.
+
+A demand probe records the order window's epoch when it is allocated, and
+gives ``hn_cmp`` no earlier than two epochs later, when its lookup's response
+has surely left the window. A probe that completes sooner keeps its tracker
+entry until then, and its ``hn_cmp`` address is read back from the tracker
+macro.
 
 Dirty recall buffer
 ~~~~~~~~~~~~~~~~~~~
 
-The buffer holds 64 lines. A line is reserved when a snoop is issued to a
-line whose state is unique (a target may hold it modified), so a dirty
-response always has room, and response credits return on arrival. A line is
-released when its second writeback beat is accepted, or when the response
-comes back clean.
+The buffer holds 64 lines. A line is reserved when the tracker entry of a
+snoop to a line whose state is unique (a target may hold it modified) is
+written, before any flit leaves, so a dirty response always has room, and
+response credits return on arrival. A line is released when its second
+writeback beat is accepted, or when the response comes back clean.
 
 Writeback
 ~~~~~~~~~
@@ -423,15 +491,17 @@ tag (by set)            [23:0]     tag
                         [59]       meta parity, even over [57:24]
                         [63:60]    zero
 age (by set)            [4w+3:4w]  age of way ``w``
-tracker (by entry)      [31:0]     targets still to answer
-                        [55:32]    tag of the line
-                        [63:56]    set of the line
+tracker (by entry)      [23:0]     tag of the line
+                        [31:24]    set of the line
+                        [63:32]    target cores
 dirty buffer (by line)  [255:0]    beat 0 (bytes 0 to 31) in the first macro,
                                    beat 1 in the second
 ======================  =========  ==========================================
 
-The tracker entry's bank, kind (recall or demand probe), pool entry or
-requesting core, and generation bit are kept in flip-flops.
+Each tracker entry also has a 17-bit record in flip-flops beside the macro:
+its kind (recall or demand probe), bank, pool entry or requesting core, a
+flag for a reserved buffer line, the count of targets still to answer and
+its start epoch. Its busy and generation bits are separate flip-flops.
 
 The kit's SRAM views are typical only, so timing derates them by 10% at every
 corner, and every figure that rests on them is an estimate.
@@ -530,13 +600,13 @@ level           chains                      clock
 ``torrent_sf``  42                          the top's ``hclk`` flip-flops
 ==============  ==========================  ================================
 
-A bank of about 4,000 flip-flops fills its eight chains to about 500 each.
-The top's own ``clk`` flip-flops (about 8,400 at the first synthesis) must
-number at most 10,000 to fit chains 32 to 41, and its ``hclk`` flip-flops at
-most 1,000.
-The longest chain of 1,000 flip-flops shifts in 10 us. In the RTL the scan
-outputs are tied low and the flow stitches the chains by location after a
-first global placement. Clock gates take ``scan_en`` on their test enable.
+The bank's 5,196 scan flip-flops fill its eight chains to about 650 each. The
+top's own ``clk`` flip-flops must number at most 10,000 to fit chains 32 to
+41, and the stitched top holds 854 or 855 in each of them. Its ``hclk``
+flip-flops must number at most 1,000. A chain of 1,000 flip-flops shifts in 10
+us. In the RTL the scan outputs are tied low and the flow stitches the chains
+by location after a first global placement. Clock gates take ``scan_en`` on
+their test enable.
 
 Floorplan
 ---------
@@ -544,65 +614,112 @@ Floorplan
 Bank
 ~~~~
 
-The bank is planned at about 127 um wide and 132 um tall, with its ports on
-the north edge (its spine edge) at the ends of two north to south datapath
-strips. Every fakeram pin is on the macro's west edge, so each strip is faced
-by two columns of two tag macros with their pin edges turned toward it (the
-west column mirrored). The age macro lies across the far (south) end of the
-strips. The clock pin is at the middle of the north edge. The bank routes to
-M6, with its supply pins on M6.
+The bank measures 121.4 x 134.2 um, with a core of 119.2 x 132.0 um inside a
+1.08 um margin. Its ports are on the north edge (its spine edge), over the
+ends of two north to south datapath strips. Every fakeram pin is on the
+macro's west edge, so each strip is faced by two columns of two tag macros
+with their pin edges turned toward it:
 
-The outline follows from the 52% starting utilization. The eight tag macros
-cover 5,618 um² and the age macro 351 um², 5,969 um² in all. About 20,000
-cells at an average of 0.14 um² (scan flip-flops are 0.36 um², small gates
-0.05 to 0.1 um²) take about 2,800 um², an estimate. The bank then needs about
-16,800 um², and 127 x 132 um gives 16,764 um². The width holds four macro
-columns (66.9 um) and two strips of about 26 um with 4 um margins. The height
-holds two macros of 42 um, the turned age macro (8.4 um) and about 40 um of
-pool and port logic at the spine edge.
+==========  ==========================  ===========  =====================
+macros      place                       orientation  pins face
+==========  ==========================  ===========  =====================
+column A    west core edge              mirrored     east, into strip 1
+column B    east of strip 1             upright      west, into strip 1
+column C    back to back with column B  mirrored     east, into strip 2
+column D    east core edge              upright      west, into strip 2
+age macro   southwest corner, under A   mirrored     east
+==========  ==========================  ===========  =====================
+
+The tag columns stand flush with the north core edge, on the M4 pitch, and
+the two macros of a column are 0.96 um apart, because a wire to the upper
+macro's lowest pin needs M4 spacing from the macro below. The age macro is
+not turned on its side to lie across the strips, because its M4 pins would
+then leave their routing direction. It leaves a channel of about 5 um below
+column A.
+
+The outline follows from the 52% starting utilization. The core is 489 rows
+(132.03 um) tall, which holds a column of two tag macros and the age macro
+with that channel. At the floorplan the cells cover 2,214.5 um² and the
+macros 5,969.0 um² (eight tag macros of 16.72 x 42.0 um and the age macro of
+8.36 x 42.0 um), so the core needs 15,737 um² and is 119.232 um wide. That
+width holds the four tag columns (66.88 um) and two strips of 26.136 um.
+
+The signal pins are on M5 over the two strips, and the stretches over the
+tag columns and their halos are closed to pins. The clock pin is on M5 at the
+middle of the north edge. Signals route on M2 to M6, and the clock trunk on
+M5 and M6. The power grid is:
+
+=====  ==========================================
+layer  shapes
+=====  ==========================================
+M1     rails on every row, 0.018 um
+M2     rails on every row, 0.018 um
+M5     straps 0.12 um wide, every 2.16 um
+M6     straps 0.288 um wide, every 4.32 um, supply pins
+=====  ==========================================
 
 Top
 ~~~
 
-The top is 315 um square. The spine runs east to west across the middle; the
-northwest (``u_bank2``) and northeast (``u_bank3``) banks lie north of it,
-mirrored about the x axis so that their ports face the spine, and the
+The top is 311.58 um square. The spine runs east to west across the middle.
+The northwest (``u_bank2``) and northeast (``u_bank3``) banks lie north of
+it, mirrored about the x axis so that their ports face the spine, and the
 southwest (``u_bank0``) and southeast (``u_bank1``) banks lie south of it.
 The 45 x 45 um aging-monitor keep-out sits at the northeast corner, with a
 placement blockage and routing blockages on M1 to M7. The top routes to M7.
 
-The sizes follow from the bank outline, ``W`` wide and ``H`` tall, and the
-gaps at the west, east, south and north die edges (``g_w``, ``g_e``,
-``g_s``, ``g_n``). The bank's layout sets its outline, 128.5 to 129.8 x
-134.2 um so far against the estimate of 127 x 132 um, and the figures below
-take 129.8 x 134.2 um with gaps of 4 um:
+============================  =================  ===========
+instance                      origin (um)        orientation
+============================  =================  ===========
+``u_bank0``                   (11.95, 1.89)      upright
+``u_bank1``                   (188.21, 1.89)     upright
+``u_bank2``                   (11.95, 171.18)    mirrored x
+``u_bank3``                   (145.15, 171.18)   mirrored x
+dirty buffer, beat 0          (278.33, 171.46)   upright
+dirty buffer, beat 1          (278.33, 218.54)   upright
+recall tracker                (147.42, 142.85)   upright
+keep-out                      (266.58, 266.58)
+============================  =================  ===========
 
-* North row: ``g_w + W + g_m + W + 45 = 315``, so the gap between the north
-  banks is ``g_m = 270 - 2W - g_w``, 6.4 um.
-* South row: the south arm between the southwest and southeast banks is
-  ``315 - 2W - g_w - g_e``, 47.5 um wide.
-* Height: the spine is ``315 - 2H - g_s - g_n``, 38.2 um with the north gap
-  below.
-* The pocket below the keep-out runs from the north banks' south edge
-  (``315 - g_n - H``) to the keep-out (270 um). It must hold the two dirty
-  buffer macros stacked against the east edge, 2 x 46.8 = 93.6 um, so
-  ``g_n >= 138.6 - H``, at least 4.4 um, and 4.5 um is taken. With a north
-  gap of 4 um the upper macro would reach 0.4 um into the keep-out.
-* The gap between the dirty buffer and the northeast bank is
-  45 - 33.25 = 11.75 um.
+The sizes follow from the bank outline, ``W`` = 121.4 um wide and ``H`` =
+134.2 um tall, the keep-out ``K`` = 45 um and the channel limit of 12 um.
+Positions are then snapped to the rows (0.27 um) and sites (0.054 um), and
+the figures below are as placed:
 
-The spine and the arm are the top's placement regions and hold its logic; the
-recall tracker macro stands at the middle of the spine, and the mesh interface
-in the arm. Every other space between a bank and another bank, a macro or the
-die edge is a channel of at most 12 um (4 to 6.4 um, or 11.75 um at the dirty
-buffer). The dirty buffer's pins face the 11.75 um channel; their nets rise to
-M7 there and run south over the northeast bank to the spine.
+* Die: the north row holds the west gap, two banks, the gap between them and
+  the keep-out, and neither gap may pass 12 um. The die is therefore
+  ``K + 2W + 24`` = 311.8 um, rounded down to whole rows, 311.58 um.
+* North row: the rest, ``311.58 - K - 2W`` = 23.78 um, is split between the
+  west gap (11.95 um) and the gap between the north banks (11.80 um), and the
+  northeast bank meets the keep-out's west edge.
+* South row: the south banks stand 2 um from the south and east edges (1.89
+  and 1.97 um as placed). The south arm between them is 54.86 um wide.
+* North gap: the pocket under the keep-out holds the two dirty-buffer macros
+  against the east edge, a row apart and a halo below the keep-out, 2 x 46.8
+  + 0.27 + 1.08 + 0.27 = 95.22 um. The north gap is then ``95.22 + K - H`` =
+  6.02 um, or 6.2 um on the rows.
+* Spine: from the south banks' north edge (136.08 um) to the north banks'
+  south edge (171.18 um), 35.10 um.
+* Dirty buffer: the macros start one row above the spine. The upper macro
+  ends at 265.34 um, 1.24 um below the keep-out, and the channel between the
+  macros and the northeast bank is 11.78 um wide.
 
-The home-node and AHB-Lite pins and both clock pins are on the west edge at
-the spine, the cache-slice pins on the east edge at the spine, and the mesh
-pins on the south edge at the arm. The top's clock trunk runs on M6 and M7
-from the west clock pin along the spine to each bank's clock pin at the
-middle of its spine edge; the bank's trunk runs on M5 and M6.
+The spine, the south arm and the dirty buffer's channel are the top's
+placement regions and hold its logic. Every other space between a bank and
+another bank, a macro or the die edge is at most 12 um wide and is closed to
+cells, because a cell along a bank's far side would reach the spine only
+over the bank, where no repeater can stand. The recall tracker macro stands
+at the middle of the spine, and the mesh interface in the arm. The dirty
+buffer's pins face its channel, and their nets rise to M7 there and run
+south over the northeast bank to the spine.
+
+The home-node, AHB-Lite, reset and scan pins are on the west edge at the
+spine, the cache-slice pins on the east edge at the spine, and the mesh pins
+on the south edge at the arm, all on M3 and M4. Both clock pins are on M6 on
+the west edge at the spine, in a gap between two strap pairs of the grid.
+The top's clock trunk runs on M6 and M7 from the west clock pin along the
+spine to each bank's clock pin at the middle of its spine edge. The bank's
+trunk runs on M5 and M6.
 
 Budgets
 -------
@@ -628,8 +745,8 @@ ports                               clock         share of period  delay
 ``mesh_*``                          ``clk``       50%              0.556 ns
 ``cs_*``                            ``clk``       45%              0.500 ns
 ``ahb_*``, ``hresetn``              ``hclk``      45%              1.125 ns
-``scan_en``, chains 0 to 37 (func)  ``clk``       10%              0.111 ns
-chain 38 (func)                     ``hclk``      10%              0.250 ns
+``scan_en``, chains 0 to 41 (func)  ``clk``       10%              0.111 ns
+chain 42 (func)                     ``hclk``      10%              0.250 ns
 ``scan_in``, ``scan_out`` (shift)   shift clocks  40%              4.0 ns
 ==================================  ============  ===============  ========
 
@@ -637,18 +754,31 @@ Every port has a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The scan
 ports have a small external share because they pass straight to the banks'
 pins across the top. In shift mode ``scan_en`` is held high.
 
+A few inputs reach logic before their first flip-flop, and their budgets
+must cover that logic:
+
+* ``hn_req_valid`` and ``hn_req_addr``, in the accept and the bank decode,
+* ``cs_wb_ready``, in the writeback's accept,
+* the AHB address phase, in the transfer decode and the enable of the
+  address register,
+* ``hresetn``, into the AHB slave's reset,
+* ``mesh_rsp_valid``, on the enable of the clock gate of the response data
+  register.
+
 Bank port delays
 ~~~~~~~~~~~~~~~~
 
 Every bank port is registered on both sides: a top flip-flop drives each
 bank input and a top flip-flop captures each bank output. Of the 1,076 ps
 left after setup uncertainty, the spine wire takes 140 ps and the skew
-between the two levels' registers up to 100 ps. Every bank input and output
-(``scan_en`` and ``rst_n`` included) therefore gets an external delay of
-**50% of the period, 0.556 ns**. That leaves the bank 520 ps from its pin to
-a register, or from a register to its pin, and leaves the top 556 - 140 - 100
-= 316 ps for its register's clock-to-output or setup and its buffering. In
-shift mode the bank's scan ports take 40% of 10 ns.
+between the two levels' registers up to 100 ps. Every functional bank input
+and output (``rst_n`` and the scan ports included) therefore gets an external
+delay of **50% of the period, 0.556 ns**, with a minimum of zero. That leaves
+the bank 520 ps from its pin to a register, or from a register to its pin,
+and leaves the top 556 - 140 - 100 = 316 ps for its register's clock-to-output
+or setup and its buffering. In shift mode the bank's scan ports take 40% of
+10 ns. Every bank input has a ``BUFx4_ASAP7_75t_R`` driver and every output a
+10 fF load.
 
 Clock tree, power and cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -662,18 +792,51 @@ clock transition                60 ps
 data transition                 110 ps
 static IR drop                  0.6% in the bank, 1.4% at the top
 SLVT cells                      at most 25% of the cells at each level
-cells                           about 20,000 a bank, 14,000 at the top,
-                                94,000 placed in all
+cells                           about 20,000 placed a bank, 28,000
+                                synthesized for the top's own logic
 ==============================  =========================================
 
 The top's 300 ps of insertion covers its trunk from the west clock pin to the
-farthest bank clock pin, the northeast bank's at about (205, 177) um, some 210
+farthest bank clock pin, the northeast bank's at about (206, 171) um, some 220
 um of M6 and M7. The IR budget splits the 2% per rail between the levels
 because their drops add. At the slow corner's 0.63 V that is 3.8 mV in the
 bank and 8.8 mV at the top. The macros dissipate 1.5 mW each (256x64, 256x32,
 128x64) and 3 mW each (64x256). Hold repair at the SRAM inputs can add about
 3,000 buffers a bank, which the placed count includes. At least 90% of the
 non-leaf clock wire lies on the trunk layers.
+
+Cell counts
+~~~~~~~~~~~
+
+The bank at 24 pool entries synthesizes to about 12,700 cells and lays out at
+21,870 placed cells, with scan, hold repair and the port buffers in.
+
+The plan gave the top's own logic 14,000 cells. It synthesizes to about
+26,900 cells and 8,900 flip-flops, because of the storage that the design
+needs in flip-flops:
+
+* the order window, 64 responses of 34 bits,
+* the recall tracker's 128 records of 17 bits beside its macro,
+* the demand queue, 12 entries of 75 bits,
+* nine 32-bit event counters and their snapshots,
+* two 256-bit data registers, one for a response beat and one for a
+  writeback beat.
+
+A synthesis of each unit alone at SS with RVT cells and no derate gives:
+
+=====================  =======  ===========
+unit                   cells    flip-flops
+=====================  =======  ===========
+recall tracker         8,781    2,849
+probe scheduler        6,434    1,465
+order window           5,174    2,448
+event counters         1,885    596
+dirty recall buffer    1,500    538
+others                 ~3,000   ~1,000
+=====================  =======  ===========
+
+The locked ceiling of 28,000 cells for the top's own logic stands, and the
+sign-off size check allows 1.5 times it.
 
 Protocol models
 ---------------
@@ -811,8 +974,8 @@ Writing the models forced these decisions, which the design follows:
 * A CleanUnique whose copy is invalidated before its grant leaves the core
   unique without data. The home node supplies the data when the response
   shows the requester's presence bit clear.
-* A recall's dirty-buffer line is reserved when its flit is sent, because the
-  entry's state is known only at the grant.
+* A recall's dirty-buffer line is reserved when its granted entry is written
+  into the tracker, because the entry's state is known only at the grant.
 
 Limits
 ~~~~~~
@@ -836,6 +999,12 @@ following:
 * The reset configuration parks one lookup at a time and resets once.
 * The pipeline model leaves out the replay of parked lookups, grants and
   completions (a pool release is an input) and the outcome table.
+* The pipeline model's arbiter is stricter than the bank's. It always writes
+  a pending update first and stalls every read behind the previous read of
+  its set, so it contains neither the update's slot hand-over (section
+  Arbiter) nor the scanner's give-up of its nomination (section Same-set
+  stall and bypass). Those two rules are checked only by the ``same_set`` and
+  ``hot_sets`` bench runs.
 
 Verification plan
 -----------------
@@ -867,10 +1036,13 @@ run                covers
 ``reset_random``   both resets at their minimum lengths from a random start
                    state
 ``ahb_limits``     AHB settings at their limits during traffic
+``hot_sets``       every core on four overfull sets of each bank with a slow
+                   mesh, the reserve and high-water mark switched under
+                   traffic
 =================  =========================================================
 
-A twelfth run for parity errors is planned but cannot be written, because no
-port reaches the tag SRAMs to inject an error. It stays a listed miss, and the
+A run for parity errors is planned but cannot be written, because no port
+reaches the tag SRAMs to inject an error. It stays a listed miss, and the
 parity rules are unchecked by simulation.
 
 The sustained workload models 32 cores, each with a private cache of 256
