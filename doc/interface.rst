@@ -5,8 +5,9 @@ This document gives what is seen at the ports and registers of ``torrent_sf``
 and ``tsf_bank``. Behaviour inside the block, the outcome table and the
 address mapping are in the Torrent-SF specification. Every output of both
 levels comes from a register. Every input is sampled into a register before
-it reaches logic. No port accepts a transfer while the logic behind it is in
-reset.
+it reaches logic, except the few top inputs listed in the specification
+(section Top port delays). No port accepts a transfer while the logic behind
+it is in reset.
 
 Top ports
 ---------
@@ -22,10 +23,10 @@ port               dir  width  clock   function
 ``rst_n``          in   1      clk     core reset, active low, synchronous
 ``hresetn``        in   1      hclk    fabric reset, active low, synchronous
 ``scan_en``        in   1      clk     scan enable, low in functional mode
-``scan_in``        in   43     clk     chain inputs, ``8*b + k`` is bank ``b``
+``scan_in``        in   43     both    chain inputs, ``8*b + k`` is bank ``b``
                                        chain ``k``, 32 to 41 the top's ``clk``
                                        chains, 42 its ``hclk`` chain
-``scan_out``       out  43     clk     chain outputs, numbered as ``scan_in``
+``scan_out``       out  43     both    chain outputs, numbered as ``scan_in``
 =================  ===  =====  ======  =========================================
 
 Home-node pipeline
@@ -52,14 +53,19 @@ port                   dir  width  function
 A lookup transfers at a ``clk`` edge where ``hn_req_valid`` and
 ``hn_req_ready`` are both high. ``hn_req_ready`` comes from a register and
 does not depend on ``hn_req_valid``. The home node always accepts a
-response, so ``hn_rsp`` has no ready. An uncontended lookup accepted at edge
-``n`` has ``hn_rsp_valid`` sampled high at edge ``n + 7`` at the latest.
+response, so ``hn_rsp`` has no ready. An uncontended lookup (the
+specification, section Bank pipeline) accepted at edge ``n`` has
+``hn_rsp_valid`` sampled high at edge ``n + 7`` at the latest. After a reset
+``hn_req_ready`` stays low until the mesh has dropped the old link (section
+Credits across a link reset).
 
 ``hn_cmp_valid`` is a one-cycle pulse. It follows the last snoop response of
 the lookup's demand probes and, where one of them returned dirty data, the
 acceptance of that line's second writeback beat by the cache slice. It is
-asserted at least one cycle after that lookup's ``hn_rsp_valid``. The order
-of ``hn_cmp`` between lookups is free.
+asserted at least one cycle after that lookup's ``hn_rsp_valid``, and no
+earlier than two order-window epochs after its demand probes started. The
+order of ``hn_cmp`` between lookups is free. Demand probes leave without
+waiting for their lookup's ``hn_rsp``.
 
 Mesh
 ~~~~
@@ -174,15 +180,17 @@ offset  name           access   reset        content
 0x028   FILL_WAITS     RO       0            fills that parked on a recall
 0x02C   NOMINATIONS    RO       0            ways moved into a pool
 0x030   CANCELS        RO       0            nominated entries cancelled
-0x034   RECALLS        RO       0            pool entries granted and recalled
+0x034   RECALLS        RO       0            granted entries written into the
+                                             recall tracker
 0x038   DEMAND_PROBES  RO       0            demand snoop flits sent
 0x03C   DROPPED        RO       0            snoop responses dropped
 0x040   PARITY         RO       0            parity errors
 ======  =============  =======  ===========  ========================================
 
 The counters are 32 bits, wrap, count in ``clk`` and read as their value at
-the last snapshot. STATUS bits 0 to 2 follow the ``clk`` domain within four
-``hclk`` cycles.
+the last snapshot. STATUS is held on the ``hclk`` side. Its bits 0 to 2
+follow the ``clk`` domain within four ``hclk`` cycles, and bits 8:3 hold the
+snoop credit count returned with the last snapshot.
 
 While the ``hclk`` side sees the core domain in reset, an access to CTRL,
 HIGH_WATER, RESERVE, a write to STATUS or SNAPSHOT, or a read of a counter
@@ -269,8 +277,8 @@ Same set, back to back
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Lookups of different lines in one set are applied in request order. A lookup
-whose set was read in the previous access is delayed one cycle, which only
-adds latency. A fill into a full set chooses its victim from the set as the
+whose set was read by a lookup in the previous access is delayed one cycle,
+which only adds latency. A fill into a full set chooses its victim from the set as the
 earlier lookups left it, so two fills in a row never take the same way.
 Lookups of different sets or banks have no order between their updates, and
 only their responses are ordered.
