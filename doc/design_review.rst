@@ -3,10 +3,10 @@ Torrent-SF design review
 
 The architecture was reviewed against the requirements before design work, by
 working concrete cases through it. Every finding of the first review changed
-the design.
-A second review of the changed architecture found six more cases. The last
-column names the testbench run (``+test=<name>``), the protocol model or the
-flow run that covers each case.
+the design. A second review of the changed architecture found six more cases,
+the protocol models five more, and the RTL and its testbench three more. The
+last column names the testbench run (``+test=<name>``), the protocol model
+and configuration, or the flow check that covers each case.
 
 First review
 ------------
@@ -26,9 +26,10 @@ First review
        of the two fills is lost. At distance 3 the first's write lands
        between the second's read and compare.
      - high
-     - A read of the set read in the previous access waits a cycle. The
-       compare stage bypasses every update to the set registered or written
-       after the reader's read.
+     - A lookup or replay of the set read by a lookup or replay in the
+       previous access waits a cycle, and a scanner read in that place gives
+       up its nomination. The compare stage bypasses every update to the set
+       registered or written after the reader's read.
      - pipeline model, ``same_set``
    * - R2
      - An Evict empties an issued pool entry, the entry is reused for another
@@ -79,7 +80,7 @@ First review
        Transaction numbers carry a generation bit, and a response that is
        not outstanding, or from a core that was not a target, is dropped and
        counted.
-     - message model (link reset), ``core_reset``, ``link_reset``,
+     - message model (reset), ``core_reset``, ``link_reset``,
        ``reset_random``
    * - R8
      - With ``cs_wb_ready`` low the dirty buffer fills, response credits
@@ -89,7 +90,7 @@ First review
      - A buffer line is reserved when a snoop of a possibly dirty line is
        issued, response credits return on arrival, and back-invalidations
        stop at a demand reserve of lines, tracker entries and credits.
-     - message model (deadlock), ``dirty_stall``
+     - message model (main and stall, progress), ``dirty_stall``
    * - R9
      - A reset of one domain in mid-handshake leaves the other side
        half-way, so a configuration write is applied as zero, applied twice
@@ -114,18 +115,18 @@ First review
        tall and the top 265 x 353 um, not square.
      - high
      - Two datapath strips, each faced by two columns of two tag macros,
-       with the age macro across the far end. The bank is about
-       127 x 132 um and the top 315 um square.
-     - bank floorplan run, floorplan check in CI
+       with the age macro in the far corner. The bank is 121.4 x 134.2 um
+       as built and the top 311.58 um square.
+     - bank floorplan check (``make check-floorplan-bank``, in CI)
    * - R12
      - The pocket below the keep-out leaves a 45 um channel beside the
        northeast bank, and the dirty buffer's 33 um macros widen any channel
        they stand in.
      - high
      - The dirty buffer's macros stand in the pocket against the east edge,
-       11.75 um from the bank. The south arm belongs to the spine, and its
-       width is derived so that every channel is 12 um or less.
-     - top floorplan run, channel-width check
+       11.78 um from the bank as built. The die is sized from the bank so
+       that no channel passes 12 um, and the south arm belongs to the spine.
+     - top floorplan check (``make check-floorplan-top``, channel widths)
    * - R13
      - With home nodes interleaved on ``addr[10:6]``, every lookup goes to
        one bank and 32 of its sets, so the bank serves half a lookup a cycle
@@ -172,7 +173,8 @@ Second review
        data arrives. A read's answer can also wait in the order window, and
        a recall can reach the core before any answer. The message model
        takes the hold from the bank's answer, which no port shows.
-     - message model (with the core rule); no bench run
+     - open; message model (with the core rule) only. No bench run checks
+       it, because the bench's core model departs from the rule (B3).
    * - 3
      - With home nodes interleaved on ``addr[10:6]``, the bank hash of R13
        on ``addr[17:16]`` still makes the set's two low bits equal in every
@@ -194,7 +196,7 @@ Second review
      - Fixed: the block raises ``mesh_link_active`` only after seeing
        ``mesh_link_ack`` low, and the mesh lowers it only after discarding
        every earlier snoop and response.
-     - message model (link reset), ``link_reset``, ``core_reset``
+     - message model (reset), ``link_reset``, ``core_reset``
    * - 6
      - A parity error in the tag or meta field has no stated outcome.
      - medium
@@ -202,8 +204,8 @@ Second review
        all ones and probes every other core. A tag error drops the way and
        sets a sticky status bit and a counter, but the home-node interface
        has no error signal.
-     - none: no port reaches the tag SRAMs, so the bench cannot inject an
-       error (a listed miss)
+     - not covered: no port can inject a parity error into the tag SRAMs
+       (a listed miss of the bench)
 
 Protocol model findings
 -----------------------
@@ -268,3 +270,47 @@ integration rules.
      - Demand probes start as soon as their lookup is applied. Only
        ``hn_cmp`` waits for the response to leave the window.
      - message model (window), ``pool_races``, ``workload``
+
+RTL and testbench findings
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - B1
+     - The pipeline model covers a stricter arbiter than the RTL. It always
+       writes a pending update first and stalls every read behind the
+       previous read of its set. The bank's update gives its slot once to a
+       lookup of another set, and a scanner read gives up its nomination
+       rather than hold back a read, and neither rule is in the model.
+     - medium
+     - Open. The two rules are checked by simulation only.
+     - ``same_set``, ``hot_sets``
+   * - B2
+     - In a bench run with the sweep on, 4 of 399 single spaced lookups took
+       8 or 9 cycles, because a scanner update or a grant held the bank's
+       SRAM port in the lookup's access cycle.
+     - low
+     - The seven-cycle bound holds only while no background access holds
+       the port, and the specification's definition of an uncontended
+       lookup now says so.
+     - ``same_set`` (seven-cycle check on 48 isolated lookups, each after
+       the bank has gone quiet, with the sweep at its reset value, on)
+   * - B3
+     - The bench's core model holds a SnpInvalid while the core awaits its
+       own fill of the line, but only for up to 200 cycles. Holding it
+       without limit deadlocked fills parked on that recall, and answering
+       at once left a core holding an untracked line in ``hot_sets``. The
+       limit is a choice of the bench, not a rule of the specification, and
+       the integration notes still ask for a hold until the data arrives.
+     - high
+     - Open, with second review case 2. The rule for a core's snoop hold
+       must be settled in the specification.
+     - none (a listed miss of the bench). An unlimited hold deadlocks
+       ``workload``, ``interleave``, ``pool_races`` and ``hot_sets``.
