@@ -811,9 +811,9 @@ Cell counts
 The bank at 24 pool entries synthesizes to about 12,700 cells and lays out at
 21,870 placed cells, with scan, hold repair and the port buffers in.
 
-The plan gave the top's own logic 14,000 cells. It synthesizes to about
-26,900 cells and 8,900 flip-flops, because of the storage that the design
-needs in flip-flops:
+The plan gave the top's own logic 14,000 cells. The flow's synthesis of the
+top gives 26,068 cells, 8,919 of them flip-flops, because of the storage that
+the design needs in flip-flops:
 
 * the order window, 64 responses of 34 bits,
 * the recall tracker's 128 records of 17 bits beside its macro,
@@ -822,7 +822,9 @@ needs in flip-flops:
 * two 256-bit data registers, one for a response beat and one for a
   writeback beat.
 
-A synthesis of each unit alone at SS with RVT cells and no derate gives:
+A synthesis of each unit alone at SS with RVT cells and no derate, which
+comes to about 26,900 cells, splits them as below (the last row is
+rounded):
 
 =====================  =======  ===========
 unit                   cells    flip-flops
@@ -832,7 +834,7 @@ probe scheduler        6,434    1,465
 order window           5,174    2,448
 event counters         1,885    596
 dirty recall buffer    1,500    538
-others                 ~3,000   ~1,000
+others                 3,000    1,000
 =====================  =======  ===========
 
 The locked ceiling of 28,000 cells for the top's own logic stands, and the
