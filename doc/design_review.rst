@@ -90,7 +90,7 @@ First review
      - A buffer line is reserved when a snoop of a possibly dirty line is
        issued, response credits return on arrival, and back-invalidations
        stop at a demand reserve of lines, tracker entries and credits.
-     - message model (main and stall, progress), ``dirty_stall``
+     - message model (stall), ``dirty_stall``
    * - R9
      - A reset of one domain in mid-handshake leaves the other side
        half-way, so a configuration write is applied as zero, applied twice

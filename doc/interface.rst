@@ -278,10 +278,10 @@ Same set, back to back
 
 Lookups of different lines in one set are applied in request order. A lookup
 whose set was read by a lookup in the previous access is delayed one cycle,
-which only adds latency. A fill into a full set chooses its victim from the set as the
-earlier lookups left it, so two fills in a row never take the same way.
-Lookups of different sets or banks have no order between their updates, and
-only their responses are ordered.
+which only adds latency. A fill into a full set chooses its victim from the
+set as the earlier lookups left it, so two fills in a row never take the same
+way. Lookups of different sets or banks have no order between their updates,
+and only their responses are ordered.
 
 Lookup against a pool entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
