@@ -13,6 +13,19 @@ proc input_file {name} {
   return $path
 }
 
+# Output of a command as text. OpenSTA's own capture runs its command in a
+# scope of its own and drops any error, so a failed check would read as a
+# clean one.
+proc capture {command} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $command} result]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    error "flat timing: $command: $result"
+  }
+  return $text
+}
+
 set mode [input FLAT_MODE]
 set corner [input FLAT_CORNER]
 set out [input FLAT_OUT]
@@ -66,8 +79,11 @@ if {$flat} {
 }
 
 # A driver with no load (an unused adder output, an unread port) has no
-# parasitics in the extraction, so only loaded drivers must be annotated.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+# parasitics in the extraction, so only loaded drivers must be annotated. A
+# net that enters a bank is listed here although its top part is annotated,
+# because its loads inside the bank lie outside the top's network, so a net
+# counts as unannotated only where it has no wire capacitance at all.
+set annotation [capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   puts $annotation
   error "flat timing: no parasitic annotation report"
@@ -83,13 +99,27 @@ foreach line [split $annotation "\n"] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+  if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    continue
+  }
+
+  # a tie cell's net carries a constant, which is never timed
+  if {$driver ne "" && [llength [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]] == 0} {
+    continue
+  }
+
+  set report [capture {report_net -digits 6 [get_full_name $net]}]
+  if {![regexp {Wire capacitance: ([\d.]+)(?:-([\d.]+))?} $report -> low high]} {
+    error "flat timing: no wire capacitance reported for [get_full_name $net]"
+  }
+  if {$low == 0 && ($high eq "" || $high == 0)} {
     lappend unannotated $name
   }
 }
 
-# Parasitics estimated from placement leave out some short nets. Such a run
-# is marked as an estimate and never stands for the final figure.
+# Parasitics of the top's own making, estimated from placement or extracted
+# before its sign-off run, can leave nets out. Such a run is marked as an
+# estimate and never stands for the final figure.
 set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE) eq "1"}]
 if {[llength $unannotated] && !$estimate} {
   error "flat timing: [llength $unannotated] loaded drivers have no parasitics, such as [lrange $unannotated 0 4]"
@@ -113,7 +143,7 @@ set checks {-no_clock}
 if {$mode eq "func"} {
   lappend checks -unconstrained_endpoints
 }
-with_output_to_variable unconstrained {check_setup {*}$checks}
+set unconstrained [capture {check_setup {*}$checks}]
 if {[regexp {\S} $unconstrained]} {
   puts $unconstrained
   error "flat timing: unclocked or unconstrained points"
