@@ -48,7 +48,10 @@ ci-function-bank: grade
 ci-function-top: grade
 	$(SIGNOFF) run signoff/torrent_sf.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function
 
-ci-early-top: synth-top
+# CI has no routed bank, so the top is synthesized against views of the placed bank
+ci-early-top:
+	$(MAKE) --no-print-directory views-bank VIEWS_FROM=place
+	$(MAKE) --no-print-directory synth-top
 	$(SIGNOFF) run signoff/torrent_sf.toml --early $(TOP_BUILD)/synth/torrent_sf.v --out $(CI_OUT)/top_early
 
 # outside CI: every level to GDS, then sign-off
