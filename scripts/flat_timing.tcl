@@ -82,7 +82,9 @@ if {$flat} {
 # parasitics in the extraction, so only loaded drivers must be annotated. A
 # net that enters a bank is listed here although its top part is annotated,
 # because its loads inside the bank lie outside the top's network, so a net
-# counts as unannotated only where it has no wire capacitance at all.
+# counts as unannotated where it has no wire capacitance at either bound. The
+# timer joins no top part to a net whose loads are all inside a bank, which
+# leaves such nets unannotated.
 set annotation [capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   puts $annotation
@@ -112,7 +114,7 @@ foreach line [split $annotation "\n"] {
   if {![regexp {Wire capacitance: ([\d.]+)(?:-([\d.]+))?} $report -> low high]} {
     error "flat timing: no wire capacitance reported for [get_full_name $net]"
   }
-  if {$low == 0 && ($high eq "" || $high == 0)} {
+  if {$low == 0 || ($high ne "" && $high == 0)} {
     lappend unannotated $name
   }
 }
