@@ -48,9 +48,9 @@ ci-function-bank: grade
 ci-function-top: grade
 	$(SIGNOFF) run signoff/torrent_sf.toml --only $(CI_CHECKS) --out $(CI_OUT)/top_function
 
-# CI has no routed bank, so the top is synthesized against views of the placed bank
+# a clean CI checkout has no routed bank, so the top is synthesized against views of the placed bank there
 ci-early-top:
-	$(MAKE) --no-print-directory views-bank VIEWS_FROM=place
+	test -f $(TOP_BANK_LEF) || $(MAKE) --no-print-directory views-bank VIEWS_FROM=place
 	$(MAKE) --no-print-directory synth-top
 	$(SIGNOFF) run signoff/torrent_sf.toml --early $(TOP_BUILD)/synth/torrent_sf.v --out $(CI_OUT)/top_early
 
