@@ -17,14 +17,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the deck wants V6 and V8 cuts further apart than the default via arrays place them
+# the deck wants V6 and V8 cuts further apart than the default via arrays place them, here and at the banks
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # banks, pins on M6
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells tsf_bank -halo {0 0 0 0}
-add_pdn_connect -grid banks -layers {M6 M7}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs, pins on M4
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram7_64x256} -halo {1.5 1.08 1.5 1.08}
