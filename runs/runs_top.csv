@@ -10,3 +10,6 @@ top_route_m2_reserve,route,0.000,0.000,0.007,passed,31,,,reserve on M2 only; rai
 top_route_pocket,route,0.000,0.000,0.007,passed,0,79908,,north gap from the pocket; bank views from the bank's routed database
 top_route_scan_free,route,0.053,0.000,0.006,passed,0,79984,,sign-off slack and electrical pass; 43 scan chains
 top_route_die311,route,0.000,0.000,0.007,passed,0,,,die 311.58 um from the bank's final view 121.4 um wide; floorplan check 58 of 58
+top_signoff_layout,sign-off,0.043,0.000,0.006,,,97082,,layout and timing checks pass; slack at every mode and corner
+top_signoff_drc_before,sign-off drc,,,,,9471,,,V6.S.1-2-3 at the banks' M6 pins
+top_signoff_drc_after,sign-off drc,,,,,0,,,cut pitch at the banks' grid; 205 of 1024 windows
