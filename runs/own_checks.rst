@@ -65,69 +65,96 @@ every output followed its input through about 330 of its 649 flip-flops.
 Sign-off runs
 -------------
 
-The first run on sign-off outputs took the top's run ``so_layout`` (the
-layout in ``build/top/final`` of that time, since rerun) and the bank's
-``so_final3``, with the scripts of commit 74ab35d.
+The latest run took the whole sign-off runs of both levels,
+``build/signoff/torrent_sf`` and ``build/signoff/tsf_bank``, with the scripts
+of commit 9874959. The top's run holds the same extraction as its earlier
+run ``so_layout``, which gave the same figures.
 
-``make own-flat`` could not run. The top's extraction has no parasitics on
-433 loaded nets, and every one checked joins a bank pin (for example
-``_10599_``, from ``_27734_/Y`` to ``u_bank0`` pin ``cfg_high_water[3]``, is
-named in the SPEF but has no ``*D_NET``)::
+``make own-flat`` could not run. Four nets (five at FF and FF_aged) carry no
+wire capacitance in the flat session, and each ends only on bank pins::
 
-    Error: flat_timing.tcl, 96 flat timing: 433 loaded drivers have no parasitics, such as _27734_/Y _27737_/Y _27743_/Y _27746_/Y _27777_/Y
+    Error: flat_timing.tcl, 128 flat timing: 5 loaded drivers have no parasitics, such as _27752_/Y _27753_/Y clkbuf_leaf_0_clk/Y input383/Y rebuffer4921/Y
+
+Both SPEF files hold these nets (``_10672_`` from ``_27752_/Y`` to the
+``nom_req`` pin of ``u_bank1`` is 0.30 fF in the top's and 0.32 fF in the
+bank's), but the timer joins no top part to a net whose loads are all inside
+a bank. Among them is the clock net that feeds ``u_bank0`` and ``u_bank2``
+(``clknet_leaf_0_clk``), which shows wire at one bound only. Every other net
+that enters a bank keeps its top part.
 
 With ``OWN_FLAT_ESTIMATE=1`` the same inputs give the figures below, with
-those nets timed without wire parasitics. They are not the final figure.
+those nets timed without wire. They are not the final figure.
 
 ==========  ==========  =========  ========  =================================
 mode        corner      setup, ps  hold, ps  across the bank, setup / hold, ps
 ==========  ==========  =========  ========  =================================
-func        SS          0.1        23.4      0.1 / 86.4
-func        SS_aged     -60.0      24.6      -60.0 / 92.4
-func        TT          197.5      12.2      322.0 / 43.4
-func        FF          270.0      6.0       500.4 / 16.4
-func        FF_aged     259.0      7.1       470.9 / 19.2
-shift       SS          244.8      27.6      5266.5 / 86.4
-shift       SS_aged     194.5      30.0      5225.4 / 92.4
-shift       TT          528.1      12.2      5493.1 / 46.4
-shift       FF          682.3      6.0       5620.0 / 21.6
-shift       FF_aged     658.3      7.1       5601.4 / 24.4
+func        SS          -44.1      25.1      -44.1 / 52.7
+func        SS_aged     -109.4     27.0      -109.4 / 57.0
+func        TT          201.1      11.7      296.7 / 24.5
+func        FF          281.1      5.9       483.5 / 5.9
+func        FF_aged     271.3      6.9       452.3 / 9.0
+shift       SS          394.2      25.1      5248.1 / 50.5
+shift       SS_aged     353.4      27.0      5205.1 / 55.0
+shift       TT          635.2      11.7      5477.5 / 26.0
+shift       FF          764.7      6.1       5608.4 / 8.2
+shift       FF_aged     745.5      6.9       5589.2 / 10.5
 ==========  ==========  =========  ========  =================================
 
-The worst setup paths leave a bank's response register and end in the top's
-order window or ingress, whose registers are clocked about 160 ps earlier
-than the bank's::
+The top's own run reports setup of +43.4 ps, timing the banks by their
+Liberty views. Flat, the worst setup paths leave a bank's response registers
+and end in the top's scheduler or order window, whose registers are clocked
+about 100 to 130 ps earlier than the bank's::
 
-    Startpoint: u_bank1/u_pipeline.rsp_seq[0]$_DFF_P_
-    Endpoint: u_order_window.hn_rsp_presence[1]$_SDFFE_PP0P_
-                          572.6  572.6   clock network delay (propagated)
-                                1546.9   data arrival time
-                          409.8 1520.8   clock network delay (propagated)
-                                 -60.0   slack (VIOLATED)
+    Startpoint: u_bank0/u_pipeline.rsp_valid$_SDFF_PP0_
+    Endpoint: u_scheduler.g_demand[3].word[47]$_DFF_P_
+                          599.0  599.0   clock network delay (propagated)
+                                1693.9   data arrival time
+                          500.4 1611.4   clock network delay (propagated)
+                                -109.4   slack (VIOLATED)
+
+The worst hold path at FF (5.9 ps) runs from ``scan_in[21]`` into a bank.
 
 =========  ==================  =============  =========
 corner     clk insertion, ps   clk skew, ps   hclk skew
 =========  ==================  =============  =========
-SS         514.4               99.3           1.2
-SS_aged    543.3               103.9 (FAIL)   1.2
-TT         372.5               78.4           1.2
-FF         293.8               67.7           1.4
-FF_aged    307.4               69.6           1.4
+SS         559.0               74.0           0.9
+SS_aged    590.2               77.2           0.9
+TT         402.7               59.1           0.8
+FF         315.2               52.4           0.8
+FF_aged    330.2               53.9           0.8
 =========  ==================  =============  =========
 
-Each corner counts 29,617 registers on ``clk`` and 86 on ``hclk``. The
+Each corner counts 26,145 registers on ``clk`` and 86 on ``hclk``. The
 latest register on ``clk`` is inside a bank at every corner, and the
-earliest at the top.
+earliest at the top. The clock net into ``u_bank0`` and ``u_bank2`` is among
+the nets timed without wire, so their latency reads slightly early.
 
 ``make own-trunk`` passed: the bank's floorplan check gave 96.9% of 6,317 um
-on M5 and M6, and the top's final DEF 94.8% of 7,776 um on M6 and M7 (90.1%
+on M5 and M6, and the top's final DEF 93.0% of 5,956 um on M6 and M7 (87.6%
 with the nets into clock gates counted as trunk). ``make own-vt`` passed:
-0.4% SLVT in the bank (112 of 27,168 cells) and 0% at the top (0 of
-44,936). ``make own-scan`` passed at both levels, on the top's run
-``so_layout2`` (the newest complete run while ``so_layout`` was being
-rerun): 8 chains and 5,196 flip-flops in the bank, and 43 chains and 29,408
-flip-flops at the top, whose own clk chains now hold 854 or 855 flip-flops.
-The top's 14 synchronizer flip-flops have no scan.
+0.7% SLVT in the bank (152 of 21,870 cells) and 0% at the top (0 of
+44,134). ``make own-scan`` passed at both levels: 8 chains and 4,328
+flip-flops in the bank, and 43 chains and 26,217 flip-flops at the top,
+whose own clk chains hold 882 or 883 flip-flops. The top's 14 synchronizer
+flip-flops have no scan.
+
+Earlier runs
+------------
+
+The first run on sign-off outputs (the top's ``so_layout`` of an earlier
+layout and the bank's ``so_final3``) stopped on 433 drivers. That count also
+took in every top net that enters a bank, since the session then took a net
+as unannotated wherever the annotation report listed it. The one net looked
+at in that top SPEF (``_10599_`` into ``cfg_high_water[3]`` of ``u_bank0``)
+had no ``*D_NET`` at all. The next extraction of the top had a ``*D_NET``
+for every net with a load.
+
+The same run showed that the endpoint check of the functional mode had
+passed without running since commit 088836f. OpenSTA's
+``with_output_to_variable`` runs its command in a scope of its own and drops
+any error, so ``check_setup {*}$checks`` failed on an unknown variable and
+read as a clean report. Commit 24ad8d1 captures the text with errors kept,
+and the check was seen to fail again (below).
 
 Development runs
 ----------------
@@ -159,6 +186,8 @@ own-flat   a sign-off run without extraction (``so_bench``)         ``FLAT_BANK_
 own-flat   the estimated top parasitics without the estimate flag  ``439 loaded drivers have no parasitics``, exit 1
 own-flat   shift mode, before it was exempted from the endpoint    ``unclocked or unconstrained points`` (24,248 data inputs), exit 1
            check
+own-flat   the functional constraints without the output delays    ``There are 76 unconstrained endpoints``, exit 1
+           of the ``hn_`` ports (after commit 24ad8d1)
 own-clock  a bank latency table with one register 150 ps late      ``FAIL clock SS clk: skew 160.8 ps``, exit 1
 own-clock  a table without its columns                             ``not a latency table``, exit 2
 own-trunk  the routed bank with its clock wires moved to M3         ``0.0% on M5 and M6 ... FAIL``, exit 1
@@ -186,8 +215,9 @@ net.
 Not checked
 -----------
 
-Flat timing has no final figure: the top's sign-off extraction leaves 433
-loaded nets at the bank pins without parasitics, so ``own-flat`` cannot run,
-and the figures above time those nets without wires. Skew and insertion come
-from the same sessions. The top's layout was still changing, so the flat,
-trunk and scan figures do not all rest on one top run.
+Flat timing has no final figure. The timer leaves four or five nets that end
+only on bank pins without wire, so ``own-flat`` cannot run, and the figures
+above time those nets without it. Skew and insertion come from the same
+sessions. A fix could give those nets their capacitance from both SPEF files
+as a lumped load, which was not tried. The trunk figures come from each
+level's final DEF, which may be newer than its sign-off run.
