@@ -82,9 +82,7 @@ if {$flat} {
 # parasitics in the extraction, so only loaded drivers must be annotated. A
 # net that enters a bank is listed here although its top part is annotated,
 # because its loads inside the bank lie outside the top's network, so a net
-# counts as unannotated where it has no wire capacitance at either bound. The
-# timer joins no top part to a net whose loads are all inside a bank, which
-# leaves such nets unannotated.
+# counts as unannotated where it has no wire capacitance at either bound.
 set annotation [capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   puts $annotation
@@ -118,6 +116,67 @@ foreach line [split $annotation "\n"] {
     lappend unannotated $name
   }
 }
+
+# The timer joins no top part to a net whose loads all lie inside a bank. Such
+# a net gets the total capacitance of its top part and of each bank part from
+# the two SPEF files, as a lumped load without resistance.
+proc spef_total {text name} {
+  foreach form [list $name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]] {
+    set at [string first " $form\n" $text]
+    if {$at >= 0} {
+      set index [string range $text [expr {[string last "\n" $text $at] + 1}] [expr {$at - 1}]]
+      set at [string first "\n*D_NET $index " $text]
+      if {$at < 0} {
+        error "flat timing: no *D_NET for $name"
+      }
+      if {![regexp {^\n\*D_NET \S+ (\S+)} [string range $text $at [expr {$at + 200}]] -> total]} {
+        error "flat timing: unreadable *D_NET for $name"
+      }
+      return $total
+    }
+  }
+  error "flat timing: no net $name in the SPEF name map"
+}
+
+set lumped {}
+set unjoined {}
+foreach name $unannotated {
+  set net [get_nets -of_objects [get_pins $name]]
+  set report [capture {report_net [get_full_name $net]}]
+  set bank_pins {}
+  set hierarchical 0
+  foreach line [split $report "\n"] {
+    if {$line eq "Hierarchical pins"} {
+      set hierarchical 1
+    } elseif {$hierarchical && [regexp {^ (\S+)/(\S+) input$} $line -> instance pin] && $instance in $banks} {
+      lappend bank_pins $pin
+    }
+  }
+  if {![llength $bank_pins]} {
+    lappend unjoined $name
+    continue
+  }
+  lappend lumped [list [get_full_name $net] $bank_pins]
+}
+if {[llength $lumped]} {
+  set stream [open [input_file FLAT_TOP_SPEF]]
+  set top_text [read $stream]
+  close $stream
+  set stream [open $bank_spef]
+  set bank_text [read $stream]
+  close $stream
+  foreach item $lumped {
+    lassign $item net pins
+    set total [spef_total $top_text $net]
+    foreach pin $pins {
+      set total [expr {$total + [spef_total $bank_text $pin]}]
+    }
+    # SPEF totals are in pF and loads in the libraries' fF
+    set_load [expr {1000.0 * $total}] [get_nets $net]
+    puts "flat timing: $net into [join $pins {, }] lumped at [format %.2f [expr {1000.0 * $total}]] fF"
+  }
+}
+set unannotated $unjoined
 
 # Parasitics of the top's own making, estimated from placement or extracted
 # before its sign-off run, can leave nets out. Such a run is marked as an
