@@ -126,7 +126,9 @@ scheme = "qualified"
 from = ["u_config_cdc.read_data"]
 reason = "read data is held in the core domain from the acknowledge toggle until the next request, and taken in hclk only after the synchronized acknowledge"
 
+
+
 # bump feed points of the grid, written by flow/top/bumps.py --grid flow/top/grid.tcl --die 311.58
 [power]
-sources.VDD = [["M9", 14.2, 14.0], ["M9", 14.2, 20.0], ["M9", 14.2, 26.0], ["M9", 94.2, 14.0], ["M9", 94.2, 20.0], ["M9", 94.2, 26.0], ["M9", 174.2, 14.0], ["M9", 174.2, 20.0], ["M9", 174.2, 26.0], ["M9", 254.2, 14.0], ["M9", 254.2, 20.0], ["M9", 254.2, 26.0], ["M9", 54.2, 54.0], ["M9", 54.2, 60.0], ["M9", 54.2, 66.0], ["M9", 134.2, 54.0], ["M9", 134.2, 60.0], ["M9", 134.2, 66.0], ["M9", 214.2, 54.0], ["M9", 214.2, 60.0], ["M9", 214.2, 66.0], ["M9", 294.2, 54.0], ["M9", 294.2, 60.0], ["M9", 294.2, 66.0], ["M9", 14.2, 94.0], ["M9", 14.2, 100.0], ["M9", 14.2, 106.0], ["M9", 94.2, 94.0], ["M9", 94.2, 100.0], ["M9", 94.2, 106.0], ["M9", 174.2, 94.0], ["M9", 174.2, 100.0], ["M9", 174.2, 106.0], ["M9", 254.2, 94.0], ["M9", 254.2, 100.0], ["M9", 254.2, 106.0], ["M9", 54.2, 134.0], ["M9", 54.2, 140.0], ["M9", 54.2, 146.0], ["M9", 134.2, 134.0], ["M9", 134.2, 140.0], ["M9", 134.2, 146.0], ["M9", 214.2, 134.0], ["M9", 214.2, 140.0], ["M9", 214.2, 146.0], ["M9", 294.2, 134.0], ["M9", 294.2, 140.0], ["M9", 294.2, 146.0], ["M9", 14.2, 174.0], ["M9", 14.2, 180.0], ["M9", 14.2, 186.0], ["M9", 94.2, 174.0], ["M9", 94.2, 180.0], ["M9", 94.2, 186.0], ["M9", 174.2, 174.0], ["M9", 174.2, 180.0], ["M9", 174.2, 186.0], ["M9", 254.2, 174.0], ["M9", 254.2, 180.0], ["M9", 254.2, 186.0], ["M9", 54.2, 214.0], ["M9", 54.2, 220.0], ["M9", 54.2, 226.0], ["M9", 134.2, 214.0], ["M9", 134.2, 220.0], ["M9", 134.2, 226.0], ["M9", 214.2, 214.0], ["M9", 214.2, 220.0], ["M9", 214.2, 226.0], ["M9", 294.2, 214.0], ["M9", 294.2, 220.0], ["M9", 294.2, 226.0], ["M9", 14.2, 254.0], ["M9", 14.2, 260.0], ["M9", 14.2, 266.0], ["M9", 94.2, 254.0], ["M9", 94.2, 260.0], ["M9", 94.2, 266.0], ["M9", 174.2, 254.0], ["M9", 174.2, 260.0], ["M9", 174.2, 266.0], ["M9", 254.2, 254.0], ["M9", 254.2, 260.0], ["M9", 254.2, 266.0], ["M9", 54.2, 294.0], ["M9", 54.2, 300.0], ["M9", 54.2, 306.0], ["M9", 134.2, 294.0], ["M9", 134.2, 300.0], ["M9", 134.2, 306.0], ["M9", 214.2, 294.0], ["M9", 214.2, 300.0], ["M9", 214.2, 306.0], ["M9", 294.2, 294.0], ["M9", 294.2, 300.0], ["M9", 294.2, 306.0]]
-sources.VSS = [["M9", 64.2, 14.0], ["M9", 64.2, 20.0], ["M9", 64.2, 26.0], ["M9", 144.2, 14.0], ["M9", 144.2, 20.0], ["M9", 144.2, 26.0], ["M9", 224.2, 14.0], ["M9", 224.2, 20.0], ["M9", 224.2, 26.0], ["M9", 304.2, 14.0], ["M9", 304.2, 20.0], ["M9", 304.2, 26.0], ["M9", 24.2, 54.0], ["M9", 24.2, 60.0], ["M9", 24.2, 66.0], ["M9", 104.2, 54.0], ["M9", 104.2, 60.0], ["M9", 104.2, 66.0], ["M9", 184.2, 54.0], ["M9", 184.2, 60.0], ["M9", 184.2, 66.0], ["M9", 264.2, 54.0], ["M9", 264.2, 60.0], ["M9", 264.2, 66.0], ["M9", 64.2, 94.0], ["M9", 64.2, 100.0], ["M9", 64.2, 106.0], ["M9", 144.2, 94.0], ["M9", 144.2, 100.0], ["M9", 144.2, 106.0], ["M9", 224.2, 94.0], ["M9", 224.2, 100.0], ["M9", 224.2, 106.0], ["M9", 304.2, 94.0], ["M9", 304.2, 100.0], ["M9", 304.2, 106.0], ["M9", 24.2, 134.0], ["M9", 24.2, 140.0], ["M9", 24.2, 146.0], ["M9", 104.2, 134.0], ["M9", 104.2, 140.0], ["M9", 104.2, 146.0], ["M9", 184.2, 134.0], ["M9", 184.2, 140.0], ["M9", 184.2, 146.0], ["M9", 264.2, 134.0], ["M9", 264.2, 140.0], ["M9", 264.2, 146.0], ["M9", 64.2, 174.0], ["M9", 64.2, 180.0], ["M9", 64.2, 186.0], ["M9", 144.2, 174.0], ["M9", 144.2, 180.0], ["M9", 144.2, 186.0], ["M9", 224.2, 174.0], ["M9", 224.2, 180.0], ["M9", 224.2, 186.0], ["M9", 304.2, 174.0], ["M9", 304.2, 180.0], ["M9", 304.2, 186.0], ["M9", 24.2, 214.0], ["M9", 24.2, 220.0], ["M9", 24.2, 226.0], ["M9", 104.2, 214.0], ["M9", 104.2, 220.0], ["M9", 104.2, 226.0], ["M9", 184.2, 214.0], ["M9", 184.2, 220.0], ["M9", 184.2, 226.0], ["M9", 264.2, 214.0], ["M9", 264.2, 220.0], ["M9", 264.2, 226.0], ["M9", 64.2, 254.0], ["M9", 64.2, 260.0], ["M9", 64.2, 266.0], ["M9", 144.2, 254.0], ["M9", 144.2, 260.0], ["M9", 144.2, 266.0], ["M9", 224.2, 254.0], ["M9", 224.2, 260.0], ["M9", 224.2, 266.0], ["M9", 304.2, 254.0], ["M9", 304.2, 260.0], ["M9", 304.2, 266.0], ["M9", 24.2, 294.0], ["M9", 24.2, 300.0], ["M9", 24.2, 306.0], ["M9", 104.2, 294.0], ["M9", 104.2, 300.0], ["M9", 104.2, 306.0], ["M9", 184.2, 294.0], ["M9", 184.2, 300.0], ["M9", 184.2, 306.0], ["M9", 264.2, 294.0], ["M9", 264.2, 300.0], ["M9", 264.2, 306.0]]
+sources.VDD = [["M9", 14.0, 9.0], ["M9", 14.0, 15.0], ["M9", 14.0, 21.0], ["M9", 22.0, 9.0], ["M9", 22.0, 15.0], ["M9", 22.0, 21.0], ["M9", 70.0, 9.0], ["M9", 70.0, 15.0], ["M9", 70.0, 21.0], ["M9", 78.0, 9.0], ["M9", 78.0, 15.0], ["M9", 78.0, 21.0], ["M9", 134.0, 9.0], ["M9", 134.0, 15.0], ["M9", 134.0, 21.0], ["M9", 142.0, 9.0], ["M9", 142.0, 15.0], ["M9", 142.0, 21.0], ["M9", 190.0, 9.0], ["M9", 190.0, 15.0], ["M9", 190.0, 21.0], ["M9", 198.0, 9.0], ["M9", 198.0, 15.0], ["M9", 198.0, 21.0], ["M9", 254.0, 9.0], ["M9", 254.0, 15.0], ["M9", 254.0, 21.0], ["M9", 262.0, 9.0], ["M9", 262.0, 15.0], ["M9", 262.0, 21.0], ["M9", 38.0, 39.0], ["M9", 38.0, 45.0], ["M9", 38.0, 51.0], ["M9", 46.0, 39.0], ["M9", 46.0, 45.0], ["M9", 46.0, 51.0], ["M9", 102.0, 39.0], ["M9", 102.0, 45.0], ["M9", 102.0, 51.0], ["M9", 110.0, 39.0], ["M9", 110.0, 45.0], ["M9", 110.0, 51.0], ["M9", 158.0, 39.0], ["M9", 158.0, 45.0], ["M9", 158.0, 51.0], ["M9", 166.0, 39.0], ["M9", 166.0, 45.0], ["M9", 166.0, 51.0], ["M9", 222.0, 39.0], ["M9", 222.0, 45.0], ["M9", 222.0, 51.0], ["M9", 230.0, 39.0], ["M9", 230.0, 45.0], ["M9", 230.0, 51.0], ["M9", 278.0, 39.0], ["M9", 278.0, 45.0], ["M9", 278.0, 51.0], ["M9", 286.0, 39.0], ["M9", 286.0, 45.0], ["M9", 286.0, 51.0], ["M9", 14.0, 69.0], ["M9", 14.0, 75.0], ["M9", 14.0, 81.0], ["M9", 22.0, 69.0], ["M9", 22.0, 75.0], ["M9", 22.0, 81.0], ["M9", 70.0, 69.0], ["M9", 70.0, 75.0], ["M9", 70.0, 81.0], ["M9", 78.0, 69.0], ["M9", 78.0, 75.0], ["M9", 78.0, 81.0], ["M9", 134.0, 69.0], ["M9", 134.0, 75.0], ["M9", 134.0, 81.0], ["M9", 142.0, 69.0], ["M9", 142.0, 75.0], ["M9", 142.0, 81.0], ["M9", 190.0, 69.0], ["M9", 190.0, 75.0], ["M9", 190.0, 81.0], ["M9", 198.0, 69.0], ["M9", 198.0, 75.0], ["M9", 198.0, 81.0], ["M9", 254.0, 69.0], ["M9", 254.0, 75.0], ["M9", 254.0, 81.0], ["M9", 262.0, 69.0], ["M9", 262.0, 75.0], ["M9", 262.0, 81.0], ["M9", 38.0, 99.0], ["M9", 38.0, 105.0], ["M9", 38.0, 111.0], ["M9", 46.0, 99.0], ["M9", 46.0, 105.0], ["M9", 46.0, 111.0], ["M9", 102.0, 99.0], ["M9", 102.0, 105.0], ["M9", 102.0, 111.0], ["M9", 110.0, 99.0], ["M9", 110.0, 105.0], ["M9", 110.0, 111.0], ["M9", 158.0, 99.0], ["M9", 158.0, 105.0], ["M9", 158.0, 111.0], ["M9", 166.0, 99.0], ["M9", 166.0, 105.0], ["M9", 166.0, 111.0], ["M9", 222.0, 99.0], ["M9", 222.0, 105.0], ["M9", 222.0, 111.0], ["M9", 230.0, 99.0], ["M9", 230.0, 105.0], ["M9", 230.0, 111.0], ["M9", 278.0, 99.0], ["M9", 278.0, 105.0], ["M9", 278.0, 111.0], ["M9", 286.0, 99.0], ["M9", 286.0, 105.0], ["M9", 286.0, 111.0], ["M9", 14.0, 129.0], ["M9", 14.0, 135.0], ["M9", 14.0, 141.0], ["M9", 22.0, 129.0], ["M9", 22.0, 135.0], ["M9", 22.0, 141.0], ["M9", 70.0, 129.0], ["M9", 70.0, 135.0], ["M9", 70.0, 141.0], ["M9", 78.0, 129.0], ["M9", 78.0, 135.0], ["M9", 78.0, 141.0], ["M9", 134.0, 129.0], ["M9", 134.0, 135.0], ["M9", 134.0, 141.0], ["M9", 142.0, 129.0], ["M9", 142.0, 135.0], ["M9", 142.0, 141.0], ["M9", 190.0, 129.0], ["M9", 190.0, 135.0], ["M9", 190.0, 141.0], ["M9", 198.0, 129.0], ["M9", 198.0, 135.0], ["M9", 198.0, 141.0], ["M9", 254.0, 129.0], ["M9", 254.0, 135.0], ["M9", 254.0, 141.0], ["M9", 262.0, 129.0], ["M9", 262.0, 135.0], ["M9", 262.0, 141.0], ["M9", 38.0, 159.0], ["M9", 38.0, 165.0], ["M9", 38.0, 171.0], ["M9", 46.0, 159.0], ["M9", 46.0, 165.0], ["M9", 46.0, 171.0], ["M9", 102.0, 159.0], ["M9", 102.0, 165.0], ["M9", 102.0, 171.0], ["M9", 110.0, 159.0], ["M9", 110.0, 165.0], ["M9", 110.0, 171.0], ["M9", 158.0, 159.0], ["M9", 158.0, 165.0], ["M9", 158.0, 171.0], ["M9", 166.0, 159.0], ["M9", 166.0, 165.0], ["M9", 166.0, 171.0], ["M9", 222.0, 159.0], ["M9", 222.0, 165.0], ["M9", 222.0, 171.0], ["M9", 230.0, 159.0], ["M9", 230.0, 165.0], ["M9", 230.0, 171.0], ["M9", 278.0, 159.0], ["M9", 278.0, 165.0], ["M9", 278.0, 171.0], ["M9", 286.0, 159.0], ["M9", 286.0, 165.0], ["M9", 286.0, 171.0], ["M9", 14.0, 189.0], ["M9", 14.0, 195.0], ["M9", 14.0, 201.0], ["M9", 22.0, 189.0], ["M9", 22.0, 195.0], ["M9", 22.0, 201.0], ["M9", 70.0, 189.0], ["M9", 70.0, 195.0], ["M9", 70.0, 201.0], ["M9", 78.0, 189.0], ["M9", 78.0, 195.0], ["M9", 78.0, 201.0], ["M9", 134.0, 189.0], ["M9", 134.0, 195.0], ["M9", 134.0, 201.0], ["M9", 142.0, 189.0], ["M9", 142.0, 195.0], ["M9", 142.0, 201.0], ["M9", 190.0, 189.0], ["M9", 190.0, 195.0], ["M9", 190.0, 201.0], ["M9", 198.0, 189.0], ["M9", 198.0, 195.0], ["M9", 198.0, 201.0], ["M9", 254.0, 189.0], ["M9", 254.0, 195.0], ["M9", 254.0, 201.0], ["M9", 262.0, 189.0], ["M9", 262.0, 195.0], ["M9", 262.0, 201.0], ["M9", 38.0, 219.0], ["M9", 38.0, 225.0], ["M9", 38.0, 231.0], ["M9", 46.0, 219.0], ["M9", 46.0, 225.0], ["M9", 46.0, 231.0], ["M9", 102.0, 219.0], ["M9", 102.0, 225.0], ["M9", 102.0, 231.0], ["M9", 110.0, 219.0], ["M9", 110.0, 225.0], ["M9", 110.0, 231.0], ["M9", 158.0, 219.0], ["M9", 158.0, 225.0], ["M9", 158.0, 231.0], ["M9", 166.0, 219.0], ["M9", 166.0, 225.0], ["M9", 166.0, 231.0], ["M9", 222.0, 219.0], ["M9", 222.0, 225.0], ["M9", 222.0, 231.0], ["M9", 230.0, 219.0], ["M9", 230.0, 225.0], ["M9", 230.0, 231.0], ["M9", 278.0, 219.0], ["M9", 278.0, 225.0], ["M9", 278.0, 231.0], ["M9", 286.0, 219.0], ["M9", 286.0, 225.0], ["M9", 286.0, 231.0], ["M9", 14.0, 249.0], ["M9", 14.0, 255.0], ["M9", 14.0, 261.0], ["M9", 22.0, 249.0], ["M9", 22.0, 255.0], ["M9", 22.0, 261.0], ["M9", 70.0, 249.0], ["M9", 70.0, 255.0], ["M9", 70.0, 261.0], ["M9", 78.0, 249.0], ["M9", 78.0, 255.0], ["M9", 78.0, 261.0], ["M9", 134.0, 249.0], ["M9", 134.0, 255.0], ["M9", 134.0, 261.0], ["M9", 142.0, 249.0], ["M9", 142.0, 255.0], ["M9", 142.0, 261.0], ["M9", 190.0, 249.0], ["M9", 190.0, 255.0], ["M9", 190.0, 261.0], ["M9", 198.0, 249.0], ["M9", 198.0, 255.0], ["M9", 198.0, 261.0], ["M9", 254.0, 249.0], ["M9", 254.0, 255.0], ["M9", 254.0, 261.0], ["M9", 262.0, 249.0], ["M9", 262.0, 255.0], ["M9", 262.0, 261.0], ["M9", 38.0, 279.0], ["M9", 38.0, 285.0], ["M9", 38.0, 291.0], ["M9", 46.0, 279.0], ["M9", 46.0, 285.0], ["M9", 46.0, 291.0], ["M9", 102.0, 279.0], ["M9", 102.0, 285.0], ["M9", 102.0, 291.0], ["M9", 110.0, 279.0], ["M9", 110.0, 285.0], ["M9", 110.0, 291.0], ["M9", 158.0, 279.0], ["M9", 158.0, 285.0], ["M9", 158.0, 291.0], ["M9", 166.0, 279.0], ["M9", 166.0, 285.0], ["M9", 166.0, 291.0], ["M9", 222.0, 279.0], ["M9", 222.0, 285.0], ["M9", 222.0, 291.0], ["M9", 230.0, 279.0], ["M9", 230.0, 285.0], ["M9", 230.0, 291.0], ["M9", 278.0, 279.0], ["M9", 278.0, 285.0], ["M9", 278.0, 291.0], ["M9", 286.0, 279.0], ["M9", 286.0, 285.0], ["M9", 286.0, 291.0]]
+sources.VSS = [["M9", 42.0, 9.0], ["M9", 42.0, 15.0], ["M9", 42.0, 21.0], ["M9", 50.0, 9.0], ["M9", 50.0, 15.0], ["M9", 50.0, 21.0], ["M9", 98.0, 9.0], ["M9", 98.0, 15.0], ["M9", 98.0, 21.0], ["M9", 106.0, 9.0], ["M9", 106.0, 15.0], ["M9", 106.0, 21.0], ["M9", 162.0, 9.0], ["M9", 162.0, 15.0], ["M9", 162.0, 21.0], ["M9", 170.0, 9.0], ["M9", 170.0, 15.0], ["M9", 170.0, 21.0], ["M9", 218.0, 9.0], ["M9", 218.0, 15.0], ["M9", 218.0, 21.0], ["M9", 226.0, 9.0], ["M9", 226.0, 15.0], ["M9", 226.0, 21.0], ["M9", 282.0, 9.0], ["M9", 282.0, 15.0], ["M9", 282.0, 21.0], ["M9", 290.0, 9.0], ["M9", 290.0, 15.0], ["M9", 290.0, 21.0], ["M9", 10.0, 39.0], ["M9", 10.0, 45.0], ["M9", 10.0, 51.0], ["M9", 18.0, 39.0], ["M9", 18.0, 45.0], ["M9", 18.0, 51.0], ["M9", 74.0, 39.0], ["M9", 74.0, 45.0], ["M9", 74.0, 51.0], ["M9", 82.0, 39.0], ["M9", 82.0, 45.0], ["M9", 82.0, 51.0], ["M9", 130.0, 39.0], ["M9", 130.0, 45.0], ["M9", 130.0, 51.0], ["M9", 138.0, 39.0], ["M9", 138.0, 45.0], ["M9", 138.0, 51.0], ["M9", 194.0, 39.0], ["M9", 194.0, 45.0], ["M9", 194.0, 51.0], ["M9", 202.0, 39.0], ["M9", 202.0, 45.0], ["M9", 202.0, 51.0], ["M9", 250.0, 39.0], ["M9", 250.0, 45.0], ["M9", 250.0, 51.0], ["M9", 258.0, 39.0], ["M9", 258.0, 45.0], ["M9", 258.0, 51.0], ["M9", 42.0, 69.0], ["M9", 42.0, 75.0], ["M9", 42.0, 81.0], ["M9", 50.0, 69.0], ["M9", 50.0, 75.0], ["M9", 50.0, 81.0], ["M9", 98.0, 69.0], ["M9", 98.0, 75.0], ["M9", 98.0, 81.0], ["M9", 106.0, 69.0], ["M9", 106.0, 75.0], ["M9", 106.0, 81.0], ["M9", 162.0, 69.0], ["M9", 162.0, 75.0], ["M9", 162.0, 81.0], ["M9", 170.0, 69.0], ["M9", 170.0, 75.0], ["M9", 170.0, 81.0], ["M9", 218.0, 69.0], ["M9", 218.0, 75.0], ["M9", 218.0, 81.0], ["M9", 226.0, 69.0], ["M9", 226.0, 75.0], ["M9", 226.0, 81.0], ["M9", 282.0, 69.0], ["M9", 282.0, 75.0], ["M9", 282.0, 81.0], ["M9", 290.0, 69.0], ["M9", 290.0, 75.0], ["M9", 290.0, 81.0], ["M9", 10.0, 99.0], ["M9", 10.0, 105.0], ["M9", 10.0, 111.0], ["M9", 18.0, 99.0], ["M9", 18.0, 105.0], ["M9", 18.0, 111.0], ["M9", 74.0, 99.0], ["M9", 74.0, 105.0], ["M9", 74.0, 111.0], ["M9", 82.0, 99.0], ["M9", 82.0, 105.0], ["M9", 82.0, 111.0], ["M9", 130.0, 99.0], ["M9", 130.0, 105.0], ["M9", 130.0, 111.0], ["M9", 138.0, 99.0], ["M9", 138.0, 105.0], ["M9", 138.0, 111.0], ["M9", 194.0, 99.0], ["M9", 194.0, 105.0], ["M9", 194.0, 111.0], ["M9", 202.0, 99.0], ["M9", 202.0, 105.0], ["M9", 202.0, 111.0], ["M9", 250.0, 99.0], ["M9", 250.0, 105.0], ["M9", 250.0, 111.0], ["M9", 258.0, 99.0], ["M9", 258.0, 105.0], ["M9", 258.0, 111.0], ["M9", 42.0, 129.0], ["M9", 42.0, 135.0], ["M9", 42.0, 141.0], ["M9", 50.0, 129.0], ["M9", 50.0, 135.0], ["M9", 50.0, 141.0], ["M9", 98.0, 129.0], ["M9", 98.0, 135.0], ["M9", 98.0, 141.0], ["M9", 106.0, 129.0], ["M9", 106.0, 135.0], ["M9", 106.0, 141.0], ["M9", 162.0, 129.0], ["M9", 162.0, 135.0], ["M9", 162.0, 141.0], ["M9", 170.0, 129.0], ["M9", 170.0, 135.0], ["M9", 170.0, 141.0], ["M9", 218.0, 129.0], ["M9", 218.0, 135.0], ["M9", 218.0, 141.0], ["M9", 226.0, 129.0], ["M9", 226.0, 135.0], ["M9", 226.0, 141.0], ["M9", 282.0, 129.0], ["M9", 282.0, 135.0], ["M9", 282.0, 141.0], ["M9", 290.0, 129.0], ["M9", 290.0, 135.0], ["M9", 290.0, 141.0], ["M9", 10.0, 159.0], ["M9", 10.0, 165.0], ["M9", 10.0, 171.0], ["M9", 18.0, 159.0], ["M9", 18.0, 165.0], ["M9", 18.0, 171.0], ["M9", 74.0, 159.0], ["M9", 74.0, 165.0], ["M9", 74.0, 171.0], ["M9", 82.0, 159.0], ["M9", 82.0, 165.0], ["M9", 82.0, 171.0], ["M9", 130.0, 159.0], ["M9", 130.0, 165.0], ["M9", 130.0, 171.0], ["M9", 138.0, 159.0], ["M9", 138.0, 165.0], ["M9", 138.0, 171.0], ["M9", 194.0, 159.0], ["M9", 194.0, 165.0], ["M9", 194.0, 171.0], ["M9", 202.0, 159.0], ["M9", 202.0, 165.0], ["M9", 202.0, 171.0], ["M9", 250.0, 159.0], ["M9", 250.0, 165.0], ["M9", 250.0, 171.0], ["M9", 258.0, 159.0], ["M9", 258.0, 165.0], ["M9", 258.0, 171.0], ["M9", 42.0, 189.0], ["M9", 42.0, 195.0], ["M9", 42.0, 201.0], ["M9", 50.0, 189.0], ["M9", 50.0, 195.0], ["M9", 50.0, 201.0], ["M9", 98.0, 189.0], ["M9", 98.0, 195.0], ["M9", 98.0, 201.0], ["M9", 106.0, 189.0], ["M9", 106.0, 195.0], ["M9", 106.0, 201.0], ["M9", 162.0, 189.0], ["M9", 162.0, 195.0], ["M9", 162.0, 201.0], ["M9", 170.0, 189.0], ["M9", 170.0, 195.0], ["M9", 170.0, 201.0], ["M9", 218.0, 189.0], ["M9", 218.0, 195.0], ["M9", 218.0, 201.0], ["M9", 226.0, 189.0], ["M9", 226.0, 195.0], ["M9", 226.0, 201.0], ["M9", 282.0, 189.0], ["M9", 282.0, 195.0], ["M9", 282.0, 201.0], ["M9", 290.0, 189.0], ["M9", 290.0, 195.0], ["M9", 290.0, 201.0], ["M9", 10.0, 219.0], ["M9", 10.0, 225.0], ["M9", 10.0, 231.0], ["M9", 18.0, 219.0], ["M9", 18.0, 225.0], ["M9", 18.0, 231.0], ["M9", 74.0, 219.0], ["M9", 74.0, 225.0], ["M9", 74.0, 231.0], ["M9", 82.0, 219.0], ["M9", 82.0, 225.0], ["M9", 82.0, 231.0], ["M9", 130.0, 219.0], ["M9", 130.0, 225.0], ["M9", 130.0, 231.0], ["M9", 138.0, 219.0], ["M9", 138.0, 225.0], ["M9", 138.0, 231.0], ["M9", 194.0, 219.0], ["M9", 194.0, 225.0], ["M9", 194.0, 231.0], ["M9", 202.0, 219.0], ["M9", 202.0, 225.0], ["M9", 202.0, 231.0], ["M9", 250.0, 219.0], ["M9", 250.0, 225.0], ["M9", 250.0, 231.0], ["M9", 258.0, 219.0], ["M9", 258.0, 225.0], ["M9", 258.0, 231.0], ["M9", 42.0, 249.0], ["M9", 42.0, 255.0], ["M9", 42.0, 261.0], ["M9", 50.0, 249.0], ["M9", 50.0, 255.0], ["M9", 50.0, 261.0], ["M9", 98.0, 249.0], ["M9", 98.0, 255.0], ["M9", 98.0, 261.0], ["M9", 106.0, 249.0], ["M9", 106.0, 255.0], ["M9", 106.0, 261.0], ["M9", 162.0, 249.0], ["M9", 162.0, 255.0], ["M9", 162.0, 261.0], ["M9", 170.0, 249.0], ["M9", 170.0, 255.0], ["M9", 170.0, 261.0], ["M9", 218.0, 249.0], ["M9", 218.0, 255.0], ["M9", 218.0, 261.0], ["M9", 226.0, 249.0], ["M9", 226.0, 255.0], ["M9", 226.0, 261.0], ["M9", 282.0, 249.0], ["M9", 282.0, 255.0], ["M9", 282.0, 261.0], ["M9", 290.0, 249.0], ["M9", 290.0, 255.0], ["M9", 290.0, 261.0], ["M9", 10.0, 279.0], ["M9", 10.0, 285.0], ["M9", 10.0, 291.0], ["M9", 18.0, 279.0], ["M9", 18.0, 285.0], ["M9", 18.0, 291.0], ["M9", 74.0, 279.0], ["M9", 74.0, 285.0], ["M9", 74.0, 291.0], ["M9", 82.0, 279.0], ["M9", 82.0, 285.0], ["M9", 82.0, 291.0], ["M9", 130.0, 279.0], ["M9", 130.0, 285.0], ["M9", 130.0, 291.0], ["M9", 138.0, 279.0], ["M9", 138.0, 285.0], ["M9", 138.0, 291.0], ["M9", 194.0, 279.0], ["M9", 194.0, 285.0], ["M9", 194.0, 291.0], ["M9", 202.0, 279.0], ["M9", 202.0, 285.0], ["M9", 202.0, 291.0], ["M9", 250.0, 279.0], ["M9", 250.0, 285.0], ["M9", 250.0, 291.0], ["M9", 258.0, 279.0], ["M9", 258.0, 285.0], ["M9", 258.0, 291.0]]

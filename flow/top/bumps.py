@@ -1,17 +1,18 @@
 #!/usr/bin/env python3
 """Print the bump feed points of the top's grid as the [power] table of its sign-off configuration.
 
-Bumps stand on a 40 um array, VDD and VSS in a checkerboard. Each feeds the M9 strap of its own net
-under its 16 um pad at three points, 6 um apart along the strap. The strap places are read from the
-M9 line of the grid script, so the points move with the grid.
+Bumps stand on a 30 um array, VDD and VSS in a checkerboard. Each feeds every M9 strap of its own net
+under its 16 um pad at three points, 6 um apart along the strap and kept on the strap's length, which
+ends at the last M8 strap of its net. The strap places are read from the M8 and M9 lines of the grid
+script, so the points move with the grid.
 """
 
 import argparse
 import re
 import sys
 
-PITCH = 40.0
-FIRST = 20.0
+PITCH = 30.0
+FIRST = 15.0
 POINTS = (-6.0, 0.0, 6.0)
 PAD = 16.0
 
@@ -23,14 +24,22 @@ def main():
     arguments = parser.parse_args()
     with open(arguments.grid, encoding="utf-8") as stream:
         text = stream.read()
-    found = re.search(r"add_pdn_stripe -grid \S+ -layer M9 -width ([\d.]+) -spacing ([\d.]+) -pitch ([\d.]+) -offset ([\d.]+)", text)
-    if not found:
-        print("bumps: no M9 straps in the grid script", file=sys.stderr)
-        return 1
-    width, spacing, pitch, offset = (float(value) for value in found.groups())
+    straps = {}
+    for layer in ("M8", "M9"):
+        found = re.search(rf"add_pdn_stripe -grid \S+ -layer {layer} -width ([\d.]+) -spacing ([\d.]+) -pitch ([\d.]+) -offset ([\d.]+)", text)
+        if not found:
+            print(f"bumps: no {layer} straps in the grid script", file=sys.stderr)
+            return 1
+        straps[layer] = tuple(float(value) for value in found.groups())
+    width, spacing, pitch, offset = straps["M9"]
 
     # pdngen starts with the ground strap; the offset and positions are strap centres
     first = {"VSS": offset, "VDD": offset + width + spacing}
+    across_width, across_spacing, across_pitch, across_offset = straps["M8"]
+    span = {}
+    for net, start in (("VSS", across_offset), ("VDD", across_offset + across_width + across_spacing)):
+        last = start + across_pitch * int((arguments.die - across_width / 2 - start) // across_pitch)
+        span[net] = (start - across_width / 2, last + across_width / 2)
     sources = {"VDD": [], "VSS": []}
     count = int((arguments.die - FIRST) // PITCH) + 1
     for row in range(count):
@@ -43,7 +52,9 @@ def main():
             if not under:
                 print(f"bumps: no {net} strap under the bump at ({x}, {y})", file=sys.stderr)
                 return 1
-            sources[net] += [(round(under[0], 3), round(y + step, 3)) for step in POINTS]
+            low, high = span[net]
+            points = sorted({min(max(y + step, low), high) for step in POINTS})
+            sources[net] += [(round(strap, 3), round(point, 3)) for strap in under for point in points]
     print("[power]")
     for net, points in sources.items():
         rows = ", ".join(f'["M9", {x}, {y}]' for x, y in points)
