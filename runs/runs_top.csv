@@ -13,3 +13,5 @@ top_route_die311,route,0.000,0.000,0.007,passed,0,,,die 311.58 um from the bank'
 top_signoff_layout,sign-off,0.043,0.000,0.006,,,97082,,layout and timing checks pass; slack at every mode and corner
 top_signoff_drc_before,sign-off drc,,,,,9471,,,V6.S.1-2-3 at the banks' M6 pins
 top_signoff_drc_after,sign-off drc,,,,,0,,,cut pitch at the banks' grid; 205 of 1024 windows
+top_ir_before,sign-off ir,,,,,,,,power 189.4 mW; drop 3.46% VDD and 3.85% VSS at u_bank0
+top_ir_after,sign-off ir,,,,,,,,denser M7 to M9 and 30 um bumps; worst drop 1.26% (8.8 mV)
