@@ -33,7 +33,9 @@ top's for the rest, and reads the committed constraints of the mode with
 propagated clocks. The top's constraints derate only the SRAMs of the top,
 so the session gives the bank's tag macros the same 10% as the bank's own
 constraints do. A path across the bank boundary is one through any bank pin
-but the clock. A loaded driver without parasitics stops the session.
+but the clock. A loaded net without wire capacitance stops the session,
+unless it ends only on bank pins, where it is given a lumped load from both
+SPEF files. Nets of tie cells carry constants and are left out.
 
 A register's clock latency is taken midway between its early and late
 arrival, as the sign-off command takes it for one level. Insertion delay is
@@ -67,67 +69,70 @@ Sign-off runs
 
 The latest run took the whole sign-off runs of both levels,
 ``build/signoff/torrent_sf`` and ``build/signoff/tsf_bank``, with the scripts
-of commit 9874959. The top's run holds the same extraction as its earlier
-run ``so_layout``, which gave the same figures.
+of commit 5123c2d. The top's run holds the same
+extraction as its earlier run ``so_layout``.
 
-``make own-flat`` could not run. Four nets (five at FF and FF_aged) carry no
-wire capacitance in the flat session, and each ends only on bank pins::
+Four nets (five at FF and FF_aged) end only on bank pins, and the timer joins
+no top part to them, although both SPEF files hold them. The session gives
+each the total of its top part and its bank parts as a lumped load::
 
-    Error: flat_timing.tcl, 128 flat timing: 5 loaded drivers have no parasitics, such as _27752_/Y _27753_/Y clkbuf_leaf_0_clk/Y input383/Y rebuffer4921/Y
+    flat timing: _10672_ into nom_req lumped at 0.62 fF
+    flat timing: _10673_ into rcl_valid lumped at 0.53 fF
+    flat timing: clknet_leaf_0_clk into clk, clk lumped at 13.12 fF
+    flat timing: net383 into scan_in[5] lumped at 4.97 fF
 
-Both SPEF files hold these nets (``_10672_`` from ``_27752_/Y`` to the
-``nom_req`` pin of ``u_bank1`` is 0.30 fF in the top's and 0.32 fF in the
-bank's), but the timer joins no top part to a net whose loads are all inside
-a bank. Among them is the clock net that feeds ``u_bank0`` and ``u_bank2``
-(``clknet_leaf_0_clk``), which shows wire at one bound only. Every other net
-that enters a bank keeps its top part.
+The third is the clock net that feeds ``u_bank0`` and ``u_bank2``. Every
+other net that enters a bank keeps its top part. Whether the timer also
+keeps the bank part of such a net was not established.
 
-With ``OWN_FLAT_ESTIMATE=1`` the same inputs give the figures below, with
-those nets timed without wire. They are not the final figure.
+``make own-flat`` fails on setup at SS and SS_aged:
 
 ==========  ==========  =========  ========  =================================
 mode        corner      setup, ps  hold, ps  across the bank, setup / hold, ps
 ==========  ==========  =========  ========  =================================
-func        SS          -44.1      25.1      -44.1 / 52.7
-func        SS_aged     -109.4     27.0      -109.4 / 57.0
-func        TT          201.1      11.7      296.7 / 24.5
-func        FF          281.1      5.9       483.5 / 5.9
-func        FF_aged     271.3      6.9       452.3 / 9.0
-shift       SS          394.2      25.1      5248.1 / 50.5
-shift       SS_aged     353.4      27.0      5205.1 / 55.0
-shift       TT          635.2      11.7      5477.5 / 26.0
-shift       FF          764.7      6.1       5608.4 / 8.2
-shift       FF_aged     745.5      6.9       5589.2 / 10.5
+func        SS          -65.3      25.1      -65.3 / 42.1
+func        SS_aged     -131.8     27.0      -131.8 / 42.9
+func        TT          195.7      11.7      283.7 / 14.3
+func        FF          279.2      0.8       474.9 / 0.8
+func        FF_aged     268.3      2.7       443.2 / 2.7
+shift       SS          394.2      25.1      5247.5 / 41.6
+shift       SS_aged     353.4      27.0      5205.0 / 46.0
+shift       TT          635.2      11.7      5480.7 / 17.7
+shift       FF          764.7      1.2       5612.5 / 1.2
+shift       FF_aged     745.5      3.9       5592.8 / 3.9
 ==========  ==========  =========  ========  =================================
 
 The top's own run reports setup of +43.4 ps, timing the banks by their
 Liberty views. Flat, the worst setup paths leave a bank's response registers
-and end in the top's scheduler or order window, whose registers are clocked
-about 100 to 130 ps earlier than the bank's::
+and end in the top's probe scheduler, whose registers are clocked about
+120 ps earlier than the bank's::
 
     Startpoint: u_bank0/u_pipeline.rsp_valid$_SDFF_PP0_
     Endpoint: u_scheduler.g_demand[3].word[47]$_DFF_P_
-                          599.0  599.0   clock network delay (propagated)
-                                1693.9   data arrival time
+                          621.5  621.5   clock network delay (propagated)
+                                1716.3   data arrival time
                           500.4 1611.4   clock network delay (propagated)
-                                -109.4   slack (VIOLATED)
+                                -131.8   slack (VIOLATED)
 
-The worst hold path at FF (5.9 ps) runs from ``scan_in[21]`` into a bank.
+The worst hold path at FF (0.8 ps) runs from ``scan_in[21]`` into
+``u_bank2``. Without the lumped loads the same inputs had read -109.4 ps of
+setup at SS_aged and 5.9 ps of hold at FF.
+
+``make own-clock`` passes:
 
 =========  ==================  =============  =========
 corner     clk insertion, ps   clk skew, ps   hclk skew
 =========  ==================  =============  =========
-SS         559.0               74.0           0.9
-SS_aged    590.2               77.2           0.9
-TT         402.7               59.1           0.8
-FF         315.2               52.4           0.8
-FF_aged    330.2               53.9           0.8
+SS         568.0               83.1           0.9
+SS_aged    599.9               86.9           0.9
+TT         406.9               63.4           0.8
+FF         317.3               54.4           0.8
+FF_aged    332.5               56.3           0.8
 =========  ==================  =============  =========
 
 Each corner counts 26,145 registers on ``clk`` and 86 on ``hclk``. The
-latest register on ``clk`` is inside a bank at every corner, and the
-earliest at the top. The clock net into ``u_bank0`` and ``u_bank2`` is among
-the nets timed without wire, so their latency reads slightly early.
+latest register on ``clk`` is inside ``u_bank0`` at every corner, and the
+earliest at the top. Insertion at SS_aged is 0.1 ps inside the limit.
 
 ``make own-trunk`` passed: the bank's floorplan check gave 96.9% of 6,317 um
 on M5 and M6, and the top's final DEF 93.0% of 5,956 um on M6 and M7 (87.6%
@@ -215,9 +220,7 @@ net.
 Not checked
 -----------
 
-Flat timing has no final figure. The timer leaves four or five nets that end
-only on bank pins without wire, so ``own-flat`` cannot run, and the figures
-above time those nets without it. Skew and insertion come from the same
-sessions. A fix could give those nets their capacitance from both SPEF files
-as a lumped load, which was not tried. The trunk figures come from each
-level's final DEF, which may be newer than its sign-off run.
+The nets that end only on bank pins are timed with a lumped load, without
+their resistance, and whether the bank part of the other nets into a bank
+is kept was not established. The trunk figures come from each level's final
+DEF, which may be newer than its sign-off run.
