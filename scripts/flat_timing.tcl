@@ -158,10 +158,12 @@ foreach name $unannotated {
   }
   lappend lumped [list [get_full_name $net] $bank_pins]
 }
-if {[llength $lumped]} {
+if {$flat} {
   set stream [open [input_file FLAT_TOP_SPEF]]
   set top_text [read $stream]
   close $stream
+}
+if {[llength $lumped]} {
   set stream [open $bank_spef]
   set bank_text [read $stream]
   close $stream
@@ -178,12 +180,41 @@ if {[llength $lumped]} {
 }
 set unannotated $unjoined
 
+# A bank's part can give a top net wire capacitance although the top's part
+# is missing, so every top net with a load must also have its own *D_NET.
+if {$flat} {
+  set names {}
+  foreach {line index name} [regexp -all -inline -line {^(\*\d+) (\S+)$} $top_text] {
+    dict set names $index [string map {\\ {}} $name]
+  }
+  set written {}
+  foreach {line index} [regexp -all -inline -line {^\*D_NET (\S+) } $top_text] {
+    if {[dict exists $names $index]} {
+      dict set written [dict get $names $index] 1
+    } else {
+      dict set written [string map {\\ {}} $index] 1
+    }
+  }
+  unset top_text
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    if {[dict exists $written $name] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 1 && [llength [get_pins -quiet -of_objects [get_cells -of_objects $drivers] -filter "direction == input"]] == 0} {
+      continue
+    }
+    lappend unannotated $name
+  }
+}
+
 # Parasitics of the top's own making, estimated from placement or extracted
 # before its sign-off run, can leave nets out. Such a run is marked as an
 # estimate and never stands for the final figure.
 set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE) eq "1"}]
 if {[llength $unannotated] && !$estimate} {
-  error "flat timing: [llength $unannotated] loaded drivers have no parasitics, such as [lrange $unannotated 0 4]"
+  error "flat timing: [llength $unannotated] loaded nets or drivers have no parasitics, such as [lrange $unannotated 0 4]"
 }
 
 # constraints of the mode, with the clock tree built
@@ -282,7 +313,7 @@ foreach slack [list $setup $hold $cross_setup $cross_hold] {
   }
 }
 if {$estimate} {
-  append line ", ESTIMATE with [llength $unannotated] loaded drivers unannotated"
+  append line ", ESTIMATE with [llength $unannotated] loaded nets or drivers unannotated"
 }
 if {$missed} {
   append line ", FAIL"
