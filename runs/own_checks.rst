@@ -67,81 +67,79 @@ every output followed its input through about 330 of its 649 flip-flops.
 Sign-off runs
 -------------
 
-The latest run took the whole sign-off runs of both levels,
-``build/signoff/torrent_sf`` and ``build/signoff/tsf_bank``, with the scripts
-of commit 5123c2d. The top's run holds the same
-extraction as its earlier run ``so_layout``.
+The latest run took the sign-off runs ``build/signoff/torrent_sf`` (its
+netlist and extraction were written while the rest of that run went on) and
+``build/signoff/tsf_bank``, with the scripts of commit 3fc64ca.
 
-Four nets (five at FF and FF_aged) end only on bank pins, and the timer joins
-no top part to them, although both SPEF files hold them. The session gives
-each the total of its top part and its bank parts as a lumped load::
+Ten nets (twelve at FF and FF_aged) end only on bank pins, and the timer
+joins no top part to them, although both SPEF files hold them. The session
+gives each the total of its top part and its bank parts as a lumped load,
+for example::
 
-    flat timing: _10672_ into nom_req lumped at 0.62 fF
-    flat timing: _10673_ into rcl_valid lumped at 0.53 fF
-    flat timing: clknet_leaf_0_clk into clk, clk lumped at 13.12 fF
-    flat timing: net383 into scan_in[5] lumped at 4.97 fF
+    flat timing: _10672_ into nom_req lumped at 0.50 fF
+    flat timing: clknet_leaf_1_clk into clk lumped at 4.74 fF
+    flat timing: net12030 into rcl_addr[38] lumped at 6.76 fF
 
-The third is the clock net that feeds ``u_bank0`` and ``u_bank2``. Every
-other net that enters a bank keeps its top part. Whether the timer also
-keeps the bank part of such a net was not established.
+Two of them are the clock nets into single banks. Every other net that
+enters a bank keeps its top part. Whether the timer also keeps the bank part
+of such a net was not established.
 
 ``make own-flat`` fails on setup at SS and SS_aged:
 
 ==========  ==========  =========  ========  =================================
 mode        corner      setup, ps  hold, ps  across the bank, setup / hold, ps
 ==========  ==========  =========  ========  =================================
-func        SS          -65.3      25.1      -65.3 / 42.1
-func        SS_aged     -131.8     27.0      -131.8 / 42.9
-func        TT          195.7      11.7      283.7 / 14.3
-func        FF          279.2      0.8       474.9 / 0.8
-func        FF_aged     268.3      2.7       443.2 / 2.7
-shift       SS          394.2      25.1      5247.5 / 41.6
-shift       SS_aged     353.4      27.0      5205.0 / 46.0
-shift       TT          635.2      11.7      5480.7 / 17.7
-shift       FF          764.7      1.2       5612.5 / 1.2
-shift       FF_aged     745.5      3.9       5592.8 / 3.9
+func        SS          -20.3      24.8      -20.3 / 53.8
+func        SS_aged     -83.9      26.6      -83.9 / 53.9
+func        TT          217.3      13.8      311.9 / 33.2
+func        FF          288.9      7.3       488.2 / 12.4
+func        FF_aged     278.3      8.9       457.3 / 14.2
+shift       SS          326.7      24.8      5249.4 / 78.8
+shift       SS_aged     280.1      26.6      5207.5 / 84.4
+shift       TT          586.6      13.8      5477.5 / 44.2
+shift       FF          728.5      8.2       5612.0 / 21.8
+shift       FF_aged     706.9      9.0       5593.3 / 24.2
 ==========  ==========  =========  ========  =================================
 
-The top's own run reports setup of +43.4 ps, timing the banks by their
-Liberty views. Flat, the worst setup paths leave a bank's response registers
-and end in the top's probe scheduler, whose registers are clocked about
-120 ps earlier than the bank's::
+The worst setup paths leave a bank's response registers and end in the top's
+ingress, whose registers are clocked about 130 ps earlier than the bank's::
 
-    Startpoint: u_bank0/u_pipeline.rsp_valid$_SDFF_PP0_
-    Endpoint: u_scheduler.g_demand[3].word[47]$_DFF_P_
-                          621.5  621.5   clock network delay (propagated)
-                                1716.3   data arrival time
-                          500.4 1611.4   clock network delay (propagated)
-                                -131.8   slack (VIOLATED)
+    Startpoint: u_bank2/u_pipeline.rsp_seq[1]$_DFF_P_
+    Endpoint: u_ingress.outstanding[5]$_SDFF_PP0_
+                          585.4  585.4   clock network delay (propagated)
+                                1609.3   data arrival time
+                          456.5 1567.5   clock network delay (propagated)
+                                 -83.9   slack (VIOLATED)
 
-The worst hold path at FF (0.8 ps) runs from ``scan_in[21]`` into
-``u_bank2``. Without the lumped loads the same inputs had read -109.4 ps of
-setup at SS_aged and 5.9 ps of hold at FF.
+The worst hold path at FF (7.3 ps) stays inside the top's probe scheduler.
+The top's previous run, timed by itself with the banks as Liberty views,
+had reported +43.4 ps of setup. Flat, that run had read -131.8 ps at
+SS_aged, on a path from ``u_bank0/u_pipeline.rsp_valid`` into the scheduler.
 
 ``make own-clock`` passes:
 
 =========  ==================  =============  =========
 corner     clk insertion, ps   clk skew, ps   hclk skew
 =========  ==================  =============  =========
-SS         568.0               83.1           0.9
-SS_aged    599.9               86.9           0.9
-TT         406.9               63.4           0.8
-FF         317.3               54.4           0.8
-FF_aged    332.5               56.3           0.8
+SS         543.6               93.2           0.8
+SS_aged    574.0               96.4           0.8
+TT         392.3               80.4           0.8
+FF         308.5               73.4           0.9
+FF_aged    323.0               75.2           0.9
 =========  ==================  =============  =========
 
 Each corner counts 26,145 registers on ``clk`` and 86 on ``hclk``. The
-latest register on ``clk`` is inside ``u_bank0`` at every corner, and the
-earliest at the top. Insertion at SS_aged is 0.1 ps inside the limit.
+latest register on ``clk`` is inside a bank at every corner, and the
+earliest at the top.
 
 ``make own-trunk`` passed: the bank's floorplan check gave 96.9% of 6,317 um
-on M5 and M6, and the top's final DEF 93.0% of 5,956 um on M6 and M7 (87.6%
-with the nets into clock gates counted as trunk). ``make own-vt`` passed:
-0.7% SLVT in the bank (152 of 21,870 cells) and 0% at the top (0 of
-44,134). ``make own-scan`` passed at both levels: 8 chains and 4,328
-flip-flops in the bank, and 43 chains and 26,217 flip-flops at the top,
-whose own clk chains hold 882 or 883 flip-flops. The top's 14 synchronizer
-flip-flops have no scan.
+on M5 and M6, and the top's final DEF 94.8% of 5,769 um on M6 and M7. On
+the top's previous DEF, counting the nets into clock gates as trunk gave
+87.6% against 93.0% with them as leaves. ``make own-vt`` passed: 0.7% SLVT in
+the bank (152 of 21,870 cells) and 0% at the top (0 of 44,483). ``make
+own-scan`` passed at both levels: 8 chains and 4,328 flip-flops in the bank,
+and 43 chains and 26,217 flip-flops at the top, whose own clk chains hold
+882 or 883 flip-flops. The top's 14 synchronizer flip-flops have no scan.
 
 Earlier runs
 ------------
@@ -152,7 +150,10 @@ took in every top net that enters a bank, since the session then took a net
 as unannotated wherever the annotation report listed it. The one net looked
 at in that top SPEF (``_10599_`` into ``cfg_high_water[3]`` of ``u_bank0``)
 had no ``*D_NET`` at all. The next extraction of the top had a ``*D_NET``
-for every net with a load.
+for every net with a load. Since commit 3fc64ca the session also requires a
+``*D_NET`` in the top's SPEF for every top net with a load, because a
+bank's part of a net gave it wire capacitance where the top's part was
+missing.
 
 The same run showed that the endpoint check of the functional mode had
 passed without running since commit 088836f. OpenSTA's
@@ -193,6 +194,8 @@ own-flat   shift mode, before it was exempted from the endpoint    ``unclocked o
            check
 own-flat   the functional constraints without the output delays    ``There are 76 unconstrained endpoints``, exit 1
            of the ``hn_`` ports (after commit 24ad8d1)
+own-flat   the first routed top with the 502 nets that its         ``508 loaded nets or drivers have no parasitics``, exit 1
+           extraction wrote without connections left out
 own-clock  a bank latency table with one register 150 ps late      ``FAIL clock SS clk: skew 160.8 ps``, exit 1
 own-clock  a table without its columns                             ``not a latency table``, exit 2
 own-trunk  the routed bank with its clock wires moved to M3         ``0.0% on M5 and M6 ... FAIL``, exit 1
