@@ -33,9 +33,12 @@ top's for the rest, and reads the committed constraints of the mode with
 propagated clocks. The top's constraints derate only the SRAMs of the top,
 so the session gives the bank's tag macros the same 10% as the bank's own
 constraints do. A path across the bank boundary is one through any bank pin
-but the clock. A loaded net without wire capacitance stops the session,
+but the clock. A top net with a load must have its own ``*D_NET`` in the
+top's SPEF, and a loaded net without wire capacitance stops the session,
 unless it ends only on bank pins, where it is given a lumped load from both
-SPEF files. Nets of tie cells carry constants and are left out.
+SPEF files. Nets of tie cells carry constants and are left out. Each session
+writes its worst paths to ``build/own/flat/MODE_CORNER_setup.rpt`` and
+``_hold.rpt``.
 
 A register's clock latency is taken midway between its early and late
 arrival, as the sign-off command takes it for one level. Insertion delay is
