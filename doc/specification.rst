@@ -1069,3 +1069,11 @@ shift simulation through every chain of both levels, a short four-state run
 in which no control output is unknown after reset, flat timing across the
 hierarchy, the floorplan and scan check (utilization, keep-out, pin sides,
 macro orientation, chains, routing layers), and the protocol models.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``eaf24cd``, whose layouts of both levels were
+taken through the sign-off runs recorded in the run records. Any later
+change to ``rtl/`` needs a reason from a sign-off or flow report, a review
+finding or a failing test, named in its commit message.

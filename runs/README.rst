@@ -1,0 +1,39 @@
+Runs
+====
+
+Every run of the flow that decided something has a row in ``runs.csv``
+(stage reached, worst setup slack, total negative slack, worst hold slack,
+global-route overflow, router markers, area and cell count) and a record
+below. Slacks are in ns at ``SS_aged`` for setup and at the fast corners for
+hold. Rows of the bank start with ``bank_`` and rows of the top with
+``top_``. Figures through the SRAMs rest on their typical-only timing views
+and are estimates.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records
+-------
+
+=============================  =====================================================
+record                         what it decided
+=============================  =====================================================
+``bank_grade.rst``             the aged Liberty of the grade script
+``bank_flow_faults.rst``       the bank flow stops on each planted fault
+``bank_pool_size.rst``         ``POOL_ENTRIES`` from the cell counts at 16, 24 and 32
+``bank_macro_stack.rst``       spacing of the tag macros in a column
+``bank_drc_black_box.rst``     SRAM cells kept empty in the GDS
+``bank_hold_margin.rst``       the hold repair margin of the bank
+``bank_signoff_layout.rst``    the bank's sign-off runs on the routed layout
+``top_floorplan_check.rst``    the top's floorplan check on a bad input
+``top_placement.rst``          closed channels and repeater spacing at the top
+``top_route.rst``              pin layers, spine width and the pocket
+``top_signoff_checks.rst``     crossings, structure and V6 spacing at the top
+``top_ir.rst``                 the top's grid and bump array for its IR share
+``own_checks.rst``             flat timing, skew, insertion, trunk, SLVT and scan
+=============================  =====================================================
+
+``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
+lines of the last whole sign-off run of each level, and ``signoff.csv`` its
+recorded figures.
