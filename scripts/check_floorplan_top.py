@@ -373,12 +373,16 @@ def check(arguments):
     rows = [row[0] for row in design["rows"] if overlaps((row[1], row[2], row[3], row[2] + 0.27), keepout)]
     report(not rows, "keepout/rows", f"{len(rows)} rows inside")
     shapes = []
-    for net, layer, kind, box, width in design["special"] + design["nets"]:
+    # special wires end at their points, and regular ones run on by half their width
+    for special, (net, layer, kind, box, width) in [(True, item) for item in design["special"]] + \
+            [(False, item) for item in design["nets"]]:
         if kind == "via":
             metals = via_boxes(layer, box[:2], design)
         else:
             half = (width if width is not None else widths.get(layer, 0.1)) / 2
-            metals = [(layer, (box[0] - half, box[1] - half, box[2] + half, box[3] + half))]
+            along_x = half if not special or box[0] == box[2] else 0.0
+            along_y = half if not special or box[1] == box[3] else 0.0
+            metals = [(layer, (box[0] - along_x, box[1] - along_y, box[2] + along_x, box[3] + along_y))]
         if any(name in KEEPOUT_LAYERS and overlaps(metal, keepout) for name, metal in metals):
             shapes.append(f"{net} {layer} at ({box[0]:.3f}, {box[1]:.3f})")
     report(not shapes, "keepout/shapes", f"{len(shapes)} shapes on M1 to M7 inside" + (f", such as {shapes[0]}" if shapes else ""))
