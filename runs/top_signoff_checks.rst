@@ -49,3 +49,15 @@ drc V6.S.1-2-3      9,471     0         cut pitch at the banks' grid
 Not run: lvs, power, ir, gatesim, equiv, rtl, coverage, mutants and the
 levels check, and no flat timing across the hierarchy (the flat session of
 the own checks stopped on a net without reported wire capacitance).
+
+After the denser upper grid (see the IR record), the same layout and timing
+checks passed but for two pins over the data slew limit at SS and SS_aged::
+
+    fail slew/func/SS_aged: 2 pins over; worst rebuffer5663/A 0.1205 ns (at most 0.11), load_slew13655/A 0.1195 ns (at most 0.11)
+    figures: setup_slack_ns=0.06456 hold_slack_ns=0.007348
+
+A route with a 25% slew margin in the repair at global route left 71
+router violations at the arm's mouth beside the southeast bank, so the
+margin stays at 15% and the two pins remain open; the layout as built is the
+one with no router violation. DRC on the denser grid passed on 205 of 1024
+windows. Flat timing across both levels is recorded with the own checks.
