@@ -31,3 +31,5 @@ top_signoff_drc_before,sign-off drc,,,,,9471,,,V6.S.1-2-3 at the banks' M6 pins
 top_signoff_drc_after,sign-off drc,,,,,0,,,cut pitch at the banks' grid; 205 of 1024 windows
 top_ir_before,sign-off ir,,,,,,,,power 189.4 mW; drop 3.46% VDD and 3.85% VSS at u_bank0
 top_ir_after,sign-off ir,,,,,,,,denser M7 to M9 and 30 um bumps; worst drop 1.26% (8.8 mV)
+top_route_margin25,route,,,,passed,71,,,slew margin 25% at global route; violations at the arm's mouth; not kept
+top_signoff_dense_grid,sign-off,0.065,0.000,0.007,,,97082,,denser upper grid; 2 pins over the slew limit at SS and SS_aged
