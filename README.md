@@ -83,7 +83,7 @@ protocol models need the Debian package `rumur`.
 | --- | --- |
 | `make ci` | the test command: bench and mutants at both levels through the sign-off command, the bank through global placement with its equivalence proof, floorplan and scan check and early sign-off, and the top's early sign-off on its netlist (about 11 minutes) |
 | `make model` | the two protocol models (outside CI, about 10 minutes) |
-| `make sim`, `make sim-poppy`, `make xcheck` | every bench run in the two simulators, and the short four-state check that no control output is unknown after reset |
+| `make sim`, `make xcheck` | every bench run in the simulator, and the short four-state check that no control output is unknown after reset (the four-state runs of every bench run are in `tools/sim.mk`) |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view for each corner |
 | `make gds-top` | the top from RTL to GDS, with the bank's views |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, then the project's own checks |
