@@ -22,6 +22,11 @@ if {$routed} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+
+  # The timer sees an extraction only through a SPEF, so without this round
+  # trip the view leaves out every wire, about 90 ps of the bank's clock tree.
+  write_spef $out/tsf_bank_$corner.spef
+  read_spef $out/tsf_bank_$corner.spef
 } else {
   estimate_parasitics -placement
 }
