@@ -45,6 +45,12 @@ port                   dir  width  function
                                    applied
 ``hn_rsp_presence``    out  32     presence before the update, zero on a miss
 ``hn_rsp_probe``       out  1      the lookup raised demand probes
+``hn_rsp_error``       out  1      a parity error was found in a way of the set
+                                   that the lookup read
+``hn_ack_valid``       in   1      a read's core has its data or grant (CHI
+                                   CompAck)
+``hn_ack_addr``        in   34     line address (``addr[39:6]``) of that read
+``hn_ack_core``        in   5      requesting core of that read
 ``hn_cmp_valid``       out  1      the demand probes of one lookup are done
 ``hn_cmp_addr``        out  34     line address (``addr[39:6]``) of that lookup
 ``hn_cmp_core``        out  5      requesting core of that lookup
@@ -52,9 +58,10 @@ port                   dir  width  function
 
 A lookup transfers at a ``clk`` edge where ``hn_req_valid`` and
 ``hn_req_ready`` are both high. ``hn_req_ready`` comes from a register and
-does not depend on ``hn_req_valid``. The home node always accepts a
-response, so ``hn_rsp`` has no ready. An uncontended lookup (the
-specification, section Bank pipeline) accepted at edge ``n`` has
+does not depend on ``hn_req_valid``. The home node always accepts a response,
+so ``hn_rsp`` has no ready. ``hn_rsp_error`` is valid with ``hn_rsp_valid``
+and is set as the specification, section Parity, gives. An uncontended lookup
+(the specification, section Bank pipeline) accepted at edge ``n`` has
 ``hn_rsp_valid`` sampled high at edge ``n + 7`` at the latest. After a reset
 ``hn_req_ready`` stays low until the mesh has dropped the old link (section
 Credits across a link reset).
@@ -66,6 +73,16 @@ asserted at least one cycle after that lookup's ``hn_rsp_valid``, and no
 earlier than two order-window epochs after its demand probes started. The
 order of ``hn_cmp`` between lookups is free. Demand probes leave without
 waiting for their lookup's ``hn_rsp``.
+
+Each cycle with ``hn_ack_valid`` high carries one acknowledgement, and there
+is no ready. Every response to a ReadShared, ReadUnique or CleanUnique must be
+acknowledged exactly once, after that lookup's ``hn_rsp_valid`` and, where it
+raised probes, after its ``hn_cmp``. Evict, WriteBack and reserved opcodes are
+never acknowledged. Acknowledgements may come in any order. The block matches
+an acknowledgement by line and core only. One that comes before its response
+finds no waiting grant and is dropped, and the read's waiting grant then stays
+taken until a core reset. ``hn_ack_valid`` is ignored while the core domain is
+in reset.
 
 Mesh
 ~~~~
@@ -230,6 +247,10 @@ port                   dir  width  function
 ``rsp_probe_dirty``    out  1      a target may hold the line modified
 ``rsp_addr``           out  34     line address of the lookup
 ``rsp_core``           out  5      requesting core
+``rsp_error``          out  1      a parity error in the set read
+``ack_valid``          in   1      one acknowledgement of a read
+``ack_addr``           in   34     its line address
+``ack_core``           in   5      its requesting core
 ``nom_req``            in   1      ask for a nominated entry
 ``nom_txn``            in   8      transaction number for the grant
 ``nom_ack``            out  1      answer to ``nom_req``
@@ -255,9 +276,12 @@ port                   dir  width  function
 =====================  ===  =====  =============================================
 
 The top starts with ``LK_CREDITS`` = 8 credits a bank after reset and spends
-one per ``lk_valid``. ``nom_req`` is answered by one ``nom_ack`` before the
-next ``nom_req`` of that bank. A bank's responses leave in lookup order,
-except that a parked lookup answers after its replay.
+one per ``lk_valid``. The top registers each ``hn_ack`` and sends it to the
+bank that the line's address selects. The ``ack_*`` and ``rsp_error`` ports
+are specified ahead of their RTL, which may refine them. ``nom_req`` is
+answered by one ``nom_ack`` before the next ``nom_req`` of that bank. A bank's
+responses leave in lookup order, except that a parked lookup answers after its
+replay.
 
 Where requests meet
 -------------------
@@ -308,6 +332,17 @@ applied after it sees the entry issued. The order between a lookup and a
 grant is free, and the bench tells the two outcomes apart by ``hn_rsp_hit``.
 After a cancel no SnpInvalid for that nomination is sent. After a grant every
 holder of the entry's presence gets one SnpInvalid.
+
+Lookup of a line that awaits acknowledgement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a read's application until its acknowledgement, no SnpInvalid of its
+line is sent, so none is sent between that read's ``hn_rsp_valid`` and its
+``hn_ack_valid``. Lookups of the line in that time are applied in request
+order as the outcome table says, and answer as they would without the wait.
+A read that finds every waiting grant of its bank taken or reserved waits
+for an acknowledgement, which only adds latency. An acknowledgement that
+matches no waiting grant has no effect.
 
 Evict crossing a recall
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,7 +402,7 @@ node reads the slice only after the new data is in it. An Evict or WriteBack
 answers as against an issued entry. A demand probe that returned dirty data
 gives ``hn_cmp`` only after the same acceptance. Its line stays in the tags,
 so a later read of it would hit with no probe. The home node holds such a
-read until the earlier read is granted (integration notes).
+read until the earlier read is acknowledged (integration notes).
 
 Credits across a link reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -20,17 +20,21 @@ Overview
 A lookup enters on the home-node pipeline, is routed to one bank by its
 address, and is answered in request order with the line's presence before the
 update. A fill (a ReadShared, ReadUnique or CleanUnique that misses) takes a
-free way of its set. Where the set is full, the oldest way moves into the
-bank's victim pool as nominated, and the fill takes that way in the same
-update. The top's probe slot scheduler asks a bank for a nominated entry, the
-bank grants it in order with lookups, and the scheduler sends a
-back-invalidation snoop (SnpInvalid) to each holder. When every holder has
-answered, and any dirty data has been accepted by the cache slice, the
+free way of its set. Where the set is full, the oldest way that no waiting
+grant names moves into the bank's victim pool as nominated, and the fill takes
+that way in the same update. The top's probe slot scheduler asks a bank for a
+nominated entry, the bank grants it in order with lookups, and the scheduler
+sends a back-invalidation snoop (SnpInvalid) to each holder. When every holder
+has answered, and any dirty data has been accepted by the cache slice, the
 completion frees the pool entry.
 
 Demand probes (SnpUnique, SnpShared) are raised by lookups that must take a
 line from other cores. They have priority over back-invalidations in every
 probe slot. The home node learns that they are done from ``hn_cmp``.
+
+The home node acknowledges every read on ``hn_ack`` once its core has the
+data. Until then the bank keeps the read as a waiting grant, and the line is
+neither recalled nor back-invalidated.
 
 The design holds 39 SRAM macros: 32 tag macros and four age macros in the
 banks, one recall tracker macro and two dirty recall buffer macros at the
@@ -149,21 +153,37 @@ edge  work in the cycle before the edge            register written at the edge
 7     bank to top, order window                    ``hn_rsp`` output registers
 ====  ===========================================  =================================
 
-An uncontended lookup accepted at edge ``n`` is answered at edge ``n + 7``.
-A lookup is uncontended when the bank's ingress queue is empty, no older
-response is waiting in the order window, no same-set stall applies, and no
-other access (an update, a grant or a scanner nomination) holds the bank's
-single SRAM port in the lookup's access cycle. There is no spare stage.
+There is no spare stage. An uncontended lookup accepted at edge ``n`` is
+answered at edge ``n + 7`` (``hn_rsp_valid`` sampled high). A lookup is
+uncontended when it meets no other lookup, which the testbench sees at the
+ports as all of the following:
+
+* every earlier lookup of its bank was answered by edge ``n + 1``, so its
+  bank holds no other lookup, queued, in flight or parked, and no other
+  lookup's update still waits for the SRAM port,
+* every earlier lookup of any bank was answered by edge ``n + 6``, so no
+  older response holds it in the order window,
+* for a read (ReadShared, ReadUnique or CleanUnique), at most seven earlier
+  reads of its bank lack an acknowledgement sampled at edge ``n - 3`` or
+  earlier, so its bank has a free waiting-grant entry (section Grant
+  acknowledgement).
+
+The bound then holds whatever the scanner, its sweep and the grants do.
+Background accesses never take the port that such a lookup needs (section
+Arbiter), and the only grant that holds off lookups is urgent, which needs a
+parked fill in the bank.
 
 Arbiter
 ~~~~~~~
 
 The arbiter picks one access each cycle in this order: the pending update
 (a write), a parked lookup being replayed, the oldest lookup of the ingress
-queue, a scanner read. No read is issued during the array clear, or while a
-grant request holds off reads so that the update stage drains (section
-Grant). The bank holds ``LK_CREDITS`` = 8 ingress entries and returns a
-credit each time it takes one.
+queue, a scanner read. No read is issued during the array clear, or while an
+urgent grant request holds off reads so that the update stage drains
+(section Grant). A read lookup is issued only while its bank has a free
+waiting-grant entry for it (section Grant acknowledgement). The bank holds
+``LK_CREDITS`` = 8 ingress entries and returns a credit each time it takes
+one.
 
 A pending update gives its slot, once, to the oldest lookup of the ingress
 queue when all of the following hold:
@@ -172,16 +192,32 @@ queue when all of the following hold:
 * the lookup could otherwise issue in this cycle (a park slot is free for it
   and no same-set stall holds it),
 * no parked lookup is ready to replay,
-* the array clear is over and no grant request is holding off reads,
+* the array clear is over and no urgent grant request is holding off reads,
 * the compare stage holds no lookup, no replay and no scanner read of a full
   set, so that no second update is registered in the next cycle.
 
 The update then stays in the update register and is written in the next
 cycle, when it cannot give its slot again. Later readers of its set take it
 by the usual bypass. Otherwise an update is written in the cycle after it is
-registered. The hand-over keeps most background updates out of the way of a
-lookup at a quiet bank, but not all of them, so the uncontended latency
-above excludes a cycle in which another access holds the port.
+registered.
+
+No background access takes the port in a cycle in which a lookup could
+issue. The background accesses are scanner reads and the updates of their
+nominations, and two rules keep them out of a lookup's way:
+
+* The scanner keeps at most one access in the pipeline. It issues a read
+  only in a slot that no update, replay or lookup wants, and no further read
+  until that read has passed the update stage and any nomination it made
+  has been written.
+* The update of a scanner nomination gives its slot to the oldest lookup of
+  the ingress queue under the rules above, except that the lookup may be of
+  the same set. That lookup then takes the update from the write in the
+  previous access by the usual bypass.
+
+With one scanner access at a time, the compare stage holds no scanner read
+while a nomination's update is pending, and a lookup that meets no other
+lookup has none ahead of it there. A nomination's update can therefore
+always give way to such a lookup, and the scanner never delays it.
 
 Same-set stall and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +247,7 @@ lookup a cycle, needs no such bypass. Without either, two fills into full
 sets one cycle apart take the same entry and one victim is lost.
 
 The bank pipeline model (section Protocol models) checks these rules cycle by
-cycle, with a stricter arbiter than the bank's (section Limits).
+cycle, with the arbiter as built.
 
 Victim pool
 -----------
@@ -237,13 +273,13 @@ entries, to keep the fan-out off the compare cycle.
 
 Entry rules:
 
-* A fill into a full set moves the set's oldest way into a free entry as
-  nominated and takes its way, in one update. With no free entry the fill
-  parks and ``nom_urgent`` is raised while it waits.
+* A fill into a full set moves the oldest way of the set that no waiting grant
+  names into a free entry as nominated and takes its way, in one update. With
+  no free entry the fill parks and ``nom_urgent`` is raised while it waits.
 * A ReadShared, ReadUnique or CleanUnique that hits a nominated entry cancels
   it. The line returns to a free way of its set, or else swaps with the set's
-  oldest way, which takes the freed entry as nominated. The lookup is then
-  applied to the line as in the outcome table.
+  oldest way that no waiting grant names, which takes the freed entry as
+  nominated. The lookup is then applied to the line as in the outcome table.
 * An Evict or WriteBack that hits a nominated entry clears the core's
   presence bit. An empty presence frees the entry, else it stays nominated.
 * A ReadShared, ReadUnique or CleanUnique that hits an issued entry parks
@@ -263,9 +299,16 @@ entry, which becomes issued with that transaction number, or answers that it
 has none. At most one request is outstanding a bank. No snoop leaves before
 the grant, so a lookup never cancels a recall that has been sent.
 
-A request waits while the compare stage holds a read that may change the
-pool (a pool match, or a fill or scanner read of a full set). After one such
-cycle it holds off new reads until the grant can be made.
+A request waits for a cycle in which the compare stage holds no read that
+may change the pool (a pool match, or a fill or scanner read of a full set).
+A request that is not urgent never holds off a lookup or a replay. It waits
+for such a cycle among the lookups, and may hold off scanner reads only.
+While a fill of the bank waits on a full pool (``nom_urgent``), the request
+is urgent, and after one cycle of waiting it holds off every new read until
+the grant can be made. A lookup held off in this way is not uncontended,
+because the parked fill is an earlier lookup of its bank. No request
+starves. A request that waits long does no harm until the pool fills, and
+then the next fill into a full set waits and the request becomes urgent.
 
 Parked lookups and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,19 +322,90 @@ free park slots outnumber the lookups in flight, so a lookup that must park
 always finds a slot. Responses of one bank leave out of order only for parked
 lookups, and the top's order window restores request order.
 
+Grant acknowledgement
+~~~~~~~~~~~~~~~~~~~~~
+
+After a read's response the home node grants the line to the requesting
+core. Once the core has received the data, or the grant of a CleanUnique,
+the home node acknowledges the read on ``hn_ack`` with its line address and
+core (CHI CompAck). Every ReadShared, ReadUnique and CleanUnique is
+acknowledged exactly once, whether it hit or missed, parked or raised
+probes. Evict, WriteBack and reserved opcodes are not acknowledged.
+
+From the update stage that applies a read until its acknowledgement, the
+line awaits acknowledgement. Such a line is never nominated, whether as a
+fill's victim, by the scanner, or as the way that swaps out when a cancelled
+pool entry returns. It is therefore never granted for recall and never
+back-invalidated.
+
+Each bank keeps ``ACK_ENTRIES`` = 8 waiting grants in flip-flops:
+
+=====  ====  ===================================
+field  bits  content
+=====  ====  ===================================
+valid  1     the entry is taken
+set    8     set of the line
+way    3     way that holds the line
+tag    24    tag of the line
+core   5     requesting core
+=====  ====  ===================================
+
+A read takes a free entry when it is applied in the update stage. The entry
+names the way that holds the line after the update: the way it hit, the way
+it filled, or the way a cancelled line returned to. The entry is written
+with the update. A read of the set read in the previous access waits a
+cycle (section Same-set stall and bypass), so a fill sees the entry of every
+earlier read of its set when it chooses a victim.
+
+The arbiter issues a read lookup only while the free entries outnumber the
+reads in flight (issued but not yet applied or parked) and the parked reads.
+A replay keeps the reservation that its lookup was issued with and needs no
+further entry. A read therefore always finds an entry when it is applied,
+and no new reason to park is needed. A read that cannot be issued waits at
+the head of the ingress queue with the lookups behind it, so the bank's
+credits stop and ``hn_req_ready`` falls.
+
+Victim choice (a fill's victim, the swap of a cancelled entry, the scanner's
+nomination) takes the oldest valid way that no waiting grant names. A full
+set always has such a way when a fill or a cancelling read chooses.
+``ACK_ENTRIES`` equals the eight ways, and the choosing read holds a
+reservation that it has not used yet, so at most seven entries are taken
+and at most seven ways of the set are named. The scanner nominates nothing
+from a set whose every valid way is named.
+
+An acknowledgement is registered at the top, routed to its bank by the bank
+hash and registered again there. Sampled at edge ``m``, it frees by edge
+``m + 4`` the entry whose set, tag and core match it, the lowest index where
+more than one match. An acknowledgement that matches no entry is dropped
+with no effect and is not counted. The latency only keeps a line protected a
+little longer.
+
+A later lookup of a line that awaits acknowledgement is applied at once, as
+the outcome table says, and does not end the wait. An Evict or WriteBack
+that empties the line frees its way as usual. The entry stays until the
+acknowledgement and meanwhile also protects any line that fills that way. A
+later read of the line takes its own entry and needs its own
+acknowledgement, although the home node must not issue it before the first
+read is acknowledged (integration notes).
+
+A core reset (``rst_n``) clears every waiting grant, and ``hn_ack`` is
+ignored while the core domain is in reset.
+
 Victim scanner
 ~~~~~~~~~~~~~~
 
 The scanner holds a queue of sets that a fill has just made full and, while
 ``CTRL.sweep_enable`` is set, a background sweep over every set. In an idle
-access slot it reads a full set and moves the oldest way into the pool as
-nominated. It moves a way only while pool occupancy (nominated and issued) is
-below the high-water mark, which the hardware clamps to at most
-``POOL_ENTRIES - 4``. Scanner reads take the same bypass as lookups and wait
-behind a lookup or replay of their set, but never hold back a read (section
-Same-set stall and bypass). The queue holds four sets, and a set pushed
-while it is full is dropped, because a fill into a full set takes its own
-victim. Queued sets go ahead of the sweep.
+access slot it reads a full set and moves the oldest way that no waiting grant
+names into the pool as nominated. It moves a way only while pool occupancy
+(nominated and issued) is below the high-water mark, which the hardware clamps
+to at most ``POOL_ENTRIES - 4``. Scanner reads take the same bypass as lookups
+and wait behind a lookup or replay of their set, but never hold back a read
+(section Same-set stall and bypass). The scanner keeps at most one access in
+the pipeline, and its nomination gives its slot to a lookup (section Arbiter).
+The queue holds four sets, and a set pushed while it is full is dropped,
+because a fill into a full set takes its own victim. Queued sets go ahead of
+the sweep.
 
 Age rule
 ~~~~~~~~
@@ -299,23 +413,52 @@ Age rule
 Each set has eight 4-bit ages in the age macro. A hit or fill makes the
 accessed way's age 0 and adds one, saturating at 15, to every other valid way.
 The oldest way is the valid way with the largest age, the lowest index on a
-tie. A freed way keeps no meaning for its age.
+tie. Where a victim is chosen, the ways that a waiting grant names are left
+out (section Grant acknowledgement). A freed way keeps no meaning for its age.
 
 Parity
 ~~~~~~
 
 Each tag word carries even parity over the tag and even parity over presence
-and state. On a read:
+and state (the meta field). Every way read from the SRAM is checked in the
+compare stage. A way word that the reader takes by bypass from an update is
+not checked, because it replaces the stored word. The outcome of an error in
+a way depends on the field and on the line that the way holds:
 
-* A tag parity error in a way makes that way invalid for the lookup.
-* A meta parity error in a way whose tag matches takes the presence as all
-  ones and the state as unique. Every core but the requester is then probed
-  with SnpUnique, with probe dirty set.
+.. list-table::
+   :header-rows: 1
 
-Both errors pulse ``evt_parity_error``, which is counted and sets the sticky
-``STATUS.parity_error`` bit. The home-node interface has no error signal, so
-a tag parity error that drops a tracked line is seen only in that bit and
-the counter. A line dropped this way can stay in a private cache untracked.
+   * - error
+     - the way holds the lookup's line
+     - the way holds another line
+   * - tag
+     - The way does not match and counts as free, so the lookup misses it. A
+       read fills, possibly into that way. Other holders of the line are no
+       longer tracked.
+     - The way counts as free. The line it held is no longer tracked.
+   * - meta
+     - The presence is taken as every core and the state as unique, and the
+       lookup is applied to that. A read probes every core but the requester
+       with SnpUnique, probe dirty, and a ReadShared leaves the line shared
+       with the requester alone. The response shows that presence.
+     - The way keeps its tag. Wherever the way is used, as a fill's victim or
+       a scanner nomination, its presence is taken as every core and its
+       state as unique, so the recall goes to every core.
+
+With a tag error the bank cannot tell which line the way held, and both
+columns act alike. In every case the lookup's response has ``rsp_error``
+set, and ``hn_rsp_error`` goes with it through the order window. A lookup
+that parks and replays reports the errors of the read that it is applied
+from. A response with ``hn_rsp_error`` set after a meta error is still
+correct, because every possible holder is probed. After a tag error a line
+of that set can be cached untracked, and the integration notes give what the
+home node must do.
+
+Every read that finds an error in one or more ways pulses
+``evt_parity_error``, which adds one to the PARITY counter and sets the
+sticky ``STATUS.parity_error`` bit. Scanner reads do so too, with no
+response. An error is not corrected by a read, so each later read of the set
+counts it again until the way is written.
 
 Array clear
 ~~~~~~~~~~~
@@ -375,6 +518,13 @@ request is made at demand priority and ignores the reserves. The scheduler
 asks the banks for grants in turn, one request outstanding a bank, and sends
 one SnpInvalid to each holder of a granted entry.
 
+The scheduler asks for no grant while the mesh link is not active (section
+Mesh link), even for an urgent bank. No snoop could leave, and a granted
+entry would hold its tracker entry, and stay issued, until the link
+returned. Lookups are taken from the time ``mesh_link_active`` rises, before
+the mesh raises ``mesh_link_ack``, so banks can hold nominated entries while
+the link is still down.
+
 A back-invalidation flit is sent only while no demand probe that has reached
 the top is waiting to be sent. A downgrade (SnpShared) leaves a line shared in
 the filter while its owner still holds it modified, and the line can then be
@@ -425,15 +575,15 @@ writeback beat is accepted, or when the response comes back clean.
 Writeback
 ~~~~~~~~~
 
-Dirty lines leave to the cache slice in the order their last beat arrived,
-two 256-bit beats a line. A recall whose line came back dirty completes only
-when its second beat has been accepted, and a fill of that line parks until
-then. A demand probe whose line came back dirty gives ``hn_cmp`` only then,
-and the home node holds later reads of the line until the probing read is
-granted (integration notes). So the home node never reads stale data from
-the slice. When the slice stalls, free dirty-buffer lines fall to the demand
-reserve and back-invalidations stop, while demand probes and response credits
-go on. Fills then wait on a full pool. This is back-pressure, not deadlock.
+Dirty lines leave to the cache slice in the order their last beat arrived, two
+256-bit beats a line. A recall whose line came back dirty completes only when
+its second beat has been accepted, and a fill of that line parks until then. A
+demand probe whose line came back dirty gives ``hn_cmp`` only then, and the
+home node holds later reads of the line until the probing read is acknowledged
+(integration notes). So the home node never reads stale data from the slice.
+When the slice stalls, free dirty-buffer lines fall to the demand reserve and
+back-invalidations stop, while demand probes and response credits go on. Fills
+then wait on a full pool. This is back-pressure, not deadlock.
 
 Mesh link
 ~~~~~~~~~
@@ -1041,11 +1191,20 @@ run                covers
 ``hot_sets``       every core on four overfull sets of each bank with a slow
                    mesh, the reserve and high-water mark switched under
                    traffic
+``ack_window``     lookups of a line that awaits acknowledgement,
+                   acknowledgements out of order and late, a bank with every
+                   waiting grant taken, an acknowledgement that matches
+                   nothing
+``parity``         single-bit errors in the tag, presence and state of
+                   matching and other ways, on lookups and scanner reads
 =================  =========================================================
 
-A run for parity errors is planned but cannot be written, because no port
-reaches the tag SRAMs to inject an error. It stays a listed miss, and the
-parity rules are unchecked by simulation.
+The ``parity`` run flips one stored bit of one word through the bench's own
+SRAM models, which watch variables of a bench package, so the same run
+serves the RTL and the netlists, whose macro instances keep their names.
+The bench's home node acknowledges every read when it delivers the data to
+the core model, at a random delay of a few to about 24 cycles after the
+response.
 
 The sustained workload models 32 cores, each with a private cache of 256
 lines of this home node's share, over a footprint eight times the filter's
@@ -1057,12 +1216,14 @@ its measurement window after warm-up it prints ``FIGURE lookup_rate_pct``
 fills`` (at least 4,000).
 
 The bench checks the tracking invariant (a core that holds a line has its
-presence bit set), the outcome table, response order, the seven-cycle bound,
-the ``hn_cmp`` rule, writeback data, both credit flows, the link handshake,
-dropped-response counting and the AHB registers. Every run must also pass in
-the four-state simulator. Each counterexample of the protocol models is kept
-as a case file (``tests/cases/model_*.md``) that names the run whose directed
-test covers it.
+presence bit set), the outcome table, response order, the seven-cycle bound on
+every uncontended lookup (section Bank pipeline) in every run, that no
+SnpInvalid of a line is sent between a read's response and its
+acknowledgement, ``hn_rsp_error``, the ``hn_cmp`` rule, writeback data, both
+credit flows, the link handshake, dropped-response counting and the AHB
+registers. Every run must also pass in the four-state simulator. Each
+counterexample of the protocol models is kept as a case file
+(``tests/cases/model_*.md``) that names the run whose directed test covers it.
 
 The project's own scripts cover what the sign-off command does not: a scan
 shift simulation through every chain of both levels, a short four-state run
