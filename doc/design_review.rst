@@ -168,13 +168,15 @@ Second review
        the line. The core answers that it holds nothing, then receives the
        data and holds the line untracked, or as unique beside a sharer.
      - high
-     - Open. The block has no input that tells it the grant is done. The
-       integration notes require the core to apply such a snoop after its
-       data arrives. A read's answer can also wait in the order window, and
-       a recall can reach the core before any answer. The message model
-       takes the hold from the bank's answer, which no port shows.
-     - open; message model (with the core rule) only. No bench run checks
-       it, because the bench's core model departs from the rule (B3).
+     - Fixed: the home node acknowledges every read on ``hn_ack`` once the
+       core has its data or grant. From the read's update until then the
+       line is a waiting grant of its bank and is never nominated, so no
+       recall or back-invalidation of it is sent, also while the read's
+       answer waits in the order window. The core's hold from the home
+       node's answer until its data arrives has no time limit.
+     - ``ack_window``, every bench run (no SnpInvalid of a line between a
+       read's response and its acknowledgement), message model with the
+       acknowledgement
    * - 3
      - With home nodes interleaved on ``addr[10:6]``, the bank hash of R13
        on ``addr[17:16]`` still makes the set's two low bits equal in every
@@ -200,12 +202,14 @@ Second review
    * - 6
      - A parity error in the tag or meta field has no stated outcome.
      - medium
-     - Partly open. A meta error in a matching way takes the presence as
-       all ones and probes every other core. A tag error drops the way and
-       sets a sticky status bit and a counter, but the home-node interface
-       has no error signal.
-     - not covered: no port can inject a parity error into the tag SRAMs
-       (a listed miss of the bench)
+     - Fixed: the specification (section Parity) gives the outcome of a tag
+       and a meta error in a matching and in another way. ``hn_rsp_error``
+       marks every response whose set read found an error, and the home node
+       then reports an uncorrectable error to the system. The sticky status
+       bit and the counter stay.
+     - ``parity`` (single-bit errors injected through the bench's own SRAM
+       models into the tag, presence and state of matching and other ways,
+       on the RTL and the netlists)
 
 Protocol model findings
 -----------------------
@@ -290,18 +294,25 @@ RTL and testbench findings
        lookup of another set, and a scanner read gives up its nomination
        rather than hold back a read, and neither rule is in the model.
      - medium
-     - Open. The two rules are checked by simulation only.
-     - ``same_set``, ``hot_sets``
+     - Fixed: the pipeline model has the arbiter as built, with the
+       update's one-time slot hand-over, the scanner's give-up of its
+       nomination, the exclusion of ways named by waiting grants from victim
+       choice and the rules of B2. The specification says what the model
+       still leaves out.
+     - pipeline model, ``same_set``, ``hot_sets``
    * - B2
      - In a bench run with the sweep on, 4 of 399 single spaced lookups took
        8 or 9 cycles, because a scanner update or a grant held the bank's
        SRAM port in the lookup's access cycle.
      - low
-     - The seven-cycle bound holds only while no background access holds
-       the port, and the specification's definition of an uncontended
-       lookup now says so.
-     - ``same_set`` (seven-cycle check on 48 isolated lookups, each after
-       the bank has gone quiet, with the sweep at its reset value, on)
+     - Fixed: no background access takes the SRAM port in a lookup's
+       access cycle. The scanner keeps one access in the pipeline and its
+       nomination's update gives its slot to a lookup of any set, and a
+       grant request that is not urgent never holds off lookups. An
+       uncontended lookup is one that meets no other lookup, by conditions
+       that the bench checks at the ports.
+     - the seven-cycle assertion on every uncontended lookup in every bench
+       run with the sweep on, and the pipeline model
    * - B3
      - The bench's core model holds a SnpInvalid while the core awaits its
        own fill of the line, but only for up to 200 cycles. Holding it
@@ -310,7 +321,17 @@ RTL and testbench findings
        limit is a choice of the bench, not a rule of the specification, and
        the integration notes still ask for a hold until the data arrives.
      - high
-     - Open, with second review case 2. The rule for a core's snoop hold
-       must be settled in the specification.
-     - none (a listed miss of the bench). An unlimited hold deadlocks
-       ``workload``, ``interleave``, ``pool_races`` and ``hot_sets``.
+     - Fixed with second review case 2: a line that awaits its
+       acknowledgement is never back-invalidated, so the core holds a snoop
+       until its data arrives, without limit, and the bench's 200-cycle
+       limit goes. The bench's home node acknowledges each read a few to
+       about 24 cycles after its response.
+     - ``ack_window``, ``workload``, ``interleave``, ``pool_races`` and
+       ``hot_sets`` with the unlimited hold, message model with the
+       acknowledgement
+
+Acknowledgement review
+----------------------
+
+The grant acknowledgement and the parity error output change the
+architecture, so they get the same review as the plan.

@@ -26,31 +26,48 @@ recall of the line has been written back, so that read is current. The home
 node writes the data of a core's WriteBack to the slice before it issues a
 later lookup of that line.
 
-The block cannot tell when the home node has granted a line to its
-requester, so two rules outside the block keep the filter exact. The
-protocol model fails without either of them:
+The home node acknowledges every ReadShared, ReadUnique and CleanUnique on
+``hn_ack`` once the core has received the data, or the grant of a
+CleanUnique, whether the lookup hit or missed and whether it raised probes.
+It does not acknowledge Evict, WriteBack or reserved opcodes. Until the
+acknowledgement the block neither recalls nor back-invalidates the line. The
+lookup rate of the sustained workload assumes that acknowledgements come
+within about 30 cycles of their responses. A bank holds only a few
+unacknowledged reads (the specification, section Grant acknowledgement), so
+slower acknowledgements hold back its reads and then ``hn_req_ready``.
+
+Two rules outside the block keep the filter exact:
 
 * From the time the home node has answered a core's read until the data (or
   the grant of a CleanUnique) arrives, the core holds any snoop of that line,
-  then applies it to the line it received and answers. Without this, a
-  back-invalidation that reaches the core first is answered clean and the
-  core keeps a line that the filter no longer tracks.
+  then applies it to the line it received and answers. The hold has no time
+  limit. It cannot deadlock, because the block sends no back-invalidation of
+  a line that awaits acknowledgement, and the home node's read order below
+  keeps demand probes of the line out of that time. Before the home node's
+  answer the core answers a snoop at once.
 * The home node does not issue a read lookup (ReadShared, ReadUnique,
   CleanUnique) of a line while an earlier read of that line has not been
-  granted. A downgrade's modified data stays in the dirty recall buffer until
-  its writeback is accepted, while the line stays in the tags. Without this
-  rule a second read hits the line with no probe and the home node reads the
-  slice before the writeback. It also keeps two cores that wait for their
-  grants from holding each other's snoops.
-
-These rules do not cover the time before the home node's answer. A read's
-answer can wait in the order window behind a parked lookup, and a
-back-invalidation of the line can reach the core in that time. Nothing at the
-ports closes this (the design review, second review case 2).
+  acknowledged. A downgrade's modified data stays in the dirty recall buffer
+  until its writeback is accepted, while the line stays in the tags. Without
+  this rule a second read hits the line with no probe and the home node
+  reads the slice before the writeback. It also keeps two cores that wait for
+  their grants from holding each other's snoops.
 
 A CleanUnique whose response shows the requester's presence bit clear, or
 that misses, means that the core lost its copy. The home node must then
 supply the data, as for ReadUnique.
+
+A response with ``hn_rsp_error`` set reports a parity error in a way of the
+set that the lookup read (the specification, section Parity). After an error
+in the presence or state field the response itself is correct, because every
+core that may hold the line is probed. After a tag error a line of that set,
+this lookup's own included, may be cached without being tracked. One bit
+does not tell the two apart, so the home node completes the lookup as usual
+and reports an uncorrectable error to the system for every response with
+``hn_rsp_error`` set. The system must then flush this home node's lines from
+the private caches before it relies on the filter again. Errors that the
+scanner finds give no response and are seen only in
+``STATUS.parity_error`` and the PARITY counter.
 
 A core that has sent a WriteBack which the home node has not yet taken
 answers the first snoop of that line with the data, dirty, and the WriteBack
