@@ -2,6 +2,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/libraries.tcl
 source $flow_dir/../common/checks.tcl
+source $flow_dir/../common/scan.tcl
 set out $::env(STAGE_OUT)
 
 read_bank_liberty
@@ -16,6 +17,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# chains by leaf clock net
+set chain_heads {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chain_heads "scan_in\[$chain\]"
+}
+reorder_scan_chains $chain_heads
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

@@ -128,3 +128,146 @@ proc connect_chain {order input output} {
   }
   $output_term connect $net
 }
+
+# Once the tree is built, each chain is reordered so that the flops of one
+# leaf clock net follow each other. A link between two leaves carries their
+# skew and the clock derate below the common point, and one in three of the
+# stitched links then needed hold buffers; within a leaf only the link's own
+# delay counts. Chains keep their flops, ends and the order of their leaves.
+proc chain_head {head} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $head]
+  set net [expr {$bterm eq "NULL" ? [$block findNet $head] : [$bterm getNet]}]
+  if {$net eq "NULL"} {
+    error "scan: no chain head $head"
+  }
+
+  # past the port's own buffer, which stays
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^input\d+$} [[$iterm getInst] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# a port buffer of the bank that drives a scan output
+proc scan_port_buffer {inst} {
+  if {![regexp {^output\d+$} [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach bterm [[$iterm getNet] getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# scan inputs and chain ends that a net reaches, through the repeaters that
+# repair placed on it
+proc chain_loads {net} {
+  set inputs {}
+  set ends {}
+  set repeaters {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend ends $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend inputs $iterm
+      } elseif {[string match scan_out_buffer_* [$inst getName]] || [scan_port_buffer $inst]} {
+        lappend ends $iterm
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend repeaters $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $inputs $ends $repeaters]
+}
+
+proc reorder_scan_chains {heads} {
+  set block [ord::get_db_block]
+  set links 0
+  foreach head $heads {
+    set net [chain_head $head]
+    set order {}
+    set repeaters {}
+    while {1} {
+      lassign [chain_loads $net] inputs ends found
+      lappend repeaters {*}$found
+      if {[llength $inputs] > 1} {
+        error "scan: net [$net getName] reaches [llength $inputs] scan inputs"
+      }
+      if {[llength $inputs] == 0} {
+        if {[llength $ends] != 1} {
+          error "scan: chain $head ends in [llength $ends] scan outputs"
+        }
+        set end [lindex $ends 0]
+        break
+      }
+      set inst [[lindex $inputs 0] getInst]
+      lappend order $inst
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        error "scan: [$inst getName] drives no net from QN"
+      }
+    }
+    if {[llength $order] == 0} {
+      error "scan: chain $head holds no flip-flop"
+    }
+
+    # leaves in the order the chain first reaches them
+    set leaves [dict create]
+    foreach inst $order {
+      set clock [[$inst findITerm CLK] getNet]
+      dict lappend leaves [expr {$clock eq "NULL" ? "" : [$clock getName]}] $inst
+    }
+
+    # links go straight from QN to SI; the repair after the tree buffers them again
+    set net [chain_head $head]
+    foreach inst [concat {*}[dict values $leaves]] {
+      [$inst findITerm SI] disconnect
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+    }
+    $end disconnect
+    $end connect $net
+    incr links [expr {[dict size $leaves] - 1}]
+    puts "scan: chain $head, [llength $order] flip-flops on [dict size $leaves] leaf nets"
+
+    # repeaters left without loads
+    foreach inst [lreverse $repeaters] {
+      set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+      set out_net [$output getNet]
+      if {$out_net ne "NULL" && [llength [$out_net getBTerms]] == 0 &&
+          [llength [lmap iterm [$out_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+      }
+    }
+  }
+  puts "scan: [llength $heads] chains reordered, $links links between leaf nets"
+  return $links
+}

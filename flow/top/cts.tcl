@@ -1,4 +1,5 @@
 source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/../common/scan.tcl
 
 read_db $::env(TOP_OUT)/2_place.odb
 read_sdc $::env(TOP_SDC)
@@ -16,6 +17,13 @@ set_wire_rc -clock -layer M6
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 40 -max_slew 48 -apply_ndr root_only
 set_propagated_clock [all_clocks]
+
+# the top's own chains by leaf clock net
+set block [ord::get_db_block]
+reorder_scan_chains [lmap net [$block getNets] {
+  if {![string match scan_in_buffered_* [$net getName]]} continue
+  $net getName
+}]
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1

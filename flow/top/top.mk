@@ -40,7 +40,7 @@ place-top: floorplan-top
 
 cts-top: place-top
 	$(TOP_STAGE) --name cts --dir $(TOP_PNR) \
-	  --in $(TOP_PNR)/2_place.odb $(TOP_SDC) flow/top/cts.tcl $(TOP_TCL) $(TOP_VIEWS) \
+	  --in $(TOP_PNR)/2_place.odb $(TOP_SDC) flow/top/cts.tcl flow/common/scan.tcl $(TOP_TCL) $(TOP_VIEWS) \
 	  --out $(TOP_PNR)/3_cts.odb $(TOP_PNR)/3_cts.def \
 	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/cts.tcl
 
