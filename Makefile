@@ -10,19 +10,21 @@ include tools/tools.mk
 -include flow/bank/bank.mk
 -include flow/top/top.mk
 -include scripts/own_checks.mk
+-include flow/handoff.mk
 
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: help lock ci ci-function ci-function-bank ci-function-top ci-early-top signoff signoff-bank signoff-top views
+.PHONY: help lock ci ci-function ci-function-bank ci-function-top ci-early-top signoff signoff-bank signoff-top
 
 help:
 	@echo "make ci        checks of every landing: bench and mutants, bank flow to placement, equivalence, early sign-off, floorplan checks"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make sim       every bench run in the simulator"
-	@echo "make signoff   both levels from a clean checkout to GDS, then the sign-off runs and the own checks"
-	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make signoff   both levels from a clean checkout to GDS, the sign-off runs, the own checks and the hand-off"
+	@echo "make handoff   hand-off of both levels under build/handoff: database, GDS, LEF, Liberty, netlist, SPEF, SDC"
+	@echo "make check-handoff  the views' own checks: LEF pins and Liberty against the port timing"
 
 lock:
 	$(SIGNOFF) lock
@@ -55,7 +57,7 @@ ci-early-top:
 	$(SIGNOFF) run signoff/torrent_sf.toml --early $(TOP_BUILD)/synth/torrent_sf.v --out $(CI_OUT)/top_early
 
 # outside CI: every level to GDS, then sign-off
-signoff: signoff-bank signoff-top own-checks
+signoff: signoff-bank signoff-top own-checks handoff
 
 signoff-bank: gds-bank views-bank
 	$(SIGNOFF) run signoff/tsf_bank.toml

@@ -1,0 +1,117 @@
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_BANK := $(HANDOFF)/tsf_bank
+HANDOFF_TOP := $(HANDOFF)/torrent_sf
+HANDOFF_CORNERS := SS SS_aged TT FF FF_aged
+HANDOFF_CHECK_CORNERS := SS_aged FF_aged
+HANDOFF_MODES := func shift
+SUPPLY_PIN_LAYER ?= M7
+
+# A level whose routed database is there is packed as it stands, without
+# asking its earlier stages again; make signoff has rebuilt both by then.
+HANDOFF_KEEP = $(if $(wildcard $(VIEWS_DB_eco)),-o eco-bank) $(if $(wildcard $(TOP_PNR)/4_route.odb),-o route-top)
+
+HANDOFF_BANK_SDCS := func:constraints/tsf_bank.sdc shift:constraints/tsf_bank_shift.sdc
+HANDOFF_TOP_SDCS := func:constraints/torrent_sf.sdc shift:constraints/torrent_sf_shift.sdc
+
+HANDOFF_TOP_DB := $(TOP_PNR)/4_route.odb
+HANDOFF_TOP_VIEWS_SDC := $(HANDOFF_WORK)/top/torrent_sf_views.sdc
+HANDOFF_TOP_TCL := flow/top/views.tcl flow/top/corner.tcl flow/top/abstract.tcl flow/common/port_timing.tcl
+HANDOFF_BANK_TCL := flow/bank/handoff.tcl flow/common/port_timing.tcl $(BANK_TCL)
+HANDOFF_SDC_TCL := flow/common/resolve_sdc.tcl
+
+.PHONY: handoff handoff-layouts handoff-bank handoff-top handoff-contents check-handoff check-handoff-lef \
+  check-handoff-timing check-handoff-cases cell-split
+
+handoff: handoff-bank handoff-top handoff-contents
+
+handoff-layouts:
+	$(MAKE) --no-print-directory $(HANDOFF_KEEP) grade gds-bank views-bank gds-top
+
+# bank: its own views as written, and its parasitics, port timing and resolved constraints from sessions of ours
+handoff-bank: handoff-layouts
+	mkdir -p $(HANDOFF_BANK) $(addprefix $(HANDOFF_WORK)/bank/,spef checks reports)
+	for entry in $(VIEW_CORNERS); do \
+	  corner=$${entry%%:*}; rest=$${entry#*:}; libs=$${rest%:*}; kit_corner=$${rest##*:}; \
+	  $(STAGE) --name bank_$$corner --dir $(HANDOFF_WORK)/bank \
+	    --in $(VIEWS_DB_eco) $(BANK_BUILD)/views/tsf_bank_views.sdc $(HANDOFF_BANK_TCL) \
+	    --out $(HANDOFF_WORK)/bank/spef/tsf_bank_$$corner.spef $(HANDOFF_WORK)/bank/checks/tsf_bank_$$corner.ports.tsv \
+	    -- env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$$libs CORNER_KIT=$$kit_corner VIEW_CORNER=$$corner \
+	    VIEW_DB=$(VIEWS_DB_eco) VIEW_SDC=$(BANK_BUILD)/views/tsf_bank_views.sdc VIEW_OUT=$(HANDOFF_WORK)/bank \
+	    $(PNR_RUN) flow/bank/handoff.tcl || exit 1; \
+	done
+	for entry in $(HANDOFF_BANK_SDCS); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  $(STAGE) --name bank_sdc_$$mode --dir $(HANDOFF_WORK)/bank \
+	    --in $(VIEWS_DB_eco) $$sdc flow/bank/sdc.tcl $(HANDOFF_SDC_TCL) $(BANK_TCL) \
+	      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/bank/spef/tsf_bank_$(corner).spef) \
+	    --out $(HANDOFF_WORK)/bank/tsf_bank_$$mode.sdc \
+	    -- env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$(GRADE_DIR)/SS_aged TIMING_CORNERS="$(VIEW_CORNERS)" \
+	    VIEW_DB=$(VIEWS_DB_eco) VIEW_OUT=$(HANDOFF_WORK)/bank MODE_SDC=$$sdc MODE_SDC_OUT=$(HANDOFF_WORK)/bank/tsf_bank_$$mode.sdc \
+	    $(PNR_RUN) flow/bank/sdc.tcl || exit 1; \
+	done
+	cp $(VIEWS_DB_eco) $(BANK_BUILD)/final/tsf_bank.def $(BANK_BUILD)/final/tsf_bank.gds $(BANK_BUILD)/final/tsf_bank.v \
+	  $(BANK_BUILD)/views/tsf_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BANK_BUILD)/views/tsf_bank_$(corner).lib) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/bank/spef/tsf_bank_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/bank/tsf_bank_$(mode).sdc) $(HANDOFF_BANK)/
+
+# top: every view from its routed database, one corner a session, and the constraints of each mode with all corners
+handoff-top: handoff-layouts
+	mkdir -p $(HANDOFF_TOP) $(addprefix $(HANDOFF_WORK)/top/,spef lib lef checks reports work)
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(HANDOFF_TOP_VIEWS_SDC)
+	lef=1; for entry in $(VIEW_CORNERS); do \
+	  corner=$${entry%%:*}; rest=$${entry#*:}; libs=$${rest%:*}; kit_corner=$${rest##*:}; \
+	  $(TOP_STAGE) --name top_$$corner --dir $(HANDOFF_WORK)/top \
+	    --in $(HANDOFF_TOP_DB) $(HANDOFF_TOP_VIEWS_SDC) $(HANDOFF_TOP_TCL) $(BANK_BUILD)/views/tsf_bank_$$corner.lib \
+	    --out $(HANDOFF_WORK)/top/lib/torrent_sf_$$corner.lib $(HANDOFF_WORK)/top/spef/torrent_sf_$$corner.spef \
+	      $(HANDOFF_WORK)/top/checks/torrent_sf_$$corner.ports.tsv $$( [ $$lef = 1 ] && echo $(HANDOFF_WORK)/top/lef/torrent_sf.lef ) \
+	    -- env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$$libs CORNER_KIT=$$kit_corner VIEW_CORNER=$$corner VIEW_LEF=$$lef \
+	    VIEW_BANK_LIB=$(BANK_BUILD)/views/tsf_bank_$$corner.lib VIEW_DB=$(HANDOFF_TOP_DB) VIEW_SDC=$(HANDOFF_TOP_VIEWS_SDC) \
+	    VIEW_OUT=$(HANDOFF_WORK)/top SUPPLY_PIN_LAYER=$(SUPPLY_PIN_LAYER) $(TOP_PNR_RUN) flow/top/views.tcl || exit 1; \
+	  lef=0; \
+	done
+	for entry in $(HANDOFF_TOP_SDCS); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  $(TOP_STAGE) --name top_sdc_$$mode --dir $(HANDOFF_WORK)/top \
+	    --in $(HANDOFF_TOP_DB) $$sdc flow/top/sdc.tcl flow/top/corner.tcl $(HANDOFF_SDC_TCL) \
+	      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top/spef/torrent_sf_$(corner).spef $(BANK_BUILD)/views/tsf_bank_$(corner).lib) \
+	    --out $(HANDOFF_WORK)/top/torrent_sf_$$mode.sdc \
+	    -- env KIT_DIR=$(KIT_DIR) VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_BANK_DIR=$(BANK_BUILD)/views \
+	    VIEW_DB=$(HANDOFF_TOP_DB) VIEW_OUT=$(HANDOFF_WORK)/top MODE_SDC=$$sdc MODE_SDC_OUT=$(HANDOFF_WORK)/top/torrent_sf_$$mode.sdc \
+	    $(TOP_PNR_RUN) flow/top/sdc.tcl || exit 1; \
+	done
+	cp $(HANDOFF_TOP_DB) $(HANDOFF_TOP)/torrent_sf.odb
+	cp $(TOP_FINAL)/torrent_sf.def $(TOP_FINAL)/torrent_sf.gds $(TOP_FINAL)/torrent_sf.v $(HANDOFF_WORK)/top/lef/torrent_sf.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/top/lib/torrent_sf_$(corner).lib $(HANDOFF_WORK)/top/spef/torrent_sf_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/top/torrent_sf_$(mode).sdc) $(HANDOFF_TOP)/
+
+handoff-contents: handoff-bank handoff-top
+	mkdir -p $(HANDOFF)/grade
+	cp flow/grade/grade.py $(HANDOFF)/grade/
+	cd $(HANDOFF) && find tsf_bank torrent_sf grade -type f | sort | xargs sha256sum > contents.sha256
+	cd $(HANDOFF) && find tsf_bank torrent_sf grade -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+# view checks: the LEF pins against the netlist's ports, and each Liberty view against its own port timing
+check-handoff: check-handoff-lef check-handoff-timing
+
+check-handoff-lef:
+	$(PYTHON) scripts/check_lef_pins.py --lef $(HANDOFF_BANK)/tsf_bank.lef --netlist $(HANDOFF_BANK)/tsf_bank.v --module tsf_bank
+	$(PYTHON) scripts/check_lef_pins.py --lef $(HANDOFF_TOP)/torrent_sf.lef --netlist $(HANDOFF_TOP)/torrent_sf.v --module torrent_sf \
+	  --supply-layer $(SUPPLY_PIN_LAYER)
+
+check-handoff-timing:
+	failed=0; for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  $(PYTHON) scripts/check_view_timing.py --lib $(HANDOFF_TOP)/torrent_sf_$$corner.lib \
+	    --ports $(HANDOFF_WORK)/top/checks/torrent_sf_$$corner.ports.tsv || failed=1; \
+	  $(PYTHON) scripts/check_view_timing.py --lib $(HANDOFF_BANK)/tsf_bank_$$corner.lib \
+	    --ports $(HANDOFF_WORK)/bank/checks/tsf_bank_$$corner.ports.tsv || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# each check on its bad input, which it must fail
+check-handoff-cases:
+	! $(PYTHON) scripts/check_lef_pins.py --lef tests/cases/lef_pins_bad.lef --netlist tests/cases/lef_pins_bad.v --module lef_pins_bad
+	! $(PYTHON) scripts/check_view_timing.py --lib tests/cases/view_timing_bad.lib --ports tests/cases/view_timing_bad.ports.tsv
+
+cell-split:
+	$(PYTHON) scripts/cell_split.py --level tsf_bank --def $(BANK_BUILD)/final/tsf_bank.def \
+	  --level torrent_sf --def $(TOP_FINAL)/torrent_sf.def
