@@ -16,8 +16,8 @@ HANDOFF_TOP_SDCS := func:constraints/torrent_sf.sdc shift:constraints/torrent_sf
 
 HANDOFF_TOP_DB := $(TOP_PNR)/4_route.odb
 HANDOFF_TOP_VIEWS_SDC := $(HANDOFF_WORK)/top/torrent_sf_views.sdc
-HANDOFF_TOP_TCL := flow/top/views.tcl flow/top/corner.tcl flow/top/abstract.tcl flow/common/port_timing.tcl
-HANDOFF_BANK_TCL := flow/bank/handoff.tcl flow/common/port_timing.tcl $(BANK_TCL)
+HANDOFF_TOP_TCL := flow/top/views.tcl flow/top/corner.tcl flow/top/abstract.tcl flow/common/port_timing.tcl flow/common/clock_table.tcl
+HANDOFF_BANK_TCL := flow/bank/handoff.tcl flow/common/port_timing.tcl flow/common/clock_table.tcl $(BANK_TCL)
 HANDOFF_SDC_TCL := flow/common/resolve_sdc.tcl
 
 .PHONY: handoff handoff-layouts handoff-bank handoff-top handoff-contents check-handoff check-handoff-lef \

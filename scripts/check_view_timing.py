@@ -205,9 +205,12 @@ def main():
         print(f"  only in the view: {key[0]} {key[1]} from {key[2]} {key[3]}")
     for key in only_session[:20]:
         print(f"  only in the session: {key[0]} {key[1]} from {key[2]} {key[3]}")
-    resting = sum(1 for _, key in compared if key in macros)
-    if resting:
-        print(f"  {resting} arcs rest on macros' own views and are estimates")
+    resting = {}
+    for _, key in compared:
+        if key in macros:
+            resting[macros[key]] = resting.get(macros[key], 0) + 1
+    for names, count in sorted(resting.items()):
+        print(f"  {count} arcs rest on the views of {names} and are estimates")
     failed = over or only_view or only_session
     print(f"view timing: {'FAIL' if failed else 'PASS'}: {len(over)} arcs over {arguments.limit:g} ps, "
           f"{len(only_view)} only in the view, {len(only_session)} only in the session")

@@ -22,3 +22,6 @@ report_clock_skew > $reports/tsf_bank_${corner}_skew.txt
 
 set ::env(PORT_TIMING_OUT) $out/checks/tsf_bank_$corner.ports.tsv
 source $flow_dir/../common/port_timing.tcl
+
+set ::env(CLOCK_TABLE_OUT) $reports/tsf_bank_${corner}_clocks.tsv
+source $flow_dir/../common/clock_table.tcl

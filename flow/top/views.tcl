@@ -33,3 +33,6 @@ if {$::env(VIEW_LEF) eq "1"} {
 
 set ::env(PORT_TIMING_OUT) $out/checks/torrent_sf_$corner.ports.tsv
 source [file dirname [info script]]/../common/port_timing.tcl
+
+set ::env(CLOCK_TABLE_OUT) $reports/torrent_sf_${corner}_clocks.tsv
+source [file dirname [info script]]/../common/clock_table.tcl
