@@ -57,7 +57,7 @@ ci-early-top:
 	$(SIGNOFF) run signoff/torrent_sf.toml --early $(TOP_BUILD)/synth/torrent_sf.v --out $(CI_OUT)/top_early
 
 # outside CI: every level to GDS, then sign-off
-signoff: signoff-bank signoff-top own-checks handoff
+signoff: signoff-bank signoff-top own-checks handoff check-handoff
 
 signoff-bank: gds-bank views-bank
 	$(SIGNOFF) run signoff/tsf_bank.toml

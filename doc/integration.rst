@@ -4,7 +4,118 @@ Torrent-SF integration notes
 Torrent-SF is placed once per home node, beside the home node's pipeline,
 the mesh interface and the cache slice of its tile. The ports, registers and
 outcomes are in the Torrent-SF interface document. This note gives what the
-tile and the system must do for the block to work.
+tile and the system must do for the block to work, and what is handed over.
+
+Outline and pins
+----------------
+
+The block is a square of 311.58 x 311.58 um with its origin at the southwest
+corner. It routes signals on M1 to M7. Each interface has its pins on one
+edge, next to the spine that runs east to west across the middle of the
+block. The LEF gives every pin's shape.
+
+======================================  =====  =====  ======================
+pins                                    edge   layer  span
+======================================  =====  =====  ======================
+``hn_*``                                west   M4     y = 137.1 to 161.3 um
+``ahb_*``                               west   M4     y = 139.5 to 150.5 um
+``rst_n``, ``hresetn``                  west   M4     y = 139.6 and 141.9 um
+``scan_en``, ``scan_in``, ``scan_out``  west   M4     y = 137.2 to 170.2 um
+``clk``                                 west   M6     y = 154.58 um
+``hclk``                                west   M6     y = 153.30 um
+``cs_*``                                east   M4     y = 140.3 to 170.2 um
+``mesh_*``                              south  M3     x = 134.4 to 187.2 um
+======================================  =====  =====  ======================
+
+Keep-out
+~~~~~~~~
+
+The northeast corner, from (266.58, 266.58) to (311.58, 311.58) um, is kept
+free for the tile's aging monitor. The block has no cell there and no shape
+on M1 to M7. The LEF leaves the corner open on M1 to M7 and on the implant
+layers, so that the monitor can be placed in it as a macro that overlaps the
+block's outline. ASAP7's technology LEF defines no OVERLAP layer, so the
+outline stays the full square, and the chip's placement check must accept
+the monitor's overlap in the corner. The monitor's wires must leave the
+corner to the north or east, or on M8 and above, because the block
+obstructs M1 to M7 on its other two sides.
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins ``VDD`` and ``VSS`` are the straps of the block's grid on
+M7. Each net has 58 vertical straps, 0.544 um wide at a pitch of 5.4 um,
+with every ``VSS`` strap 1.024 um west of a ``VDD`` strap. The straps run the
+height of the block, and those east of x = 266.58 um end at y = 265.64 um,
+below the keep-out. While the block's own grid also has straps on M8 and M9,
+the LEF obstructs those layers over the whole outline. The chip's straps onto
+the M7 pins are described in section Chip straps.
+
+Clocks
+------
+
+``clk`` and ``hclk`` enter on M6 at the west edge. Each has one tree, and the
+``clk`` tree also drives the clock pins of the four banks, whose own trees
+continue to their flip-flops. The table gives the arrival of the rising edge
+at the flip-flops' clock pins, without derates, for the block's own
+flip-flops and for those in the banks. Insertion is the latest of these
+arrivals and skew the spread over both levels. The figures come from the
+sessions of ``make handoff`` on the routed top (with its grid on M7 to M9)
+and the bank's final layout, each timed on its own extracted wires. Their
+reports are kept in the hand-off's ``work`` folder. The top sees each bank's
+clock pin through the bank's LEF and Liberty view, so the banks' column is an
+estimate.
+
+===========  =============  ==============  =========  =====  ========  =============
+corner       ``clk``, top   ``clk``, banks  insertion  skew   ``hclk``  ``hclk`` skew
+===========  =============  ==============  =========  =====  ========  =============
+``SS``       442 to 480 ps  495 to 534 ps   534 ps     92 ps  66 ps     1 ps
+``SS_aged``  468 to 508 ps  522 to 563 ps   563 ps     95 ps  70 ps     1 ps
+``TT``       307 to 342 ps  357 to 388 ps   388 ps     81 ps  48 ps     1 ps
+``FF``       231 to 265 ps  277 to 307 ps   307 ps     76 ps  37 ps     1 ps
+``FF_aged``  243 to 278 ps  291 to 321 ps   321 ps     78 ps  39 ps     1 ps
+===========  =============  ==============  =========  =====  ========  =============
+
+The clock pins load the chip with 4.58 to 5.01 fF (``clk``) and 4.62 to
+5.04 fF (``hclk``) over the corners, and each must be driven with a
+transition of at most 60 ps. ``clk`` and ``hclk`` are asynchronous, and the
+block bounds every crossing between them itself.
+
+Port budgets
+------------
+
+Every port is budgeted against the mean clock arrival at the block's
+registers. A path from an input to its first register, or from the last
+register to an output, may take the period less the external delay below,
+less setup and uncertainty. Minimum external delays are zero. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output is loaded with 10 fF.
+
+===========================  ========  ====================  =========
+ports                        clock     external delay        mode
+===========================  ========  ====================  =========
+``hn_*``, ``rst_n``          ``clk``   40%, 0.444 ns         ``func``
+``mesh_*``                   ``clk``   50%, 0.556 ns         ``func``
+``cs_*``                     ``clk``   45%, 0.500 ns         ``func``
+``ahb_*``, ``hresetn``       ``hclk``  45%, 1.125 ns         ``func``
+``scan_en``, chains 0 to 41  ``clk``   10%, 0.111 ns         ``func``
+chain 42                     ``hclk``  10%, 0.250 ns         ``func``
+every port but the clocks    both      40% of 10 ns, 4.0 ns  ``shift``
+===========================  ========  ====================  =========
+
+The mean arrival depends on the corner. The hand-off SDC therefore names one
+register clock pin as the reference of every budget, the one nearest the
+mean at all five corners, and needs no script of the sign-off installation.
+At ``SS_aged`` its budgets lie within 3 ps of those of the committed
+constraints, which take the mean of the one corner. The SDC carries the means
+as comments. They are taken with the 5% derates, so they lie above the
+arrivals in the clock table.
+
+========  ========  ===========  ========  ========  ===========
+clock     ``SS``    ``SS_aged``  ``TT``    ``FF``    ``FF_aged``
+========  ========  ===========  ========  ========  ===========
+``clk``   461.1 ps  488.1 ps     323.2 ps  245.9 ps  258.7 ps
+``hclk``  82.3 ps   87.1 ps      57.4 ps   43.7 ps   46.1 ps
+========  ========  ===========  ========  ========  ===========
 
 Address interleave
 ------------------
@@ -85,6 +196,12 @@ time. While it stalls, back-invalidations stop and fills can wait on a full
 pool, but demand probes and their responses go on, so a slice that waits on a
 demand probe does not deadlock the block.
 
+Configuration
+-------------
+
+The AHB-Lite transfers and the register map are in the interface document,
+sections AHB-Lite and Registers.
+
 Resets
 ------
 
@@ -105,27 +222,91 @@ node and the cache slice must be reset with ``rst_n``. The mesh need not be,
 because the link handshake restarts its credits. After a core-domain reset
 firmware must write the configuration again.
 
+Both resets are synchronous, so each clock must run for the reset's whole
+minimum length. At power-up both resets are asserted together, and they may
+be released in either order. After ``rst_n`` rises the block holds
+``hn_req_ready`` low through the array clear and until the mesh link
+handshake has completed, so the home node needs no timer of its own.
+
 Scan
 ----
 
-==============  =====================================  ===================================
-level           ports                                  chains
-==============  =====================================  ===================================
-``torrent_sf``  ``scan_in[42:0]``, ``scan_out[42:0]``  0 to 31 the banks (``8*b + k``),
-                                                       32 to 41 on ``clk``, 42 on ``hclk``
-``tsf_bank``    ``scan_in[7:0]``, ``scan_out[7:0]``    0 to 7 on ``clk``
-==============  =====================================  ===================================
+The top has ``scan_in[42:0]`` and ``scan_out[42:0]``, and each bank
+``scan_in[7:0]`` and ``scan_out[7:0]``. The bank chains pass straight
+through the top to the banks' pins. Every chain has one clock, and its output
+repeats its input after as many shift cycles as it has flip-flops, inverted
+where the table says so, because ASAP7's scan flip-flop drives only its
+inverted output.
 
-Chains hold at most 1,000 flip-flops and shift at 10 ns with ``scan_en``
-high and both clocks at 10 ns. Resets are synchronous, so none needs a scan
-bypass. Clock gates take ``scan_en`` on their test enable.
+==============  ==============================================  ========  ==========  ========
+level           chains                                          clock     flip-flops  output
+==============  ==============================================  ========  ==========  ========
+``torrent_sf``  0 to 31, bank ``b`` chain ``k`` at ``8*b + k``  ``clk``   541 each    inverted
+``torrent_sf``  32                                              ``clk``   882         true
+``torrent_sf``  33 to 41                                        ``clk``   883 each    inverted
+``torrent_sf``  42                                              ``hclk``  76          true
+``tsf_bank``    0 to 7                                          ``clk``   541 each    inverted
+==============  ==============================================  ========  ==========  ========
+
+``scan_en`` is the only test control, and there is no test-mode port. Chains
+hold at most 1,000 flip-flops and shift at 10 ns with ``scan_en`` high and
+both clocks at 10 ns. Capture runs on the functional clocks with ``scan_en``
+low. Resets are synchronous, so none needs a scan bypass. Clock gates take
+``scan_en`` on their test enable. The 14 synchronizer flip-flops of the
+crossings are on no chain. The chain lengths are those of the hand-off
+netlists.
 
 Hand-off views
 --------------
 
-The top is handed over with its GDS (the banks merged), LEF, Liberty for the
-``SS``, ``SS_aged``, ``TT``, ``FF`` and ``FF_aged`` corners, the netlist, SPEF
-and the SDC of each mode (``func``, ``shift``). The bank's views of the same
-kinds are used inside the top. ``SS_aged`` and ``FF_aged`` are written by the
-grade script over the installed kit. The SRAM views are typical only, so
-timing that rests on them is an estimate.
+``make handoff`` writes the views of both levels under ``build/handoff``,
+one folder a level, with a list of every file's size and checksum. The top's
+views are below. The bank's folder holds the same kinds, with its own LEF
+(supply pins on M6) and its Liberty views as its flow writes them, and it is
+needed only for timing or checks inside the top. Each Liberty view and SPEF is
+written for ``SS``, ``SS_aged``, ``TT``, ``FF`` and ``FF_aged`` (``CORNER``
+in the table), in a session with that corner alone. The grade script, which
+writes the aged corners' libraries from the installed kit, is handed over
+with the views.
+
+========  =======================================  ===============================================================================================
+view      files of ``torrent_sf``                  rests on
+========  =======================================  ===============================================================================================
+database  ``torrent_sf.odb``, ``.def``             the routed layout, in the layout tool's own database and as DEF
+GDS       ``torrent_sf.gds``                       the routed DEF merged with the kit's cells and the bank's GDS, SRAMs as the kit leaves them
+LEF       ``torrent_sf.lef``                       an abstract of the routed layout with the keep-out opened and the M7 supply pins
+Liberty   ``torrent_sf_CORNER.lib``                the routed layout and its wires, the ``func`` constraints without drivers, one corner a session
+netlist   ``torrent_sf.v``                         the routed netlist with its scan chains and no supply connections
+SPEF      ``torrent_sf_CORNER.spef``               the layout tool's extraction with the kit's rules
+SDC       ``torrent_sf_func.sdc``, ``_shift.sdc``  the committed constraints with each budget's reference resolved on this layout
+========  =======================================  ===============================================================================================
+
+The Liberty views were written from constraints without the inputs' driving
+cells, so that the chip's own drivers count once. Their delay arcs carry no
+derate, and the chip derates them like any cell's. Their setup and hold arcs
+already hold the block's 5% derates (10% on the SRAMs) and no clock
+uncertainty, so the chip must not derate them again. ASAP7 has one set of
+extraction rules, so the five SPEF files are the same. The SDC of each mode
+needs no file of the sign-off installation.
+
+The top's Liberty views time the banks by the bank's own views and the SRAMs
+by their typical-only views, derated 10%. The top's arcs of ``scan_in[31:0]``
+and ``scan_out[31:0]`` pass through the banks and rest on the bank's views.
+No port arc passes through an SRAM. Every figure that rests on these views is
+an estimate.
+
+``make check-handoff`` checks the views. The LEF of each level must have
+exactly the ports of its netlist, with their directions, and its supply pins
+(on M7 at the top). Each Liberty view must give every port arc within 10 ps
+of the level's own port-path timing, written from its routed layout and wires
+in a session with the same libraries and constraints. The top's views are
+compared with the session that wrote them, the bank's with a session of the
+bank's routed layout on its extracted wires.
+
+At this hand-off both LEF checks pass. The top's Liberty views pass, at
+worst 5.8 ps from their session's timing at ``SS_aged``. The bank's fail by up
+to 225.6 ps, because the sessions that write them time the bank without its
+wires, and they give the bank's clock insertion as 226 ps at ``SS_aged``
+where its routed tree takes 277 to 314 ps. The top's bank-port arcs inherit
+this error, so the top's views are estimates until the bank's views are
+written on the bank's wires. The run records give the figures.

@@ -86,7 +86,10 @@ protocol models need the Debian package `rumur`.
 | `make sim`, `make xcheck` | every bench run in the simulator, and the short four-state check that no control output is unknown after reset (the four-state runs of every bench run are in `tools/sim.mk`) |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view for each corner |
 | `make gds-top` | the top from RTL to GDS, with the bank's views |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, then the project's own checks |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks |
+| `make handoff` | the hand-off of both levels under `build/handoff`: routed database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode (`doc/integration.rst`, section Hand-off views) |
+| `make check-handoff`, `make check-handoff-cases` | the LEF pins against the netlists and each Liberty view against its level's port timing, then each of these checks on its bad input in `tests/cases/` |
+| `make cell-split` | the placed-cell split of each level's final layout |
 | `make own-checks` | flat timing, flat clock skew and insertion, clock trunk share, SLVT share and the scan shift simulation |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
