@@ -89,17 +89,18 @@ handoff-contents: handoff-bank handoff-top
 	mkdir -p $(HANDOFF)/grade
 	cp flow/grade/grade.py $(HANDOFF)/grade/
 	cd $(HANDOFF) && find tsf_bank torrent_sf grade -type f | sort | xargs sha256sum > contents.sha256
-	cd $(HANDOFF) && find tsf_bank torrent_sf grade -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+	cd $(HANDOFF) && find tsf_bank torrent_sf grade -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }' > contents.txt
+	cat $(HANDOFF)/contents.txt
 
 # view checks: the LEF pins against the netlist's ports, and each Liberty view against its own port timing
 check-handoff: check-handoff-lef check-handoff-timing
 
-check-handoff-lef:
+check-handoff-lef: handoff
 	$(PYTHON) scripts/check_lef_pins.py --lef $(HANDOFF_BANK)/tsf_bank.lef --netlist $(HANDOFF_BANK)/tsf_bank.v --module tsf_bank
 	$(PYTHON) scripts/check_lef_pins.py --lef $(HANDOFF_TOP)/torrent_sf.lef --netlist $(HANDOFF_TOP)/torrent_sf.v --module torrent_sf \
 	  --supply-layer $(SUPPLY_PIN_LAYER)
 
-check-handoff-timing:
+check-handoff-timing: handoff
 	failed=0; for corner in $(HANDOFF_CHECK_CORNERS); do \
 	  $(PYTHON) scripts/check_view_timing.py --lib $(HANDOFF_TOP)/torrent_sf_$$corner.lib \
 	    --ports $(HANDOFF_WORK)/top/checks/torrent_sf_$$corner.ports.tsv || failed=1; \
@@ -109,7 +110,8 @@ check-handoff-timing:
 
 # each check on its bad input, which it must fail
 check-handoff-cases:
-	! $(PYTHON) scripts/check_lef_pins.py --lef tests/cases/lef_pins_bad.lef --netlist tests/cases/lef_pins_bad.v --module lef_pins_bad
+	! $(PYTHON) scripts/check_lef_pins.py --lef tests/cases/lef_pins_bad.lef --netlist tests/cases/lef_pins_bad.v --module lef_pins_bad \
+	  --supply-layer M7
 	! $(PYTHON) scripts/check_view_timing.py --lib tests/cases/view_timing_bad.lib --ports tests/cases/view_timing_bad.ports.tsv
 
 cell-split:
