@@ -10,9 +10,10 @@ Outline and pins
 ----------------
 
 The block is a square of 311.58 x 311.58 um with its origin at the southwest
-corner. It routes signals on M1 to M7. Each interface has its pins on one
-edge, next to the spine that runs east to west across the middle of the
-block. The LEF gives every pin's shape.
+corner. It routes on M1 to M7. Each interface has its pins on one edge, at
+the ends of the spine that runs east to west across the middle of the block,
+or for the mesh at the south arm between the two southern banks. The LEF
+gives every pin's shape.
 
 ======================================  =====  =====  ======================
 pins                                    edge   layer  span

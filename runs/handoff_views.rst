@@ -71,8 +71,9 @@ timing across the bank boundary. The fix belongs in the bank's view script,
 and the row ``handoff_views`` of ``tb/pending`` stands until then.
 
 ``make check-handoff-cases`` showed both checks failing on their bad inputs
-(a LEF with a pin missing and another of the wrong direction, and a Liberty
-view 14 ps off its port timing on one arc).
+(a LEF with a pin missing, another of the wrong direction and a supply pin
+off the supply layer, and a Liberty view 14 ps off its port timing on one
+arc).
 
 Constraints
 -----------
