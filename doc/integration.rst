@@ -288,7 +288,8 @@ derate, and the chip derates them like any cell's. Their setup and hold arcs
 already hold the block's 5% derates (10% on the SRAMs) and no clock
 uncertainty, so the chip must not derate them again. ASAP7 has one set of
 extraction rules, so the five SPEF files are the same. The SDC of each mode
-needs no file of the sign-off installation.
+propagates the clocks, because the layout has its trees, and needs no file of
+the sign-off installation.
 
 The top's Liberty views time the banks by the bank's own views and the SRAMs
 by their typical-only views, derated 10%. The top's arcs of ``scan_in[31:0]``

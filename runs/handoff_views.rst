@@ -83,7 +83,12 @@ The resolved SDC of each mode names ``u_scheduler.slot_line[2][27]$_DFFE_PP_/CLK
 reference of the port budgets. Read alone on the top at ``SS_aged``, it gave a
 worst setup slack of 47.35 ps against 45.36 ps with the committed SDC, whose
 reference is picked for that corner alone, and the same hold slack (27.53
-ps). The mean ``clk`` arrival runs from 245.9 ps at ``FF`` to 488.1 ps at
+ps). The first resolved files left the clocks ideal, because the helper that
+they no longer source also propagates the clocks of a built tree. Read in
+OpenSTA on the hand-off netlist and SPEF, the ``func`` SDC then gave a worst
+setup slack of 74.90 ps. The resolved files now propagate the clocks in the
+helper's place, and the same reading gave 57.88 ps and a hold slack of 27.53
+ps. The mean ``clk`` arrival runs from 245.9 ps at ``FF`` to 488.1 ps at
 ``SS_aged``, so one plain number in place of the reference would be off by
 up to 242 ps at some corner. The means stand in the SDC as comments.
 

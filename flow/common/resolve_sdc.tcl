@@ -1,6 +1,7 @@
 # Write the loaded mode's constraints again with every port budget's clock reference resolved on this layout,
 # so that they stand without the sign-off installation's helper. Each call becomes the register clock pin
-# that the helper picks with every corner loaded, and the mean arrivals go beside it as comments.
+# that the helper picks with every corner loaded, and the mean arrivals go beside it as comments. The helper
+# also propagates the clocks of a built tree, so the propagation takes the place of its source line.
 set sdc_in $::env(MODE_SDC)
 set sdc_out $::env(MODE_SDC_OUT)
 set stream [open $sdc_in]
@@ -14,6 +15,7 @@ foreach line [split $text \n] {
     if {[file tail $file] ne "sdc.tcl" || [file pathtype $file] ne "absolute"} {
       error "$sdc_in sources $file, which a stand-alone file cannot"
     }
+    lappend resolved "set_propagated_clock \[all_clocks\]"
     continue
   }
   while {[regexp {\[at_mean_arrival (\w+)\]} $line call clock]} {
