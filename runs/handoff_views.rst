@@ -80,7 +80,8 @@ Constraints
 
 The resolved SDC of each mode names ``u_scheduler.slot_line[2][27]$_DFFE_PP_/CLK``
 (``clk``) and ``u_ahb_slave.cross_data[20]$_DFFE_PP_/CLK`` (``hclk``) as the
-reference of the port budgets. Read alone on the top at ``SS_aged``, it gave a
+reference of the port budgets. Read alone by the layout tool on the top at
+``SS_aged``, in a session that propagated the clocks itself, it gave a
 worst setup slack of 47.35 ps against 45.36 ps with the committed SDC, whose
 reference is picked for that corner alone, and the same hold slack (27.53
 ps). The first resolved files left the clocks ideal, because the helper that
@@ -124,7 +125,8 @@ Logic holds the synthesized gates with their own buffers and inverters.
 Not checked
 -----------
 
-The hand-off GDS and LEF were not read by another tool here. The top's LEF was
+OpenROAD read both LEFs (938 and 343 pins with the supplies, 28 and 12
+obstruction boxes), and no other tool read the hand-off GDS. The top's LEF was
 written from the present grid, whose M7 straps stand beside M8 and M9 straps,
 so the supply pins were checked on M7 straps that will move with the new
 grid. The SDC of ``shift`` and both of the bank were read only in the
