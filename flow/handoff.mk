@@ -7,8 +7,8 @@ HANDOFF_CHECK_CORNERS := SS_aged FF_aged
 HANDOFF_MODES := func shift
 SUPPLY_PIN_LAYER ?= M7
 
-# A level whose routed database is there is packed as it stands, without
-# asking its earlier stages again; make signoff has rebuilt both by then.
+# A level whose routed database is there is packed as it stands, and its
+# earlier stages are not asked again. make signoff rebuilds both levels first.
 HANDOFF_KEEP = $(if $(wildcard $(VIEWS_DB_eco)),-o eco-bank) $(if $(wildcard $(TOP_PNR)/4_route.odb),-o route-top)
 
 HANDOFF_BANK_SDCS := func:constraints/tsf_bank.sdc shift:constraints/tsf_bank_shift.sdc
