@@ -74,15 +74,18 @@ foreach bank $banks {
 }
 if {$flat} {
   read_spef [input_file FLAT_TOP_SPEF]
+
+  # The timer keeps one part of a net that crosses a bank boundary, so the
+  # joined nets, both parts of each under the top's name, are read last.
+  read_spef [input_file FLAT_STITCH_SPEF]
 } else {
   read_spef $bank_spef
 }
 
 # A driver with no load (an unused adder output, an unread port) has no
 # parasitics in the extraction, so only loaded drivers must be annotated. A
-# net that enters a bank is listed here although its top part is annotated,
-# because its loads inside the bank lie outside the top's network, so a net
-# counts as unannotated where it has no wire capacitance at either bound.
+# listed driver counts as unannotated where its net has no wire capacitance
+# at either bound.
 set annotation [capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
   puts $annotation
@@ -117,72 +120,92 @@ foreach line [split $annotation "\n"] {
   }
 }
 
-# The timer joins no top part to a net whose loads all lie inside a bank. Such
-# a net gets the total capacitance of its top part and of each bank part from
-# the two SPEF files, as a lumped load without resistance.
-proc spef_total {text name} {
-  foreach form [list $name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]] {
-    set at [string first " $form\n" $text]
-    if {$at >= 0} {
-      set index [string range $text [expr {[string last "\n" $text $at] + 1}] [expr {$at - 1}]]
-      set at [string first "\n*D_NET $index " $text]
-      if {$at < 0} {
-        error "flat timing: no *D_NET for $name"
-      }
-      if {![regexp {^\n\*D_NET \S+ (\S+)} [string range $text $at [expr {$at + 200}]] -> total]} {
-        error "flat timing: unreadable *D_NET for $name"
-      }
-      return $total
-    }
-  }
-  error "flat timing: no net $name in the SPEF name map"
-}
-
-set lumped {}
-set unjoined {}
-foreach name $unannotated {
-  set net [get_nets -of_objects [get_pins $name]]
-  set report [capture {report_net [get_full_name $net]}]
-  set bank_pins {}
-  set hierarchical 0
-  foreach line [split $report "\n"] {
-    if {$line eq "Hierarchical pins"} {
-      set hierarchical 1
-    } elseif {$hierarchical && [regexp {^ (\S+)/(\S+) input$} $line -> instance pin] && $instance in $banks} {
-      lappend bank_pins $pin
-    }
-  }
-  if {![llength $bank_pins]} {
-    lappend unjoined $name
-    continue
-  }
-  lappend lumped [list [get_full_name $net] $bank_pins]
-}
+# Every net with leaf pins on both sides of a bank boundary must be in the
+# joined table, and the wire capacitance that the timer sees at its driver
+# must be the sum of the top's part and each bank's part. The timer
+# subtracts the pin capacitance of every load from its reduced network, so a
+# part that was dropped shows here, with its loads or its driver.
 if {$flat} {
-  set stream [open [input_file FLAT_TOP_SPEF]]
-  set top_text [read $stream]
-  close $stream
-}
-if {[llength $lumped]} {
-  set stream [open $bank_spef]
-  set bank_text [read $stream]
-  close $stream
-  foreach item $lumped {
-    lassign $item net pins
-    set total [spef_total $top_text $net]
-    foreach pin $pins {
-      set total [expr {$total + [spef_total $bank_text $pin]}]
-    }
-    # SPEF totals are in pF and loads in the libraries' fF
-    set_load [expr {1000.0 * $total}] [get_nets $net]
-    puts "flat timing: $net into [join $pins {, }] lumped at [format %.2f [expr {1000.0 * $total}]] fF"
+  set joined {}
+  set stream [open [input_file FLAT_STITCH_TABLE]]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line "\t"] name driver top_part bank_parts total
+    set parts [lsort -unique [lmap part $bank_parts { lindex [split $part /] 0 }]]
+    dict set joined $name [list $parts $total]
   }
+  close $stream
+
+  set seen {}
+  set crossing 0
+  set one_part {}
+  foreach bank $banks {
+    foreach pin [get_pins $bank/*] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL}} {
+        continue
+      }
+      set name [string map {\\ {}} [get_full_name $net]]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+
+      # sides of the boundary that hold a leaf pin of the net
+      set report [capture {report_net -digits 6 [get_full_name $net]}]
+      set sides {}
+      set section ""
+      foreach line [split $report "\n"] {
+        if {$line in {"Driver pins" "Load pins" "Hierarchical pins"}} {
+          set section $line
+        } elseif {$section ne "Hierarchical pins" && $section ne "" && [regexp {^ (\S+)} $line -> leaf]} {
+          set side [lindex [split $leaf /] 0]
+          if {$side ni $banks} {
+            set side top
+          }
+          if {$side ni $sides} {
+            lappend sides $side
+          }
+        }
+      }
+      if {[llength $sides] < 2} {
+        continue
+      }
+      incr crossing
+
+      if {![dict exists $joined $name]} {
+        lappend one_part "$name (not joined)"
+        continue
+      }
+      lassign [dict get $joined $name] parts total
+      set expected [lsort [lsearch -all -inline -not $sides top]]
+      if {$parts ne $expected} {
+        lappend one_part "$name (joined in [join $parts {, }], has pins in [join $expected {, }])"
+        continue
+      }
+      if {![regexp {Wire capacitance: ([\d.]+)(?:-([\d.]+))?} $report -> low high]} {
+        error "flat timing: no wire capacitance reported for $name"
+      }
+      foreach wire [list $low $high] {
+        if {$wire ne "" && abs($wire - $total) > 0.005 + 0.002 * $total} {
+          lappend one_part "$name (wire [format %.3f $wire] fF, both parts [format %.3f $total] fF)"
+          break
+        }
+      }
+    }
+  }
+  if {[llength $one_part]} {
+    error "flat timing: [llength $one_part] of $crossing nets across the bank boundary lack a part, such as [join [lrange $one_part 0 4] {; }]"
+  }
+  puts "flat timing: $crossing nets across the bank boundary, each with both parts"
 }
-set unannotated $unjoined
 
 # A bank's part can give a top net wire capacitance although the top's part
 # is missing, so every top net with a load must also have its own *D_NET.
 if {$flat} {
+  set stream [open [input_file FLAT_TOP_SPEF]]
+  set top_text [read $stream]
+  close $stream
   set names {}
   foreach {line index name} [regexp -all -inline -line {^(\*\d+) (\S+)$} $top_text] {
     dict set names $index [string map {\\ {}} $name]

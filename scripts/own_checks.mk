@@ -48,7 +48,7 @@ OWN_FLAT_ESTIMATE ?= 0
 OWN_FLAT := $(OWN_BUILD)/flat
 OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/$(mode)_$(corner).txt))
 
-.PHONY: own-checks own-flat own-clock own-trunk own-vt own-scan own-force own-flat-estimate
+.PHONY: own-checks own-flat own-clock own-trunk own-vt own-scan own-force own-flat-estimate own-stitch-bad
 
 own-force:
 
@@ -71,6 +71,17 @@ $(OWN_FLAT)/inputs.txt: own-force
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
+# parasitics of the nets across the bank boundary, with both parts joined
+OWN_BANK_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
+
+$(OWN_FLAT)/stitch_%.spef: scripts/spef_stitch.py $(OWN_FLAT)/inputs.txt
+	@rm -f $@ $(@:.spef=.nets)
+	$(PYTHON) scripts/spef_stitch.py --top $(OWN_TOP_SPEF_DIR)/$*.spef --bank $(OWN_BANK_SPEF_DIR)/$*.spef \
+	  --bank-netlist $(OWN_BANK_NETLIST) --instances $(OWN_BANK_INSTANCES) --out $@.new --table $(@:.spef=.nets) || exit 2
+	@mv $@.new $@
+
+$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(eval $(OWN_FLAT)/$(mode)_$(corner).txt: $(OWN_FLAT)/stitch_$(corner).spef)))
+
 # One session a mode and corner. A session that ends without its summary line
 # could not run; one that wrote it and exited 1 has negative slack, which
 # own-flat reports once every session is in.
@@ -83,6 +94,7 @@ $(OWN_FLAT)/%.txt: scripts/flat_timing.tcl $(OWN_FLAT)/inputs.txt
 	  FLAT_LIB_DIR=$$1 FLAT_KIT_CORNER=$$2 FLAT_SRAM_DIR=$$3 FLAT_BANK_COUNT=4 FLAT_ESTIMATE=$(OWN_FLAT_ESTIMATE) \
 	  FLAT_BANK_NETLIST=$(OWN_BANK_NETLIST) FLAT_BANK_SPEF=$(OWN_BANK_SPEF_DIR)/$$corner.spef \
 	  FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF_DIR)/$$corner.spef \
+	  FLAT_STITCH_SPEF=$(OWN_FLAT)/stitch_$$corner.spef FLAT_STITCH_TABLE=$(OWN_FLAT)/stitch_$$corner.nets \
 	  $(OWN_STA) -no_splash -threads 1 -exit scripts/flat_timing.tcl > $(OWN_FLAT)/$*.log 2>&1; \
 	[ -s $@ ] || { tail -5 $(OWN_FLAT)/$*.log; echo "own checks: flat session $* did not finish"; exit 2; }
 
@@ -94,6 +106,28 @@ own-flat: $(OWN_FLAT_RUNS)
 own-clock: $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).txt)
 	$(PYTHON) scripts/clock_report.py latency --skew $(OWN_SKEW_PS) --insertion $(OWN_INSERTION_PS) \
 	  $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).latency)
+
+# A bank SPEF without the net of one port, and one without the name of the
+# cell that drives it, must each stop the stitch with its own message.
+OWN_BAD := $(OWN_BUILD)/bad
+OWN_STITCH_CASES := bank_without_port unknown_name
+OWN_STITCH_EXPECT_bank_without_port := no *D_NET for port rsp_seq[1], which u_bank2 connects to _09120_
+OWN_STITCH_EXPECT_unknown_name := unknown name index
+
+own-stitch-bad: $(foreach case,$(OWN_STITCH_CASES),$(OWN_BAD)/stitch_$(case).txt)
+
+$(OWN_BAD)/stitch_%.txt: tests/cases/stitch_%.awk scripts/spef_stitch.py own-force
+	@$(call own_need,$(OWN_TOP_SPEF_DIR)/SS.spef $(OWN_BANK_SPEF_DIR)/SS.spef $(OWN_BANK_NETLIST))
+	@mkdir -p $(@D)
+	@rm -f $@
+	awk -f $< $(OWN_BANK_SPEF_DIR)/SS.spef > $(@:.txt=_bank.spef)
+	@if $(PYTHON) scripts/spef_stitch.py --top $(OWN_TOP_SPEF_DIR)/SS.spef --bank $(@:.txt=_bank.spef) \
+	  --bank-netlist $(OWN_BANK_NETLIST) --instances $(OWN_BANK_INSTANCES) \
+	  --out $(@:.txt=_stitch.spef) --table $(@:.txt=_stitch.nets) > $@.new 2>&1; then \
+	  echo "own checks: the stitch passed on tests/cases/stitch_$*.awk"; exit 1; fi
+	@grep -qF '$(OWN_STITCH_EXPECT_$*)' $@.new || { cat $@.new; echo "own checks: the stitch failed otherwise than expected on tests/cases/stitch_$*.awk"; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 # Before the top's sign-off run: a stage of the top with parasitics estimated
 # from placement, or extracted by OpenROAD where OWN_ESTIMATE_EXTRACT is 1 and
