@@ -194,6 +194,9 @@ if {$flat} {
       }
     }
   }
+  if {$crossing == 0} {
+    error "flat timing: no net crosses the bank boundary"
+  }
   if {[llength $one_part]} {
     error "flat timing: [llength $one_part] of $crossing nets across the bank boundary lack a part, such as [join [lrange $one_part 0 4] {; }]"
   }
