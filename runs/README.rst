@@ -32,6 +32,7 @@ record                         what it decided
 ``top_signoff_checks.rst``     crossings, structure and V6 spacing at the top
 ``top_ir.rst``                 the top's grid and bump array for its IR share
 ``own_checks.rst``             flat timing, skew, insertion, trunk, SLVT and scan
+``flat_stitch.rst``            both parts of every net across the bank boundary
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict

@@ -13,7 +13,8 @@ miss and 2 when it cannot run.
 =============================  ===========  ==========================================
 target                         make target  script
 =============================  ===========  ==========================================
-setup and hold, flat           own-flat     scripts/flat_timing.tcl, one session a mode and corner
+setup and hold, flat           own-flat     scripts/flat_timing.tcl, one session a mode and corner, on the
+                                            parasitics that scripts/spef_stitch.py joins
 skew 100 ps, insertion 600 ps  own-clock    scripts/clock_report.py latency
 trunk share 90%                own-trunk    scripts/check_floorplan.py (bank), scripts/clock_report.py trunk (top)
 SLVT share 25%                 own-vt       scripts/vt_share.py
@@ -34,9 +35,15 @@ propagated clocks. The top's constraints derate only the SRAMs of the top,
 so the session gives the bank's tag macros the same 10% as the bank's own
 constraints do. A path across the bank boundary is one through any bank pin
 but the clock. A top net with a load must have its own ``*D_NET`` in the
-top's SPEF, and a loaded net without wire capacitance stops the session,
-unless it ends only on bank pins, where it is given a lumped load from both
-SPEF files. Nets of tie cells carry constants and are left out. Each session
+top's SPEF, and a loaded net without wire capacitance stops the session.
+Nets of tie cells carry constants and are left out. A net that crosses a
+bank boundary is extracted in two parts, one at each level, of which the
+timer keeps only the top's. ``scripts/spef_stitch.py`` therefore joins the
+top's part and the part of every connected bank into one ``*D_NET`` under
+the top's net name, with coupling grounded, and the session reads that file
+last. Every net with leaf pins on both sides of a bank boundary must then be
+joined, and the wire capacitance at its driver must be the sum of its parts
+within 0.005 fF and 0.2%, or the session stops. Each session
 writes its worst paths to ``build/own/flat/MODE_CORNER_setup.rpt`` and
 ``_hold.rpt``.
 
@@ -72,68 +79,61 @@ Sign-off runs
 
 The latest run took the sign-off runs ``build/signoff/torrent_sf`` (its
 netlist and extraction were written while the rest of that run went on) and
-``build/signoff/tsf_bank``, with the scripts of commit 3fc64ca.
-
-Ten nets (twelve at FF and FF_aged) end only on bank pins, and the timer
-joins no top part to them, although both SPEF files hold them. The session
-gives each the total of its top part and its bank parts as a lumped load,
-for example::
-
-    flat timing: _10672_ into nom_req lumped at 0.50 fF
-    flat timing: clknet_leaf_1_clk into clk lumped at 4.74 fF
-    flat timing: net12030 into rcl_addr[38] lumped at 6.76 fF
-
-Two of them are the clock nets into single banks. Every other net that
-enters a bank keeps its top part. Whether the timer also keeps the bank part
-of such a net was not established.
+``build/signoff/tsf_bank``, with the scripts of commit ab9f7b0. The stitch
+joined 1,261 nets across the bank boundary at every corner, and each session
+found both parts on every one of them (the flat stitch record).
 
 ``make own-flat`` fails on setup at SS and SS_aged:
 
 ==========  ==========  =========  ========  =================================
 mode        corner      setup, ps  hold, ps  across the bank, setup / hold, ps
 ==========  ==========  =========  ========  =================================
-func        SS          -20.3      24.8      -20.3 / 53.8
-func        SS_aged     -83.9      26.6      -83.9 / 53.9
-func        TT          217.3      13.8      311.9 / 33.2
-func        FF          288.9      7.3       488.2 / 12.4
-func        FF_aged     278.3      8.9       457.3 / 14.2
-shift       SS          326.7      24.8      5249.4 / 78.8
-shift       SS_aged     280.1      26.6      5207.5 / 84.4
-shift       TT          586.6      13.8      5477.5 / 44.2
-shift       FF          728.5      8.2       5612.0 / 21.8
-shift       FF_aged     706.9      9.0       5593.3 / 24.2
+func        SS          -57.8      24.8      -57.8 / 46.8
+func        SS_aged     -123.3     26.6      -123.3 / 51.8
+func        TT          200.9      13.8      297.7 / 29.4
+func        FF          281.7      7.3       479.3 / 13.4
+func        FF_aged     271.0      8.9       447.7 / 15.2
+shift       SS          326.7      24.8      5231.8 / 74.4
+shift       SS_aged     280.1      26.6      5188.2 / 79.1
+shift       TT          586.6      13.8      5469.7 / 43.6
+shift       FF          728.5      8.2       5600.5 / 23.1
+shift       FF_aged     706.9      9.0       5581.0 / 25.6
 ==========  ==========  =========  ========  =================================
 
 The worst setup paths leave a bank's response registers and end in the top's
-ingress, whose registers are clocked about 130 ps earlier than the bank's::
+ingress, whose registers are clocked about 150 ps earlier than the bank's::
 
     Startpoint: u_bank2/u_pipeline.rsp_seq[1]$_DFF_P_
     Endpoint: u_ingress.outstanding[5]$_SDFF_PP0_
-                          585.4  585.4   clock network delay (propagated)
-                                1609.3   data arrival time
+                          609.5  609.5   clock network delay (propagated)
+                                1648.7   data arrival time
                           456.5 1567.5   clock network delay (propagated)
-                                 -83.9   slack (VIOLATED)
+                                -123.3   slack (VIOLATED)
 
 The worst hold path at FF (7.3 ps) stays inside the top's probe scheduler.
 The top's previous run, timed by itself with the banks as Liberty views,
 had reported +43.4 ps of setup. Flat, that run had read -131.8 ps at
 SS_aged, on a path from ``u_bank0/u_pipeline.rsp_valid`` into the scheduler.
 
-``make own-clock`` passes:
+``make own-clock`` fails on skew at SS and SS_aged:
 
 =========  ==================  =============  =========
 corner     clk insertion, ps   clk skew, ps   hclk skew
 =========  ==================  =============  =========
-SS         543.6               93.2           0.8
-SS_aged    574.0               96.4           0.8
-TT         392.3               80.4           0.8
-FF         308.5               73.4           0.9
-FF_aged    323.0               75.2           0.9
+SS         550.9               100.5          0.8
+SS_aged    582.3               104.8          0.8
+TT         396.6               84.6           0.8
+FF         312.8               77.7           0.9
+FF_aged    327.4               79.5           0.9
 =========  ==================  =============  =========
 
 Each corner counts 26,145 registers on ``clk`` and 86 on ``hclk``. The
-latest register on ``clk`` is inside a bank at every corner, and the
-earliest at the top.
+latest register on ``clk`` is inside a bank at every corner
+(``u_bank0/u_pool.g_entry[9].stored_presence[20]$_DFF_P_`` at SS_aged), and
+the earliest at the top (``u_tracker.g_entry[124].stored[3]$_DFF_P_``). The
+banks' clock roots now see the whole clock net, bank part included, which
+makes the bank registers later: the latest by 8.3 ps of insertion at
+SS_aged, and the launch of the worst setup path by 24.1 ps.
 
 ``make own-trunk`` passed: the bank's floorplan check gave 96.9% of 6,317 um
 on M5 and M6, and the top's final DEF 94.8% of 5,769 um on M6 and M7. On
@@ -146,6 +146,13 @@ and 43 chains and 26,217 flip-flops at the top, whose own clk chains hold
 
 Earlier runs
 ------------
+
+With the scripts of commit 3fc64ca, the same sign-off runs read -83.9 ps of
+setup at SS_aged and -20.3 ps at SS, and a skew of 96.4 ps at SS_aged.
+Those sessions had only the top's part of every net across the bank
+boundary. Ten nets (twelve at FF and FF_aged) that end only on bank pins
+were given the total of both parts as a lumped load, the bank outputs had
+no wire at all, and the clock nets into the banks lacked the banks' part.
 
 The first run on sign-off outputs (the top's ``so_layout`` of an earlier
 layout and the bank's ``so_final3``) stopped on 433 drivers. That count also
@@ -199,6 +206,10 @@ own-flat   the functional constraints without the output delays    ``There are 7
            of the ``hn_`` ports (after commit 24ad8d1)
 own-flat   the first routed top with the 502 nets that its         ``508 loaded nets or drivers have no parasitics``, exit 1
            extraction wrote without connections left out
+own-flat   the bank's SPEF without the net of ``rsp_seq[1]``        ``no *D_NET for port rsp_seq[1] ...``, exit 2 (``make own-stitch-bad``)
+own-flat   the bank's SPEF without the name of ``output8811``       ``unknown name index *70178``, exit 2 (``make own-stitch-bad``)
+own-flat   the joined SPEF without ``_09120_`` and                  ``2 of 1261 nets across the bank boundary lack a part``, exit 1
+           ``clknet_leaf_0_clk``
 own-clock  a bank latency table with one register 150 ps late      ``FAIL clock SS clk: skew 160.8 ps``, exit 1
 own-clock  a table without its columns                             ``not a latency table``, exit 2
 own-trunk  the routed bank with its clock wires moved to M3         ``0.0% on M5 and M6 ... FAIL``, exit 1
@@ -226,7 +237,8 @@ net.
 Not checked
 -----------
 
-The nets that end only on bank pins are timed with a lumped load, without
-their resistance, and whether the bank part of the other nets into a bank
-is kept was not established. The trunk figures come from each level's final
-DEF, which may be newer than its sign-off run.
+Coupling across the bank boundary is grounded, as it is for every net of
+the flat session, and each bank copy is read with the one bank extraction,
+which does not see the top's wires over the bank. The estimate target was
+not run since the stitch was added. The trunk figures come from each
+level's final DEF, which may be newer than its sign-off run.

@@ -28,10 +28,11 @@ and `electrical`, which stays open in `tb/pending` with the flat timing:
 * two pins over the 110 ps data slew limit at the slow corners, after the
   last grid change (no ECO round at the top yet), and
 * the project's flat timing across both levels, which misses setup by
-  83.9 ps at `SS_aged` on paths from the banks' response registers into the
+  123.3 ps at `SS_aged` on paths from the banks' response registers into the
   top, because the top's clock tree is not balanced against the banks'
   insertion delay. The top's own run, which times the banks by their
-  Liberty views, meets setup.
+  Liberty views, meets setup. The flat clock skew misses its 100 ps by
+  4.8 ps at `SS_aged`.
 
 Open design items are listed in the design review (`doc/design_review.rst`):
 the second review's case 2 (a recall can reach a core before its grant, and
@@ -51,11 +52,11 @@ estimates.
 | target | limit | bank | top | source |
 | --- | --- | --- | --- | --- |
 | setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | 0 ps or more | +73.7 ps | +64.6 ps (banks by their views) | sign-off slack |
-| setup flat across both levels | 0 ps or more | | -83.9 ps at `SS_aged`, -20.3 ps at `SS` (miss) | own-flat |
+| setup flat across both levels | 0 ps or more | | -123.3 ps at `SS_aged`, -57.8 ps at `SS` (miss) | own-flat |
 | hold at SS and FF, fresh and aged, 10 ps uncertainty | 0 ps or more | +9.9 ps | +7.3 ps; flat +7.3 ps | sign-off slack, own-flat |
 | max transition, data / clock | 110 / 60 ps | met | 2 pins at 119.5 and 120.5 ps (miss); clock met | sign-off electrical |
-| clock skew, flat | 100 ps | 32 ps in the bank | 96.4 ps over both levels at `SS_aged` | own-clock |
-| insertion delay, flat | 600 ps | 308 ps in the bank | 574.0 ps at `SS_aged` | own-clock |
+| clock skew, flat | 100 ps | 32 ps in the bank | 104.8 ps over both levels at `SS_aged` (miss) | own-clock |
+| insertion delay, flat | 600 ps | 308 ps in the bank | 582.3 ps at `SS_aged` | own-clock |
 | non-leaf clock wire on the trunk layers | 90% | 96.9% on M5 and M6 | 94.8% on M6 and M7 | own-trunk |
 | SLVT share | 25% | 0.7% | 0% | own-vt |
 | static IR drop | 0.6% bank, 1.4% top | 0.22% | 1.26% | sign-off ir, `runs/top_ir.rst` |
@@ -88,6 +89,7 @@ protocol models need the Debian package `rumur`.
 | `make gds-top` | the top from RTL to GDS, with the bank's views |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, then the project's own checks |
 | `make own-checks` | flat timing, flat clock skew and insertion, clock trunk share, SLVT share and the scan shift simulation |
+| `make own-stitch-bad` | the join of the two levels' parasitics on the bad inputs in `tests/cases`, which must each stop it |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
