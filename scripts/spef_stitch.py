@@ -162,7 +162,7 @@ def connected_ports(path, module):
     body = text[start.end():end]
 
     bits = {}
-    for direction, high, low, names in re.findall(
+    for _, high, low, names in re.findall(
             r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", body, re.MULTILINE):
         for name in names.replace(",", " ").split():
             if high:
