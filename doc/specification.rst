@@ -32,9 +32,10 @@ Demand probes (SnpUnique, SnpShared) are raised by lookups that must take a
 line from other cores. They have priority over back-invalidations in every
 probe slot. The home node learns that they are done from ``hn_cmp``.
 
-The home node acknowledges every read on ``hn_ack`` once its core has the
-data. Until then the bank keeps the read as a waiting grant, and the line is
-neither recalled nor back-invalidated.
+Each read's response carries a grant tag, and the home node returns it on
+``hn_ack`` once the read's core has the data. Until then the bank keeps the
+read as a waiting grant, and the line is neither recalled nor
+back-invalidated.
 
 The design holds 39 SRAM macros: 32 tag macros and four age macros in the
 banks, one recall tracker macro and two dirty recall buffer macros at the
@@ -163,10 +164,10 @@ ports as all of the following:
   lookup's update still waits for the SRAM port,
 * every earlier lookup of any bank was answered by edge ``n + 6``, so no
   older response holds it in the order window,
-* for a read (ReadShared, ReadUnique or CleanUnique), at most seven earlier
-  reads of its bank lack an acknowledgement sampled at edge ``n - 3`` or
-  earlier, so its bank has a free waiting-grant entry (section Grant
-  acknowledgement).
+* for a read (ReadShared, ReadUnique or CleanUnique), fewer than eight
+  earlier reads of lines of its set lack an acknowledgement sampled at edge
+  ``n - 1`` or earlier, so its set has a way that no waiting grant names
+  (section Grant acknowledgement).
 
 The bound then holds whatever the scanner, its sweep and the grants do.
 Background accesses never take the port that such a lookup needs (section
@@ -180,8 +181,7 @@ The arbiter picks one access each cycle in this order: the pending update
 (a write), a parked lookup being replayed, the oldest lookup of the ingress
 queue, a scanner read. No read is issued during the array clear, or while an
 urgent grant request holds off reads so that the update stage drains
-(section Grant). A read lookup is issued only while its bank has a free
-waiting-grant entry for it (section Grant acknowledgement). The bank holds
+(section Grant). The bank holds
 ``LK_CREDITS`` = 8 ingress entries and returns a credit each time it takes
 one.
 
@@ -276,10 +276,14 @@ Entry rules:
 * A fill into a full set moves the oldest way of the set that no waiting grant
   names into a free entry as nominated and takes its way, in one update. With
   no free entry the fill parks and ``nom_urgent`` is raised while it waits.
+  Where every valid way of the set is named, the fill parks until an
+  acknowledgement frees a waiting grant.
 * A ReadShared, ReadUnique or CleanUnique that hits a nominated entry cancels
   it. The line returns to a free way of its set, or else swaps with the set's
   oldest way that no waiting grant names, which takes the freed entry as
   nominated. The lookup is then applied to the line as in the outcome table.
+  Where the set is full and every valid way is named, the read parks until
+  an acknowledgement frees a waiting grant, and the entry stays nominated.
 * An Evict or WriteBack that hits a nominated entry clears the core's
   presence bit. An empty presence frees the entry, else it stays nominated.
 * A ReadShared, ReadUnique or CleanUnique that hits an issued entry parks
@@ -315,81 +319,102 @@ Parked lookups and replay
 
 A bank parks at most ``PARK_DEPTH`` = 4 lookups. A parked lookup is replayed
 from the start (SRAM read and pool match again), ahead of new lookups, when
-any pool entry frees or when the recall it waits on completes. A new lookup of
-a line that a parked lookup holds waits behind it, so that lookups of one line
-are applied in request order. The arbiter issues a new lookup only while the
-free park slots outnumber the lookups in flight, so a lookup that must park
-always finds a slot. Responses of one bank leave out of order only for parked
-lookups, and the top's order window restores request order.
+any pool entry frees or when the recall it waits on completes. Every parked
+lookup of the bank also replays when an acknowledgement frees one of its
+waiting grants. A new lookup of a line that a parked lookup holds waits behind
+it, so that lookups of one line are applied in request order. The arbiter
+issues a new lookup only while the free park slots outnumber the lookups in
+flight, so a lookup that must park always finds a slot. Responses of one bank
+leave out of order only for parked lookups, and the top's order window
+restores request order.
 
 Grant acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~
 
 After a read's response the home node grants the line to the requesting
 core. Once the core has received the data, or the grant of a CleanUnique,
-the home node acknowledges the read on ``hn_ack`` with its line address and
-core (CHI CompAck). Every ReadShared, ReadUnique and CleanUnique is
-acknowledged exactly once, whether it hit or missed, parked or raised
-probes. Evict, WriteBack and reserved opcodes are not acknowledged.
+and for a read with ``hn_rsp_probe`` set once its ``hn_cmp`` has also come,
+the home node acknowledges the read on ``hn_ack`` (CHI CompAck). Every
+ReadShared, ReadUnique and CleanUnique is acknowledged exactly once, whether
+it hit or missed, parked or raised probes. Evict, WriteBack and reserved
+opcodes are not acknowledged.
 
-From the update stage that applies a read until its acknowledgement, the
-line awaits acknowledgement. Such a line is never nominated, whether as a
-fill's victim, by the scanner, or as the way that swaps out when a cancelled
-pool entry returns. It is therefore never granted for recall and never
-back-invalidated.
+From the update that applies a read until its acknowledgement, the read
+holds a waiting grant that names the way of its line, and the line awaits
+acknowledgement. Such a line is never nominated, so it is never granted for
+recall and never back-invalidated. Each bank keeps ``ACK_ENTRIES`` = 16
+waiting grants in flip-flops:
 
-Each bank keeps ``ACK_ENTRIES`` = 8 waiting grants in flip-flops:
-
-=====  ====  ===================================
+=====  ====  ===========================
 field  bits  content
-=====  ====  ===================================
+=====  ====  ===========================
 valid  1     the entry is taken
 set    8     set of the line
 way    3     way that holds the line
-tag    24    tag of the line
 core   5     requesting core
-=====  ====  ===================================
+=====  ====  ===========================
 
-A read takes a free entry when it is applied in the update stage. The entry
-names the way that holds the line after the update: the way it hit, the way
-it filled, or the way a cancelled line returned to. The entry is written
-with the update. A read of the set read in the previous access waits a
-cycle (section Same-set stall and bypass), so a fill sees the entry of every
-earlier read of its set when it chooses a victim.
+A read takes the lowest-numbered free entry when it is applied in the update
+stage, on a hit, on a fill and when a cancelled pool entry's line returns to
+the tags. The entry names the way that holds the line after the update and
+is written with it. Its index goes back with the bank response on
+``rsp_ack_entry``, the top carries it through the order window, and
+``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 5:4. The home node
+returns this grant tag on ``hn_ack_tag``, with the read's core on
+``hn_ack_core``. ``hn_rsp_tag`` is zero for other opcodes.
 
-The arbiter issues a read lookup only while the free entries outnumber the
-reads in flight (issued but not yet applied or parked) and the parked reads.
-A replay keeps the reservation that its lookup was issued with and needs no
-further entry. A read therefore always finds an entry when it is applied,
-and no new reason to park is needed. A read that cannot be issued waits at
-the head of the ingress queue with the lookups behind it, so the bank's
-credits stop and ``hn_req_ready`` falls.
+The entry count follows from the read rate and the time that a read holds
+its entry. Reads are about two thirds of the lookups, so at one lookup a
+cycle over four banks each bank applies about 0.17 reads a cycle. A read
+holds its entry, or its share of the top's grant count, from its acceptance
+until its acknowledgement frees the entry. That is about seven cycles to the
+response, any wait in the order window, and the home node's delay of up to
+30 cycles after the later of the response and ``hn_cmp`` (integration
+notes), about 30 to 35 cycles for a read without probes. A bank therefore
+has about 5 to 6 entries in use on average. A probing read cannot be
+acknowledged before its ``hn_cmp``, which comes at least two epochs and a
+mesh round trip after its probes start, and a fill that waits on a recall
+holds later responses in the window. These make the tail, for which 16
+entries leave room. The figures are estimates, and the sustained workload
+measures the cost.
 
-Victim choice (a fill's victim, the swap of a cancelled entry, the scanner's
-nomination) takes the oldest valid way that no waiting grant names. A full
-set always has such a way when a fill or a cancelling read chooses.
-``ACK_ENTRIES`` equals the eight ways, and the choosing read holds a
-reservation that it has not used yet, so at most seven entries are taken
-and at most seven ways of the set are named. The scanner nominates nothing
-from a set whose every valid way is named.
+A read never waits in its bank for a waiting grant. The top accepts a read
+only while its bank can give it one (section Lookup ingress and order
+window), and the bank pulses ``ack_free`` for each entry that an
+acknowledgement frees. A read therefore always finds a free entry when it is
+applied, and an assertion in the bank checks it. A read held for an entry at
+the head of a bank's ingress queue could wait on acknowledgements that wait
+on ``hn_cmp``, which waits on an epoch that the held read keeps open.
 
-An acknowledgement is registered at the top, routed to its bank by the bank
-hash and registered again there. Sampled at edge ``m``, it frees by edge
-``m + 4`` the entry whose set, tag and core match it, the lowest index where
-more than one match. An acknowledgement that matches no entry is dropped
-with no effect and is not counted. The latency only keeps a line protected a
-little longer.
+Victim choice takes the oldest valid way that no valid entry names, for a
+fill's victim, for the scanner's nomination and for the swap of a cancelled
+pool entry. The entries' sets are compared with the set being read in the
+cycle before its compare, which gives a mask of the named ways. The mask also
+takes the way that a read in the update stage names with its new entry, so a
+fill sees the entry of every earlier read of its set. Sixteen entries can
+name every way of one set. A fill into a full set whose every valid way is
+named, or a read that cancels a nominated entry of such a set, therefore
+parks, and every parked lookup of the bank replays when an acknowledgement
+frees an entry (section Parked lookups and replay). The scanner skips such a
+set.
+
+An acknowledgement is registered at the top, sent to the bank in bits 5:4 of
+its tag and registered again there. Sampled at edge ``m``, it frees by edge
+``m + 4`` the entry that bits 3:0 of its tag name, if that entry is valid
+and its core equals ``hn_ack_core``. Otherwise it is dropped, and it sets the
+sticky ``STATUS.ack_error`` bit. The top's grant count has the entry back by
+edge ``m + 6``.
 
 A later lookup of a line that awaits acknowledgement is applied at once, as
-the outcome table says, and does not end the wait. An Evict or WriteBack
-that empties the line frees its way as usual. The entry stays until the
-acknowledgement and meanwhile also protects any line that fills that way. A
-later read of the line takes its own entry and needs its own
-acknowledgement, although the home node must not issue it before the first
-read is acknowledged (integration notes).
+the outcome table says, and does not end the wait. A later read of the line
+takes its own entry and tag, although the home node must not issue it before
+the first read is acknowledged (integration notes). An Evict or WriteBack
+that empties a named way frees the way as usual. The entry stays until its
+acknowledgement and meanwhile protects whatever line fills that way, which
+does no harm.
 
-A core reset (``rst_n``) clears every waiting grant, and ``hn_ack`` is
-ignored while the core domain is in reset.
+A core reset (``rst_n``) clears every waiting grant and the top's grant
+counts, and ``hn_ack`` is ignored while the core domain is in reset.
 
 Victim scanner
 ~~~~~~~~~~~~~~
@@ -397,15 +422,15 @@ Victim scanner
 The scanner holds a queue of sets that a fill has just made full and, while
 ``CTRL.sweep_enable`` is set, a background sweep over every set. In an idle
 access slot it reads a full set and moves the oldest way that no waiting grant
-names into the pool as nominated. It moves a way only while pool occupancy
-(nominated and issued) is below the high-water mark, which the hardware clamps
-to at most ``POOL_ENTRIES - 4``. Scanner reads take the same bypass as lookups
-and wait behind a lookup or replay of their set, but never hold back a read
-(section Same-set stall and bypass). The scanner keeps at most one access in
-the pipeline, and its nomination gives its slot to a lookup (section Arbiter).
-The queue holds four sets, and a set pushed while it is full is dropped,
-because a fill into a full set takes its own victim. Queued sets go ahead of
-the sweep.
+names into the pool as nominated. It skips a set whose every valid way is
+named. It moves a way only while pool occupancy (nominated and issued) is
+below the high-water mark, which the hardware clamps to at most ``POOL_ENTRIES
+- 4``. Scanner reads take the same bypass as lookups and wait behind a lookup
+or replay of their set, but never hold back a read (section Same-set stall and
+bypass). The scanner keeps at most one access in the pipeline, and its
+nomination gives its slot to a lookup (section Arbiter). The queue holds four
+sets, and a set pushed while it is full is dropped, because a fill into a full
+set takes its own victim. Queued sets go ahead of the sweep.
 
 Age rule
 ~~~~~~~~
@@ -437,16 +462,22 @@ a way depends on the field and on the line that the way holds:
        longer tracked.
      - The way counts as free. The line it held is no longer tracked.
    * - meta
-     - The presence is taken as every core and the state as unique, and the
-       lookup is applied to that. A read probes every core but the requester
-       with SnpUnique, probe dirty, and a ReadShared leaves the line shared
-       with the requester alone. The response shows that presence.
-     - The way keeps its tag. Wherever the way is used, as a fill's victim or
-       a scanner nomination, its presence is taken as every core and its
-       state as unique, so the recall goes to every core.
+     - The presence is taken as every core but the requester and the state
+       as unique, and the lookup is applied to that. A read probes every
+       other core with SnpUnique, probe dirty, and leaves the line with the
+       requester alone (shared after a ReadShared). An Evict, WriteBack or
+       reserved opcode changes nothing. The response shows ``hit`` and that
+       presence, so a CleanUnique whose core has lost its copy sees its own
+       bit clear.
+     - The way keeps its tag and counts as valid, whatever its state field
+       reads. Wherever the way is used, as a fill's victim, a scanner
+       nomination or the way that swaps out for a cancelled pool entry, its
+       presence is taken as every core and its state as unique, so the
+       recall goes to every core.
 
 With a tag error the bank cannot tell which line the way held, and both
-columns act alike. In every case the lookup's response has ``rsp_error``
+columns act alike. A way whose tag fails parity counts as free whatever its
+meta field holds. In every case the lookup's response has ``rsp_error``
 set, and ``hn_rsp_error`` goes with it through the order window. A lookup
 that parks and replays reports the errors of the read that it is applied
 from. A response with ``hn_rsp_error`` set after a meta error is still
@@ -458,7 +489,9 @@ Every read that finds an error in one or more ways pulses
 ``evt_parity_error``, which adds one to the PARITY counter and sets the
 sticky ``STATUS.parity_error`` bit. Scanner reads do so too, with no
 response. An error is not corrected by a read, so each later read of the set
-counts it again until the way is written.
+counts it again until the way is written. After a tag error the filter is
+recovered by the system flush followed by ``rst_n``, whose array clear
+rewrites every word (integration notes, section Home node).
 
 Array clear
 ~~~~~~~~~~~
@@ -475,24 +508,38 @@ Lookup ingress and order window
 
 The ingress decodes the bank from ``hn_req_valid`` and the address ahead of
 its request register, tags the lookup with a 6-bit order number (the bank
-and a slot of its window) and spends one of the bank's credits.
-``hn_req_ready`` is registered, and is high in the next cycle only while all
-of the following hold:
+and a slot of its window) and spends one of the bank's credits. It also
+keeps a grant count for each bank. The count starts at ``ACK_ENTRIES`` = 16
+after reset, loses one for each read (ReadShared, ReadUnique or CleanUnique)
+accepted for the bank and gains one for each ``ack_free`` pulse of the bank.
+It is the bank's free waiting grants less the reads accepted for it and not
+yet applied.
 
-* every bank is ready and keeps a credit after this cycle's accept,
+``hn_req_ready`` is registered and does not depend on the offered request.
+It is high in a cycle when all of the following held in the cycle before,
+and low otherwise:
+
+* every bank's ``bank_ready`` is high,
+* ``mesh_link_active`` is high. The block raises it after the array clear
+  once it has seen ``mesh_link_ack`` low, and lowers it only in reset
+  (section Mesh link). ``mesh_link_ack`` need not be high, so lookups are
+  taken before the mesh has raised it.
+* every bank keeps a lookup credit and a grant count of at least one after
+  this cycle's accept,
 * every bank keeps a free window slot and the whole window holds fewer than
   64 responses after this cycle's accept,
-* the mesh link is active, so after a reset no lookup is taken before the
-  mesh has dropped the old link (section Mesh link),
 * the demand queue has room for a probe of every probing lookup still at the
   banks, plus one. With ``q`` probes queued and ``p`` lookups (ReadShared,
   ReadUnique or CleanUnique) accepted whose bank response has not yet come
   back, this cycle's included, ``12 - q >= p + 1`` must hold.
 
 The order window has 16 slots a bank, 64 in all, and releases responses in
-request order. It also counts epochs: an epoch ends once every lookup
-accepted before it began has left the window, so a lookup accepted in
-epoch ``e`` has had its response sent by epoch ``e + 2``.
+request order. A response takes 40 bits in its slot: ``hit``, the 32-bit
+presence, ``probe``, ``error``, a flag that the lookup is a read and the 4-bit
+waiting-grant entry, from which the window forms ``hn_rsp_tag``. It also
+counts epochs: an epoch ends once every lookup accepted before it began has
+left the window, so a lookup accepted in epoch ``e`` has had its response sent
+by epoch ``e + 2``.
 
 A fill that waits on a recall holds the window while later lookups go on.
 The window covers a wait of about 57 cycles (64 entries less the seven-cycle
@@ -965,7 +1012,7 @@ The plan gave the top's own logic 14,000 cells. The flow's synthesis of the
 top gives 26,068 cells, 8,919 of them flip-flops, because of the storage that
 the design needs in flip-flops:
 
-* the order window, 64 responses of 34 bits,
+* the order window, 64 responses of 34 bits in that RTL,
 * the recall tracker's 128 records of 17 bits beside its macro,
 * the demand queue, 12 entries of 75 bits,
 * nine 32-bit event counters and their snapshots,
@@ -989,6 +1036,15 @@ others                 3,000    1,000
 
 The locked ceiling of 28,000 cells for the top's own logic stands, and the
 sign-off size check allows 1.5 times it.
+
+These figures are of the RTL at its freeze. The grant acknowledgement and
+the parity error output add, by estimate, about 290 flip-flops a bank (the
+16 waiting grants of 17 bits and their port registers) and about 420 at the
+top (six more bits in each of the 64 window slots, the four grant counts
+and the tag registers). The bank's chains then hold about 690 flip-flops
+each and the top's ``clk`` flip-flops stay below 10,000. The cell and
+flip-flop counts above are replaced by measured ones after synthesis and
+layout.
 
 Protocol models
 ---------------
@@ -1179,7 +1235,8 @@ run                covers
 ``dirty_stall``    ``cs_wb_ready`` held low while the line is requested
                    again, a long stall while demand probes go on
 ``link_reset``     link handshake, credits across a link reset, old
-                   responses after a reset
+                   responses after a reset, a lookup offered between
+                   ``mesh_link_active`` and ``mesh_link_ack`` rising
 ``core_reset``     ``rst_n`` alone mid-traffic at its minimum length, a
                    lookup in the first cycle after the array clear
 ``fabric_reset``   ``hresetn`` alone mid-traffic, in each cycle of a
@@ -1193,18 +1250,25 @@ run                covers
                    traffic
 ``ack_window``     lookups of a line that awaits acknowledgement,
                    acknowledgements out of order and late, a bank with every
-                   waiting grant taken, an acknowledgement that matches
-                   nothing
+                   waiting grant taken, fills and cancels into a full set
+                   whose every valid way is named, early, missing and
+                   duplicated acknowledgements, and the deadlock sequence of
+                   design review case A1 under a progress timeout
 ``parity``         single-bit errors in the tag, presence and state of
-                   matching and other ways, on lookups and scanner reads
+                   matching and other ways, on lookups and scanner reads,
+                   meta errors under CleanUnique, Evict and WriteBack, in the
+                   way that swaps out and in a free way, and a tag error
+                   followed by the flush and ``rst_n``
 =================  =========================================================
 
 The ``parity`` run flips one stored bit of one word through the bench's own
 SRAM models, which watch variables of a bench package, so the same run
 serves the RTL and the netlists, whose macro instances keep their names.
-The bench's home node acknowledges every read when it delivers the data to
-the core model, at a random delay of a few to about 24 cycles after the
-response.
+The bench's home node acknowledges each read with the tag of its response,
+a random 4 to 30 cycles after the later of the response and, for a probing
+read, its ``hn_cmp``. The bench asserts that every acknowledgement follows
+both. The core model holds any snoop of the line from the response until
+the data arrives, without limit, and before the response answers at once.
 
 The sustained workload models 32 cores, each with a private cache of 256
 lines of this home node's share, over a footprint eight times the filter's
@@ -1213,17 +1277,19 @@ four, half of the core evictions notified and half silent, and the mesh
 answering after 20 to 60 cycles with dirty data in one response in five. Over
 its measurement window after warm-up it prints ``FIGURE lookup_rate_pct``
 (at least 99.0), ``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE
-fills`` (at least 4,000).
+fills`` (at least 4,000). It also counts the cycles in which ``hn_req_ready``
+is low because a bank has no waiting grant to spare.
 
 The bench checks the tracking invariant (a core that holds a line has its
 presence bit set), the outcome table, response order, the seven-cycle bound on
 every uncontended lookup (section Bank pipeline) in every run, that no
 SnpInvalid of a line is sent between a read's response and its
-acknowledgement, ``hn_rsp_error``, the ``hn_cmp`` rule, writeback data, both
-credit flows, the link handshake, dropped-response counting and the AHB
-registers. Every run must also pass in the four-state simulator. Each
-counterexample of the protocol models is kept as a case file
-(``tests/cases/model_*.md``) that names the run whose directed test covers it.
+acknowledgement, ``hn_rsp_tag``, ``hn_rsp_error``, ``STATUS.ack_error``, the
+``hn_cmp`` rule, writeback data, both credit flows, the link handshake,
+dropped-response counting and the AHB registers. Every run must also pass in
+the four-state simulator. Each counterexample of the protocol models is kept
+as a case file (``tests/cases/model_*.md``) that names the run whose directed
+test covers it.
 
 The project's own scripts cover what the sign-off command does not: a scan
 shift simulation through every chain of both levels, a short four-state run
@@ -1235,6 +1301,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``eaf24cd``, whose layouts of both levels were
-taken through the sign-off runs recorded in the run records. Any later
-change to ``rtl/`` needs a reason from a sign-off or flow report, a review
-finding or a failing test, named in its commit message.
+taken through the sign-off runs recorded in the run records. Any later change
+to ``rtl/`` needs a reason from a sign-off or flow report, a review finding or
+a failing test, named in its commit message. The grant acknowledgement and the
+parity error output are such a change, made for second review cases 2 and 6
+and revised after the acknowledgement review (the design review, section
+Acknowledgement review).
