@@ -47,9 +47,11 @@ port                   dir  width  function
 ``hn_rsp_probe``       out  1      the lookup raised demand probes
 ``hn_rsp_error``       out  1      a parity error was found in a way of the set
                                    that the lookup read
+``hn_rsp_tag``         out  6      grant tag of a read (``{bank, entry}``),
+                                   zero for other opcodes
 ``hn_ack_valid``       in   1      a read's core has its data or grant (CHI
-                                   CompAck)
-``hn_ack_addr``        in   34     line address (``addr[39:6]``) of that read
+                                   CompAck), one-cycle pulse
+``hn_ack_tag``         in   6      ``hn_rsp_tag`` of that read's response
 ``hn_ack_core``        in   5      requesting core of that read
 ``hn_cmp_valid``       out  1      the demand probes of one lookup are done
 ``hn_cmp_addr``        out  34     line address (``addr[39:6]``) of that lookup
@@ -58,13 +60,15 @@ port                   dir  width  function
 
 A lookup transfers at a ``clk`` edge where ``hn_req_valid`` and
 ``hn_req_ready`` are both high. ``hn_req_ready`` comes from a register and
-does not depend on ``hn_req_valid``. The home node always accepts a response,
-so ``hn_rsp`` has no ready. ``hn_rsp_error`` is valid with ``hn_rsp_valid``
-and is set as the specification, section Parity, gives. An uncontended lookup
-(the specification, section Bank pipeline) accepted at edge ``n`` has
-``hn_rsp_valid`` sampled high at edge ``n + 7`` at the latest. After a reset
-``hn_req_ready`` stays low until the mesh has dropped the old link (section
-Credits across a link reset).
+does not depend on ``hn_req_valid`` or the offered request. It is low while
+any bank has no waiting grant to spare, as the specification, section Lookup
+ingress and order window, gives exactly. The home node always accepts a
+response, so ``hn_rsp`` has no ready. ``hn_rsp_error`` and ``hn_rsp_tag`` are
+valid with ``hn_rsp_valid``. ``hn_rsp_error`` is set as the specification,
+section Parity, gives. An uncontended lookup (the specification, section Bank
+pipeline) accepted at edge ``n`` has ``hn_rsp_valid`` sampled high at edge ``n
++ 7`` at the latest. After a reset ``hn_req_ready`` stays low until the mesh
+has dropped the old link (section Credits across a link reset).
 
 ``hn_cmp_valid`` is a one-cycle pulse. It follows the last snoop response of
 the lookup's demand probes and, where one of them returned dirty data, the
@@ -76,13 +80,14 @@ waiting for their lookup's ``hn_rsp``.
 
 Each cycle with ``hn_ack_valid`` high carries one acknowledgement, and there
 is no ready. Every response to a ReadShared, ReadUnique or CleanUnique must be
-acknowledged exactly once, after that lookup's ``hn_rsp_valid`` and, where it
-raised probes, after its ``hn_cmp``. Evict, WriteBack and reserved opcodes are
-never acknowledged. Acknowledgements may come in any order. The block matches
-an acknowledgement by line and core only. One that comes before its response
-finds no waiting grant and is dropped, and the read's waiting grant then stays
-taken until a core reset. ``hn_ack_valid`` is ignored while the core domain is
-in reset.
+acknowledged exactly once, with that response's ``hn_rsp_tag`` and the read's
+core, after its ``hn_rsp_valid`` and, where it raised probes, after its
+``hn_cmp``. Evict, WriteBack and reserved opcodes are never acknowledged.
+Acknowledgements may come in any order. An acknowledgement frees the waiting
+grant that its tag names if that grant is taken and its core matches.
+Otherwise it changes nothing and sets ``STATUS.ack_error``. A read that is
+never acknowledged keeps its waiting grant until a core reset.
+``hn_ack_valid`` is ignored while the core domain is in reset.
 
 Mesh
 ~~~~
@@ -189,7 +194,9 @@ offset  name           access   reset        content
                                              reserve
 0x010   STATUS         RO, W1C  0            [0] link active, [1] banks ready, [2]
                                              parity error (sticky, write 1 to clear),
-                                             [8:3] snoop credits at the last snapshot
+                                             [8:3] snoop credits at the last snapshot,
+                                             [9] acknowledgement error (sticky, write
+                                             1 to clear)
 0x014   SNAPSHOT       WO       none         a write of any value copies every
                                              counter and the snoop credit count
 0x020   LOOKUPS        RO       0            lookups accepted
@@ -205,9 +212,11 @@ offset  name           access   reset        content
 ======  =============  =======  ===========  ========================================
 
 The counters are 32 bits, wrap, count in ``clk`` and read as their value at
-the last snapshot. STATUS is held on the ``hclk`` side. Its bits 0 to 2
+the last snapshot. STATUS is held on the ``hclk`` side. Its bits 0 to 2 and 9
 follow the ``clk`` domain within four ``hclk`` cycles, and bits 8:3 hold the
-snoop credit count returned with the last snapshot.
+snoop credit count returned with the last snapshot. Bit 9 (``ack_error``)
+takes the first free bit above the credit count (section Acknowledgement with
+a wrong tag).
 
 While the ``hclk`` side sees the core domain in reset, an access to CTRL,
 HIGH_WATER, RESERVE, a write to STATUS or SNAPSHOT, or a read of a counter
@@ -248,9 +257,13 @@ port                   dir  width  function
 ``rsp_addr``           out  34     line address of the lookup
 ``rsp_core``           out  5      requesting core
 ``rsp_error``          out  1      a parity error in the set read
-``ack_valid``          in   1      one acknowledgement of a read
-``ack_addr``           in   34     its line address
-``ack_core``           in   5      its requesting core
+``rsp_ack_entry``      out  4      waiting grant taken by a read, zero for
+                                   other opcodes
+``ack_valid``          in   1      one acknowledgement for this bank
+``ack_entry``          in   4      the waiting grant that it names
+``ack_core``           in   5      the read's requesting core
+``ack_free``           out  1      pulse: an acknowledgement freed a waiting
+                                   grant
 ``nom_req``            in   1      ask for a nominated entry
 ``nom_txn``            in   8      transaction number for the grant
 ``nom_ack``            out  1      answer to ``nom_req``
@@ -272,13 +285,15 @@ port                   dir  width  function
 ``evt_nominate``       out  1      pulse: a way moved into the pool
 ``evt_cancel``         out  1      pulse: a nominated entry cancelled
 ``evt_parity_error``   out  1      pulse: a parity error
+``evt_ack_error``      out  1      pulse: an acknowledgement was dropped
 ``pool_count``         out  7      nominated and issued entries
 =====================  ===  =====  =============================================
 
 The top starts with ``LK_CREDITS`` = 8 credits a bank after reset and spends
-one per ``lk_valid``. The top registers each ``hn_ack`` and sends it to the
-bank that the line's address selects. The ``ack_*`` and ``rsp_error`` ports
-are specified ahead of their RTL, which may refine them. ``nom_req`` is
+one per ``lk_valid``. It also starts a grant count of ``ACK_ENTRIES`` = 16 a
+bank, takes one for each read on ``lk_valid`` and adds one for each
+``ack_free``. The top registers each ``hn_ack`` and sends it to the bank in
+``hn_ack_tag[5:4]``, with ``hn_ack_tag[3:0]`` on ``ack_entry``. ``nom_req`` is
 answered by one ``nom_ack`` before the next ``nom_req`` of that bank. A bank's
 responses leave in lookup order, except that a parked lookup answers after its
 replay.
@@ -340,9 +355,26 @@ From a read's application until its acknowledgement, no SnpInvalid of its
 line is sent, so none is sent between that read's ``hn_rsp_valid`` and its
 ``hn_ack_valid``. Lookups of the line in that time are applied in request
 order as the outcome table says, and answer as they would without the wait.
-A read that finds every waiting grant of its bank taken or reserved waits
-for an acknowledgement, which only adds latency. An acknowledgement that
-matches no waiting grant has no effect.
+A read is accepted only while its bank has a waiting grant to spare, so no
+read waits inside the block for an acknowledgement, and ``hn_req_ready``
+stays low instead.
+
+A fill into a full set whose every valid way awaits acknowledgement, or a
+read that cancels a nominated entry of such a set, parks until an
+acknowledgement frees a waiting grant of its bank and then replays. An
+acknowledgement sampled at edge ``m`` and a fill of its set whose victim is
+chosen before edge ``m + 4`` meet in either order, so the acknowledged way
+may or may not be among the fill's candidates. Both outcomes are allowed.
+
+Acknowledgement with a wrong tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An acknowledgement whose tag names a free waiting grant, or one of another
+core, changes nothing and sets ``STATUS.ack_error``. This covers an
+acknowledgement sent before its response and one sent twice. A second
+acknowledgement that comes after the entry was taken again by a read of the
+same core frees that read's entry instead, and the fault shows only when a
+later acknowledgement finds its entry free.
 
 Evict crossing a recall
 ~~~~~~~~~~~~~~~~~~~~~~~
