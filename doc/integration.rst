@@ -26,15 +26,31 @@ recall of the line has been written back, so that read is current. The home
 node writes the data of a core's WriteBack to the slice before it issues a
 later lookup of that line.
 
-The home node acknowledges every ReadShared, ReadUnique and CleanUnique on
-``hn_ack`` once the core has received the data, or the grant of a
-CleanUnique, whether the lookup hit or missed and whether it raised probes.
-It does not acknowledge Evict, WriteBack or reserved opcodes. Until the
-acknowledgement the block neither recalls nor back-invalidates the line. The
-lookup rate of the sustained workload assumes that acknowledgements come
-within about 30 cycles of their responses. A bank holds only a few
-unacknowledged reads (the specification, section Grant acknowledgement), so
-slower acknowledgements hold back its reads and then ``hn_req_ready``.
+The home node keeps the 6-bit ``hn_rsp_tag`` of every ReadShared, ReadUnique
+and CleanUnique response and returns it on ``hn_ack_tag``, with the read's
+core on ``hn_ack_core``, once the core has received the data, or the grant
+of a CleanUnique. For a read with ``hn_rsp_probe`` set the acknowledgement
+must also follow its ``hn_cmp``. Every read is acknowledged once, whether it
+hit or missed and whether it raised probes, and Evict, WriteBack and reserved
+opcodes are not acknowledged. Until the acknowledgement the block neither
+recalls nor back-invalidates the line.
+
+Each bank holds 16 unacknowledged reads (the specification, section Grant
+acknowledgement). With acknowledgements within about 30 cycles of the later
+of the response and ``hn_cmp``, the block keeps its rate of one lookup a
+cycle. Slower acknowledgements, or many probing reads, use up a bank's
+waiting grants, and ``hn_req_ready`` then falls for every bank until an
+acknowledgement comes.
+
+An acknowledgement whose tag names a free waiting grant, or one of another
+core, is dropped and sets ``STATUS.ack_error``. The bit shows a fault of the
+home node, such as an acknowledgement sent twice or with a stale tag. Such a
+fault may already have freed the waiting grant of another read of the same
+core, whose line could then be recalled before its grant arrives. A read that
+is never acknowledged keeps its waiting grant until ``rst_n``, and once a bank
+has lost all 16 in this way the block takes no lookup. After either fault the
+system recovers the filter by the flush and ``rst_n`` given below for a tag
+error.
 
 Two rules outside the block keep the filter exact:
 
@@ -60,13 +76,17 @@ supply the data, as for ReadUnique.
 A response with ``hn_rsp_error`` set reports a parity error in a way of the
 set that the lookup read (the specification, section Parity). After an error
 in the presence or state field the response itself is correct, because every
-core that may hold the line is probed. After a tag error a line of that set,
-this lookup's own included, may be cached without being tracked. One bit
-does not tell the two apart, so the home node completes the lookup as usual
-and reports an uncorrectable error to the system for every response with
-``hn_rsp_error`` set. The system must then flush this home node's lines from
-the private caches before it relies on the filter again. Errors that the
-scanner finds give no response and are seen only in
+core that may hold the line is probed, and the requester's own bit is clear,
+so a CleanUnique is given its data. After a tag error a line of that set, this
+lookup's own included, may be cached without being tracked. One bit does not
+tell the two apart, so the home node completes the lookup as usual and reports
+an uncorrectable error to the system for every response with ``hn_rsp_error``
+set. The system must then flush (write back and invalidate) this home node's
+lines from the private caches and assert ``rst_n``. The array clear that
+follows rewrites every tag word, which removes the error, and the filter
+restarts empty (section Resets). A flush alone does not recover the filter,
+because the error stays in the array and every later read of the set reports
+it again. Errors that the scanner finds give no response and are seen only in
 ``STATUS.parity_error`` and the PARITY counter.
 
 A core that has sent a WriteBack which the home node has not yet taken
