@@ -4,7 +4,9 @@ Torrent-SF design review
 The architecture was reviewed against the requirements before design work, by
 working concrete cases through it. Every finding of the first review changed
 the design. A second review of the changed architecture found six more cases,
-the protocol models five more, and the RTL and its testbench three more. The
+the protocol models five more, the RTL and its testbench three more, and
+the review of the grant acknowledgement and parity error output eleven more.
+The
 last column names the testbench run (``+test=<name>``), the protocol model
 and configuration, or the flow check that covers each case.
 
@@ -168,15 +170,18 @@ Second review
        the line. The core answers that it holds nothing, then receives the
        data and holds the line untracked, or as unique beside a sharer.
      - high
-     - Fixed: the home node acknowledges every read on ``hn_ack`` once the
-       core has its data or grant. From the read's update until then the
-       line is a waiting grant of its bank and is never nominated, so no
-       recall or back-invalidation of it is sent, also while the read's
-       answer waits in the order window. The core's hold from the home
-       node's answer until its data arrives has no time limit.
+     - Fixed: every read's response carries a grant tag, which the home
+       node returns on ``hn_ack`` once the core has its data or grant, and
+       for a probing read after ``hn_cmp``. From the read's update until
+       then the line is named by one of its bank's 16 waiting grants and is
+       never nominated, so no recall or back-invalidation of it is sent,
+       also while the read's answer waits in the order window. A read is
+       accepted only while its bank has a waiting grant to spare. The core's
+       hold from the home node's answer until its data arrives has no time
+       limit. Revised after cases A1 and A2.
      - ``ack_window``, every bench run (no SnpInvalid of a line between a
-       read's response and its acknowledgement), message model with the
-       acknowledgement
+       read's response and its acknowledgement), message model with tags
+       and acknowledgements
    * - 3
      - With home nodes interleaved on ``addr[10:6]``, the bank hash of R13
        on ``addr[17:16]`` still makes the set's two low bits equal in every
@@ -324,8 +329,8 @@ RTL and testbench findings
      - Fixed with second review case 2: a line that awaits its
        acknowledgement is never back-invalidated, so the core holds a snoop
        until its data arrives, without limit, and the bench's 200-cycle
-       limit goes. The bench's home node acknowledges each read a few to
-       about 24 cycles after its response.
+       limit goes. The bench's home node returns each read's grant tag 4 to
+       30 cycles after the later of its response and its ``hn_cmp``.
      - ``ack_window``, ``workload``, ``interleave``, ``pool_races`` and
        ``hot_sets`` with the unlimited hold, message model with the
        acknowledgement
@@ -334,4 +339,127 @@ Acknowledgement review
 ----------------------
 
 The grant acknowledgement and the parity error output change the
-architecture, so they get the same review as the plan.
+architecture, so they were reviewed as the plan was, from the specification
+and the change alone, by working concrete cases through them. The review
+found eleven cases, and each changed the design, its documents or its
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - A1
+     - A fill in bank 0 is parked on a recall. Eight probing ReadUniques
+       take every waiting grant of bank 1, and a later read of bank 1 waits
+       at the head of its ingress queue. The eight acknowledgements wait for
+       their ``hn_cmp``, which waits for the end of an epoch that the
+       waiting read keeps open, so ``hn_req_ready`` stays low for good.
+     - high
+     - The top's ingress counts the free waiting grants of each bank less
+       the reads accepted for it and not yet applied, and ``hn_req_ready``
+       needs one left in every bank. No read is accepted that its bank
+       cannot give an entry, so no read waits in a bank for one.
+     - message model (window) with acknowledgements after ``hn_cmp``,
+       progress property; ``ack_window`` with this sequence and a progress
+       timeout
+   * - A2
+     - At about 0.17 reads a bank a cycle and about 35 cycles from
+       acceptance to acknowledgement, a bank has about 6 of its 8 entries in
+       use before probing reads, which wait for ``hn_cmp``, are counted.
+       A bank then stops after about eight reads.
+     - high
+     - 16 waiting grants a bank, derived from the read rate and the hold
+       time. An entry holds valid, set, way and core (17 bits) and is named
+       by the grant tag instead of being matched by line. A fill or cancel
+       into a set whose every valid way is named parks and replays on an
+       acknowledgement, and the scanner skips such a set.
+     - ``workload`` with acknowledgements 30 cycles after the data and
+       ``hn_cmp`` (``lookup_rate_pct``, cycles with no waiting grant to
+       spare); ``ack_window``; bank synthesis and layout
+   * - A3
+     - The bench's home node acknowledges a few to about 24 cycles after the
+       response, so a probing read can be acknowledged before its
+       ``hn_cmp``, and the delay stays below the integration notes' 30.
+     - medium
+     - The bench's home node acknowledges 4 to 30 cycles after the later of
+       the response and ``hn_cmp``, and an assertion checks that every
+       acknowledgement follows both.
+     - the assertion in every bench run; ``workload``
+   * - A4
+     - An early or missing acknowledgement is dropped uncounted and holds
+       its entry until ``rst_n``. After eight such faults ``hn_req_ready``
+       stays low with nothing in STATUS. A duplicate can free the entry of a
+       later read of the same line and core.
+     - medium
+     - An acknowledgement that names a free waiting grant, or one of another
+       core, sets the sticky ``STATUS.ack_error``. A duplicate that comes
+       after its entry was taken again by the same core is seen only when a
+       later acknowledgement finds its entry free. Recovery is the flush and
+       ``rst_n``.
+     - ``ack_window`` with an early, a missing and a duplicated
+       acknowledgement
+   * - A5
+     - A CleanUnique meets a meta error after its core lost its copy. The
+       presence taken as every core shows the core's own bit, so the home
+       node supplies no data and the core is unique without data.
+     - medium
+     - On a meta error the presence is every core but the requester.
+     - ``parity``, meta error in the matching way under such a CleanUnique
+   * - A6
+     - Errors are never cleared, so a flush does not converge. A tag-error
+       way counts as free, a WriteBack misses, and every later read of the
+       set reports the error again.
+     - medium
+     - Recovery is the system flush followed by ``rst_n``, whose array
+       clear rewrites every word.
+     - ``parity``, continued past the flush and ``rst_n``
+   * - A7
+     - The sections Results, Decisions and Limits still say that the
+       pipeline model lacks the hand-over and the give-up and that case 2 is
+       open, and neither model has waiting grants or acknowledgements.
+     - medium
+     - Open until the models are rerun. The message model takes waiting
+       grants, tags and acknowledgements after ``hn_cmp``, the pipeline
+       model the new arbiter rules and the waiting-grant mask, and those
+       sections are then rewritten from the runs.
+     - ``make model`` with the new rules, and with each switched off
+   * - A8
+     - An Evict or WriteBack that hits a way with a meta error has no
+       stated outcome, because a presence of every core gives no owner.
+     - low
+     - It changes nothing and answers ``hit`` with the presence of every
+       core but the requester and ``hn_rsp_error``.
+     - ``parity``, meta error under Evict and WriteBack, checking the next
+       read's probes
+   * - A9
+     - The meta-error outcome omits the way that swaps out for a cancelled
+       pool entry, and does not say whether a free way whose state fails
+       parity is valid.
+     - low
+     - The swapped-out way takes its presence as every core, and a way whose
+       meta field fails parity counts as valid.
+     - ``parity``, meta error in the way that swaps out and in a free way
+       of an otherwise full set
+   * - A10
+     - The ingress ready rule asks for an active link (both handshake
+       signals high), but the scheduler takes lookups from the rise of
+       ``mesh_link_active``, before ``mesh_link_ack``.
+     - low
+     - The ready condition is written exactly. It needs
+       ``mesh_link_active`` high, as the ingress does, and not
+       ``mesh_link_ack``.
+     - ``link_reset``, a lookup offered between the two rising
+   * - A11
+     - Figures are stale (34-bit responses in the order window, flip-flop
+       and cell counts, pins), and the interface says that the bank's
+       acknowledgement ports may be refined.
+     - low
+     - The bank's ports are fixed, the window's 40-bit response is stated,
+       the added flip-flops are estimated until synthesis and layout
+       replace the counts, and the freeze reason names this review.
+     - synthesis and layout of both levels, scan check, bank timing
