@@ -1253,7 +1253,8 @@ run                covers
                    waiting grant taken, fills and cancels into a full set
                    whose every valid way is named, early, missing and
                    duplicated acknowledgements, and the deadlock sequence of
-                   design review case A1 under a progress timeout
+                   case A1 (the design review, section Acknowledgement
+                   review) under a progress timeout
 ``parity``         single-bit errors in the tag, presence and state of
                    matching and other ways, on lookups and scanner reads,
                    meta errors under CleanUnique, Evict and WriteBack, in the
