@@ -163,11 +163,7 @@ ports as all of the following:
   bank holds no other lookup, queued, in flight or parked, and no other
   lookup's update still waits for the SRAM port,
 * every earlier lookup of any bank was answered by edge ``n + 6``, so no
-  older response holds it in the order window,
-* for a read (ReadShared, ReadUnique or CleanUnique), fewer than eight
-  earlier reads of lines of its set lack an acknowledgement sampled at edge
-  ``n - 1`` or earlier, so its set has a way that no waiting grant names
-  (section Grant acknowledgement).
+  older response holds it in the order window.
 
 The bound then holds whatever the scanner, its sweep and the grants do.
 Background accesses never take the port that such a lookup needs (section
@@ -276,14 +272,10 @@ Entry rules:
 * A fill into a full set moves the oldest way of the set that no waiting grant
   names into a free entry as nominated and takes its way, in one update. With
   no free entry the fill parks and ``nom_urgent`` is raised while it waits.
-  Where every valid way of the set is named, the fill parks until an
-  acknowledgement frees a waiting grant.
 * A ReadShared, ReadUnique or CleanUnique that hits a nominated entry cancels
   it. The line returns to a free way of its set, or else swaps with the set's
   oldest way that no waiting grant names, which takes the freed entry as
   nominated. The lookup is then applied to the line as in the outcome table.
-  Where the set is full and every valid way is named, the read parks until
-  an acknowledgement frees a waiting grant, and the entry stays nominated.
 * An Evict or WriteBack that hits a nominated entry clears the core's
   presence bit. An empty presence frees the entry, else it stays nominated.
 * A ReadShared, ReadUnique or CleanUnique that hits an issued entry parks
@@ -319,14 +311,12 @@ Parked lookups and replay
 
 A bank parks at most ``PARK_DEPTH`` = 4 lookups. A parked lookup is replayed
 from the start (SRAM read and pool match again), ahead of new lookups, when
-any pool entry frees or when the recall it waits on completes. Every parked
-lookup of the bank also replays when an acknowledgement frees one of its
-waiting grants. A new lookup of a line that a parked lookup holds waits behind
-it, so that lookups of one line are applied in request order. The arbiter
-issues a new lookup only while the free park slots outnumber the lookups in
-flight, so a lookup that must park always finds a slot. Responses of one bank
-leave out of order only for parked lookups, and the top's order window
-restores request order.
+any pool entry frees or when the recall it waits on completes. A new lookup of
+a line that a parked lookup holds waits behind it, so that lookups of one line
+are applied in request order. The arbiter issues a new lookup only while the
+free park slots outnumber the lookups in flight, so a lookup that must park
+always finds a slot. Responses of one bank leave out of order only for parked
+lookups, and the top's order window restores request order.
 
 Grant acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +332,7 @@ opcodes are not acknowledged.
 From the update that applies a read until its acknowledgement, the read
 holds a waiting grant that names the way of its line, and the line awaits
 acknowledgement. Such a line is never nominated, so it is never granted for
-recall and never back-invalidated. Each bank keeps ``ACK_ENTRIES`` = 16
+recall and never back-invalidated. Each bank keeps ``ACK_ENTRIES`` = 8
 waiting grants in flip-flops:
 
 =====  ====  ===========================
@@ -359,24 +349,31 @@ stage, on a hit, on a fill and when a cancelled pool entry's line returns to
 the tags. The entry names the way that holds the line after the update and
 is written with it. Its index goes back with the bank response on
 ``rsp_ack_entry``, the top carries it through the order window, and
-``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 5:4. The home node
+``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 4:3. The home node
 returns this grant tag on ``hn_ack_tag``, with the read's core on
 ``hn_ack_core``. ``hn_rsp_tag`` is zero for other opcodes.
 
-The entry count follows from the read rate and the time that a read holds
-its entry. Reads are about two thirds of the lookups, so at one lookup a
-cycle over four banks each bank applies about 0.17 reads a cycle. A read
-holds its entry, or its share of the top's grant count, from its acceptance
-until its acknowledgement frees the entry. That is about seven cycles to the
-response, any wait in the order window, and the home node's delay of up to
-30 cycles after the later of the response and ``hn_cmp`` (integration
-notes), about 30 to 35 cycles for a read without probes. A bank therefore
-has about 5 to 6 entries in use on average. A probing read cannot be
-acknowledged before its ``hn_cmp``, which comes at least two epochs and a
-mesh round trip after its probes start, and a fill that waits on a recall
-holds later responses in the window. These make the tail, for which 16
-entries leave room. The figures are estimates, and the sustained workload
-measures the cost.
+A read holds its entry, or its share of the top's grant count, from its
+acceptance until its acknowledgement frees the entry. When a read is applied,
+at most seven other entries of its bank are therefore taken, and at most
+seven ways of its set are named. Eight is the largest count for which a fill
+into a full set, or the swap of a cancelled pool entry, always finds a way
+that no entry names. No lookup parks for a named way, and an acknowledgement
+replays nothing.
+
+The lookup rate that eight entries keep is an estimate, to be measured by the
+sustained workload. Reads are about two thirds of the lookups, so at one
+lookup a cycle over four banks each bank applies about 0.17 reads a cycle. A
+read without probes holds its entry for about seven cycles to the response,
+any wait in the order window and the home node's delay after the response.
+With acknowledgements within 30 cycles of the response this comes to about
+30 cycles, and a bank has about 5 of its 8 entries in use on average. A
+probing read cannot be acknowledged before its ``hn_cmp``, which comes at
+least two epochs and a mesh round trip after its probes start, and a fill
+that waits on a recall holds later responses in the window. Both lengthen
+the tail, which three spare entries may not cover. The lookup rate at
+acknowledgement delays near 30 cycles is therefore an open risk, and the
+workload measures it.
 
 A read never waits in its bank for a waiting grant. The top accepts a read
 only while its bank can give it one (section Lookup ingress and order
@@ -391,16 +388,13 @@ fill's victim, for the scanner's nomination and for the swap of a cancelled
 pool entry. The entries' sets are compared with the set being read in the
 cycle before its compare, which gives a mask of the named ways. The mask also
 takes the way that a read in the update stage names with its new entry, so a
-fill sees the entry of every earlier read of its set. Sixteen entries can
-name every way of one set. A fill into a full set whose every valid way is
-named, or a read that cancels a nominated entry of such a set, therefore
-parks, and every parked lookup of the bank replays when an acknowledgement
-frees an entry (section Parked lookups and replay). The scanner skips such a
-set.
+fill sees the entry of every earlier read of its set. Eight entries name
+every way of a set only while the bank has no read waiting to be applied, so
+only the scanner meets such a set, and it skips it.
 
-An acknowledgement is registered at the top, sent to the bank in bits 5:4 of
+An acknowledgement is registered at the top, sent to the bank in bits 4:3 of
 its tag and registered again there. Sampled at edge ``m``, it frees by edge
-``m + 4`` the entry that bits 3:0 of its tag name, if that entry is valid
+``m + 4`` the entry that bits 2:0 of its tag name, if that entry is valid
 and its core equals ``hn_ack_core``. Otherwise it is dropped, and it sets the
 sticky ``STATUS.ack_error`` bit. The top's grant count has the entry back by
 edge ``m + 6``.
@@ -509,7 +503,7 @@ Lookup ingress and order window
 The ingress decodes the bank from ``hn_req_valid`` and the address ahead of
 its request register, tags the lookup with a 6-bit order number (the bank
 and a slot of its window) and spends one of the bank's credits. It also
-keeps a grant count for each bank. The count starts at ``ACK_ENTRIES`` = 16
+keeps a grant count for each bank. The count starts at ``ACK_ENTRIES`` = 8
 after reset, loses one for each read (ReadShared, ReadUnique or CleanUnique)
 accepted for the bank and gains one for each ``ack_free`` pulse of the bank.
 It is the bank's free waiting grants less the reads accepted for it and not
@@ -534,8 +528,8 @@ and low otherwise:
   back, this cycle's included, ``12 - q >= p + 1`` must hold.
 
 The order window has 16 slots a bank, 64 in all, and releases responses in
-request order. A response takes 40 bits in its slot: ``hit``, the 32-bit
-presence, ``probe``, ``error``, a flag that the lookup is a read and the 4-bit
+request order. A response takes 39 bits in its slot: ``hit``, the 32-bit
+presence, ``probe``, ``error``, a flag that the lookup is a read and the 3-bit
 waiting-grant entry, from which the window forms ``hn_rsp_tag``. It also
 counts epochs: an epoch ends once every lookup accepted before it began has
 left the window, so a lookup accepted in epoch ``e`` has had its response sent
@@ -1038,10 +1032,10 @@ The locked ceiling of 28,000 cells for the top's own logic stands, and the
 sign-off size check allows 1.5 times it.
 
 These figures are of the RTL at its freeze. The grant acknowledgement and
-the parity error output add, by estimate, about 290 flip-flops a bank (the
-16 waiting grants of 17 bits and their port registers) and about 420 at the
-top (six more bits in each of the 64 window slots, the four grant counts
-and the tag registers). The bank's chains then hold about 690 flip-flops
+the parity error output add, by estimate, about 150 flip-flops a bank (the
+eight waiting grants of 17 bits and their port registers) and about 350 at
+the top (five more bits in each of the 64 window slots, the four grant counts
+and the tag registers). The bank's chains then hold about 670 flip-flops
 each and the top's ``clk`` flip-flops stay below 10,000. The cell and
 flip-flop counts above are replaced by measured ones after synthesis and
 layout.
@@ -1251,9 +1245,10 @@ run                covers
 ``ack_window``     lookups of a line that awaits acknowledgement,
                    acknowledgements out of order and late, a bank with every
                    waiting grant taken, fills and cancels into a full set
-                   whose every valid way is named, early, missing and
-                   duplicated acknowledgements, and the deadlock sequence of
-                   case A1 (the design review, section Acknowledgement
+                   with seven ways named, a parked fill with eight later
+                   reads of its set offered, early, missing and duplicated
+                   acknowledgements, and the deadlock sequences of cases A1
+                   and A12 (the design review, section Acknowledgement
                    review) under a progress timeout
 ``parity``         single-bit errors in the tag, presence and state of
                    matching and other ways, on lookups and scanner reads,
@@ -1306,5 +1301,5 @@ taken through the sign-off runs recorded in the run records. Any later change
 to ``rtl/`` needs a reason from a sign-off or flow report, a review finding or
 a failing test, named in its commit message. The grant acknowledgement and the
 parity error output are such a change, made for second review cases 2 and 6
-and revised after the acknowledgement review (the design review, section
-Acknowledgement review).
+and revised after the acknowledgement review and its case A12 (the design
+review, section Acknowledgement review).
