@@ -47,11 +47,11 @@ port                   dir  width  function
 ``hn_rsp_probe``       out  1      the lookup raised demand probes
 ``hn_rsp_error``       out  1      a parity error was found in a way of the set
                                    that the lookup read
-``hn_rsp_tag``         out  6      grant tag of a read (``{bank, entry}``),
+``hn_rsp_tag``         out  5      grant tag of a read (``{bank, entry}``),
                                    zero for other opcodes
 ``hn_ack_valid``       in   1      a read's core has its data or grant (CHI
                                    CompAck), one-cycle pulse
-``hn_ack_tag``         in   6      ``hn_rsp_tag`` of that read's response
+``hn_ack_tag``         in   5      ``hn_rsp_tag`` of that read's response
 ``hn_ack_core``        in   5      requesting core of that read
 ``hn_cmp_valid``       out  1      the demand probes of one lookup are done
 ``hn_cmp_addr``        out  34     line address (``addr[39:6]``) of that lookup
@@ -257,10 +257,10 @@ port                   dir  width  function
 ``rsp_addr``           out  34     line address of the lookup
 ``rsp_core``           out  5      requesting core
 ``rsp_error``          out  1      a parity error in the set read
-``rsp_ack_entry``      out  4      waiting grant taken by a read, zero for
+``rsp_ack_entry``      out  3      waiting grant taken by a read, zero for
                                    other opcodes
 ``ack_valid``          in   1      one acknowledgement for this bank
-``ack_entry``          in   4      the waiting grant that it names
+``ack_entry``          in   3      the waiting grant that it names
 ``ack_core``           in   5      the read's requesting core
 ``ack_free``           out  1      pulse: an acknowledgement freed a waiting
                                    grant
@@ -290,10 +290,10 @@ port                   dir  width  function
 =====================  ===  =====  =============================================
 
 The top starts with ``LK_CREDITS`` = 8 credits a bank after reset and spends
-one per ``lk_valid``. It also starts a grant count of ``ACK_ENTRIES`` = 16 a
+one per ``lk_valid``. It also starts a grant count of ``ACK_ENTRIES`` = 8 a
 bank, takes one for each read on ``lk_valid`` and adds one for each
 ``ack_free``. The top registers each ``hn_ack`` and sends it to the bank in
-``hn_ack_tag[5:4]``, with ``hn_ack_tag[3:0]`` on ``ack_entry``. ``nom_req`` is
+``hn_ack_tag[4:3]``, with ``hn_ack_tag[2:0]`` on ``ack_entry``. ``nom_req`` is
 answered by one ``nom_ack`` before the next ``nom_req`` of that bank. A bank's
 responses leave in lookup order, except that a parked lookup answers after its
 replay.
@@ -359,12 +359,12 @@ A read is accepted only while its bank has a waiting grant to spare, so no
 read waits inside the block for an acknowledgement, and ``hn_req_ready``
 stays low instead.
 
-A fill into a full set whose every valid way awaits acknowledgement, or a
-read that cancels a nominated entry of such a set, parks until an
-acknowledgement frees a waiting grant of its bank and then replays. An
-acknowledgement sampled at edge ``m`` and a fill of its set whose victim is
-chosen before edge ``m + 4`` meet in either order, so the acknowledged way
-may or may not be among the fill's candidates. Both outcomes are allowed.
+A fill into a full set, and a read that cancels a nominated entry of a full
+set, take the oldest way that no waiting grant names, which always exists
+(the specification, section Grant acknowledgement). An acknowledgement
+sampled at edge ``m`` and a fill of its set whose victim is chosen before
+edge ``m + 4`` meet in either order, so the acknowledged way may or may not
+be among the fill's candidates. Both outcomes are allowed.
 
 Acknowledgement with a wrong tag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
