@@ -5,9 +5,9 @@ The architecture was reviewed against the requirements before design work, by
 working concrete cases through it. Every finding of the first review changed
 the design. A second review of the changed architecture found six more cases,
 the protocol models five more, the RTL and its testbench three more, and
-the review of the grant acknowledgement and parity error output eleven more.
-The
-last column names the testbench run (``+test=<name>``), the protocol model
+the review of the grant acknowledgement and parity error output eleven more,
+and one more was found while the fix of that review was specified. The last
+column names the testbench run (``+test=<name>``), the protocol model
 and configuration, or the flow check that covers each case.
 
 First review
@@ -173,12 +173,12 @@ Second review
      - Fixed: every read's response carries a grant tag, which the home
        node returns on ``hn_ack`` once the core has its data or grant, and
        for a probing read after ``hn_cmp``. From the read's update until
-       then the line is named by one of its bank's 16 waiting grants and is
+       then the line is named by one of its bank's eight waiting grants and is
        never nominated, so no recall or back-invalidation of it is sent,
        also while the read's answer waits in the order window. A read is
        accepted only while its bank has a waiting grant to spare. The core's
        hold from the home node's answer until its data arrives has no time
-       limit. Revised after cases A1 and A2.
+       limit. Revised after cases A1, A2 and A12.
      - ``ack_window``, every bench run (no SnpInvalid of a line between a
        read's response and its acknowledgement), message model with tags
        and acknowledgements
@@ -342,7 +342,7 @@ The grant acknowledgement and the parity error output change the
 architecture, so they were reviewed as the plan was, from the specification
 and the change alone, by working concrete cases through them. The review
 found eleven cases, and each changed the design, its documents or its
-tests.
+tests. Case A12 was found while the fix of case A2 was specified.
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +373,12 @@ tests.
        use before probing reads, which wait for ``hn_cmp``, are counted.
        A bank then stops after about eight reads.
      - high
-     - 16 waiting grants a bank, derived from the read rate and the hold
-       time. An entry holds valid, set, way and core (17 bits) and is named
-       by the grant tag instead of being matched by line. A fill or cancel
-       into a set whose every valid way is named parks and replays on an
-       acknowledgement, and the scanner skips such a set.
+     - The table stays at eight waiting grants a bank, the largest size for
+       which no fill or cancel parks for a named way (case A12). An entry
+       holds valid, set, way and core (17 bits) and is named by the grant
+       tag instead of being matched by line. By estimate a bank has about 5
+       of its 8 entries in use at 30-cycle acknowledgements, so the rate at
+       such delays is an open risk, and the workload run measures it.
      - ``workload`` with acknowledgements 30 cycles after the data and
        ``hn_cmp`` (``lookup_rate_pct``, cycles with no waiting grant to
        spare); ``ack_window``; bank synthesis and layout
@@ -459,7 +460,24 @@ tests.
        and cell counts, pins), and the interface says that the bank's
        acknowledgement ports may be refined.
      - low
-     - The bank's ports are fixed, the window's 40-bit response is stated,
+     - The bank's ports are fixed, the window's 39-bit response is stated,
        the added flip-flops are estimated until synthesis and layout
        replace the counts, and the freeze reason names this review.
      - synthesis and layout of both levels, scan check, bank timing
+   * - A12
+     - With 16 waiting grants, a fill into a full set whose every valid way
+       is named parks until an acknowledgement. A fill parked on a recall
+       holds the order window while eight later reads of its set are applied
+       and name every way. When the recall completes the fill parks again,
+       and the eight reads are never acknowledged because their responses
+       wait behind it. In the epoch form of A1 the named reads probe, their
+       acknowledgements wait for ``hn_cmp``, and ``hn_cmp`` waits for an
+       epoch that the parked fill keeps open.
+     - high
+     - Eight waiting grants a bank and no parking for named ways. A read
+       holds its entry from its acceptance at the top, so at most seven
+       other ways of its set are named when it is applied, and a fill or
+       cancel into a full set always finds an unnamed way. The scanner
+       skips a set whose every valid way is named.
+     - ``hot_sets``; ``ack_window`` with a parked fill and eight reads of
+       its set under a progress timeout
