@@ -16,7 +16,7 @@ TOP_ENV = env TOP_KIT=$(KIT_DIR) TOP_LIB_DIR=$(TOP_LIB_DIR) TOP_FAST_LIB_DIR=$(K
   TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) TOP_FAST_BANK_LIB=$(TOP_FAST_BANK_LIB) \
   TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) TOP_OUT=$(TOP_PNR)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top check-routed-top check-floorplan-top early-top images-top ci-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top gds-top check-routed-top check-floorplan-top early-top images-top ci-top
 
 synth-top: grade
 	mkdir -p $(TOP_BUILD)/synth
@@ -50,17 +50,24 @@ route-top: cts-top
 	  --out $(TOP_PNR)/4_route.odb $(TOP_PNR)/4_route.def $(TOP_PNR)/4_route.v \
 	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/route.tcl
 
-# the routed top, with the bank's own layout and the kit's cells merged in
+# repair on the extracted wires of the routed top
+eco-top: route-top
+	$(TOP_STAGE) --name eco --dir $(TOP_PNR) \
+	  --in $(TOP_PNR)/4_route.odb $(TOP_SDC) flow/top/eco.tcl $(TOP_TCL) $(TOP_VIEWS) \
+	  --out $(TOP_PNR)/5_eco.odb $(TOP_PNR)/5_eco.def $(TOP_PNR)/5_eco.v \
+	  -- $(TOP_ENV) $(TOP_PNR_RUN) flow/top/eco.tcl
+
+# the top after its ECO, with the bank's own layout and the kit's cells merged in
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_KIT_GDS := $(addprefix $(KIT_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
 TOP_BANK_GDS ?= build/bank/final/tsf_bank.gds
 TOP_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix $(KIT_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
   $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(TOP_BANK_LEF)
 
-gds-top: route-top
+gds-top: eco-top
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_PNR)/4_route.def $(TOP_FINAL)/torrent_sf.def
-	cp $(TOP_PNR)/4_route.v $(TOP_FINAL)/torrent_sf.v
+	cp $(TOP_PNR)/5_eco.def $(TOP_FINAL)/torrent_sf.def
+	cp $(TOP_PNR)/5_eco.v $(TOP_FINAL)/torrent_sf.v
 	$(TOP_STAGE) --name gds --dir $(TOP_FINAL) \
 	  --in $(TOP_FINAL)/torrent_sf.def $(TOP_BANK_GDS) flow/common/gds.py \
 	  --out $(TOP_FINAL)/torrent_sf.gds \
