@@ -33,8 +33,18 @@ filler_placement {DECAPx10_ASAP7_75t_[RL] DECAPx6_ASAP7_75t_[RL] DECAPx4_ASAP7_7
 global_connect
 check_placement
 
+# the database and DEF go out before extraction, which drops the router's patches
+write_db $::env(TOP_OUT)/4_route.odb
+write_def $::env(TOP_OUT)/4_route.def
+write_verilog $::env(TOP_OUT)/4_route.v
+
+# The reports time the extracted wires. The timer takes an extraction only from a SPEF, and the kit's one
+# set of rules serves both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $reports/4_route.spef
+read_spef -corner slow $reports/4_route.spef
+read_spef -corner fast $reports/4_route.spef
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $reports/4_route_setup.txt
 report_checks -path_delay min -group_path_count 20 > $reports/4_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_route_electrical.txt
@@ -43,7 +53,3 @@ report_wns
 report_tns
 report_worst_slack -min
 report_design_area
-
-write_db $::env(TOP_OUT)/4_route.odb
-write_def $::env(TOP_OUT)/4_route.def
-write_verilog $::env(TOP_OUT)/4_route.v
