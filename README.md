@@ -23,15 +23,14 @@ on the RTL of commit eaf24cd passed 27 checks and failed two: `levels`,
 because the bank's PASS was given before eaf24cd changed a file of the
 bank's bench. The bank's whole run was repeated on that RTL (SIGNOFF PASS),
 and the top's `levels` check then passed alone (`runs/signoff_*.txt`),
-and `electrical`, which stays open in `tb/pending` with the flat timing:
-
-* two pins over the 110 ps data slew limit at the slow corners, after the
-  last grid change (no ECO round at the top yet), and
-* the project's flat timing across both levels, which misses setup by
-  83.9 ps at `SS_aged` on paths from the banks' response registers into the
-  top, because the top's clock tree is not balanced against the banks'
-  insertion delay. The top's own run, which times the banks by their
-  Liberty views, meets setup.
+and `electrical`, on two pins over the 110 ps data slew limit at the slow
+corners after the last grid change. The top's ECO stage has since cleared
+them in a partial run (`runs/top_eco.rst`), which a whole run has still to
+repeat. The project's flat timing across both levels stays open in
+`tb/pending`. It misses setup by 83.9 ps at `SS_aged` on paths from the
+banks' response registers into the top, because the top's clock tree is not
+balanced against the banks' insertion delay. The top's own run, which times
+the banks by their Liberty views, meets setup.
 
 Open design items are listed in the design review (`doc/design_review.rst`):
 the second review's case 2 (a recall can reach a core before its grant, and
@@ -53,7 +52,7 @@ estimates.
 | setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | 0 ps or more | +73.7 ps | +64.6 ps (banks by their views) | sign-off slack |
 | setup flat across both levels | 0 ps or more | | -83.9 ps at `SS_aged`, -20.3 ps at `SS` (miss) | own-flat |
 | hold at SS and FF, fresh and aged, 10 ps uncertainty | 0 ps or more | +9.9 ps | +7.3 ps; flat +7.3 ps | sign-off slack, own-flat |
-| max transition, data / clock | 110 / 60 ps | met | 2 pins at 119.5 and 120.5 ps (miss); clock met | sign-off electrical |
+| max transition, data / clock | 110 / 60 ps | met | 2 pins at 119.5 and 120.5 ps (miss); after the ECO 99.1 ps at `SS_aged` in a partial run; clock met | sign-off electrical, `runs/top_eco.rst` |
 | clock skew, flat | 100 ps | 32 ps in the bank | 96.4 ps over both levels at `SS_aged` | own-clock |
 | insertion delay, flat | 600 ps | 308 ps in the bank | 574.0 ps at `SS_aged` | own-clock |
 | non-leaf clock wire on the trunk layers | 90% | 96.9% on M5 and M6 | 94.8% on M6 and M7 | own-trunk |
@@ -85,7 +84,7 @@ protocol models need the Debian package `rumur`.
 | `make model` | the two protocol models (outside CI, about 10 minutes) |
 | `make sim`, `make xcheck` | every bench run in the simulator, and the short four-state check that no control output is unknown after reset (the four-state runs of every bench run are in `tools/sim.mk`) |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view for each corner |
-| `make gds-top` | the top from RTL to GDS, with the bank's views |
+| `make gds-top` | the top from RTL to GDS through its ECO stage, with the bank's views |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, then the project's own checks |
 | `make own-checks` | flat timing, flat clock skew and insertion, clock trunk share, SLVT share and the scan shift simulation |
 
