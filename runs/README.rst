@@ -29,6 +29,7 @@ record                         what it decided
 ``top_floorplan_check.rst``    the top's floorplan check on a bad input
 ``top_placement.rst``          closed channels and repeater spacing at the top
 ``top_route.rst``              pin layers, spine width and the pocket
+``top_eco.rst``                the top's ECO stage for the slew misses after routing
 ``top_signoff_checks.rst``     crossings, structure and V6 spacing at the top
 ``top_ir.rst``                 the top's grid and bump array for its IR share
 ``own_checks.rst``             flat timing, skew, insertion, trunk, SLVT and scan

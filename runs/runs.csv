@@ -33,3 +33,6 @@ top_ir_before,sign-off ir,,,,,,,,power 189.4 mW; drop 3.46% VDD and 3.85% VSS at
 top_ir_after,sign-off ir,,,,,,,,denser M7 to M9 and 30 um bumps; worst drop 1.26% (8.8 mV)
 top_route_margin25,route,,,,passed,71,,,slew margin 25% at global route; violations at the arm's mouth; not kept
 top_signoff_dense_grid,sign-off,0.065,0.000,0.007,,,97082,,denser upper grid; 2 pins over the slew limit at SS and SS_aged
+top_eco_one_round,eco,,,0.009,,0,97082,,one ECO round with a hold margin of 5 ps: 1242 hold buffers; 6 data pins over the slew limit in the flow's extraction (worst 125.0 ps); not kept
+top_eco_hold0,eco,0.000,0.000,0.007,,0,97082,,ECO rounds with a hold margin of 0: 79 hold buffers; not settled after three rounds; 2 data pins over in the flow's extraction; not kept
+top_eco,sign-off,0.062,0.000,0.007,,0,97082,44494,ECO in two rounds: 11 buffers and 7 cells resized; 0 pins over the slew limit (worst 99.1 ps at SS_aged); partial run
