@@ -45,8 +45,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair rounds on the extracted wires. A repaired net is placed by estimate, and in the spine the router can
-# take it twice as far, so each round is extracted again and repaired until a round changes nothing.
+# Repair rounds on the extracted wires. The repair sizes each new net by its estimate, and in the spine the
+# router can take it twice as far, so every round is extracted again, until a round changes nothing.
 remove_fillers
 set block [ord::get_db_block]
 for {set round 1} {$round <= 3} {incr round} {
