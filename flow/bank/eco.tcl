@@ -4,6 +4,15 @@ source $flow_dir/libraries.tcl
 source $flow_dir/../common/checks.tcl
 set out $::env(STAGE_OUT)
 
+# the timer sees an extraction only through a SPEF, read back at each corner
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+}
+
 read_bank_liberty
 read_db $::env(STAGE_IN)/route.odb
 set ::clock_tree_built 1
@@ -16,7 +25,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # timing on extracted wires, as sign-off reads it
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+read_extraction $out/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators > $out/eco_electrical_before.txt
@@ -41,7 +50,7 @@ write_db $out/tsf_bank.odb
 write_def $out/tsf_bank.def
 write_verilog $out/tsf_bank.v
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+read_extraction $out/eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
