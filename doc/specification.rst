@@ -21,12 +21,13 @@ A lookup enters on the home-node pipeline, is routed to one bank by its
 address, and is answered in request order with the line's presence before the
 update. A fill (a ReadShared, ReadUnique or CleanUnique that misses) takes a
 free way of its set. Where the set is full, the oldest way that no waiting
-grant names moves into the bank's victim pool as nominated, and the fill takes
-that way in the same update. The top's probe slot scheduler asks a bank for a
-nominated entry, the bank grants it in order with lookups, and the scheduler
-sends a back-invalidation snoop (SnpInvalid) to each holder. When every holder
-has answered, and any dirty data has been accepted by the cache slice, the
-completion frees the pool entry.
+grant names, or the oldest way if every way is named, moves into the bank's
+victim pool as nominated, and the fill takes that way in the same update.
+The top's probe slot scheduler asks a bank for a nominated entry, the bank
+grants it in order with lookups, and the scheduler sends a back-invalidation
+snoop (SnpInvalid) to each holder. When every holder has answered, and any
+dirty data has been accepted by the cache slice, the completion frees the pool
+entry.
 
 Demand probes (SnpUnique, SnpShared) are raised by lookups that must take a
 line from other cores. They have priority over back-invalidations in every
@@ -34,8 +35,8 @@ probe slot. The home node learns that they are done from ``hn_cmp``.
 
 Each read's response carries a grant tag, and the home node returns it on
 ``hn_ack`` once the read's core has the data. Until then the bank keeps the
-read as a waiting grant, and the line is neither recalled nor
-back-invalidated.
+read as a waiting grant, which follows the line into the victim pool and back,
+and the line is neither recalled nor back-invalidated.
 
 The design holds 39 SRAM macros: 32 tag macros and four age macros in the
 banks, one recall tracker macro and two dirty recall buffer macros at the
@@ -248,9 +249,10 @@ cycle, with the arbiter as built.
 Victim pool
 -----------
 
-The pool holds ``POOL_ENTRIES`` = 24 entries a bank (the parameter allows 16
-to 64). The plan took 32. The bank was built through the whole flow at
-three sizes, and 24 comes nearest the planned 20,000 placed cells:
+The pool holds ``POOL_ENTRIES`` = 20 entries a bank (the parameter allows 17
+to 64, above ``ACK_ENTRIES``). The plan took 32. Before the grant
+acknowledgement the bank was built through the whole flow at three sizes, and
+24 came nearest the planned 20,000 placed cells:
 
 =======  ==========================
 entries  placed cells after the ECO
@@ -260,22 +262,35 @@ entries  placed cells after the ECO
 32       25,866
 =======  ==========================
 
-At 24 entries the workload run still measures a fill wait of 0.000%. An entry
-holds the line address, presence, line state, the transaction number of its
-recall and a status: free, nominated or issued. Only the bank changes an
-entry's status. The pool is matched against every lookup in the compare stage,
-against registered copies of the lookup address, one copy for every eight
-entries, to keep the fan-out off the compare cycle.
+At 24 entries the workload run measured a fill wait of 0.000%. The pool was
+then cut to 20 entries to pay for the 16 waiting grants (section Grant
+acknowledgement) in the bank's area. The bank outline on which the top's
+floorplan is built leaves room for only about 55 um² of further cells, while
+on the first RTL of the acknowledgement eight line-matched entries of 41 bits
+grew the bank by about 213 um². Four pool entries of about 76 flip-flops each
+take away about as many as the waiting grants add. The workload run measures
+the fill wait at 20 entries again. The high-water mark's limit and reset
+value follow from the pool size, as ``POOL_ENTRIES - 4`` = 16 and
+``3 * POOL_ENTRIES / 4`` = 15.
+
+An entry holds the line address, presence, line state, the transaction number
+of its recall and a status: free, nominated or issued. A nominated entry that
+a waiting grant names is also held (section Grant acknowledgement). Only the
+bank changes an entry's status. The pool is matched against every lookup in
+the compare stage, against registered copies of the lookup address, one copy
+for each eight entries or part of eight (three at 20 entries), to keep the
+fan-out off the compare cycle.
 
 Entry rules:
 
-* A fill into a full set moves the oldest way of the set that no waiting grant
-  names into a free entry as nominated and takes its way, in one update. With
-  no free entry the fill parks and ``nom_urgent`` is raised while it waits.
+* A fill into a full set moves its victim into a free entry as nominated and
+  takes its way, in one update. The victim is the oldest way that no waiting
+  grant names, or the oldest way where every way is named. With no free entry
+  the fill parks and ``nom_urgent`` is raised while it waits.
 * A ReadShared, ReadUnique or CleanUnique that hits a nominated entry cancels
-  it. The line returns to a free way of its set, or else swaps with the set's
-  oldest way that no waiting grant names, which takes the freed entry as
-  nominated. The lookup is then applied to the line as in the outcome table.
+  it. The line returns to a free way of its set, or else swaps with a way
+  chosen as a fill's victim is, which takes the freed entry as nominated. The
+  lookup is then applied to the line as in the outcome table.
 * An Evict or WriteBack that hits a nominated entry clears the core's
   presence bit. An empty presence frees the entry, else it stays nominated.
 * A ReadShared, ReadUnique or CleanUnique that hits an issued entry parks
@@ -291,9 +306,10 @@ Grant
 The scheduler asks for a nominated entry with ``nom_req`` and a transaction
 number. The request passes through the update stage in order with lookups.
 The bank answers with ``nom_ack`` and either grants its oldest nominated
-entry, which becomes issued with that transaction number, or answers that it
-has none. At most one request is outstanding a bank. No snoop leaves before
-the grant, so a lookup never cancels a recall that has been sent.
+entry that is not held (section Grant acknowledgement), which becomes issued
+with that transaction number, or answers that it has none. At most one
+request is outstanding a bank. No snoop leaves before the grant, so a lookup
+never cancels a recall that has been sent.
 
 A request waits for a cycle in which the compare stage holds no read that
 may change the pool (a pool match, or a fill or scanner read of a full set).
@@ -330,50 +346,88 @@ it hit or missed, parked or raised probes. Evict, WriteBack and reserved
 opcodes are not acknowledged.
 
 From the update that applies a read until its acknowledgement, the read
-holds a waiting grant that names the way of its line, and the line awaits
-acknowledgement. Such a line is never nominated, so it is never granted for
-recall and never back-invalidated. Each bank keeps ``ACK_ENTRIES`` = 8
-waiting grants in flip-flops:
+holds a waiting grant that names the place of its line, in the tags or in the
+victim pool, and the line awaits acknowledgement. Such a line is never
+granted for recall, so it is never back-invalidated. Each bank keeps
+``ACK_ENTRIES`` = 16 waiting grants in flip-flops:
 
-=====  ====  ===========================
-field  bits  content
-=====  ====  ===========================
-valid  1     the entry is taken
-set    8     set of the line
-way    3     way that holds the line
-core   5     requesting core
-=====  ====  ===========================
+========  ====  ========================================================
+field     bits  content
+========  ====  ========================================================
+valid     1     the entry is taken
+pooled    1     the line is in the victim pool
+location  8     set of the line in the tags, or its pool entry in bits 4:0
+                when pooled
+way       3     way that holds the line in the tags
+core      5     requesting core
+========  ====  ========================================================
 
 A read takes the lowest-numbered free entry when it is applied in the update
 stage, on a hit, on a fill and when a cancelled pool entry's line returns to
-the tags. The entry names the way that holds the line after the update and
-is written with it. Its index goes back with the bank response on
+the tags. The entry names the set and way that hold the line after the update
+and is written with it. Its index goes back with the bank response on
 ``rsp_ack_entry``, the top carries it through the order window, and
-``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 4:3. The home node
+``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 5:4. The home node
 returns this grant tag on ``hn_ack_tag``, with the read's core on
 ``hn_ack_core``. ``hn_rsp_tag`` is zero for other opcodes.
 
-A read holds its entry, or its share of the top's grant count, from its
-acceptance until its acknowledgement frees the entry. When a read is applied,
-at most seven other entries of its bank are therefore taken, and at most
-seven ways of its set are named. Eight is the largest count for which a fill
-into a full set, or the swap of a cancelled pool entry, always finds a way
-that no entry names. No lookup parks for a named way, and an acknowledgement
-replays nothing.
+Entries follow their line. An update that moves a line also rewrites every
+valid entry that names the line's old place:
 
-The lookup rate that eight entries keep is an estimate, to be measured by the
-sustained workload. Reads are about two thirds of the lookups, so at one
-lookup a cycle over four banks each bank applies about 0.17 reads a cycle. A
-read without probes holds its entry for about seven cycles to the response,
-any wait in the order window and the home node's delay after the response.
-With acknowledgements within 30 cycles of the response this comes to about
-30 cycles, and a bank has about 5 of its 8 entries in use on average. A
+* A fill's victim or a scanner nomination that moves way ``w`` of set ``s``
+  into pool entry ``p`` makes the entries that name ``(s, w)`` pooled at
+  ``p``.
+* A cancelled entry ``p`` whose line returns to way ``w'`` of set ``s``
+  makes the entries pooled at ``p`` name ``(s, w')``.
+* The swap that moves way ``w''`` of set ``s`` into the freed entry ``p``
+  makes the entries that name ``(s, w'')`` pooled at ``p``.
+
+A cancel and its swap are one update, and both rewrites are made from the
+entries as they stood before it.
+
+A nominated pool entry that a valid pooled entry names is held. A held entry
+is never granted, by a normal or an urgent request, until the
+acknowledgements of the entries that name it have freed them. Grants take the
+oldest nominated entry that is not held, and ``nom_avail`` shows that such an
+entry exists. A read of the line still cancels a held entry, and an Evict or
+WriteBack applies to it as to any nominated entry.
+
+Victim choice for a fill into a full set, and for the swap of a cancelled pool
+entry, takes the oldest valid way that no valid entry names. Where every valid
+way of the set is named, it takes the oldest way, which moves into the pool
+as nominated and held, and its entries follow it. The scanner nominates only
+a way that no entry names, and skips a set whose every valid way is named. No
+lookup parks because a way is named, and an acknowledgement replays nothing.
+
+The entries' locations are compared with the set being read in the cycle
+before its compare, which gives a mask of the named ways. The mask also takes
+the update in the update stage, both the way that its read names with its new
+entry and the ways that its moves name, so a fill sees the entries of every
+earlier read of its set.
+
+A held pool entry needs a valid pooled waiting grant that names it, so at
+most 16 of the ``POOL_ENTRIES`` = 20 pool entries are held at any time. A
+full pool on which a fill waits therefore holds at least four entries that
+are either issued, and complete with their recalls, or nominated and not
+held, and the urgent grant takes one of these. ``ACK_ENTRIES`` must stay below
+``POOL_ENTRIES`` for this to hold.
+
+The count of 16 is set by the lookup rate. Reads are about two thirds of the
+lookups, so at one lookup a cycle over four banks each bank applies about 0.17
+reads a cycle. A read without probes holds its entry for about seven cycles to
+the response, any wait in the order window and the home node's delay after the
+response. With acknowledgements 30 cycles after the response this comes to
+about 30 to 40 cycles, and a bank has 5 to 7 entries in use on average. A
 probing read cannot be acknowledged before its ``hn_cmp``, which comes at
-least two epochs and a mesh round trip after its probes start, and a fill
-that waits on a recall holds later responses in the window. Both lengthen
-the tail, which three spare entries may not cover. The lookup rate at
-acknowledgement delays near 30 cycles is therefore an open risk, and the
-workload measures it.
+least two epochs and a mesh round trip after its probes start, and a fill that
+waits on a recall holds later responses in the window. Both lengthen the tail,
+for which 16 entries leave more than twice the mean. Eight entries are too
+few. Measured on the first RTL of the acknowledgement, with eight entries a
+bank and acknowledgements 3 to 24 cycles after each response, the lookup rate
+fell to 95.3% in the workload run and 95.1% in the interleave run, against the
+required 99%, because reads waited for entries. With entries that follow their
+line, the count is no longer bounded by the eight ways of a set. The workload
+run measures the lookup rate at 16 entries.
 
 A read never waits in its bank for a waiting grant. The top accepts a read
 only while its bank can give it one (section Lookup ingress and order
@@ -383,18 +437,9 @@ applied, and an assertion in the bank checks it. A read held for an entry at
 the head of a bank's ingress queue could wait on acknowledgements that wait
 on ``hn_cmp``, which waits on an epoch that the held read keeps open.
 
-Victim choice takes the oldest valid way that no valid entry names, for a
-fill's victim, for the scanner's nomination and for the swap of a cancelled
-pool entry. The entries' sets are compared with the set being read in the
-cycle before its compare, which gives a mask of the named ways. The mask also
-takes the way that a read in the update stage names with its new entry, so a
-fill sees the entry of every earlier read of its set. Eight entries name
-every way of a set only while the bank has no read waiting to be applied, so
-only the scanner meets such a set, and it skips it.
-
-An acknowledgement is registered at the top, sent to the bank in bits 4:3 of
+An acknowledgement is registered at the top, sent to the bank in bits 5:4 of
 its tag and registered again there. Sampled at edge ``m``, it frees by edge
-``m + 4`` the entry that bits 2:0 of its tag name, if that entry is valid
+``m + 4`` the entry that bits 3:0 of its tag name, if that entry is valid
 and its core equals ``hn_ack_core``. Otherwise it is dropped, and it sets the
 sticky ``STATUS.ack_error`` bit. The top's grant count has the entry back by
 edge ``m + 6``.
@@ -403,9 +448,9 @@ A later lookup of a line that awaits acknowledgement is applied at once, as
 the outcome table says, and does not end the wait. A later read of the line
 takes its own entry and tag, although the home node must not issue it before
 the first read is acknowledged (integration notes). An Evict or WriteBack
-that empties a named way frees the way as usual. The entry stays until its
-acknowledgement and meanwhile protects whatever line fills that way, which
-does no harm.
+that empties a named way or a held pool entry frees it as usual. The entry
+stays until its acknowledgement and meanwhile names whatever line takes that
+place, which only keeps that line from being granted for a while.
 
 A core reset (``rst_n``) clears every waiting grant and the top's grant
 counts, and ``hn_ack`` is ignored while the core domain is in reset.
@@ -418,13 +463,13 @@ The scanner holds a queue of sets that a fill has just made full and, while
 access slot it reads a full set and moves the oldest way that no waiting grant
 names into the pool as nominated. It skips a set whose every valid way is
 named. It moves a way only while pool occupancy (nominated and issued) is
-below the high-water mark, which the hardware clamps to at most ``POOL_ENTRIES
-- 4``. Scanner reads take the same bypass as lookups and wait behind a lookup
-or replay of their set, but never hold back a read (section Same-set stall and
-bypass). The scanner keeps at most one access in the pipeline, and its
-nomination gives its slot to a lookup (section Arbiter). The queue holds four
-sets, and a set pushed while it is full is dropped, because a fill into a full
-set takes its own victim. Queued sets go ahead of the sweep.
+below the high-water mark, which the hardware clamps to at most 16
+(``POOL_ENTRIES - 4``). Scanner reads take the same bypass as lookups and wait
+behind a lookup or replay of their set, but never hold back a read (section
+Same-set stall and bypass). The scanner keeps at most one access in the
+pipeline, and its nomination gives its slot to a lookup (section Arbiter). The
+queue holds four sets, and a set pushed while it is full is dropped, because a
+fill into a full set takes its own victim. Queued sets go ahead of the sweep.
 
 Age rule
 ~~~~~~~~
@@ -433,7 +478,8 @@ Each set has eight 4-bit ages in the age macro. A hit or fill makes the
 accessed way's age 0 and adds one, saturating at 15, to every other valid way.
 The oldest way is the valid way with the largest age, the lowest index on a
 tie. Where a victim is chosen, the ways that a waiting grant names are left
-out (section Grant acknowledgement). A freed way keeps no meaning for its age.
+out unless every valid way is named (section Grant acknowledgement). A freed
+way keeps no meaning for its age.
 
 Parity
 ~~~~~~
@@ -503,7 +549,7 @@ Lookup ingress and order window
 The ingress decodes the bank from ``hn_req_valid`` and the address ahead of
 its request register, tags the lookup with a 6-bit order number (the bank
 and a slot of its window) and spends one of the bank's credits. It also
-keeps a grant count for each bank. The count starts at ``ACK_ENTRIES`` = 8
+keeps a grant count for each bank. The count starts at ``ACK_ENTRIES`` = 16
 after reset, loses one for each read (ReadShared, ReadUnique or CleanUnique)
 accepted for the bank and gains one for each ``ack_free`` pulse of the bank.
 It is the bank's free waiting grants less the reads accepted for it and not
@@ -528,8 +574,8 @@ and low otherwise:
   back, this cycle's included, ``12 - q >= p + 1`` must hold.
 
 The order window has 16 slots a bank, 64 in all, and releases responses in
-request order. A response takes 39 bits in its slot: ``hit``, the 32-bit
-presence, ``probe``, ``error``, a flag that the lookup is a read and the 3-bit
+request order. A response takes 40 bits in its slot: ``hit``, the 32-bit
+presence, ``probe``, ``error``, a flag that the lookup is a read and the 4-bit
 waiting-grant entry, from which the window forms ``hn_rsp_tag``. It also
 counts epochs: an epoch ends once every lookup accepted before it began has
 left the window, so a lookup accepted in epoch ``e`` has had its response sent
@@ -1031,14 +1077,14 @@ others                 3,000    1,000
 The locked ceiling of 28,000 cells for the top's own logic stands, and the
 sign-off size check allows 1.5 times it.
 
-These figures are of the RTL at its freeze. The grant acknowledgement and
-the parity error output add, by estimate, about 150 flip-flops a bank (the
-eight waiting grants of 17 bits and their port registers) and about 350 at
-the top (five more bits in each of the 64 window slots, the four grant counts
-and the tag registers). The bank's chains then hold about 670 flip-flops
-each and the top's ``clk`` flip-flops stay below 10,000. The cell and
-flip-flop counts above are replaced by measured ones after synthesis and
-layout.
+These figures are of the RTL at its freeze. By estimate, the grant
+acknowledgement and the parity error output add about 310 flip-flops a bank
+(the 16 waiting grants of 18 bits and their port registers), and the four pool
+entries given up remove about 300. At the top they add about 420 (six more
+bits in each of the 64 window slots, the four grant counts and the tag
+registers). The bank's chains then stay at about 650 flip-flops each, and the
+top's ``clk`` flip-flops stay below 10,000. The cell and flip-flop counts
+above are replaced by measured ones after synthesis and layout.
 
 Protocol models
 ---------------
@@ -1245,11 +1291,13 @@ run                covers
 ``ack_window``     lookups of a line that awaits acknowledgement,
                    acknowledgements out of order and late, a bank with every
                    waiting grant taken, fills and cancels into a full set
-                   with seven ways named, a parked fill with eight later
-                   reads of its set offered, early, missing and duplicated
-                   acknowledgements, and the deadlock sequences of cases A1
-                   and A12 (the design review, section Acknowledgement
-                   review) under a progress timeout
+                   with every way named, entries that follow their line
+                   into the pool and back, held pool entries under normal
+                   and urgent grant requests, a parked fill with sixteen
+                   later reads of its set offered, early, missing and
+                   duplicated acknowledgements, and the deadlock sequences
+                   of cases A1 and A12 (the design review, section
+                   Acknowledgement review) under a progress timeout
 ``parity``         single-bit errors in the tag, presence and state of
                    matching and other ways, on lookups and scanner reads,
                    meta errors under CleanUnique, Evict and WriteBack, in the
@@ -1266,15 +1314,16 @@ read, its ``hn_cmp``. The bench asserts that every acknowledgement follows
 both. The core model holds any snoop of the line from the response until
 the data arrives, without limit, and before the response answers at once.
 
-The sustained workload models 32 cores, each with a private cache of 256
-lines of this home node's share, over a footprint eight times the filter's
-capacity. It offers one lookup every cycle, with fills about one lookup in
-four, half of the core evictions notified and half silent, and the mesh
-answering after 20 to 60 cycles with dirty data in one response in five. Over
-its measurement window after warm-up it prints ``FIGURE lookup_rate_pct``
-(at least 99.0), ``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE
-fills`` (at least 4,000). It also counts the cycles in which ``hn_req_ready``
-is low because a bank has no waiting grant to spare.
+The sustained workload models 32 cores, each with a private cache of 256 lines
+of this home node's share, over a footprint eight times the filter's capacity.
+It offers one lookup every cycle, with fills about one lookup in four, half of
+the core evictions notified and half silent, and the mesh answering after 20
+to 60 cycles with dirty data in one response in five. Over its measurement
+window after warm-up it prints ``FIGURE lookup_rate_pct`` (at least 99.0),
+``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE fills`` (at least 4,000).
+These are measured again at 16 waiting grants and 20 pool entries. It also
+counts the cycles in which ``hn_req_ready`` is low because a bank has no
+waiting grant to spare.
 
 The bench checks the tracking invariant (a core that holds a line has its
 presence bit set), the outcome table, response order, the seven-cycle bound on
@@ -1301,5 +1350,6 @@ taken through the sign-off runs recorded in the run records. Any later change
 to ``rtl/`` needs a reason from a sign-off or flow report, a review finding or
 a failing test, named in its commit message. The grant acknowledgement and the
 parity error output are such a change, made for second review cases 2 and 6
-and revised after the acknowledgement review and its case A12 (the design
-review, section Acknowledgement review).
+and revised after the acknowledgement review, its case A12 and the lookup
+rate measured for its case A2 (the design review, section Acknowledgement
+review).
