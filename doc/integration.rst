@@ -138,7 +138,7 @@ recall of the line has been written back, so that read is current. The home
 node writes the data of a core's WriteBack to the slice before it issues a
 later lookup of that line.
 
-The home node keeps the 5-bit ``hn_rsp_tag`` of every ReadShared, ReadUnique
+The home node keeps the 6-bit ``hn_rsp_tag`` of every ReadShared, ReadUnique
 and CleanUnique response and returns it on ``hn_ack_tag``, with the read's
 core on ``hn_ack_core``, once the core has received the data, or the grant
 of a CleanUnique. For a read with ``hn_rsp_probe`` set the acknowledgement
@@ -147,14 +147,16 @@ hit or missed and whether it raised probes, and Evict, WriteBack and reserved
 opcodes are not acknowledged. Until the acknowledgement the block neither
 recalls nor back-invalidates the line.
 
-Each bank holds eight unacknowledged reads (the specification, section Grant
+Each bank holds 16 unacknowledged reads, a count set after eight were
+measured to lose the lookup rate (the specification, section Grant
 acknowledgement). Slow acknowledgements, or many probing reads, use up a
 bank's waiting grants, and ``hn_req_ready`` then falls for every bank until
-an acknowledgement comes. The acknowledgement delay under which the block
-keeps its rate of one lookup a cycle is still open and is to be set from the
-sustained workload's measurement. By estimate, a home node that acknowledges
-within 30 cycles of the response leaves a bank about three spare grants on
-average, and probing reads can use them up, so the home node should
+an acknowledgement comes. By estimate, a home node that acknowledges 30
+cycles after the response keeps 5 to 7 of a bank's 16 in use on average,
+and the rest covers the longer hold of probing reads. The acknowledgement
+delay under which the block keeps one lookup a cycle is set from the
+sustained workload's measurement at 16, whose home node acknowledges 4 to 30
+cycles after the later of the response and ``hn_cmp``. The home node should
 acknowledge as early as it can.
 
 An acknowledgement whose tag names a free waiting grant, or one of another
@@ -163,7 +165,7 @@ home node, such as an acknowledgement sent twice or with a stale tag. Such a
 fault may already have freed the waiting grant of another read of the same
 core, whose line could then be recalled before its grant arrives. A read that
 is never acknowledged keeps its waiting grant until ``rst_n``, and once a bank
-has lost all eight in this way the block takes no lookup. After either fault
+has lost all sixteen in this way the block takes no lookup. After either fault
 the system recovers the filter by the flush and ``rst_n`` given below for a
 tag error.
 

@@ -47,11 +47,11 @@ port                   dir  width  function
 ``hn_rsp_probe``       out  1      the lookup raised demand probes
 ``hn_rsp_error``       out  1      a parity error was found in a way of the set
                                    that the lookup read
-``hn_rsp_tag``         out  5      grant tag of a read (``{bank, entry}``),
+``hn_rsp_tag``         out  6      grant tag of a read (``{bank, entry}``),
                                    zero for other opcodes
 ``hn_ack_valid``       in   1      a read's core has its data or grant (CHI
                                    CompAck), one-cycle pulse
-``hn_ack_tag``         in   5      ``hn_rsp_tag`` of that read's response
+``hn_ack_tag``         in   6      ``hn_rsp_tag`` of that read's response
 ``hn_ack_core``        in   5      requesting core of that read
 ``hn_cmp_valid``       out  1      the demand probes of one lookup are done
 ``hn_cmp_addr``        out  34     line address (``addr[39:6]``) of that lookup
@@ -187,8 +187,8 @@ offset  name           access   reset        content
 ======  =============  =======  ===========  ========================================
 0x000   ID             RO       0x5453_4601  identifier
 0x004   CTRL           RW       0x1          [0] sweep enable
-0x008   HIGH_WATER     RW       18           [6:0] pool high-water mark, clamped on
-                                             write to 20 and read back clamped
+0x008   HIGH_WATER     RW       15           [6:0] pool high-water mark, clamped on
+                                             write to 16 and read back clamped
 0x00C   RESERVE        RW       0x0008_1002  [5:0] snoop credit reserve, [14:8]
                                              tracker reserve, [21:16] dirty-buffer
                                              reserve
@@ -257,10 +257,10 @@ port                   dir  width  function
 ``rsp_addr``           out  34     line address of the lookup
 ``rsp_core``           out  5      requesting core
 ``rsp_error``          out  1      a parity error in the set read
-``rsp_ack_entry``      out  3      waiting grant taken by a read, zero for
+``rsp_ack_entry``      out  4      waiting grant taken by a read, zero for
                                    other opcodes
 ``ack_valid``          in   1      one acknowledgement for this bank
-``ack_entry``          in   3      the waiting grant that it names
+``ack_entry``          in   4      the waiting grant that it names
 ``ack_core``           in   5      the read's requesting core
 ``ack_free``           out  1      pulse: an acknowledgement freed a waiting
                                    grant
@@ -272,7 +272,7 @@ port                   dir  width  function
 ``nom_addr``           out  34     its line address
 ``nom_presence``       out  32     its presence, the recall's targets
 ``nom_dirty``          out  1      its state is unique
-``nom_avail``          out  1      a nominated entry exists
+``nom_avail``          out  1      a nominated entry that is not held exists
 ``nom_urgent``         out  1      a fill waits on a full pool
 ``rcl_valid``          in   1      a recall completed
 ``rcl_entry``          in   6      its pool entry
@@ -290,10 +290,10 @@ port                   dir  width  function
 =====================  ===  =====  =============================================
 
 The top starts with ``LK_CREDITS`` = 8 credits a bank after reset and spends
-one per ``lk_valid``. It also starts a grant count of ``ACK_ENTRIES`` = 8 a
+one per ``lk_valid``. It also starts a grant count of ``ACK_ENTRIES`` = 16 a
 bank, takes one for each read on ``lk_valid`` and adds one for each
 ``ack_free``. The top registers each ``hn_ack`` and sends it to the bank in
-``hn_ack_tag[4:3]``, with ``hn_ack_tag[2:0]`` on ``ack_entry``. ``nom_req`` is
+``hn_ack_tag[5:4]``, with ``hn_ack_tag[3:0]`` on ``ack_entry``. ``nom_req`` is
 answered by one ``nom_ack`` before the next ``nom_req`` of that bank. A bank's
 responses leave in lookup order, except that a parked lookup answers after its
 replay.
@@ -360,11 +360,19 @@ read waits inside the block for an acknowledgement, and ``hn_req_ready``
 stays low instead.
 
 A fill into a full set, and a read that cancels a nominated entry of a full
-set, take the oldest way that no waiting grant names, which always exists
-(the specification, section Grant acknowledgement). An acknowledgement
-sampled at edge ``m`` and a fill of its set whose victim is chosen before
-edge ``m + 4`` meet in either order, so the acknowledged way may or may not
-be among the fill's candidates. Both outcomes are allowed.
+set, take the oldest way that no waiting grant names. Where every way is
+named they take the oldest way, which moves into the pool as a held entry
+(the specification, section Grant acknowledgement). No lookup waits for a
+named way. The waiting grants follow the line into the pool and back, and a
+held entry answers lookups as a nominated entry does but is never granted,
+whether the request is urgent or not.
+
+An acknowledgement sampled at edge ``m`` and a fill of its set whose victim
+is chosen before edge ``m + 4`` meet in either order, so the acknowledged way
+may or may not be among the fill's unnamed candidates. In the same way an
+acknowledgement that frees the last waiting grant of a held entry and a grant
+request of its bank meet in either order, so the grant may or may not take
+that entry. Every such outcome is allowed.
 
 Acknowledgement with a wrong tag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
