@@ -173,8 +173,9 @@ Second review
      - Fixed: every read's response carries a grant tag, which the home
        node returns on ``hn_ack`` once the core has its data or grant, and
        for a probing read after ``hn_cmp``. From the read's update until
-       then the line is named by one of its bank's eight waiting grants and is
-       never nominated, so no recall or back-invalidation of it is sent,
+       then the line is named by one of its bank's sixteen waiting grants,
+       which follows it into the victim pool and back, and it is never
+       granted for recall, so no recall or back-invalidation of it is sent,
        also while the read's answer waits in the order window. A read is
        accepted only while its bank has a waiting grant to spare. The core's
        hold from the home node's answer until its data arrives has no time
@@ -342,7 +343,9 @@ The grant acknowledgement and the parity error output change the
 architecture, so they were reviewed as the plan was, from the specification
 and the change alone, by working concrete cases through them. The review
 found eleven cases, and each changed the design, its documents or its
-tests. Case A12 was found while the fix of case A2 was specified.
+tests. Case A12 was found while the fix of case A2 was specified. The fixes of
+cases A2 and A12 were revised once more, as revision 4 of the acknowledgement,
+after the lookup rate was measured on the first RTL of the acknowledgement.
 
 .. list-table::
    :header-rows: 1
@@ -373,14 +376,22 @@ tests. Case A12 was found while the fix of case A2 was specified.
        use before probing reads, which wait for ``hn_cmp``, are counted.
        A bank then stops after about eight reads.
      - high
-     - The table stays at eight waiting grants a bank, the largest size for
-       which no fill or cancel parks for a named way (case A12). An entry
-       holds valid, set, way and core (17 bits) and is named by the grant
-       tag instead of being matched by line. By estimate a bank has about 5
-       of its 8 entries in use at 30-cycle acknowledgements, so the rate at
-       such delays is an open risk, and the workload run measures it.
-     - ``workload`` with acknowledgements 30 cycles after the data and
-       ``hn_cmp`` (``lookup_rate_pct``, cycles with no waiting grant to
+     - Revision 4: sixteen waiting grants a bank. An entry holds valid,
+       pooled, location, way and core (18 bits), is named by the grant tag
+       and follows its line into the victim pool and back. A named way can
+       then leave as a fill's victim or a cancel's swap and waits in the
+       pool as a held entry, which is never granted, so the count is no
+       longer bounded by the eight ways of a set (case A12). The pool goes
+       from 24 to 20 entries to pay for the entries in the bank's area.
+       Measured on the first RTL of the acknowledgement, with eight entries
+       a bank and acknowledgements 3 to 24 cycles after each response, the
+       lookup rate was 95.3% in ``workload`` and 95.1% in
+       ``interleave``, against 99%, because reads waited for entries. By
+       estimate a bank has 5 to 7 of its 16 entries in use at 30-cycle
+       acknowledgements.
+     - ``workload`` and ``interleave`` with acknowledgements 4 to 30 cycles
+       after the data and ``hn_cmp`` (``lookup_rate_pct``,
+       ``fill_wait_pct`` at 20 pool entries, cycles with no waiting grant to
        spare); ``ack_window``; bank synthesis and layout
    * - A3
      - The bench's home node acknowledges a few to about 24 cycles after the
@@ -460,7 +471,7 @@ tests. Case A12 was found while the fix of case A2 was specified.
        and cell counts, pins), and the interface says that the bank's
        acknowledgement ports may be refined.
      - low
-     - The bank's ports are fixed, the window's 39-bit response is stated,
+     - The bank's ports are fixed, the window's 40-bit response is stated,
        the added flip-flops are estimated until synthesis and layout
        replace the counts, and the freeze reason names this review.
      - synthesis and layout of both levels, scan check, bank timing
@@ -474,10 +485,15 @@ tests. Case A12 was found while the fix of case A2 was specified.
        acknowledgements wait for ``hn_cmp``, and ``hn_cmp`` waits for an
        epoch that the parked fill keeps open.
      - high
-     - Eight waiting grants a bank and no parking for named ways. A read
-       holds its entry from its acceptance at the top, so at most seven
-       other ways of its set are named when it is applied, and a fill or
-       cancel into a full set always finds an unnamed way. The scanner
-       skips a set whose every valid way is named.
-     - ``hot_sets``; ``ack_window`` with a parked fill and eight reads of
-       its set under a progress timeout
+     - Revision 4: no parking for named ways. Where every valid way of a
+       full set is named, a fill or a cancel's swap takes the oldest way,
+       which moves into the pool as a nominated and held entry with its
+       waiting grants following it. A held entry is never granted, normal
+       or urgent. At most 16 of the 20 pool entries can be held, so a fill
+       that waits on a full pool always has an entry to recall. The scanner
+       nominates only unnamed ways. Revision 3 had avoided the park with
+       eight waiting grants, which case A2 measured as too few.
+     - ``hot_sets``; ``ack_window`` with a parked fill and sixteen reads of
+       its set, fills and cancels into a full set with every way named, and
+       held entries under normal and urgent grant requests, under a
+       progress timeout
