@@ -48,11 +48,11 @@ OWN_FLAT_ESTIMATE ?= 0
 OWN_FLAT := $(OWN_BUILD)/flat
 OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/$(mode)_$(corner).txt))
 
-.PHONY: own-checks own-flat own-clock own-trunk own-vt own-scan own-force own-flat-estimate own-stitch-bad
+.PHONY: own-checks own-flat own-clock own-views own-views-bad own-trunk own-vt own-scan own-force own-flat-estimate own-stitch-bad
 
 own-force:
 
-own-checks: own-flat own-clock own-trunk own-vt own-scan
+own-checks: own-flat own-clock own-views own-trunk own-vt own-scan
 
 # The sessions rerun whenever another run is named, any of its files changes
 # or a committed constraint file changes. The constraints are taken as
@@ -102,6 +102,37 @@ own-flat: $(OWN_FLAT_RUNS)
 	@echo "flat timing of $(OWN_TOP_NETLIST) with $(OWN_BANK_NETLIST)"
 	@cat $(OWN_FLAT_RUNS)
 	@! grep -q FAIL $(OWN_FLAT_RUNS)
+
+# The top timed with the banks' views against the flat session of the same
+# layouts, on the paths through the banks' pins, at the aged corners.
+OWN_BANK_VIEWS ?= $(BUILD)/bank/views
+OWN_VIEWS := $(OWN_BUILD)/views
+OWN_VIEW_CORNERS := SS_aged FF_aged
+OWN_VIEW_LIMIT_PS := 10
+
+$(OWN_VIEWS)/%.txt: scripts/views_timing.tcl $(OWN_FLAT)/inputs.txt
+	@mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
+	libs="$(OWN_LIBS_$(patsubst $(firstword $(subst _, ,$*))_%,%,$*))"; set -- $$libs; \
+	[ $$# -eq 3 ] || { echo "own checks: no libraries for corner $$corner"; exit 2; }; \
+	$(call own_need,$(OWN_BANK_VIEWS)/tsf_bank_$$corner.lib); \
+	mkdir -p $(OWN_VIEWS); rm -f $@; \
+	env VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_OUT=$(OWN_VIEWS) VIEWS_SDC=$(OWN_SDC_$(firstword $(subst _, ,$*))) \
+	  VIEWS_LIB_DIR=$$1 VIEWS_KIT_CORNER=$$2 VIEWS_SRAM_DIR=$$3 VIEWS_BANK_COUNT=4 \
+	  VIEWS_BANK_LIB=$(OWN_BANK_VIEWS)/tsf_bank_$$corner.lib \
+	  VIEWS_TOP_NETLIST=$(OWN_TOP_NETLIST) VIEWS_TOP_SPEF=$(OWN_TOP_SPEF_DIR)/$$corner.spef \
+	  $(OWN_STA) -no_splash -threads 1 -exit scripts/views_timing.tcl > $(OWN_VIEWS)/$*.log 2>&1; \
+	[ -s $@ ] || { tail -5 $(OWN_VIEWS)/$*.log; echo "own checks: views session $* did not finish"; exit 2; }
+
+own-views: $(foreach corner,$(OWN_VIEW_CORNERS),$(OWN_FLAT)/func_$(corner).txt $(OWN_VIEWS)/func_$(corner).txt)
+	$(PYTHON) scripts/view_agreement.py --limit $(OWN_VIEW_LIMIT_PS) \
+	  $(foreach corner,$(OWN_VIEW_CORNERS),--pair $(OWN_FLAT)/func_$(corner).txt $(OWN_VIEWS)/func_$(corner).txt)
+
+# a views summary 20 ps off the flat one must fail the agreement
+own-views-bad:
+	@mkdir -p $(OWN_BAD)
+	printf 'flat func SS_aged: setup 64.7 ps, hold 25.5 ps, across the bank boundary setup 95.8 ps, hold 62.4 ps\n' > $(OWN_BAD)/views_flat.txt
+	printf 'views func SS_aged: across the bank boundary setup 75.8 ps, hold 62.4 ps\n' > $(OWN_BAD)/views_far.txt
+	! $(PYTHON) scripts/view_agreement.py --limit $(OWN_VIEW_LIMIT_PS) --pair $(OWN_BAD)/views_flat.txt $(OWN_BAD)/views_far.txt
 
 own-clock: $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).txt)
 	$(PYTHON) scripts/clock_report.py latency --skew $(OWN_SKEW_PS) --insertion $(OWN_INSERTION_PS) \
