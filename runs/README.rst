@@ -33,6 +33,8 @@ record                         what it decided
 ``top_signoff_checks.rst``     crossings, structure and V6 spacing at the top
 ``top_ir.rst``                 the top's grid and bump array for its IR share
 ``own_checks.rst``             flat timing, skew, insertion, trunk, SLVT and scan
+``bank_views_wires.rst``       the bank views on their wires and the top's tree against them
+``scan_reorder.rst``           scan chains reordered by leaf clock net after the tree
 ``handoff_views.rst``          the hand-off views and their checks, the cell split
 ``flat_stitch.rst``            both parts of every net across the bank boundary
 =============================  =====================================================

@@ -36,3 +36,6 @@ top_signoff_dense_grid,sign-off,0.065,0.000,0.007,,,97082,,denser upper grid; 2 
 top_eco_one_round,eco,,,0.009,,0,97082,,one ECO round with a hold margin of 5 ps: 1242 hold buffers; 6 data pins over the slew limit in the flow's extraction (worst 125.0 ps); not kept
 top_eco_hold0,eco,0.000,0.000,0.007,,0,97082,,ECO rounds with a hold margin of 0: 79 hold buffers; not settled after three rounds; 2 data pins over in the flow's extraction; not kept
 top_eco,sign-off,0.062,0.000,0.007,,0,97082,44494,ECO in two rounds: 11 buffers and 7 cells resized; 0 pins over the slew limit (worst 99.1 ps at SS_aged); partial run
+bank_views_wires,views,,,,,,16290,20094,bank views written on the extraction read back from a SPEF; arcs within 0.6 ps of the bank's own session; clock tree path 314 to 342 ps at SS_aged
+top_views_rebuilt,sign-off,0.084,0.000,0.009,,,97082,,top rebuilt on the new bank views with chains by leaf; partial run; flat setup +64.7 ps and skew 59.0 ps at SS_aged; views 11.4 ps off flat on setup
+bank_scan_reorder,sign-off,0.065,0.000,0.010,,,16290,20094,chains reordered by leaf clock net after the tree; hold buffers 409 and 712 in the two repair rounds; partial run
