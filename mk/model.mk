@@ -10,12 +10,18 @@ MODEL_MESSAGE_RUNS := messages_main messages_reset messages_stall messages_windo
 messages_main_CONSTANTS :=
 messages_reset_CONSTANTS := RESETS=1 PARKS=1
 messages_stall_CONSTANTS := SLICE_STALLS=true
-messages_window_CONSTANTS := ORDER_WINDOW=true SNOOPS=1 MAXVER=0
+messages_window_CONSTANTS := ORDER_WINDOW=true SNOOPS=1 MAXVER=0 ACK_DELAY=true
+
+# runs that must fail, each with the property it breaks
+MODEL_FAILING_RUNS := messages_noack
+messages_noack_CONSTANTS := $(messages_window_CONSTANTS) ACK_RULE=false
+messages_noack_EXPECT := every holder is tracked
 
 .PHONY: model model-tools
 .PRECIOUS: $(MODEL_DIR)/messages_%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
 
-model: model-tools $(MODEL_DIR)/pipeline.pass $(foreach run,$(MODEL_MESSAGE_RUNS),$(MODEL_DIR)/$(run).pass)
+model: model-tools $(MODEL_DIR)/pipeline.pass $(foreach run,$(MODEL_MESSAGE_RUNS),$(MODEL_DIR)/$(run).pass) \
+       $(foreach run,$(MODEL_FAILING_RUNS),$(MODEL_DIR)/$(run).fails)
 	@echo "model: every run passed"
 
 model-tools:
@@ -44,4 +50,14 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$*.log; then \
 	  echo "model $*: failed, see $(MODEL_DIR)/$*.log"; grep -m3 -i "failed\|error\|deadlock" $(MODEL_DIR)/$*.log; exit 1; fi; \
 	grep -m1 "states," $(MODEL_DIR)/$*.log | sed "s/^[[:space:]]*/model $*: /"
+	@touch $@
+
+# a counterexample run passes only when the verifier stops on its property
+$(MODEL_DIR)/%.fails: $(MODEL_DIR)/%.bin
+	@rm -f $@
+	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "model $*: over $(MODEL_SECONDS) s"; exit 1; fi; \
+	if ! grep -q "$($*_EXPECT)" $(MODEL_DIR)/$*.log || grep -q "No error found" $(MODEL_DIR)/$*.log; then \
+	  echo "model $*: did not fail on \"$($*_EXPECT)\", see $(MODEL_DIR)/$*.log"; exit 1; fi; \
+	echo "model $*: fails as expected on \"$($*_EXPECT)\""
 	@touch $@

@@ -1,6 +1,11 @@
 -- one bank with one set of one way, a pool of one entry, two park slots, two
--- tracker entries, two dirty-buffer lines, two cores and two lines; the mesh
--- holds two snoops a core
+-- waiting grants, two tracker entries, two dirty-buffer lines, two cores and
+-- two lines; the mesh holds two snoops a core
+
+-- A set of the bank always has a way that no waiting grant names, which one
+-- way cannot show. The set therefore has a spare way that takes a line only
+-- while the first way awaits its acknowledgement, in place of the victim
+-- that a full set of the bank would nominate.
 
 const
   CORES: 2;
@@ -9,6 +14,9 @@ const
   BUFFER: 2;
   DEMAND_RESERVE: 1;
   PARKS: 2;
+  ACK_ENTRIES: 2;
+  ACKS: 2;
+  ACK_DELAY: false;
   QUEUE: 1;
   DEMANDS: 1;
   SNOOPS: 2;
@@ -22,7 +30,7 @@ const
   COMPLETION_CHECK: true;
   WAIT_FOR_LINK: true;
   CORE_HOLDS_SNOOP: true;
-  HOLD_AT_APPLY: true;
+  ACK_RULE: true;
   LINE_ORDER_RULE: true;
   DEMAND_FIRST_RULE: true;
   HOME_ORDER_RULE: true;
@@ -33,6 +41,7 @@ type
   Core: scalarset(CORES);
   Line: scalarset(LINES);
   TrackerIndex: 0..TRACKERS-1;
+  Slot: 0..1;
   Version: 0..MAXVER;
   Gen: 0..1;
 
@@ -40,7 +49,7 @@ type
   CacheState: enum {Invalid, Shared, Unique};
   SnoopOp: enum {SnpInvalid, SnpUnique, SnpShared};
   PoolStatus: enum {Free, Nominated, Issued};
-  HomePhase: enum {Idle, Waiting, Answered, WaitCompletion};
+  HomePhase: enum {Idle, Waiting, Answered, WaitCompletion, Delivering};
 
   Presence: array[Core] of boolean;
 
@@ -126,6 +135,11 @@ type
     requester: Core;
   end;
 
+  Ack: record
+    line: Line;
+    core: Core;
+  end;
+
   Home: record
     phase: HomePhase;
     line: Line;
@@ -146,7 +160,7 @@ var
   park_count: 0..PARKS;
   parks: array[0..PARKS-1] of Park;
 
-  way: Way;
+  ways: array[Slot] of Way;
   pool: PoolEntry;
 
   nom_pending: boolean;
@@ -168,6 +182,10 @@ var
 
   snoops: array[Core] of SnoopQueue;
   responses: array[TrackerIndex] of array[Gen] of array[Core] of Response;
+
+  waiting: array[Core] of array[Line] of 0..ACK_ENTRIES;
+  ack_count: 0..ACKS;
+  acks: array[0..ACKS-1] of Ack;
 
   window_count: 0..CORES;
   window: array[0..CORES-1] of Core;
@@ -205,7 +223,9 @@ end;
 
 function Tracked(l: Line; c: Core): boolean;
 begin
-  if way.valid & way.line = l & way.presence[c] then return true; endif;
+  for w: Slot do
+    if ways[w].valid & ways[w].line = l & ways[w].presence[c] then return true; endif;
+  endfor;
   if pool.status != Free & pool.line = l & pool.presence[c] then return true; endif;
   for t: TrackerIndex do
     if trackers[t].busy & !trackers[t].granting & trackers[t].line = l & trackers[t].waiting[c] then return true; endif;
@@ -229,6 +249,39 @@ begin
   return op = ReadShared | op = ReadUnique | op = CleanUnique;
 end;
 
+function FreeWaiting(): 0..ACK_ENTRIES;
+var n: 0..ACK_ENTRIES;
+begin
+  n := ACK_ENTRIES;
+  for c: Core do
+    for l: Line do
+      n := n - waiting[c][l];
+    endfor;
+  endfor;
+  return n;
+end;
+
+function ParkedReads(): 0..PARKS;
+var n: 0..PARKS;
+begin
+  n := 0;
+  for i: 0..PARKS-1 do
+    if i < park_count & ReadOp(parks[i].lookup.op) then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- a line whose read has been applied and not yet acknowledged is never
+-- nominated
+function Protected(l: Line): boolean;
+begin
+  if !ACK_RULE then return false; endif;
+  for c: Core do
+    if waiting[c][l] > 0 then return true; endif;
+  endfor;
+  return false;
+end;
+
 -- a recall goes out behind every demand probe already received, and takes
 -- a dirty-buffer line above the demand reserve unless a fill waits on it
 function RecallMayGo(t: TrackerIndex): boolean;
@@ -248,6 +301,14 @@ begin
   return true;
 end;
 
+-- the way a line placed into the set takes: the first way when it is free or
+-- its line may be nominated, else the spare way
+function Place(): Slot;
+begin
+  if ways[0].valid & Protected(ways[0].line) then return 1; endif;
+  return 0;
+end;
+
 procedure Drop(c: Core; l: Line);
 begin
   cores[c].cache[l].state := Invalid;
@@ -255,12 +316,12 @@ begin
   undefine cores[c].cache[l].version;
 end;
 
-procedure ClearWay();
+procedure ClearWay(w: Slot);
 begin
-  way.valid := false;
-  undefine way.line;
-  undefine way.presence;
-  undefine way.unique;
+  ways[w].valid := false;
+  undefine ways[w].line;
+  undefine ways[w].presence;
+  undefine ways[w].unique;
 end;
 
 procedure FreePool();
@@ -333,9 +394,20 @@ begin
   demand_count := demand_count + 1;
 end;
 
--- the home node hands the line to its requester; it reads the slice here
-procedure Grant(c: Core);
-var l: Line;
+-- the home node hands the line to its requester and acknowledges the read;
+-- it reads the slice here
+procedure TakeAck(a: Ack);
+begin
+  assert waiting[a.core][a.line] > 0 "acknowledgement without a waiting grant";
+  waiting[a.core][a.line] := waiting[a.core][a.line] - 1;
+end;
+
+-- without ACK_DELAY the bank takes the acknowledgement in the step the core
+-- gets its data
+procedure Deliver(c: Core);
+var
+  l: Line;
+  a: Ack;
 begin
   l := home[c].line;
   assert cores[c].busy & cores[c].busy_line = l "grant without a request";
@@ -366,6 +438,15 @@ begin
   cores[c].busy := false;
   cores[c].ordered := false;
   undefine cores[c].busy_line;
+  a.line := l;
+  a.core := c;
+  if ACK_DELAY then
+    assert ack_count < ACKS "acknowledgement overrun";
+    acks[ack_count] := a;
+    ack_count := ack_count + 1;
+  else
+    TakeAck(a);
+  endif;
   home[c].phase := Idle;
   undefine home[c].line;
   undefine home[c].op;
@@ -374,15 +455,15 @@ begin
   undefine home[c].completed;
 end;
 
--- the home node gets the bank's answer: a read without demand probes, or
--- whose probes are done, is granted
+-- the home node gets the bank's answer and tells its core to hold snoops of
+-- the line; a read without demand probes, or whose probes are done, is granted
 procedure Release(c: Core);
 begin
   cores[c].ordered := true;
   if home[c].probed & !home[c].completed then
     home[c].phase := WaitCompletion;
   else
-    Grant(c);
+    home[c].phase := Delivering;
   endif;
 end;
 
@@ -396,11 +477,8 @@ begin
     home[lk.core].was_present := present;
     home[lk.core].probed := probed;
     home[lk.core].completed := false;
-    -- second review case 2 is open: the model takes the core's snoop hold
-    -- from the bank's answer, not from the home node's
-    if HOLD_AT_APPLY then
-      cores[lk.core].ordered := true;
-    endif;
+    assert FreeWaiting() > 0 "no waiting grant for a read";
+    waiting[lk.core][lk.line] := waiting[lk.core][lk.line] + 1;
     if !ORDER_WINDOW then
       Release(lk.core);
     endif;
@@ -417,6 +495,8 @@ var
   before: Presence;
   probed: boolean;
   moved: Way;
+  w: Slot;
+  hit: boolean;
 begin
   c := lk.core;
   l := lk.line;
@@ -443,56 +523,62 @@ begin
       return true;
     endif;
 
-    -- cancel: the line returns to the way, or swaps with it
-    if way.valid then
-      moved := way;
-      way.line := pool.line;
-      way.presence := pool.presence;
-      way.unique := pool.unique;
+    -- cancel: the line returns to a free way, or swaps with the way's line
+    w := Place();
+    if ways[w].valid then
+      assert !Protected(ways[w].line) "no way for a cancelled entry";
+      moved := ways[w];
+      ways[w].line := pool.line;
+      ways[w].presence := pool.presence;
+      ways[w].unique := pool.unique;
       pool.line := moved.line;
       pool.presence := moved.presence;
       pool.unique := moved.unique;
     else
-      way.valid := true;
-      way.line := pool.line;
-      way.presence := pool.presence;
-      way.unique := pool.unique;
+      ways[w].valid := true;
+      ways[w].line := pool.line;
+      ways[w].presence := pool.presence;
+      ways[w].unique := pool.unique;
       FreePool();
       WakeParks();
     endif;
   endif;
 
   -- tag hit
-  if way.valid & way.line = l then
-    before := way.presence;
+  hit := false;
+  for v: Slot do
+    if ways[v].valid & ways[v].line = l then w := v; hit := true; endif;
+  endfor;
+  if hit then
+    before := ways[w].presence;
     switch lk.op
     case ReadShared:
-      if !way.unique then
-        way.presence[c] := true;
-      elsif !way.presence[c] then
+      if !ways[w].unique then
+        ways[w].presence[c] := true;
+      elsif !ways[w].presence[c] then
         for d: Core do
-          if way.presence[d] then owner := d; endif;
+          if ways[w].presence[d] then owner := d; endif;
         endfor;
         for d: Core do targets[d] := (d = owner); endfor;
         AddDemand(l, targets, SnpShared, true, c);
         probed := true;
-        way.presence[c] := true;
-        way.unique := false;
+        ways[w].presence[c] := true;
+        ways[w].unique := false;
       endif;
     case ReadUnique, CleanUnique:
-      if !(way.unique & way.presence[c]) then
-        targets := way.presence;
+      if !(ways[w].unique & ways[w].presence[c]) then
+        targets := ways[w].presence;
         targets[c] := false;
         if !Empty(targets) then
-          AddDemand(l, targets, SnpUnique, way.unique, c);
+          AddDemand(l, targets, SnpUnique, ways[w].unique, c);
           probed := true;
         endif;
-        for d: Core do way.presence[d] := (d = c); endfor;
-        way.unique := true;
+        for d: Core do ways[w].presence[d] := (d = c); endfor;
+        ways[w].unique := true;
       endif;
     case Evict, WriteBack:
-      way.presence[c] := false;
-      if Empty(way.presence) then ClearWay(); endif;
+      ways[w].presence[c] := false;
+      if Empty(ways[w].presence) then ClearWay(w); endif;
     endswitch;
     Answer(lk, before[c], probed);
     return true;
@@ -502,19 +588,21 @@ begin
   if !ReadOp(lk.op) then
     return true;
   endif;
-  if way.valid then
+  w := Place();
+  if ways[w].valid then
+    assert !Protected(ways[w].line) "fill finds no victim";
     if pool.status != Free then
       return false;
     endif;
     pool.status := Nominated;
-    pool.line := way.line;
-    pool.presence := way.presence;
-    pool.unique := way.unique;
+    pool.line := ways[w].line;
+    pool.presence := ways[w].presence;
+    pool.unique := ways[w].unique;
   endif;
-  way.valid := true;
-  way.line := l;
-  for d: Core do way.presence[d] := (d = c); endfor;
-  way.unique := (lk.op != ReadShared);
+  ways[w].valid := true;
+  ways[w].line := l;
+  for d: Core do ways[w].presence[d] := (d = c); endfor;
+  ways[w].unique := (lk.op != ReadShared);
   Answer(lk, false, false);
   return true;
 end;
@@ -532,7 +620,7 @@ begin
     home[trackers[t].requester].completed := true;
   else
     assert home[trackers[t].requester].phase = WaitCompletion "completion without a waiting lookup";
-    Grant(trackers[t].requester);
+    home[trackers[t].requester].phase := Delivering;
   endif;
   if trackers[t].reserved then buffer_used := buffer_used - 1; endif;
   ClearTracker(t);
@@ -548,7 +636,7 @@ end;
 
 procedure ResetBlock();
 begin
-  ClearWay();
+  for w: Slot do ClearWay(w); endfor;
   FreePool();
   queue_count := 0;
   undefine queue;
@@ -584,10 +672,18 @@ begin
   endfor;
   window_count := 0;
   undefine window;
+  for c: Core do
+    for l: Line do
+      waiting[c][l] := 0;
+    endfor;
+  endfor;
+  ack_count := 0;
+  undefine acks;
 end;
 
 -- the home node takes a core's request into the lookup queue; it writes the
--- data of a WriteBack to the slice first, and orders the reads of one line
+-- data of a WriteBack to the slice first, and issues no read of a line that
+-- an earlier read of it has not acknowledged
 function CanIssue(op: Op; l: Line): boolean;
 begin
   if queue_count = QUEUE | !lookups_open then return false; endif;
@@ -755,6 +851,17 @@ ruleset c: Core; i: 0..SNOOPS-1 do
   end;
 endruleset;
 
+-- home node
+
+ruleset c: Core do
+  rule "home node delivers the data"
+    home[c].phase = Delivering & ack_count < ACKS
+  ==>
+  begin
+    Deliver(c);
+  end;
+endruleset;
+
 -- order window
 
 rule "order window releases a response"
@@ -785,9 +892,11 @@ begin
   endif;
 end;
 
+-- a replay holds the waiting grant reserved when it parked
 rule "bank applies a new lookup"
   queue_count > 0 & park_count < PARKS & demand_count < DEMANDS
   & !(park_count > 0 & parks[0].ready)
+  & (!ReadOp(queue[0].op) | FreeWaiting() > ParkedReads())
 ==>
 var lk: Lookup;
 begin
@@ -801,6 +910,20 @@ begin
       AddPark(lk);
     endif;
   endif;
+end;
+
+rule "bank takes an acknowledgement"
+  ack_count > 0
+==>
+var a: Ack;
+begin
+  a := acks[0];
+  for j: 0..ACKS-1 do
+    if j + 1 < ack_count then acks[j] := acks[j + 1]; endif;
+  endfor;
+  ack_count := ack_count - 1;
+  undefine acks[ack_count];
+  TakeAck(a);
 end;
 
 rule "bank grants a nominated entry"
@@ -1052,6 +1175,9 @@ invariant "every holder is tracked"
     cores[c].cache[l].state != Invalid -> Tracked(l, c)
   endforall endforall;
 
+invariant "no line awaiting acknowledgement is in the pool"
+  !ACK_RULE | pool.status = Free | !Protected(pool.line);
+
 invariant "shared copies are current"
   forall l: Line do forall c: Core do
     cores[c].cache[l].state = Shared -> cores[c].cache[l].version = latest[l]
@@ -1059,7 +1185,8 @@ invariant "shared copies are current"
 
 liveness "work drains unless the slice stalls for good"
   slice_stalled
-  | (queue_count = 0 & park_count = 0 & demand_count = 0
+  | (queue_count = 0 & park_count = 0 & demand_count = 0 & ack_count = 0
+     & FreeWaiting() = ACK_ENTRIES
      & forall c: Core do !cores[c].busy endforall
      & forall t: TrackerIndex do !trackers[t].busy endforall);
 
