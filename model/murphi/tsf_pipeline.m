@@ -1,20 +1,31 @@
 -- one rule firing per clk edge; two sets of two ways, where a way word is a
--- small counter (zero for a free way) and the age word names the youngest way
+-- small counter (zero for a free way) and the age word names the youngest
+-- way; one pool entry, two park slots and two waiting grants
 
 const
   SETS: 2;
   WAYS: 2;
   WORDS: 3;
+  ACK_ENTRIES: 2;
+  PARKS: 2;
 
   -- design rules, each switched off only to show its counterexample
   STALL_RULE: true;
   BYPASS_RULE: true;
   POOL_RULE: true;
+  GIVE_UP_RULE: true;
+  SCAN_RULE: true;
+  GRANT_RULE: true;
+  WAIT_RULE: true;
+  RESERVE_RULE: true;
 
 type
   SetIndex: 0..SETS-1;
   WayIndex: 0..WAYS-1;
   Word: 0..WORDS-1;
+  Kind: enum {Fill, Hit, Scan};
+  PoolStatus: enum {Free, Nominated, Issued};
+  Event: enum {Quiet, Release, Acknowledge, GrantRequest};
 
   Content: record
     ways: array[WayIndex] of Word;
@@ -23,23 +34,26 @@ type
 
   Request: record
     valid: boolean;
+    kind: Kind;
     set: SetIndex;
-    fill: boolean;
     way: WayIndex;
-    pool: boolean;
+    read: boolean;
+    replay: boolean;
+    timed: boolean;
   end;
 
   ReadRegister: record
-    valid: boolean;
     request: Request;
     data: Content;
+    near: boolean;
+    far: boolean;
   end;
 
   CompareRegister: record
-    valid: boolean;
     request: Request;
     view: Content;
-    claim: boolean;
+    followed: boolean;
+    pool_free: boolean;
   end;
 
   Update: record
@@ -47,32 +61,26 @@ type
     set: SetIndex;
     way: WayIndex;
     word: Word;
-    claim: boolean;
+    age: boolean;
   end;
 
 var
   sram: array[SetIndex] of Content;
   golden: array[SetIndex] of Content;
+  waiting: array[SetIndex] of array[WayIndex] of 0..ACK_ENTRIES;
   ingress: Request;
   access: Request;
-  last_read_valid: boolean;
-  last_read_set: SetIndex;
   read_register: ReadRegister;
   compare_register: CompareRegister;
   update_register: Update;
+  update_deferred: boolean;
   written: Update;
-  pool_busy: boolean;
-
--- the way a request changes: a hit names its way, a fill takes a free way or
--- else the one that is not the youngest
-function Target(r: Request; c: Content): WayIndex;
-begin
-  if !r.fill then return r.way; endif;
-  for w: WayIndex do
-    if c.ways[w] = 0 then return w; endif;
-  endfor;
-  return (c.youngest + 1) % WAYS;
-end;
+  pool: PoolStatus;
+  park_count: 0..PARKS;
+  parks: array[0..PARKS-1] of Request;
+  ready: array[0..PARKS-1] of boolean;
+  grant_pending: boolean;
+  grant_blocked: boolean;
 
 function Next(w: Word): Word;
 begin
@@ -89,13 +97,90 @@ begin
   return true;
 end;
 
+function Full(c: Content): boolean;
+begin
+  for w: WayIndex do
+    if c.ways[w] = 0 then return false; endif;
+  endfor;
+  return true;
+end;
+
+function Waits(s: SetIndex; w: WayIndex): boolean;
+begin
+  return WAIT_RULE & waiting[s][w] > 0;
+end;
+
+-- a fill takes the lowest free way, else the oldest way that awaits no
+-- acknowledgement; with two ways the oldest is the one that is not youngest
+function HasVictim(s: SetIndex; c: Content): boolean;
+begin
+  for w: WayIndex do
+    if !Waits(s, w) then return true; endif;
+  endfor;
+  return false;
+end;
+
+function Victim(s: SetIndex; c: Content): WayIndex;
+var w: WayIndex;
+begin
+  w := (c.youngest + 1) % WAYS;
+  if Waits(s, w) then w := c.youngest; endif;
+  return w;
+end;
+
+function Target(r: Request; s: SetIndex; c: Content): WayIndex;
+begin
+  if r.kind = Hit then return r.way; endif;
+  for w: WayIndex do
+    if c.ways[w] = 0 then return w; endif;
+  endfor;
+  return Victim(s, c);
+end;
+
+function FreeWaiting(): 0..ACK_ENTRIES;
+var n: 0..ACK_ENTRIES;
+begin
+  n := ACK_ENTRIES;
+  for s: SetIndex do
+    for w: WayIndex do
+      n := n - waiting[s][w];
+    endfor;
+  endfor;
+  return n;
+end;
+
+function ReadsAhead(): 0..5;
+var n: 0..5;
+begin
+  n := 0;
+  if access.valid & access.read & !access.replay then n := n + 1; endif;
+  if read_register.request.valid & read_register.request.read & !read_register.request.replay then n := n + 1; endif;
+  if compare_register.request.valid & compare_register.request.read & !compare_register.request.replay then n := n + 1; endif;
+  for i: 0..PARKS-1 do
+    if i < park_count & parks[i].read then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function FillsAhead(): 0..3;
+var n: 0..3;
+begin
+  n := 0;
+  if access.valid & access.kind = Fill then n := n + 1; endif;
+  if read_register.request.valid & read_register.request.kind = Fill then n := n + 1; endif;
+  if compare_register.request.valid & compare_register.request.kind = Fill then n := n + 1; endif;
+  return n;
+end;
+
 procedure ClearRequest(var r: Request);
 begin
   r.valid := false;
+  undefine r.kind;
   undefine r.set;
-  undefine r.fill;
   undefine r.way;
-  undefine r.pool;
+  undefine r.read;
+  undefine r.replay;
+  undefine r.timed;
 end;
 
 procedure ClearUpdate(var u: Update);
@@ -104,7 +189,7 @@ begin
   undefine u.set;
   undefine u.way;
   undefine u.word;
-  undefine u.claim;
+  undefine u.age;
 end;
 
 startstate "empty"
@@ -112,150 +197,298 @@ begin
   for s: SetIndex do
     for w: WayIndex do
       sram[s].ways[w] := 0;
+      waiting[s][w] := 0;
     endfor;
     sram[s].youngest := 0;
   endfor;
   golden := sram;
   ClearRequest(ingress);
   ClearRequest(access);
-  last_read_valid := false;
-  undefine last_read_set;
-  read_register.valid := false;
   ClearRequest(read_register.request);
   undefine read_register.data;
-  compare_register.valid := false;
+  undefine read_register.near;
+  undefine read_register.far;
   ClearRequest(compare_register.request);
   undefine compare_register.view;
-  undefine compare_register.claim;
+  undefine compare_register.followed;
+  undefine compare_register.pool_free;
   ClearUpdate(update_register);
+  update_deferred := false;
   ClearUpdate(written);
-  pool_busy := false;
+  pool := Free;
+  park_count := 0;
+  for i: 0..PARKS-1 do
+    ClearRequest(parks[i]);
+    ready[i] := false;
+  endfor;
+  grant_pending := false;
+  grant_blocked := false;
 end;
 
--- one clk edge, with the request offered to the ingress register in the
--- cycle before it (none, or a lookup or scanner read) and a pool entry
--- possibly freed by a completion
-ruleset offer: boolean; s: SetIndex; fill: boolean; w: WayIndex; pool: boolean; release: boolean do
+-- one clk edge: the lookup offered to the bank input register in the cycle
+-- before it, the scanner's set in this cycle, and one event from outside
+-- (a recall completion, an acknowledgement of a waiting way, or a grant
+-- request)
+ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
+        scan: boolean; scan_set: SetIndex; event: Event; es: SetIndex; ew: WayIndex do
   rule "clk edge"
-    (offer | (s = 0 & !fill & w = 0 & !pool))
-    & (!fill | w = 0) & (fill | !pool)
-    & (!release | pool_busy)
+    (offer | (kind = Fill & s = 0 & !read)) & kind != Scan & (kind = Hit | w = 0)
+    & (!offer | kind != Fill | read)
+    & (scan | scan_set = 0)
+    & (event = Acknowledge | (es = 0 & ew = 0))
+    & (event != Release | pool = Issued)
+    & (event != Acknowledge | waiting[es][ew] > 0)
+    & (event != GrantRequest | (pool = Nominated & !grant_pending))
   ==>
   var
-    read_now: boolean;
+    urgent: boolean;
+    hold_lookups: boolean;
+    hold_scans: boolean;
+    previous_read: boolean;
+    replay_go: boolean;
+    head_ready: boolean;
+    yield: boolean;
+    deferred: boolean;
+    lookup_go: boolean;
+    scan_go: boolean;
+    issued: Request;
     next_ingress: Request;
-    next_access: Request;
     next_read: ReadRegister;
     next_compare: CompareRegister;
     next_update: Update;
     view: Content;
+    r: Request;
     target: WayIndex;
-    claim_seen: boolean;
-    pool_before: boolean;
+    full: boolean;
+    writes: boolean;
+    taken: boolean;
+    grant_block: boolean;
   begin
-    pool_before := pool_busy;
+    -- grant request: after one blocked cycle an urgent grant holds off every
+    -- read, any other only scanner reads
+    urgent := park_count > 0;
+    hold_lookups := grant_pending & grant_blocked & (urgent | !GRANT_RULE);
+    hold_scans := grant_pending & grant_blocked;
 
-    -- arbiter: the pending update is written first, a read of the set read
-    -- in the previous access waits a cycle
-    read_now := !update_register.valid & ingress.valid
-                & !(STALL_RULE & last_read_valid & last_read_set = ingress.set);
-    if read_now then
-      next_access := ingress;
+    -- arbiter: the pending update, a ready replay, the ingress lookup, then
+    -- a scanner read; the update gives its slot once to a lookup of another
+    -- set when the compare stage will register no update behind it
+    previous_read := access.valid & (access.kind != Scan | !GIVE_UP_RULE);
+    replay_go := !update_register.valid & !hold_lookups & park_count > 0 & ready[0]
+                 & !(STALL_RULE & previous_read & access.set = parks[0].set);
+    head_ready := ingress.valid & (ingress.kind != Fill | PARKS - park_count > FillsAhead())
+                  & !(STALL_RULE & previous_read & access.set = ingress.set)
+                  & (!ingress.read | !RESERVE_RULE | FreeWaiting() > ReadsAhead());
+    yield := update_register.valid & !update_deferred
+             & !(compare_register.request.valid
+                 & (compare_register.request.kind != Scan | Full(compare_register.view)));
+    deferred := !hold_lookups & yield & head_ready & !(park_count > 0 & ready[0])
+                & ingress.set != update_register.set;
+    lookup_go := !hold_lookups & (!update_register.valid | deferred) & !replay_go & head_ready;
+    scan_go := scan & !update_register.valid & !hold_scans & !replay_go & !lookup_go
+               & !(STALL_RULE & previous_read & access.set = scan_set)
+               & !(SCAN_RULE & (access.valid | read_register.request.valid
+                                | compare_register.request.valid));
+
+    -- a read that finds every waiting grant taken waits for an acknowledgement
+    if ingress.valid & ingress.timed & (!ingress.read | FreeWaiting() > ReadsAhead()) then
+      assert lookup_go "uncontended lookup waits at the arbiter";
+    endif;
+
+    if replay_go then
+      issued := parks[0];
+      issued.replay := true;
+      for i: 0..PARKS-2 do
+        parks[i] := parks[i + 1];
+        ready[i] := ready[i + 1];
+      endfor;
+      park_count := park_count - 1;
+      ClearRequest(parks[PARKS-1]);
+      ready[PARKS-1] := false;
+    elsif lookup_go then
+      issued := ingress;
+      issued.timed := false;
+    elsif scan_go then
+      issued.valid := true;
+      issued.kind := Scan;
+      issued.set := scan_set;
+      undefine issued.way;
+      issued.read := false;
+      issued.replay := false;
+      issued.timed := false;
+    else
+      ClearRequest(issued);
+    endif;
+    if lookup_go then
       ClearRequest(next_ingress);
     else
-      ClearRequest(next_access);
       next_ingress := ingress;
     endif;
-    if offer & !next_ingress.valid then
-      next_ingress.valid := true;
-      next_ingress.set := s;
-      next_ingress.fill := fill;
-      next_ingress.way := w;
-      next_ingress.pool := pool;
+
+    -- update stage, with the pool and the waiting grants as they are now
+    grant_block := false;
+    ClearUpdate(next_update);
+    r := compare_register.request;
+    if r.valid then
+      view := compare_register.view;
+      full := Full(view);
+      grant_block := full & (r.kind = Fill | r.kind = Scan);
+      taken := pool != Free;
+      if !POOL_RULE then taken := !compare_register.pool_free; endif;
+      writes := r.kind = Hit | (r.kind = Fill & !(full & taken));
+
+      if r.kind = Fill & full & taken then
+        assert park_count < PARKS "park slot overrun";
+        parks[park_count] := r;
+        parks[park_count].replay := false;
+        parks[park_count].timed := false;
+        ready[park_count] := false;
+        park_count := park_count + 1;
+      endif;
+
+      if writes then
+        target := Target(r, r.set, view);
+        if r.kind = Fill & full then
+          assert HasVictim(r.set, view) "fill finds no victim";
+          assert !Waits(r.set, target) "fill nominates a waiting way";
+          assert pool = Free "pool entry taken twice";
+          pool := Nominated;
+        endif;
+        next_update.valid := true;
+        next_update.set := r.set;
+        next_update.way := target;
+        next_update.word := Next(view.ways[target]);
+        next_update.age := true;
+        -- the reference applies the same request to the reference set
+        target := Target(r, r.set, golden[r.set]);
+        golden[r.set].ways[target] := Next(golden[r.set].ways[target]);
+        golden[r.set].youngest := target;
+        if r.read then
+          assert FreeWaiting() > 0 "no waiting grant for a read";
+          waiting[r.set][next_update.way] := waiting[r.set][next_update.way] + 1;
+        endif;
+      elsif r.kind = Scan & full & !taken & HasVictim(r.set, view)
+            & !(GIVE_UP_RULE & compare_register.followed) then
+        target := Victim(r.set, view);
+        assert !Waits(r.set, target) "scanner nominates a waiting way";
+        assert pool = Free "pool entry taken twice";
+        pool := Nominated;
+        next_update.valid := true;
+        next_update.set := r.set;
+        next_update.way := target;
+        next_update.word := 0;
+        next_update.age := false;
+        golden[r.set].ways[target] := 0;
+      endif;
+    endif;
+    assert !(deferred & next_update.valid) "deferred update overwritten";
+
+    -- compare stage: the update registered in this cycle (near) or written
+    -- in it (far), as chosen when the set was read
+    r := read_register.request;
+    if r.valid then
+      view := read_register.data;
+      if BYPASS_RULE then
+        if read_register.near then
+          if update_register.valid then
+            view.ways[update_register.way] := update_register.word;
+            if update_register.age then view.youngest := update_register.way; endif;
+          endif;
+        elsif read_register.far & written.valid then
+          view.ways[written.way] := written.word;
+          if written.age then view.youngest := written.way; endif;
+        endif;
+      endif;
+      assert SameContent(view, golden[r.set]) "lookup reads a stale set";
+      next_compare.request := r;
+      next_compare.view := view;
+      next_compare.followed := access.valid & access.set = r.set;
+      next_compare.pool_free := pool = Free;
+      if POOL_RULE then undefine next_compare.pool_free; endif;
+    else
+      ClearRequest(next_compare.request);
+      undefine next_compare.view;
+      undefine next_compare.followed;
+      undefine next_compare.pool_free;
     endif;
 
-    -- read register: the access sampled at the last edge
-    next_read.valid := access.valid;
+    -- read register
     next_read.request := access;
     if access.valid then
       next_read.data := sram[access.set];
+      next_read.near := compare_register.request.valid & compare_register.request.set = access.set
+                        & !deferred;
+      next_read.far := update_register.valid & update_register.set = access.set;
     else
       undefine next_read.data;
+      undefine next_read.near;
+      undefine next_read.far;
     endif;
 
-    -- update: new word and age, registered with the response
-    if compare_register.valid then
-      target := Target(compare_register.request, compare_register.view);
-      next_update.valid := true;
-      next_update.set := compare_register.request.set;
-      next_update.way := target;
-      next_update.word := Next(compare_register.view.ways[target]);
-      next_update.claim := compare_register.claim;
-      -- the reference applies the same request to the reference set
-      target := Target(compare_register.request, golden[compare_register.request.set]);
-      golden[compare_register.request.set].ways[target] := Next(golden[compare_register.request.set].ways[target]);
-      golden[compare_register.request.set].youngest := target;
-      if compare_register.claim then
-        assert !pool_busy "pool entry taken twice";
-        pool_busy := true;
-      endif;
-    else
-      ClearUpdate(next_update);
-    endif;
-
-    -- compare: bypass from the update register, then the last write
-    if read_register.valid then
-      view := read_register.data;
-      if BYPASS_RULE then
-        if written.valid & written.set = read_register.request.set then
-          view.ways[written.way] := written.word;
-          view.youngest := written.way;
-        endif;
-        if update_register.valid & update_register.set = read_register.request.set then
-          view.ways[update_register.way] := update_register.word;
-          view.youngest := update_register.way;
-        endif;
-      endif;
-      assert SameContent(view, golden[read_register.request.set]) "lookup reads a stale set";
-      claim_seen := pool_before | (POOL_RULE & compare_register.valid & compare_register.claim);
-      next_compare.valid := true;
-      next_compare.request := read_register.request;
-      next_compare.view := view;
-      next_compare.claim := read_register.request.pool & !claim_seen;
-    else
-      next_compare.valid := false;
-      ClearRequest(next_compare.request);
-      undefine next_compare.view;
-      undefine next_compare.claim;
-    endif;
-    if release & !(compare_register.valid & compare_register.claim) then
-      pool_busy := false;
-    endif;
-
-    -- write of the update registered at the last edge
-    if update_register.valid then
+    -- write of the pending update
+    if update_register.valid & !deferred then
       sram[update_register.set].ways[update_register.way] := update_register.word;
-      sram[update_register.set].youngest := update_register.way;
-      written := update_register;
-    else
-      ClearUpdate(written);
+      if update_register.age then
+        sram[update_register.set].youngest := update_register.way;
+      endif;
     endif;
 
-    last_read_valid := read_now;
-    if read_now then
-      last_read_set := next_access.set;
-    else
-      undefine last_read_set;
+    -- grant, made in a cycle whose update stage leaves the pool alone
+    if grant_pending then
+      if grant_block then
+        grant_blocked := true;
+      else
+        assert pool = Nominated "grant without a nominated entry";
+        pool := Issued;
+        grant_pending := false;
+        grant_blocked := false;
+      endif;
     endif;
-    ingress := next_ingress;
-    access := next_access;
+
+    switch event
+    case Release:
+      pool := Free;
+      for i: 0..PARKS-1 do
+        ready[i] := i < park_count;
+      endfor;
+    case Acknowledge:
+      waiting[es][ew] := waiting[es][ew] - 1;
+    case GrantRequest:
+      grant_pending := true;
+      grant_blocked := false;
+    else
+    endswitch;
+
+    -- registers
+    written := update_register;
+    if !deferred then
+      update_register := next_update;
+    endif;
+    update_deferred := deferred;
+    access := issued;
     read_register := next_read;
     compare_register := next_compare;
-    update_register := next_update;
+
+    -- a lookup is timed when it meets no other lookup or replay in the bank,
+    -- the update register included (only a lookup's update writes the age)
+    if offer & !next_ingress.valid then
+      next_ingress.valid := true;
+      next_ingress.kind := kind;
+      next_ingress.set := s;
+      if kind = Hit then next_ingress.way := w; else undefine next_ingress.way; endif;
+      next_ingress.read := read;
+      next_ingress.replay := false;
+      next_ingress.timed := park_count = 0
+        & !(update_register.valid & update_register.age)
+        & !(access.valid & access.kind != Scan)
+        & !(read_register.request.valid & read_register.request.kind != Scan)
+        & !(compare_register.request.valid & compare_register.request.kind != Scan);
+    endif;
+    ingress := next_ingress;
   end;
 endruleset;
 
 invariant "idle pipeline holds the reference sets"
-  (!ingress.valid & !access.valid & !read_register.valid & !compare_register.valid
-   & !update_register.valid)
+  (!ingress.valid & !access.valid & !read_register.request.valid
+   & !compare_register.request.valid & !update_register.valid)
   -> forall s: SetIndex do SameContent(sram[s], golden[s]) endforall;
