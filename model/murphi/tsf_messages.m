@@ -2,10 +2,13 @@
 -- waiting grants, two tracker entries, two dirty-buffer lines, two cores and
 -- two lines; the mesh holds two snoops a core
 
--- A set of the bank always has a way that no waiting grant names, which one
--- way cannot show. The set therefore has a spare way that takes a line only
--- while the first way awaits its acknowledgement, in place of the victim
--- that a full set of the bank would nominate.
+-- A read holds its waiting grant from its acceptance, and a bank has no more
+-- waiting grants than a set has ways, so a fill or a cancel always finds a
+-- way that no grant names. The set therefore has a spare way that takes a
+-- line only while the first way awaits its acknowledgement, in place of the
+-- victim that a full set of the bank would nominate. Without the rule the
+-- set stands for one whose every way is named, and a fill or a cancel parks
+-- until an acknowledgement replays it.
 
 const
   CORES: 2;
@@ -31,6 +34,8 @@ const
   WAIT_FOR_LINK: true;
   CORE_HOLDS_SNOOP: true;
   ACK_RULE: true;
+  RESERVE_AT_INGRESS: true;
+  UNNAMED_WAY_RULE: true;
   LINE_ORDER_RULE: true;
   DEMAND_FIRST_RULE: true;
   HOME_ORDER_RULE: true;
@@ -125,6 +130,7 @@ type
     reserved: boolean;
     data: boolean;
     version: Version;
+    ahead: 0..CORES;
   end;
 
   Demand: record
@@ -271,6 +277,16 @@ begin
   return n;
 end;
 
+function QueuedReads(): 0..QUEUE;
+var n: 0..QUEUE;
+begin
+  n := 0;
+  for i: 0..QUEUE-1 do
+    if i < queue_count & ReadOp(queue[i].op) then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
 -- a line whose read has been applied and not yet acknowledged is never
 -- nominated
 function Protected(l: Line): boolean;
@@ -305,8 +321,13 @@ end;
 -- its line may be nominated, else the spare way
 function Place(): Slot;
 begin
-  if ways[0].valid & Protected(ways[0].line) then return 1; endif;
+  if UNNAMED_WAY_RULE & ways[0].valid & Protected(ways[0].line) then return 1; endif;
   return 0;
+end;
+
+function EveryWayNamed(): boolean;
+begin
+  return !UNNAMED_WAY_RULE & ways[0].valid & Protected(ways[0].line);
 end;
 
 procedure Drop(c: Core; l: Line);
@@ -348,6 +369,7 @@ begin
   undefine trackers[t].reserved;
   undefine trackers[t].data;
   undefine trackers[t].version;
+  undefine trackers[t].ahead;
 end;
 
 procedure WakeParks();
@@ -400,6 +422,7 @@ procedure TakeAck(a: Ack);
 begin
   assert waiting[a.core][a.line] > 0 "acknowledgement without a waiting grant";
   waiting[a.core][a.line] := waiting[a.core][a.line] - 1;
+  WakeParks();
 end;
 
 -- without ACK_DELAY the bank takes the acknowledgement in the step the core
@@ -524,6 +547,9 @@ begin
     endif;
 
     -- cancel: the line returns to a free way, or swaps with the way's line
+    if EveryWayNamed() then
+      return false;
+    endif;
     w := Place();
     if ways[w].valid then
       assert !Protected(ways[w].line) "no way for a cancelled entry";
@@ -588,6 +614,9 @@ begin
   if !ReadOp(lk.op) then
     return true;
   endif;
+  if EveryWayNamed() then
+    return false;
+  endif;
   w := Place();
   if ways[w].valid then
     assert !Protected(ways[w].line) "fill finds no victim";
@@ -627,9 +656,11 @@ begin
   trackers[t].gen := 1 - trackers[t].gen;
 end;
 
+-- hn_cmp waits until every read accepted before the demand probe started
+-- has left the order window (the design's two epochs wait at least as long)
 procedure CheckDone(t: TrackerIndex);
 begin
-  if Empty(trackers[t].waiting) & !trackers[t].data then
+  if Empty(trackers[t].waiting) & !trackers[t].data & (trackers[t].recall | trackers[t].ahead = 0) then
     Complete(t);
   endif;
 end;
@@ -687,6 +718,9 @@ end;
 function CanIssue(op: Op; l: Line): boolean;
 begin
   if queue_count = QUEUE | !lookups_open then return false; endif;
+  -- hn_req_ready needs a waiting grant left for one more read, whatever
+  -- the request
+  if RESERVE_AT_INGRESS & FreeWaiting() <= QueuedReads() + ParkedReads() then return false; endif;
   if HOME_ORDER_RULE & ReadOp(op) then
     for d: Core do
       if home[d].phase != Idle & home[d].line = l then return false; endif;
@@ -876,6 +910,12 @@ begin
   window_count := window_count - 1;
   undefine window[window_count];
   Release(c);
+  for t: TrackerIndex do
+    if trackers[t].busy & !trackers[t].granting & !trackers[t].recall & trackers[t].ahead > 0 then
+      trackers[t].ahead := trackers[t].ahead - 1;
+      CheckDone(t);
+    endif;
+  endfor;
 end;
 
 -- bank
@@ -892,11 +932,12 @@ begin
   endif;
 end;
 
--- a replay holds the waiting grant reserved when it parked
+-- without the reservation at the ingress a read waits at the head of the
+-- bank's queue for a waiting grant, and a replay holds the one it took
 rule "bank applies a new lookup"
   queue_count > 0 & park_count < PARKS & demand_count < DEMANDS
   & !(park_count > 0 & parks[0].ready)
-  & (!ReadOp(queue[0].op) | FreeWaiting() > ParkedReads())
+  & (RESERVE_AT_INGRESS | !ReadOp(queue[0].op) | FreeWaiting() > ParkedReads())
 ==>
 var lk: Lookup;
 begin
@@ -977,6 +1018,7 @@ begin
   trackers[t].granting := true;
   trackers[t].recall := true;
   trackers[t].reserved := false;
+  trackers[t].ahead := 0;
   nom_pending := true;
   nom_answered := false;
   nom_index := t;
@@ -1037,6 +1079,7 @@ begin
   trackers[t].dirty := dm.dirty;
   trackers[t].reserved := dm.dirty;
   trackers[t].data := false;
+  trackers[t].ahead := window_count;
   if dm.dirty then buffer_used := buffer_used + 1; endif;
 end;
 
