@@ -13,12 +13,18 @@ messages_stall_CONSTANTS := SLICE_STALLS=true
 messages_window_CONSTANTS := ORDER_WINDOW=true SNOOPS=1 MAXVER=0 ACK_DELAY=true
 
 # runs that must fail, each with the property it breaks
-MODEL_FAILING_RUNS := messages_noack
+MODEL_FAILING_RUNS := messages_noack messages_bank_wait messages_named_park pipeline_scan_overlap
 messages_noack_CONSTANTS := $(messages_window_CONSTANTS) ACK_RULE=false
 messages_noack_EXPECT := every holder is tracked
+messages_bank_wait_CONSTANTS := $(messages_window_CONSTANTS) RESERVE_AT_INGRESS=false ACK_ENTRIES=1
+messages_bank_wait_EXPECT := work drains unless the slice stalls for good
+messages_named_park_CONSTANTS := $(messages_window_CONSTANTS) UNNAMED_WAY_RULE=false
+messages_named_park_EXPECT := work drains unless the slice stalls for good
+pipeline_scan_overlap_CONSTANTS := SCAN_RULE=false
+pipeline_scan_overlap_EXPECT := uncontended lookup waits at the arbiter
 
 .PHONY: model model-tools
-.PRECIOUS: $(MODEL_DIR)/messages_%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
+.PRECIOUS: $(MODEL_DIR)/messages_%.m $(MODEL_DIR)/pipeline_%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
 
 model: model-tools $(MODEL_DIR)/pipeline.pass $(foreach run,$(MODEL_MESSAGE_RUNS),$(MODEL_DIR)/$(run).pass) \
        $(foreach run,$(MODEL_FAILING_RUNS),$(MODEL_DIR)/$(run).fails)
@@ -31,6 +37,10 @@ model-tools:
 $(MODEL_DIR)/pipeline.m: $(MODEL_SRC)/tsf_pipeline.m
 	@mkdir -p $(MODEL_DIR)
 	cp $< $@
+
+$(MODEL_DIR)/pipeline_%.m: $(MODEL_SRC)/tsf_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	$(PYTHON) model/murphi/set_constants.py $< $@ $(pipeline_$*_CONSTANTS)
 
 $(MODEL_DIR)/messages_%.m: $(MODEL_SRC)/tsf_messages.m
 	@mkdir -p $(MODEL_DIR)

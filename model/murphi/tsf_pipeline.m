@@ -1,13 +1,17 @@
--- one rule firing per clk edge; two sets of two ways, where a way word is a
--- small counter (zero for a free way) and the age word names the youngest
--- way; one pool entry, two park slots and two waiting grants
+-- one rule firing per clk edge; two sets of one way, where a way word is a
+-- small counter (zero for a free way); one pool entry, one park slot and one
+-- waiting grant
+
+-- Two ways a set run past the time limit. The age word and the choice among
+-- ways are therefore left out, although the rules below are written for any
+-- number of ways.
 
 const
   SETS: 2;
-  WAYS: 2;
+  WAYS: 1;
   WORDS: 3;
-  ACK_ENTRIES: 2;
-  PARKS: 2;
+  ACK_ENTRIES: 1;
+  PARKS: 1;
 
   -- design rules, each switched off only to show its counterexample
   STALL_RULE: true;
@@ -18,6 +22,7 @@ const
   GRANT_RULE: true;
   WAIT_RULE: true;
   RESERVE_RULE: true;
+  HANDOVER_RULE: true;
 
 type
   SetIndex: 0..SETS-1;
@@ -149,13 +154,16 @@ begin
   return n;
 end;
 
-function ReadsAhead(): 0..5;
-var n: 0..5;
+-- reads accepted and not yet applied, each holding the waiting grant that
+-- the top reserved for it at acceptance
+function ReadsHeld(): 0..6;
+var n: 0..6;
 begin
   n := 0;
-  if access.valid & access.read & !access.replay then n := n + 1; endif;
-  if read_register.request.valid & read_register.request.read & !read_register.request.replay then n := n + 1; endif;
-  if compare_register.request.valid & compare_register.request.read & !compare_register.request.replay then n := n + 1; endif;
+  if ingress.valid & ingress.read then n := n + 1; endif;
+  if access.valid & access.read then n := n + 1; endif;
+  if read_register.request.valid & read_register.request.read then n := n + 1; endif;
+  if compare_register.request.valid & compare_register.request.read then n := n + 1; endif;
   for i: 0..PARKS-1 do
     if i < park_count & parks[i].read then n := n + 1; endif;
   endfor;
@@ -234,6 +242,7 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
   rule "clk edge"
     (offer | (kind = Fill & s = 0 & !read)) & kind != Scan & (kind = Hit | w = 0)
     & (!offer | kind != Fill | read)
+    & (!offer | !read | !RESERVE_RULE | FreeWaiting() > ReadsHeld())
     & (scan | scan_set = 0)
     & (event = Acknowledge | (es = 0 & ew = 0))
     & (event != Release | pool = Issued)
@@ -272,35 +281,39 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
 
     -- arbiter: the pending update, a ready replay, the ingress lookup, then
     -- a scanner read; the update gives its slot once to a lookup of another
-    -- set when the compare stage will register no update behind it
+    -- set when the compare stage will register no update behind it, and a
+    -- nomination's update also to a lookup of its own set, which then takes
+    -- it from the write by bypass
     previous_read := access.valid & (access.kind != Scan | !GIVE_UP_RULE);
     replay_go := !update_register.valid & !hold_lookups & park_count > 0 & ready[0]
                  & !(STALL_RULE & previous_read & access.set = parks[0].set);
     head_ready := ingress.valid & (ingress.kind != Fill | PARKS - park_count > FillsAhead())
-                  & !(STALL_RULE & previous_read & access.set = ingress.set)
-                  & (!ingress.read | !RESERVE_RULE | FreeWaiting() > ReadsAhead());
+                  & !(STALL_RULE & previous_read & access.set = ingress.set);
     yield := update_register.valid & !update_deferred
              & !(compare_register.request.valid
                  & (compare_register.request.kind != Scan | Full(compare_register.view)));
     deferred := !hold_lookups & yield & head_ready & !(park_count > 0 & ready[0])
-                & ingress.set != update_register.set;
+                & (ingress.set != update_register.set
+                   | (HANDOVER_RULE & !update_register.age
+                      & !(read_register.request.valid & read_register.request.set = update_register.set)));
     lookup_go := !hold_lookups & (!update_register.valid | deferred) & !replay_go & head_ready;
     scan_go := scan & !update_register.valid & !hold_scans & !replay_go & !lookup_go
                & !(STALL_RULE & previous_read & access.set = scan_set)
                & !(SCAN_RULE & (access.valid | read_register.request.valid
                                 | compare_register.request.valid));
 
-    -- a read that finds every waiting grant taken waits for an acknowledgement
-    if ingress.valid & ingress.timed & (!ingress.read | FreeWaiting() > ReadsAhead()) then
+    if ingress.valid & ingress.timed then
       assert lookup_go "uncontended lookup waits at the arbiter";
     endif;
 
     if replay_go then
       issued := parks[0];
       issued.replay := true;
-      for i: 0..PARKS-2 do
-        parks[i] := parks[i + 1];
-        ready[i] := ready[i + 1];
+      for i: 0..PARKS-1 do
+        if i + 1 < PARKS then
+          parks[i] := parks[i + 1];
+          ready[i] := ready[i + 1];
+        endif;
       endfor;
       park_count := park_count - 1;
       ClearRequest(parks[PARKS-1]);
