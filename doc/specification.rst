@@ -20,17 +20,22 @@ Overview
 A lookup enters on the home-node pipeline, is routed to one bank by its
 address, and is answered in request order with the line's presence before the
 update. A fill (a ReadShared, ReadUnique or CleanUnique that misses) takes a
-free way of its set. Where the set is full, the oldest way moves into the
-bank's victim pool as nominated, and the fill takes that way in the same
-update. The top's probe slot scheduler asks a bank for a nominated entry, the
-bank grants it in order with lookups, and the scheduler sends a
-back-invalidation snoop (SnpInvalid) to each holder. When every holder has
-answered, and any dirty data has been accepted by the cache slice, the
+free way of its set. Where the set is full, the oldest way that no waiting
+grant names moves into the bank's victim pool as nominated, and the fill takes
+that way in the same update. The top's probe slot scheduler asks a bank for a
+nominated entry, the bank grants it in order with lookups, and the scheduler
+sends a back-invalidation snoop (SnpInvalid) to each holder. When every holder
+has answered, and any dirty data has been accepted by the cache slice, the
 completion frees the pool entry.
 
 Demand probes (SnpUnique, SnpShared) are raised by lookups that must take a
 line from other cores. They have priority over back-invalidations in every
 probe slot. The home node learns that they are done from ``hn_cmp``.
+
+Each read's response carries a grant tag, and the home node returns it on
+``hn_ack`` once the read's core has the data. Until then the bank keeps the
+read as a waiting grant, and the line is neither recalled nor
+back-invalidated.
 
 The design holds 39 SRAM macros: 32 tag macros and four age macros in the
 banks, one recall tracker macro and two dirty recall buffer macros at the
@@ -149,21 +154,32 @@ edge  work in the cycle before the edge            register written at the edge
 7     bank to top, order window                    ``hn_rsp`` output registers
 ====  ===========================================  =================================
 
-An uncontended lookup accepted at edge ``n`` is answered at edge ``n + 7``.
-A lookup is uncontended when the bank's ingress queue is empty, no older
-response is waiting in the order window, no same-set stall applies, and no
-other access (an update, a grant or a scanner nomination) holds the bank's
-single SRAM port in the lookup's access cycle. There is no spare stage.
+There is no spare stage. An uncontended lookup accepted at edge ``n`` is
+answered at edge ``n + 7`` (``hn_rsp_valid`` sampled high). A lookup is
+uncontended when it meets no other lookup, which the testbench sees at the
+ports as all of the following:
+
+* every earlier lookup of its bank was answered by edge ``n + 1``, so its
+  bank holds no other lookup, queued, in flight or parked, and no other
+  lookup's update still waits for the SRAM port,
+* every earlier lookup of any bank was answered by edge ``n + 6``, so no
+  older response holds it in the order window.
+
+The bound then holds whatever the scanner, its sweep and the grants do.
+Background accesses never take the port that such a lookup needs (section
+Arbiter), and the only grant that holds off lookups is urgent, which needs a
+parked fill in the bank.
 
 Arbiter
 ~~~~~~~
 
 The arbiter picks one access each cycle in this order: the pending update
 (a write), a parked lookup being replayed, the oldest lookup of the ingress
-queue, a scanner read. No read is issued during the array clear, or while a
-grant request holds off reads so that the update stage drains (section
-Grant). The bank holds ``LK_CREDITS`` = 8 ingress entries and returns a
-credit each time it takes one.
+queue, a scanner read. No read is issued during the array clear, or while an
+urgent grant request holds off reads so that the update stage drains
+(section Grant). The bank holds
+``LK_CREDITS`` = 8 ingress entries and returns a credit each time it takes
+one.
 
 A pending update gives its slot, once, to the oldest lookup of the ingress
 queue when all of the following hold:
@@ -172,16 +188,32 @@ queue when all of the following hold:
 * the lookup could otherwise issue in this cycle (a park slot is free for it
   and no same-set stall holds it),
 * no parked lookup is ready to replay,
-* the array clear is over and no grant request is holding off reads,
+* the array clear is over and no urgent grant request is holding off reads,
 * the compare stage holds no lookup, no replay and no scanner read of a full
   set, so that no second update is registered in the next cycle.
 
 The update then stays in the update register and is written in the next
 cycle, when it cannot give its slot again. Later readers of its set take it
 by the usual bypass. Otherwise an update is written in the cycle after it is
-registered. The hand-over keeps most background updates out of the way of a
-lookup at a quiet bank, but not all of them, so the uncontended latency
-above excludes a cycle in which another access holds the port.
+registered.
+
+No background access takes the port in a cycle in which a lookup could
+issue. The background accesses are scanner reads and the updates of their
+nominations, and two rules keep them out of a lookup's way:
+
+* The scanner keeps at most one access in the pipeline. It issues a read
+  only in a slot that no update, replay or lookup wants, and no further read
+  until that read has passed the update stage and any nomination it made
+  has been written.
+* The update of a scanner nomination gives its slot to the oldest lookup of
+  the ingress queue under the rules above, except that the lookup may be of
+  the same set. That lookup then takes the update from the write in the
+  previous access by the usual bypass.
+
+With one scanner access at a time, the compare stage holds no scanner read
+while a nomination's update is pending, and a lookup that meets no other
+lookup has none ahead of it there. A nomination's update can therefore
+always give way to such a lookup, and the scanner never delays it.
 
 Same-set stall and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +243,7 @@ lookup a cycle, needs no such bypass. Without either, two fills into full
 sets one cycle apart take the same entry and one victim is lost.
 
 The bank pipeline model (section Protocol models) checks these rules cycle by
-cycle, with a stricter arbiter than the bank's (section Limits).
+cycle, with the arbiter as built.
 
 Victim pool
 -----------
@@ -237,13 +269,13 @@ entries, to keep the fan-out off the compare cycle.
 
 Entry rules:
 
-* A fill into a full set moves the set's oldest way into a free entry as
-  nominated and takes its way, in one update. With no free entry the fill
-  parks and ``nom_urgent`` is raised while it waits.
+* A fill into a full set moves the oldest way of the set that no waiting grant
+  names into a free entry as nominated and takes its way, in one update. With
+  no free entry the fill parks and ``nom_urgent`` is raised while it waits.
 * A ReadShared, ReadUnique or CleanUnique that hits a nominated entry cancels
   it. The line returns to a free way of its set, or else swaps with the set's
-  oldest way, which takes the freed entry as nominated. The lookup is then
-  applied to the line as in the outcome table.
+  oldest way that no waiting grant names, which takes the freed entry as
+  nominated. The lookup is then applied to the line as in the outcome table.
 * An Evict or WriteBack that hits a nominated entry clears the core's
   presence bit. An empty presence frees the entry, else it stays nominated.
 * A ReadShared, ReadUnique or CleanUnique that hits an issued entry parks
@@ -263,9 +295,16 @@ entry, which becomes issued with that transaction number, or answers that it
 has none. At most one request is outstanding a bank. No snoop leaves before
 the grant, so a lookup never cancels a recall that has been sent.
 
-A request waits while the compare stage holds a read that may change the
-pool (a pool match, or a fill or scanner read of a full set). After one such
-cycle it holds off new reads until the grant can be made.
+A request waits for a cycle in which the compare stage holds no read that
+may change the pool (a pool match, or a fill or scanner read of a full set).
+A request that is not urgent never holds off a lookup or a replay. It waits
+for such a cycle among the lookups, and may hold off scanner reads only.
+While a fill of the bank waits on a full pool (``nom_urgent``), the request
+is urgent, and after one cycle of waiting it holds off every new read until
+the grant can be made. A lookup held off in this way is not uncontended,
+because the parked fill is an earlier lookup of its bank. No request
+starves. A request that waits long does no harm until the pool fills, and
+then the next fill into a full set waits and the request becomes urgent.
 
 Parked lookups and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,19 +318,113 @@ free park slots outnumber the lookups in flight, so a lookup that must park
 always finds a slot. Responses of one bank leave out of order only for parked
 lookups, and the top's order window restores request order.
 
+Grant acknowledgement
+~~~~~~~~~~~~~~~~~~~~~
+
+After a read's response the home node grants the line to the requesting
+core. Once the core has received the data, or the grant of a CleanUnique,
+and for a read with ``hn_rsp_probe`` set once its ``hn_cmp`` has also come,
+the home node acknowledges the read on ``hn_ack`` (CHI CompAck). Every
+ReadShared, ReadUnique and CleanUnique is acknowledged exactly once, whether
+it hit or missed, parked or raised probes. Evict, WriteBack and reserved
+opcodes are not acknowledged.
+
+From the update that applies a read until its acknowledgement, the read
+holds a waiting grant that names the way of its line, and the line awaits
+acknowledgement. Such a line is never nominated, so it is never granted for
+recall and never back-invalidated. Each bank keeps ``ACK_ENTRIES`` = 8
+waiting grants in flip-flops:
+
+=====  ====  ===========================
+field  bits  content
+=====  ====  ===========================
+valid  1     the entry is taken
+set    8     set of the line
+way    3     way that holds the line
+core   5     requesting core
+=====  ====  ===========================
+
+A read takes the lowest-numbered free entry when it is applied in the update
+stage, on a hit, on a fill and when a cancelled pool entry's line returns to
+the tags. The entry names the way that holds the line after the update and
+is written with it. Its index goes back with the bank response on
+``rsp_ack_entry``, the top carries it through the order window, and
+``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 4:3. The home node
+returns this grant tag on ``hn_ack_tag``, with the read's core on
+``hn_ack_core``. ``hn_rsp_tag`` is zero for other opcodes.
+
+A read holds its entry, or its share of the top's grant count, from its
+acceptance until its acknowledgement frees the entry. When a read is applied,
+at most seven other entries of its bank are therefore taken, and at most
+seven ways of its set are named. Eight is the largest count for which a fill
+into a full set, or the swap of a cancelled pool entry, always finds a way
+that no entry names. No lookup parks for a named way, and an acknowledgement
+replays nothing.
+
+The lookup rate that eight entries keep is an estimate, to be measured by the
+sustained workload. Reads are about two thirds of the lookups, so at one
+lookup a cycle over four banks each bank applies about 0.17 reads a cycle. A
+read without probes holds its entry for about seven cycles to the response,
+any wait in the order window and the home node's delay after the response.
+With acknowledgements within 30 cycles of the response this comes to about
+30 cycles, and a bank has about 5 of its 8 entries in use on average. A
+probing read cannot be acknowledged before its ``hn_cmp``, which comes at
+least two epochs and a mesh round trip after its probes start, and a fill
+that waits on a recall holds later responses in the window. Both lengthen
+the tail, which three spare entries may not cover. The lookup rate at
+acknowledgement delays near 30 cycles is therefore an open risk, and the
+workload measures it.
+
+A read never waits in its bank for a waiting grant. The top accepts a read
+only while its bank can give it one (section Lookup ingress and order
+window), and the bank pulses ``ack_free`` for each entry that an
+acknowledgement frees. A read therefore always finds a free entry when it is
+applied, and an assertion in the bank checks it. A read held for an entry at
+the head of a bank's ingress queue could wait on acknowledgements that wait
+on ``hn_cmp``, which waits on an epoch that the held read keeps open.
+
+Victim choice takes the oldest valid way that no valid entry names, for a
+fill's victim, for the scanner's nomination and for the swap of a cancelled
+pool entry. The entries' sets are compared with the set being read in the
+cycle before its compare, which gives a mask of the named ways. The mask also
+takes the way that a read in the update stage names with its new entry, so a
+fill sees the entry of every earlier read of its set. Eight entries name
+every way of a set only while the bank has no read waiting to be applied, so
+only the scanner meets such a set, and it skips it.
+
+An acknowledgement is registered at the top, sent to the bank in bits 4:3 of
+its tag and registered again there. Sampled at edge ``m``, it frees by edge
+``m + 4`` the entry that bits 2:0 of its tag name, if that entry is valid
+and its core equals ``hn_ack_core``. Otherwise it is dropped, and it sets the
+sticky ``STATUS.ack_error`` bit. The top's grant count has the entry back by
+edge ``m + 6``.
+
+A later lookup of a line that awaits acknowledgement is applied at once, as
+the outcome table says, and does not end the wait. A later read of the line
+takes its own entry and tag, although the home node must not issue it before
+the first read is acknowledged (integration notes). An Evict or WriteBack
+that empties a named way frees the way as usual. The entry stays until its
+acknowledgement and meanwhile protects whatever line fills that way, which
+does no harm.
+
+A core reset (``rst_n``) clears every waiting grant and the top's grant
+counts, and ``hn_ack`` is ignored while the core domain is in reset.
+
 Victim scanner
 ~~~~~~~~~~~~~~
 
 The scanner holds a queue of sets that a fill has just made full and, while
 ``CTRL.sweep_enable`` is set, a background sweep over every set. In an idle
-access slot it reads a full set and moves the oldest way into the pool as
-nominated. It moves a way only while pool occupancy (nominated and issued) is
-below the high-water mark, which the hardware clamps to at most
-``POOL_ENTRIES - 4``. Scanner reads take the same bypass as lookups and wait
-behind a lookup or replay of their set, but never hold back a read (section
-Same-set stall and bypass). The queue holds four sets, and a set pushed
-while it is full is dropped, because a fill into a full set takes its own
-victim. Queued sets go ahead of the sweep.
+access slot it reads a full set and moves the oldest way that no waiting grant
+names into the pool as nominated. It skips a set whose every valid way is
+named. It moves a way only while pool occupancy (nominated and issued) is
+below the high-water mark, which the hardware clamps to at most ``POOL_ENTRIES
+- 4``. Scanner reads take the same bypass as lookups and wait behind a lookup
+or replay of their set, but never hold back a read (section Same-set stall and
+bypass). The scanner keeps at most one access in the pipeline, and its
+nomination gives its slot to a lookup (section Arbiter). The queue holds four
+sets, and a set pushed while it is full is dropped, because a fill into a full
+set takes its own victim. Queued sets go ahead of the sweep.
 
 Age rule
 ~~~~~~~~
@@ -299,23 +432,60 @@ Age rule
 Each set has eight 4-bit ages in the age macro. A hit or fill makes the
 accessed way's age 0 and adds one, saturating at 15, to every other valid way.
 The oldest way is the valid way with the largest age, the lowest index on a
-tie. A freed way keeps no meaning for its age.
+tie. Where a victim is chosen, the ways that a waiting grant names are left
+out (section Grant acknowledgement). A freed way keeps no meaning for its age.
 
 Parity
 ~~~~~~
 
 Each tag word carries even parity over the tag and even parity over presence
-and state. On a read:
+and state (the meta field). Every way read from the SRAM is checked in the
+compare stage. A way word that the reader takes by bypass from an update is
+not checked, because it replaces the stored word. The outcome of an error in
+a way depends on the field and on the line that the way holds:
 
-* A tag parity error in a way makes that way invalid for the lookup.
-* A meta parity error in a way whose tag matches takes the presence as all
-  ones and the state as unique. Every core but the requester is then probed
-  with SnpUnique, with probe dirty set.
+.. list-table::
+   :header-rows: 1
 
-Both errors pulse ``evt_parity_error``, which is counted and sets the sticky
-``STATUS.parity_error`` bit. The home-node interface has no error signal, so
-a tag parity error that drops a tracked line is seen only in that bit and
-the counter. A line dropped this way can stay in a private cache untracked.
+   * - error
+     - the way holds the lookup's line
+     - the way holds another line
+   * - tag
+     - The way does not match and counts as free, so the lookup misses it. A
+       read fills, possibly into that way. Other holders of the line are no
+       longer tracked.
+     - The way counts as free. The line it held is no longer tracked.
+   * - meta
+     - The presence is taken as every core but the requester and the state
+       as unique, and the lookup is applied to that. A read probes every
+       other core with SnpUnique, probe dirty, and leaves the line with the
+       requester alone (shared after a ReadShared). An Evict, WriteBack or
+       reserved opcode changes nothing. The response shows ``hit`` and that
+       presence, so a CleanUnique whose core has lost its copy sees its own
+       bit clear.
+     - The way keeps its tag and counts as valid, whatever its state field
+       reads. Wherever the way is used, as a fill's victim, a scanner
+       nomination or the way that swaps out for a cancelled pool entry, its
+       presence is taken as every core and its state as unique, so the
+       recall goes to every core.
+
+With a tag error the bank cannot tell which line the way held, and both
+columns act alike. A way whose tag fails parity counts as free whatever its
+meta field holds. In every case the lookup's response has ``rsp_error``
+set, and ``hn_rsp_error`` goes with it through the order window. A lookup
+that parks and replays reports the errors of the read that it is applied
+from. A response with ``hn_rsp_error`` set after a meta error is still
+correct, because every possible holder is probed. After a tag error a line
+of that set can be cached untracked, and the integration notes give what the
+home node must do.
+
+Every read that finds an error in one or more ways pulses
+``evt_parity_error``, which adds one to the PARITY counter and sets the
+sticky ``STATUS.parity_error`` bit. Scanner reads do so too, with no
+response. An error is not corrected by a read, so each later read of the set
+counts it again until the way is written. After a tag error the filter is
+recovered by the system flush followed by ``rst_n``, whose array clear
+rewrites every word (integration notes, section Home node).
 
 Array clear
 ~~~~~~~~~~~
@@ -332,24 +502,38 @@ Lookup ingress and order window
 
 The ingress decodes the bank from ``hn_req_valid`` and the address ahead of
 its request register, tags the lookup with a 6-bit order number (the bank
-and a slot of its window) and spends one of the bank's credits.
-``hn_req_ready`` is registered, and is high in the next cycle only while all
-of the following hold:
+and a slot of its window) and spends one of the bank's credits. It also
+keeps a grant count for each bank. The count starts at ``ACK_ENTRIES`` = 8
+after reset, loses one for each read (ReadShared, ReadUnique or CleanUnique)
+accepted for the bank and gains one for each ``ack_free`` pulse of the bank.
+It is the bank's free waiting grants less the reads accepted for it and not
+yet applied.
 
-* every bank is ready and keeps a credit after this cycle's accept,
+``hn_req_ready`` is registered and does not depend on the offered request.
+It is high in a cycle when all of the following held in the cycle before,
+and low otherwise:
+
+* every bank's ``bank_ready`` is high,
+* ``mesh_link_active`` is high. The block raises it after the array clear
+  once it has seen ``mesh_link_ack`` low, and lowers it only in reset
+  (section Mesh link). ``mesh_link_ack`` need not be high, so lookups are
+  taken before the mesh has raised it.
+* every bank keeps a lookup credit and a grant count of at least one after
+  this cycle's accept,
 * every bank keeps a free window slot and the whole window holds fewer than
   64 responses after this cycle's accept,
-* the mesh link is active, so after a reset no lookup is taken before the
-  mesh has dropped the old link (section Mesh link),
 * the demand queue has room for a probe of every probing lookup still at the
   banks, plus one. With ``q`` probes queued and ``p`` lookups (ReadShared,
   ReadUnique or CleanUnique) accepted whose bank response has not yet come
   back, this cycle's included, ``12 - q >= p + 1`` must hold.
 
 The order window has 16 slots a bank, 64 in all, and releases responses in
-request order. It also counts epochs: an epoch ends once every lookup
-accepted before it began has left the window, so a lookup accepted in
-epoch ``e`` has had its response sent by epoch ``e + 2``.
+request order. A response takes 39 bits in its slot: ``hit``, the 32-bit
+presence, ``probe``, ``error``, a flag that the lookup is a read and the 3-bit
+waiting-grant entry, from which the window forms ``hn_rsp_tag``. It also
+counts epochs: an epoch ends once every lookup accepted before it began has
+left the window, so a lookup accepted in epoch ``e`` has had its response sent
+by epoch ``e + 2``.
 
 A fill that waits on a recall holds the window while later lookups go on.
 The window covers a wait of about 57 cycles (64 entries less the seven-cycle
@@ -374,6 +558,13 @@ are each above their demand reserve (``RESERVE``). While a bank raises ``nom_urg
 request is made at demand priority and ignores the reserves. The scheduler
 asks the banks for grants in turn, one request outstanding a bank, and sends
 one SnpInvalid to each holder of a granted entry.
+
+The scheduler asks for no grant while the mesh link is not active (section
+Mesh link), even for an urgent bank. No snoop could leave, and a granted
+entry would hold its tracker entry, and stay issued, until the link
+returned. Lookups are taken from the time ``mesh_link_active`` rises, before
+the mesh raises ``mesh_link_ack``, so banks can hold nominated entries while
+the link is still down.
 
 A back-invalidation flit is sent only while no demand probe that has reached
 the top is waiting to be sent. A downgrade (SnpShared) leaves a line shared in
@@ -425,15 +616,15 @@ writeback beat is accepted, or when the response comes back clean.
 Writeback
 ~~~~~~~~~
 
-Dirty lines leave to the cache slice in the order their last beat arrived,
-two 256-bit beats a line. A recall whose line came back dirty completes only
-when its second beat has been accepted, and a fill of that line parks until
-then. A demand probe whose line came back dirty gives ``hn_cmp`` only then,
-and the home node holds later reads of the line until the probing read is
-granted (integration notes). So the home node never reads stale data from
-the slice. When the slice stalls, free dirty-buffer lines fall to the demand
-reserve and back-invalidations stop, while demand probes and response credits
-go on. Fills then wait on a full pool. This is back-pressure, not deadlock.
+Dirty lines leave to the cache slice in the order their last beat arrived, two
+256-bit beats a line. A recall whose line came back dirty completes only when
+its second beat has been accepted, and a fill of that line parks until then. A
+demand probe whose line came back dirty gives ``hn_cmp`` only then, and the
+home node holds later reads of the line until the probing read is acknowledged
+(integration notes). So the home node never reads stale data from the slice.
+When the slice stalls, free dirty-buffer lines fall to the demand reserve and
+back-invalidations stop, while demand probes and response credits go on. Fills
+then wait on a full pool. This is back-pressure, not deadlock.
 
 Mesh link
 ~~~~~~~~~
@@ -815,7 +1006,7 @@ The plan gave the top's own logic 14,000 cells. The flow's synthesis of the
 top gives 26,068 cells, 8,919 of them flip-flops, because of the storage that
 the design needs in flip-flops:
 
-* the order window, 64 responses of 34 bits,
+* the order window, 64 responses of 34 bits in that RTL,
 * the recall tracker's 128 records of 17 bits beside its macro,
 * the demand queue, 12 entries of 75 bits,
 * nine 32-bit event counters and their snapshots,
@@ -839,6 +1030,15 @@ others                 3,000    1,000
 
 The locked ceiling of 28,000 cells for the top's own logic stands, and the
 sign-off size check allows 1.5 times it.
+
+These figures are of the RTL at its freeze. The grant acknowledgement and
+the parity error output add, by estimate, about 150 flip-flops a bank (the
+eight waiting grants of 17 bits and their port registers) and about 350 at
+the top (five more bits in each of the 64 window slots, the four grant counts
+and the tag registers). The bank's chains then hold about 670 flip-flops
+each and the top's ``clk`` flip-flops stay below 10,000. The cell and
+flip-flop counts above are replaced by measured ones after synthesis and
+layout.
 
 Protocol models
 ---------------
@@ -1029,7 +1229,8 @@ run                covers
 ``dirty_stall``    ``cs_wb_ready`` held low while the line is requested
                    again, a long stall while demand probes go on
 ``link_reset``     link handshake, credits across a link reset, old
-                   responses after a reset
+                   responses after a reset, a lookup offered between
+                   ``mesh_link_active`` and ``mesh_link_ack`` rising
 ``core_reset``     ``rst_n`` alone mid-traffic at its minimum length, a
                    lookup in the first cycle after the array clear
 ``fabric_reset``   ``hresetn`` alone mid-traffic, in each cycle of a
@@ -1041,11 +1242,29 @@ run                covers
 ``hot_sets``       every core on four overfull sets of each bank with a slow
                    mesh, the reserve and high-water mark switched under
                    traffic
+``ack_window``     lookups of a line that awaits acknowledgement,
+                   acknowledgements out of order and late, a bank with every
+                   waiting grant taken, fills and cancels into a full set
+                   with seven ways named, a parked fill with eight later
+                   reads of its set offered, early, missing and duplicated
+                   acknowledgements, and the deadlock sequences of cases A1
+                   and A12 (the design review, section Acknowledgement
+                   review) under a progress timeout
+``parity``         single-bit errors in the tag, presence and state of
+                   matching and other ways, on lookups and scanner reads,
+                   meta errors under CleanUnique, Evict and WriteBack, in the
+                   way that swaps out and in a free way, and a tag error
+                   followed by the flush and ``rst_n``
 =================  =========================================================
 
-A run for parity errors is planned but cannot be written, because no port
-reaches the tag SRAMs to inject an error. It stays a listed miss, and the
-parity rules are unchecked by simulation.
+The ``parity`` run flips one stored bit of one word through the bench's own
+SRAM models, which watch variables of a bench package, so the same run
+serves the RTL and the netlists, whose macro instances keep their names.
+The bench's home node acknowledges each read with the tag of its response,
+a random 4 to 30 cycles after the later of the response and, for a probing
+read, its ``hn_cmp``. The bench asserts that every acknowledgement follows
+both. The core model holds any snoop of the line from the response until
+the data arrives, without limit, and before the response answers at once.
 
 The sustained workload models 32 cores, each with a private cache of 256
 lines of this home node's share, over a footprint eight times the filter's
@@ -1054,11 +1273,15 @@ four, half of the core evictions notified and half silent, and the mesh
 answering after 20 to 60 cycles with dirty data in one response in five. Over
 its measurement window after warm-up it prints ``FIGURE lookup_rate_pct``
 (at least 99.0), ``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE
-fills`` (at least 4,000).
+fills`` (at least 4,000). It also counts the cycles in which ``hn_req_ready``
+is low because a bank has no waiting grant to spare.
 
 The bench checks the tracking invariant (a core that holds a line has its
-presence bit set), the outcome table, response order, the seven-cycle bound,
-the ``hn_cmp`` rule, writeback data, both credit flows, the link handshake,
+presence bit set), the outcome table, response order, the seven-cycle bound on
+every uncontended lookup (section Bank pipeline) in every run, that no
+SnpInvalid of a line is sent between a read's response and its
+acknowledgement, ``hn_rsp_tag``, ``hn_rsp_error``, ``STATUS.ack_error``, the
+``hn_cmp`` rule, writeback data, both credit flows, the link handshake,
 dropped-response counting and the AHB registers. Every run must also pass in
 the four-state simulator. Each counterexample of the protocol models is kept
 as a case file (``tests/cases/model_*.md``) that names the run whose directed
@@ -1074,6 +1297,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``eaf24cd``, whose layouts of both levels were
-taken through the sign-off runs recorded in the run records. Any later
-change to ``rtl/`` needs a reason from a sign-off or flow report, a review
-finding or a failing test, named in its commit message.
+taken through the sign-off runs recorded in the run records. Any later change
+to ``rtl/`` needs a reason from a sign-off or flow report, a review finding or
+a failing test, named in its commit message. The grant acknowledgement and the
+parity error output are such a change, made for second review cases 2 and 6
+and revised after the acknowledgement review and its case A12 (the design
+review, section Acknowledgement review).
