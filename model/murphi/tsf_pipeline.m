@@ -272,7 +272,10 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
     writes: boolean;
     taken: boolean;
     grant_block: boolean;
+    pool_before: PoolStatus;
   begin
+    pool_before := pool;
+
     -- grant request: after one blocked cycle an urgent grant holds off every
     -- read, any other only scanner reads
     urgent := park_count > 0;
@@ -416,7 +419,7 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
       next_compare.request := r;
       next_compare.view := view;
       next_compare.followed := access.valid & access.set = r.set;
-      next_compare.pool_free := pool = Free;
+      next_compare.pool_free := pool_before = Free;
       if POOL_RULE then undefine next_compare.pool_free; endif;
     else
       ClearRequest(next_compare.request);

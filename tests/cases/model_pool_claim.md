@@ -1,9 +1,10 @@
 # Two fills in different sets taking one free pool entry
 
 Found by the bank pipeline model (`model/murphi/tsf_pipeline.m`) with
-`POOL_RULE` set to false. The architecture plan states only the same-set
-stall and the set bypass, which leave this case open. Bench run: `same_set`
-and `pool_races`.
+`POOL_RULE` set to false and two park slots. With one park slot a fill
+issues only while no other fill is in flight, so the case cannot form. The
+architecture plan states only the same-set stall and the set bypass, which
+leave this case open. Bench run: `same_set` and `pool_races`.
 
 ## Sequence
 
