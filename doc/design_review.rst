@@ -180,8 +180,9 @@ Second review
        hold from the home node's answer until its data arrives has no time
        limit. Revised after cases A1, A2 and A12.
      - ``ack_window``, every bench run (no SnpInvalid of a line between a
-       read's response and its acknowledgement), message model with tags
-       and acknowledgements
+       read's response and its acknowledgement), message model (every
+       configuration, and ``messages_noack`` without the rule, which must
+       fail)
    * - 3
      - With home nodes interleaved on ``addr[10:6]``, the bank hash of R13
        on ``addr[17:16]`` still makes the set's two low bits equal in every
@@ -304,7 +305,8 @@ RTL and testbench findings
        nomination, the exclusion of ways named by waiting grants from victim
        choice and the rules of B2. The specification says what the model
        still leaves out.
-     - pipeline model, ``same_set``, ``hot_sets``
+     - pipeline model, with each arbiter rule switched off in turn
+       (``tests/cases/model_*.md``), ``same_set``, ``hot_sets``
    * - B2
      - In a bench run with the sweep on, 4 of 399 single spaced lookups took
        8 or 9 cycles, because a scanner update or a grant held the bank's
@@ -333,7 +335,7 @@ RTL and testbench findings
        30 cycles after the later of its response and its ``hn_cmp``.
      - ``ack_window``, ``workload``, ``interleave``, ``pool_races`` and
        ``hot_sets`` with the unlimited hold, message model with the
-       acknowledgement
+       unlimited hold from the home node's answer
 
 Acknowledgement review
 ----------------------
@@ -365,8 +367,9 @@ tests. Case A12 was found while the fix of case A2 was specified.
        needs one left in every bank. No read is accepted that its bank
        cannot give an entry, so no read waits in a bank for one.
      - message model (window) with acknowledgements after ``hn_cmp``,
-       progress property; ``ack_window`` with this sequence and a progress
-       timeout
+       progress property, and ``messages_bank_wait`` without the ingress
+       count, which must fail; ``ack_window`` with this sequence and a
+       progress timeout
    * - A2
      - At about 0.17 reads a bank a cycle and about 35 cycles from
        acceptance to acknowledgement, a bank has about 6 of its 8 entries in
@@ -428,7 +431,8 @@ tests. Case A12 was found while the fix of case A2 was specified.
        grants, tags and acknowledgements after ``hn_cmp``, the pipeline
        model the new arbiter rules and the waiting-grant mask, and those
        sections are then rewritten from the runs.
-     - ``make model`` with the new rules, and with each switched off
+     - ``make model`` with the new rules, and the counterexample of each
+       rule switched off (section Protocol models, Results)
    * - A8
      - An Evict or WriteBack that hits a way with a meta error has no
        stated outcome, because a presence of every core gives no owner.

@@ -1,10 +1,15 @@
 # Recall reaching a core before its grant
 
 Found by the message model (`model/murphi/tsf_messages.m`) with
-`CORE_HOLDS_SNOOP` set to false. Second review case 2, which stays open:
-the block has no input that tells it when the home node has granted a line.
-No bench run covers it, because the bench's cores follow the integration
-notes' rule.
+`CORE_HOLDS_SNOOP` set to false, before the grant acknowledgement was part
+of the design. Second review case 2.
+
+With the acknowledgement the case no longer forms. A line is protected from
+its read's update until its acknowledgement, which follows the data, so no
+recall of it reaches the core in that time, and the home node issues no
+other read of the line, so no demand probe does either. The main and order
+window configurations both pass with `CORE_HOLDS_SNOOP` set to false. The
+sequences below need `ACK_RULE` set to false as well.
 
 ## Sequence
 
@@ -30,9 +35,8 @@ holder is tracked" failed.
 
 ## The same through the order window
 
-The order window configuration, with `HOLD_AT_APPLY` set to false (the core
-holds snoops only from the home node's answer), fails the same way with no
-demand probe at all:
+The order window configuration fails the same way with no demand probe at
+all, even with the core's hold:
 
 1. Core 1 ReadShared X: a miss and a fill, whose response waits in the order
    window.
@@ -43,19 +47,17 @@ demand probe at all:
 5. The recall completes and X's entry is freed while core 1 holds X.
 
 A response can wait in the order window behind a parked fill for a whole
-recall round trip, so this part of case 2 is the wider one. The model runs
-with the hold taken from the bank's answer.
+recall round trip, so this part of case 2 is the wider one. It is kept as
+`messages_noack` (the grant acknowledgement test case).
 
 ## Expected behaviour
 
-The integration notes require a core whose read the home node has ordered
-(its lookup has been answered) to hold a snoop of that line until its data
-arrives, and then apply it. Core 0 then invalidates X after receiving it and
-answers, and the recall completes with X untracked and not held. The home
-node also orders reads of one line, so that two cores never hold each
-other's snoops.
+From the read's update until its acknowledgement the line is never
+nominated, so step 6 takes another way and no SnpInvalid of X is sent.
+The core's hold from the home node's answer until its data stays in the
+integration notes, and the bench's cores follow it without a time limit.
 
 ## Directed test
 
-None in the bench while the cores follow the rule. A bench whose cores
-answer at once would show the miss with the steps above.
+`ack_window` checks that no SnpInvalid of a line is sent between a read's
+response and its acknowledgement.
