@@ -1054,18 +1054,32 @@ test case (``tests/cases/model_*.md``).
 Message model
 ~~~~~~~~~~~~~
 
-The message model holds one bank with one set of one way, a pool of one entry,
-two park slots, two tracker entries, a dirty recall buffer of two lines with a
-demand reserve of one, two cores and two lines, and the mesh holds up to two
-snoops for each core. Each line has a version number that a core's write
-raises. Its messages are the lookup of each opcode, the fill, the nomination,
-the grant request and answer, the cancel and swap, demand probes and
-back-invalidations, clean and dirty responses, the recall completion, the
-writeback acceptance, the demand completion and the home node's grant, and the
-core reset with the link handshake. A message that its receiver does not
-expect is an error: a response for a free entry, another generation or a core
-that is not a target, a completion that does not match its entry, a dirty
-response without a reserved line, and a grant without a request.
+The message model holds one bank with one set of one way and a spare way, a
+pool of one entry, two park slots, two waiting grants, two tracker entries,
+a dirty recall buffer of two lines with a demand reserve of one, two cores
+and two lines, and the mesh holds up to two snoops for each core. Each line
+has a version number that a core's write raises. Its messages are the lookup
+of each opcode, the fill, the nomination, the grant request and answer, the
+cancel and swap, demand probes and back-invalidations, clean and dirty
+responses, the recall completion, the writeback acceptance, ``hn_cmp``, the
+home node's grant of data, the acknowledgement, and the core reset with the
+link handshake. A message that its receiver does not expect is an error: a
+response for a free entry, another generation or a core that is not a
+target, a completion that does not match its entry, a dirty response without
+a reserved line, a grant without a request and an acknowledgement without a
+waiting grant.
+
+A read takes a waiting grant when it is applied and keeps it until its
+acknowledgement, and its line is never nominated meanwhile. The top accepts
+a request only while a waiting grant is left for one more read after the
+reads accepted and not yet applied. The spare way stands for the unnamed way
+that a full set always keeps while a bank has no more waiting grants than a
+set has ways: it takes a line only while the first way awaits its
+acknowledgement. The home node delivers a read's data after its response
+and, for a probing read, after ``hn_cmp``, and acknowledges it after the
+data. ``hn_cmp`` waits until every read that was in the order window when
+the demand probe started has left it, which the two-epoch rule of the
+design guarantees and may exceed.
 
 ===========  ==============================================================
 property     check
@@ -1073,12 +1087,14 @@ property     check
 ownership    a core that holds a line unique is its only holder
 tracking     a core that holds a line has its presence bit in the tags or
              the pool, or an outstanding snoop of that line
+protection   no line whose read awaits acknowledgement is in the pool
 data         a shared copy is the latest version, a core writes only the
              latest version, and the home node never reads a stale line
              from the slice
 order        no lookup is applied while an earlier lookup of its line is
              parked
-progress     from every state every request, lookup and snoop can complete
+progress     from every state every request, lookup, snoop and
+             acknowledgement can complete and every waiting grant be freed
              (deadlock freedom), with the slice taking writebacks after any
              delay
 stall        with the slice stalled for good, every snoop is answered and
@@ -1090,94 +1106,155 @@ It runs in four configurations: ``main``, ``reset`` (one core-domain reset
 at any point, with old snoops and responses left in the mesh, and one park
 slot), ``stall`` (the slice never takes a writeback) and ``window`` (the
 order window, which holds a read's answer until every older read's answer
-has left it, with one snoop a core and no writes).
+has left it, with acknowledgements that wait in a queue of two, one snoop a
+core and no writes).
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The pipeline model has two sets of two ways and a pool of one entry. One rule
-firing is one ``clk`` edge, at which every register of the bank input,
-arbiter, SRAM access, read, compare and update stages and the write are
-loaded together. A way word is a small counter and the age word names the
-youngest way, so a lost or stale update changes the set. A reference copy of
-every set is updated in request order at the update stage. At every compare
-the bypassed view must equal the reference set, no pool entry may be claimed
-twice, and an idle pipeline's SRAM must equal the reference.
+The pipeline model has two sets of one way, a pool of one entry, one park
+slot and one waiting grant. One rule firing is one ``clk`` edge, at which
+every register of the bank input, arbiter, SRAM access, read, compare and
+update stages and the write are loaded together. A way word is a small
+counter, so a lost or stale update changes the set. A reference copy of
+every set is updated in request order at the update stage. In each edge the
+model may offer a lookup (a fill or a hit, a read or not), give the scanner
+a set, and take one event: a recall completion, the acknowledgement of a
+waiting way or a grant request.
+
+The arbiter is the one built. The pending update gives its slot once to a
+lookup of another set, and a nomination's update also to a lookup of its
+own set. A scanner read whose set is read again in the next access gives
+up its nomination, and no read waits behind a scanner read. The scanner
+reads only into an empty pipeline. A grant request that is not urgent holds
+off scanner reads only, and an urgent one every read after one blocked
+cycle. A fill into a full set takes the pool entry in the update stage, and
+parks with no free entry until a recall completion replays it. Victim
+choice skips a way that a waiting grant names, and the ingress accepts a
+read only while a waiting grant is left for it.
+
+The model checks that:
+
+* at every compare the bypassed view equals the reference set,
+* no pool entry is claimed twice and no waiting way is nominated,
+* every read finds a free waiting grant when it is applied,
+* an idle pipeline's SRAM equals the reference,
+* a lookup that meets no other lookup or replay of its bank, the update
+  register included, issues in the cycle after it enters, so that it is
+  answered in seven cycles (section Bank pipeline).
 
 Results
 ~~~~~~~
 
-Every run passes on two threads. The state counts and times of one
-``make model`` run on the project's machine are:
+Every configuration runs on two threads. The state counts and times of one
+``make model`` run on the project's machine, which other jobs shared, are
+below. The whole run took 727 s. Four runs switch a rule off and must fail
+on the property named.
 
-==================  ==========  ========
-run                 states      time (s)
-==================  ==========  ========
-pipeline            4,969,431   117
-messages, main      4,379,628   161
-messages, reset     3,772,385   135
-messages, stall     4,379,628   96
-messages, window    1,915,504   63
-==================  ==========  ========
+======================  ==========  ========  ==============================
+run                     states      time (s)  outcome
+======================  ==========  ========  ==============================
+pipeline                109,424     18        no error
+messages, main          2,724,316   102       no error
+messages, reset         5,021,002   198       no error
+messages, stall         2,724,316   58        no error
+messages, window        1,933,512   84        no error
+messages, noack         942         0         fails on tracking, as it must
+messages, bank_wait     626,928     38        fails on progress, as it must
+messages, named_park    1,965,428   139       fails on progress, as it must
+pipeline, scan_overlap  6,339       1         fails on the bound, as it must
+======================  ==========  ========  ==============================
 
-With one design rule switched off, each model finds the fault below. The
-four new rules of the design and three integration rules were written from
-these results.
+With one design rule switched off, each model finds the fault below, and
+each is kept as a test case. The rows marked as earlier runs were not rerun
+after the grant acknowledgement.
 
-===================  =========================================  ==========================
-rule switched off    counterexample                             outcome
-===================  =========================================  ==========================
-same-set stall       a read of the set read in the previous     rule of the plan confirmed
-                     access misses the update being computed
-compare bypass       reads at distance 2 and 3 miss an update   rule of the plan confirmed
-                     registered or written after them
-pool claim           two fills into full sets one cycle apart   new rule (section Same-set
-                     take one pool entry                        stall and bypass)
-completion check     an Evict frees an issued entry, and the    rule of the plan confirmed
-                     old completion frees its next victim
-demand first         a back-invalidation reaches an owner       new rule (section Probe
-                     before its downgrade and finds modified    slot scheduler)
-                     data
-mesh order           the same, with the flits sent in order     integration rule
-                     and delivered out of order
-window rule          a demand probe waits for its response,     new rule (section Probe
-                     which waits behind a parked lookup that    slot scheduler)
-                     waits for room in the demand queue
-parked line order    a later lookup is applied ahead of a       rule of the plan confirmed
-                     parked lookup of its line
-ack low              an old response arrives after the link     rule of the plan confirmed
-                     is up again
-link before lookups  an old snoop invalidates a line taken      new rule (section Mesh
-                     again after a reset, and its data is lost  link)
-core holds snoop     a recall reaches a core before its grant,  integration rule, second
-                     and the core keeps an untracked line       review case 2 stays open
-hold at the bank's   with the hold taken from the home node's   second review case 2 stays
-answer               answer, a recall reaches a core whose      open
-                     answer waits in the order window
-home read order      a second read of a line hits while the     integration rule
-                     first read's downgrade data is still in
-                     the dirty buffer, and the home node reads
-                     the slice before the writeback
-===================  =========================================  ==========================
+====================  =========================================  ==========================
+rule switched off     counterexample                             outcome
+====================  =========================================  ==========================
+same-set stall        a read of the set read in the previous     rule of the plan confirmed
+                      access misses the update being computed
+compare bypass        reads at distance 2 and 3 miss an update   rule of the plan confirmed
+                      registered or written after them
+pool claim            with two park slots, two fills into full   new rule (section Same-set
+                      sets one cycle apart take one pool entry   stall and bypass)
+scanner give-up       a fill waits behind a scanner read of its  rule of the design
+                      set in the previous access                 (finding B1)
+one scanner access    a nomination's update cannot give its      new rule (section Arbiter,
+                      slot to a fill while a second scanner      finding B2)
+                      read is in the compare stage
+grant hold-off        a grant request that is not urgent holds   new rule (section Grant,
+                      off a lookup at a quiet bank               finding B2)
+nomination hand-over  a nomination's update holds the port       new rule (section Arbiter)
+                      from a lookup of its own set
+read reservation      a second read is accepted for the bank's   new rule (section Lookup
+                      last waiting grant and applied with none   ingress and order window)
+acknowledgement       a line is recalled while its read's        new rule, second review
+                      answer waits in the order window, and the  case 2
+                      core keeps it untracked
+ingress count         a read waits in its bank for a waiting     new rule, case A1
+                      grant that a probing read holds, whose
+                      ``hn_cmp`` waits for the waiting read
+unnamed way           a fill parked on a recall replays into a   new rule, case A12
+                      set whose way is named by a read that
+                      waits for ``hn_cmp``, which waits for the
+                      parked fill
+core holds snoop      none: both configurations reach the same   integration rule kept,
+                      states without the hold, which therefore   no longer needed by the
+                      never applies                              filter
+completion check      an Evict frees an issued entry, and the    rule of the plan confirmed
+                      old completion frees its next victim       (earlier run)
+demand first          a back-invalidation reaches an owner       new rule (section Probe
+                      before its downgrade and finds modified    slot scheduler, earlier
+                      data                                       run)
+mesh order            the same, with the flits sent in order     integration rule (earlier
+                      and delivered out of order                 run)
+window rule           a demand probe waits for its response,     new rule (section Probe
+                      which waits behind a parked lookup that    slot scheduler, earlier
+                      waits for room in the demand queue         run)
+parked line order     a later lookup is applied ahead of a       rule of the plan confirmed
+                      parked lookup of its line                  (earlier run)
+ack low               an old response arrives after the link     rule of the plan confirmed
+                      is up again                                (earlier run)
+link before lookups   an old snoop invalidates a line taken      new rule (section Mesh
+                      again after a reset, and its data is lost  link, earlier run)
+home read order       a second read of a line hits while the     integration rule (earlier
+                      first read's downgrade data is still in    run)
+                      the dirty buffer, and the home node reads
+                      the slice before the writeback
+====================  =========================================  ==========================
 
 Decisions
 ~~~~~~~~~
 
 Writing the models forced these decisions, which the design follows:
 
-* A core whose read has been answered holds a snoop of that line until its
-  data arrives, then applies it, and the home node does not issue a read of a
-  line while another read of it is in progress. The block cannot enforce
-  either, because it has no input that marks a grant as done.
-* A read's answer can wait in the order window behind a parked lookup, and a
-  recall of the line can reach the core in that time, before any answer has
-  told it to hold snoops. This is the open part of second review case 2. The
-  message model takes the hold from the bank's answer, which no port shows.
+* No accepted read may wait on an acknowledgement. ``hn_cmp`` waits for
+  reads that were in the order window when its probes started, and a
+  probing read is acknowledged only after ``hn_cmp``, so such a wait can
+  close a cycle. A read waiting in its bank for a waiting grant (case A1)
+  and a fill parked for a named way (case A12) both do. The top therefore
+  reserves a read's waiting grant when it accepts the read, and a bank has
+  no more waiting grants than a set has ways.
+* A line whose read awaits acknowledgement is never nominated. With this
+  rule and the home node's ordering of reads of one line, no snoop of a line
+  reaches a core between its read's answer and its data. Without the core's
+  hold the message model reaches the same states, so the hold never
+  applies. The integration notes keep it.
+* The home node does not issue a read of a line while another read of it is
+  in progress. The block cannot enforce it.
 * A CleanUnique whose copy is invalidated before its grant leaves the core
   unique without data. The home node supplies the data when the response
   shows the requester's presence bit clear.
 * A recall's dirty-buffer line is reserved when its granted entry is written
   into the tracker, because the entry's state is known only at the grant.
+* The scanner keeps one access in the pipeline, and a nomination's update
+  gives its slot to a lookup of its own set as well. A lookup's own update
+  gives its slot only to another set, because a lookup of its set behind two
+  pending updates would need both bypass sources at once. A lookup of the
+  set that a lookup three accesses ahead still updates therefore waits a
+  cycle, and it is not uncontended, since that lookup is still in its bank
+  (section Bank pipeline).
 
 Limits
 ~~~~~~
@@ -1186,27 +1263,33 @@ The models were cut down to finish in under five minutes, and leave out the
 following:
 
 * In the message model a lookup is applied in one step (the pipeline model
-  covers its cycles), and there is one set of one way and a lookup queue of
-  one.
+  covers its cycles), with one set of one way and a spare way and a lookup
+  queue of one.
+* The message model has two waiting grants (one in the run without the
+  ingress count, because with two cores only one other read can hold a
+  grant that does not come back). An acknowledgement names its read by line
+  and core rather than by grant tag, and a wrong, early or repeated
+  acknowledgement and ``STATUS.ack_error`` are not modelled.
+* ``hn_cmp`` waits for the reads that were in the order window when its
+  probes started, rather than for two epochs. Only reads enter the window.
 * Snoop and response credits are not counted, and the mesh holds at most two
   snoops a core.
 * The home node takes a request in the step the core makes it, so a snoop
   never meets a WriteBack that the home node has not yet taken.
-* The grant reaches the core in the step of the response or of ``hn_cmp``.
-  Its latency in a real home node is covered only by the core's hold rule.
-* The order window is modelled only in the window configuration, which has
-  one snoop a core and no writes. The AHB registers, parity, the scanner's
-  sweep and the high-water mark are not modelled, and the scheduler may ask
-  for any nominated entry.
+* The order window and delayed acknowledgements are modelled only in the
+  window configuration, which has one snoop a core and no writes. The AHB
+  registers, parity, the scanner's sweep and the high-water mark are not
+  modelled, and the scheduler may ask for any nominated entry.
 * The reset configuration parks one lookup at a time and resets once.
-* The pipeline model leaves out the replay of parked lookups, grants and
-  completions (a pool release is an input) and the outcome table.
-* The pipeline model's arbiter is stricter than the bank's. It always writes
-  a pending update first and stalls every read behind the previous read of
-  its set, so it contains neither the update's slot hand-over (section
-  Arbiter) nor the scanner's give-up of its nomination (section Same-set
-  stall and bypass). Those two rules are checked only by the ``same_set`` and
-  ``hot_sets`` bench runs.
+* The pipeline model has one way a set, because two ways ran past five
+  minutes. The age word, the choice among ways and a waiting-grant mask over
+  several ways are therefore not covered, and one waiting grant never names
+  every way. With its one park slot a fill issues only while no other fill is
+  in flight, so the pool claim needs a run with two slots.
+* The pipeline model leaves out the grant answer and the recall (a pool
+  release is an input), the outcome table and the scanner's queue and sweep
+  (any set may be offered in any cycle). A parked fill replays only on a
+  pool release.
 
 Verification plan
 -----------------
