@@ -798,12 +798,84 @@ cells                           about 20,000 placed a bank, 28,000
 
 The top's 300 ps of insertion covers its trunk from the west clock pin to the
 farthest bank clock pin, the northeast bank's at about (206, 171) um, some 220
-um of M6 and M7. The IR budget splits the 2% per rail between the levels
-because their drops add. At the slow corner's 0.63 V that is 3.8 mV in the
-bank and 8.8 mV at the top. The macros dissipate 1.5 mW each (256x64, 256x32,
-128x64) and 3 mW each (64x256). Hold repair at the SRAM inputs can add about
-3,000 buffers a bank, which the placed count includes. At least 90% of the
-non-leaf clock wire lies on the trunk layers.
+um of M6 and M7. Hold repair at the SRAM inputs can add about 3,000 buffers a
+bank, which the placed count includes. At least 90% of the non-leaf clock
+wire lies on the trunk layers.
+
+The IR budget splits the 2% per rail between the levels because their drops
+add. Static drop is judged at the typical corner, whose supply is 0.70 V, so
+the bank has 4.2 mV inside its own supply pins and the top 9.8 mV from its
+M7 supply pins to every pin of a cell, an SRAM or a bank. The macros
+dissipate 1.5 mW each (256x64, 256x32, 128x64) and 3 mW each (64x256), on top
+of their Liberty power. The last power run of the sustained workload gave the
+loads below, the bank's own figure taken from its own run:
+
+==================  ========  ========
+load                power     current
+==================  ========  ========
+one bank            41.4 mW   59.2 mA
+four banks          165.8 mW  236.8 mA
+the top's SRAMs     15.3 mW   21.8 mA
+the top's cells     8.3 mW    11.8 mA
+top in all          189.3 mW  270.4 mA
+==================  ========  ========
+
+The top's grid ends on M7, and the chip's M8 straps feed it where they cross
+its M7 straps of the same net (the integration notes give those straps).
+Sign-off takes a hardened block's current in at the middle of each of its
+supply pin shapes, so the 59.2 mA of a bank enters along the bank's vertical
+centre line, about 2.0 mA on each of its 30 M6 pins of a net, and this sets
+the grid. Over a bank only the bank's horizontal M6 pins (0.288 um, one a net
+every 4.32 um) and the top's vertical M7 straps carry current. From the
+middle of a pin the current runs both ways along it and leaves at every
+crossing with an M7 strap of its net, through the V6 array there and along
+the strap to the nearest chip strap. The pin is then a line with a series
+resistance of 0.38 / 0.288 = 1.32 ohm/um and a shunt ``Rs`` at every strap
+pitch ``p``, and each half of the pin's current, 1.0 mA, sees
+``sqrt(1.32 * Rs * p)``. The shunt is:
+
+* V6: the deck's cut pitch of 0.34 by 0.08 um leaves three rows of
+  ``n`` cuts under the strap (two under 0.544 um), 8.2 / 3n ohm,
+* M7: a strap of width ``w`` has 0.401 / w ohm/um and takes a crossing's
+  current every 4.32 um between chip straps ``P`` apart, which comes to
+  ``(0.401 / w) * P^2 / (12 * 4.32)`` ohm a crossing on average.
+
+The sheet resistances (ohm a square: M5 0.463, M6 0.38, M7 0.401) and cut
+resistances (ohm a cut: V5 11.8, V6 8.2) are those of sign-off's drop
+analysis. The candidates:
+
+==========  =========  ==============  ========  ======  =============
+M7 width    M7 pitch   chip M8 pitch   Rs        drop    M7 taken
+==========  =========  ==============  ========  ======  =============
+0.32 um     5.4 um     10.8 um         5.6 ohm   6.3 mV  12%
+0.544 um    5.4 um     10.8 um         3.0 ohm   4.6 mV  20%
+0.544 um    10.8 um    10.8 um         3.0 ohm   6.6 mV  10%
+0.544 um    5.4 um     21.6 um         8.0 ohm   7.6 mV  20%
+1.1 um      5.4 um     10.8 um         1.5 ohm   3.3 mV  41%
+==========  =========  ==============  ========  ======  =============
+
+Pitches are of a VDD and VSS pair, and "M7 taken" is the share of M7 under
+straps. The top's grid has M7 straps 0.544 um wide, a pair every 5.4 um,
+against chip M8 straps every 10.8 um: 4.6 mV (0.66%), which leaves 5.2 mV
+for the uneven share of a bank's current between its pins and for the top's
+own loads. Over the banks M7 is the top's only routing layer, so wider or
+denser straps are not taken. The top's cells draw about 0.6 uA/um² over the
+spine, the arm and the dirty buffer's channel, and their rails drop well
+under 0.1 mV between M5 straps. The lower straps stay as they are:
+
+=====  ==========  ========  ==========  =========  ========================
+layer  direction   width     pair pitch  offset     role
+=====  ==========  ========  ==========  =========  ========================
+M1     horizontal  0.018 um  0.54 um     rows       rails
+M2     horizontal  0.018 um  0.54 um     rows       rails
+M5     vertical    0.12 um   5.4 um      0.3 um     rails and SRAM pins to M6
+M6     horizontal  0.288 um  5.4 um      0.513 um   M5 to M7
+M7     vertical    0.544 um  5.4 um      1.0 um     bank pins, supply pins
+=====  ==========  ========  ==========  =========  ========================
+
+Offsets are the first strap's centre, VSS first, and the VDD strap follows
+at 1.024 um on M7. The M6 straps stop at the banks, whose own M6 pins are
+joined from M7, and the SRAMs' M4 pins are joined from M5.
 
 Cell counts
 ~~~~~~~~~~~
