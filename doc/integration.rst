@@ -120,6 +120,33 @@ Chains hold at most 1,000 flip-flops and shift at 10 ns with ``scan_en``
 high and both clocks at 10 ns. Resets are synchronous, so none needs a scan
 bypass. Clock gates take ``scan_en`` on their test enable.
 
+Power
+-----
+
+The block's supply pins are its vertical M7 straps, 0.544 um wide, with a VSS
+strap centred at x = 1.0 um and a VDD strap at 2.024 um in every 5.4 um. They
+run the height of the die, except where the straps east of x = 266.58 um stop
+below the aging-monitor keep-out. Nothing of the block lies above M7. The
+chip feeds the block from horizontal M8 straps of its own, with a via array
+at every crossing of an M8 and an M7 strap of one net, and must provide at
+least these straps over the block:
+
+=====  ==========  =======  ======  ==========================  ===========
+layer  direction   pitch    width   offset of the first centre  net order
+=====  ==========  =======  ======  ==========================  ===========
+M8     horizontal  10.8 um  1.6 um  2.7 um                      VSS, VDD
+=====  ==========  =======  ======  ==========================  ===========
+
+The pitch is that of a VSS and VDD pair, and each VDD strap is centred
+5.4 um above its VSS strap. Offsets count from the block's lower left
+corner with the block upright, so the block must be placed upright or
+mirrored about the y axis, on the chip's M8 pitch. The block's static drop
+(1.4% of the supply at the top and 0.6% inside the banks) is signed off with
+ideal supplies at exactly these crossings, about 1,640 a net. The drop of the
+chip's own grid down to its M8 straps counts against the chip's share of the
+supply. The block draws about 270 mA a rail at the typical corner on the
+sustained workload.
+
 Hand-off views
 --------------
 
