@@ -31,6 +31,7 @@ record                         what it decided
 ``top_route.rst``              pin layers, spine width and the pocket
 ``top_signoff_checks.rst``     crossings, structure and V6 spacing at the top
 ``top_ir.rst``                 the top's grid and bump array for its IR share
+``top_grid_m7.rst``            the top's grid on M1 to M7, fed by the chip's M8
 ``own_checks.rst``             flat timing, skew, insertion, trunk, SLVT and scan
 =============================  =====================================================
 
