@@ -32,6 +32,7 @@ record                         what it decided
 ``top_eco.rst``                the top's ECO stage for the slew misses after routing
 ``top_signoff_checks.rst``     crossings, structure and V6 spacing at the top
 ``top_ir.rst``                 the top's grid and bump array for its IR share
+``top_grid_m7.rst``            the top's grid on M1 to M7, fed by the chip's M8
 ``own_checks.rst``             flat timing, skew, insertion, trunk, SLVT and scan
 ``bank_views_wires.rst``       the bank views on their wires and the top's tree against them
 ``scan_reorder.rst``           scan chains reordered by leaf clock net after the tree
