@@ -14,6 +14,7 @@
     "rtl/bank/tsf_tag_pipeline.sv",
     "rtl/bank/tsf_victim_pool.sv",
     "rtl/bank/tsf_victim_scanner.sv",
+    "rtl/bank/tsf_waiting_grants.sv",
     "rtl/bank/tsf_bank.sv",
     "rtl/top/tsf_reset_control.sv",
     "rtl/top/tsf_lookup_ingress.sv",
