@@ -27,7 +27,7 @@ set outside [at_mean_arrival clk]
 set budget [expr {0.50 * $period}]
 
 # lookup, grant, recall completion and configuration from the top
-set from_top [get_ports {bank_id* lk_valid lk_addr* lk_op* lk_core* lk_seq* nom_req nom_txn* rcl_* cfg_*}]
+set from_top [get_ports {bank_id* lk_valid lk_addr* lk_op* lk_core* lk_seq* ack_* nom_req nom_txn* rcl_* cfg_*}]
 set_input_delay {*}$outside -max $budget $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
