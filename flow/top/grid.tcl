@@ -28,3 +28,36 @@ define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_128x64
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# clip the supply straps and pins to the die
+# pdngen runs the M7 straps 9 nm past the die's south and north edges, and pins outside the outline
+# of the top's abstract would stand in the chip's space, so straps and pins are cut back to the die.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      set low [expr {max([$box yMin], [$die yMin])}]
+      set high [expr {min([$box yMax], [$die yMax])}]
+      if {$low == [$box yMin] && $high == [$box yMax]} continue
+      odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $low [$box xMax] $high [$box getWireShapeType] [$box getDirection]
+      odb::dbSBox_destroy $box
+    }
+  }
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] {
+      set shapes {}
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [expr {max([$box xMin], [$die xMin])}] [expr {max([$box yMin], [$die yMin])}] \
+          [expr {min([$box xMax], [$die xMax])}] [expr {min([$box yMax], [$die yMax])}]]
+      }
+      set status [$pin getPlacementStatus]
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $port]
+      foreach shape $shapes { odb::dbBox_create $pin {*}$shape }
+      $pin setPlacementStatus $status
+    }
+  }
+}
