@@ -824,9 +824,9 @@ The top's grid ends on M7, and the chip's M8 straps feed it where they cross
 its M7 straps of the same net (the integration notes give those straps).
 Sign-off takes a hardened block's current in at the middle of each of its
 supply pin shapes, so the 59.2 mA of a bank enters along the bank's vertical
-centre line, about 2.0 mA on each of its 30 M6 pins of a net, and this sets
-the grid. Over a bank only the bank's horizontal M6 pins (0.288 um, one a net
-every 4.32 um) and the top's vertical M7 straps carry current. From the
+centre line, about 2.0 mA on each of its 30 VDD and 31 VSS pins on M6, and
+this sets the grid. Over a bank only the bank's horizontal M6 pins (0.288 um,
+one a net every 4.32 um) and the top's vertical M7 straps carry current. From the
 middle of a pin the current runs both ways along it and leaves at every
 crossing with an M7 strap of its net, through the V6 array there and along
 the strap to the nearest chip strap. The pin is then a line with a series
