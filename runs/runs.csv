@@ -34,4 +34,4 @@ top_ir_after,sign-off ir,,,,,,,,denser M7 to M9 and 30 um bumps; worst drop 1.26
 top_route_margin25,route,,,,passed,71,,,slew margin 25% at global route; violations at the arm's mouth; not kept
 top_signoff_dense_grid,sign-off,0.065,0.000,0.007,,,97082,,denser upper grid; 2 pins over the slew limit at SS and SS_aged
 top_grid_m9_rerun,route,0.034,0.000,0.008,380,0,75646,44490,M7 to M9 grid rerun on the current netlist at 4 threads for comparison; slacks from the flow's extraction
-top_grid_m7,sign-off ir,0.019,0.000,0.006,502,0,75777,44518,grid on M1 to M7 fed where the chip's M8 straps cross the M7 straps; drop 0.78% VDD and 0.75% VSS at the banks; slacks from the flow's extraction
+top_grid_m7,sign-off,0.036,0.000,0.006,502,0,75777,44518,grid on M1 to M7 fed where the chip's M8 straps cross the M7 straps; drop 0.78% VDD and 0.75% VSS at the banks; slack from sign-off; 1 pin over the slew limit

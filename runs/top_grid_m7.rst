@@ -6,23 +6,26 @@ M8 and M9 belong to the chip. The grid of the top's IR record had M8 and M9
 straps of 1.6 um every 8 um over the M7 straps, and sign-off fed it at 300
 points a net on M9, from a 30 um bump array. The grid now ends on M7 with
 the same M5, M6 and M7 straps as before. The M7 straps are the top's supply
-pins (58 a net, in the DEF's PINS section as ``+ SPECIAL`` ports with
-``+ LAYER M7`` shapes, which the abstract takes as its pins). Sign-off feeds
-them where the chip's M8 straps of the integration notes cross them
-(horizontal, 1.6 um, a pair every 10.8 um), at 1,637 points on VDD and
-1,650 on VSS, which ``flow/top/feeds.py`` reads from the floorplan's DEF.
-The straps east of x = 266.58 um stop at y = 266.51 um, below the keep-out,
-and the floorplan check passed 58 of 58 items on the placed DEF.
+pins. The DEF's PINS section carries them as ``+ SPECIAL`` ports with
+``+ LAYER M7`` shapes, 58 a net beside the short M1, M2 and M6 pieces at the
+die's edge that the M9 grid's pins had too, and an abstract written from the
+routed DEF has the same 58 M7 rectangles in its VDD and VSS pins. Sign-off
+feeds them where the chip's M8 straps of the integration notes cross them
+(horizontal, 1.6 um, a pair every 10.8 um), at 1,637 points on VDD and 1,650
+on VSS, which ``flow/top/feeds.py`` reads from the floorplan's DEF. The
+straps east of x = 266.58 um stop at y = 266.51 um, below the keep-out, and
+the floorplan check passed 58 of 58 items on the placed and the routed DEF.
 
-The layout was rerun from the floorplan (``make route-top gds-top
-TOP_THREADS=4``) on the current netlist and judged with::
+The layout was rerun from the floorplan (``make route-top`` and
+``make gds-top`` with ``TOP_THREADS=4``) on the current netlist and judged
+with::
 
-    signoff run signoff/torrent_sf.toml --only ir,grid,routing --out build/so_grid
+    signoff run signoff/torrent_sf.toml -j 4 --only ir,grid,routing --out build/so_grid
 
-    PASS  grid         7 of 7 items passed, 52 s
-    PASS  routing      6 of 6 items passed, 217 s
-    PASS  ir           2 of 2 items passed, 416 s
-    pass drop/VDD 0.77957 % (at most 1.4), 5.46 mV at u_bank1 (248.904, 68.154)
+    PASS  grid         7 of 7 items passed, 49 s
+    PASS  routing      6 of 6 items passed, 181 s
+    PASS  ir           2 of 2 items passed, 527 s
+    pass drop/VDD 0.77943 % (at most 1.4), 5.46 mV at u_bank1 (248.904, 68.154)
     pass drop/VSS 0.75414 % (at most 1.4), 5.28 mV at u_bank2 (72.648, 237.33)
 
 The drop analysis ran on the workload's power on the new netlist, 190 mW.
@@ -74,7 +77,29 @@ data input into its register in the mesh link (``mesh_rsp_data[137]`` now,
 ``mesh_rsp_data[54]`` before), so the change is the spread of a new
 placement rather than tracks that the grid takes. No setting was changed.
 
-Not checked here: drc, lvs and the timing checks of sign-off on this layout
-(a separate ``--only slack,electrical`` run is below, where it finished). The
-M7 straps run from y = -0.009 to 311.589 um, like the M1 and M2 rails at the
-die's edges, so the supply pins overhang the die by 9 nm at both ends.
+The first layout had its M7 straps from y = -0.009 to 311.589 um, as the
+grid generator drew them, so the abstract's supply pins stood 9 nm outside
+its outline at the south and north edges. The grid script now cuts the M7
+straps and the pins back to the die after the grid is drawn. The layout was
+run again from the floorplan, and placement and routing came out the same.
+The sign-off lines above are from that second layout. The first gave the
+same drop on VSS and 0.77957% on VDD.
+
+Sign-off's timing and electrical checks ran on the same layout::
+
+    signoff run signoff/torrent_sf.toml -j 4 --only slack,electrical --out build/so_timing
+
+    PASS  slack        60 of 60 items passed, 359 s
+    figures: period_ns=1.111 setup_slack_ns=0.036479 hold_slack_ns=0.005809
+    fail slew/func/SS_aged: 1 pins over; worst rebuffer15979/A 0.1201 ns (at most 0.11)
+
+Setup at SS_aged has 36.5 ps to spare, on ``hn_req_addr[6]`` into
+``u_ingress.hn_req_ready``, and hold 5.8 ps at FF. The last whole run on the
+M9 grid read 64.6 ps of setup. Sign-off did not time the M9 grid's rerun
+above, so that difference is not split between the grid and the netlist, but
+the flow's own figures moved by 15 ps the same way. Electrical stays open
+with one pin over the data slew limit, at SS and SS_aged in both modes,
+where the M9 grid's layout had two. The pending list has the new figure.
+
+Not run on this layout: drc, lvs, antenna, power as a check of its own, and
+the flat timing across both levels.
