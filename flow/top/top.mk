@@ -16,7 +16,7 @@ TOP_ENV = env TOP_KIT=$(KIT_DIR) TOP_LIB_DIR=$(TOP_LIB_DIR) TOP_FAST_LIB_DIR=$(K
   TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_BANK_LIB=$(TOP_BANK_LIB) TOP_FAST_BANK_LIB=$(TOP_FAST_BANK_LIB) \
   TOP_SDC=$(TOP_SDC) TOP_THREADS=$(TOP_THREADS) TOP_OUT=$(TOP_PNR)
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top check-routed-top check-floorplan-top early-top images-top ci-top
+.PHONY: synth-top floorplan-top feeds-top place-top cts-top route-top gds-top check-routed-top check-floorplan-top early-top images-top ci-top
 
 synth-top: grade
 	mkdir -p $(TOP_BUILD)/synth
@@ -31,6 +31,10 @@ floorplan-top: synth-top
 	  --in $(TOP_BUILD)/synth/torrent_sf.v $(TOP_SDC) flow/top/floorplan.tcl flow/top/grid.tcl $(TOP_TCL) $(TOP_VIEWS) \
 	  --out $(TOP_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.def \
 	  -- $(TOP_ENV) TOP_NETLIST=$(TOP_BUILD)/synth/torrent_sf.v $(TOP_PNR_RUN) flow/top/floorplan.tcl
+
+# sign-off's feed points, where the chip's M8 straps cross the floorplan's M7 straps
+feeds-top: floorplan-top
+	$(PYTHON) flow/top/feeds.py --def $(TOP_PNR)/1_floorplan.def --update signoff/torrent_sf.toml
 
 place-top: floorplan-top
 	$(TOP_STAGE) --name place --dir $(TOP_PNR) \
