@@ -365,10 +365,14 @@ after the lookup rate was measured on the first RTL of the acknowledgement.
        their ``hn_cmp``, which waits for the end of an epoch that the
        waiting read keeps open, so ``hn_req_ready`` stays low for good.
      - high
-     - The top's ingress counts the free waiting grants of each bank less
-       the reads accepted for it and not yet applied, and ``hn_req_ready``
-       needs one left in every bank. No read is accepted that its bank
-       cannot give an entry, so no read waits in a bank for one.
+     - The fix has two parts. The top's ingress counts the free waiting
+       grants of each bank less the reads accepted for it and not yet
+       applied, and ``hn_req_ready`` needs one left in every bank, so no
+       read is accepted that its bank cannot give an entry and no read waits
+       in a bank for one. Each demand probe's ``hn_cmp`` waits, in place of
+       two order-window epochs, only for its own read's response to leave
+       the window, which the tracker checks by the read's waiting-grant
+       entry, so no later read can hold it back.
      - message model (window) with acknowledgements after ``hn_cmp``,
        progress property, and ``messages_bank_wait`` without the ingress
        count, which must fail; ``ack_window`` with this sequence and a

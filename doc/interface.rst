@@ -72,11 +72,10 @@ has dropped the old link (section Credits across a link reset).
 
 ``hn_cmp_valid`` is a one-cycle pulse. It follows the last snoop response of
 the lookup's demand probes and, where one of them returned dirty data, the
-acceptance of that line's second writeback beat by the cache slice. It is
-asserted at least one cycle after that lookup's ``hn_rsp_valid``, and no
-earlier than two order-window epochs after its demand probes started. The
-order of ``hn_cmp`` between lookups is free. Demand probes leave without
-waiting for their lookup's ``hn_rsp``.
+acceptance of that line's second writeback beat by the cache slice. It
+comes once that lookup's response has left the order window, at least one
+cycle after its ``hn_rsp_valid``. The order of ``hn_cmp`` between lookups is
+free. Demand probes leave without waiting for their lookup's ``hn_rsp``.
 
 Each cycle with ``hn_ack_valid`` high carries one acknowledgement, and there
 is no ready. Every response to a ReadShared, ReadUnique or CleanUnique must be
@@ -257,8 +256,8 @@ port                   dir  width  function
 ``rsp_addr``           out  34     line address of the lookup
 ``rsp_core``           out  5      requesting core
 ``rsp_error``          out  1      a parity error in the set read
-``rsp_ack_entry``      out  4      waiting grant taken by a read, zero for
-                                   other opcodes
+``rsp_ack_entry``      out  4      waiting grant taken by a read, no meaning
+                                   for other opcodes
 ``ack_valid``          in   1      one acknowledgement for this bank
 ``ack_entry``          in   4      the waiting grant that it names
 ``ack_core``           in   5      the read's requesting core
@@ -367,12 +366,13 @@ named way. The waiting grants follow the line into the pool and back, and a
 held entry answers lookups as a nominated entry does but is never granted,
 whether the request is urgent or not.
 
-An acknowledgement sampled at edge ``m`` and a fill of its set whose victim
-is chosen before edge ``m + 4`` meet in either order, so the acknowledged way
-may or may not be among the fill's unnamed candidates. In the same way an
-acknowledgement that frees the last waiting grant of a held entry and a grant
-request of its bank meet in either order, so the grant may or may not take
-that entry. Every such outcome is allowed.
+An acknowledgement and a fill of its set whose victim is chosen a few cycles
+later meet in either order, so the acknowledged way may or may not be among
+the fill's unnamed candidates. In the same way an acknowledgement that frees
+the last waiting grant of a held entry and a grant request of its bank meet
+in either order, so the grant may or may not take that entry. Every such
+outcome is allowed. The specification, section Grant acknowledgement, gives
+the edges.
 
 Acknowledgement with a wrong tag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

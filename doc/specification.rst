@@ -168,53 +168,49 @@ ports as all of the following:
 
 The bound then holds whatever the scanner, its sweep and the grants do.
 Background accesses never take the port that such a lookup needs (section
-Arbiter), and the only grant that holds off lookups is urgent, which needs a
-parked fill in the bank.
+Arbiter). A grant request holds off lookups only while it is urgent, which
+needs a parked fill in the bank, or after lookups of its bank have blocked it
+for 15 cycles in a row (section Grant).
 
 Arbiter
 ~~~~~~~
 
 The arbiter picks one access each cycle in this order: the pending update
 (a write), a parked lookup being replayed, the oldest lookup of the ingress
-queue, a scanner read. No read is issued during the array clear, or while an
-urgent grant request holds off reads so that the update stage drains
-(section Grant). The bank holds
-``LK_CREDITS`` = 8 ingress entries and returns a credit each time it takes
-one.
+queue, a scanner read. No read is issued during the array clear, or while a
+grant request holds off reads so that the update stage drains (section
+Grant). The bank holds ``LK_CREDITS`` = 8 ingress entries and returns a
+credit each time it takes one.
 
 A pending update gives its slot, once, to the oldest lookup of the ingress
 queue when all of the following hold:
 
-* the lookup is of another set than the update,
+* the lookup is of another set than the update, or of the same set while no
+  read of that set is in the read data stage (between the SRAM access and
+  the compare),
 * the lookup could otherwise issue in this cycle (a park slot is free for it
   and no same-set stall holds it),
 * no parked lookup is ready to replay,
-* the array clear is over and no urgent grant request is holding off reads,
+* the array clear is over and no grant request is holding off reads,
 * the compare stage holds no lookup, no replay and no scanner read of a full
   set, so that no second update is registered in the next cycle.
 
 The update then stays in the update register and is written in the next
 cycle, when it cannot give its slot again. Later readers of its set take it
-by the usual bypass. Otherwise an update is written in the cycle after it is
-registered.
+by the usual bypass, and a lookup of its own set takes it from the write in
+the previous access. The condition on the read data stage keeps that lookup
+from needing the update register as well (section Same-set stall and
+bypass). Otherwise an update is written in the cycle after it is registered.
 
 No background access takes the port in a cycle in which a lookup could
 issue. The background accesses are scanner reads and the updates of their
-nominations, and two rules keep them out of a lookup's way:
-
-* The scanner keeps at most one access in the pipeline. It issues a read
-  only in a slot that no update, replay or lookup wants, and no further read
-  until that read has passed the update stage and any nomination it made
-  has been written.
-* The update of a scanner nomination gives its slot to the oldest lookup of
-  the ingress queue under the rules above, except that the lookup may be of
-  the same set. That lookup then takes the update from the write in the
-  previous access by the usual bypass.
-
-With one scanner access at a time, the compare stage holds no scanner read
-while a nomination's update is pending, and a lookup that meets no other
-lookup has none ahead of it there. A nomination's update can therefore
-always give way to such a lookup, and the scanner never delays it.
+nominations. A scanner read issues only in a slot that no update, replay or
+lookup wants, only where neither of the two previous accesses was a scanner
+read, and never while a grant request waits. With this spacing the compare
+stage holds no scanner read while a nomination's update is pending. A lookup
+that meets no other lookup has no other read ahead of it in the compare or
+read data stage either, so a nomination's update can always give way to it,
+whatever its set, and the scanner never delays it.
 
 Same-set stall and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,10 +225,14 @@ set.
 
 Every later reader of a set takes, by bypass in the compare stage, each
 update to that set that was registered or written after its own SRAM read.
-These are two sources, checked per way: the update register (newest) and the update written in the
-previous access. A reader takes the way words and the age word from the update
-register where its set matches, else from the last written update where that
-matches, else from the SRAM read.
+These are two sources: the update register (newest) and the update written
+in the previous access. The reader takes one source for the whole set, the
+update register where its set matches, else the last written update where
+that matches. The ways and the age word that the chosen update writes
+replace those of the SRAM read, and the other ways come from the SRAM read.
+The same-set stall and the hand-over rule of section Arbiter keep both
+sources from holding an update of one set at once, which one choice for the
+set could not merge.
 
 Pool entries need the same care across sets. A lookup that takes a free pool
 entry (a fill into a full set, or a scanner read) must see every entry taken
@@ -249,8 +249,10 @@ cycle, with the arbiter as built.
 Victim pool
 -----------
 
-The pool holds ``POOL_ENTRIES`` = 20 entries a bank (the parameter allows 17
-to 64, above ``ACK_ENTRIES``). The plan took 32. Before the grant
+The pool holds ``POOL_ENTRIES`` = 20 entries a bank. The parameter allows 17
+to 32, because the count must stay above ``ACK_ENTRIES`` (section Grant
+acknowledgement) and the waiting grants and the recall tracker's record keep
+a pool entry in five bits. The plan took 32. Before the grant
 acknowledgement the bank was built through the whole flow at three sizes, and
 24 came nearest the planned 20,000 placed cells:
 
@@ -313,14 +315,18 @@ never cancels a recall that has been sent.
 
 A request waits for a cycle in which the compare stage holds no read that
 may change the pool (a pool match, or a fill or scanner read of a full set).
-A request that is not urgent never holds off a lookup or a replay. It waits
-for such a cycle among the lookups, and may hold off scanner reads only.
-While a fill of the bank waits on a full pool (``nom_urgent``), the request
-is urgent, and after one cycle of waiting it holds off every new read until
-the grant can be made. A lookup held off in this way is not uncontended,
-because the parked fill is an earlier lookup of its bank. No request
-starves. A request that waits long does no harm until the pool fills, and
-then the next fill into a full set waits and the request becomes urgent.
+While it waits it holds off scanner reads, and otherwise it waits for such a
+cycle among the lookups and replays. It holds off every new read, until the
+grant can be made, only in two cases:
+
+* A fill of the bank waits on a full pool (``nom_urgent``), and the request
+  has been blocked for one cycle.
+* The request has been blocked for 15 cycles in a row. Without this limit a
+  stream of lookups that match the pool could keep the grant back for good.
+
+A lookup held off in either case is not uncontended, because the parked fill
+or the lookups that blocked the request are earlier lookups of its bank. No
+request starves.
 
 Parked lookups and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,7 +375,9 @@ and is written with it. Its index goes back with the bank response on
 ``rsp_ack_entry``, the top carries it through the order window, and
 ``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 5:4. The home node
 returns this grant tag on ``hn_ack_tag``, with the read's core on
-``hn_ack_core``. ``hn_rsp_tag`` is zero for other opcodes.
+``hn_ack_core``. For other opcodes ``rsp_ack_entry`` carries no meaning, and
+the order window gives zero on ``hn_rsp_tag`` (section Lookup ingress and
+order window).
 
 Entries follow their line. An update that moves a line also rewrites every
 valid entry that names the line's old place:
@@ -418,11 +426,11 @@ reads a cycle. A read without probes holds its entry for about seven cycles to
 the response, any wait in the order window and the home node's delay after the
 response. With acknowledgements 30 cycles after the response this comes to
 about 30 to 40 cycles, and a bank has 5 to 7 entries in use on average. A
-probing read cannot be acknowledged before its ``hn_cmp``, which comes at
-least two epochs and a mesh round trip after its probes start, and a fill that
-waits on a recall holds later responses in the window. Both lengthen the tail,
-for which 16 entries leave more than twice the mean. Eight entries are too
-few. Measured on the first RTL of the acknowledgement, with eight entries a
+probing read cannot be acknowledged before its ``hn_cmp``, which waits for
+the snoop responses over the mesh and for the read's own response to leave
+the order window, and a fill that waits on a recall holds later responses in
+the window. Both lengthen the tail, for which 16 entries leave more than
+twice the mean. Eight entries are too few. Measured on the first RTL of the acknowledgement, with eight entries a
 bank and acknowledgements 3 to 24 cycles after each response, the lookup rate
 fell to 95.3% in the workload run and 95.1% in the interleave run, against the
 required 99%, because reads waited for entries. With entries that follow their
@@ -433,16 +441,25 @@ A read never waits in its bank for a waiting grant. The top accepts a read
 only while its bank can give it one (section Lookup ingress and order
 window), and the bank pulses ``ack_free`` for each entry that an
 acknowledgement frees. A read therefore always finds a free entry when it is
-applied, and an assertion in the bank checks it. A read held for an entry at
-the head of a bank's ingress queue could wait on acknowledgements that wait
-on ``hn_cmp``, which waits on an epoch that the held read keeps open.
+applied. The bank has no check of its own for a read applied with no free
+entry, because the top's counts make it impossible. Without the counts a read
+could wait at the head of its bank's ingress queue for entries whose
+acknowledgements wait on ``hn_cmp``, and the design review (case A1) gives a
+sequence in which that wait never ends.
 
-An acknowledgement is registered at the top, sent to the bank in bits 5:4 of
-its tag and registered again there. Sampled at edge ``m``, it frees by edge
-``m + 4`` the entry that bits 3:0 of its tag name, if that entry is valid
-and its core equals ``hn_ack_core``. Otherwise it is dropped, and it sets the
-sticky ``STATUS.ack_error`` bit. The top's grant count has the entry back by
-edge ``m + 6``.
+An acknowledgement is registered at the top at the edge that samples
+``hn_ack_valid`` (edge ``m``), sent to the bank in bits 5:4 of its tag and
+registered there at edge ``m + 1``. At edge ``m + 2`` the bank frees the
+entry that bits 3:0 of its tag name, if that entry is valid and its core
+equals ``hn_ack_core``, and pulses ``ack_free``. Otherwise the
+acknowledgement is dropped and the bank pulses ``evt_ack_error``. Either
+pulse is sampled at the top at edge ``m + 3``, three cycles after
+``hn_ack_valid``: the ingress's grant count and ``hn_req_ready`` take the
+entry back there, and ``evt_ack_error`` sets the sticky ``STATUS.ack_error``
+bit (section AHB-Lite registers and crossings). A fill whose compare
+register is written at edge ``m + 4`` or later no longer finds the freed
+way named, and a grant made in the update stage at edge ``m + 3`` or later
+no longer finds a pool entry held by the freed entry.
 
 A later lookup of a line that awaits acknowledgement is applied at once, as
 the outcome table says, and does not end the wait. A later read of the line
@@ -450,7 +467,9 @@ takes its own entry and tag, although the home node must not issue it before
 the first read is acknowledged (integration notes). An Evict or WriteBack
 that empties a named way or a held pool entry frees it as usual. The entry
 stays until its acknowledgement and meanwhile names whatever line takes that
-place, which only keeps that line from being granted for a while.
+place, which only keeps that line from being granted for a while. A pooled
+entry left so holds its pool entry again when the pool reuses it for another
+victim, until its own acknowledgement.
 
 A core reset (``rst_n``) clears every waiting grant and the top's grant
 counts, and ``hn_ack`` is ignored while the core domain is in reset.
@@ -466,10 +485,11 @@ named. It moves a way only while pool occupancy (nominated and issued) is
 below the high-water mark, which the hardware clamps to at most 16
 (``POOL_ENTRIES - 4``). Scanner reads take the same bypass as lookups and wait
 behind a lookup or replay of their set, but never hold back a read (section
-Same-set stall and bypass). The scanner keeps at most one access in the
-pipeline, and its nomination gives its slot to a lookup (section Arbiter). The
-queue holds four sets, and a set pushed while it is full is dropped, because a
-fill into a full set takes its own victim. Queued sets go ahead of the sweep.
+Same-set stall and bypass). A scanner read issues only where neither of the
+two previous accesses was one and no grant request waits, and its
+nomination gives its slot to a lookup (section Arbiter). The queue holds four
+sets, and a set pushed while it is full is dropped, because a fill into a
+full set takes its own victim. Queued sets go ahead of the sweep.
 
 Age rule
 ~~~~~~~~
@@ -518,15 +538,16 @@ a way depends on the field and on the line that the way holds:
 With a tag error the bank cannot tell which line the way held, and both
 columns act alike. A way whose tag fails parity counts as free whatever its
 meta field holds. In every case the lookup's response has ``rsp_error``
-set, and ``hn_rsp_error`` goes with it through the order window. A lookup
-that parks and replays reports the errors of the read that it is applied
-from. A response with ``hn_rsp_error`` set after a meta error is still
+set, and ``hn_rsp_error`` goes with it through the order window. For a
+lookup that parks, ``hn_rsp_error`` comes from the read of its replay, and
+the errors of its first read reach only the counter and the status bit
+below. A response with ``hn_rsp_error`` set after a meta error is still
 correct, because every possible holder is probed. After a tag error a line
 of that set can be cached untracked, and the integration notes give what the
 home node must do.
 
 Every read that finds an error in one or more ways pulses
-``evt_parity_error``, which adds one to the PARITY counter and sets the
+``evt_parity_error`` once, which adds one to the PARITY counter and sets the
 sticky ``STATUS.parity_error`` bit. Scanner reads do so too, with no
 response. An error is not corrected by a read, so each later read of the set
 counts it again until the way is written. After a tag error the filter is
@@ -576,10 +597,18 @@ and low otherwise:
 The order window has 16 slots a bank, 64 in all, and releases responses in
 request order. A response takes 40 bits in its slot: ``hit``, the 32-bit
 presence, ``probe``, ``error``, a flag that the lookup is a read and the 4-bit
-waiting-grant entry, from which the window forms ``hn_rsp_tag``. It also
-counts epochs: an epoch ends once every lookup accepted before it began has
-left the window, so a lookup accepted in epoch ``e`` has had its response sent
-by epoch ``e + 2``.
+waiting-grant entry. The read flag comes from the ingress, which keeps for
+each slot of the window whether its lookup is a ReadShared, ReadUnique or
+CleanUnique. The window forms ``hn_rsp_tag`` from the bank and the entry for
+a read, and gives zero otherwise.
+
+The window also answers one check a cycle for the recall tracker: whether
+any slot of a given bank holds a read's response with a given waiting-grant
+entry. An entry names exactly one read from the update that applies the read
+until its acknowledgement, and a probing read is acknowledged only after its
+``hn_cmp``. While the tracker asks, a slot that matches therefore holds that
+read's own response, and no match means that the response has left. No
+generation bit is needed.
 
 A fill that waits on a recall holds the window while later lookups go on.
 The window covers a wait of about 57 cycles (64 entries less the seven-cycle
@@ -593,10 +622,13 @@ Probe slot scheduler
 
 One snoop flit leaves per cycle, to one target core. Demand probes go first,
 in the order their lookups were answered by the banks. A bank response with
-``rsp_probe`` set enters the demand queue of 12 entries (75 bits each). The
-head of the queue takes a tracker entry, and a dirty-buffer line if it is
-probe dirty, and moves to one of two allocated entries, where it waits for its
-tracker record to be written and then sends its flits.
+``rsp_probe`` set enters the demand queue of 12 entries of 77 bits: the line
+address, the target mask, the invalidate and dirty flags, the requesting
+core and the read's waiting-grant entry. The bank follows from the line
+address and is not stored. The head of the queue takes a tracker entry, and
+a dirty-buffer line if it is probe dirty, and moves to one of two allocated
+entries, where it waits for its tracker record to be written and then sends
+its flits.
 
 A back-invalidation is sent only in a slot that demand probes leave idle, and
 only while snoop credits, free tracker entries and free dirty-buffer lines
@@ -644,11 +676,17 @@ its credit returned, and counted. When the last target has answered and any
 dirty line has been written back, the entry completes to the owning bank
 (``rcl_valid``) or to ``hn_cmp``.
 
-A demand probe records the order window's epoch when it is allocated, and
-gives ``hn_cmp`` no earlier than two epochs later, when its lookup's response
-has surely left the window. A probe that completes sooner keeps its tracker
-entry until then, and its ``hn_cmp`` address is read back from the tracker
-macro.
+A demand probe's record keeps its read's waiting-grant entry. When the
+probe's last response is in, and any dirty line has been written back, the
+tracker asks the order window whether that bank still holds the read's
+response. If it does not, the probe completes to ``hn_cmp``, which therefore
+comes at least one cycle after its lookup's ``hn_rsp_valid``. Otherwise the
+probe keeps its tracker entry and is marked waiting. Waiting probes are
+retried one at a time, in turn after the last one tried, on the tracker
+macro port. The port serves, in this order, a held response read, an
+allocation, a new response read, a writeback read and a retry. A retry
+reads the probe's line back from the macro for ``hn_cmp_addr`` and asks the
+window again, and a probe whose read's response is still there waits again.
 
 Dirty recall buffer
 ~~~~~~~~~~~~~~~~~~~
@@ -735,10 +773,11 @@ dirty buffer (by line)  [255:0]    beat 0 (bytes 0 to 31) in the first macro,
                                    beat 1 in the second
 ======================  =========  ==========================================
 
-Each tracker entry also has a 17-bit record in flip-flops beside the macro:
-its kind (recall or demand probe), bank, pool entry or requesting core, a
-flag for a reserved buffer line, the count of targets still to answer and
-its start epoch. Its busy and generation bits are separate flip-flops.
+Each tracker entry also has an 18-bit record in flip-flops beside the macro:
+its kind (recall or demand probe), bank, pool entry or requesting core (5
+bits), a flag for a reserved buffer line, the count of targets still to
+answer and, for a demand probe, its read's 4-bit waiting-grant entry. Its
+busy, generation and waiting bits are separate flip-flops.
 
 The kit's SRAM views are typical only, so timing derates them by 10% at every
 corner, and every figure that rests on them is an estimate.
@@ -1195,9 +1234,10 @@ that a full set always keeps while a bank has no more waiting grants than a
 set has ways: it takes a line only while the first way awaits its
 acknowledgement. The home node delivers a read's data after its response
 and, for a probing read, after ``hn_cmp``, and acknowledges it after the
-data. ``hn_cmp`` waits until every read that was in the order window when
-the demand probe started has left it, which the two-epoch rule of the
-design guarantees and may exceed.
+data. The model keeps a window-exit rule of its own: ``hn_cmp`` waits
+until every read that was in the order window when the demand probe started
+has left it. This includes the probe's own read, so the model's rule meets
+the block's, under which ``hn_cmp`` waits for that read's response alone.
 
 ===========  ==============================================================
 property     check
@@ -1389,7 +1429,10 @@ following:
   and core rather than by grant tag, and a wrong, early or repeated
   acknowledgement and ``STATUS.ack_error`` are not modelled.
 * ``hn_cmp`` waits for the reads that were in the order window when its
-  probes started, rather than for two epochs. Only reads enter the window.
+  probes started, rather than for the probe's own read alone as in the
+  block. The model therefore never gives ``hn_cmp`` as early as the block
+  can, behind a read that was accepted later and is still in the window.
+  Only reads enter the window.
 * Snoop and response credits are not counted, and the mesh holds at most two
   snoops a core.
 * The home node takes a request in the step the core makes it, so a snoop
