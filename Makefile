@@ -59,8 +59,11 @@ ci-early-top:
 # outside CI: every level to GDS, then sign-off
 signoff: signoff-bank signoff-top own-checks handoff check-handoff
 
+# SIGNOFF_FLAGS=--release for a release, --record after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
+
 signoff-bank: gds-bank views-bank
-	$(SIGNOFF) run signoff/tsf_bank.toml
+	$(SIGNOFF) run signoff/tsf_bank.toml $(SIGNOFF_FLAGS)
 
 signoff-top: gds-top
-	$(SIGNOFF) run signoff/torrent_sf.toml
+	$(SIGNOFF) run signoff/torrent_sf.toml $(SIGNOFF_FLAGS)
