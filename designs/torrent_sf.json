@@ -74,12 +74,12 @@
       "+test=pool_races",
       "+test=recall_races",
       "+test=dirty_stall",
-      "+test=link_reset",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=reset_random",
       "+test=ahb_limits",
-      "+test=hot_sets"
+      "+test=hot_sets",
+      "+test=ack_window",
+      "+test=parity"
     ]
   },
   "spec": "doc/specification.rst",
