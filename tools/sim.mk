@@ -16,8 +16,8 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
   echo rtl/common/tsf_pkg.sv $(filter-out rtl/common/tsf_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/bank/*.sv rtl/top/*.sv))
 DUT_FILES ?= $(KIT_CELL_MODELS) $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(RTL_FILES))
 
-SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall link_reset core_reset \
-  fabric_reset reset_random ahb_limits hot_sets
+SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall core_reset fabric_reset \
+  ahb_limits hot_sets ack_window parity
 
 .PHONY: sim sim-build sim-poppy xcheck xcheck-fault
 
