@@ -80,6 +80,9 @@
       "+test=hot_sets",
       "+test=ack_window",
       "+test=parity"
+    ],
+    "defines": [
+      "TSF_BENCH_ACK_TAG"
     ]
   },
   "spec": "doc/specification.rst",
