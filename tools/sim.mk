@@ -15,6 +15,8 @@ MACRO_MODELS := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_256x32.sv \
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/torrent_sf.json"))["files"]))' 2>/dev/null || \
   echo rtl/common/tsf_pkg.sv $(filter-out rtl/common/tsf_pkg.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/bank/*.sv rtl/top/*.sv))
 DUT_FILES ?= $(KIT_CELL_MODELS) $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(RTL_FILES))
+# the bench's defines from the design's list
+BENCH_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join("+define+" + d for d in json.load(open("designs/torrent_sf.json"))["bench"].get("defines", [])))' 2>/dev/null)
 
 SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall core_reset fabric_reset \
   ahb_limits hot_sets ack_window parity
@@ -23,7 +25,7 @@ SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall cor
 
 $(SIM_OUT)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(DUT_FILES) $(BENCH_FILES) > $@.new
+	@printf '%s\n' $(BENCH_DEFINES) $(DUT_FILES) $(BENCH_FILES) > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
