@@ -159,12 +159,25 @@ itself while ``rst_n`` is low: the compare stage is empty during the reset,
 so a pending request is answered (and its answer dropped by the scheduler,
 which is in reset) before the reset ends.
 
+Simulators and netlists
+-----------------------
+
+The four-state simulator gives the same verdict as Verilator for every run on
+``3f28249`` and on ``7fc10b4``. The ``parity`` run on the synthesized bank
+netlist of ``7fc10b4`` (all four banks), in the four-state simulator with the
+platform's cell models, gives the same 40 errors as on the RTL, and every
+injection reached its macro. On the netlist of ``3f28249`` it passed. The
+sign-off bench check (``--only bench``) on ``7fc10b4`` passes 8 of 15 items
+for the bank and 9 of 16 for the top, failing the runs listed above.
+
 Not run
 -------
 
-Gate simulation was run only for ``parity`` on the synthesized bank netlist
-in the four-state simulator, where it passes. The same netlist in Verilator
-with the platform's cell models answered the first lookup after an injected
-tag error as a miss of a line in another way, and that difference was not
-traced. No routed netlist was simulated. The mutant draw of the new RTL could
-not be judged, because the runs above do not all pass without a mutant.
+The same bank netlist in Verilator, with the platform's cell models, answered
+the first lookup after an injected tag error as a miss of a line in another
+way, and that difference was not traced. No routed netlist was simulated. The
+mutant draw of the new RTL could not be judged, because sign-off requires
+every run to pass with no mutant on::
+
+    ERROR mutants      0 of 1 items passed, 78 s
+            error run: with no mutant on, run test=interleave of tsf_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: ERROR cycle 56468: lookup rate 98.87% is below 99%
