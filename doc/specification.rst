@@ -21,20 +21,22 @@ A lookup enters on the home-node pipeline, is routed to one bank by its
 address, and is answered in request order with the line's presence before the
 update. A fill (a ReadShared, ReadUnique or CleanUnique that misses) takes a
 free way of its set. Where the set is full, the oldest way that no waiting
-grant names moves into the bank's victim pool as nominated, and the fill takes
-that way in the same update. The top's probe slot scheduler asks a bank for a
-nominated entry, the bank grants it in order with lookups, and the scheduler
-sends a back-invalidation snoop (SnpInvalid) to each holder. When every holder
-has answered, and any dirty data has been accepted by the cache slice, the
-completion frees the pool entry.
+grant names, or the oldest way if every way is named, moves into the bank's
+victim pool as nominated, and the fill takes that way in the same update.
+The top's probe slot scheduler asks a bank for a nominated entry, the bank
+grants it in order with lookups, and the scheduler sends a back-invalidation
+snoop (SnpInvalid) to each holder. When every holder has answered, and any
+dirty data has been accepted by the cache slice, the completion frees the pool
+entry.
 
 Demand probes (SnpUnique, SnpShared) are raised by lookups that must take a
 line from other cores. They have priority over back-invalidations in every
 probe slot. The home node learns that they are done from ``hn_cmp``.
 
-The home node acknowledges every read on ``hn_ack`` once its core has the
-data. Until then the bank keeps the read as a waiting grant, and the line is
-neither recalled nor back-invalidated.
+Each read's response carries a grant tag, and the home node returns it on
+``hn_ack`` once the read's core has the data. Until then the bank keeps the
+read as a waiting grant, which follows the line into the victim pool and back,
+and the line is neither recalled nor back-invalidated.
 
 The design holds 39 SRAM macros: 32 tag macros and four age macros in the
 banks, one recall tracker macro and two dirty recall buffer macros at the
@@ -162,62 +164,53 @@ ports as all of the following:
   bank holds no other lookup, queued, in flight or parked, and no other
   lookup's update still waits for the SRAM port,
 * every earlier lookup of any bank was answered by edge ``n + 6``, so no
-  older response holds it in the order window,
-* for a read (ReadShared, ReadUnique or CleanUnique), at most seven earlier
-  reads of its bank lack an acknowledgement sampled at edge ``n - 3`` or
-  earlier, so its bank has a free waiting-grant entry (section Grant
-  acknowledgement).
+  older response holds it in the order window.
 
 The bound then holds whatever the scanner, its sweep and the grants do.
 Background accesses never take the port that such a lookup needs (section
-Arbiter), and the only grant that holds off lookups is urgent, which needs a
-parked fill in the bank.
+Arbiter). A grant request holds off lookups only while it is urgent, which
+needs a parked fill in the bank, or after lookups of its bank have blocked it
+for 15 cycles in a row (section Grant).
 
 Arbiter
 ~~~~~~~
 
 The arbiter picks one access each cycle in this order: the pending update
 (a write), a parked lookup being replayed, the oldest lookup of the ingress
-queue, a scanner read. No read is issued during the array clear, or while an
-urgent grant request holds off reads so that the update stage drains
-(section Grant). A read lookup is issued only while its bank has a free
-waiting-grant entry for it (section Grant acknowledgement). The bank holds
-``LK_CREDITS`` = 8 ingress entries and returns a credit each time it takes
-one.
+queue, a scanner read. No read is issued during the array clear, or while a
+grant request holds off reads so that the update stage drains (section
+Grant). The bank holds ``LK_CREDITS`` = 8 ingress entries and returns a
+credit each time it takes one.
 
 A pending update gives its slot, once, to the oldest lookup of the ingress
 queue when all of the following hold:
 
-* the lookup is of another set than the update,
+* the lookup is of another set than the update, or of the same set while no
+  read of that set is in the read data stage (between the SRAM access and
+  the compare),
 * the lookup could otherwise issue in this cycle (a park slot is free for it
   and no same-set stall holds it),
 * no parked lookup is ready to replay,
-* the array clear is over and no urgent grant request is holding off reads,
+* the array clear is over and no grant request is holding off reads,
 * the compare stage holds no lookup, no replay and no scanner read of a full
   set, so that no second update is registered in the next cycle.
 
 The update then stays in the update register and is written in the next
 cycle, when it cannot give its slot again. Later readers of its set take it
-by the usual bypass. Otherwise an update is written in the cycle after it is
-registered.
+by the usual bypass, and a lookup of its own set takes it from the write in
+the previous access. The condition on the read data stage keeps that lookup
+from needing the update register as well (section Same-set stall and
+bypass). Otherwise an update is written in the cycle after it is registered.
 
 No background access takes the port in a cycle in which a lookup could
 issue. The background accesses are scanner reads and the updates of their
-nominations, and two rules keep them out of a lookup's way:
-
-* The scanner keeps at most one access in the pipeline. It issues a read
-  only in a slot that no update, replay or lookup wants, and no further read
-  until that read has passed the update stage and any nomination it made
-  has been written.
-* The update of a scanner nomination gives its slot to the oldest lookup of
-  the ingress queue under the rules above, except that the lookup may be of
-  the same set. That lookup then takes the update from the write in the
-  previous access by the usual bypass.
-
-With one scanner access at a time, the compare stage holds no scanner read
-while a nomination's update is pending, and a lookup that meets no other
-lookup has none ahead of it there. A nomination's update can therefore
-always give way to such a lookup, and the scanner never delays it.
+nominations. A scanner read issues only in a slot that no update, replay or
+lookup wants, only where neither of the two previous accesses was a scanner
+read, and never while a grant request waits. With this spacing the compare
+stage holds no scanner read while a nomination's update is pending. A lookup
+that meets no other lookup has no other read ahead of it in the compare or
+read data stage either, so a nomination's update can always give way to it,
+whatever its set, and the scanner never delays it.
 
 Same-set stall and bypass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,10 +225,14 @@ set.
 
 Every later reader of a set takes, by bypass in the compare stage, each
 update to that set that was registered or written after its own SRAM read.
-These are two sources, checked per way: the update register (newest) and the update written in the
-previous access. A reader takes the way words and the age word from the update
-register where its set matches, else from the last written update where that
-matches, else from the SRAM read.
+These are two sources: the update register (newest) and the update written
+in the previous access. The reader takes one source for the whole set, the
+update register where its set matches, else the last written update where
+that matches. The ways and the age word that the chosen update writes
+replace those of the SRAM read, and the other ways come from the SRAM read.
+The same-set stall and the hand-over rule of section Arbiter keep both
+sources from holding an update of one set at once, which one choice for the
+set could not merge.
 
 Pool entries need the same care across sets. A lookup that takes a free pool
 entry (a fill into a full set, or a scanner read) must see every entry taken
@@ -252,9 +249,12 @@ cycle, with the arbiter as built.
 Victim pool
 -----------
 
-The pool holds ``POOL_ENTRIES`` = 24 entries a bank (the parameter allows 16
-to 64). The plan took 32. The bank was built through the whole flow at
-three sizes, and 24 comes nearest the planned 20,000 placed cells:
+The pool holds ``POOL_ENTRIES`` = 20 entries a bank. The parameter allows 17
+to 32, because the count must stay above ``ACK_ENTRIES`` (section Grant
+acknowledgement) and the waiting grants and the recall tracker's record keep
+a pool entry in five bits. The plan took 32. Before the grant
+acknowledgement the bank was built through the whole flow at three sizes, and
+24 came nearest the planned 20,000 placed cells:
 
 =======  ==========================
 entries  placed cells after the ECO
@@ -264,22 +264,35 @@ entries  placed cells after the ECO
 32       25,866
 =======  ==========================
 
-At 24 entries the workload run still measures a fill wait of 0.000%. An entry
-holds the line address, presence, line state, the transaction number of its
-recall and a status: free, nominated or issued. Only the bank changes an
-entry's status. The pool is matched against every lookup in the compare stage,
-against registered copies of the lookup address, one copy for every eight
-entries, to keep the fan-out off the compare cycle.
+At 24 entries the workload run measured a fill wait of 0.000%. The pool was
+then cut to 20 entries to pay for the 16 waiting grants (section Grant
+acknowledgement) in the bank's area. The bank outline on which the top's
+floorplan is built leaves room for only about 55 um² of further cells, while
+on the first RTL of the acknowledgement eight line-matched entries of 41 bits
+grew the bank by about 213 um². Four pool entries of about 76 flip-flops each
+take away about as many as the waiting grants add. The workload run measures
+the fill wait at 20 entries again. The high-water mark's limit and reset
+value follow from the pool size, as ``POOL_ENTRIES - 4`` = 16 and
+``3 * POOL_ENTRIES / 4`` = 15.
+
+An entry holds the line address, presence, line state, the transaction number
+of its recall and a status: free, nominated or issued. A nominated entry that
+a waiting grant names is also held (section Grant acknowledgement). Only the
+bank changes an entry's status. The pool is matched against every lookup in
+the compare stage, against registered copies of the lookup address, one copy
+for each eight entries or part of eight (three at 20 entries), to keep the
+fan-out off the compare cycle.
 
 Entry rules:
 
-* A fill into a full set moves the oldest way of the set that no waiting grant
-  names into a free entry as nominated and takes its way, in one update. With
-  no free entry the fill parks and ``nom_urgent`` is raised while it waits.
+* A fill into a full set moves its victim into a free entry as nominated and
+  takes its way, in one update. The victim is the oldest way that no waiting
+  grant names, or the oldest way where every way is named. With no free entry
+  the fill parks and ``nom_urgent`` is raised while it waits.
 * A ReadShared, ReadUnique or CleanUnique that hits a nominated entry cancels
-  it. The line returns to a free way of its set, or else swaps with the set's
-  oldest way that no waiting grant names, which takes the freed entry as
-  nominated. The lookup is then applied to the line as in the outcome table.
+  it. The line returns to a free way of its set, or else swaps with a way
+  chosen as a fill's victim is, which takes the freed entry as nominated. The
+  lookup is then applied to the line as in the outcome table.
 * An Evict or WriteBack that hits a nominated entry clears the core's
   presence bit. An empty presence frees the entry, else it stays nominated.
 * A ReadShared, ReadUnique or CleanUnique that hits an issued entry parks
@@ -295,20 +308,25 @@ Grant
 The scheduler asks for a nominated entry with ``nom_req`` and a transaction
 number. The request passes through the update stage in order with lookups.
 The bank answers with ``nom_ack`` and either grants its oldest nominated
-entry, which becomes issued with that transaction number, or answers that it
-has none. At most one request is outstanding a bank. No snoop leaves before
-the grant, so a lookup never cancels a recall that has been sent.
+entry that is not held (section Grant acknowledgement), which becomes issued
+with that transaction number, or answers that it has none. At most one
+request is outstanding a bank. No snoop leaves before the grant, so a lookup
+never cancels a recall that has been sent.
 
 A request waits for a cycle in which the compare stage holds no read that
 may change the pool (a pool match, or a fill or scanner read of a full set).
-A request that is not urgent never holds off a lookup or a replay. It waits
-for such a cycle among the lookups, and may hold off scanner reads only.
-While a fill of the bank waits on a full pool (``nom_urgent``), the request
-is urgent, and after one cycle of waiting it holds off every new read until
-the grant can be made. A lookup held off in this way is not uncontended,
-because the parked fill is an earlier lookup of its bank. No request
-starves. A request that waits long does no harm until the pool fills, and
-then the next fill into a full set waits and the request becomes urgent.
+While it waits it holds off scanner reads, and otherwise it waits for such a
+cycle among the lookups and replays. It holds off every new read, until the
+grant can be made, only in two cases:
+
+* A fill of the bank waits on a full pool (``nom_urgent``), and the request
+  has been blocked for one cycle.
+* The request has been blocked for 15 cycles in a row. Without this limit a
+  stream of lookups that match the pool could keep the grant back for good.
+
+A lookup held off in either case is not uncontended, because the parked fill
+or the lookups that blocked the request are earlier lookups of its bank. No
+request starves.
 
 Parked lookups and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,69 +345,134 @@ Grant acknowledgement
 
 After a read's response the home node grants the line to the requesting
 core. Once the core has received the data, or the grant of a CleanUnique,
-the home node acknowledges the read on ``hn_ack`` with its line address and
-core (CHI CompAck). Every ReadShared, ReadUnique and CleanUnique is
-acknowledged exactly once, whether it hit or missed, parked or raised
-probes. Evict, WriteBack and reserved opcodes are not acknowledged.
+and for a read with ``hn_rsp_probe`` set once its ``hn_cmp`` has also come,
+the home node acknowledges the read on ``hn_ack`` (CHI CompAck). Every
+ReadShared, ReadUnique and CleanUnique is acknowledged exactly once, whether
+it hit or missed, parked or raised probes. Evict, WriteBack and reserved
+opcodes are not acknowledged.
 
-From the update stage that applies a read until its acknowledgement, the
-line awaits acknowledgement. Such a line is never nominated, whether as a
-fill's victim, by the scanner, or as the way that swaps out when a cancelled
-pool entry returns. It is therefore never granted for recall and never
-back-invalidated.
+From the update that applies a read until its acknowledgement, the read
+holds a waiting grant that names the place of its line, in the tags or in the
+victim pool, and the line awaits acknowledgement. Such a line is never
+granted for recall, so it is never back-invalidated. Each bank keeps
+``ACK_ENTRIES`` = 16 waiting grants in flip-flops:
 
-Each bank keeps ``ACK_ENTRIES`` = 8 waiting grants in flip-flops:
+========  ====  ========================================================
+field     bits  content
+========  ====  ========================================================
+valid     1     the entry is taken
+pooled    1     the line is in the victim pool
+location  8     set of the line in the tags, or its pool entry in bits 4:0
+                when pooled
+way       3     way that holds the line in the tags
+core      5     requesting core
+========  ====  ========================================================
 
-=====  ====  ===================================
-field  bits  content
-=====  ====  ===================================
-valid  1     the entry is taken
-set    8     set of the line
-way    3     way that holds the line
-tag    24    tag of the line
-core   5     requesting core
-=====  ====  ===================================
+A read takes the lowest-numbered free entry when it is applied in the update
+stage, on a hit, on a fill and when a cancelled pool entry's line returns to
+the tags. The entry names the set and way that hold the line after the update
+and is written with it. Its index goes back with the bank response on
+``rsp_ack_entry``, the top carries it through the order window, and
+``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 5:4. The home node
+returns this grant tag on ``hn_ack_tag``, with the read's core on
+``hn_ack_core``. For other opcodes ``rsp_ack_entry`` carries no meaning, and
+the order window gives zero on ``hn_rsp_tag`` (section Lookup ingress and
+order window).
 
-A read takes a free entry when it is applied in the update stage. The entry
-names the way that holds the line after the update: the way it hit, the way
-it filled, or the way a cancelled line returned to. The entry is written
-with the update. A read of the set read in the previous access waits a
-cycle (section Same-set stall and bypass), so a fill sees the entry of every
-earlier read of its set when it chooses a victim.
+Entries follow their line. An update that moves a line also rewrites every
+valid entry that names the line's old place:
 
-The arbiter issues a read lookup only while the free entries outnumber the
-reads in flight (issued but not yet applied or parked) and the parked reads.
-A replay keeps the reservation that its lookup was issued with and needs no
-further entry. A read therefore always finds an entry when it is applied,
-and no new reason to park is needed. A read that cannot be issued waits at
-the head of the ingress queue with the lookups behind it, so the bank's
-credits stop and ``hn_req_ready`` falls.
+* A fill's victim or a scanner nomination that moves way ``w`` of set ``s``
+  into pool entry ``p`` makes the entries that name ``(s, w)`` pooled at
+  ``p``.
+* A cancelled entry ``p`` whose line returns to way ``w'`` of set ``s``
+  makes the entries pooled at ``p`` name ``(s, w')``.
+* The swap that moves way ``w''`` of set ``s`` into the freed entry ``p``
+  makes the entries that name ``(s, w'')`` pooled at ``p``.
 
-Victim choice (a fill's victim, the swap of a cancelled entry, the scanner's
-nomination) takes the oldest valid way that no waiting grant names. A full
-set always has such a way when a fill or a cancelling read chooses.
-``ACK_ENTRIES`` equals the eight ways, and the choosing read holds a
-reservation that it has not used yet, so at most seven entries are taken
-and at most seven ways of the set are named. The scanner nominates nothing
-from a set whose every valid way is named.
+A cancel and its swap are one update, and both rewrites are made from the
+entries as they stood before it.
 
-An acknowledgement is registered at the top, routed to its bank by the bank
-hash and registered again there. Sampled at edge ``m``, it frees by edge
-``m + 4`` the entry whose set, tag and core match it, the lowest index where
-more than one match. An acknowledgement that matches no entry is dropped
-with no effect and is not counted. The latency only keeps a line protected a
-little longer.
+A nominated pool entry that a valid pooled entry names is held. A held entry
+is never granted, by a normal or an urgent request, until the
+acknowledgements of the entries that name it have freed them. Grants take the
+oldest nominated entry that is not held, and ``nom_avail`` shows that such an
+entry exists. A read of the line still cancels a held entry, and an Evict or
+WriteBack applies to it as to any nominated entry.
+
+Victim choice for a fill into a full set, and for the swap of a cancelled pool
+entry, takes the oldest valid way that no valid entry names. Where every valid
+way of the set is named, it takes the oldest way, which moves into the pool
+as nominated and held, and its entries follow it. The scanner nominates only
+a way that no entry names, and skips a set whose every valid way is named. No
+lookup parks because a way is named, and an acknowledgement replays nothing.
+
+The entries' locations are compared with the set being read in the cycle
+before its compare, which gives a mask of the named ways. The mask also takes
+the update in the update stage, both the way that its read names with its new
+entry and the ways that its moves name, so a fill sees the entries of every
+earlier read of its set.
+
+A held pool entry needs a valid pooled waiting grant that names it, so at
+most 16 of the ``POOL_ENTRIES`` = 20 pool entries are held at any time. A
+full pool on which a fill waits therefore holds at least four entries that
+are either issued, and complete with their recalls, or nominated and not
+held, and the urgent grant takes one of these. ``ACK_ENTRIES`` must stay below
+``POOL_ENTRIES`` for this to hold.
+
+The count of 16 is set by the lookup rate. Reads are about two thirds of the
+lookups, so at one lookup a cycle over four banks each bank applies about 0.17
+reads a cycle. A read without probes holds its entry for about seven cycles to
+the response, any wait in the order window and the home node's delay after the
+response. With acknowledgements 30 cycles after the response this comes to
+about 30 to 40 cycles, and a bank has 5 to 7 entries in use on average. A
+probing read cannot be acknowledged before its ``hn_cmp``, which waits for
+the snoop responses over the mesh and for the read's own response to leave
+the order window, and a fill that waits on a recall holds later responses in
+the window. Both lengthen the tail, for which 16 entries leave more than
+twice the mean. Eight entries are too few. Measured on the first RTL of the acknowledgement, with eight entries a
+bank and acknowledgements 3 to 24 cycles after each response, the lookup rate
+fell to 95.3% in the workload run and 95.1% in the interleave run, against the
+required 99%, because reads waited for entries. With entries that follow their
+line, the count is no longer bounded by the eight ways of a set. The workload
+run measures the lookup rate at 16 entries.
+
+A read never waits in its bank for a waiting grant. The top accepts a read
+only while its bank can give it one (section Lookup ingress and order
+window), and the bank pulses ``ack_free`` for each entry that an
+acknowledgement frees. A read therefore always finds a free entry when it is
+applied. The bank has no check of its own for a read applied with no free
+entry, because the top's counts make it impossible. Without the counts a read
+could wait at the head of its bank's ingress queue for entries whose
+acknowledgements wait on ``hn_cmp``, and the design review (case A1) gives a
+sequence in which that wait never ends.
+
+An acknowledgement is registered at the top at the edge that samples
+``hn_ack_valid`` (edge ``m``), sent to the bank in bits 5:4 of its tag and
+registered there at edge ``m + 1``. At edge ``m + 2`` the bank frees the
+entry that bits 3:0 of its tag name, if that entry is valid and its core
+equals ``hn_ack_core``, and pulses ``ack_free``. Otherwise the
+acknowledgement is dropped and the bank pulses ``evt_ack_error``. Either
+pulse is sampled at the top at edge ``m + 3``, three cycles after
+``hn_ack_valid``: the ingress's grant count and ``hn_req_ready`` take the
+entry back there, and ``evt_ack_error`` sets the sticky ``STATUS.ack_error``
+bit (section AHB-Lite registers and crossings). A fill whose compare
+register is written at edge ``m + 4`` or later no longer finds the freed
+way named, and a grant made in the update stage at edge ``m + 3`` or later
+no longer finds a pool entry held by the freed entry.
 
 A later lookup of a line that awaits acknowledgement is applied at once, as
-the outcome table says, and does not end the wait. An Evict or WriteBack
-that empties the line frees its way as usual. The entry stays until the
-acknowledgement and meanwhile also protects any line that fills that way. A
-later read of the line takes its own entry and needs its own
-acknowledgement, although the home node must not issue it before the first
-read is acknowledged (integration notes).
+the outcome table says, and does not end the wait. A later read of the line
+takes its own entry and tag, although the home node must not issue it before
+the first read is acknowledged (integration notes). An Evict or WriteBack
+that empties a named way or a held pool entry frees it as usual. The entry
+stays until its acknowledgement and meanwhile names whatever line takes that
+place, which only keeps that line from being granted for a while. A pooled
+entry left so holds its pool entry again when the pool reuses it for another
+victim, until its own acknowledgement.
 
-A core reset (``rst_n``) clears every waiting grant, and ``hn_ack`` is
-ignored while the core domain is in reset.
+A core reset (``rst_n``) clears every waiting grant and the top's grant
+counts, and ``hn_ack`` is ignored while the core domain is in reset.
 
 Victim scanner
 ~~~~~~~~~~~~~~
@@ -397,15 +480,16 @@ Victim scanner
 The scanner holds a queue of sets that a fill has just made full and, while
 ``CTRL.sweep_enable`` is set, a background sweep over every set. In an idle
 access slot it reads a full set and moves the oldest way that no waiting grant
-names into the pool as nominated. It moves a way only while pool occupancy
-(nominated and issued) is below the high-water mark, which the hardware clamps
-to at most ``POOL_ENTRIES - 4``. Scanner reads take the same bypass as lookups
-and wait behind a lookup or replay of their set, but never hold back a read
-(section Same-set stall and bypass). The scanner keeps at most one access in
-the pipeline, and its nomination gives its slot to a lookup (section Arbiter).
-The queue holds four sets, and a set pushed while it is full is dropped,
-because a fill into a full set takes its own victim. Queued sets go ahead of
-the sweep.
+names into the pool as nominated. It skips a set whose every valid way is
+named. It moves a way only while pool occupancy (nominated and issued) is
+below the high-water mark, which the hardware clamps to at most 16
+(``POOL_ENTRIES - 4``). Scanner reads take the same bypass as lookups and wait
+behind a lookup or replay of their set, but never hold back a read (section
+Same-set stall and bypass). A scanner read issues only where neither of the
+two previous accesses was one and no grant request waits, and its
+nomination gives its slot to a lookup (section Arbiter). The queue holds four
+sets, and a set pushed while it is full is dropped, because a fill into a
+full set takes its own victim. Queued sets go ahead of the sweep.
 
 Age rule
 ~~~~~~~~
@@ -414,7 +498,8 @@ Each set has eight 4-bit ages in the age macro. A hit or fill makes the
 accessed way's age 0 and adds one, saturating at 15, to every other valid way.
 The oldest way is the valid way with the largest age, the lowest index on a
 tie. Where a victim is chosen, the ways that a waiting grant names are left
-out (section Grant acknowledgement). A freed way keeps no meaning for its age.
+out unless every valid way is named (section Grant acknowledgement). A freed
+way keeps no meaning for its age.
 
 Parity
 ~~~~~~
@@ -437,28 +522,37 @@ a way depends on the field and on the line that the way holds:
        longer tracked.
      - The way counts as free. The line it held is no longer tracked.
    * - meta
-     - The presence is taken as every core and the state as unique, and the
-       lookup is applied to that. A read probes every core but the requester
-       with SnpUnique, probe dirty, and a ReadShared leaves the line shared
-       with the requester alone. The response shows that presence.
-     - The way keeps its tag. Wherever the way is used, as a fill's victim or
-       a scanner nomination, its presence is taken as every core and its
-       state as unique, so the recall goes to every core.
+     - The presence is taken as every core but the requester and the state
+       as unique, and the lookup is applied to that. A read probes every
+       other core with SnpUnique, probe dirty, and leaves the line with the
+       requester alone (shared after a ReadShared). An Evict, WriteBack or
+       reserved opcode changes nothing. The response shows ``hit`` and that
+       presence, so a CleanUnique whose core has lost its copy sees its own
+       bit clear.
+     - The way keeps its tag and counts as valid, whatever its state field
+       reads. Wherever the way is used, as a fill's victim, a scanner
+       nomination or the way that swaps out for a cancelled pool entry, its
+       presence is taken as every core and its state as unique, so the
+       recall goes to every core.
 
 With a tag error the bank cannot tell which line the way held, and both
-columns act alike. In every case the lookup's response has ``rsp_error``
-set, and ``hn_rsp_error`` goes with it through the order window. A lookup
-that parks and replays reports the errors of the read that it is applied
-from. A response with ``hn_rsp_error`` set after a meta error is still
+columns act alike. A way whose tag fails parity counts as free whatever its
+meta field holds. In every case the lookup's response has ``rsp_error``
+set, and ``hn_rsp_error`` goes with it through the order window. For a
+lookup that parks, ``hn_rsp_error`` comes from the read of its replay, and
+the errors of its first read reach only the counter and the status bit
+below. A response with ``hn_rsp_error`` set after a meta error is still
 correct, because every possible holder is probed. After a tag error a line
 of that set can be cached untracked, and the integration notes give what the
 home node must do.
 
 Every read that finds an error in one or more ways pulses
-``evt_parity_error``, which adds one to the PARITY counter and sets the
+``evt_parity_error`` once, which adds one to the PARITY counter and sets the
 sticky ``STATUS.parity_error`` bit. Scanner reads do so too, with no
 response. An error is not corrected by a read, so each later read of the set
-counts it again until the way is written.
+counts it again until the way is written. After a tag error the filter is
+recovered by the system flush followed by ``rst_n``, whose array clear
+rewrites every word (integration notes, section Home node).
 
 Array clear
 ~~~~~~~~~~~
@@ -475,24 +569,46 @@ Lookup ingress and order window
 
 The ingress decodes the bank from ``hn_req_valid`` and the address ahead of
 its request register, tags the lookup with a 6-bit order number (the bank
-and a slot of its window) and spends one of the bank's credits.
-``hn_req_ready`` is registered, and is high in the next cycle only while all
-of the following hold:
+and a slot of its window) and spends one of the bank's credits. It also
+keeps a grant count for each bank. The count starts at ``ACK_ENTRIES`` = 16
+after reset, loses one for each read (ReadShared, ReadUnique or CleanUnique)
+accepted for the bank and gains one for each ``ack_free`` pulse of the bank.
+It is the bank's free waiting grants less the reads accepted for it and not
+yet applied.
 
-* every bank is ready and keeps a credit after this cycle's accept,
+``hn_req_ready`` is registered and does not depend on the offered request.
+It is high in a cycle when all of the following held in the cycle before,
+and low otherwise:
+
+* every bank's ``bank_ready`` is high,
+* ``mesh_link_active`` is high. The block raises it after the array clear
+  once it has seen ``mesh_link_ack`` low, and lowers it only in reset
+  (section Mesh link). ``mesh_link_ack`` need not be high, so lookups are
+  taken before the mesh has raised it.
+* every bank keeps a lookup credit and a grant count of at least one after
+  this cycle's accept,
 * every bank keeps a free window slot and the whole window holds fewer than
   64 responses after this cycle's accept,
-* the mesh link is active, so after a reset no lookup is taken before the
-  mesh has dropped the old link (section Mesh link),
 * the demand queue has room for a probe of every probing lookup still at the
   banks, plus one. With ``q`` probes queued and ``p`` lookups (ReadShared,
   ReadUnique or CleanUnique) accepted whose bank response has not yet come
   back, this cycle's included, ``12 - q >= p + 1`` must hold.
 
 The order window has 16 slots a bank, 64 in all, and releases responses in
-request order. It also counts epochs: an epoch ends once every lookup
-accepted before it began has left the window, so a lookup accepted in
-epoch ``e`` has had its response sent by epoch ``e + 2``.
+request order. A response takes 40 bits in its slot: ``hit``, the 32-bit
+presence, ``probe``, ``error``, a flag that the lookup is a read and the 4-bit
+waiting-grant entry. The read flag comes from the ingress, which keeps for
+each slot of the window whether its lookup is a ReadShared, ReadUnique or
+CleanUnique. The window forms ``hn_rsp_tag`` from the bank and the entry for
+a read, and gives zero otherwise.
+
+The window also answers one check a cycle for the recall tracker: whether
+any slot of a given bank holds a read's response with a given waiting-grant
+entry. An entry names exactly one read from the update that applies the read
+until its acknowledgement, and a probing read is acknowledged only after its
+``hn_cmp``. While the tracker asks, a slot that matches therefore holds that
+read's own response, and no match means that the response has left. No
+generation bit is needed.
 
 A fill that waits on a recall holds the window while later lookups go on.
 The window covers a wait of about 57 cycles (64 entries less the seven-cycle
@@ -506,10 +622,13 @@ Probe slot scheduler
 
 One snoop flit leaves per cycle, to one target core. Demand probes go first,
 in the order their lookups were answered by the banks. A bank response with
-``rsp_probe`` set enters the demand queue of 12 entries (75 bits each). The
-head of the queue takes a tracker entry, and a dirty-buffer line if it is
-probe dirty, and moves to one of two allocated entries, where it waits for its
-tracker record to be written and then sends its flits.
+``rsp_probe`` set enters the demand queue of 12 entries of 77 bits: the line
+address, the target mask, the invalidate and dirty flags, the requesting
+core and the read's waiting-grant entry. The bank follows from the line
+address and is not stored. The head of the queue takes a tracker entry, and
+a dirty-buffer line if it is probe dirty, and moves to one of two allocated
+entries, where it waits for its tracker record to be written and then sends
+its flits.
 
 A back-invalidation is sent only in a slot that demand probes leave idle, and
 only while snoop credits, free tracker entries and free dirty-buffer lines
@@ -557,11 +676,17 @@ its credit returned, and counted. When the last target has answered and any
 dirty line has been written back, the entry completes to the owning bank
 (``rcl_valid``) or to ``hn_cmp``.
 
-A demand probe records the order window's epoch when it is allocated, and
-gives ``hn_cmp`` no earlier than two epochs later, when its lookup's response
-has surely left the window. A probe that completes sooner keeps its tracker
-entry until then, and its ``hn_cmp`` address is read back from the tracker
-macro.
+A demand probe's record keeps its read's waiting-grant entry. When the
+probe's last response is in, and any dirty line has been written back, the
+tracker asks the order window whether that bank still holds the read's
+response. If it does not, the probe completes to ``hn_cmp``, which therefore
+comes at least one cycle after its lookup's ``hn_rsp_valid``. Otherwise the
+probe keeps its tracker entry and is marked waiting. Waiting probes are
+retried one at a time, in turn after the last one tried, on the tracker
+macro port. The port serves, in this order, a held response read, an
+allocation, a new response read, a writeback read and a retry. A retry
+reads the probe's line back from the macro for ``hn_cmp_addr`` and asks the
+window again, and a probe whose read's response is still there waits again.
 
 Dirty recall buffer
 ~~~~~~~~~~~~~~~~~~~
@@ -648,10 +773,11 @@ dirty buffer (by line)  [255:0]    beat 0 (bytes 0 to 31) in the first macro,
                                    beat 1 in the second
 ======================  =========  ==========================================
 
-Each tracker entry also has a 17-bit record in flip-flops beside the macro:
-its kind (recall or demand probe), bank, pool entry or requesting core, a
-flag for a reserved buffer line, the count of targets still to answer and
-its start epoch. Its busy and generation bits are separate flip-flops.
+Each tracker entry also has an 18-bit record in flip-flops beside the macro:
+its kind (recall or demand probe), bank, pool entry or requesting core (5
+bits), a flag for a reserved buffer line, the count of targets still to
+answer and, for a demand probe, its read's 4-bit waiting-grant entry. Its
+busy, generation and waiting bits are separate flip-flops.
 
 The kit's SRAM views are typical only, so timing derates them by 10% at every
 corner, and every figure that rests on them is an estimate.
@@ -948,12 +1074,84 @@ cells                           about 20,000 placed a bank, 28,000
 
 The top's 300 ps of insertion covers its trunk from the west clock pin to the
 farthest bank clock pin, the northeast bank's at about (206, 171) um, some 220
-um of M6 and M7. The IR budget splits the 2% per rail between the levels
-because their drops add. At the slow corner's 0.63 V that is 3.8 mV in the
-bank and 8.8 mV at the top. The macros dissipate 1.5 mW each (256x64, 256x32,
-128x64) and 3 mW each (64x256). Hold repair at the SRAM inputs can add about
-3,000 buffers a bank, which the placed count includes. At least 90% of the
-non-leaf clock wire lies on the trunk layers.
+um of M6 and M7. Hold repair at the SRAM inputs can add about 3,000 buffers a
+bank, which the placed count includes. At least 90% of the non-leaf clock
+wire lies on the trunk layers.
+
+The IR budget splits the 2% per rail between the levels because their drops
+add. Static drop is judged at the typical corner, whose supply is 0.70 V, so
+the bank has 4.2 mV inside its own supply pins and the top 9.8 mV from its
+M7 supply pins to every pin of a cell, an SRAM or a bank. The macros
+dissipate 1.5 mW each (256x64, 256x32, 128x64) and 3 mW each (64x256), on top
+of their Liberty power. The last power run of the sustained workload gave the
+loads below, the bank's own figure taken from its own run:
+
+==================  ========  ========
+load                power     current
+==================  ========  ========
+one bank            41.4 mW   59.2 mA
+four banks          165.8 mW  236.8 mA
+the top's SRAMs     15.3 mW   21.8 mA
+the top's cells     8.3 mW    11.8 mA
+top in all          189.3 mW  270.4 mA
+==================  ========  ========
+
+The top's grid ends on M7, and the chip's M8 straps feed it where they cross
+its M7 straps of the same net (the integration notes give those straps).
+Sign-off takes a hardened block's current in at the middle of each of its
+supply pin shapes, so the 59.2 mA of a bank enters along the bank's vertical
+centre line, about 2.0 mA on each of its 30 VDD and 31 VSS pins on M6, and
+this sets the grid. Over a bank only the bank's horizontal M6 pins (0.288 um,
+one a net every 4.32 um) and the top's vertical M7 straps carry current. From the
+middle of a pin the current runs both ways along it and leaves at every
+crossing with an M7 strap of its net, through the V6 array there and along
+the strap to the nearest chip strap. The pin is then a line with a series
+resistance of 0.38 / 0.288 = 1.32 ohm/um and a shunt ``Rs`` at every strap
+pitch ``p``, and each half of the pin's current, 1.0 mA, sees
+``sqrt(1.32 * Rs * p)``. The shunt is:
+
+* V6: the deck's cut pitch of 0.34 by 0.08 um leaves three rows of
+  ``n`` cuts under the strap (two under 0.544 um), 8.2 / 3n ohm,
+* M7: a strap of width ``w`` has 0.401 / w ohm/um and takes a crossing's
+  current every 4.32 um between chip straps ``P`` apart, which comes to
+  ``(0.401 / w) * P^2 / (12 * 4.32)`` ohm a crossing on average.
+
+The sheet resistances (ohm a square: M5 0.463, M6 0.38, M7 0.401) and cut
+resistances (ohm a cut: V5 11.8, V6 8.2) are those of sign-off's drop
+analysis. The candidates:
+
+==========  =========  ==============  ========  ======  =============
+M7 width    M7 pitch   chip M8 pitch   Rs        drop    M7 taken
+==========  =========  ==============  ========  ======  =============
+0.32 um     5.4 um     10.8 um         5.6 ohm   6.3 mV  12%
+0.544 um    5.4 um     10.8 um         3.0 ohm   4.6 mV  20%
+0.544 um    10.8 um    10.8 um         3.0 ohm   6.6 mV  10%
+0.544 um    5.4 um     21.6 um         8.0 ohm   7.6 mV  20%
+1.1 um      5.4 um     10.8 um         1.5 ohm   3.3 mV  41%
+==========  =========  ==============  ========  ======  =============
+
+Pitches are of a VDD and VSS pair, and "M7 taken" is the share of M7 under
+straps. The top's grid has M7 straps 0.544 um wide, a pair every 5.4 um,
+against chip M8 straps every 10.8 um: 4.6 mV (0.66%), which leaves 5.2 mV
+for the uneven share of a bank's current between its pins and for the top's
+own loads. Over the banks M7 is the top's only routing layer, so wider or
+denser straps are not taken. The top's cells draw about 0.6 uA/um² over the
+spine, the arm and the dirty buffer's channel, and their rails drop well
+under 0.1 mV between M5 straps. The lower straps stay as they are:
+
+=====  ==========  ========  ==========  =========  ========================
+layer  direction   width     pair pitch  offset     role
+=====  ==========  ========  ==========  =========  ========================
+M1     horizontal  0.018 um  0.54 um     rows       rails
+M2     horizontal  0.018 um  0.54 um     rows       rails
+M5     vertical    0.12 um   5.4 um      0.3 um     rails and SRAM pins to M6
+M6     horizontal  0.288 um  5.4 um      0.513 um   M5 to M7
+M7     vertical    0.544 um  5.4 um      1.0 um     bank pins, supply pins
+=====  ==========  ========  ==========  =========  ========================
+
+Offsets are the first strap's centre, VSS first, and the VDD strap follows
+at 1.024 um on M7. The M6 straps stop at the banks, whose own M6 pins are
+joined from M7, and the SRAMs' M4 pins are joined from M5.
 
 Cell counts
 ~~~~~~~~~~~
@@ -965,7 +1163,7 @@ The plan gave the top's own logic 14,000 cells. The flow's synthesis of the
 top gives 26,068 cells, 8,919 of them flip-flops, because of the storage that
 the design needs in flip-flops:
 
-* the order window, 64 responses of 34 bits,
+* the order window, 64 responses of 34 bits in that RTL,
 * the recall tracker's 128 records of 17 bits beside its macro,
 * the demand queue, 12 entries of 75 bits,
 * nine 32-bit event counters and their snapshots,
@@ -990,6 +1188,15 @@ others                 3,000    1,000
 The locked ceiling of 28,000 cells for the top's own logic stands, and the
 sign-off size check allows 1.5 times it.
 
+These figures are of the RTL at its freeze. By estimate, the grant
+acknowledgement and the parity error output add about 310 flip-flops a bank
+(the 16 waiting grants of 18 bits and their port registers), and the four pool
+entries given up remove about 300. At the top they add about 420 (six more
+bits in each of the 64 window slots, the four grant counts and the tag
+registers). The bank's chains then stay at about 650 flip-flops each, and the
+top's ``clk`` flip-flops stay below 10,000. The cell and flip-flop counts
+above are replaced by measured ones after synthesis and layout.
+
 Protocol models
 ---------------
 
@@ -1004,18 +1211,33 @@ test case (``tests/cases/model_*.md``).
 Message model
 ~~~~~~~~~~~~~
 
-The message model holds one bank with one set of one way, a pool of one entry,
-two park slots, two tracker entries, a dirty recall buffer of two lines with a
-demand reserve of one, two cores and two lines, and the mesh holds up to two
-snoops for each core. Each line has a version number that a core's write
-raises. Its messages are the lookup of each opcode, the fill, the nomination,
-the grant request and answer, the cancel and swap, demand probes and
-back-invalidations, clean and dirty responses, the recall completion, the
-writeback acceptance, the demand completion and the home node's grant, and the
-core reset with the link handshake. A message that its receiver does not
-expect is an error: a response for a free entry, another generation or a core
-that is not a target, a completion that does not match its entry, a dirty
-response without a reserved line, and a grant without a request.
+The message model holds one bank with one set of one way and a spare way, a
+pool of one entry, two park slots, two waiting grants, two tracker entries,
+a dirty recall buffer of two lines with a demand reserve of one, two cores
+and two lines, and the mesh holds up to two snoops for each core. Each line
+has a version number that a core's write raises. Its messages are the lookup
+of each opcode, the fill, the nomination, the grant request and answer, the
+cancel and swap, demand probes and back-invalidations, clean and dirty
+responses, the recall completion, the writeback acceptance, ``hn_cmp``, the
+home node's grant of data, the acknowledgement, and the core reset with the
+link handshake. A message that its receiver does not expect is an error: a
+response for a free entry, another generation or a core that is not a
+target, a completion that does not match its entry, a dirty response without
+a reserved line, a grant without a request and an acknowledgement without a
+waiting grant.
+
+A read takes a waiting grant when it is applied and keeps it until its
+acknowledgement, and its line is never nominated meanwhile. The top accepts
+a request only while a waiting grant is left for one more read after the
+reads accepted and not yet applied. The spare way stands for the unnamed way
+that a full set always keeps while a bank has no more waiting grants than a
+set has ways: it takes a line only while the first way awaits its
+acknowledgement. The home node delivers a read's data after its response
+and, for a probing read, after ``hn_cmp``, and acknowledges it after the
+data. The model keeps a window-exit rule of its own: ``hn_cmp`` waits
+until every read that was in the order window when the demand probe started
+has left it. This includes the probe's own read, so the model's rule meets
+the block's, under which ``hn_cmp`` waits for that read's response alone.
 
 ===========  ==============================================================
 property     check
@@ -1023,12 +1245,14 @@ property     check
 ownership    a core that holds a line unique is its only holder
 tracking     a core that holds a line has its presence bit in the tags or
              the pool, or an outstanding snoop of that line
+protection   no line whose read awaits acknowledgement is in the pool
 data         a shared copy is the latest version, a core writes only the
              latest version, and the home node never reads a stale line
              from the slice
 order        no lookup is applied while an earlier lookup of its line is
              parked
-progress     from every state every request, lookup and snoop can complete
+progress     from every state every request, lookup, snoop and
+             acknowledgement can complete and every waiting grant be freed
              (deadlock freedom), with the slice taking writebacks after any
              delay
 stall        with the slice stalled for good, every snoop is answered and
@@ -1040,94 +1264,155 @@ It runs in four configurations: ``main``, ``reset`` (one core-domain reset
 at any point, with old snoops and responses left in the mesh, and one park
 slot), ``stall`` (the slice never takes a writeback) and ``window`` (the
 order window, which holds a read's answer until every older read's answer
-has left it, with one snoop a core and no writes).
+has left it, with acknowledgements that wait in a queue of two, one snoop a
+core and no writes).
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The pipeline model has two sets of two ways and a pool of one entry. One rule
-firing is one ``clk`` edge, at which every register of the bank input,
-arbiter, SRAM access, read, compare and update stages and the write are
-loaded together. A way word is a small counter and the age word names the
-youngest way, so a lost or stale update changes the set. A reference copy of
-every set is updated in request order at the update stage. At every compare
-the bypassed view must equal the reference set, no pool entry may be claimed
-twice, and an idle pipeline's SRAM must equal the reference.
+The pipeline model has two sets of one way, a pool of one entry, one park
+slot and one waiting grant. One rule firing is one ``clk`` edge, at which
+every register of the bank input, arbiter, SRAM access, read, compare and
+update stages and the write are loaded together. A way word is a small
+counter, so a lost or stale update changes the set. A reference copy of
+every set is updated in request order at the update stage. In each edge the
+model may offer a lookup (a fill or a hit, a read or not), give the scanner
+a set, and take one event: a recall completion, the acknowledgement of a
+waiting way or a grant request.
+
+The arbiter is the one built. The pending update gives its slot once to a
+lookup of another set, and a nomination's update also to a lookup of its
+own set. A scanner read whose set is read again in the next access gives
+up its nomination, and no read waits behind a scanner read. The scanner
+reads only into an empty pipeline. A grant request that is not urgent holds
+off scanner reads only, and an urgent one every read after one blocked
+cycle. A fill into a full set takes the pool entry in the update stage, and
+parks with no free entry until a recall completion replays it. Victim
+choice skips a way that a waiting grant names, and the ingress accepts a
+read only while a waiting grant is left for it.
+
+The model checks that:
+
+* at every compare the bypassed view equals the reference set,
+* no pool entry is claimed twice and no waiting way is nominated,
+* every read finds a free waiting grant when it is applied,
+* an idle pipeline's SRAM equals the reference,
+* a lookup that meets no other lookup or replay of its bank, the update
+  register included, issues in the cycle after it enters, so that it is
+  answered in seven cycles (section Bank pipeline).
 
 Results
 ~~~~~~~
 
-Every run passes on two threads. The state counts and times of one
-``make model`` run on the project's machine are:
+Every configuration runs on two threads. The state counts and times of one
+``make model`` run on the project's machine, which other jobs shared, are
+below. The whole run took 727 s. Four runs switch a rule off and must fail
+on the property named.
 
-==================  ==========  ========
-run                 states      time (s)
-==================  ==========  ========
-pipeline            4,969,431   117
-messages, main      4,379,628   161
-messages, reset     3,772,385   135
-messages, stall     4,379,628   96
-messages, window    1,915,504   63
-==================  ==========  ========
+======================  ==========  ========  ==============================
+run                     states      time (s)  outcome
+======================  ==========  ========  ==============================
+pipeline                109,424     18        no error
+messages, main          2,724,316   102       no error
+messages, reset         5,021,002   198       no error
+messages, stall         2,724,316   58        no error
+messages, window        1,933,512   84        no error
+messages, noack         942         0         fails on tracking, as it must
+messages, bank_wait     626,928     38        fails on progress, as it must
+messages, named_park    1,965,428   139       fails on progress, as it must
+pipeline, scan_overlap  6,339       1         fails on the bound, as it must
+======================  ==========  ========  ==============================
 
-With one design rule switched off, each model finds the fault below. The
-four new rules of the design and three integration rules were written from
-these results.
+With one design rule switched off, each model finds the fault below, and
+each is kept as a test case. The rows marked as earlier runs were not rerun
+after the grant acknowledgement.
 
-===================  =========================================  ==========================
-rule switched off    counterexample                             outcome
-===================  =========================================  ==========================
-same-set stall       a read of the set read in the previous     rule of the plan confirmed
-                     access misses the update being computed
-compare bypass       reads at distance 2 and 3 miss an update   rule of the plan confirmed
-                     registered or written after them
-pool claim           two fills into full sets one cycle apart   new rule (section Same-set
-                     take one pool entry                        stall and bypass)
-completion check     an Evict frees an issued entry, and the    rule of the plan confirmed
-                     old completion frees its next victim
-demand first         a back-invalidation reaches an owner       new rule (section Probe
-                     before its downgrade and finds modified    slot scheduler)
-                     data
-mesh order           the same, with the flits sent in order     integration rule
-                     and delivered out of order
-window rule          a demand probe waits for its response,     new rule (section Probe
-                     which waits behind a parked lookup that    slot scheduler)
-                     waits for room in the demand queue
-parked line order    a later lookup is applied ahead of a       rule of the plan confirmed
-                     parked lookup of its line
-ack low              an old response arrives after the link     rule of the plan confirmed
-                     is up again
-link before lookups  an old snoop invalidates a line taken      new rule (section Mesh
-                     again after a reset, and its data is lost  link)
-core holds snoop     a recall reaches a core before its grant,  integration rule, second
-                     and the core keeps an untracked line       review case 2 stays open
-hold at the bank's   with the hold taken from the home node's   second review case 2 stays
-answer               answer, a recall reaches a core whose      open
-                     answer waits in the order window
-home read order      a second read of a line hits while the     integration rule
-                     first read's downgrade data is still in
-                     the dirty buffer, and the home node reads
-                     the slice before the writeback
-===================  =========================================  ==========================
+====================  =========================================  ==========================
+rule switched off     counterexample                             outcome
+====================  =========================================  ==========================
+same-set stall        a read of the set read in the previous     rule of the plan confirmed
+                      access misses the update being computed
+compare bypass        reads at distance 2 and 3 miss an update   rule of the plan confirmed
+                      registered or written after them
+pool claim            with two park slots, two fills into full   new rule (section Same-set
+                      sets one cycle apart take one pool entry   stall and bypass)
+scanner give-up       a fill waits behind a scanner read of its  rule of the design
+                      set in the previous access                 (finding B1)
+one scanner access    a nomination's update cannot give its      new rule (section Arbiter,
+                      slot to a fill while a second scanner      finding B2)
+                      read is in the compare stage
+grant hold-off        a grant request that is not urgent holds   new rule (section Grant,
+                      off a lookup at a quiet bank               finding B2)
+nomination hand-over  a nomination's update holds the port       new rule (section Arbiter)
+                      from a lookup of its own set
+read reservation      a second read is accepted for the bank's   new rule (section Lookup
+                      last waiting grant and applied with none   ingress and order window)
+acknowledgement       a line is recalled while its read's        new rule, second review
+                      answer waits in the order window, and the  case 2
+                      core keeps it untracked
+ingress count         a read waits in its bank for a waiting     new rule, case A1
+                      grant that a probing read holds, whose
+                      ``hn_cmp`` waits for the waiting read
+unnamed way           a fill parked on a recall replays into a   new rule, case A12
+                      set whose way is named by a read that
+                      waits for ``hn_cmp``, which waits for the
+                      parked fill
+core holds snoop      none: both configurations reach the same   integration rule kept,
+                      states without the hold, which therefore   no longer needed by the
+                      never applies                              filter
+completion check      an Evict frees an issued entry, and the    rule of the plan confirmed
+                      old completion frees its next victim       (earlier run)
+demand first          a back-invalidation reaches an owner       new rule (section Probe
+                      before its downgrade and finds modified    slot scheduler, earlier
+                      data                                       run)
+mesh order            the same, with the flits sent in order     integration rule (earlier
+                      and delivered out of order                 run)
+window rule           a demand probe waits for its response,     new rule (section Probe
+                      which waits behind a parked lookup that    slot scheduler, earlier
+                      waits for room in the demand queue         run)
+parked line order     a later lookup is applied ahead of a       rule of the plan confirmed
+                      parked lookup of its line                  (earlier run)
+ack low               an old response arrives after the link     rule of the plan confirmed
+                      is up again                                (earlier run)
+link before lookups   an old snoop invalidates a line taken      new rule (section Mesh
+                      again after a reset, and its data is lost  link, earlier run)
+home read order       a second read of a line hits while the     integration rule (earlier
+                      first read's downgrade data is still in    run)
+                      the dirty buffer, and the home node reads
+                      the slice before the writeback
+====================  =========================================  ==========================
 
 Decisions
 ~~~~~~~~~
 
 Writing the models forced these decisions, which the design follows:
 
-* A core whose read has been answered holds a snoop of that line until its
-  data arrives, then applies it, and the home node does not issue a read of a
-  line while another read of it is in progress. The block cannot enforce
-  either, because it has no input that marks a grant as done.
-* A read's answer can wait in the order window behind a parked lookup, and a
-  recall of the line can reach the core in that time, before any answer has
-  told it to hold snoops. This is the open part of second review case 2. The
-  message model takes the hold from the bank's answer, which no port shows.
+* No accepted read may wait on an acknowledgement. ``hn_cmp`` waits for
+  reads that were in the order window when its probes started, and a
+  probing read is acknowledged only after ``hn_cmp``, so such a wait can
+  close a cycle. A read waiting in its bank for a waiting grant (case A1)
+  and a fill parked for a named way (case A12) both do. The top therefore
+  reserves a read's waiting grant when it accepts the read, and a bank has
+  no more waiting grants than a set has ways.
+* A line whose read awaits acknowledgement is never nominated. With this
+  rule and the home node's ordering of reads of one line, no snoop of a line
+  reaches a core between its read's answer and its data. Without the core's
+  hold the message model reaches the same states, so the hold never
+  applies. The integration notes keep it.
+* The home node does not issue a read of a line while another read of it is
+  in progress. The block cannot enforce it.
 * A CleanUnique whose copy is invalidated before its grant leaves the core
   unique without data. The home node supplies the data when the response
   shows the requester's presence bit clear.
 * A recall's dirty-buffer line is reserved when its granted entry is written
   into the tracker, because the entry's state is known only at the grant.
+* The scanner keeps one access in the pipeline, and a nomination's update
+  gives its slot to a lookup of its own set as well. A lookup's own update
+  gives its slot only to another set, because a lookup of its set behind two
+  pending updates would need both bypass sources at once. A lookup of the
+  set that a lookup three accesses ahead still updates therefore waits a
+  cycle, and it is not uncontended, since that lookup is still in its bank
+  (section Bank pipeline).
 
 Limits
 ~~~~~~
@@ -1136,27 +1421,36 @@ The models were cut down to finish in under five minutes, and leave out the
 following:
 
 * In the message model a lookup is applied in one step (the pipeline model
-  covers its cycles), and there is one set of one way and a lookup queue of
-  one.
+  covers its cycles), with one set of one way and a spare way and a lookup
+  queue of one.
+* The message model has two waiting grants (one in the run without the
+  ingress count, because with two cores only one other read can hold a
+  grant that does not come back). An acknowledgement names its read by line
+  and core rather than by grant tag, and a wrong, early or repeated
+  acknowledgement and ``STATUS.ack_error`` are not modelled.
+* ``hn_cmp`` waits for the reads that were in the order window when its
+  probes started, rather than for the probe's own read alone as in the
+  block. The model therefore never gives ``hn_cmp`` as early as the block
+  can, behind a read that was accepted later and is still in the window.
+  Only reads enter the window.
 * Snoop and response credits are not counted, and the mesh holds at most two
   snoops a core.
 * The home node takes a request in the step the core makes it, so a snoop
   never meets a WriteBack that the home node has not yet taken.
-* The grant reaches the core in the step of the response or of ``hn_cmp``.
-  Its latency in a real home node is covered only by the core's hold rule.
-* The order window is modelled only in the window configuration, which has
-  one snoop a core and no writes. The AHB registers, parity, the scanner's
-  sweep and the high-water mark are not modelled, and the scheduler may ask
-  for any nominated entry.
+* The order window and delayed acknowledgements are modelled only in the
+  window configuration, which has one snoop a core and no writes. The AHB
+  registers, parity, the scanner's sweep and the high-water mark are not
+  modelled, and the scheduler may ask for any nominated entry.
 * The reset configuration parks one lookup at a time and resets once.
-* The pipeline model leaves out the replay of parked lookups, grants and
-  completions (a pool release is an input) and the outcome table.
-* The pipeline model's arbiter is stricter than the bank's. It always writes
-  a pending update first and stalls every read behind the previous read of
-  its set, so it contains neither the update's slot hand-over (section
-  Arbiter) nor the scanner's give-up of its nomination (section Same-set
-  stall and bypass). Those two rules are checked only by the ``same_set`` and
-  ``hot_sets`` bench runs.
+* The pipeline model has one way a set, because two ways ran past five
+  minutes. The age word, the choice among ways and a waiting-grant mask over
+  several ways are therefore not covered, and one waiting grant never names
+  every way. With its one park slot a fill issues only while no other fill is
+  in flight, so the pool claim needs a run with two slots.
+* The pipeline model leaves out the grant answer and the recall (a pool
+  release is an input), the outcome table and the scanner's queue and sweep
+  (any set may be offered in any cycle). A parked fill replays only on a
+  pool release.
 
 Verification plan
 -----------------
@@ -1179,7 +1473,8 @@ run                covers
 ``dirty_stall``    ``cs_wb_ready`` held low while the line is requested
                    again, a long stall while demand probes go on
 ``link_reset``     link handshake, credits across a link reset, old
-                   responses after a reset
+                   responses after a reset, a lookup offered between
+                   ``mesh_link_active`` and ``mesh_link_ack`` rising
 ``core_reset``     ``rst_n`` alone mid-traffic at its minimum length, a
                    lookup in the first cycle after the array clear
 ``fabric_reset``   ``hresetn`` alone mid-traffic, in each cycle of a
@@ -1193,37 +1488,51 @@ run                covers
                    traffic
 ``ack_window``     lookups of a line that awaits acknowledgement,
                    acknowledgements out of order and late, a bank with every
-                   waiting grant taken, an acknowledgement that matches
-                   nothing
+                   waiting grant taken, fills and cancels into a full set
+                   with every way named, entries that follow their line
+                   into the pool and back, held pool entries under normal
+                   and urgent grant requests, a parked fill with sixteen
+                   later reads of its set offered, early, missing and
+                   duplicated acknowledgements, and the deadlock sequences
+                   of cases A1 and A12 (the design review, section
+                   Acknowledgement review) under a progress timeout
 ``parity``         single-bit errors in the tag, presence and state of
-                   matching and other ways, on lookups and scanner reads
+                   matching and other ways, on lookups and scanner reads,
+                   meta errors under CleanUnique, Evict and WriteBack, in the
+                   way that swaps out and in a free way, and a tag error
+                   followed by the flush and ``rst_n``
 =================  =========================================================
 
 The ``parity`` run flips one stored bit of one word through the bench's own
 SRAM models, which watch variables of a bench package, so the same run
 serves the RTL and the netlists, whose macro instances keep their names.
-The bench's home node acknowledges every read when it delivers the data to
-the core model, at a random delay of a few to about 24 cycles after the
-response.
+The bench's home node acknowledges each read with the tag of its response,
+a random 4 to 30 cycles after the later of the response and, for a probing
+read, its ``hn_cmp``. The bench asserts that every acknowledgement follows
+both. The core model holds any snoop of the line from the response until
+the data arrives, without limit, and before the response answers at once.
 
-The sustained workload models 32 cores, each with a private cache of 256
-lines of this home node's share, over a footprint eight times the filter's
-capacity. It offers one lookup every cycle, with fills about one lookup in
-four, half of the core evictions notified and half silent, and the mesh
-answering after 20 to 60 cycles with dirty data in one response in five. Over
-its measurement window after warm-up it prints ``FIGURE lookup_rate_pct``
-(at least 99.0), ``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE
-fills`` (at least 4,000).
+The sustained workload models 32 cores, each with a private cache of 256 lines
+of this home node's share, over a footprint eight times the filter's capacity.
+It offers one lookup every cycle, with fills about one lookup in four, half of
+the core evictions notified and half silent, and the mesh answering after 20
+to 60 cycles with dirty data in one response in five. Over its measurement
+window after warm-up it prints ``FIGURE lookup_rate_pct`` (at least 99.0),
+``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE fills`` (at least 4,000).
+These are measured again at 16 waiting grants and 20 pool entries. It also
+counts the cycles in which ``hn_req_ready`` is low because a bank has no
+waiting grant to spare.
 
 The bench checks the tracking invariant (a core that holds a line has its
 presence bit set), the outcome table, response order, the seven-cycle bound on
 every uncontended lookup (section Bank pipeline) in every run, that no
 SnpInvalid of a line is sent between a read's response and its
-acknowledgement, ``hn_rsp_error``, the ``hn_cmp`` rule, writeback data, both
-credit flows, the link handshake, dropped-response counting and the AHB
-registers. Every run must also pass in the four-state simulator. Each
-counterexample of the protocol models is kept as a case file
-(``tests/cases/model_*.md``) that names the run whose directed test covers it.
+acknowledgement, ``hn_rsp_tag``, ``hn_rsp_error``, ``STATUS.ack_error``, the
+``hn_cmp`` rule, writeback data, both credit flows, the link handshake,
+dropped-response counting and the AHB registers. Every run must also pass in
+the four-state simulator. Each counterexample of the protocol models is kept
+as a case file (``tests/cases/model_*.md``) that names the run whose directed
+test covers it.
 
 The project's own scripts cover what the sign-off command does not: a scan
 shift simulation through every chain of both levels, a short four-state run
@@ -1235,6 +1544,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``eaf24cd``, whose layouts of both levels were
-taken through the sign-off runs recorded in the run records. Any later
-change to ``rtl/`` needs a reason from a sign-off or flow report, a review
-finding or a failing test, named in its commit message.
+taken through the sign-off runs recorded in the run records. Any later change
+to ``rtl/`` needs a reason from a sign-off or flow report, a review finding or
+a failing test, named in its commit message. The grant acknowledgement and the
+parity error output are such a change, made for second review cases 2 and 6
+and revised after the acknowledgement review, its case A12 and the lookup
+rate measured for its case A2 (the design review, section Acknowledgement
+review).

@@ -33,3 +33,11 @@ top_ir_before,sign-off ir,,,,,,,,power 189.4 mW; drop 3.46% VDD and 3.85% VSS at
 top_ir_after,sign-off ir,,,,,,,,denser M7 to M9 and 30 um bumps; worst drop 1.26% (8.8 mV)
 top_route_margin25,route,,,,passed,71,,,slew margin 25% at global route; violations at the arm's mouth; not kept
 top_signoff_dense_grid,sign-off,0.065,0.000,0.007,,,97082,,denser upper grid; 2 pins over the slew limit at SS and SS_aged
+top_eco_one_round,eco,,,0.009,,0,97082,,one ECO round with a hold margin of 5 ps: 1242 hold buffers; 6 data pins over the slew limit in the flow's extraction (worst 125.0 ps); not kept
+top_eco_hold0,eco,0.000,0.000,0.007,,0,97082,,ECO rounds with a hold margin of 0: 79 hold buffers; not settled after three rounds; 2 data pins over in the flow's extraction; not kept
+top_eco,sign-off,0.062,0.000,0.007,,0,97082,44494,ECO in two rounds: 11 buffers and 7 cells resized; 0 pins over the slew limit (worst 99.1 ps at SS_aged); partial run
+bank_views_wires,views,,,,,,16290,20094,bank views written on the extraction read back from a SPEF; arcs within 0.6 ps of the bank's own session; clock tree path 314 to 342 ps at SS_aged
+top_views_rebuilt,sign-off,0.084,0.000,0.009,,,97082,,top rebuilt on the new bank views with chains by leaf; partial run; flat setup +64.7 ps and skew 59.0 ps at SS_aged; views 11.4 ps off flat on setup
+bank_scan_reorder,sign-off,0.065,0.000,0.010,,,16290,20094,chains reordered by leaf clock net after the tree; hold buffers 409 and 712 in the two repair rounds; partial run
+top_grid_m9_rerun,route,0.034,0.000,0.008,380,0,75646,44490,M7 to M9 grid rerun on the current netlist at 4 threads for comparison; slacks from the flow's extraction
+top_grid_m7,sign-off,0.036,0.000,0.006,502,0,75777,44518,grid on M1 to M7 fed where the chip's M8 straps cross the M7 straps; drop 0.78% VDD and 0.75% VSS at the banks; slack from sign-off; 1 pin over the slew limit
