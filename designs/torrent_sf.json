@@ -80,9 +80,6 @@
       "+test=hot_sets",
       "+test=ack_window",
       "+test=parity"
-    ],
-    "defines": [
-      "TSF_BENCH_ACK_TAG"
     ]
   },
   "spec": "doc/specification.rst",

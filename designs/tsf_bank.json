@@ -71,9 +71,6 @@
       "+test=hot_sets",
       "+test=ack_window",
       "+test=parity"
-    ],
-    "defines": [
-      "TSF_BENCH_ACK_TAG"
     ]
   },
   "spec": "doc/specification.rst",
