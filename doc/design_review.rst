@@ -117,8 +117,8 @@ First review
        tall and the top 265 x 353 um, not square.
      - high
      - Two datapath strips, each faced by two columns of two tag macros,
-       with the age macro in the far corner. The bank is 121.4 x 134.2 um
-       as built and the top 311.58 um square.
+       with the age macro in the far corner. The bank is 122.6 x 134.2 um
+       as built and the top 312.93 um square.
      - bank floorplan check (``make check-floorplan-bank``, in CI)
    * - R12
      - The pocket below the keep-out leaves a 45 um channel beside the

@@ -890,7 +890,7 @@ Floorplan
 Bank
 ~~~~
 
-The bank measures 121.4 x 134.2 um, with a core of 119.2 x 132.0 um inside a
+The bank measures 122.6 x 134.2 um, with a core of 120.5 x 132.0 um inside a
 1.08 um margin. Its ports are on the north edge (its spine edge), over the
 ends of two north to south datapath strips. Every fakeram pin is on the
 macro's west edge, so each strip is faced by two columns of two tag macros
@@ -915,10 +915,13 @@ column A.
 
 The outline follows from the 52% starting utilization. The core is 489 rows
 (132.03 um) tall, which holds a column of two tag macros and the age macro
-with that channel. At the floorplan the cells cover 2,214.5 um² and the
+with that channel. At the floorplan the cells cover 2,300.1 um² and the
 macros 5,969.0 um² (eight tag macros of 16.72 x 42.0 um and the age macro of
-8.36 x 42.0 um), so the core needs 15,737 um² and is 119.232 um wide. That
-width holds the four tag columns (66.88 um) and two strips of 26.136 um.
+8.36 x 42.0 um), so the core needs 15,902 um² and is 120.474 um wide. That
+width holds the four tag columns (66.88 um) and two strips of 26.784 um. At
+RTL freeze the cells covered 2,214.5 um² and the core was 119.232 um wide;
+the waiting grants and the smaller pool of the review fixes added 85.6 um²
+of cells and 1.24 um of width, within the outline goal of 16,500 um².
 
 The signal pins are on M5 over the two strips, and the stretches over the
 tag columns and their halos are closed to pins. The clock pin is on M5 at the
@@ -937,7 +940,7 @@ M6     straps 0.288 um wide, every 4.32 um, supply pins
 Top
 ~~~
 
-The top is 311.58 um square. The spine runs east to west across the middle.
+The top is 312.93 um square. The spine runs east to west across the middle.
 The northwest (``u_bank2``) and northeast (``u_bank3``) banks lie north of
 it, mirrored about the x axis so that their ports face the spine, and the
 southwest (``u_bank0``) and southeast (``u_bank1``) banks lie south of it.
@@ -947,38 +950,41 @@ placement blockage and routing blockages on M1 to M7. The top routes to M7.
 ============================  =================  ===========
 instance                      origin (um)        orientation
 ============================  =================  ===========
-``u_bank0``                   (11.95, 1.89)      upright
-``u_bank1``                   (188.21, 1.89)     upright
-``u_bank2``                   (11.95, 171.18)    mirrored x
-``u_bank3``                   (145.15, 171.18)   mirrored x
-dirty buffer, beat 0          (278.33, 171.46)   upright
-dirty buffer, beat 1          (278.33, 218.54)   upright
-recall tracker                (147.42, 142.85)   upright
-keep-out                      (266.58, 266.58)
+``u_bank0``                   (11.38, 1.89)      upright
+``u_bank1``                   (188.30, 1.89)     upright
+``u_bank2``                   (11.38, 172.53)    mirrored x
+``u_bank3``                   (145.30, 172.53)   mirrored x
+dirty buffer, beat 0          (279.68, 172.80)   upright
+dirty buffer, beat 1          (279.68, 219.89)   upright
+recall tracker                (148.12, 143.66)   upright
+keep-out                      (267.93, 267.93)
 ============================  =================  ===========
 
-The sizes follow from the bank outline, ``W`` = 121.4 um wide and ``H`` =
-134.2 um tall, the keep-out ``K`` = 45 um and the channel limit of 12 um.
+The sizes follow from the bank outline, ``W`` = 122.6 um wide and ``H`` =
+134.2 um tall, the keep-out ``K`` = 45 um and a channel ``C`` of 11.4 um,
+under the limit of 12 um. With the channels at 12 um the die would be
+314.01 um, over its outline goal of 98,000 um² (313.05 um a side), so the
+channels give up 0.6 um each for the bank's growth.
 Positions are then snapped to the rows (0.27 um) and sites (0.054 um), and
 the figures below are as placed:
 
 * Die: the north row holds the west gap, two banks, the gap between them and
-  the keep-out, and neither gap may pass 12 um. The die is therefore
-  ``K + 2W + 24`` = 311.8 um, rounded down to whole rows, 311.58 um.
-* North row: the rest, ``311.58 - K - 2W`` = 23.78 um, is split between the
-  west gap (11.95 um) and the gap between the north banks (11.80 um), and the
+  the keep-out. The die is therefore ``K + 2W + 2C`` = 313.07 um, rounded
+  down to whole rows, 312.93 um (97,925 um²).
+* North row: the rest, ``312.93 - K - 2W`` = 22.66 um, is split between the
+  west gap (11.38 um) and the gap between the north banks (11.29 um), and the
   northeast bank meets the keep-out's west edge.
 * South row: the south banks stand 2 um from the south and east edges (1.89
-  and 1.97 um as placed). The south arm between them is 54.86 um wide.
+  and 1.99 um as placed). The south arm between them is 54.29 um wide.
 * North gap: the pocket under the keep-out holds the two dirty-buffer macros
   against the east edge, a row apart and a halo below the keep-out, 2 x 46.8
   + 0.27 + 1.08 + 0.27 = 95.22 um. The north gap is then ``95.22 + K - H`` =
   6.02 um, or 6.2 um on the rows.
 * Spine: from the south banks' north edge (136.08 um) to the north banks'
-  south edge (171.18 um), 35.10 um.
+  south edge (172.53 um), 36.45 um.
 * Dirty buffer: the macros start one row above the spine. The upper macro
-  ends at 265.34 um, 1.24 um below the keep-out, and the channel between the
-  macros and the northeast bank is 11.78 um wide.
+  ends at 266.69 um, 1.24 um below the keep-out, and the channel between the
+  macros and the northeast bank is 11.75 um wide.
 
 The spine, the south arm and the dirty buffer's channel are the top's
 placement regions and hold its logic. Every other space between a bank and
