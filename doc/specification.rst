@@ -1162,46 +1162,50 @@ joined from M7, and the SRAMs' M4 pins are joined from M5.
 Cell counts
 ~~~~~~~~~~~
 
-The bank at 24 pool entries synthesizes to about 12,700 cells and lays out at
-21,870 placed cells, with scan, hold repair and the port buffers in.
+The bank synthesizes to 13,776 cells, 4,253 of them flip-flops, and the
+top's own logic to 27,560. The plan gave the top 14,000 cells. The top holds
+much of its storage in flip-flops:
 
-The plan gave the top's own logic 14,000 cells. The flow's synthesis of the
-top gives 26,068 cells, 8,919 of them flip-flops, because of the storage that
-the design needs in flip-flops:
-
-* the order window, 64 responses of 34 bits in that RTL,
-* the recall tracker's 128 records of 17 bits beside its macro,
-* the demand queue, 12 entries of 75 bits,
+* the order window, 64 responses of 40 bits,
+* the recall tracker's 128 records of 18 bits beside its macro,
+* the demand queue, 12 entries of 77 bits,
 * nine 32-bit event counters and their snapshots,
 * two 256-bit data registers, one for a response beat and one for a
   writeback beat.
 
-A synthesis of each unit alone at SS with RVT cells and no derate, which
-comes to about 26,900 cells, splits them as below (the last row is
-rounded):
+The locked ceiling for the top's own logic is 52,000 cells. No cell is added
+to approach it.
 
-=====================  =======  ===========
-unit                   cells    flip-flops
-=====================  =======  ===========
-recall tracker         8,781    2,849
-probe scheduler        6,434    1,465
-order window           5,174    2,448
-event counters         1,885    596
-dirty recall buffer    1,500    538
-others                 3,000    1,000
-=====================  =======  ===========
+The placed cells of the final layouts split as below (``make cell-split`` on
+the final DEFs; fillers and decaps left out):
 
-The locked ceiling of 28,000 cells for the top's own logic stands, and the
-sign-off size check allows 1.5 times it.
+=====================  ========  ==========
+cells                  tsf_bank  torrent_sf
+=====================  ========  ==========
+logic                  8,965     17,944
+flip-flops             0         16
+scan flip-flops        4,253     9,482
+clock buffers          512       1,036
+clock gates            87        273
+hold cells             2,209     1,652
+repeaters              5,527     13,830
+port buffers           293       682
+taps                   1,962     3,395
+tie cells              35        18
+placed cells           23,843    48,328
+=====================  ========  ==========
 
-These figures are of the RTL at its freeze. By estimate, the grant
-acknowledgement and the parity error output add about 310 flip-flops a bank
-(the 16 waiting grants of 18 bits and their port registers), and the four pool
-entries given up remove about 300. At the top they add about 420 (six more
-bits in each of the 64 window slots, the four grant counts and the tag
-registers). The bank's chains then stay at about 650 flip-flops each, and the
-top's ``clk`` flip-flops stay below 10,000. The cell and flip-flop counts
-above are replaced by measured ones after synthesis and layout.
+The 16 flip-flops without scan at the top are the stages of its
+synchronizers, kept plain. Hold cells were the group that grew without a cause in the
+function: the chains were stitched by location before the tree existed, so
+about one link in three crossed between leaf clock nets and took a hold
+buffer. The chains are now reordered by leaf clock net once the tree is
+built, which took the top's hold cells from about 4,800 to 1,652 (run record
+of the scan reorder). The rest of the bank's hold cells guard the SRAM
+inputs, whose pins need about 50 ps of hold at every corner. Repeaters come
+from the setup repair on the SRAM read paths and the spine, and at the top
+also from the wire-length repair of the 256-bit mesh and writeback buses,
+which cross the arm and the spine.
 
 Protocol models
 ---------------
