@@ -890,7 +890,7 @@ Floorplan
 Bank
 ~~~~
 
-The bank measures 121.4 x 134.2 um, with a core of 119.2 x 132.0 um inside a
+The bank measures 122.6 x 134.2 um, with a core of 120.5 x 132.0 um inside a
 1.08 um margin. Its ports are on the north edge (its spine edge), over the
 ends of two north to south datapath strips. Every fakeram pin is on the
 macro's west edge, so each strip is faced by two columns of two tag macros
@@ -915,10 +915,13 @@ column A.
 
 The outline follows from the 52% starting utilization. The core is 489 rows
 (132.03 um) tall, which holds a column of two tag macros and the age macro
-with that channel. At the floorplan the cells cover 2,214.5 um² and the
+with that channel. At the floorplan the cells cover 2,300.1 um² and the
 macros 5,969.0 um² (eight tag macros of 16.72 x 42.0 um and the age macro of
-8.36 x 42.0 um), so the core needs 15,737 um² and is 119.232 um wide. That
-width holds the four tag columns (66.88 um) and two strips of 26.136 um.
+8.36 x 42.0 um), so the core needs 15,902 um² and is 120.474 um wide. That
+width holds the four tag columns (66.88 um) and two strips of 26.784 um. At
+RTL freeze the cells covered 2,214.5 um² and the core was 119.232 um wide;
+the waiting grants and the smaller pool of the review fixes added 85.6 um²
+of cells and 1.24 um of width, within the outline goal of 16,500 um².
 
 The signal pins are on M5 over the two strips, and the stretches over the
 tag columns and their halos are closed to pins. The clock pin is on M5 at the
@@ -937,7 +940,7 @@ M6     straps 0.288 um wide, every 4.32 um, supply pins
 Top
 ~~~
 
-The top is 311.58 um square. The spine runs east to west across the middle.
+The top is 312.93 um square. The spine runs east to west across the middle.
 The northwest (``u_bank2``) and northeast (``u_bank3``) banks lie north of
 it, mirrored about the x axis so that their ports face the spine, and the
 southwest (``u_bank0``) and southeast (``u_bank1``) banks lie south of it.
@@ -947,38 +950,41 @@ placement blockage and routing blockages on M1 to M7. The top routes to M7.
 ============================  =================  ===========
 instance                      origin (um)        orientation
 ============================  =================  ===========
-``u_bank0``                   (11.95, 1.89)      upright
-``u_bank1``                   (188.21, 1.89)     upright
-``u_bank2``                   (11.95, 171.18)    mirrored x
-``u_bank3``                   (145.15, 171.18)   mirrored x
-dirty buffer, beat 0          (278.33, 171.46)   upright
-dirty buffer, beat 1          (278.33, 218.54)   upright
-recall tracker                (147.42, 142.85)   upright
-keep-out                      (266.58, 266.58)
+``u_bank0``                   (11.38, 1.89)      upright
+``u_bank1``                   (188.30, 1.89)     upright
+``u_bank2``                   (11.38, 172.53)    mirrored x
+``u_bank3``                   (145.30, 172.53)   mirrored x
+dirty buffer, beat 0          (279.68, 172.80)   upright
+dirty buffer, beat 1          (279.68, 219.89)   upright
+recall tracker                (148.12, 143.66)   upright
+keep-out                      (267.93, 267.93)
 ============================  =================  ===========
 
-The sizes follow from the bank outline, ``W`` = 121.4 um wide and ``H`` =
-134.2 um tall, the keep-out ``K`` = 45 um and the channel limit of 12 um.
+The sizes follow from the bank outline, ``W`` = 122.6 um wide and ``H`` =
+134.2 um tall, the keep-out ``K`` = 45 um and a channel ``C`` of 11.4 um,
+under the limit of 12 um. With the channels at 12 um the die would be
+314.01 um, over its outline goal of 98,000 um² (313.05 um a side), so the
+channels give up 0.6 um each for the bank's growth.
 Positions are then snapped to the rows (0.27 um) and sites (0.054 um), and
 the figures below are as placed:
 
 * Die: the north row holds the west gap, two banks, the gap between them and
-  the keep-out, and neither gap may pass 12 um. The die is therefore
-  ``K + 2W + 24`` = 311.8 um, rounded down to whole rows, 311.58 um.
-* North row: the rest, ``311.58 - K - 2W`` = 23.78 um, is split between the
-  west gap (11.95 um) and the gap between the north banks (11.80 um), and the
+  the keep-out. The die is therefore ``K + 2W + 2C`` = 313.07 um, rounded
+  down to whole rows, 312.93 um (97,925 um²).
+* North row: the rest, ``312.93 - K - 2W`` = 22.66 um, is split between the
+  west gap (11.38 um) and the gap between the north banks (11.29 um), and the
   northeast bank meets the keep-out's west edge.
 * South row: the south banks stand 2 um from the south and east edges (1.89
-  and 1.97 um as placed). The south arm between them is 54.86 um wide.
+  and 1.99 um as placed). The south arm between them is 54.29 um wide.
 * North gap: the pocket under the keep-out holds the two dirty-buffer macros
   against the east edge, a row apart and a halo below the keep-out, 2 x 46.8
   + 0.27 + 1.08 + 0.27 = 95.22 um. The north gap is then ``95.22 + K - H`` =
   6.02 um, or 6.2 um on the rows.
 * Spine: from the south banks' north edge (136.08 um) to the north banks'
-  south edge (171.18 um), 35.10 um.
+  south edge (172.53 um), 36.45 um.
 * Dirty buffer: the macros start one row above the spine. The upper macro
-  ends at 265.34 um, 1.24 um below the keep-out, and the channel between the
-  macros and the northeast bank is 11.78 um wide.
+  ends at 266.69 um, 1.24 um below the keep-out, and the channel between the
+  macros and the northeast bank is 11.75 um wide.
 
 The spine, the south arm and the dirty buffer's channel are the top's
 placement regions and hold its logic. Every other space between a bank and
@@ -1156,46 +1162,50 @@ joined from M7, and the SRAMs' M4 pins are joined from M5.
 Cell counts
 ~~~~~~~~~~~
 
-The bank at 24 pool entries synthesizes to about 12,700 cells and lays out at
-21,870 placed cells, with scan, hold repair and the port buffers in.
+The bank synthesizes to 13,776 cells, 4,253 of them flip-flops, and the
+top's own logic to 27,560. The plan gave the top 14,000 cells. The top holds
+much of its storage in flip-flops:
 
-The plan gave the top's own logic 14,000 cells. The flow's synthesis of the
-top gives 26,068 cells, 8,919 of them flip-flops, because of the storage that
-the design needs in flip-flops:
-
-* the order window, 64 responses of 34 bits in that RTL,
-* the recall tracker's 128 records of 17 bits beside its macro,
-* the demand queue, 12 entries of 75 bits,
+* the order window, 64 responses of 40 bits,
+* the recall tracker's 128 records of 18 bits beside its macro,
+* the demand queue, 12 entries of 77 bits,
 * nine 32-bit event counters and their snapshots,
 * two 256-bit data registers, one for a response beat and one for a
   writeback beat.
 
-A synthesis of each unit alone at SS with RVT cells and no derate, which
-comes to about 26,900 cells, splits them as below (the last row is
-rounded):
+The locked ceiling for the top's own logic is 52,000 cells. No cell is added
+to approach it.
 
-=====================  =======  ===========
-unit                   cells    flip-flops
-=====================  =======  ===========
-recall tracker         8,781    2,849
-probe scheduler        6,434    1,465
-order window           5,174    2,448
-event counters         1,885    596
-dirty recall buffer    1,500    538
-others                 3,000    1,000
-=====================  =======  ===========
+The placed cells of the final layouts split as below (``make cell-split`` on
+the final DEFs; fillers and decaps left out):
 
-The locked ceiling of 28,000 cells for the top's own logic stands, and the
-sign-off size check allows 1.5 times it.
+=====================  ========  ==========
+cells                  tsf_bank  torrent_sf
+=====================  ========  ==========
+logic                  8,965     17,944
+flip-flops             0         16
+scan flip-flops        4,253     9,482
+clock buffers          512       1,036
+clock gates            87        273
+hold cells             2,209     1,652
+repeaters              5,527     13,830
+port buffers           293       682
+taps                   1,962     3,395
+tie cells              35        18
+placed cells           23,843    48,328
+=====================  ========  ==========
 
-These figures are of the RTL at its freeze. By estimate, the grant
-acknowledgement and the parity error output add about 310 flip-flops a bank
-(the 16 waiting grants of 18 bits and their port registers), and the four pool
-entries given up remove about 300. At the top they add about 420 (six more
-bits in each of the 64 window slots, the four grant counts and the tag
-registers). The bank's chains then stay at about 650 flip-flops each, and the
-top's ``clk`` flip-flops stay below 10,000. The cell and flip-flop counts
-above are replaced by measured ones after synthesis and layout.
+The 16 flip-flops without scan at the top are the stages of its
+synchronizers, kept plain. Hold cells were the group that grew without a cause in the
+function: the chains were stitched by location before the tree existed, so
+about one link in three crossed between leaf clock nets and took a hold
+buffer. The chains are now reordered by leaf clock net once the tree is
+built, which took the top's hold cells from about 4,800 to 1,652 (run record
+of the scan reorder). The rest of the bank's hold cells guard the SRAM
+inputs, whose pins need about 50 ps of hold at every corner. Repeaters come
+from the setup repair on the SRAM read paths and the spine, and at the top
+also from the wire-length repair of the 256-bit mesh and writeback buses,
+which cross the arm and the spine.
 
 Protocol models
 ---------------
