@@ -99,8 +99,8 @@ interleave  99.09%       0.028%     3,618  1,665 of 51,262
 ==========  ===========  =========  =====  ===================
 
 The interleave run's own check of at least 99% passes. The workload run has
-no check of its own, and its lookup rate is 0.01 below the goal of the
-sign-off limits. The slowest lookup held to the seven-cycle bound took seven
+no check of its own, and its 98.99% is below the 99% goal of the sign-off
+limits, so it stays listed (``bench_lookup_rate``). The slowest lookup held to the seven-cycle bound took seven
 cycles in every run. The sign-off bench check passes 15 of 15 items for the
 bank (``build/so_bank_bench``) and 16 of 16 for the top
 (``build/so_top_bench``).
@@ -108,13 +108,54 @@ bank (``build/so_bank_bench``) and 16 of 16 for the top
 Mutants
 -------
 
-MUTANT_RESULTS
+The draw of the sign-off mutant check on the RTL of ``6d69133``, first with
+the bench as it was after the acknowledgement changes and then with the new
+tests:
+
+=====  ========================  ========================  ========================
+level  draw                      before the new tests      with the new tests
+=====  ========================  ========================  ========================
+bank   30 over all modules       28 caught                 BANK_ALL
+bank   20 in control logic       19 caught, 1 equivalent   BANK_CONTROL
+top    30 over all modules       27 caught                 TOP_ALL
+top    20 in control logic       17 caught, 1 equivalent   TOP_CONTROL
+=====  ========================  ========================  ========================
+
+Three tests were added for the survivors:
+
+============================================  =================================  ===========================
+mutant                                        test                               result
+============================================  =================================  ===========================
+top 6, ``u_bank3.u_grants.held``, grant 10    ``ack_window``: a victim moved     caught: SnpInvalid while
+at pool entry 5 compared with entry 1         into the pool held, at pool entry  the read awaits its
+                                              5, in every bank                   acknowledgement
+bank 5, ``leave_way`` of grant 9 with         the same test, with the victim's   caught on a patched copy,
+``pooled`` inverted                           grant 9, 11, 13 or 10 by bank      the same message
+top 19, clock gate of tracker entry 94 always ``recall_races``: the mesh holds   caught: no ``hn_cmp`` for a
+enabled                                       every response while the sweep     probing read
+                                              and probing reads open 108
+                                              transactions
+top 92, reset of one tracker ``busy`` flag    the same test                      caught
+inverted
+============================================  =================================  ===========================
+
+The new grant of the held victim came from the mutated netlist, in which the
+comparator of mutant 6 belongs to the clock gate of ``g_entry[10]`` and
+compares with 5, and the inverted ``pooled`` bit of bank mutant 5 is bit 9.
+
+What stays listed in the open list: bank mutant 27 and top mutant 96 are not
+reachable from the ports, as before. Bank mutant 96 changes only the cycle at
+which a blocked grant holds off reads, counted from a request that no port
+shows. Top mutants 5 and 106 survive, and their effect at the ports was not
+traced.
 
 Not run
 -------
 
 The netlist runs of the parity test were not repeated on ``6d69133``. The
 part of the SnpInvalid check that covers the four cycles after an
-acknowledgement was not seen to fail on a bad input: the mutants that grant a
+acknowledgement was not seen to fail on a bad input. The mutants that grant a
 held entry send their SnpInvalid while the read still awaits its
-acknowledgement, which the first part of the check reports.
+acknowledgement, which the first part of the check reports. The causes of
+the two top survivors that are listed as not traced were not found in the
+time of this round.
