@@ -39,6 +39,11 @@ The scoreboard checks, beside the outcome table and the tracking invariant:
 * sixteen reads of one bank answered while every acknowledgement is held,
   with ``hn_req_ready`` low for every bank until one comes.
 
+The ``hn_cmp`` check failed, as it should, on a copy of the RTL whose order
+window always reports a read's response as gone::
+
+    workload      ERROR cycle 7685: hn_cmp for line 91a0033b00 core 2 before the response of its CleanUnique accepted at 7636
+
 The seven-cycle bound is held on every lookup that the specification
 (section Bank pipeline) calls uncontended. The bench leaves out only a lookup
 of a line whose recall it has seen and a fill whose set may be full.
