@@ -1553,11 +1553,25 @@ macro orientation, chains, routing layers), and the protocol models.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``eaf24cd``, whose layouts of both levels were
-taken through the sign-off runs recorded in the run records. Any later change
-to ``rtl/`` needs a reason from a sign-off or flow report, a review finding or
-a failing test, named in its commit message. The grant acknowledgement and the
-parity error output are such a change, made for second review cases 2 and 6
-and revised after the acknowledgement review, its case A12 and the lookup
-rate measured for its case A2 (the design review, section Acknowledgement
-review).
+The RTL was first frozen at commit ``eaf24cd``. The freeze was reopened for
+the review fixes only, and the RTL is frozen again at commit ``6d69133``,
+whose layouts of both levels were taken through the whole sign-off runs
+recorded in the run records. The rows that reopened it:
+
+==============================  ==============================================
+row (design review)             change
+==============================  ==============================================
+second review case 2, B3        the grant acknowledgement input and the
+                                waiting grants
+second review case 6            ``hn_rsp_error`` and the parity outcomes
+B2                              no background access takes a quiet lookup's
+                                SRAM port
+A1, A2, A12                     tag-indexed waiting grants that follow their
+                                line, grant credits at the ingress, ``hn_cmp``
+                                at the read's own response, 20 pool entries
+A4, A5, A8, A9                  ``STATUS.ack_error`` and the meta-error
+                                presence and outcomes
+==============================  ==============================================
+
+Any later change to ``rtl/`` needs a reason from a sign-off or flow report, a
+review finding or a failing test, named in its commit message.
