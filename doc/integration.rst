@@ -153,11 +153,11 @@ acknowledgement). Slow acknowledgements, or many probing reads, use up a
 bank's waiting grants, and ``hn_req_ready`` then falls for every bank until
 an acknowledgement comes. By estimate, a home node that acknowledges 30
 cycles after the response keeps 5 to 7 of a bank's 16 in use on average,
-and the rest covers the longer hold of probing reads. The acknowledgement
-delay under which the block keeps one lookup a cycle is set from the
-sustained workload's measurement at 16, whose home node acknowledges 4 to 30
-cycles after the later of the response and ``hn_cmp``. The home node should
-acknowledge as early as it can.
+and the rest covers the longer hold of probing reads. The sustained
+workload, whose home node acknowledges 4 to 30 cycles after the later of the
+response and ``hn_cmp``, measures 98.99% of one lookup a cycle, just under
+the 99% target, and 99.09% with home nodes interleaved on ``addr[10:6]``.
+The home node should acknowledge as early as it can.
 
 An acknowledgement whose tag names a free waiting grant, or one of another
 core, is dropped and sets ``STATUS.ack_error``. The bit shows a fault of the
