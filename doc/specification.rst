@@ -1240,9 +1240,10 @@ A read takes a waiting grant when it is applied and keeps it until its
 acknowledgement, and its line is never nominated meanwhile. The top accepts
 a request only while a waiting grant is left for one more read after the
 reads accepted and not yet applied. The spare way stands for the unnamed way
-that a full set always keeps while a bank has no more waiting grants than a
-set has ways: it takes a line only while the first way awaits its
-acknowledgement. The home node delivers a read's data after its response
+that a full set keeps while no more than seven of its ways are named: it
+takes a line only while the first way awaits its acknowledgement. The block
+has 16 waiting grants a bank and moves a named line into the pool held when
+every way of its set is named; the model does not hold that case. The home node delivers a read's data after its response
 and, for a probing read, after ``hn_cmp``, and acknowledges it after the
 data. The model keeps a window-exit rule of its own: ``hn_cmp`` waits
 until every read that was in the order window when the demand probe started
@@ -1290,7 +1291,7 @@ model may offer a lookup (a fill or a hit, a read or not), give the scanner
 a set, and take one event: a recall completion, the acknowledgement of a
 waiting way or a grant request.
 
-The arbiter is the one built. The pending update gives its slot once to a
+The arbiter is the one built, as far as two sets of one way can hold it. The pending update gives its slot once to a
 lookup of another set, and a nomination's update also to a lookup of its
 own set. A scanner read whose set is read again in the next access gives
 up its nomination, and no read waits behind a scanner read. The scanner
@@ -1402,8 +1403,9 @@ Writing the models forced these decisions, which the design follows:
   probing read is acknowledged only after ``hn_cmp``, so such a wait can
   close a cycle. A read waiting in its bank for a waiting grant (case A1)
   and a fill parked for a named way (case A12) both do. The top therefore
-  reserves a read's waiting grant when it accepts the read, and a bank has
-  no more waiting grants than a set has ways.
+  reserves a read's waiting grant when it accepts the read, and no fill
+  parks for a named way: in the block a named line that must leave its way
+  moves into the pool held (section Grant acknowledgement).
 * A line whose read awaits acknowledgement is never nominated. With this
   rule and the home node's ordering of reads of one line, no snoop of a line
   reaches a core between its read's answer and its data. Without the core's
@@ -1416,10 +1418,13 @@ Writing the models forced these decisions, which the design follows:
   shows the requester's presence bit clear.
 * A recall's dirty-buffer line is reserved when its granted entry is written
   into the tracker, because the entry's state is known only at the grant.
-* The scanner keeps one access in the pipeline, and a nomination's update
-  gives its slot to a lookup of its own set as well. A lookup's own update
-  gives its slot only to another set, because a lookup of its set behind two
-  pending updates would need both bypass sources at once. A lookup of the
+* In the model the scanner keeps one access in the pipeline, and a
+  nomination's update gives its slot to a lookup of its own set as well. A
+  lookup's own update gives its slot only to another set, because a lookup of
+  its set behind two pending updates would need both bypass sources at once.
+  The block keeps scanner reads two accesses apart and lets any update give
+  its slot to its own set while no read of that set is in the read-data stage
+  (section Arbiter), which the model does not hold. A lookup of the
   set that a lookup three accesses ahead still updates therefore waits a
   cycle, and it is not uncontended, since that lookup is still in its bank
   (section Bank pipeline).
