@@ -9,12 +9,12 @@ SUPPLY_PIN_LAYER ?= M7
 
 # A level whose routed database is there is packed as it stands, and its
 # earlier stages are not asked again. make signoff rebuilds both levels first.
-HANDOFF_KEEP = $(if $(wildcard $(VIEWS_DB_eco)),-o eco-bank) $(if $(wildcard $(TOP_PNR)/4_route.odb),-o route-top)
+HANDOFF_KEEP = $(if $(wildcard $(VIEWS_DB_eco)),-o eco-bank) $(if $(wildcard $(TOP_PNR)/5_eco.odb),-o eco-top)
 
 HANDOFF_BANK_SDCS := func:constraints/tsf_bank.sdc shift:constraints/tsf_bank_shift.sdc
 HANDOFF_TOP_SDCS := func:constraints/torrent_sf.sdc shift:constraints/torrent_sf_shift.sdc
 
-HANDOFF_TOP_DB := $(TOP_PNR)/4_route.odb
+HANDOFF_TOP_DB := $(TOP_PNR)/5_eco.odb
 HANDOFF_TOP_VIEWS_SDC := $(HANDOFF_WORK)/top/torrent_sf_views.sdc
 HANDOFF_TOP_TCL := flow/top/views.tcl flow/top/corner.tcl flow/top/abstract.tcl flow/common/port_timing.tcl flow/common/clock_table.tcl
 HANDOFF_BANK_TCL := flow/bank/handoff.tcl flow/common/port_timing.tcl flow/common/clock_table.tcl $(BANK_TCL)

@@ -38,6 +38,8 @@ record                         what it decided
 ``scan_reorder.rst``           scan chains reordered by leaf clock net after the tree
 ``handoff_views.rst``          the hand-off views and their checks, the cell split
 ``flat_stitch.rst``            both parts of every net across the bank boundary
+``bench_review_fixes.rst``     the bench runs of the review fixes, failing first
+``closure.rst``                the closure runs of the frozen RTL from a clean checkout
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
