@@ -9,29 +9,29 @@ tile and the system must do for the block to work, and what is handed over.
 Outline and pins
 ----------------
 
-The block is a square of 311.58 x 311.58 um with its origin at the southwest
+The block is a square of 312.93 x 312.93 um with its origin at the southwest
 corner. It routes on M1 to M7. Each interface has its pins on one edge, at
 the ends of the spine that runs east to west across the middle of the block,
 or for the mesh at the south arm between the two southern banks. The LEF
-gives every pin's shape.
+gives every pin's shape, and the spans above are those of the pins' centres.
 
 ======================================  =====  =====  ======================
 pins                                    edge   layer  span
 ======================================  =====  =====  ======================
-``hn_*``                                west   M4     y = 137.1 to 161.3 um
-``ahb_*``                               west   M4     y = 139.5 to 150.5 um
-``rst_n``, ``hresetn``                  west   M4     y = 139.6 and 141.9 um
-``scan_en``, ``scan_in``, ``scan_out``  west   M4     y = 137.2 to 170.2 um
-``clk``                                 west   M6     y = 154.58 um
-``hclk``                                west   M6     y = 153.30 um
-``cs_*``                                east   M4     y = 140.3 to 170.2 um
-``mesh_*``                              south  M3     x = 134.4 to 187.2 um
+``hn_*``                                west   M4     y = 139.0 to 168.6 um
+``ahb_*``                               west   M4     y = 139.4 to 169.7 um
+``rst_n``, ``hresetn``                  west   M4     y = 146.7 and 142.4 um
+``scan_en``, ``scan_in``, ``scan_out``  west   M4     y = 137.1 to 171.5 um
+``clk``                                 west   M6     y = 160.02 um
+``hclk``                                west   M6     y = 158.74 um
+``cs_*``                                east   M4     y = 137.8 to 171.5 um
+``mesh_*``                              south  M3     x = 135.0 to 187.3 um
 ======================================  =====  =====  ======================
 
 Keep-out
 ~~~~~~~~
 
-The northeast corner, from (266.58, 266.58) to (311.58, 311.58) um, is kept
+The northeast corner, from (267.93, 267.93) to (312.93, 312.93) um, is kept
 free for the tile's aging monitor. The block has no cell there and no shape
 on M1 to M7. The LEF leaves the corner open on M1 to M7 and on the implant
 layers, so that the monitor can be placed in it as a macro that overlaps the
@@ -47,9 +47,8 @@ Supply pins
 The supply pins ``VDD`` and ``VSS`` are the straps of the block's grid on
 M7. Each net has 58 vertical straps, 0.544 um wide at a pitch of 5.4 um,
 with every ``VSS`` strap 1.024 um west of a ``VDD`` strap. The straps run the
-height of the block, and those east of x = 266.58 um end at y = 265.64 um,
-below the keep-out. While the block's own grid also has straps on M8 and M9,
-the LEF obstructs those layers over the whole outline. The chip's straps onto
+height of the block, and the eight of each net east of x = 267.93 um end at
+y = 267.86 um, below the keep-out. The chip's straps onto
 the M7 pins are described in section Chip straps.
 
 Clocks
@@ -61,24 +60,26 @@ continue to their flip-flops. The table gives the arrival of the rising edge
 at the flip-flops' clock pins, without derates, for the block's own
 flip-flops and for those in the banks. Insertion is the latest of these
 arrivals and skew the spread over both levels. The figures come from the
-sessions of ``make handoff`` on the routed top (with its grid on M7 to M9)
+sessions of ``make handoff`` on the routed top (with its grid on M1 to M7)
 and the bank's final layout, each timed on its own extracted wires. Their
-reports are kept in the hand-off's ``work`` folder. The top sees each bank's
-clock pin through the bank's LEF and Liberty view, so the banks' column is an
-estimate.
+reports are kept in the hand-off's ``work`` folder. The top reaches each
+bank's clock pin through the bank's LEF and Liberty view, and the banks'
+column adds the arrivals of the bank's own session to the top's arrival at
+that pin. The skew and insertion targets are therefore signed off on the flat
+timing of both levels together, which the own checks' record gives.
 
 ===========  =============  ==============  =========  =====  ========  =============
 corner       ``clk``, top   ``clk``, banks  insertion  skew   ``hclk``  ``hclk`` skew
 ===========  =============  ==============  =========  =====  ========  =============
-``SS``       442 to 480 ps  495 to 534 ps   534 ps     92 ps  66 ps     1 ps
-``SS_aged``  468 to 508 ps  522 to 563 ps   563 ps     95 ps  70 ps     1 ps
-``TT``       307 to 342 ps  357 to 388 ps   388 ps     81 ps  48 ps     1 ps
-``FF``       231 to 265 ps  277 to 307 ps   307 ps     76 ps  37 ps     1 ps
-``FF_aged``  243 to 278 ps  291 to 321 ps   321 ps     78 ps  39 ps     1 ps
+``SS``       506 to 534 ps  471 to 506 ps   534 ps     63 ps  62 ps     1 ps
+``SS_aged``  534 to 564 ps  497 to 534 ps   564 ps     67 ps  65 ps     1 ps
+``TT``       357 to 379 ps  339 to 364 ps   379 ps     40 ps  45 ps     1 ps
+``FF``       271 to 292 ps  263 to 285 ps   292 ps     29 ps  36 ps     1 ps
+``FF_aged``  286 to 306 ps  276 to 298 ps   306 ps     31 ps  37 ps     1 ps
 ===========  =============  ==============  =========  =====  ========  =============
 
-The clock pins load the chip with 4.58 to 5.01 fF (``clk``) and 4.62 to
-5.04 fF (``hclk``) over the corners, and each must be driven with a
+The clock pins load the chip with 2.47 to 2.90 fF (``clk``) and 5.51 to
+5.93 fF (``hclk``) over the corners, and each must be driven with a
 transition of at most 60 ps. ``clk`` and ``hclk`` are asynchronous, and the
 block bounds every crossing between them itself.
 
@@ -106,16 +107,15 @@ every port but the clocks    both      40% of 10 ns, 4.0 ns  ``shift``
 The mean arrival depends on the corner. The hand-off SDC therefore names one
 register clock pin as the reference of every budget, the one nearest the
 mean at all five corners, and needs no script of the sign-off installation.
-At ``SS_aged`` its budgets lie within 3 ps of those of the committed
-constraints, which take the mean of the one corner. The SDC carries the means
-as comments. They are taken with the 5% derates, so they lie above the
-arrivals in the clock table.
+The committed constraints take the mean of the one corner, and the difference
+between their budgets and those of the hand-off SDC was not measured on the
+final layout. The SDC carries the means as comments.
 
 ========  ========  ===========  ========  ========  ===========
 clock     ``SS``    ``SS_aged``  ``TT``    ``FF``    ``FF_aged``
 ========  ========  ===========  ========  ========  ===========
-``clk``   461.1 ps  488.1 ps     323.2 ps  245.9 ps  258.7 ps
-``hclk``  82.3 ps   87.1 ps      57.4 ps   43.7 ps   46.1 ps
+``clk``   516.7 ps  546.7 ps     365.6 ps  280.3 ps  294.8 ps
+``hclk``  79.1 ps   83.8 ps      55.3 ps   42.4 ps   44.7 ps
 ========  ========  ===========  ========  ========  ===========
 
 Address interleave
@@ -281,30 +281,32 @@ repeats its input after as many shift cycles as it has flip-flops, inverted
 where the table says so, because ASAP7's scan flip-flop drives only its
 inverted output.
 
-==============  ==============================================  ========  ==========  ========
-level           chains                                          clock     flip-flops  output
-==============  ==============================================  ========  ==========  ========
-``torrent_sf``  0 to 31, bank ``b`` chain ``k`` at ``8*b + k``  ``clk``   541 each    inverted
-``torrent_sf``  32                                              ``clk``   882         true
-``torrent_sf``  33 to 41                                        ``clk``   883 each    inverted
-``torrent_sf``  42                                              ``hclk``  76          true
-``tsf_bank``    0 to 7                                          ``clk``   541 each    inverted
-==============  ==============================================  ========  ==========  ========
+==============  ==============================================  ========  =====================  =====================
+level           chains                                          clock     flip-flops             output
+==============  ==============================================  ========  =====================  =====================
+``tsf_bank``    0, 2, 5                                         ``clk``   531 each               inverted
+``tsf_bank``    1, 3, 4, 6, 7                                   ``clk``   532 each               true
+``torrent_sf``  0 to 31, bank ``b`` chain ``k`` at ``8*b + k``  ``clk``   as bank chain ``k``    as bank chain ``k``
+``torrent_sf``  32, 34, 37, 39                                  ``clk``   940 each               true
+``torrent_sf``  33, 35, 36, 38, 40, 41                          ``clk``   941 each               inverted
+``torrent_sf``  42                                              ``hclk``  76                     true
+==============  ==============================================  ========  =====================  =====================
 
 ``scan_en`` is the only test control, and there is no test-mode port. Chains
 hold at most 1,000 flip-flops and shift at 10 ns with ``scan_en`` high and
 both clocks at 10 ns. Capture runs on the functional clocks with ``scan_en``
 low. Resets are synchronous, so none needs a scan bypass. Clock gates take
-``scan_en`` on their test enable. The 14 synchronizer flip-flops of the
-crossings are on no chain. The chain lengths are those of the hand-off
-netlists.
+``scan_en`` on their test enable. The synchronizer flip-flops of the
+crossings are on no chain, and the top has 16 flip-flops without scan in
+all. The chain lengths are those that the scan check traced in the sign-off
+netlists of both levels.
 
 Power
 -----
 
 The block's supply pins are its vertical M7 straps, 0.544 um wide, with a VSS
 strap centred at x = 1.0 um and a VDD strap at 2.024 um in every 5.4 um. They
-run the height of the die, except where the straps east of x = 266.58 um stop
+run the height of the die, except where the straps east of x = 267.93 um stop
 below the aging-monitor keep-out. Nothing of the block lies above M7. The
 chip feeds the block from horizontal M8 straps of its own, with a via array
 at every crossing of an M8 and an M7 strap of one net, and must provide at
@@ -332,8 +334,9 @@ Hand-off views
 ``make handoff`` writes the views of both levels under ``build/handoff``,
 one folder a level, with a list of every file's size and checksum. The top's
 views are below. The bank's folder holds the same kinds, with its own LEF
-(supply pins on M6) and its Liberty views as its flow writes them, and it is
-needed only for timing or checks inside the top. Each Liberty view and SPEF is
+(supply pins on M6) and its Liberty views as its flow writes them on the
+bank's extracted wires, and it is needed only for timing or checks inside
+the top. Each Liberty view and SPEF is
 written for ``SS``, ``SS_aged``, ``TT``, ``FF`` and ``FF_aged`` (``CORNER``
 in the table), in a session with that corner alone. The grade script, which
 writes the aged corners' libraries from the installed kit, is handed over
@@ -342,11 +345,12 @@ with the views.
 ========  =======================================  ===============================================================================================
 view      files of ``torrent_sf``                  rests on
 ========  =======================================  ===============================================================================================
-database  ``torrent_sf.odb``, ``.def``             the routed layout, in the layout tool's own database and as DEF
-GDS       ``torrent_sf.gds``                       the routed DEF merged with the kit's cells and the bank's GDS, SRAMs as the kit leaves them
-LEF       ``torrent_sf.lef``                       an abstract of the routed layout with the keep-out opened and the M7 supply pins
-Liberty   ``torrent_sf_CORNER.lib``                the routed layout and its wires, the ``func`` constraints without drivers, one corner a session
-netlist   ``torrent_sf.v``                         the routed netlist with its scan chains and no supply connections
+database  ``torrent_sf.odb``                       the routed layout, in the layout tool's own database
+DEF       ``torrent_sf.def``                       the final layout after the ECO step
+GDS       ``torrent_sf.gds``                       the final DEF merged with the kit's cells and the bank's GDS, SRAMs as the kit leaves them
+LEF       ``torrent_sf.lef``                       an abstract of the routed layout with the keep-out opened and the supply pins on M7 only
+Liberty   ``torrent_sf_CORNER.lib``                the routed layout and its wires, the bank's views, the ``func`` constraints without drivers, one corner a session
+netlist   ``torrent_sf.v``                         the final netlist with its scan chains and no supply connections
 SPEF      ``torrent_sf_CORNER.spef``               the layout tool's extraction with the kit's rules
 SDC       ``torrent_sf_func.sdc``, ``_shift.sdc``  the committed constraints with each budget's reference resolved on this layout
 ========  =======================================  ===============================================================================================
@@ -362,9 +366,8 @@ the sign-off installation.
 
 The top's Liberty views time the banks by the bank's own views and the SRAMs
 by their typical-only views, derated 10%. The top's arcs of ``scan_in[31:0]``
-and ``scan_out[31:0]`` pass through the banks and rest on the bank's views.
-No port arc passes through an SRAM. Every figure that rests on these views is
-an estimate.
+and ``scan_out[31:0]`` pass through the banks and rest on the bank's views,
+which the view check lists apart. No port arc passes through an SRAM.
 
 ``make check-handoff`` checks the views. The LEF of each level must have
 exactly the ports of its netlist, with their directions, and its supply pins
@@ -374,10 +377,8 @@ in a session with the same libraries and constraints. The top's views are
 compared with the session that wrote them, the bank's with a session of the
 bank's routed layout on its extracted wires.
 
-At this hand-off both LEF checks pass. The top's Liberty views pass, at
-worst 5.8 ps from their session's timing at ``SS_aged``. The bank's fail by up
-to 225.6 ps, because the sessions that write them time the bank without its
-wires, and they give the bank's clock insertion as 226 ps at ``SS_aged``
-where its routed tree takes 277 to 314 ps. The top's bank-port arcs inherit
-this error, so the top's views are estimates until the bank's views are
-written on the bank's wires. The run records give the figures.
+At the final hand-off every check passes. The LEF checks find 955 signal
+pins at the top and 358 in the bank, each with its ``VDD`` and ``VSS``. The
+top's Liberty views lie at worst 6.04 ps from their session's timing at
+``SS_aged`` and 2.67 ps at ``FF_aged``, and the bank's at worst 1.56 ps and
+0.73 ps. The run records give the figures.
