@@ -131,3 +131,56 @@ written from the present grid, whose M7 straps stand beside M8 and M9 straps,
 so the supply pins were checked on M7 straps that will move with the new
 grid. The SDC of ``shift`` and both of the bank were read only in the
 sessions that wrote them.
+
+Final hand-off
+--------------
+
+``make handoff check-handoff`` ran on the final layouts of RTL 6d69133 in
+the integration worktree: the bank at 122.634 x 134.19 um and the top as a
+312.93 um square whose grid lies on M1 to M7, with no shape on M8 or M9. The
+top's sessions ran at four threads and took 7 to 10 s each, the bank's at
+eight threads and 2 to 3 s, and the SDC sessions 9 and 10 s (bank) and 14
+and 18 s (top). The whole run took 2 min 11 s.
+
+The bank's view sessions now write their extraction to a SPEF and read it
+back before they write the Liberty views, so the views are timed on the
+bank's wires. Both Liberty checks of the bank now pass at ``SS_aged`` and
+``FF_aged``, and the top's pass as before::
+
+    view timing: build/handoff/tsf_bank/tsf_bank_SS_aged.lib against build/handoff/work/bank/checks/tsf_bank_SS_aged.ports.tsv, 1412 arcs, limit 10 ps
+      clock_to_output_early: 440 arcs, worst -1.56 ps
+        pool_count[0] from clk, data rise: view 473.02, session 474.58, difference -1.56 ps
+    view timing: PASS: 0 arcs over 10 ps, 0 only in the view, 0 only in the session
+
+The worst arc of each level and corner, against the first hand-off above:
+
+=====  ===========  ============================================  ========================================================
+level  corner       first hand-off                                final hand-off
+=====  ===========  ============================================  ========================================================
+bank   ``SS_aged``  -225.60 ps, ``nom_presence[9]`` rise, late    -1.56 ps, ``pool_count[0]`` rise, early
+bank   ``FF_aged``  -128.80 ps, ``nom_presence[9]`` rise, late    -0.73 ps, ``pool_count[0]`` rise, early
+top    ``SS_aged``  -5.77 ps, ``cs_wb_data[117]`` rise, early     -6.04 ps, ``cs_wb_addr[22]`` rise, early
+top    ``FF_aged``  -3.10 ps, ``cs_wb_addr[7]`` rise, early       -2.67 ps, ``scan_out[4]`` rise, early (rests on the bank)
+=====  ===========  ============================================  ========================================================
+
+At both corners the bank's view covers 1,412 arcs (440 clock to output of
+each kind, 266 setup and 266 hold) and the top's 3,656 arcs (1,010, 818 and
+818), of which 256 rest on the bank's views. Setup and hold arcs agree
+within 0.01 ps in the bank and 3.44 ps at the top (``hn_req_addr[11]``
+fall at ``SS_aged``).
+
+The top's LEF carries ``VDD`` and ``VSS`` on M7 only, 58 straps a net, and
+obstructs M1 to M7 and the implant layers outside the keep-out. Both LEF
+checks passed::
+
+    lef pins: build/handoff/tsf_bank/tsf_bank.lef against build/handoff/tsf_bank/tsf_bank.v: 358 signal pins, 358 ports, supplies VDD VSS
+    lef pins: PASS: 0 faults
+    lef pins: build/handoff/torrent_sf/torrent_sf.lef against build/handoff/torrent_sf/torrent_sf.v: 955 signal pins, 955 ports, supplies VDD VSS
+    lef pins: PASS: 0 faults
+
+The bank's miss recorded above is closed, and ``tb/pending`` no longer lists
+it. ``make check-handoff-cases`` was not run again on this hand-off. The
+top's database and its Liberty, SPEF and LEF views were written from the
+routed layout (``4_route``), and its DEF, netlist and GDS from the final
+layout after the ECO step, whose stage was kept unchanged from an earlier
+run. No tool but the layout tool's own sessions read the new views.
