@@ -242,3 +242,69 @@ the flat session, and each bank copy is read with the one bank extraction,
 which does not see the top's wires over the bank. The estimate target was
 not run since the stitch was added. The trunk figures come from each
 level's final DEF, which may be newer than its sign-off run.
+
+Final runs
+----------
+
+The final figures come from the sign-off runs ``build/so_bank_phys`` and
+``build/so_top_phys`` of the tree at commit 14d17ac..6d7e65b (RTL 6d69133) in
+the integration worktree. The stitch joined 1,342 nets across the bank
+boundary at every corner. Every check passed, so the flat setup misses and
+the skew misses of the runs recorded above are closed.
+
+``make own-flat``:
+
+==========  ==========  =========  ========  =================================
+mode        corner      setup, ps  hold, ps  across the bank, setup / hold, ps
+==========  ==========  =========  ========  =================================
+func        SS          76.5       28.1      85.7 / 47.7
+func        SS_aged     30.1       30.6      30.1 / 50.0
+func        TT          223.3      13.1      401.9 / 37.9
+func        FF          300.0      6.1       570.0 / 25.0
+func        FF_aged     289.9      7.2       543.4 / 27.8
+shift       SS          364.8      28.1      5301.4 / 83.3
+shift       SS_aged     320.7      30.6      5263.8 / 88.0
+shift       TT          612.2      13.1      5520.1 / 47.6
+shift       FF          744.3      6.1       5639.2 / 25.4
+shift       FF_aged     723.5      7.2       5621.7 / 27.3
+==========  ==========  =========  ========  =================================
+
+``make own-clock`` counted 26,422 registers on ``clk`` and 88 on ``hclk`` at
+every corner:
+
+=========  =================  ============  ===================  ==========
+corner     clk insertion, ps  clk skew, ps  hclk insertion, ps   hclk skew
+=========  =================  ============  ===================  ==========
+SS         540.9              58.3          80.1                 0.9
+SS_aged    572.5              62.7          84.8                 0.9
+TT         386.0              38.4          56.1                 1.0
+FF         298.7              29.3          43.2                 1.1
+FF_aged    313.6              30.8          45.5                 1.1
+=========  =================  ============  ===================  ==========
+
+The latest ``clk`` register is now at the top (in the order window at SS and
+SS_aged, in the scheduler at the other corners) and the earliest in
+``u_bank3``. The spread from the earliest early to the latest late arrival
+is 146.5 ps at SS_aged.
+
+The flat timing across the bank boundary agrees with the top timed on the
+bank's views within the 10 ps limit::
+
+    view agreement func SS_aged setup: flat 30.1 ps, views 25.1 ps, difference -5.0 ps (limit 10) ok
+    view agreement func SS_aged hold: flat 50.0 ps, views 56.2 ps, difference +6.2 ps (limit 10) ok
+    view agreement func FF_aged setup: flat 543.4 ps, views 541.8 ps, difference -1.6 ps (limit 10) ok
+    view agreement func FF_aged hold: flat 27.8 ps, views 30.4 ps, difference +2.6 ps (limit 10) ok
+
+``make own-trunk`` passed: the bank's floorplan check gave 95.3% of 6,043 um
+on M5 and M6, and the top's final DEF 95.9% of 9,981 um on M6 and M7, with
+793 leaf nets left out. ``make own-vt`` passed: 1.6% SLVT in the bank (356
+of 21,881 cells) and 0% at the top (0 of 44,933). ``make own-scan`` passed at
+both levels::
+
+    scan tsf_bank: 8 chains, 4253 flip-flops, every chain shifts as predicted; 0 flip-flops without scan
+    scan torrent_sf: 43 chains, 26494 flip-flops, every chain shifts as predicted; 16 flip-flops without scan
+
+The bank's chains hold 531 or 532 flip-flops, the top's own ``clk`` chains
+940 or 941 and the ``hclk`` chain 76. The trunk figures again come from
+each level's final DEF, and the bad inputs of the section Seen to fail were
+not run again on these runs.
