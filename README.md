@@ -32,9 +32,10 @@ The second review's cases 2 and 6 and the findings B1 and B2 are closed
 so are the acknowledgement review's cases A1 to A12. Mutant survivors that the
 bench cannot see at the ports are listed in `tb/pending` with the reason.
 
-Figures below come from the whole sign-off runs (`runs/signoff_*.txt`,
-`runs/signoff.csv`) and the project's own checks (`runs/own_checks.rst`) of
-the tree at commit 6d7e65b, unless a row names another run. Figures through
+Figures below come from `make signoff` on a clean checkout of commit 9d28ebd
+(`runs/closure.rst`, `runs/signoff_*.txt`, `runs/signoff.csv`) and the
+project's own checks of the same layouts (`runs/own_checks.rst`), unless a
+row names another run. Figures through
 the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Targets and results
@@ -45,7 +46,7 @@ the SRAMs rest on their typical-only timing views and are estimates.
 | hold at SS and FF, fresh and aged, 10 ps uncertainty | 0 ps or more | +12.4 ps | +6.1 ps | sign-off slack |
 | setup and hold flat across both levels | 0 ps or more | | setup +30.1 ps at `SS_aged`, hold +6.1 ps at `FF` | own-flat |
 | the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -5.0 / -1.6 ps, hold +6.2 / +2.6 ps at `SS_aged` / `FF_aged` | own-views, `runs/bank_views_wires.rst` |
-| max transition, data / clock | 110 / 60 ps | met | met (worst data 84.2 ps) | sign-off electrical |
+| max transition, data / clock | 110 / 60 ps | met (worst data 95.6 ps) | met (worst data 82.5 ps) | sign-off electrical |
 | clock skew, flat | 100 ps | 30 ps in the bank | 62.7 ps over both levels at `SS_aged` | own-clock |
 | insertion delay, flat | 600 ps | 318 ps in the bank | 572.5 ps at `SS_aged` | own-clock |
 | non-leaf clock wire on the trunk layers | 90% | 95.3% on M5 and M6 | 95.9% on M6 and M7 | own-trunk |
@@ -63,7 +64,7 @@ the SRAMs rest on their typical-only timing views and are estimates.
 | lookup latency, uncontended | 7 cycles | | at most 7 on every such lookup of every run | bench |
 | cells | ceiling 52,000 top; plan 20,000 a bank | 21,881 placed, 13,776 synthesized | 44,933 placed, 27,560 synthesized | sign-off placement and size, specification section Cell counts |
 | DRC and LVS | no marker | pass | pass | sign-off drc, lvs |
-| mutants, coverage | 85% / 70%, 90% | 29 of 30, 19 of 20 (1 equivalent); lines 100%, branches 99.0% | 28 of 30, 17 of 20; lines 99.6%, branches 98.3% | sign-off mutants, coverage |
+| mutants, coverage | 85% / 70%, 90% | 29 of 30, 19 of 20 (1 equivalent); lines 100%, branches 99.0% | 29 of 30, 18 of 20 (1 equivalent); lines 99.6%, branches 98.3% | sign-off mutants, coverage |
 | protocol models | no error, each under 5 minutes | | every configuration, 727 s in all | `make model` |
 
 ## Building
@@ -77,12 +78,12 @@ protocol models need the Debian package `rumur`.
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make ci` | the test command: bench and mutants at both levels through the sign-off command, the bank through global placement with its equivalence proof, floorplan and scan check and early sign-off, and the top's early sign-off on its netlist | about 25 minutes |
+| `make ci` | the test command: bench and mutants at both levels through the sign-off command, the bank through global placement with its equivalence proof, floorplan and scan check and early sign-off, and the top's early sign-off on its netlist | 12 minutes |
 | `make model` | the two protocol models (outside CI) | 12 minutes |
 | `make sim`, `make xcheck` | every bench run in the simulator, and the short four-state check that no control output is unknown after reset (the four-state runs of every bench run are in `tools/sim.mk`) | 1 minute |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view and SPEF for each corner | 3 minutes |
 | `make gds-top` | the top from RTL to GDS through its ECO stage, with the bank's views | 4 minutes |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | about 50 minutes |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 50 minutes |
 | `make handoff` | the hand-off of both levels under `build/handoff`: routed database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode (`doc/integration.rst`, section Hand-off views) | 4 minutes |
 | `make check-handoff`, `make check-handoff-cases` | the LEF pins against the netlists and each Liberty view against its level's port timing, then each of these checks on its bad input in `tests/cases/` | 3 minutes |
 | `make cell-split` | the placed-cell split of each level's final layout | seconds |
