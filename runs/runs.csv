@@ -41,5 +41,5 @@ top_views_rebuilt,sign-off,0.084,0.000,0.009,,,97082,,top rebuilt on the new ban
 bank_scan_reorder,sign-off,0.065,0.000,0.010,,,16290,20094,chains reordered by leaf clock net after the tree; hold buffers 409 and 712 in the two repair rounds; partial run
 top_grid_m9_rerun,route,0.034,0.000,0.008,380,0,75646,44490,M7 to M9 grid rerun on the current netlist at 4 threads for comparison; slacks from the flow's extraction
 top_grid_m7,sign-off,0.036,0.000,0.006,502,0,75777,44518,grid on M1 to M7 fed where the chip's M8 straps cross the M7 straps; drop 0.78% VDD and 0.75% VSS at the banks; slack from sign-off; 1 pin over the slew limit
-bank_closure,sign-off,0.083,0.000,0.012,,0,16456,21881,make signoff from a clean checkout of 9d28ebd; SIGNOFF PASS, 30 checks; record repeated
+bank_closure,sign-off,0.083,0.000,0.012,,0,16456,21881,make signoff from a clean checkout of 9d28ebd; SIGNOFF PASS with 30 checks; record repeated
 top_closure,sign-off,0.025,0.000,0.006,,0,97925,44933,make signoff from a clean checkout of 9d28ebd; SIGNOFF OPEN on the listed lookup rate (98.99%); 29 checks passed
