@@ -15,7 +15,7 @@ bank_pool_16,final,0.030,0.000,0.010,0,0,8659,17632,POOL_ENTRIES 16 from a build
 bank_pool_24,final,0.059,0.000,0.010,0,0,9283,21835,POOL_ENTRIES 24 from a build-folder copy of the synthesis script; own extraction
 bank_pool_32,final,0.017,0.000,0.010,0,0,9949,25866,POOL_ENTRIES 32 as committed; own extraction
 bank_signoff_pool24,final,0.074,0.000,0.010,0,0,9226,21870,fresh clone at 24 pool entries; 25 checks passed; IR 0.22%
-top_place_channels_before,place,-0.041,-0.115,-0.176,,,75758,,placeholder bank view; 83 slew violations, cells stranded in the channels along the banks' far sides
+top_place_channels_before,place,-0.041,-0.115,-0.176,,,75758,,placeholder bank view; 83 slew violations; cells stranded in the channels along the banks' far sides
 top_place_channels_after,place,0.000,0.000,-0.176,,,75579,,placeholder bank view; strips closed and rows cut; 2 slew violations
 top_place_wire50,place,-0.058,-0.173,0.006,,,78268,,bank view from the bank's placement; repeaters every 50 um
 top_place_wire100,place,0.020,0.000,0.006,,,78247,,repeaters from 100 um; 3 slew violations
