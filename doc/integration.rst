@@ -323,7 +323,11 @@ The pitch is that of a VSS and VDD pair, and each VDD strap is centred
 corner with the block upright, so the block must be placed upright or
 mirrored about the y axis, on the chip's M8 pitch. The block's static drop
 (1.4% of the supply at the top and 0.6% inside the banks) is signed off with
-ideal supplies at exactly these crossings, about 1,640 a net. The drop of the
+ideal supplies at these crossings, 1,637 on VDD and 1,650 on VSS, and
+measures 0.68% on VDD and 0.75% on VSS at the top and 0.22% inside a bank.
+The crossings were taken from the floorplan of the 311.58 um die, so the
+strip that the 312.93 um die adds at its east and north edges has none,
+which only makes the figure pessimistic. The drop of the
 chip's own grid down to its M8 straps counts against the chip's share of the
 supply. The block draws about 270 mA a rail at the typical corner on the
 sustained workload.

@@ -44,4 +44,6 @@ record                         what it decided
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
 lines of the last whole sign-off run of each level, and ``signoff.csv`` its
-recorded figures.
+recorded figures. ``release_tsf_bank.txt`` and ``release_torrent_sf.txt``
+keep those of the release runs of release 1.0, and ``release_handoff.txt``
+the lines of its hand-off checks.

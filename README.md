@@ -38,6 +38,36 @@ project's own checks of the same layouts (`runs/own_checks.rst`), unless a
 row names another run. Figures through
 the SRAMs rest on their typical-only timing views and are estimates.
 
+## Release 1.0
+
+Release 1.0 is commit 204d88c, tagged `v1.0`. Its RTL, constraints, flow and
+sign-off configurations are those of commit 9d28ebd. A clean checkout of
+9d28ebd, with an empty build folder, built both levels to GDS with
+`make signoff` and ran the whole sign-off of each, the own checks and the
+hand-off; then `signoff run signoff/NAME.toml --release` ran at both levels
+on the same builds. Commit 204d88c adds the run records and has the hand-off
+take the top's views from its ECO database, and `make handoff
+check-handoff` was repeated there on the same builds (`runs/closure.rst`).
+
+The release holds the RTL, the testbench and its SRAM models, the protocol
+models, the constraints, the flow of both levels with its ECO stages, the
+sign-off configurations with the locked limits, the project's own checks and
+the hand-off flow (`make handoff`: routed databases, GDS with the banks
+merged, LEF with the keep-out open and the M7 supply pins, Liberty and SPEF
+at five corners, netlists with scan, a stand-alone SDC a mode, and the grade
+script, described in the integration notes).
+
+The design is not signed off. The bank gives SIGNOFF PASS in both its plain
+and its release run. The top gives SIGNOFF OPEN in its plain run and fails its
+release run on the one open item, which a release does not allow:
+
+| open item | figure | limit | reason |
+| --- | --- | --- | --- |
+| sustained lookup rate (`torrent_sf:goals:bench_lookup_rate_pct`) | 98.99% | 99% | three attempts at the grant acknowledgement's capacity missed it (`runs/closure.rst`) |
+| mutant survivors the bench cannot see at the ports | bank 27 and 96, top 96 | caught share met | listed in `tb/pending` with the reason |
+| mutant survivors not yet traced | top 5 and 106 | caught share met | listed in `tb/pending` |
+| the check of no back-invalidation in the four cycles after an acknowledgement | not seen to fail on a bad input | | listed in `tb/pending` |
+
 ## Targets and results
 
 | target | limit | bank | top | source |
