@@ -21,7 +21,7 @@ BENCH_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join("+define+" + 
 SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall core_reset fabric_reset \
   ahb_limits hot_sets ack_window parity
 
-.PHONY: sim sim-build sim-poppy xcheck xcheck-fault
+.PHONY: sim sim-build sim-poppy xcheck xcheck-fault ack-gap-fault
 
 $(SIM_OUT)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -58,4 +58,19 @@ xcheck-fault:
 	  echo "PASS xcheck rejects an unknown hn_cmp_valid: $$(grep -m1 'unknown control output' $(SIM_OUT)/xcheck_fault/xcheck.log)"; \
 	else \
 	  echo "FAIL xcheck failed on the stand-in for another reason, see $(SIM_OUT)/xcheck_fault/xcheck.log"; exit 1; \
+	fi
+
+# The check that no SnpInvalid leaves in the four cycles after a line's
+# acknowledgement, on a bad input: the bench books each acknowledgement ten
+# cycles after it drives it, so the recalls of recall_races that follow an
+# acknowledgement by 11 to 14 cycles fall inside the check's window.
+ack-gap-fault: sim-build
+	@tools/sim_verilator.sh run $(SIM_OUT)/verilator ack_gap_fault +test=recall_races $(SIM_PERIOD) +ack_book_late=10 > /dev/null; \
+	log=$(SIM_OUT)/verilator/ack_gap_fault.log; \
+	if grep -q '^BENCH PASS' $$log; then \
+	  echo "FAIL the acknowledgement gap check passed with acknowledgements booked ten cycles late"; exit 1; \
+	elif grep -q 'in the cycle after the acknowledgement given at' $$log; then \
+	  echo "PASS the acknowledgement gap check rejects the late booking: $$(grep -m1 'in the cycle after the acknowledgement' $$log)"; \
+	else \
+	  echo "FAIL the run with late booking failed otherwise, see $$log"; exit 1; \
 	fi
