@@ -1480,7 +1480,11 @@ run                covers
 ``workload``       the sustained workload and its figures
 ``interleave``     the workload with ``addr[10:6]`` held constant
 ``same_set``       same-set lookups at distances 1 to 4, fills into one free
-                   way, a scanner read racing a fill
+                   way, a scanner read racing a fill, and an update that
+                   gives its slot once: a fill and two lookups of other
+                   sets 1 to 8 cycles after it in each bank, with the sweep
+                   off, whose latencies are 7, 7 and 7 cycles, and 7, 7 and
+                   8 at a gap of 4 (section Arbiter)
 ``pool_races``     cancel into a full set, a lookup in each cycle around a
                    grant
 ``recall_races``   an Evict crossing an issued recall, completions with a
@@ -1491,7 +1495,11 @@ run                covers
                    responses after a reset, a lookup offered between
                    ``mesh_link_active`` and ``mesh_link_ack`` rising
 ``core_reset``     ``rst_n`` alone mid-traffic at its minimum length, a
-                   lookup in the first cycle after the array clear
+                   lookup in the first cycle after the array clear, and,
+                   while the mesh holds the link down after a core reset,
+                   lookups of nominated lines that cancel them, then every
+                   bank made urgent by a fill on a full pool with RECALLS
+                   still zero (section Grant)
 ``fabric_reset``   ``hresetn`` alone mid-traffic, in each cycle of a
                    configuration write and of a counter snapshot, both
                    resets together
@@ -1526,6 +1534,12 @@ a random 4 to 30 cycles after the later of the response and, for a probing
 read, its ``hn_cmp``. The bench asserts that every acknowledgement follows
 both. The core model holds any snoop of the line from the response until
 the data arrives, without limit, and before the response answers at once.
+It also asserts that no SnpInvalid of a line leaves while a read of it
+awaits its acknowledgement, nor in the four cycles after it. The second part
+is seen to fail by ``make ack-gap-fault``, which books each acknowledgement
+ten cycles after it is driven (``+ack_book_late=10``), so that the recalls of
+the ``recall_races`` run that follow an acknowledgement by 11 to 14 cycles
+fall inside the window.
 
 The sustained workload models 32 cores, each with a private cache of 256 lines
 of this home node's share, over a footprint eight times the filter's capacity.

@@ -40,6 +40,7 @@ record                         what it decided
 ``flat_stitch.rst``            both parts of every net across the bank boundary
 ``bench_review_fixes.rst``     the bench runs of the review fixes, failing first
 ``closure.rst``                the closure runs of the frozen RTL from a clean checkout
+``bench_mutants.rst``          tests for top mutants 5 and 106, the gap check's bad input
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict

@@ -65,8 +65,6 @@ release run on the one open item, which a release does not allow:
 | --- | --- | --- | --- |
 | sustained lookup rate (`torrent_sf:goals:bench_lookup_rate_pct`) | 98.99% | 99% | three attempts at the grant acknowledgement's capacity missed it (`runs/closure.rst`) |
 | mutant survivors the bench cannot see at the ports | bank 27 and 96, top 96 | caught share met | listed in `tb/pending` with the reason |
-| mutant survivors not yet traced | top 5 and 106 | caught share met | listed in `tb/pending` |
-| the check of no back-invalidation in the four cycles after an acknowledgement | not seen to fail on a bad input | | listed in `tb/pending` |
 
 ## Targets and results
 
@@ -92,9 +90,10 @@ release run on the one open item, which a release does not allow:
 | lookup rate with home nodes interleaved on `addr[10:6]` | 99% | | 99.09% | bench `interleave` |
 | fills that wait on a recall | under 1% | | 0.037% of 5,474 fills | bench `workload` |
 | lookup latency, uncontended | 7 cycles | | at most 7 on every such lookup of every run | bench |
+| update hand-over, once | second lookup behind a handed-over slot waits one cycle | | 7, 7, 8 at gap 4 in every bank | bench `same_set` |
 | cells | ceiling 52,000 top; plan 20,000 a bank | 21,881 placed, 13,776 synthesized | 44,933 placed, 27,560 synthesized | sign-off placement and size, specification section Cell counts |
 | DRC and LVS | no marker | pass | pass | sign-off drc, lvs |
-| mutants, coverage | 85% / 70%, 90% | 29 of 30, 19 of 20 (1 equivalent); lines 100%, branches 99.0% | 29 of 30, 18 of 20 (1 equivalent); lines 99.6%, branches 98.3% | sign-off mutants, coverage |
+| mutants, coverage | 85% / 70%, 90% | 29 of 30, 19 of 20 (1 equivalent); lines 100%, branches 99.0% | 30 of 30, 19 of 20 (1 equivalent); lines 99.6%, branches 98.3% | sign-off mutants, coverage |
 | protocol models | no error, each under 5 minutes | | every configuration, 727 s in all | `make model` |
 
 ## Building
@@ -111,6 +110,7 @@ protocol models need the Debian package `rumur`.
 | `make ci` | the test command: bench and mutants at both levels through the sign-off command, the bank through global placement with its equivalence proof, floorplan and scan check and early sign-off, and the top's early sign-off on its netlist | 12 minutes |
 | `make model` | the two protocol models (outside CI) | 12 minutes |
 | `make sim`, `make xcheck` | every bench run in the simulator, and the short four-state check that no control output is unknown after reset (the four-state runs of every bench run are in `tools/sim.mk`) | 1 minute |
+| `make ack-gap-fault`, `make xcheck-fault` | the bench's check of back-invalidations after an acknowledgement, and the four-state check, each on its bad input, which it must report | 3 minutes |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view and SPEF for each corner | 3 minutes |
 | `make gds-top` | the top from RTL to GDS through its ECO stage, with the bank's views | 4 minutes |
 | `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 50 minutes |
