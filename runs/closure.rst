@@ -58,3 +58,34 @@ varied by about half a point (99.27% and 98.41% for the third attempt).
 The own checks of the same layouts pass (``runs/own_checks.rst``). Not
 repeated here: the protocol models (``make model``, 727 s, last run on the
 model branch) and the bad-input cases of the own and hand-off checks.
+
+Second closure run
+------------------
+
+After the bench round of ``runs/bench_mutants.rst`` (new tests for top
+mutants 5 and 106, the gap check's bad input, and five more IR feed points on
+the top's new edge strip), ``make signoff`` ran again from a fresh clone of
+commit be18d6b with an empty build folder, in 59 minutes (13:28 to 14:27 UTC,
+both levels to GDS, both whole sign-off runs, the own checks, the hand-off
+and its checks; ``make`` exited 0)::
+
+    SIGNOFF PASS tsf_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    OPEN  goals        3 of 4 items passed, 0 s
+    SIGNOFF OPEN torrent_sf (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs compared their figures with ``runs/signoff.csv`` (``record``, 22
+and 23 items) and every figure repeated. The layouts are the same as those of
+the first closure run: setup +82.7 / +25.1 ps, hold +12.4 / +6.1 ps, placed
+cells 21,881 / 44,933. What moved is the top's mutants, now 30 of 30 and 19
+of 20 (top 96 survives, listed), and the top's static drop, 0.748% with the
+new feed points (0.75% before, to the digits reported). The bank's mutants
+are 29 of 30 and 19 of 20 as before (27 and 96, listed).
+
+The own checks repeated: flat setup +30.1 ps at ``SS_aged``, flat hold
++6.1 ps at ``FF``, views against flat -5.0 / +6.2 ps (``SS_aged``) and
+-1.6 / +2.6 ps (``FF_aged``), flat skew 62.7 ps and insertion 572.5 ps at
+``SS_aged``, every scan chain of both levels shifts, SLVT
+1.6% and 0%, trunk 95.9% at the top. The hand-off checks passed.
+
+The CI command ran from another fresh clone of be18d6b with an empty HOME:
+``ci: 4 passed, 0 failed`` in 11.5 minutes.

@@ -43,3 +43,5 @@ top_grid_m9_rerun,route,0.034,0.000,0.008,380,0,75646,44490,M7 to M9 grid rerun 
 top_grid_m7,sign-off,0.036,0.000,0.006,502,0,75777,44518,grid on M1 to M7 fed where the chip's M8 straps cross the M7 straps; drop 0.78% VDD and 0.75% VSS at the banks; slack from sign-off; 1 pin over the slew limit
 bank_closure,sign-off,0.083,0.000,0.012,,0,16456,21881,make signoff from a clean checkout of 9d28ebd; SIGNOFF PASS with 30 checks; record repeated
 top_closure,sign-off,0.025,0.000,0.006,,0,97925,44933,make signoff from a clean checkout of 9d28ebd; SIGNOFF OPEN on the listed lookup rate (98.99%); 29 checks passed
+bank_closure2,sign-off,0.083,0.000,0.012,,0,16456,21881,make signoff from a clean checkout of be18d6b; SIGNOFF PASS with 30 checks; record repeated
+top_closure2,sign-off,0.025,0.000,0.006,,0,97925,44933,make signoff from a clean checkout of be18d6b; SIGNOFF OPEN on the listed lookup rate (98.99%); 29 checks passed; mutants 30 of 30 and 19 of 20

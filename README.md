@@ -32,10 +32,11 @@ The second review's cases 2 and 6 and the findings B1 and B2 are closed
 so are the acknowledgement review's cases A1 to A12. Mutant survivors that the
 bench cannot see at the ports are listed in `tb/pending` with the reason.
 
-Figures below come from `make signoff` on a clean checkout of commit 9d28ebd
-(`runs/closure.rst`, `runs/signoff_*.txt`, `runs/signoff.csv`) and the
-project's own checks of the same layouts (`runs/own_checks.rst`), unless a
-row names another run. Figures through
+Figures below come from `make signoff` on a clean checkout of commit be18d6b
+(`runs/closure.rst`, section Second closure run; `runs/signoff_*.txt`,
+`runs/signoff.csv`), which repeated every figure of the run on 9d28ebd except
+the top's mutants, and the project's own checks of the same layouts
+(`runs/own_checks.rst`), unless a row names another run. Figures through
 the SRAMs rest on their typical-only timing views and are estimates.
 
 ## Release 1.0
@@ -113,7 +114,7 @@ protocol models need the Debian package `rumur`.
 | `make ack-gap-fault`, `make xcheck-fault` | the bench's check of back-invalidations after an acknowledgement, and the four-state check, each on its bad input, which it must report | 3 minutes |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view and SPEF for each corner | 3 minutes |
 | `make gds-top` | the top from RTL to GDS through its ECO stage, with the bank's views | 4 minutes |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 50 minutes |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 60 minutes |
 | `make handoff` | the hand-off of both levels under `build/handoff`: routed database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode (`doc/integration.rst`, section Hand-off views) | 4 minutes |
 | `make check-handoff`, `make check-handoff-cases` | the LEF pins against the netlists and each Liberty view against its level's port timing, then each of these checks on its bad input in `tests/cases/` | 3 minutes |
 | `make cell-split` | the placed-cell split of each level's final layout | seconds |
