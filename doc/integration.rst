@@ -49,7 +49,7 @@ M7. Each net has 58 vertical straps, 0.544 um wide at a pitch of 5.4 um,
 with every ``VSS`` strap 1.024 um west of a ``VDD`` strap. The straps run the
 height of the block, and the eight of each net east of x = 267.93 um end at
 y = 267.86 um, below the keep-out. The chip's straps onto
-the M7 pins are described in section Chip straps.
+the M7 pins are described in section Power.
 
 Clocks
 ------
@@ -323,11 +323,10 @@ The pitch is that of a VSS and VDD pair, and each VDD strap is centred
 corner with the block upright, so the block must be placed upright or
 mirrored about the y axis, on the chip's M8 pitch. The block's static drop
 (1.4% of the supply at the top and 0.6% inside the banks) is signed off with
-ideal supplies at these crossings, 1,637 on VDD and 1,650 on VSS, and
-measures 0.68% on VDD and 0.75% on VSS at the top and 0.22% inside a bank.
-The crossings were taken from the floorplan of the 311.58 um die, so the
-strip that the 312.93 um die adds at its east and north edges has none,
-which only makes the figure pessimistic. The drop of the
+ideal supplies at these crossings, 1,642 on VDD and 1,650 on VSS, taken from
+the floorplan of the 312.93 um die. In the second closure run (the sign-off
+of release 1.0 from a clean checkout) it measures 0.682% on VDD and 0.748%
+on VSS at the top, and 0.221% inside a bank. The drop of the
 chip's own grid down to its M8 straps counts against the chip's share of the
 supply. The block draws about 270 mA a rail at the typical corner on the
 sustained workload.

@@ -155,6 +155,11 @@ which a blocked grant holds off reads, counted from a request that no port
 shows. Top mutants 5 and 106 survive, and their effect at the ports was not
 traced.
 
+For top mutants 5 and 106 this record is superseded by the run record
+"Bench round for the last mutant survivors and the acknowledgement gap
+check". In that round ``core_reset`` and ``same_set`` catch them, and the sign-off's
+draw gives top mutants 30 of 30 and 19 of 20.
+
 Not run
 -------
 
