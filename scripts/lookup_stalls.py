@@ -392,7 +392,7 @@ def report(run, seeds, results):
             row.append(f"{100.0 * at_least(counts, entries - 1) / result['cycles']:.2f} / "
                        f"{100.0 * at_least(counts, entries) / result['cycles']:.2f}")
         rows.append(row)
-    table(f"{run}: cycles with the grant count at its last entry / at none (%)",
+    table(f"{run}: cycles with at most one grant left / none left (%)",
           ["seed", "bank 0", "bank 1", "bank 2", "bank 3"], rows)
 
     rows = []
