@@ -20,6 +20,9 @@ TOP_OCCUPANCIES = ("window_total", "demand_queue", "demand_rule")
 INTERVALS = ("hold", "update_to_response", "response_to_ack", "response_to_completion", "completion_to_ack",
              "ack_to_free")
 STRETCHES = ((1, 1), (2, 2), (3, 4), (5, 8), (9, 16), (17, 32), (33, None))
+PARK_CAUSES = ("issued_not_holder", "issued_holder", "behind_line", "full_pool", "other")
+HEAD_CAUSES = PARK_CAUSES + ("not_parked",)
+LONG_HEAD_WAIT = 16
 
 WINDOW = re.compile(r"^window (\d+) cycles: offered (\d+), accepted (\d+), fills (\d+) \(counter \d+\), fill waits (\d+)")
 FIGURE = re.compile(r"^FIGURE (?:interleave_)?(lookup_rate_pct|fill_wait_pct) ([\d.]+)$")
@@ -40,6 +43,12 @@ HOLDS = re.compile(r"^stalls holds (\d+) timeline_errors (\d+)$")
 GOAL_ERROR = re.compile(r"^ERROR cycle \d+: (lookup rate [\d.]+% is below 99%|fill wait rate [\d.]+% is above 0\.99%)$")
 ERROR_COUNT = re.compile(r"^test \w+: (\d+) errors$")
 INTERVAL = re.compile(r"^stalls interval (\w+) bank (\d) probe ([01]):((?: \d+:\d+)*)$")
+HEAD_CAUSE = re.compile(r"^stalls head wait cause (\w+) waits (\d+) cycles (\d+)$")
+LONG_WAITS = re.compile(r"^stalls long head waits (\d+)$")
+LONG_WAIT = re.compile(r"^stalls long head wait (\d+) bank (\d) head (\w+) root (\w+) holder ([01]) parked (\d+)$")
+PARK_ERRORS = re.compile(r"^stalls parks errors (\d+)$")
+PARK = re.compile(r"^stalls park (\w+) parks (\d+) reads (\d+) reparks (\d+) changed (\d+) behind reads (\d+) "
+                  r"holder_reads (\d+) others (\d+) cycles:((?: \d+:\d+)*)$")
 
 
 class RunError(Exception):
@@ -191,6 +200,7 @@ def parse(path, sizes_expected=None, goal_miss_ok=False):
     elif verdict != "BENCH PASS":
         raise RunError(f"{path}: the run does not end with BENCH PASS")
     result = {"cause": {}, "kind": {}, "rate": {}, "occupancy": {}, "interval": {}, "figure": {},
+              "head_cause": {}, "long_waits": [], "park": {},
               "goal_misses": goal_misses if verdict == "BENCH FAIL" else []}
     for line in lines:
         if found := WINDOW.match(line):
@@ -222,11 +232,27 @@ def parse(path, sizes_expected=None, goal_miss_ok=False):
             result["holds"] = (int(found.group(1)), int(found.group(2)))
         elif found := INTERVAL.match(line):
             result["interval"][(found.group(1), int(found.group(2)), int(found.group(3)))] = histogram(found.group(4))
+        elif (found := HEAD_CAUSE.match(line)) and found.group(1) in HEAD_CAUSES:
+            result["head_cause"][found.group(1)] = (int(found.group(2)), int(found.group(3)))
+        elif found := LONG_WAITS.match(line):
+            result["long_count"] = int(found.group(1))
+        elif (found := LONG_WAIT.match(line)) and {found.group(3), found.group(4)} <= set(HEAD_CAUSES):
+            result["long_waits"].append({"length": int(found.group(1)), "bank": int(found.group(2)),
+                                         "head": found.group(3), "root": found.group(4),
+                                         "holder": found.group(5) == "1", "parked": int(found.group(6))})
+        elif found := PARK_ERRORS.match(line):
+            result["park_errors"] = int(found.group(1))
+        elif (found := PARK.match(line)) and found.group(1) in PARK_CAUSES:
+            names = ("parks", "reads", "reparks", "changed", "behind_reads", "behind_holder_reads", "behind_others")
+            result["park"][found.group(1)] = dict(zip(names, (int(group) for group in found.groups()[1:8])))
+            result["park"][found.group(1)]["cycles"] = histogram(found.group(9))
         elif line.startswith("stalls ") or line.startswith("window ") and "cycles:" in line:
             raise RunError(f"{path}: line not understood: {line[:120]!r}")
 
-    missing = [key for key in ("window", "sizes", "totals", "urgent", "stretch", "head_wait", "order", "holds")
-               if key not in result]
+    missing = [key for key in ("window", "sizes", "totals", "urgent", "stretch", "head_wait", "order", "holds",
+                               "long_count", "park_errors") if key not in result]
+    missing += [f"head wait cause {name}" for name in HEAD_CAUSES if name not in result["head_cause"]]
+    missing += [f"park {name}" for name in PARK_CAUSES if name not in result["park"]]
     missing += [f"FIGURE {name}" for name in ("lookup_rate_pct", "fill_wait_pct") if name not in result["figure"]]
     missing += [f"cause {kind} bank {bank}" for kind in BANK_KINDS for bank in range(4)
                 if (kind, bank) not in result["cause"]]
@@ -266,6 +292,7 @@ def parse(path, sizes_expected=None, goal_miss_ok=False):
     if result["holds"][1]:
         raise RunError(f"{path}: {result['holds'][1]} waiting grants did not follow update, response, "
                        f"acknowledgement and free")
+    check_parks(path, result, waiting)
     if sizes_expected and result["sizes"] != sizes_expected:
         raise RunError(f"{path}: sizes {result['sizes']} differ from the other runs' {sizes_expected}")
     result["cycles"] = cycles
@@ -273,6 +300,31 @@ def parse(path, sizes_expected=None, goal_miss_ok=False):
     result["accepted"] = accepted
     result["stalled"] = stalled
     return result
+
+
+def check_parks(path, result, waiting):
+    if result["park_errors"]:
+        raise RunError(f"{path}: {result['park_errors']} parks, replays or head waits do not follow the park queue")
+    for name, park in result["park"].items():
+        if samples(park["cycles"]) != park["parks"]:
+            raise RunError(f"{path}: {park['parks']} parks of cause {name} against {samples(park['cycles'])} "
+                           f"parked lengths")
+    waits = result["head_wait"]
+    if sum(count for count, _ in result["head_cause"].values()) != samples(waits) or \
+            sum(cycles for _, cycles in result["head_cause"].values()) != waiting:
+        raise RunError(f"{path}: head waits by cause do not add up to {samples(waits)} waits of {waiting} cycles")
+    long_waits = sorted(wait["length"] for wait in result["long_waits"])
+    expected = sorted(length for length, count in waits.items() if length > LONG_HEAD_WAIT for _ in range(count))
+    if len(long_waits) != result["long_count"] or long_waits != expected:
+        raise RunError(f"{path}: long head waits {long_waits} against {expected} in the head wait histogram")
+    fresh_reads = sum(park["reads"] for park in result["park"].values())
+    if fresh_reads != result["window"][4]:
+        raise RunError(f"{path}: {fresh_reads} reads parked against the bench's {result['window'][4]} fill waits")
+
+
+def removable(wait):
+    # the lookup that the mechanism would answer at once is the head itself or the read that it queued behind
+    return wait["root"] == "issued_not_holder" and wait["head"] in ("issued_not_holder", "behind_line")
 
 
 def intervals(result, name, probes=(0, 1), banks=range(4)):
@@ -464,6 +516,110 @@ def report(run, seeds, results):
           ["entries", "all seeds", "worst seed"], rows)
 
 
+def rate(offered, stalled):
+    return f"{100.0 * (offered - max(stalled, 0)) / offered:.2f}"
+
+
+def park_report(run, seeds, results):
+    cycles = sum(results[seed]["cycles"] for seed in seeds)
+    rows = []
+    for name in PARK_CAUSES:
+        parks = [results[seed]["park"][name] for seed in seeds]
+        lengths = merge(park["cycles"] for park in parks)
+        count = sum(park["parks"] for park in parks)
+        rows.append([name, count, sum(park["reads"] for park in parks), f"{1000.0 * count / cycles:.3f}",
+                     sum(park["reparks"] for park in parks), sum(park["changed"] for park in parks),
+                     summary(lengths)])
+    table(f"{run}: parked lookups by cause over all seeds",
+          ["cause", "parks", "reads", "a 1,000 cycles", "reparks", "reparks of another cause",
+           "parked cycles mean / p99 / max"], rows)
+
+    rows = [[seed] + [results[seed]["park"][name]["parks"] for name in PARK_CAUSES]
+            + [results[seed]["window"][4]] for seed in seeds]
+    table(f"{run}: parked lookups by cause", ["seed"] + list(PARK_CAUSES) + ["bench fill waits"], rows)
+
+    rows = []
+    for name in HEAD_CAUSES:
+        rows.append([name, sum(results[seed]["head_cause"][name][0] for seed in seeds),
+                     sum(results[seed]["head_cause"][name][1] for seed in seeds),
+                     sum(1 for seed in seeds for wait in results[seed]["long_waits"] if wait["head"] == name),
+                     sum(wait["length"] for seed in seeds for wait in results[seed]["long_waits"]
+                         if wait["head"] == name)])
+    table(f"{run}: order window head waits by the head lookup's park over all seeds",
+          ["head lookup", "waits", "cycles", f"waits > {LONG_HEAD_WAIT}", "their cycles"], rows)
+
+    rows = []
+    for seed in seeds:
+        result = results[seed]
+        for wait in result["long_waits"]:
+            rows.append([seed, wait["length"], wait["bank"], wait["head"], wait["root"],
+                         "yes" if wait["holder"] else "no", wait["parked"], "yes" if removable(wait) else "no"])
+    table(f"{run}: head waits over {LONG_HEAD_WAIT} cycles",
+          ["seed", "cycles", "bank", "head lookup", "read ahead", "core a holder", "parked", "removable"], rows)
+
+    rows = []
+    for seed in seeds:
+        result = results[seed]
+        waits = result["long_waits"]
+        taken = sum(wait["length"] for wait in waits if removable(wait))
+        left = sum(wait["length"] for wait in waits if not removable(wait))
+        rows.append([seed, len(waits), taken, left, f"{100.0 * taken / result['cycles']:.2f}",
+                     f"{100.0 * left / result['cycles']:.2f}"])
+    waits = [wait for seed in seeds for wait in results[seed]["long_waits"]]
+    taken = sum(wait["length"] for wait in waits if removable(wait))
+    left = sum(wait["length"] for wait in waits if not removable(wait))
+    rows.append(["all", len(waits), taken, left, f"{100.0 * taken / cycles:.2f}", f"{100.0 * left / cycles:.2f}"])
+    table(f"{run}: head waits over {LONG_HEAD_WAIT} cycles that the mechanism would remove",
+          ["seed", "waits", "removable cycles", "other cycles", "removable (%)", "other (%)"], rows)
+
+    # The plain estimate takes the grant-alone stalls and the removable head waits off the stalled cycles. The
+    # floor keeps the head waits that stay, since each of their cycles is lost whatever term pays for it.
+    rows = []
+    totals = [0] * 8
+    for seed in seeds:
+        result = results[seed]
+        waits = result["long_waits"]
+        taken = sum(wait["length"] for wait in waits if removable(wait))
+        left = sum(wait["length"] for wait in waits if not removable(wait))
+        grant = result["kind"]["grant"][1]
+        stalled = result["stalled"]
+        figures = [result["offered"], stalled, grant, taken, stalled - grant, stalled - grant - taken,
+                   max(stalled - grant, taken + left), max(stalled - grant - taken, left)]
+        totals = [total + figure for total, figure in zip(totals, figures)]
+        rows.append([seed, stalled, grant, taken, result["figure"]["lookup_rate_pct"]]
+                    + [f"{figure} / {rate(result['offered'], figure)}" for figure in figures[4:]])
+    offered, stalled, grant, taken = totals[:4]
+    rows.append(["all", stalled, grant, taken, rate(offered, stalled)]
+                + [f"{figure} / {rate(offered, figure)}" for figure in totals[4:]])
+    table(f"{run}: lookup rate estimate, stalled cycles left / rate (%)",
+          ["seed", "stalled", "grant alone", "removable", "rate (%)", "less grant", "less grant and removable",
+           "floor, less grant", "floor, less grant and removable"], rows)
+
+    rows = []
+    for seed in seeds:
+        result = results[seed]
+        parks = result["park"]
+        row = [seed]
+        for name in ("issued_not_holder", "issued_holder"):
+            row += [parks[name]["reads"], f"{1000.0 * parks[name]['reads'] / result['cycles']:.3f}"]
+        for name in ("issued_not_holder", "issued_holder"):
+            row.append(f"{parks[name]['behind_reads']} / {parks[name]['behind_holder_reads']} / "
+                       f"{parks[name]['behind_others']}")
+        rows.append(row)
+    row = ["all"]
+    for name in ("issued_not_holder", "issued_holder"):
+        reads = sum(results[seed]["park"][name]["reads"] for seed in seeds)
+        row += [reads, f"{1000.0 * reads / cycles:.3f}"]
+    for name in ("issued_not_holder", "issued_holder"):
+        row.append(" / ".join(str(sum(results[seed]["park"][name][key] for seed in seeds))
+                              for key in ("behind_reads", "behind_holder_reads", "behind_others")))
+    rows.append(row)
+    table(f"{run}: reads hitting an issued entry, and lookups of the line arriving while they wait",
+          ["seed", "core not a holder", "a 1,000 cycles", "core a holder", "a 1,000 cycles",
+           "behind a non-holder: reads / holder reads / others", "behind a holder: reads / holder reads / others"],
+          rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--package", help="package file in place of the design's own")
@@ -511,6 +667,7 @@ def main():
     print()
     for run in RUNS:
         report(run, seeds, results[run])
+        park_report(run, seeds, results[run])
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 // counting is the bench's flag of the measuring window
 bind torrent_sf tsf_stall_monitor u_stall_monitor (
   .clk           (clk),
+  .rst_n         (core_reset_n),
   .counting      ($root.tsf_tb.counting),
 
   .hn_req_valid  (hn_req_valid),
@@ -23,7 +24,8 @@ bind torrent_sf tsf_stall_monitor u_stall_monitor (
   .pool_count    (pool_count),
   .nom_urgent    (nom_urgent),
   .grant_valid   ({u_bank3.u_grants.valid, u_bank2.u_grants.valid, u_bank1.u_grants.valid, u_bank0.u_grants.valid}),
-  .park_valid    ({u_bank3.park_slot_valid, u_bank2.park_slot_valid, u_bank1.park_slot_valid, u_bank0.park_slot_valid}),
+  .park_valid    ({u_bank3.park_slot_valid, u_bank2.park_slot_valid,
+                   u_bank1.park_slot_valid, u_bank0.park_slot_valid}),
   .order_empty   (u_order_window.order_empty),
 
   .rsp_valid     (rsp_valid),
@@ -41,5 +43,24 @@ bind torrent_sf tsf_stall_monitor u_stall_monitor (
   .hn_cmp_addr   (hn_cmp_addr),
   .hn_cmp_core   (hn_cmp_core),
   .hn_ack_valid  (hn_ack_valid),
-  .hn_ack_tag    (hn_ack_tag)
+  .hn_ack_tag    (hn_ack_tag),
+
+  .park            ({u_bank3.park, u_bank2.park, u_bank1.park, u_bank0.park}),
+  .park_replay     ({u_bank3.park_replay, u_bank2.park_replay, u_bank1.park_replay, u_bank0.park_replay}),
+  .park_slot       ({u_bank3.park_slot, u_bank2.park_slot, u_bank1.park_slot, u_bank0.park_slot}),
+  .park_line       ({u_bank3.u_pipeline.park_line, u_bank2.u_pipeline.park_line,
+                     u_bank1.u_pipeline.park_line, u_bank0.u_pipeline.park_line}),
+  .park_recall     ({u_bank3.u_pipeline.park_recall, u_bank2.u_pipeline.park_recall,
+                     u_bank1.u_pipeline.park_recall, u_bank0.u_pipeline.park_recall}),
+  .park_full       ({u_bank3.park_full, u_bank2.park_full, u_bank1.park_full, u_bank0.park_full}),
+  .park_op         ({u_bank3.park_op, u_bank2.park_op, u_bank1.park_op, u_bank0.park_op}),
+  .park_core       ({u_bank3.park_core, u_bank2.park_core, u_bank1.park_core, u_bank0.park_core}),
+  .park_seq        ({u_bank3.park_seq, u_bank2.park_seq, u_bank1.park_seq, u_bank0.park_seq}),
+  .park_key        ({u_bank3.park_key, u_bank2.park_key, u_bank1.park_key, u_bank0.park_key}),
+  .issued_presence ({u_bank3.pool_match_presence, u_bank2.pool_match_presence,
+                     u_bank1.pool_match_presence, u_bank0.pool_match_presence}),
+  .leave           ({u_bank3.leave, u_bank2.leave, u_bank1.leave, u_bank0.leave}),
+  .leave_slot      ({u_bank3.leave_slot, u_bank2.leave_slot, u_bank1.leave_slot, u_bank0.leave_slot}),
+  .head_bank       (u_order_window.head_bank),
+  .head_index      (u_order_window.head_index)
 );

@@ -4,6 +4,7 @@ module tsf_stall_monitor
   parameter int LONGEST = 4096
 ) (
   input  logic                              clk,
+  input  logic                              rst_n,
   input  logic                              counting,
 
   input  logic                              hn_req_valid,
@@ -44,7 +45,23 @@ module tsf_stall_monitor
   input  logic [39:6]                       hn_cmp_addr,
   input  logic [4:0]                        hn_cmp_core,
   input  logic                              hn_ack_valid,
-  input  logic [GRANT_TAG_BITS-1:0]         hn_ack_tag
+  input  logic [GRANT_TAG_BITS-1:0]         hn_ack_tag,
+
+  input  logic [BANKS-1:0]                  park,
+  input  logic [BANKS-1:0]                  park_replay,
+  input  logic [BANKS-1:0][$clog2(PARK_DEPTH)-1:0] park_slot,
+  input  logic [BANKS-1:0]                  park_line,
+  input  logic [BANKS-1:0]                  park_recall,
+  input  logic [BANKS-1:0]                  park_full,
+  input  logic [BANKS-1:0][2:0]             park_op,
+  input  logic [BANKS-1:0][4:0]             park_core,
+  input  logic [BANKS-1:0][SEQ_BITS-1:0]    park_seq,
+  input  logic [BANKS-1:0][TAG_BITS+7:0]    park_key,
+  input  logic [BANKS-1:0][CORES-1:0]       issued_presence,
+  input  logic [BANKS-1:0]                  leave,
+  input  logic [BANKS-1:0][$clog2(PARK_DEPTH)-1:0] leave_slot,
+  input  logic [1:0]                        head_bank,
+  input  logic [$clog2(WINDOW_SLOTS)-1:0]   head_index
 );
 
   // ready terms: grant, credit, window and bank_ready a bank, then total, demand and link
@@ -76,11 +93,25 @@ module tsf_stall_monitor
   localparam int COMPLETION_TO_ACK = 4;
   localparam int ACK_TO_FREE = 5;
 
+  // park causes, then a head lookup that never parked
+  localparam int INDEX_BITS = $clog2(WINDOW_SLOTS);
+  localparam int PARK_CAUSES = 5;
+  localparam int HEAD_CAUSES = PARK_CAUSES + 1;
+  localparam int ISSUED_NOT_HOLDER = 0;
+  localparam int ISSUED_HOLDER = 1;
+  localparam int BEHIND_LINE = 2;
+  localparam int FULL_POOL = 3;
+  localparam int OTHER_PARK = 4;
+  localparam int NOT_PARKED = 5;
+  localparam int LONG_HEAD_WAIT = 16;
+
   string kind_name [KINDS] = '{"grant", "credit", "window", "bank_ready", "total", "demand", "link"};
   string occupancy_name [OCCUPANCIES] = '{"grants_in_use", "grant_count_in_use", "window_in_use", "pool_in_use",
                                           "parked", "window_total", "demand_queue", "demand_rule"};
   string interval_name [INTERVALS] = '{"hold", "update_to_response", "response_to_ack", "response_to_completion",
                                        "completion_to_ack", "ack_to_free"};
+  string cause_name [HEAD_CAUSES] = '{"issued_not_holder", "issued_holder", "behind_line", "full_pool", "other",
+                                      "not_parked"};
 
   longint cycle = 0;
   bit     counting_q = 1'b0;
@@ -150,6 +181,40 @@ module tsf_stall_monitor
   longint holds = 0;
   longint timeline_errors = 0;
 
+  // parked lookups, slot by slot
+  bit                  slot_live [BANKS][PARK_DEPTH];
+  bit                  slot_counted [BANKS][PARK_DEPTH];
+  int                  slot_cause [BANKS][PARK_DEPTH];
+  int                  slot_root [BANKS][PARK_DEPTH];
+  longint              slot_start [BANKS][PARK_DEPTH];
+  logic [TAG_BITS+7:0] slot_key [BANKS][PARK_DEPTH];
+  logic [CORES-1:0]    slot_holders [BANKS][PARK_DEPTH];
+  logic [INDEX_BITS-1:0] slot_index [BANKS][PARK_DEPTH];
+  longint parks [PARK_CAUSES];
+  longint read_parks [PARK_CAUSES];
+  longint reparks [PARK_CAUSES];
+  longint changed [PARK_CAUSES];
+  longint park_length [PARK_CAUSES][LONGEST+1];
+  longint behind_reads [PARK_CAUSES];
+  longint behind_holder_reads [PARK_CAUSES];
+  longint behind_others [PARK_CAUSES];
+  longint parks_pending = 0;
+  longint park_errors = 0;
+  bit     parks_printed = 1'b0;
+
+  // the parked lookup, if any, behind each order window slot until it retires
+  bit     order_parked [BANKS][WINDOW_SLOTS];
+  int     order_cause [BANKS][WINDOW_SLOTS];
+  int     order_root [BANKS][WINDOW_SLOTS];
+  bit     order_holder [BANKS][WINDOW_SLOTS];
+  longint order_start [BANKS][WINDOW_SLOTS];
+  longint order_leave [BANKS][WINDOW_SLOTS];
+  int     head_wait_bank = 0;
+  int     head_wait_index = 0;
+  longint head_cause_waits [HEAD_CAUSES];
+  longint head_cause_cycles [HEAD_CAUSES];
+  string  long_waits [$];
+
   initial begin
     for (int c = 0; c < CAUSES; c++) begin
       cause_failed[c] = 0;
@@ -163,6 +228,22 @@ module tsf_stall_monitor
     for (int k = 0; k < KINDS; k++) begin
       kind_failed[k] = 0;
       kind_alone[k] = 0;
+    end
+    for (int p = 0; p < PARK_CAUSES; p++) begin
+      parks[p] = 0;
+      read_parks[p] = 0;
+      reparks[p] = 0;
+      changed[p] = 0;
+      behind_reads[p] = 0;
+      behind_holder_reads[p] = 0;
+      behind_others[p] = 0;
+      for (int l = 0; l <= LONGEST; l++) begin
+        park_length[p][l] = 0;
+      end
+    end
+    for (int h = 0; h < HEAD_CAUSES; h++) begin
+      head_cause_waits[h] = 0;
+      head_cause_cycles[h] = 0;
     end
     for (int l = 0; l <= LONGEST; l++) begin
       stretch[l] = 0;
@@ -185,6 +266,12 @@ module tsf_stall_monitor
       end
       for (int e = 0; e < ACK_ENTRIES; e++) begin
         in_window[b][e] = 1'b0;
+      end
+      for (int s = 0; s < PARK_DEPTH; s++) begin
+        slot_live[b][s] = 1'b0;
+      end
+      for (int i = 0; i < WINDOW_SLOTS; i++) begin
+        order_parked[b][i] = 1'b0;
       end
     end
   end
@@ -221,9 +308,137 @@ module tsf_stall_monitor
   endfunction
 
   function automatic void close_head_wait();
+    int     cause;
+    int     root;
+    longint parked;
+    int     bank;
+    int     index;
+    bank = head_wait_bank;
+    index = head_wait_index;
     if (head_wait_length != 0) begin
       head_wait[head_wait_length > LONGEST ? LONGEST : head_wait_length]++;
+      if (order_parked[bank][index]) begin
+        cause = order_cause[bank][index];
+        root = order_root[bank][index];
+        parked = (order_leave[bank][index] < 0 ? cycle : order_leave[bank][index]) - order_start[bank][index];
+      end else begin
+        cause = NOT_PARKED;
+        root = NOT_PARKED;
+        parked = 0;
+      end
+      head_cause_waits[cause]++;
+      head_cause_cycles[cause] += head_wait_length;
+      if (head_wait_length > LONG_HEAD_WAIT) begin
+        long_waits.push_back($sformatf("stalls long head wait %0d bank %0d head %s root %s holder %0d parked %0d",
+                                       head_wait_length, bank, cause_name[cause], cause_name[root],
+                                       order_parked[bank][index] && order_holder[bank][index], parked));
+      end
       head_wait_length = 0;
+    end
+  endfunction
+
+  // a slot leaves at the update of its last replay, and a park or repark is the update of a lookup that waits
+  function automatic void follow_parks();
+    int          slot;
+    int          cause;
+    int          ahead;
+    logic [INDEX_BITS-1:0] index;
+
+    for (int b = 0; b < BANKS; b++) begin
+      if (leave[b]) begin
+        slot = int'(leave_slot[b]);
+        if (!slot_live[b][slot]) begin
+          park_errors++;
+        end else begin
+          if (slot_counted[b][slot]) begin
+            park_length[slot_cause[b][slot]][cycle - slot_start[b][slot] > LONGEST ? LONGEST :
+                                             cycle - slot_start[b][slot]]++;
+            parks_pending--;
+          end
+          order_leave[b][slot_index[b][slot]] = cycle;
+          slot_live[b][slot] = 1'b0;
+        end
+      end
+
+      if (park[b]) begin
+        if (park_line[b]) begin
+          cause = BEHIND_LINE;
+        end else if (park_recall[b]) begin
+          cause = issued_presence[b][park_core[b]] ? ISSUED_HOLDER : ISSUED_NOT_HOLDER;
+        end else if (park_full[b]) begin
+          cause = FULL_POOL;
+        end else begin
+          cause = OTHER_PARK;
+        end
+
+        if (park_replay[b]) begin
+          slot = int'(park_slot[b]);
+          if (!slot_live[b][slot]) begin
+            park_errors++;
+          end else begin
+            if (slot_counted[b][slot]) begin
+              reparks[slot_cause[b][slot]]++;
+              changed[slot_cause[b][slot]] += longint'(cause != slot_cause[b][slot]);
+            end
+          end
+        end else begin
+          // the queue takes its lowest free slot
+          slot = -1;
+          for (int s = PARK_DEPTH - 1; s >= 0; s--) begin
+            if (!park_valid[b][s]) begin
+              slot = s;
+            end
+          end
+          if (slot < 0 || slot_live[b][slot]) begin
+            park_errors++;
+          end else begin
+            ahead = -1;
+            for (int s = 0; s < PARK_DEPTH; s++) begin
+              if (slot_live[b][s] && slot_key[b][s] == park_key[b] &&
+                  (ahead < 0 || slot_start[b][s] < slot_start[b][ahead])) begin
+                ahead = s;
+              end
+            end
+            index = park_seq[b][INDEX_BITS-1:0];
+            slot_live[b][slot] = 1'b1;
+            slot_counted[b][slot] = counting;
+            slot_cause[b][slot] = cause;
+            slot_start[b][slot] = cycle;
+            slot_key[b][slot] = park_key[b];
+            slot_index[b][slot] = index;
+            if (cause == BEHIND_LINE && ahead >= 0) begin
+              slot_root[b][slot] = slot_root[b][ahead];
+              slot_holders[b][slot] = slot_holders[b][ahead];
+            end else begin
+              slot_root[b][slot] = cause;
+              slot_holders[b][slot] = park_recall[b] ? issued_presence[b] : '0;
+            end
+            if (cause == BEHIND_LINE && ahead < 0) begin
+              park_errors++;
+            end
+            order_parked[b][index] = 1'b1;
+            order_cause[b][index] = cause;
+            order_root[b][index] = slot_root[b][slot];
+            order_holder[b][index] = slot_holders[b][slot][park_core[b]];
+            order_start[b][index] = cycle;
+            order_leave[b][index] = -1;
+            if (counting) begin
+              parks[cause]++;
+              read_parks[cause] += longint'(is_read(park_op[b]));
+              parks_pending++;
+              if (cause == BEHIND_LINE && ahead >= 0) begin
+                if (!is_read(park_op[b])) begin
+                  behind_others[slot_root[b][slot]]++;
+                end else if (slot_holders[b][slot][park_core[b]]) begin
+                  behind_holder_reads[slot_root[b][slot]]++;
+                end else begin
+                  behind_reads[slot_root[b][slot]]++;
+                end
+              end
+            end
+          end
+        end
+      end
     end
   endfunction
 
@@ -342,6 +557,14 @@ module tsf_stall_monitor
     $display("stalls head wait:%s", text);
     $display("stalls order retired %0d empty %0d head_waiting %0d window_total start %0d end %0d", retired, order_idle,
              head_waiting, window_start, window_end);
+    for (int h = 0; h < HEAD_CAUSES; h++) begin
+      $display("stalls head wait cause %s waits %0d cycles %0d", cause_name[h], head_cause_waits[h],
+               head_cause_cycles[h]);
+    end
+    $display("stalls long head waits %0d", long_waits.size());
+    foreach (long_waits[w]) begin
+      $display("%s", long_waits[w]);
+    end
     for (int b = 0; b < BANKS; b++) begin
       $display("stalls rate bank %0d reads %0d takes %0d urgent_cycles %0d", b, reads[b], takes[b], urgent_cycles[b]);
     end
@@ -353,6 +576,22 @@ module tsf_stall_monitor
           $display("stalls occupancy %s bank %0d:%s", occupancy_name[o], b, histogram_text(o, b, largest[o]));
         end
       end
+    end
+  endfunction
+
+  function automatic void report_parks();
+    $display("stalls parks errors %0d", park_errors);
+    for (int p = 0; p < PARK_CAUSES; p++) begin
+      string text;
+      text = "";
+      for (int l = 0; l <= LONGEST; l++) begin
+        if (park_length[p][l] != 0) begin
+          text = {text, $sformatf(" %0d:%0d", l, park_length[p][l])};
+        end
+      end
+      $display("stalls park %s parks %0d reads %0d reparks %0d changed %0d behind reads %0d holder_reads %0d others %0d cycles:%s",
+               cause_name[p], parks[p], read_parks[p], reparks[p], changed[p], behind_reads[p], behind_holder_reads[p],
+               behind_others[p], text);
     end
   endfunction
 
@@ -501,6 +740,12 @@ module tsf_stall_monitor
       retired += longint'(window_retire);
       order_idle += longint'(order_empty);
       if (!order_empty && !window_retire) begin
+        if (head_wait_length == 0) begin
+          head_wait_bank = int'(head_bank);
+          head_wait_index = int'(head_index);
+        end else if (head_wait_bank != int'(head_bank) || head_wait_index != int'(head_index)) begin
+          park_errors++;
+        end
         head_waiting++;
         head_wait_length++;
       end else begin
@@ -520,9 +765,36 @@ module tsf_stall_monitor
 
     follow_grants();
 
+    if (window_retire) begin
+      order_parked[head_bank][head_index] = 1'b0;
+    end
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int s = 0; s < PARK_DEPTH; s++) begin
+          slot_live[b][s] = 1'b0;
+        end
+        for (int i = 0; i < WINDOW_SLOTS; i++) begin
+          order_parked[b][i] = 1'b0;
+        end
+      end
+    end else begin
+      if (counting) begin
+        for (int b = 0; b < BANKS; b++) begin
+          for (int s = 0; s < PARK_DEPTH; s++) begin
+            park_errors += longint'(slot_live[b][s] != park_valid[b][s]);
+          end
+        end
+      end
+      follow_parks();
+    end
+
     if (window_closed && !holds_printed && pending == 0) begin
       holds_printed = 1'b1;
       report_holds();
+    end
+    if (window_closed && !parks_printed && parks_pending == 0) begin
+      parks_printed = 1'b1;
+      report_parks();
     end
 
     counting_q = counting;
