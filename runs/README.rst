@@ -41,7 +41,7 @@ record                         what it decided
 ``bench_review_fixes.rst``     the bench runs of the review fixes, failing first
 ``closure.rst``                the closure runs of the frozen RTL from a clean checkout
 ``bench_mutants.rst``          tests for top mutants 5 and 106, the gap check's bad input
-``lookup_stalls.rst``          why lookups stall, by ready term, on nine seeds
+``lookup_stalls.rst``          why lookups stall, by ready term and by park
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict

@@ -399,10 +399,277 @@ Not measured
 * How a deeper window would share a head wait's cost between the window and
   grant terms, and how much of it would fall past the end of the measuring
   window, was not simulated.
-* The reason each fill waited (a hit on an issued pool entry, or a lookup
-  parked behind another of its line) was not split.
+* The reason each fill waited was not split in these runs. It is split
+  under Parked lookups and long head waits below.
 * The model takes holds as independent of one another. The waits of the
   order window stretch every response behind them together, which shows as
   the update-to-response tail of 95 to 105 cycles.
 * Only the bench's home node, with acknowledgements 4 to 30 cycles late, was
   measured, and only seeds 1 to 9 in the simulator's two-state runs.
+
+Parked lookups and long head waits
+----------------------------------
+
+A ReadShared, ReadUnique or CleanUnique that hits an issued pool entry parks
+until that recall completes (specification, section Victim pool). A change
+under study for the next release would apply such a read at once as a fill
+of its line into its set, answer it at once with ``probe`` set, and give its
+``hn_cmp`` when the recall completes, after any dirty writeback. It can be
+allowed only where the reading core is not in the issued entry's presence. A
+core that is a target of the recall holds a snoop of the line from its read's
+response until the data (integration notes, section Home node), so it must
+not be answered before it has answered its own SnpInvalid, and its read would
+still park. Such a core is called a holder below. This section measures, on the 1.0 RTL, how often each kind of
+park happens and how much of the order window's long head waits the change
+would remove. The runs are those of the sections above, repeated at
+ed88d6f with::
+
+    scripts/lookup_stalls.py --goal-miss-ok > build/stalls/report.rst
+
+Every table of the sections above came out the same at ed88d6f as at
+d3414bc, byte for byte, and the run took 4 minutes 14 seconds on four
+threads.
+
+Following parks and head waits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor now follows each bank's park queue. A lookup that parks takes
+the queue's lowest free slot, a replay that parks again keeps its slot, and
+the slot is freed by the update of the replay that answers the lookup. The
+cause is read from the update stage's own terms at the first park:
+
+* a read that hits an issued pool entry, split by the reading core's bit in
+  the presence of the matched entry (the core is a holder or not),
+* a lookup of a line that an earlier parked lookup holds, which also takes
+  the cause of the oldest parked lookup of that line,
+* a fill of a full set while no pool entry is free,
+* anything else.
+
+A lookup keeps the class of its first park, and a replay that parks again is
+counted against that class. Its parked time runs from the update of its first
+park to the update that answers it, and only lookups that first parked inside
+the measuring window are counted, each followed to its answer.
+
+For every head wait of the order window the monitor notes the head's bank
+and slot at the wait's first cycle, and classes the wait by the lookup that
+parked with that order number, if any, since it entered the window. A head
+wait longer than 16 cycles is removable where its head lookup is a read that
+hit an issued entry with its core not a holder, or a lookup parked behind
+such a read. The whole wait is then counted as removed.
+
+Checks of the new parts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor requires its own slot records to equal the park queue's valid
+bits in every cycle of the window and the head not to change during a wait,
+and it reports any difference as a park error. The script requires no park
+errors, one parked time for every park, the head waits by cause to add up to
+the head wait histogram in count and cycles, the list of long waits to match
+the histogram's waits longer than 16 cycles, and the reads that first parked
+to equal the bench's ``fill waits`` (the fill-wait counter over the window).
+All of these held in every run. Each new check was seen to fail once on a
+copy of the logs in ``build/stalls_bad_parks/``, read with ``--logs-only``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - message
+   * - ``stalls parks errors 0`` made 1
+     - ``workload_seed3.log: 1 parks, replays or head waits do not follow the park queue``
+   * - the 91-cycle long head wait line deleted
+     - ``workload_seed5.log: long head waits [39, 43, 70, 81] against [39, 43, 70, 81, 91] in the head wait histogram``
+   * - ``issued_holder`` misspelt in a park line
+     - ``interleave_seed2.log: line not understood: 'stalls park issued_holdr parks 1 ...'``
+   * - a park count 4 made 5
+     - ``workload_seed5.log: 5 parks of cause issued_not_holder against 4 parked lengths``
+   * - a head wait cause's cycles changed
+     - ``interleave_seed6.log: head waits by cause do not add up to 52 waits of 263 cycles``
+   * - the bench's ``fill waits 4`` made 3
+     - ``workload_seed8.log: 4 reads parked against the bench's 3 fill waits``
+   * - the ``full_pool`` park line deleted
+     - ``interleave_seed7.log: missing lines: park full_pool``
+
+Every case exits with status 1, and the unchanged copies pass. A scratch
+build whose bind ties the replay flag low, so that every repark looks like a
+new park, never prints its park lines, because the monitor waits for parks
+that are never answered, and the script fails on seed 5 of both runs with
+``missing lines: park_errors, park issued_not_holder, ...``.
+
+Parks by cause
+~~~~~~~~~~~~~~
+
+Over all nine seeds (215,991 window cycles in the workload run and 143,991
+in the interleave run) every park was a read that hit an issued pool entry.
+No lookup parked behind another of its line, none on a full pool and none
+for another cause. Parked cycles are mean / p99 / maximum.
+
+=========================================  =====  ========  ===============  =====  ========  ================
+cause                                      workload                          interleave
+-----------------------------------------  --------------------------------  ---------------------------------
+\                                          parks  a 1,000   parked cycles    parks  a 1,000   parked cycles
+                                                  cycles                            cycles
+=========================================  =====  ========  ===============  =====  ========  ================
+read hits an issued entry, not a holder    11     0.051     65.91 / 93 / 93  12     0.083     81.33 / 104 / 104
+read hits an issued entry, a holder        5      0.023     42.00 / 78 / 78  6      0.042     39.50 / 77 / 77
+behind a parked lookup of its line         0      0         none             0      0         none
+fill on a full pool                        0      0         none             0      0         none
+other                                      0      0         none             0      0         none
+=========================================  =====  ========  ===============  =====  ========  ================
+
+A parked read replays whenever any pool entry frees, and finds its entry
+still issued most times. The 16 workload parks replayed and parked again 18
+times and the 18 interleave parks 22 times, always for the same cause.
+
+Long head waits
+~~~~~~~~~~~~~~~
+
+Every parked read headed one head wait of the order window, and every head
+wait longer than 16 cycles had a parked read at its head. The three parked
+reads whose waits were shorter were holders' reads (one wait of 6 cycles in
+the workload run, two of 13 cycles together in the interleave run). A long
+head wait is 1 to 10 cycles shorter than its read's parked time, because the
+read parks before it reaches the head. All 920 workload and 718 interleave
+head waits whose head never parked were 16 cycles or shorter.
+
+Head-wait cycles of the waits longer than 16 cycles, with their share of the
+window's cycles in percent:
+
+====  =====  ==========  =============  =====  ==========  =============
+seed  workload                          interleave
+----  --------------------------------  --------------------------------
+\     waits  removable   not removable  waits  removable   not removable
+====  =====  ==========  =============  =====  ==========  =============
+1     2      75 (0.31)   28 (0.12)      1      0 (0.00)    45 (0.28)
+2     2      78 (0.33)   0 (0.00)       2      99 (0.62)   72 (0.45)
+3     0      0 (0.00)    0 (0.00)       1      60 (0.38)   0 (0.00)
+4     0      0 (0.00)    0 (0.00)       1      60 (0.38)   0 (0.00)
+5     5      281 (1.17)  43 (0.18)      4      290 (1.81)  0 (0.00)
+6     0      0 (0.00)    0 (0.00)       3      140 (0.88)  56 (0.35)
+7     1      75 (0.31)   0 (0.00)       2      181 (1.13)  0 (0.00)
+8     4      168 (0.70)  36 (0.15)      1      99 (0.62)   0 (0.00)
+9     1      0 (0.00)    73 (0.30)      1      0 (0.00)    26 (0.16)
+all   15     677 (0.31)  180 (0.08)     16     929 (0.65)  199 (0.14)
+====  =====  ==========  =============  =====  ==========  =============
+
+The change would remove 79% of the long head-wait cycles of the workload run
+and 82% of those of the interleave run. The rest are reads of a core that is
+itself a target of the recall, 4 waits in each run of 26 to 73 cycles. The
+script lists every long wait with its bank and parked time.
+
+Lookup rate estimate
+~~~~~~~~~~~~~~~~~~~~
+
+The rates below are an estimate from the figures of the 1.0 RTL, not a run
+of the change. They take cycles off the measured stalled cycles of each run
+and give ``(offered - stalled) / offered``. "Less grant" takes off the
+stalled cycles in which the grant count was the only failing term, and "less
+both" also the removable head-wait cycles. Where fewer than zero stalled
+cycles are left, the rate is shown as 100.00 with the cycles left in
+parentheses.
+
+The plain subtraction counts some cycles twice. A long head wait costs about
+its own length in stalled cycles, but part of that cost is paid in grant-term
+stalls while its backlog drains (section Cause), and those stalls are
+already among the grant-alone cycles. The "bounded" columns therefore keep,
+as a floor, the long head-wait cycles that the change leaves. Each of them is
+lost whatever term then stalls the port, because the window releases one
+response a cycle and the bench offers one lookup a cycle. The stalled cycles
+left are the larger of ``stalled - grant alone`` and all long head-wait
+cycles for "bounded, less grant", and the larger of ``stalled - grant alone -
+removable`` and the long head-wait cycles not removable for "bounded, less
+both". The floor leaves out the short head waits that the remaining stalls
+bring, and a backlog that a wait carries past the end of the window.
+
+Workload run, rates in percent:
+
+====  =======  ===========  =========  ========  ==========  =============  ===================  ==================
+seed  stalled  grant alone  removable  measured  less grant  less both      bounded, less grant  bounded, less both
+====  =======  ===========  =========  ========  ==========  =============  ===================  ==================
+1     242      200          75         98.99     99.82       100.00 (-33)   99.57                99.88
+2     252      220          78         98.95     99.87       100.00 (-46)   99.67                100.00
+3     131      131          0          99.45     100.00      100.00         100.00               100.00
+4     157      155          0          99.35     99.99       99.99          99.99                99.99
+5     426      280          281        98.22     99.39       100.00 (-135)  98.65                99.82
+6     131      130          0          99.45     100.00      100.00         100.00               100.00
+7     151      113          75         99.37     99.84       100.00 (-37)   99.69                100.00
+8     363      285          168        98.49     99.67       100.00 (-90)   99.15                99.85
+9     198      150          0          99.17     99.80       99.80          99.70                99.70
+all   2051     1664         677        99.05     99.82       100.00 (-290)  99.60                99.92
+====  =======  ===========  =========  ========  ==========  =============  ===================  ==================
+
+Interleave run, rates in percent:
+
+====  =======  ===========  =========  ========  ==========  =============  ===================  ==================
+seed  stalled  grant alone  removable  measured  less grant  less both      bounded, less grant  bounded, less both
+====  =======  ===========  =========  ========  ==========  =============  ===================  ==================
+1     145      124          0          99.09     99.87       99.87          99.72                99.72
+2     246      139          99         98.46     99.33       99.95          98.93                99.55
+3     182      158          60         98.86     99.85       100.00 (-36)   99.62                100.00
+4     170      153          60         98.94     99.89       100.00 (-43)   99.62                100.00
+5     386      257          290        97.59     99.19       100.00 (-161)  98.19                100.00
+6     268      154          140        98.32     99.29       100.00 (-26)   98.77                99.65
+7     292      174          181        98.17     99.26       100.00 (-63)   98.87                100.00
+8     247      176          99         98.46     99.56       100.00 (-28)   99.38                100.00
+9     123      123          0          99.23     100.00      100.00         99.84                99.84
+all   2059     1458         929        98.57     99.58       100.00 (-328)  99.22                99.86
+====  =======  ===========  =========  ========  ==========  =============  ===================  ==================
+
+With only the grant stalls removed, the bounded rate stays below 99% on
+workload seed 5 (98.65%) and on interleave seeds 2, 5, 6 and 7 (98.19% to
+98.93%), which are the seed runs whose long head waits alone took more than
+1% of the window. With the removable waits also gone, the bounded rate is
+99.55% or more on every seed of both runs. The lowest are interleave seed 2
+(99.55%), interleave seed 6 (99.65%) and workload seed 9 (99.70%), each held
+by a holder's wait (72, 56 and 73 cycles).
+
+How often the change would act
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads that hit an issued entry (core not a holder / a holder) and the rate
+of the first kind a 1,000 window cycles:
+
+====  ======  ==============  ======  ==============
+seed  workload                interleave
+----  ----------------------  ----------------------
+\     reads   a 1,000 cycles  reads   a 1,000 cycles
+====  ======  ==============  ======  ==============
+1     1 / 1   0.042           0 / 1   0.000
+2     2 / 0   0.083           1 / 1   0.063
+3     0 / 1   0.000           1 / 1   0.063
+4     0 / 0   0.000           1 / 0   0.063
+5     4 / 1   0.167           4 / 0   0.250
+6     0 / 0   0.000           2 / 1   0.125
+7     1 / 0   0.042           2 / 1   0.125
+8     3 / 1   0.125           1 / 0   0.063
+9     0 / 1   0.000           0 / 1   0.000
+all   11 / 5  0.051           12 / 6  0.083
+====  ======  ==============  ======  ==============
+
+Counting both kinds, a read hit an issued entry 0.074 times a 1,000 cycles
+in the workload run and 0.125 times in the interleave run, about one read in
+10,000 and one in 5,900 of the reads followed above.
+
+No second lookup of the line arrived while such a read was parked, in any
+run. For reads this holds by construction, because the home node issues no
+read of a line while an earlier read of it awaits its acknowledgement
+(integration notes, section Home node), and the bench's home node keeps that
+rule. Under the change the first read would still be acknowledged only after
+its ``hn_cmp``, at the recall's completion, so the home node would hold a
+second read of the line as it does now. Evict and WriteBack are not held by
+that rule, but none of the line arrived during a park either.
+
+Not checked
+~~~~~~~~~~~
+
+* The change itself was not built or run. The estimate takes the whole of a
+  removable wait off, although the answered read would still take its
+  pipeline cycles, and it ignores that such a read would hold its waiting
+  grant through the recall and its acknowledgement (11 and 12 reads over
+  nine seeds).
+* No lookup parked behind another of its line or on a full pool in these
+  runs, so the monitor's classing of those parks, and of the read that a
+  queued lookup waits behind, was not seen at work.
+* The long waits are few (0 to 5 a seed) and move between seeds whenever
+  anything changes the course of a run, so a run of the change would give
+  other waits than those removed here.
