@@ -1594,3 +1594,259 @@ A4, A5, A8, A9                  ``STATUS.ack_error`` and the meta-error
 
 Any later change to ``rtl/`` needs a reason from a sign-off or flow report, a
 review finding or a failing test, named in its commit message.
+
+Release 1.1 plan
+----------------
+
+Release 1.0 meets every target but the sustained lookup rate, which is
+98.99% in the workload run on the sign-off seed against 99%. Release 1.1
+closes it with more waiting grants and pool entries a bank and with joined
+reads, which let a read that meets a recall in flight be answered at once.
+The goal is a lookup rate of at least 99% on every one of nine seeds of both
+the workload and the interleave run, with a fill wait under 1%. The bench,
+the home node's acknowledgement delay (4 to 30 cycles after the later of the
+response and ``hn_cmp``), the mesh and the traffic stay as in release 1.0.
+Every figure below comes from the RTL of release 1.0, with the sizes of the
+design's package changed in scratch builds, unless a row says otherwise.
+
+Why lookups stall
+~~~~~~~~~~~~~~~~~
+
+``hn_req_ready`` falls for every bank when any one bank fails a term of the
+ingress rule (section Lookup ingress and order window). The run record of
+the lookup stalls counts, in the measuring window of seeds 1 to 9, every
+cycle in which a lookup was offered and not taken, by the term that failed:
+
+==========  ===============  ==============  ===========  ===========  ======
+run         rate, seeds 1-9  stalled cycles  grant count  window slot  demand
+==========  ===============  ==============  ===========  ===========  ======
+workload    98.22 to 99.45%  2,051           1,709        381          6
+interleave  97.59 to 99.23%  2,059           1,474        595          6
+==========  ===============  ==============  ===========  ===========  ======
+
+The lookup credits, the window total, ``bank_ready`` and the link never
+failed. The grant count follows Little's law. A bank applies 0.185 reads a
+cycle, a read without probes holds its waiting grant for 27.7 cycles on
+average and a probing read for 88.5 (61 of them waiting for ``hn_cmp``), so
+a bank has 6.6 grants in use and 7.8 counted at the ingress, with a 99th
+percentile of 14 of 16. The tail of that count puts a bank at its last
+grant in 0.2 to 1.6% of the cycles.
+
+The window slots fail for a different reason. A read that hits an issued
+pool entry parks until the recall completes, for 26 to 99 cycles, and holds
+the head of the order window meanwhile. The window releases one response a
+cycle and the bench offers one lookup a cycle, so each cycle of such a wait
+is lost for good. A deeper window only moves the loss to another term. The
+head waits took 0.40% of the workload window and 0.78% of the interleave
+window, and more than 1% on five of the eighteen seed runs. The pool never
+filled, and ``nom_urgent`` never rose.
+
+Candidate sizes
+~~~~~~~~~~~~~~~
+
+The sizes were run on the RTL of release 1.0 with the design's package
+changed (``scripts/size_candidates.sh``). The first row is release 1.0. The
+pool stays four entries above
+the waiting grants, as in release 1.0 (section Grant acknowledgement). Rates
+are per seed, 1 to 9:
+
+==============  ==========  ============================================
+grants, pool,   run         lookup rate (%)
+window slots
+==============  ==========  ============================================
+16, 20, 16      workload    98.99 98.95 99.45 99.35 98.22 99.45 99.37 98.49 99.17
+                interleave  99.09 98.46 98.86 98.94 97.59 98.32 98.17 98.46 99.23
+16, 20, 32      workload    98.43 99.45 99.52 99.18 99.07 99.01 99.13 98.70 99.29
+                interleave  98.86 98.76 98.86 99.08 98.34 99.16 98.80 99.47 99.51
+20, 24, 16      workload    99.54 99.88 99.93 99.94 99.30 99.71 99.23 99.17 99.69
+                interleave  99.62 99.95 99.51 99.59 99.27 99.59 99.78 98.76 99.99
+20, 24, 24      workload    99.97 99.99 99.56 99.94 99.77 99.85 99.97 99.64 99.29
+                interleave  99.84 99.62 99.77 99.68 99.93 99.69 99.84 99.70 98.98
+24, 28, 16      workload    99.62 100.00 99.59 99.96 99.94 99.98 99.52 99.84 99.70
+                interleave  98.49 99.72 99.61 100.00 100.00 99.89 99.60 99.74 99.87
+24, 28, 32      workload    99.92 99.94 99.64 99.49 100.00 99.67 99.94 99.59 99.60
+                interleave  99.12 99.36 99.54 99.79 99.49 100.00 99.96 100.00 99.97
+==============  ==========  ============================================
+
+The fill wait stayed under 0.15% in every run. Twenty grants take the grant
+count's stalls from 1,709 and 1,474 cycles to 284 and 229 over the nine
+seeds, and 24 take them to 14 and 0. No size removes the head waits: each
+candidate still misses 99% on at least one seed, on the seed where the
+longest head waits fell. With 32 slots the window term vanishes, and the
+same cycles appear as grant stalls, because the backlog that a head wait
+leaves holds reads in the window longer.
+
+The synthesized cells come from the project's synthesis scripts
+(``tools/size_synthesis.sh``), the top with the bank as a hardened cell.
+The bank outline keeps the core height of 489 rows (132.03 um), which the
+tag column and the age macro set, and takes the width that 52% starting
+utilization gives. The cell area at the floorplan is taken as the
+synthesized cell area times 1.056, the ratio of release 1.0. The top's side
+is ``K + 2W + 2C`` with channels ``C`` of 12 um, rounded down to rows.
+
+==============  ===========  ===========  ===========  ==========  ==================
+grants, pool,   bank cells   cell area    bank width   top cells   top side, area
+window slots                 (um²)        ``W`` (um)
+==============  ===========  ===========  ===========  ==========  ==================
+16, 20, 16      13,785       2,178.9      122.60       27,567      314.01 um,
+                                                                   98,602 um²
+20, 24, 16      15,605       2,461.9      126.95       28,023      322.65 um,
+                                                                   104,103 um²
+24, 28, 16      17,666       2,777.3      131.80       28,171      332.37 um,
+                                                                   110,470 um²
+24, 28, 32      18,871       2,858.9      133.06       34,210      335.07 um,
+                                                                   112,272 um²
+==============  ===========  ===========  ===========  ==========  ==================
+
+Waiting grants cost more in the bank than their 18 bits suggest, because
+every entry's location is compared with the set in the cycle before the
+compare and every entry is rewritten when its line moves. Window slots cost
+mainly at the top (40 bits a slot).
+
+Plan
+~~~~
+
+Release 1.1 takes 20 waiting grants and 24 pool entries a bank, keeps 16
+window slots a bank, the demand queue of 12 and the lookup credits of 8, and
+adds joined reads:
+
+======================  ==========  ===========  ===============================
+size                    release 1.0 release 1.1  follows from
+======================  ==========  ===========  ===============================
+``ACK_ENTRIES``         16          20           the grant count's tail
+``POOL_ENTRIES``        20          24           ``ACK_ENTRIES + 4``
+high-water limit        16          20           ``POOL_ENTRIES - 4``
+high-water reset        15          18           ``3 * POOL_ENTRIES / 4``
+grant tag bits          6           7            ``2 + clog2(ACK_ENTRIES)``
+``WINDOW_SLOTS``        16          16           no depth removes head waits
+======================  ==========  ===========  ===============================
+
+``hn_rsp_tag`` and ``hn_ack_tag`` become 7 bits, ``{bank, entry}`` with the
+bank in bits 6:5, and ``rsp_ack_entry`` and ``ack_entry`` 5 bits. Entries 20
+to 31 do not exist, so an acknowledgement whose tag names one of them is
+dropped and sets ``STATUS.ack_error``, as one that names a free entry does.
+The ingress's grant count starts at 20 and keeps 5 bits.
+
+Twenty grants rather than 24 leave the grant count at most 75 stalled cycles
+in a seed (0.31% of the workload window), and the joined reads remove the
+head waits that no size removes. Twenty-four grants would cost 4.9 um of bank
+width and 9.7 um of top side for about 0.3% of rate that the goal does not
+need.
+
+Joined reads
+~~~~~~~~~~~~
+
+A ReadShared, ReadUnique or CleanUnique of core ``c`` whose line is in an
+issued pool entry, where ``c`` is not in that entry's presence, joins the
+recall instead of parking:
+
+* The read is applied at once as a fill of its line into its set, with
+  ``P = {c}`` and the state of a miss in the outcome table. A full set gives
+  up a victim as for any fill, and with no free pool entry the fill parks on
+  a full pool as any fill does, and joins or misses when it replays.
+* The read takes a waiting grant that names the way that it fills.
+* The issued entry is marked joined and keeps the read's core and waiting
+  grant entry. A joined entry matches no later lookup, so later lookups of
+  the line find the copy in the tags. It still counts as issued, stays in
+  the pool until its completion and is never granted.
+* The response gives ``hit`` set, the issued entry's presence and
+  ``probe`` set. The bank raises no demand probe for it, since the recall's
+  SnpInvalid flits are its probes. The bank flags the response on a new
+  output ``rsp_joined``, and the order window gives ``hn_rsp_probe`` for a
+  response with ``rsp_probe`` or ``rsp_joined``.
+* When the recall completes (every target has answered and any dirty line
+  has been written back), the bank frees the entry as before. For a joined
+  entry it answers the completion on ``rcl_joined`` with the read's core and
+  waiting grant entry, registered two edges after ``rcl_valid``. The tracker
+  keeps the recall's entry until that answer, and for a joined entry turns
+  it into a completion of a demand probe for the line, that core and that
+  entry. The probe completes to ``hn_cmp`` once the read's response has left
+  the order window (section Recall tracker), and the entry is then freed.
+
+A read of a core in the issued entry's presence parks until the recall
+completes, as in release 1.0. The recall's SnpInvalid to that core may still
+be on its way, and the core holds a snoop of a line from its read's response
+until the data, so an early response could hold the snoop that the
+completion waits for. An Evict or WriteBack of a joined line applies to the
+copy in the tags. Its response gives that copy's presence.
+
+A completion and a join of one entry are ordered by the update stage. A read
+whose update is registered at or before the edge at which the completion
+frees the entry joins it and is answered on ``rcl_joined``. A read compared
+after that edge misses the pool and fills as usual. The home node
+acknowledges a joined read after its ``hn_cmp``, as for any probing read, and
+reads the slice after ``hn_cmp``, so it reads the recall's dirty data. A
+joined read is not a fill wait, so ``FILL_WAITS`` counts only the reads that
+park.
+
+The pool entry adds 11 bits (the joined flag, the core and the entry), 264
+flip-flops a bank, and the tracker a path from the bank's answer into a
+waiting probe record. By estimate the bank grows by about 120 um² of cells
+(1.7 um of width) and the top by a few hundred cells.
+
+Rate with joined reads
+~~~~~~~~~~~~~~~~~~~~~~
+
+@ESTIMATE@
+
+Floorplan
+~~~~~~~~~
+
+With joined reads the bank's cells cover about 2,720 um² at the floorplan
+and the macros 5,969.0 um², so the core needs about 16,710 um² at 52%, which
+is 126.54 um wide on 132.03 um. The bank is then 128.7 x 134.2 um, against
+122.6 x 134.2 um in release 1.0. The top is ``45 + 2 x 128.7 + 2 x 12`` =
+326.4 um, or 326.16 um on the rows (106,380 um²). Its height holds both bank
+rows, the spine and the north gap with about 13 um to spare, which the spine
+takes for the top's own cells.
+
+In the bank's placement picture of release 1.0 the strips beside the tag
+macros are full, while the east half of the band below the tag columns
+holds almost no cells. The strips carry the datapath between the tag macro
+pins, the compare stage and the ports on the north edge, and the band holds
+the pool, the waiting grants and the age logic, which cluster at its west
+end by the age macro and strip 1. The added width goes to the strips, 3.1 um
+each, because every lookup's address and set reach all pool entries and
+waiting grants from the compare stage in the strips. The added pool entries,
+waiting grants and joined fields go into the empty east half of the band,
+under strip 2 and columns C and D. Each group of eight pool entries there
+has its own registered copy of the lookup address, so the band's east half
+takes whole groups, and only their match vectors and the named-way mask
+return to the compare stage. The core keeps its height, so the top keeps its
+rows of banks, spine and north gap.
+
+The outline goals of both levels follow from this plan: the bank at 52%
+starting utilization, the top square with channels of at most 12 um.
+
+Tests
+~~~~~
+
+The bench takes every size from the design's package, and the package says
+whether the design joins reads (``JOINED_READS``, 0 in release 1.0). The tests
+that release 1.1 needs are in the bench before its RTL:
+
+* A read of a core outside the issued entry's presence is answered without
+  waiting for the recall, with ``hit``, the issued presence and
+  ``hn_rsp_probe`` set, ``hn_cmp`` after the recall's last snoop response
+  and writeback, and a later lookup of another bank uncontended while the
+  recall is in flight. A read of a core in the presence still waits.
+* A recall that completes in each cycle around the join's update, and an
+  Evict and a second read of a joined line.
+* An acknowledgement whose tag names an entry at or above ``ACK_ENTRIES``
+  is dropped with ``STATUS.ack_error``, where the tag can name such an entry.
+* The workload and interleave runs on seeds 1 to 9, each at least 99% with a
+  fill wait under 1% (``make sim-seeds``).
+
+The first two fail on the RTL of release 1.0 when the package says that the
+design joins reads, and the last fails on it at release 1.0's sizes. Their
+failing lines are listed until the RTL of release 1.1 passes them.
+
+Left out
+~~~~~~~~
+
+The plan keeps one response a cycle and request order on ``hn_rsp``. It does
+not speed up the recall itself, which the mesh's answer of 20 to 60 cycles
+sets, and a read of a core that the recall targets still waits for it. The
+demand queue, the lookup credits and the window depth are unchanged, since
+none limits the rate. The figures for joined reads are estimates from the
+RTL of release 1.0 until the RTL of release 1.1 is run.

@@ -19,7 +19,7 @@ module tsf_stall_monitor
   input  logic                              link_active,
   input  logic [BANKS-1:0]                  accept_read,
 
-  input  logic [ACK_BITS:0]                 grant_count [BANKS],
+  input  logic [$clog2(ACK_ENTRIES+1)-1:0] grant_count [BANKS],
   input  logic [$clog2(WINDOW_SLOTS):0]     window_count [BANKS],
   input  logic [$clog2(ORDER_DEPTH+1)-1:0]  window_total,
   input  logic [$clog2(ORDER_DEPTH+1)-1:0]  outstanding,
