@@ -5,8 +5,8 @@ module torrent_sf (
   input  logic         rst_n,
   input  logic         hresetn,
   input  logic         scan_en,
-  input  logic [42:0]  scan_in,
-  output logic [42:0]  scan_out,
+  input  logic [tsf_pkg::TOP_SCAN_CHAINS-1:0] scan_in,
+  output logic [tsf_pkg::TOP_SCAN_CHAINS-1:0] scan_out,
   input  logic         hn_req_valid,
   output logic         hn_req_ready,
   input  logic [39:0]  hn_req_addr,
@@ -16,6 +16,11 @@ module torrent_sf (
   output logic         hn_rsp_hit,
   output logic [31:0]  hn_rsp_presence,
   output logic         hn_rsp_probe,
+  output logic         hn_rsp_error,
+  output logic [tsf_pkg::GRANT_TAG_BITS-1:0] hn_rsp_tag,
+  input  logic         hn_ack_valid,
+  input  logic [tsf_pkg::GRANT_TAG_BITS-1:0] hn_ack_tag,
+  input  logic [4:0]   hn_ack_core,
   output logic         hn_cmp_valid,
   output logic [39:6]  hn_cmp_addr,
   output logic [4:0]   hn_cmp_core,
@@ -54,6 +59,8 @@ module torrent_sf (
     hn_rsp_hit <= 1'b0;
     hn_rsp_presence <= '0;
     hn_rsp_probe <= 1'b0;
+    hn_rsp_error <= 1'b0;
+    hn_rsp_tag <= '0;
     hn_cmp_addr <= '0;
     hn_cmp_core <= '0;
     mesh_snp_valid <= 1'b0;
