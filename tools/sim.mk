@@ -21,7 +21,7 @@ BENCH_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join("+define+" + 
 SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall core_reset fabric_reset \
   ahb_limits hot_sets ack_window parity
 
-.PHONY: sim sim-build sim-poppy xcheck xcheck-fault ack-gap-fault
+.PHONY: sim sim-build sim-poppy xcheck xcheck-fault ack-gap-fault size-fault
 
 $(SIM_OUT)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -50,8 +50,11 @@ xcheck: $(SIM_OUT)/files.f
 	tools/sim_poppy.sh $(SIM_OUT)/xcheck $(SIM_OUT)/files.f xcheck $(SIM_SEED) +test=xcheck $(SIM_PERIOD)
 
 # the same check on a stand-in whose hn_cmp_valid is never driven must fail
+STAND_IN_FILES := tests/cases/xcheck_unknown_output.sv tb/macros/fakeram_256x64.sv
+
 xcheck-fault:
-	@printf '%s\n' tests/cases/xcheck_unknown_output.sv $(BENCH_FILES) > $(SIM_OUT)/xcheck_fault.f
+	@mkdir -p $(SIM_OUT)
+	@printf '%s\n' rtl/common/tsf_pkg.sv $(STAND_IN_FILES) $(BENCH_FILES) > $(SIM_OUT)/xcheck_fault.f
 	@if tools/sim_poppy.sh $(SIM_OUT)/xcheck_fault $(SIM_OUT)/xcheck_fault.f xcheck $(SIM_SEED) +test=xcheck $(SIM_PERIOD) > /dev/null; then \
 	  echo "FAIL xcheck passed a design with an unknown control output"; exit 1; \
 	elif grep -q 'unknown control output' $(SIM_OUT)/xcheck_fault/xcheck.log; then \
@@ -73,4 +76,42 @@ ack-gap-fault: sim-build
 	  echo "PASS the acknowledgement gap check rejects the late booking: $$(grep -m1 'in the cycle after the acknowledgement' $$log)"; \
 	else \
 	  echo "FAIL the run with late booking failed otherwise, see $$log"; exit 1; \
+	fi
+
+# The bench's size rules on bad inputs: a scratch copy of the package with
+# one definition changed, built with the stand-in top. Each run must stop at
+# its start with the rule that names that definition.
+SIZE_FAULT_OUT := $(SIM_OUT)/size_fault
+size_fault.DEFAULT_POOL_ENTRIES := 33
+size_fault.POOL_BITS := $$clog2(DEFAULT_POOL_ENTRIES) - 1
+size_fault.HIGH_WATER_MAX := DEFAULT_POOL_ENTRIES - 3
+size_fault.HIGH_WATER_RESET := DEFAULT_POOL_ENTRIES / 2
+size_fault.ACK_ENTRIES := DEFAULT_POOL_ENTRIES
+size_fault.ACK_BITS := $$clog2(ACK_ENTRIES) + 1
+size_fault.GRANT_TAG_BITS := 3 + $$clog2(ACK_ENTRIES)
+size_fault.SEQ_BITS := 1 + $$clog2(WINDOW_SLOTS)
+size_fault.ORDER_DEPTH := BANKS * WINDOW_SLOTS - 1
+size_fault.TOP_SCAN_CHAINS := BANKS * BANK_SCAN_CHAINS + TOP_CLK_CHAINS
+size_fault.TRACKER_ENTRIES := 64
+SIZE_FAULT_NAMES := $(patsubst size_fault.%,%,$(filter size_fault.%,$(.VARIABLES)))
+
+size-fault: $(addprefix size-fault-,$(sort $(SIZE_FAULT_NAMES)))
+
+size-fault-%: FORCE
+	@out=$(SIZE_FAULT_OUT)/$*; mkdir -p $$out; \
+	sed 's|^\(\s*localparam [^=]*\<$*\) = [^;]*;|\1 = $(size_fault.$*);|' rtl/common/tsf_pkg.sv > $$out/tsf_pkg.sv; \
+	if cmp -s rtl/common/tsf_pkg.sv $$out/tsf_pkg.sv; then \
+	  echo "FAIL size-fault-$*: no definition of $* in the package"; exit 1; \
+	fi; \
+	printf '%s\n' $$out/tsf_pkg.sv $(STAND_IN_FILES) $(BENCH_FILES) > $$out/files.f; \
+	if ! tools/sim_verilator.sh build $$out $$out/files.f $(SIM_THREADS) -O0 > /dev/null; then \
+	  echo "FAIL size-fault-$*: the bench did not build, see $$out/build.log"; exit 1; \
+	fi; \
+	tools/sim_verilator.sh run $$out size_rule +test=ahb_limits $(SIM_PERIOD) > /dev/null; \
+	if grep -q '^BENCH PASS' $$out/size_rule.log; then \
+	  echo "FAIL size-fault-$*: the bench passed with $* = $(size_fault.$*)"; exit 1; \
+	elif grep -q 'size rule: $* is ' $$out/size_rule.log; then \
+	  echo "PASS size-fault-$*: $$(grep -m1 'size rule: $* is ' $$out/size_rule.log)"; \
+	else \
+	  echo "FAIL size-fault-$*: the run failed otherwise, see $$out/size_rule.log"; exit 1; \
 	fi

@@ -8,9 +8,14 @@ if [ "$mode" = "build" ]; then
   out="$1"
   list="$2"
   threads="${3:-4}"
+  # an optional C++ optimisation level, for builds that run only a few cycles
+  optimise=()
+  if [ -n "${4:-}" ]; then
+    optimise=(-MAKEFLAGS "OPT_FAST=$4 OPT_SLOW=$4 OPT_GLOBAL=$4")
+  fi
   mkdir -p "$out"
   verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
-    -j "$threads" --top-module tsf_tb -Mdir "$out/obj" -f "$list" > "$out/build.log" 2>&1
+    -j "$threads" --top-module tsf_tb -Mdir "$out/obj" "${optimise[@]}" -f "$list" > "$out/build.log" 2>&1
   status=$?
   if [ $status -ne 0 ]; then
     grep -m 20 '%Error' "$out/build.log"
