@@ -1,4 +1,5 @@
-// a stand-in for the top whose hn_cmp_valid is never driven, for the unknown-value check to reject
+// a stand-in for the top whose hn_cmp_valid is never driven, for the unknown-value check to reject;
+// the size rules' bad inputs build the bench on it too
 module torrent_sf (
   input  logic         clk,
   input  logic         hclk,
