@@ -93,9 +93,10 @@ size_fault.SEQ_BITS := 1 + $$clog2(WINDOW_SLOTS)
 size_fault.ORDER_DEPTH := BANKS * WINDOW_SLOTS - 1
 size_fault.TOP_SCAN_CHAINS := BANKS * BANK_SCAN_CHAINS + TOP_CLK_CHAINS
 size_fault.TRACKER_ENTRIES := 64
-SIZE_FAULT_NAMES := $(patsubst size_fault.%,%,$(filter size_fault.%,$(.VARIABLES)))
+SIZE_FAULTS := DEFAULT_POOL_ENTRIES POOL_BITS HIGH_WATER_MAX HIGH_WATER_RESET ACK_ENTRIES ACK_BITS GRANT_TAG_BITS \
+  SEQ_BITS ORDER_DEPTH TOP_SCAN_CHAINS TRACKER_ENTRIES
 
-size-fault: $(addprefix size-fault-,$(sort $(SIZE_FAULT_NAMES)))
+size-fault: $(addprefix size-fault-,$(SIZE_FAULTS))
 
 size-fault-%: FORCE
 	@out=$(SIZE_FAULT_OUT)/$*; mkdir -p $$out; \
