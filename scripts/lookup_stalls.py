@@ -317,8 +317,11 @@ def check_parks(path, result, waiting):
     expected = sorted(length for length, count in waits.items() if length > LONG_HEAD_WAIT for _ in range(count))
     if len(long_waits) != result["long_count"] or long_waits != expected:
         raise RunError(f"{path}: long head waits {long_waits} against {expected} in the head wait histogram")
+    # The bench snapshots its counters through the AHB crossing a few cycles
+    # from each edge of the measuring window, so a park at an edge can fall in
+    # one count only: one park is allowed at each edge.
     fresh_reads = sum(park["reads"] for park in result["park"].values())
-    if fresh_reads != result["window"][4]:
+    if abs(fresh_reads - result["window"][4]) > 2:
         raise RunError(f"{path}: {fresh_reads} reads parked against the bench's {result['window'][4]} fill waits")
 
 
