@@ -328,6 +328,21 @@ A lookup held off in either case is not uncontended, because the parked fill
 or the lookups that blocked the request are earlier lookups of its bank. No
 request starves.
 
+The blocked cycles are counted from the cycle after the request reaches the
+pool, which the ports show in one case. Where an acknowledgement sampled at
+edge ``m`` releases the only nominated entry of a bank with no request
+outstanding, an idle probe slot and every demand reserve met, the bank raises
+``nom_avail`` at edge ``m + 3``, the scheduler registers ``nom_req`` at edge
+``m + 4``, and the request waits in the pool from edge ``m + 6``. If the
+compare stage then holds a read that matches the pool in every cycle, the
+cycles after edges ``m + 6`` to ``m + 20`` are the 15 blocked cycles, and no
+read issues in the four cycles after edges ``m + 21`` to ``m + 24``: three in
+which the reads already issued pass the read and compare stages, and one in
+which the grant is made. With one such lookup of the bank accepted at every
+edge, the lookup accepted at edge ``m + 20`` is the first held off and is
+answered at edge ``m + 31``, four cycles late, while every earlier one is
+answered at ``n + 7``.
+
 Parked lookups and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1486,7 +1501,8 @@ run                covers
                    off, whose latencies are 7, 7 and 7 cycles, and 7, 7 and
                    8 at a gap of 4 (section Arbiter)
 ``pool_races``     cancel into a full set, a lookup in each cycle around a
-                   grant
+                   grant, and the grant hold-off after 15 blocked cycles,
+                   counted from an acknowledgement (section Grant)
 ``recall_races``   an Evict crossing an issued recall, completions with a
                    wrong transaction or address
 ``dirty_stall``    ``cs_wb_ready`` held low while the line is requested
@@ -1655,17 +1671,17 @@ grants, pool,   run         lookup rate (%)
 window slots
 ==============  ==========  ============================================
 16, 20, 16      workload    98.99 98.95 99.45 99.35 98.22 99.45 99.37 98.49 99.17
-                interleave  99.09 98.46 98.86 98.94 97.59 98.32 98.17 98.46 99.23
+16, 20, 16      interleave  99.09 98.46 98.86 98.94 97.59 98.32 98.17 98.46 99.23
 16, 20, 32      workload    98.43 99.45 99.52 99.18 99.07 99.01 99.13 98.70 99.29
-                interleave  98.86 98.76 98.86 99.08 98.34 99.16 98.80 99.47 99.51
+16, 20, 32      interleave  98.86 98.76 98.86 99.08 98.34 99.16 98.80 99.47 99.51
 20, 24, 16      workload    99.54 99.88 99.93 99.94 99.30 99.71 99.23 99.17 99.69
-                interleave  99.62 99.95 99.51 99.59 99.27 99.59 99.78 98.76 99.99
+20, 24, 16      interleave  99.62 99.95 99.51 99.59 99.27 99.59 99.78 98.76 99.99
 20, 24, 24      workload    99.97 99.99 99.56 99.94 99.77 99.85 99.97 99.64 99.29
-                interleave  99.84 99.62 99.77 99.68 99.93 99.69 99.84 99.70 98.98
+20, 24, 24      interleave  99.84 99.62 99.77 99.68 99.93 99.69 99.84 99.70 98.98
 24, 28, 16      workload    99.62 100.00 99.59 99.96 99.94 99.98 99.52 99.84 99.70
-                interleave  98.49 99.72 99.61 100.00 100.00 99.89 99.60 99.74 99.87
+24, 28, 16      interleave  98.49 99.72 99.61 100.00 100.00 99.89 99.60 99.74 99.87
 24, 28, 32      workload    99.92 99.94 99.64 99.49 100.00 99.67 99.94 99.59 99.60
-                interleave  99.12 99.36 99.54 99.79 99.49 100.00 99.96 100.00 99.97
+24, 28, 32      interleave  99.12 99.36 99.54 99.79 99.49 100.00 99.96 100.00 99.97
 ==============  ==========  ============================================
 
 The fill wait stayed under 0.15% in every run. Twenty grants take the grant
@@ -1720,6 +1736,10 @@ high-water reset        15          18           ``3 * POOL_ENTRIES / 4``
 grant tag bits          6           7            ``2 + clog2(ACK_ENTRIES)``
 ``WINDOW_SLOTS``        16          16           no depth removes head waits
 ======================  ==========  ===========  ===============================
+
+The pool may take ``ACK_ENTRIES + 1`` to 64 entries. The bank's pool entry
+ports and pool count already hold 64 (6 and 7 bits), and the recall
+tracker's record of a pool entry grows to 6 bits above 32.
 
 ``hn_rsp_tag`` and ``hn_ack_tag`` become 7 bits, ``{bank, entry}`` with the
 bank in bits 6:5, and ``rsp_ack_entry`` and ``ack_entry`` 5 bits. Entries 20
@@ -1787,7 +1807,31 @@ waiting probe record. By estimate the bank grows by about 120 um² of cells
 Rate with joined reads
 ~~~~~~~~~~~~~~~~~~~~~~
 
-@ESTIMATE@
+The joined reads are not yet in the RTL, so their effect is estimated from a
+run at 20 grants and 24 pool entries with the stall monitor
+(``scripts/size_candidates.sh``, run record of the lookup stalls). Every read
+that parked in the eighteen runs of release 1.0 hit an issued pool entry,
+and 23 of the 34 were by cores outside the entry's presence, which would
+join. The head waits of those reads, and of lookups queued behind them, are
+the removable cycles. The cycles left are the stalled cycles less the
+removable ones, but never fewer than the stalls in which only the grant
+count failed:
+
+==========  =========  ==========================================
+run         figure     lookup rate (%), seeds 1 to 9
+==========  =========  ==========================================
+workload    measured   99.54 99.88 99.93 99.94 99.30 99.71 99.23 99.17 99.69
+workload    estimated  99.68 99.93 99.93 99.94 99.92 99.87 99.70 99.69 99.69
+interleave  measured   99.62 99.95 99.51 99.59 99.27 99.59 99.78 98.76 99.99
+interleave  estimated  99.62 99.95 99.51 99.79 99.64 99.59 99.88 99.64 99.99
+==========  =========  ==========================================
+
+The lowest estimate is 99.51% (interleave, seed 3), whose stalls the joined
+reads do not touch. The estimate leaves out the pipeline cycles of the
+answered read and the longer grant hold of a joined read, which waits for
+the whole recall. The joined case came 0.05 to 0.08 times a 1,000 cycles. No
+second read of a line arrived while a read of it was parked, because the
+home node holds it until the first is acknowledged.
 
 Floorplan
 ~~~~~~~~~
