@@ -6,7 +6,8 @@ working concrete cases through it. Every finding of the first review changed
 the design. A second review of the changed architecture found six more cases,
 the protocol models five more, the RTL and its testbench three more, and
 the review of the grant acknowledgement and parity error output eleven more,
-and one more was found while the fix of that review was specified. The last
+and one more was found while the fix of that review was specified. The review
+of the release 1.1 plan found twelve. The last
 column names the testbench run (``+test=<name>``), the protocol model
 and configuration, or the flow check that covers each case.
 
@@ -505,3 +506,149 @@ after the lookup rate was measured on the first RTL of the acknowledgement.
        its set, fills and cancels into a full set with every way named, and
        held entries under normal and urgent grant requests, under a
        progress timeout
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1 (specification, section Release 1.1 plan) changes the
+architecture, so it was reviewed as the acknowledgement was, from the
+specification and the change alone, by working concrete cases through it and
+recomputing its budgets. The review found four serious cases and eight lesser
+ones, and the plan was changed for each. The figures of the bank outline,
+the top's side, the sizes, Little's law and the rate estimate were recomputed
+and reproduced, apart from the joined fields' area (case C4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - C1
+     - A recall's completion frees pool entry ``p`` at edge ``F``. A read of
+       a core outside ``p``'s presence was matched in the cycle before
+       ``F``, saw ``p`` issued, and writes its join at ``F + 1``, into a
+       free entry. The answer to the completion has already gone without a
+       join, so the read, answered with ``hn_rsp_probe``, never gets
+       ``hn_cmp`` and is never acknowledged. Its waiting grant leaks, and a
+       victim that later takes ``p`` with the joined flag still set is never
+       matched or granted.
+     - high
+     - The join is decided in the update stage against the entry's status
+       at that edge, with the completion's free bypassed into the update
+       stage. A read that finds the entry freed there is answered as a plain
+       fill. The answer takes the joined fields from the update register as
+       well as from the pool, and freeing an entry clears its flag. The
+       bank answers every completion, with a joined bit.
+     - ``recall_races``: the recall's last response swept around the join's
+       SRAM access and update, every ``hn_rsp_probe`` followed by
+       ``hn_cmp``, under a progress timeout; the pipeline model with a join
+       and the free in the update stage (build part)
+   * - C2
+     - A recall's flit to core 1 leaves, and those to cores 2 and 3 wait
+       behind demand probes. Core 7 joins and is answered. The SnpInvalid to
+       core 2 then leaves while core 7's read awaits its acknowledgement.
+       The bench's check of SnpInvalid flits and the message model's
+       protection property both fail on every join, and no model run checks
+       progress through the new dependency of ``hn_cmp`` on recall flits.
+     - medium
+     - Both checks hold per core where the design joins reads: no SnpInvalid
+       of a line goes to a core while that core's read of the line awaits
+       acknowledgement, nor in the four cycles after. The message model
+       gains joins in its main, reset, window and stall configurations, and
+       a run in which a core of the presence joins must fail on progress.
+     - the bench's SnpInvalid check per core with ``JOINED_READS``,
+       ``make ack-gap-fault`` still failing its bad input; ``make model``
+       with joins (build part)
+   * - C3
+     - The plan widens the tags but the specification keeps 4-bit waiting
+       grant fields in the order window's slot, the tracker's record and the
+       demand queue. Entry 17 is stored as 1, so the acknowledgement names
+       entry 1 and is dropped, and entry 17 is never freed. With a 4-bit
+       record, a probing read on entry 17 finds the slot of entry 1 gone and
+       gets ``hn_cmp`` before its own response.
+     - medium
+     - The size table gives the slot 41 bits, the record 19 and the demand
+       queue's entry 78, all following ``clog2(ACK_ENTRIES)``. The RTL
+       already takes these widths from the design's package.
+     - ``ack_window``: probing reads on entries 16 to 19 while reads on 0 to
+       3 are in the window, in both orders, with their tags,
+       ``STATUS.ack_error`` clear and the order of ``hn_cmp``
+   * - C4
+     - The plan booked 120 um² for 264 joined flip-flops, 0.45 um² each,
+       while the candidate sizes cost 0.75 to 0.84 um² a flip-flop. The bank
+       would start at up to 52.5% in an outline of 128.7 um, as release 1.0
+       met 213 um² of growth with a margin of 55 um².
+     - medium
+     - The joined entry keeps only its flag and the waiting grant entry (6
+       bits, 144 flip-flops, about 110 um²), and the core is read from that
+       waiting grant at the completion. The outline is fixed from the
+       synthesized RTL of release 1.1 at 52% before its floorplan.
+     - ``tools/size_synthesis.sh`` on the RTL of release 1.1, the bank
+       floorplan check at 52% (build part)
+   * - C5
+     - An Evict or WriteBack of a recall target after a join answers with
+       the tags copy's presence, which lacks the writer, although the
+       joined entry still tracks it.
+     - low
+     - The response gives the union of the two presences.
+     - ``recall_races``: an Evict of the joined line by an old holder
+   * - C6
+     - A second read of a joined line has no defined result: before the
+       first read's acknowledgement the home node may not issue it, and
+       after it the entry is free.
+     - low
+     - The test is dropped. A joined entry still matches reads of cores in
+       its presence, which park until the completion, as a safeguard.
+     - ``recall_races``: a read of a core in the presence after the join
+       waits for the recall
+   * - C7
+     - The tracker had to infer a completion without a join from silence at
+       a fixed latency, and the converted completion had no place in the
+       tracker macro's port order.
+     - low
+     - ``rcl_answer`` answers every completion with a joined bit, and a
+       converted completion is marked waiting, so a retry reads its line.
+     - ``recall_races`` under a progress timeout
+   * - C8
+     - Text of release 1.0 goes stale with the change: section Writeback
+       says a fill parks behind a dirty recall, and the pool location is in
+       bits 4:0.
+     - low
+     - The plan lists the text that the build part changes with the RTL.
+     - documents at the RTL of release 1.1
+   * - C9
+     - The plan's outline goals gave no figures, and release 1.0's goals
+       (16,500 um² and 98,000 um²) no longer hold the outline.
+     - low
+     - The plan gives about 16,690 um² for the bank's core and about
+       106,200 um² for the top.
+     - sign-off goals of release 1.1
+   * - C10
+     - At the dirty buffer's reserve, recall flits stop, and joined reads
+       can hold all 20 waiting grants of a bank, which stops the ingress for
+       every bank until the slice moves.
+     - low
+     - None in the design: it is back-pressure and recovers when the slice
+       accepts writebacks. The plan's tests add joins to the slice stall.
+     - ``dirty_stall`` with joins
+   * - C11
+     - In the blocked-cycle paragraph of section Grant, with the SRAM
+       sampled at ``n + 3``, the held arbiter cycles were one edge early,
+       which would hold the lookup accepted at ``m + 19``.
+     - low
+     - The paragraph names the cycles after edges ``m + 22`` to ``m + 25``.
+       The figures that the ports show (the lookup accepted at ``m + 20``
+       answered at ``m + 31``) are those that the bench measures on the RTL.
+     - ``pool_races``: the grant hold-off in each bank
+   * - C12
+     - ``nom_req`` registered at ``m + 4`` from ``nom_avail`` at ``m + 3``
+       needs logic between a bank pin and a top register within the port
+       budget.
+     - low
+     - None: the path is that of release 1.0, which met setup in the
+       sign-off of both levels.
+     - sign-off slack of the top

@@ -335,10 +335,10 @@ outstanding, an idle probe slot and every demand reserve met, the bank raises
 ``nom_avail`` at edge ``m + 3``, the scheduler registers ``nom_req`` at edge
 ``m + 4``, and the request waits in the pool from edge ``m + 6``. If the
 compare stage then holds a read that matches the pool in every cycle, the
-cycles after edges ``m + 6`` to ``m + 20`` are the 15 blocked cycles, and no
-read issues in the four cycles after edges ``m + 21`` to ``m + 24``: three in
-which the reads already issued pass the read and compare stages, and one in
-which the grant is made. With one such lookup of the bank accepted at every
+cycles after edges ``m + 6`` to ``m + 20`` are the 15 blocked cycles, and the
+arbiter issues no read in the four cycles after edges ``m + 22`` to
+``m + 25``: three in which the reads already issued pass the read and
+compare stages, and one in which the grant is made. With one such lookup of the bank accepted at every
 edge, the lookup accepted at edge ``m + 20`` is the first held off and is
 answered at edge ``m + 31``, four cycles late, while every earlier one is
 answered at ``n + 7``.
@@ -1735,6 +1735,9 @@ high-water limit        16          20           ``POOL_ENTRIES - 4``
 high-water reset        15          18           ``3 * POOL_ENTRIES / 4``
 grant tag bits          6           7            ``2 + clog2(ACK_ENTRIES)``
 ``WINDOW_SLOTS``        16          16           no depth removes head waits
+order window slot       40 bits     41 bits      ``36 + clog2(ACK_ENTRIES)``
+tracker record          18 bits     19 bits      its waiting grant entry, 5 bits
+demand queue entry      77 bits     78 bits      ``73 + clog2(ACK_ENTRIES)``
 ======================  ==========  ===========  ===============================
 
 The pool may take ``ACK_ENTRIES + 1`` to 64 entries. The bank's pool entry
@@ -1765,44 +1768,59 @@ recall instead of parking:
   up a victim as for any fill, and with no free pool entry the fill parks on
   a full pool as any fill does, and joins or misses when it replays.
 * The read takes a waiting grant that names the way that it fills.
-* The issued entry is marked joined and keeps the read's core and waiting
-  grant entry. A joined entry matches no later lookup, so later lookups of
-  the line find the copy in the tags. It still counts as issued, stays in
-  the pool until its completion and is never granted.
+* The issued entry is marked joined and keeps the read's waiting grant
+  entry (6 bits with the flag). The read's core is taken from that waiting
+  grant when the recall completes, which stays valid until its
+  acknowledgement after ``hn_cmp``. A joined entry matches no later lookup
+  except a read of a core in its presence, which parks until the completion
+  as before, so later lookups of other cores find the copy in the tags. It
+  still counts as issued, stays in the pool until its completion and is
+  never granted. Freeing an entry clears its joined flag.
 * The response gives ``hit`` set, the issued entry's presence and
   ``probe`` set. The bank raises no demand probe for it, since the recall's
   SnpInvalid flits are its probes. The bank flags the response on a new
   output ``rsp_joined``, and the order window gives ``hn_rsp_probe`` for a
   response with ``rsp_probe`` or ``rsp_joined``.
 * When the recall completes (every target has answered and any dirty line
-  has been written back), the bank frees the entry as before. For a joined
-  entry it answers the completion on ``rcl_joined`` with the read's core and
-  waiting grant entry, registered two edges after ``rcl_valid``. The tracker
-  keeps the recall's entry until that answer, and for a joined entry turns
-  it into a completion of a demand probe for the line, that core and that
-  entry. The probe completes to ``hn_cmp`` once the read's response has left
-  the order window (section Recall tracker), and the entry is then freed.
+  has been written back), the bank frees the entry as before. It answers
+  every completion on ``rcl_answer``, registered two edges after
+  ``rcl_valid``, with a joined bit and, for a joined entry, the read's core
+  and waiting grant entry. The tracker keeps the recall's entry until that
+  answer. For a joined entry it turns the entry into a demand probe of the
+  line, that core and that waiting grant, marked waiting, so the next retry
+  reads its line from the macro and asks the order window (section Recall
+  tracker). The probe completes to ``hn_cmp`` once the read's response has
+  left the window, and the entry is then freed.
 
 A read of a core in the issued entry's presence parks until the recall
 completes, as in release 1.0. The recall's SnpInvalid to that core may still
 be on its way, and the core holds a snoop of a line from its read's response
 until the data, so an early response could hold the snoop that the
 completion waits for. An Evict or WriteBack of a joined line applies to the
-copy in the tags. Its response gives that copy's presence.
+copy in the tags. Its response gives the union of that copy's presence and
+the joined entry's, so the presence before the update still names every
+core that may hold the line.
 
-A completion and a join of one entry are ordered by the update stage. A read
-whose update is registered at or before the edge at which the completion
-frees the entry joins it and is answered on ``rcl_joined``. A read compared
-after that edge misses the pool and fills as usual. The home node
+The join is decided in the update stage, against the entry's status at that
+edge. A completion's free is bypassed into the update stage, as the pool
+claim is (section Same-set stall and bypass). A read whose update finds the
+entry still issued joins it, and the completion's answer takes the joined
+fields from the update register as well as from the pool. A read whose
+update finds the entry freed, although its compare saw it issued, is
+answered as a plain fill (``hit`` and ``probe`` clear, presence zero, no
+``rsp_joined``). The home node
 acknowledges a joined read after its ``hn_cmp``, as for any probing read, and
 reads the slice after ``hn_cmp``, so it reads the recall's dirty data. A
 joined read is not a fill wait, so ``FILL_WAITS`` counts only the reads that
 park.
 
-The pool entry adds 11 bits (the joined flag, the core and the entry), 264
-flip-flops a bank, and the tracker a path from the bank's answer into a
-waiting probe record. By estimate the bank grows by about 120 um² of cells
-(1.7 um of width) and the top by a few hundred cells.
+The pool entry adds 6 bits (the joined flag and the waiting grant entry),
+144 flip-flops a bank. At the marginal cost of the candidate sizes, 0.75 um²
+a flip-flop with its select and fan-out, that is about 110 um² of cells and
+1.6 um of width. The top widens every field that holds a waiting grant
+entry: the order window's slot to 41 bits, the recall tracker's record to 19
+bits and the demand queue's entry to 78 bits, about 204 flip-flops, and adds
+the capture of ``rcl_answer`` and its path into a waiting probe record.
 
 Rate with joined reads
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1828,28 +1846,30 @@ interleave  estimated  99.62 99.95 99.51 99.79 99.64 99.59 99.88 99.64 99.99
 
 The lowest estimate is 99.51% (interleave, seed 3), whose stalls the joined
 reads do not touch. The estimate leaves out the pipeline cycles of the
-answered read and the longer grant hold of a joined read, which waits for
-the whole recall. The joined case came 0.05 to 0.08 times a 1,000 cycles. No
+answered read. A joined read holds its grant count from its acceptance to
+its acknowledgement as a parked read does, so the grant count is no worse. The joined case came 0.05 to 0.08 times a 1,000 cycles. No
 second read of a line arrived while a read of it was parked, because the
 home node holds it until the first is acknowledged.
 
 Floorplan
 ~~~~~~~~~
 
-With joined reads the bank's cells cover about 2,720 um² at the floorplan
-and the macros 5,969.0 um², so the core needs about 16,710 um² at 52%, which
-is 126.54 um wide on 132.03 um. The bank is then 128.7 x 134.2 um, against
-122.6 x 134.2 um in release 1.0. The top is ``45 + 2 x 128.7 + 2 x 12`` =
-326.4 um, or 326.16 um on the rows (106,380 um²). Its height holds both bank
+With joined reads the bank's cells cover about 2,710 um² at the floorplan
+and the macros 5,969.0 um², so the core needs about 16,690 um² at 52%, which
+is 126.41 um wide on 132.03 um. The bank is then 128.6 x 134.2 um, against
+122.6 x 134.2 um in release 1.0. The top is ``45 + 2 x 128.6 + 2 x 12`` =
+326.2 um, or 325.89 um on the rows (106,204 um²). Its height holds both bank
 rows, the spine and the north gap with about 13 um to spare, which the spine
-takes for the top's own cells.
+takes for the top's own cells. These are estimates from the RTL of release
+1.0. The bank's outline is fixed from the synthesized RTL of release 1.1 at
+52% before its floorplan, and the top's side follows from it.
 
 In the bank's placement picture of release 1.0 the strips beside the tag
 macros are full, while the east half of the band below the tag columns
 holds almost no cells. The strips carry the datapath between the tag macro
 pins, the compare stage and the ports on the north edge, and the band holds
 the pool, the waiting grants and the age logic, which cluster at its west
-end by the age macro and strip 1. The added width goes to the strips, 3.1 um
+end by the age macro and strip 1. The added width goes to the strips, 3.0 um
 each, because every lookup's address and set reach all pool entries and
 waiting grants from the compare stage in the strips. The added pool entries,
 waiting grants and joined fields go into the empty east half of the band,
@@ -1860,7 +1880,9 @@ return to the compare stage. The core keeps its height, so the top keeps its
 rows of banks, spine and north gap.
 
 The outline goals of both levels follow from this plan: the bank at 52%
-starting utilization, the top square with channels of at most 12 um.
+starting utilization (a core of about 16,690 um²), the top square with
+channels of at most 12 um (about 106,200 um²). Release 1.0's goals of
+16,500 um² and 98,000 um² no longer hold them.
 
 Tests
 ~~~~~
@@ -1874,10 +1896,20 @@ that release 1.1 needs are in the bench before its RTL:
   ``hn_rsp_probe`` set, ``hn_cmp`` after the recall's last snoop response
   and writeback, and a later lookup of another bank uncontended while the
   recall is in flight. A read of a core in the presence still waits.
-* A recall that completes in each cycle around the join's update, and an
-  Evict and a second read of a joined line.
+* A recall that completes in each cycle around the join's SRAM access and
+  update, every ``hn_rsp_probe`` followed by ``hn_cmp`` under a progress
+  timeout, an Evict of the joined line by an old holder, and a read of a
+  core in the presence after the join, which waits for the recall.
 * An acknowledgement whose tag names an entry at or above ``ACK_ENTRIES``
   is dropped with ``STATUS.ack_error``, where the tag can name such an entry.
+* The check that no SnpInvalid of a line leaves while a read of it awaits
+  acknowledgement holds per core when the design joins reads: no SnpInvalid
+  of a line goes to a core while that core's read of the line awaits its
+  acknowledgement, nor in the four cycles after it.
+* Probing reads on waiting grants 16 to 19 while reads on 0 to 3 are in the
+  window, in both orders, with their tags, ``STATUS.ack_error`` clear and
+  the order of their ``hn_cmp``.
+* Joined reads while the slice stalls (``dirty_stall``).
 * The workload and interleave runs on seeds 1 to 9, each at least 99% with a
   fill wait under 1% (``make sim-seeds``).
 
@@ -1887,6 +1919,15 @@ failing lines are listed until the RTL of release 1.1 passes them.
 
 Left out
 ~~~~~~~~
+
+The message model does not yet hold joined reads. The build part of the
+release adds them to its main, reset, window and stall configurations, with
+a run in which a core of the recall's presence joins, which must fail on
+progress. The pipeline model gains a join and the completion's free in the
+update stage. Text of release 1.0 that the build part changes with the RTL:
+the fixed widths of sections Grant acknowledgement and Lookup ingress and
+order window, the pool location in bits 4:0, and section Writeback, where a
+read of another core no longer parks behind a dirty recall but joins it.
 
 The plan keeps one response a cycle and request order on ``hn_rsp``. It does
 not speed up the recall itself, which the mesh's answer of 20 to 60 cycles

@@ -67,6 +67,22 @@ release run on the one open item, which a release does not allow:
 | sustained lookup rate (`torrent_sf:goals:bench_lookup_rate_pct`) | 98.99% | 99% | three attempts at the grant acknowledgement's capacity missed it (`runs/closure.rst`) |
 | mutant survivors the bench cannot see at the ports | bank 27 and 96, top 96 | caught share met | listed in `tb/pending` with the reason |
 
+## Release 1.1 (in progress)
+
+Release 1.1 aims to close the one open item of release 1.0: a sustained
+lookup rate of at least 99% on every one of nine seeds of both the workload
+and the interleave run, with a fill wait under 1%, and then both levels
+signed off with every target met. Its first part has landed: the run record
+of the lookup stalls (`runs/lookup_stalls.rst`) gives why lookups stall, the
+specification's section Release 1.1 plan gives the candidate sizes with
+their rates per seed and areas and the plan (20 waiting grants and 24 pool
+entries a bank, 7-bit grant tags, and joined reads for a read that meets a
+recall in flight), and the design review has its rows (section Release 1.1
+review). The RTL and the bench take every size from the design's package,
+and the bench holds the tests that the plan needs (`runs/bench_sizes.rst`).
+The RTL on main keeps the function and the sizes of release 1.0, and the
+figures below are release 1.0's.
+
 ## Targets and results
 
 | target | limit | bank | top | source |
