@@ -673,3 +673,47 @@ Not checked
 * The long waits are few (0 to 5 a seed) and move between seeds whenever
   anything changes the course of a run, so a run of the change would give
   other waits than those removed here.
+
+Candidate sizes
+---------------
+
+The candidate sizes of the specification's section Release 1.1 plan were run
+with the same monitor on the RTL of release 1.0 with the sizes taken from
+the design's package, by ``scripts/size_candidates.sh``, which writes one
+package for each candidate (waiting grants, pool entries, window slots) and
+runs ``scripts/lookup_stalls.py --goal-miss-ok`` with it::
+
+  scripts/size_candidates.sh build/candidates 16:20:16 16:20:32 20:24:16 20:24:24 24:28:16 24:28:32
+
+The rates per seed are in the plan. Every run of every candidate ended with
+``BENCH PASS`` or with no error but its own rate or fill-wait check. The
+monitor's grant count port first had ``ACK_BITS + 1`` bits, one too many at
+20 and 24 grants, and the build failed there until it took
+``clog2(ACK_ENTRIES + 1)``. At 20 grants, workload seed 2 counted one park in
+the bench's fill waits and none in the measuring window, because the bench
+snapshots its counters through the AHB crossing a few cycles from each edge
+of the window, so the script now allows one park at each edge.
+
+Stalled cycles by term over the nine seeds (failed):
+
+==============  ==========  =====  ======  ======
+candidate       run         grant  window  demand
+==============  ==========  =====  ======  ======
+16, 20, 16      workload    1,709  381     6
+16, 20, 16      interleave  1,474  595     6
+16, 20, 32      workload    1,959  0       14
+16, 20, 32      interleave  1,463  0       2
+20, 24, 16      workload    284    566     17
+20, 24, 16      interleave  229    397     2
+20, 24, 24      workload    474    8       7
+20, 24, 24      interleave  444    30      10
+24, 28, 16      workload    14     418     12
+24, 28, 16      interleave  0      493     0
+24, 28, 32      workload    520    0       6
+24, 28, 32      interleave  441    0       1
+==============  ==========  =====  ======  ======
+
+A deeper window takes the window term away and hands the same cycles to the
+grant count, as the section Order window head says. The estimate with
+joined reads at 20 grants and 24 pool entries in the plan comes from the
+removable head waits of the run of that candidate.
