@@ -692,7 +692,9 @@ monitor's grant count port first had ``ACK_BITS + 1`` bits, one too many at
 ``clog2(ACK_ENTRIES + 1)``. At 20 grants, workload seed 2 counted one park in
 the bench's fill waits and none in the measuring window, because the bench
 snapshots its counters through the AHB crossing a few cycles from each edge
-of the window, so the script now allows one park at each edge.
+of the window, so the script now allows one park at each edge. With that
+log's fill waits raised by three it still exits 1 ("0 reads parked against
+the bench's 4 fill waits").
 
 Stalled cycles by term over the nine seeds (failed):
 
