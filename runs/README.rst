@@ -42,6 +42,7 @@ record                         what it decided
 ``closure.rst``                the closure runs of the frozen RTL from a clean checkout
 ``bench_mutants.rst``          tests for top mutants 5 and 106, the gap check's bad input
 ``lookup_stalls.rst``          why lookups stall, by ready term and by park
+``bench_sizes.rst``            the bench on the design's sizes, its tests of release 1.1
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
