@@ -65,7 +65,7 @@ release run on the one open item, which a release does not allow:
 | open item | figure | limit | reason |
 | --- | --- | --- | --- |
 | sustained lookup rate (`torrent_sf:goals:bench_lookup_rate_pct`) | 98.99% | 99% | three attempts at the grant acknowledgement's capacity missed it (`runs/closure.rst`) |
-| mutant survivors the bench cannot see at the ports | bank 27 and 96, top 96 | caught share met | listed in `tb/pending` with the reason |
+| mutant survivors the bench cannot see at the ports | bank 27, top 96 | caught share met | listed in `tb/pending` with the reason; bank 96 is caught since the bench measures the grant hold-off (`runs/bench_sizes.rst`) |
 
 ## Release 1.1 (in progress)
 
