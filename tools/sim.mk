@@ -21,7 +21,7 @@ BENCH_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join("+define+" + 
 SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall core_reset fabric_reset \
   ahb_limits hot_sets ack_window parity
 
-.PHONY: sim sim-build sim-poppy xcheck xcheck-fault ack-gap-fault size-fault
+.PHONY: sim sim-build sim-seeds sim-poppy xcheck xcheck-fault ack-gap-fault size-fault
 
 $(SIM_OUT)/files.f: FORCE
 	@mkdir -p $(@D)
@@ -39,6 +39,26 @@ sim: sim-build
 	@status=0; for run in $(SIM_RUNS); do \
 	  tools/sim_verilator.sh run $(SIM_OUT)/verilator $$run +test=$$run $(SIM_PERIOD) || status=1; \
 	done; cat $(SIM_OUT)/verilator/times.txt; exit $$status
+
+# the workload and interleave runs on nine seeds, each held to the lookup rate
+# and fill wait goals; SEED_JOBS runs go side by side
+SEED_RUNS := workload interleave
+SEEDS := 1 2 3 4 5 6 7 8 9
+SEED_JOBS ?= 4
+
+sim-seeds: sim-build
+	@rm -f $(SIM_OUT)/verilator/times.txt
+	@for run in $(SEED_RUNS); do for seed in $(SEEDS); do echo "$$run $$seed"; done; done | \
+	  xargs -P $(SEED_JOBS) -L 1 sh -c 'tools/sim_verilator.sh run $(SIM_OUT)/verilator $$0_seed$$1 +test=$$0 +seed=$$1 +rate_check $(SIM_PERIOD)' \
+	  > $(SIM_OUT)/verilator/seeds.txt; \
+	sort $(SIM_OUT)/verilator/seeds.txt | cut -d' ' -f1-2; \
+	for run in $(SEED_RUNS); do for seed in $(SEEDS); do \
+	  log=$(SIM_OUT)/verilator/$${run}_seed$$seed.log; \
+	  echo "$$run seed $$seed: $$(grep -E '^FIGURE (interleave_)?(lookup_rate|fill_wait)_pct' $$log | cut -d' ' -f3 | tr '\n' ' ')$$(grep -m2 -o -E 'lookup rate .* below 99%|fill wait rate .* above 0.99%' $$log | tr '\n' ' ')"; \
+	done; done; \
+	runs=$$(grep -c . $(SIM_OUT)/verilator/seeds.txt); passed=$$(grep -c '^PASS' $(SIM_OUT)/verilator/seeds.txt); \
+	echo "sim-seeds: $$passed of $$runs runs pass"; \
+	[ "$$runs" -eq $$(( $(words $(SEED_RUNS)) * $(words $(SEEDS)) )) ] && [ "$$passed" -eq "$$runs" ]
 
 sim-poppy: $(SIM_OUT)/files.f
 	@status=0; for run in $(SIM_RUNS); do \
@@ -82,7 +102,7 @@ ack-gap-fault: sim-build
 # one definition changed, built with the stand-in top. Each run must stop at
 # its start with the rule that names that definition.
 SIZE_FAULT_OUT := $(SIM_OUT)/size_fault
-size_fault.DEFAULT_POOL_ENTRIES := 33
+size_fault.DEFAULT_POOL_ENTRIES := 65
 size_fault.POOL_BITS := $$clog2(DEFAULT_POOL_ENTRIES) - 1
 size_fault.HIGH_WATER_MAX := DEFAULT_POOL_ENTRIES - 3
 size_fault.HIGH_WATER_RESET := DEFAULT_POOL_ENTRIES / 2
