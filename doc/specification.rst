@@ -1811,8 +1811,8 @@ answered as a plain fill (``hit`` and ``probe`` clear, presence zero, no
 ``rsp_joined``). The home node
 acknowledges a joined read after its ``hn_cmp``, as for any probing read, and
 reads the slice after ``hn_cmp``, so it reads the recall's dirty data. A
-joined read is not a fill wait, so ``FILL_WAITS`` counts only the reads that
-park.
+joined read takes a way, so ``FILLS`` counts it, but it is not a fill wait,
+and ``FILL_WAITS`` counts only the reads that park.
 
 The pool entry adds 6 bits (the joined flag and the waiting grant entry),
 144 flip-flops a bank. At the marginal cost of the candidate sizes, 0.75 um²
@@ -1927,7 +1927,11 @@ progress. The pipeline model gains a join and the completion's free in the
 update stage. Text of release 1.0 that the build part changes with the RTL:
 the fixed widths of sections Grant acknowledgement and Lookup ingress and
 order window, the pool location in bits 4:0, and section Writeback, where a
-read of another core no longer parks behind a dirty recall but joins it.
+read of another core no longer parks behind a dirty recall but joins it. The
+interface document's widths of ``hn_rsp_tag``, ``hn_ack_tag``,
+``rsp_ack_entry`` and ``ack_entry``, its bank ports ``rsp_joined`` and
+``rcl_answer``, and the integration notes' rule for acknowledgement tags
+change with them.
 
 The plan keeps one response a cycle and request order on ``hn_rsp``. It does
 not speed up the recall itself, which the mesh's answer of 20 to 60 cycles
