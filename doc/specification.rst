@@ -1504,9 +1504,17 @@ run                covers
                    grant, and the grant hold-off after 15 blocked cycles,
                    counted from an acknowledgement (section Grant)
 ``recall_races``   an Evict crossing an issued recall, completions with a
-                   wrong transaction or address
+                   wrong transaction or address, and, where the design
+                   joins reads, a read of another core joining a held
+                   recall, a lookup of another bank behind it, an Evict or
+                   WriteBack by an old holder with the copy in the tags and
+                   in the pool, a read of a holder that waits, and the
+                   recall's response swept from 10 cycles before to 30
+                   after the join's acceptance
 ``dirty_stall``    ``cs_wb_ready`` held low while the line is requested
-                   again, a long stall while demand probes go on
+                   again, a long stall while demand probes go on, and,
+                   where the design joins reads, twenty joined reads of
+                   dirty recalls of one bank while the slice stalls
 ``link_reset``     link handshake, credits across a link reset, old
                    responses after a reset, a lookup offered between
                    ``mesh_link_active`` and ``mesh_link_ack`` rising
@@ -1534,7 +1542,9 @@ run                covers
                    later reads of its set offered, early, missing and
                    duplicated acknowledgements, and the deadlock sequences
                    of cases A1 and A12 (the design review, section
-                   Acknowledgement review) under a progress timeout
+                   Acknowledgement review) under a progress timeout, and
+                   acknowledgements of entries at or above ``ACK_ENTRIES``
+                   where the tag can name them
 ``parity``         single-bit errors in the tag, presence and state of
                    matching and other ways, on lookups and scanner reads,
                    meta errors under CleanUnique, Evict and WriteBack, in the
@@ -1566,7 +1576,19 @@ window after warm-up it prints ``FIGURE lookup_rate_pct`` (at least 99.0),
 ``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE fills`` (at least 4,000).
 These are measured again at 16 waiting grants and 20 pool entries. It also
 counts the cycles in which ``hn_req_ready`` is low because a bank has no
-waiting grant to spare.
+waiting grant to spare. ``make sim-seeds`` runs the workload and the
+interleave run on seeds 1 to 9 (``+seed``), each held to the lookup rate
+and the fill wait by ``+rate_check``.
+
+Where the package says that the design joins reads (``JOINED_READS``), the
+reference model takes a read of a core outside an issued recall's presence,
+answered with ``hit``, that presence and ``hn_rsp_probe``, as joined. The
+line then holds the miss state of that core while the recall goes on, and
+the read's ``hn_cmp`` must follow every snoop response and writeback of the
+recall. A read of a core in the presence must still wait for the
+completion, and an Evict or WriteBack of the line must give both presences
+while the recall is open. Without ``JOINED_READS`` the joined tests print
+that the design does not join reads and run nothing else.
 
 The bench checks the tracking invariant (a core that holds a line has its
 presence bit set), the outcome table, response order, the seven-cycle bound on
@@ -1797,9 +1819,10 @@ completes, as in release 1.0. The recall's SnpInvalid to that core may still
 be on its way, and the core holds a snoop of a line from its read's response
 until the data, so an early response could hold the snoop that the
 completion waits for. An Evict or WriteBack of a joined line applies to the
-copy in the tags. Its response gives the union of that copy's presence and
-the joined entry's, so the presence before the update still names every
-core that may hold the line.
+copy in the tags, or in the pool where a fill has since moved the copy there
+held. Its response gives the union of that copy's presence and the joined
+entry's, so the presence before the update still names every core that may
+hold the line.
 
 The join is decided in the update stage, against the entry's status at that
 edge. A completion's free is bypassed into the update stage, as the pool
@@ -1813,6 +1836,15 @@ acknowledges a joined read after its ``hn_cmp``, as for any probing read, and
 reads the slice after ``hn_cmp``, so it reads the recall's dirty data. A
 joined read takes a way, so ``FILLS`` counts it, but it is not a fill wait,
 and ``FILL_WAITS`` counts only the reads that park.
+
+The copy that a join writes holds the read's waiting grant, so a later fill
+of a set whose ways are all named moves it into the pool held while the
+recall is still issued. The pool then holds two entries of the line. A
+joined entry is therefore matched apart from the other entries, with its
+presence registered, and a read of a core in that presence parks on
+whichever of the two it meets. Only reads take the bypassed free, so an
+Evict or WriteBack in the cycle of a completion's free is answered as
+against the issued entry, as in release 1.0.
 
 The pool entry adds 6 bits (the joined flag and the waiting grant entry),
 144 flip-flops a bank. At the marginal cost of the candidate sizes, 0.75 um²
