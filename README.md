@@ -79,9 +79,12 @@ their rates per seed and areas and the plan (20 waiting grants and 24 pool
 entries a bank, 7-bit grant tags, and joined reads for a read that meets a
 recall in flight), and the design review has its rows (section Release 1.1
 review). The RTL and the bench take every size from the design's package,
-and the bench holds the tests that the plan needs (`runs/bench_sizes.rst`).
-The RTL on main keeps the function and the sizes of release 1.0, and the
-figures below are release 1.0's.
+and the bench holds the tests that the plan needs (`runs/bench_sizes.rst`):
+a reference model of joined reads and their directed tests, which run where
+the package sets `JOINED_READS`, the acknowledgement range test and the
+nine-seed runs. The tests that must fail on release 1.0's RTL are listed in
+`tb/pending` with their failing lines. The RTL on main keeps the function
+and the sizes of release 1.0, and the figures below are release 1.0's.
 
 ## Targets and results
 
@@ -129,6 +132,7 @@ protocol models need the Debian package `rumur`.
 | `make sim`, `make xcheck` | every bench run in the simulator, and the short four-state check that no control output is unknown after reset (the four-state runs of every bench run are in `tools/sim.mk`) | 1 minute |
 | `make ack-gap-fault`, `make xcheck-fault` | the bench's check of back-invalidations after an acknowledgement, and the four-state check, each on its bad input, which it must report | 3 minutes |
 | `make size-fault` | the bench's size rules, each on a package with one size broken, which the bench must report | 6 minutes |
+| `make sim-seeds` | the workload and interleave runs on seeds 1 to 9, each held to the lookup rate and fill-wait goals; at release 1.0's sizes 7 of the 18 pass, as `tb/pending` lists | 4 minutes |
 | `scripts/lookup_stalls.py`, `scripts/size_candidates.sh OUT G:P:W ...` | the workload and interleave runs on seeds 1 to 9 with the stall monitor bound in, at the package's sizes or at candidate sizes (`runs/lookup_stalls.rst`) | 4 minutes a candidate |
 | `tools/size_synthesis.sh`, `tools/compare_rtl.py` | synthesis of both levels at candidate sizes, and the netlists of an RTL change against a reference commit (`tools/README.rst`) | minutes |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view and SPEF for each corner | 3 minutes |
