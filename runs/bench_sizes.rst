@@ -169,8 +169,9 @@ own rate checks.
 Not run
 -------
 
-The four-state runs of all twelve tests pass at release 1.0's sizes on
-commit fd0d0dc, and ``recall_races`` again on 5bcaa58. The joined-read
+The four-state runs of all twelve tests pass at release 1.0's sizes,
+``recall_races`` with the bench of 5bcaa58 and the other eleven with that of
+fd0d0dc, whose tests of those runs are the same. The joined-read
 tests have not run in the four-state simulator with ``JOINED_READS`` at 1.
 The netlist simulations of the sign-off (gatesim) were not run on this
 bench. The progress bound of 200 cycles for a joined read's ``hn_cmp`` and
