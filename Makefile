@@ -29,18 +29,27 @@ help:
 lock:
 	$(SIGNOFF) lock
 
-# every landing: each piece runs and is counted, and any failure fails the whole
-CI_PIECES := ci-function-bank ci-function-top ci-bank ci-early-top
+# every landing: the top's function checks in one lane, the bank's with the
+# bank flow and the early top in the other, side by side; each piece is
+# counted, and any failure fails the whole
+CI_LANE_TOP := ci-function-top
+CI_LANE_BANK := ci-function-bank ci-bank ci-early-top
 
 ci:
-	@passed=0; failed=0; \
-	for piece in $(CI_PIECES); do \
-	  echo "=== make $$piece"; \
-	  if $(MAKE) --no-print-directory $$piece; then passed=$$((passed + 1)); \
-	  else echo "=== make $$piece failed"; failed=$$((failed + 1)); fi; \
-	done; \
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/pieces.txt; \
+	$(MAKE) --no-print-directory grade > $(CI_OUT)/grade.log 2>&1 || { cat $(CI_OUT)/grade.log; echo "ci: grade failed"; exit 1; }; \
+	run_lane() { \
+	  for piece in "$$@"; do \
+	    echo "=== make $$piece"; \
+	    if $(MAKE) --no-print-directory $$piece; then echo "pass $$piece" >> $(CI_OUT)/pieces.txt; \
+	    else echo "=== make $$piece failed"; echo "fail $$piece" >> $(CI_OUT)/pieces.txt; fi; \
+	  done; }; \
+	run_lane $(CI_LANE_TOP) > $(CI_OUT)/lane_top.log 2>&1 & lane=$$!; \
+	run_lane $(CI_LANE_BANK); \
+	wait $$lane; cat $(CI_OUT)/lane_top.log; \
+	passed=$$(grep -c '^pass' $(CI_OUT)/pieces.txt); failed=$$(grep -c '^fail' $(CI_OUT)/pieces.txt); \
 	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ "$$failed" -eq 0 ] && [ "$$passed" -eq $(words $(CI_LANE_TOP) $(CI_LANE_BANK)) ]
 
 ci-function: ci-function-bank ci-function-top
 

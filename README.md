@@ -132,7 +132,7 @@ protocol models need the Debian package `rumur`.
 | `make sim`, `make xcheck` | every bench run in the simulator, and the short four-state check that no control output is unknown after reset (the four-state runs of every bench run are in `tools/sim.mk`) | 1 minute |
 | `make ack-gap-fault`, `make xcheck-fault` | the bench's check of back-invalidations after an acknowledgement, and the four-state check, each on its bad input, which it must report | 3 minutes |
 | `make size-fault` | the bench's size rules, each on a package with one size broken, which the bench must report | 6 minutes |
-| `make sim-seeds` | the workload and interleave runs on seeds 1 to 9, each held to the lookup rate and fill-wait goals; at release 1.0's sizes 7 of the 18 pass, as `tb/pending` lists | 4 minutes |
+| `make sim-seeds` | the workload and interleave runs on seeds 1 to 9, each held to the lookup rate and fill-wait goals; at release 1.0's sizes 7 of the 18 pass, as `tb/pending` lists | 8 minutes |
 | `scripts/lookup_stalls.py`, `scripts/size_candidates.sh OUT G:P:W ...` | the workload and interleave runs on seeds 1 to 9 with the stall monitor bound in, at the package's sizes or at candidate sizes (`runs/lookup_stalls.rst`) | 4 minutes a candidate |
 | `tools/size_synthesis.sh`, `tools/compare_rtl.py` | synthesis of both levels at candidate sizes, and the netlists of an RTL change against a reference commit (`tools/README.rst`) | minutes |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view and SPEF for each corner | 3 minutes |
