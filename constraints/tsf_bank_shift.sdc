@@ -31,12 +31,12 @@ set outside [at_mean_arrival clk]
 set budget [expr {0.40 * $period}]
 
 # lookup, grant, recall completion and configuration from the top
-set from_top [get_ports {bank_id* lk_valid lk_addr* lk_op* lk_core* lk_seq* ack_valid ack_entry* ack_core* nom_req nom_txn* rcl_* cfg_*}]
+set from_top [get_ports {bank_id* lk_valid lk_addr* lk_op* lk_core* lk_seq* ack_valid ack_entry* ack_core* nom_req nom_txn* rcl_valid rcl_entry* rcl_txn* rcl_addr* cfg_*}]
 set_input_delay {*}$outside -max $budget $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
 # response, nomination, status and events to the top
-set to_top [get_ports {lk_credit bank_ready rsp_* ack_free nom_ack nom_granted nom_entry* nom_addr* nom_presence* nom_dirty nom_avail nom_urgent evt_* pool_count*}]
+set to_top [get_ports {lk_credit bank_ready rsp_* ack_free nom_ack nom_granted nom_entry* nom_addr* nom_presence* nom_dirty nom_avail nom_urgent rcl_answer* evt_* pool_count*}]
 set_output_delay {*}$outside -max $budget $to_top
 set_output_delay {*}$outside -min 0 $to_top
 
