@@ -23,6 +23,9 @@ set tap_distance 25
 
 # placement
 set place_density 0.62
+# the third group of eight pool entries with its key copy and the waiting
+# grants above 16, in the band's east half under columns C and D
+set east_band_cells {^(u_pool\.g_entry\[(1[6-9]|2[0-3])\]\.|u_pool\.(joined|issued|nominated|released|match_entry|joined_match_entry)\[(1[6-9]|2[0-3])\]|u_grants\.g_entry\[1[6-9]\]\.|u_pipeline\.rd_key_copy\[(6[4-9]|[78][0-9]|9[0-5])\])}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
 
 # cells

@@ -194,7 +194,7 @@ proc chain_loads {net} {
         lappend inputs $iterm
       } elseif {[string match scan_out_buffer_* [$inst getName]] || [scan_port_buffer $inst]} {
         lappend ends $iterm
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         lappend repeaters $inst
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
