@@ -27,7 +27,9 @@ The top's probe slot scheduler asks a bank for a nominated entry, the bank
 grants it in order with lookups, and the scheduler sends a back-invalidation
 snoop (SnpInvalid) to each holder. When every holder has answered, and any
 dirty data has been accepted by the cache slice, the completion frees the pool
-entry.
+entry. A read of a line whose recall is in flight, by a core that the recall
+does not target, joins the recall. It is answered at once, and its
+``hn_cmp`` follows the recall's completion.
 
 Demand probes (SnpUnique, SnpShared) are raised by lookups that must take a
 line from other cores. They have priority over back-invalidations in every
@@ -36,7 +38,8 @@ probe slot. The home node learns that they are done from ``hn_cmp``.
 Each read's response carries a grant tag, and the home node returns it on
 ``hn_ack`` once the read's core has the data. Until then the bank keeps the
 read as a waiting grant, which follows the line into the victim pool and back,
-and the line is neither recalled nor back-invalidated.
+and the line is not granted for recall. No SnpInvalid of it reaches the
+read's core, since a recall that the read joined does not target that core.
 
 The design holds 39 SRAM macros: 32 tag macros and four age macros in the
 banks, one recall tracker macro and two dirty recall buffer macros at the
@@ -128,6 +131,8 @@ For a lookup by core ``c``, with ``o`` the owner of a unique line:
 The response carries ``hit`` (the line was tracked in the tags or the pool
 when the lookup was applied) and the presence before the update (zero on a
 miss). A lookup that sends demand probes answers with ``probe`` set at once.
+A read that joins a recall in flight is applied as a miss, but its response
+shows the recall's presence (section Reads that join a recall).
 "Probe dirty" means that a target may hold the line modified, so a line of
 the dirty recall buffer is reserved for it. A snoop response to SnpShared
 from a core that held the line modified returns the data dirty, and the core
@@ -249,12 +254,19 @@ cycle, with the arbiter as built.
 Victim pool
 -----------
 
-The pool holds ``POOL_ENTRIES`` = 20 entries a bank. The parameter allows 17
-to 32, because the count must stay above ``ACK_ENTRIES`` (section Grant
-acknowledgement) and the waiting grants and the recall tracker's record keep
-a pool entry in five bits. The plan took 32. Before the grant
-acknowledgement the bank was built through the whole flow at three sizes, and
-24 came nearest the planned 20,000 placed cells:
+The pool holds ``POOL_ENTRIES`` = 24 entries a bank, four more than the
+waiting grants, so that a full pool always holds entries that an urgent
+grant can take (section Grant acknowledgement). The count is set in the
+design's package, and every width that holds a pool entry follows from it,
+so the pool may take ``ACK_ENTRIES + 1`` = 21 to 64 entries. The bank's pool
+entry ports (``nom_entry``, ``rcl_entry``) are 6 bits and ``pool_count`` 7
+bits at every such size. The waiting grants and the recall tracker's record
+keep a pool entry in ``clog2(POOL_ENTRIES)`` bits, 5 up to 32 entries and 6
+above.
+
+The plan took 32 entries. Before the grant acknowledgement the bank was
+built through the whole flow at three sizes, and 24 came nearest the planned
+20,000 placed cells:
 
 =======  ==========================
 entries  placed cells after the ECO
@@ -264,24 +276,23 @@ entries  placed cells after the ECO
 32       25,866
 =======  ==========================
 
-At 24 entries the workload run measured a fill wait of 0.000%. The pool was
-then cut to 20 entries to pay for the 16 waiting grants (section Grant
-acknowledgement) in the bank's area. The bank outline on which the top's
-floorplan is built leaves room for only about 55 um² of further cells, while
-on the first RTL of the acknowledgement eight line-matched entries of 41 bits
-grew the bank by about 213 um². Four pool entries of about 76 flip-flops each
-take away about as many as the waiting grants add. The workload run measures
-the fill wait at 20 entries again. The high-water mark's limit and reset
-value follow from the pool size, as ``POOL_ENTRIES - 4`` = 16 and
-``3 * POOL_ENTRIES / 4`` = 15.
+At 24 entries the workload run measured a fill wait of 0.000%. Release 1.0
+cut the pool to 20 entries to pay in the bank's area for its 16 waiting
+grants, and release 1.1 takes 24 entries with 20 waiting grants, which the
+lookup rate needs (section Release 1.1 plan). The high-water mark's limit
+and reset value follow from the pool size, as ``POOL_ENTRIES - 4`` = 20 and
+``3 * POOL_ENTRIES / 4`` = 18.
 
 An entry holds the line address, presence, line state, the transaction number
-of its recall and a status: free, nominated or issued. A nominated entry that
-a waiting grant names is also held (section Grant acknowledgement). Only the
-bank changes an entry's status. The pool is matched against every lookup in
-the compare stage, against registered copies of the lookup address, one copy
-for each eight entries or part of eight (three at 20 entries), to keep the
-fan-out off the compare cycle.
+of its recall and a status: free, nominated or issued. An issued entry that a
+read has joined also holds a joined flag and that read's 5-bit waiting-grant
+entry (section Reads that join a recall). A nominated entry that a waiting
+grant names is also held (section Grant acknowledgement). Only the bank
+changes an entry's status. The pool is matched against every lookup in the
+compare stage, against registered copies of the lookup address, one copy for
+each eight entries or part of eight (three at 24 entries), to keep the
+fan-out off the compare cycle. A joined entry is matched apart from the
+others.
 
 Entry rules:
 
@@ -296,11 +307,14 @@ Entry rules:
 * An Evict or WriteBack that hits a nominated entry clears the core's
   presence bit. An empty presence frees the entry, else it stays nominated.
 * A ReadShared, ReadUnique or CleanUnique that hits an issued entry parks
-  until that recall completes, then replays. Evict, WriteBack and reserved
-  opcodes that hit an issued entry are answered at once with ``hit`` set, the
-  entry's presence and no change.
+  until that recall completes, then replays, where its core is in the
+  entry's presence. A read of another core joins the recall (section Reads
+  that join a recall). Evict, WriteBack and reserved opcodes that hit an
+  issued entry that no read has joined are answered at once with ``hit``
+  set, the entry's presence and no change.
 * An issued entry is freed only by a recall completion whose entry index,
-  transaction number and line address all match it.
+  transaction number and line address all match it. Freeing an entry clears
+  its joined flag.
 
 Grant
 ~~~~~
@@ -369,30 +383,32 @@ opcodes are not acknowledged.
 From the update that applies a read until its acknowledgement, the read
 holds a waiting grant that names the place of its line, in the tags or in the
 victim pool, and the line awaits acknowledgement. Such a line is never
-granted for recall, so it is never back-invalidated. Each bank keeps
-``ACK_ENTRIES`` = 16 waiting grants in flip-flops:
+granted for recall, so it is never back-invalidated at the read's core. A
+recall that was granted before a read joined it goes on to its own targets,
+which do not include the read's core. Each bank keeps
+``ACK_ENTRIES`` = 20 waiting grants in flip-flops:
 
 ========  ====  ========================================================
 field     bits  content
 ========  ====  ========================================================
 valid     1     the entry is taken
 pooled    1     the line is in the victim pool
-location  8     set of the line in the tags, or its pool entry in bits 4:0
-                when pooled
+location  8     set of the line in the tags, or when pooled its pool entry
+                in bits 4:0 (``clog2(POOL_ENTRIES)`` bits)
 way       3     way that holds the line in the tags
 core      5     requesting core
 ========  ====  ========================================================
 
 A read takes the lowest-numbered free entry when it is applied in the update
-stage, on a hit, on a fill and when a cancelled pool entry's line returns to
-the tags. The entry names the set and way that hold the line after the update
-and is written with it. Its index goes back with the bank response on
-``rsp_ack_entry``, the top carries it through the order window, and
-``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 5:4. The home node
-returns this grant tag on ``hn_ack_tag``, with the read's core on
-``hn_ack_core``. For other opcodes ``rsp_ack_entry`` carries no meaning, and
-the order window gives zero on ``hn_rsp_tag`` (section Lookup ingress and
-order window).
+stage, on a hit, on a fill, on a join and when a cancelled pool entry's line
+returns to the tags. The entry names the set and way that hold the line after
+the update and is written with it. Its 5-bit index goes back with the bank
+response on ``rsp_ack_entry``, the top carries it through the order window,
+and the 7-bit ``hn_rsp_tag`` gives ``{bank, entry}``, the bank in bits 6:5 and
+the entry in bits 4:0. The home node returns this grant tag on ``hn_ack_tag``,
+with the read's core on ``hn_ack_core``. For other opcodes ``rsp_ack_entry``
+carries no meaning, and the order window gives zero on ``hn_rsp_tag`` (section
+Lookup ingress and order window).
 
 Entries follow their line. An update that moves a line also rewrites every
 valid entry that names the line's old place:
@@ -429,28 +445,30 @@ entry and the ways that its moves name, so a fill sees the entries of every
 earlier read of its set.
 
 A held pool entry needs a valid pooled waiting grant that names it, so at
-most 16 of the ``POOL_ENTRIES`` = 20 pool entries are held at any time. A
+most 20 of the ``POOL_ENTRIES`` = 24 pool entries are held at any time. A
 full pool on which a fill waits therefore holds at least four entries that
 are either issued, and complete with their recalls, or nominated and not
 held, and the urgent grant takes one of these. ``ACK_ENTRIES`` must stay below
 ``POOL_ENTRIES`` for this to hold.
 
-The count of 16 is set by the lookup rate. Reads are about two thirds of the
-lookups, so at one lookup a cycle over four banks each bank applies about 0.17
-reads a cycle. A read without probes holds its entry for about seven cycles to
-the response, any wait in the order window and the home node's delay after the
-response. With acknowledgements 30 cycles after the response this comes to
-about 30 to 40 cycles, and a bank has 5 to 7 entries in use on average. A
-probing read cannot be acknowledged before its ``hn_cmp``, which waits for
-the snoop responses over the mesh and for the read's own response to leave
-the order window, and a fill that waits on a recall holds later responses in
-the window. Both lengthen the tail, for which 16 entries leave more than
-twice the mean. Eight entries are too few. Measured on the first RTL of the acknowledgement, with eight entries a
-bank and acknowledgements 3 to 24 cycles after each response, the lookup rate
-fell to 95.3% in the workload run and 95.1% in the interleave run, against the
-required 99%, because reads waited for entries. With entries that follow their
-line, the count is no longer bounded by the eight ways of a set. The workload
-run measures the lookup rate at 16 entries.
+The count of 20 is set by the lookup rate. In the sustained workload a bank
+applies about 0.185 reads a cycle. A read without probes holds its entry for
+27.7 cycles on average, through the pipeline, any wait in the order window
+and the home node's delay after the response. A probing read holds it for
+88.5 cycles, because it cannot be acknowledged before its ``hn_cmp``, which
+waits for the snoop responses over the mesh and for the read's own response
+to leave the order window. A bank therefore has about 6.6 entries in use and
+7.8 counted at the ingress. The tail sets the count, because a bank at its
+last grant holds ``hn_req_ready`` low for every bank. With release 1.0's 16
+entries a bank was at its last grant in 0.2 to 1.6% of the cycles, and the
+grant count failed in 1,709 of the 2,051 stalled cycles of the workload runs
+on nine seeds. Twenty entries take these to 284 (section Release 1.1 plan).
+Eight entries are too few. Measured on the first RTL of the acknowledgement,
+with eight entries a bank and acknowledgements 3 to 24 cycles after each
+response, the lookup rate fell to 95.3% in the workload run and 95.1% in the
+interleave run, against the required 99%, because reads waited for entries.
+With entries that follow their line, the count is no longer bounded by the
+eight ways of a set.
 
 A read never waits in its bank for a waiting grant. The top accepts a read
 only while its bank can give it one (section Lookup ingress and order
@@ -463,11 +481,13 @@ acknowledgements wait on ``hn_cmp``, and the design review (case A1) gives a
 sequence in which that wait never ends.
 
 An acknowledgement is registered at the top at the edge that samples
-``hn_ack_valid`` (edge ``m``), sent to the bank in bits 5:4 of its tag and
+``hn_ack_valid`` (edge ``m``), sent to the bank in bits 6:5 of its tag and
 registered there at edge ``m + 1``. At edge ``m + 2`` the bank frees the
-entry that bits 3:0 of its tag name, if that entry is valid and its core
-equals ``hn_ack_core``, and pulses ``ack_free``. Otherwise the
-acknowledgement is dropped and the bank pulses ``evt_ack_error``. Either
+entry that bits 4:0 of its tag name, if that entry exists and is valid and
+its core equals ``hn_ack_core``, and pulses ``ack_free``. Otherwise the
+acknowledgement is dropped and the bank pulses ``evt_ack_error``. Five bits
+can name entries 20 to 31, which do not exist, so an acknowledgement that
+names one of them is dropped as one that names a free entry is. Either
 pulse is sampled at the top at edge ``m + 3``, three cycles after
 ``hn_ack_valid``: the ingress's grant count and ``hn_req_ready`` take the
 entry back there, and ``evt_ack_error`` sets the sticky ``STATUS.ack_error``
@@ -489,6 +509,85 @@ victim, until its own acknowledgement.
 A core reset (``rst_n``) clears every waiting grant and the top's grant
 counts, and ``hn_ack`` is ignored while the core domain is in reset.
 
+Reads that join a recall
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ReadShared, ReadUnique or CleanUnique of core ``c`` that hits an issued
+pool entry whose presence does not hold ``c`` joins that recall instead of
+parking. Its update applies it as a fill of its line into its set, with
+``P = {c}`` and the state that the outcome table gives for a miss, and it
+takes a waiting grant that names the way that it fills. A full set gives up
+a victim as for any fill. With no free pool entry the read parks on the full
+pool as any fill does, and joins or misses when it replays. The issued entry
+is marked joined and keeps the read's waiting-grant entry. The read's core is
+not stored in the pool, so that an entry grows by 6 bits rather than 11. It
+is read from that waiting grant when the recall completes, and the grant
+stays valid until the read's acknowledgement, which follows its ``hn_cmp``. A joined entry still counts as issued, stays in the
+pool until its completion and is never granted.
+
+The read's response has ``hit`` set and gives the issued entry's presence,
+with ``rsp_probe`` clear. The bank raises no demand probe for it, since the
+recall's SnpInvalid flits are its probes. It flags the response on
+``rsp_joined`` instead, and the order window gives ``hn_rsp_probe`` for it
+(section Lookup ingress and order window). A joined read takes a way, so
+FILLS counts it, but FILL_WAITS counts only the reads that park.
+
+When the recall completes (every target has answered and any dirty line has
+been written back), the bank frees the entry as for any recall. It answers
+every completion on ``rcl_answer``, registered two edges after
+``rcl_valid``. For a joined entry it also sets ``rcl_answer_joined`` and
+gives the read's core on ``rcl_answer_core`` and its waiting-grant entry on
+``rcl_answer_entry``. The recall tracker keeps the recall's entry until that
+answer and turns a joined one into a demand probe of the read, which
+completes to ``hn_cmp`` once the read's response has left the order window
+(section Recall tracker). Every completion is answered, joined or not,
+because only the bank knows whether a read joined the recall, so the
+tracker holds every recall's entry until its answer.
+
+A read of a core in the issued entry's presence parks until the recall
+completes, as in release 1.0. The recall's SnpInvalid to that core may still
+be on its way, and the core holds a snoop of a line from its read's response
+until the data, so an early response could hold the snoop that the
+completion waits for.
+
+The line of a joined entry also has a copy in the tags, the one that the
+join wrote. That copy holds the read's waiting grant, so a later fill of a
+set whose ways are all named can move it into the pool as a held entry while
+the recall is still issued, and the pool then holds two entries of the line.
+A joined entry is therefore matched apart from the other entries, with its
+presence registered, and the ordinary match finds only the copy, in the tags
+or in the pool. A read of a core in the joined entry's presence parks until
+the completion whether or not it also finds the copy. A read of another core
+is applied to the copy as the outcome table says. An Evict or WriteBack of
+the line applies to the copy, and its response gives the union of the copy's
+presence and the joined entry's, so that the presence before the update
+still names every core that may hold the line. A reserved opcode answers with
+the copy's presence alone.
+
+The join is decided in the update stage, against the entry's status at that
+edge. The bank checks a completion in the cycle after it samples
+``rcl_valid`` and frees the entry at the end of the next cycle, and that free
+is bypassed into the update stage for reads. A read whose update finds the
+entry still issued joins it. Where that update falls in the cycle of the
+check, the join is not yet in the entry, and the answer takes the read's
+core and waiting-grant entry from the update stage instead. A read whose
+update meets the free, although its compare saw the entry issued, is
+answered as a plain fill (``hit`` and ``probe`` clear, presence zero, no
+``rsp_joined``). The completion's answer has been formed by then, so a join
+in that cycle would never reach the tracker and the read would get no
+``hn_cmp``. Only reads take the bypassed free, since nothing else joins. An
+Evict or WriteBack in that cycle is answered as against the issued entry, as
+in release 1.0, or for a joined line as against the copy alone.
+
+The home node acknowledges a joined read after its ``hn_cmp``, as for any
+read with ``hn_rsp_probe``, and reads the slice only after ``hn_cmp``, so it
+reads the recall's dirty data (integration notes).
+
+The design's package switches joins on with ``JOINED_READS``, which is 1 in
+release 1.1. With 0 every read that hits an issued entry parks as in release
+1.0, ``rsp_joined`` and ``rcl_answer`` stay low, and the tracker frees a
+recall's entry at its completion.
+
 Victim scanner
 ~~~~~~~~~~~~~~
 
@@ -497,7 +596,7 @@ The scanner holds a queue of sets that a fill has just made full and, while
 access slot it reads a full set and moves the oldest way that no waiting grant
 names into the pool as nominated. It skips a set whose every valid way is
 named. It moves a way only while pool occupancy (nominated and issued) is
-below the high-water mark, which the hardware clamps to at most 16
+below the high-water mark, which the hardware clamps to at most 20
 (``POOL_ENTRIES - 4``). Scanner reads take the same bypass as lookups and wait
 behind a lookup or replay of their set, but never hold back a read (section
 Same-set stall and bypass). A scanner read issues only where neither of the
@@ -583,9 +682,9 @@ Lookup ingress and order window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ingress decodes the bank from ``hn_req_valid`` and the address ahead of
-its request register, tags the lookup with a 6-bit order number (the bank
-and a slot of its window) and spends one of the bank's credits. It also
-keeps a grant count for each bank. The count starts at ``ACK_ENTRIES`` = 16
+its request register, tags the lookup with a 6-bit order number (the bank and
+a slot of its window) and spends one of the bank's credits. It also keeps a
+grant count of 5 bits for each bank. The count starts at ``ACK_ENTRIES`` = 20
 after reset, loses one for each read (ReadShared, ReadUnique or CleanUnique)
 accepted for the bank and gains one for each ``ack_free`` pulse of the bank.
 It is the bank's free waiting grants less the reads accepted for it and not
@@ -610,12 +709,14 @@ and low otherwise:
   back, this cycle's included, ``12 - q >= p + 1`` must hold.
 
 The order window has 16 slots a bank, 64 in all, and releases responses in
-request order. A response takes 40 bits in its slot: ``hit``, the 32-bit
-presence, ``probe``, ``error``, a flag that the lookup is a read and the 4-bit
-waiting-grant entry. The read flag comes from the ingress, which keeps for
+request order. A response takes 41 bits in its slot: ``hit``, the 32-bit
+presence, ``probe``, ``error``, a flag that the lookup is a read and the 5-bit
+waiting-grant entry. The probe bit is written as ``rsp_probe`` or
+``rsp_joined``, so a joined read leaves with ``hn_rsp_probe`` set and needs
+no bit of its own. The read flag comes from the ingress, which keeps for
 each slot of the window whether its lookup is a ReadShared, ReadUnique or
-CleanUnique. The window forms ``hn_rsp_tag`` from the bank and the entry for
-a read, and gives zero otherwise.
+CleanUnique. The window forms the 7-bit ``hn_rsp_tag`` from the bank and the
+entry for a read, and gives zero otherwise.
 
 The window also answers one check a cycle for the recall tracker: whether
 any slot of a given bank holds a read's response with a given waiting-grant
@@ -625,21 +726,23 @@ until its acknowledgement, and a probing read is acknowledged only after its
 read's own response, and no match means that the response has left. No
 generation bit is needed.
 
-A fill that waits on a recall holds the window while later lookups go on.
-The window covers a wait of about 57 cycles (64 entries less the seven-cycle
-pipeline) without dropping ``hn_req_ready``. A recall at the mesh's slowest
-answer of 60 cycles, with the grant and the replay (about 15 cycles), can
-drop it for up to about 20 cycles. This is an estimate, and the sustained
-workload measures the cost.
+A read that waits on a recall (a read of a core that the recall targets, or a
+fill on a full pool) holds the window while later lookups go on. A read that
+joins a recall does not. The window covers a wait of about 57 cycles (64
+entries less the seven-cycle pipeline) without dropping ``hn_req_ready``. A
+recall at the mesh's slowest answer of 60 cycles, with the grant and the
+replay (about 15 cycles), can drop it for up to about 20 cycles. This is an
+estimate, and the sustained workload measures the cost.
 
 Probe slot scheduler
 ~~~~~~~~~~~~~~~~~~~~
 
 One snoop flit leaves per cycle, to one target core. Demand probes go first,
 in the order their lookups were answered by the banks. A bank response with
-``rsp_probe`` set enters the demand queue of 12 entries of 77 bits: the line
+``rsp_probe`` set enters the demand queue of 12 entries of 78 bits: the line
 address, the target mask, the invalidate and dirty flags, the requesting
-core and the read's waiting-grant entry. The bank follows from the line
+core and the read's 5-bit waiting-grant entry. A joined read's response has
+``rsp_probe`` clear and enters no queue. The bank follows from the line
 address and is not stored. The head of the queue takes a tracker entry, and
 a dirty-buffer line if it is probe dirty, and moves to one of two allocated
 entries, where it waits for its tracker record to be written and then sends
@@ -684,7 +787,8 @@ The tracker has 128 entries. A transaction number is the entry index (7 bits)
 under a generation bit that toggles each time the entry is freed. An entry is
 set aside when the scheduler asks a bank for a grant (its number goes with
 ``nom_req``) and released if nothing is granted, or taken when a lookup's
-demand probes start. It is freed on completion. A response is checked
+demand probes start. A demand probe's entry is freed on completion and a
+recall's when its bank has answered the completion. A response is checked
 against the entry: one whose entry is free, whose generation differs, or
 whose core is not an outstanding target is dropped, its data discarded and
 its credit returned, and counted. When the last target has answered and any
@@ -703,6 +807,29 @@ allocation, a new response read, a writeback read and a retry. A retry
 reads the probe's line back from the macro for ``hn_cmp_addr`` and asks the
 window again, and a probe whose read's response is still there waits again.
 
+The bank answers every ``rcl_valid`` on ``rcl_answer`` two edges later
+(section Reads that join a recall). The tracker carries the index of each
+completed recall through a three-stage pipe, one stage for each edge until the
+answer has been registered, and applies the answer three edges after
+``rcl_valid`` rises. A plain answer frees the entry. A joined answer turns it
+into a demand probe of the joined read. Its kind, origin and waiting-grant
+entry become a demand probe with ``rcl_answer_core`` as the requesting core
+and ``rcl_answer_entry`` as the waiting grant, and the entry is marked
+waiting, so that its next retry reads the line from the macro and asks the
+window for that read's response. The recall's bank is also the read's. The
+probe completes to ``hn_cmp`` once the read's response has left the window.
+These three fields of the record are written apart from the others, by an
+allocation or by a joined answer, because the answer changes only them.
+
+A response to a recall whose entry waits for its bank's answer is dropped
+and counted, since every target has already answered. The tracker finds such
+an entry by comparing the response's entry with the three answers in
+flight, which needs no flag in each of the 128 entries. An allocation does
+not take the macro port in a cycle in which ``rcl_valid`` is high, because
+its record write would otherwise meet the write of that recall's answer at
+the same edge. An entry that waits for its answer is not free, so it counts
+against the tracker reserve.
+
 Dirty recall buffer
 ~~~~~~~~~~~~~~~~~~~
 
@@ -717,13 +844,19 @@ Writeback
 
 Dirty lines leave to the cache slice in the order their last beat arrived, two
 256-bit beats a line. A recall whose line came back dirty completes only when
-its second beat has been accepted, and a fill of that line parks until then. A
-demand probe whose line came back dirty gives ``hn_cmp`` only then, and the
-home node holds later reads of the line until the probing read is acknowledged
-(integration notes). So the home node never reads stale data from the slice.
-When the slice stalls, free dirty-buffer lines fall to the demand reserve and
-back-invalidations stop, while demand probes and response credits go on. Fills
-then wait on a full pool. This is back-pressure, not deadlock.
+its second beat has been accepted. A read of that line by a core that the
+recall targets parks until then. A read of another core joins the recall, and
+its ``hn_cmp`` comes only after the completion, so the home node reads the
+slice after the writeback in both cases. A demand probe whose line came back
+dirty gives ``hn_cmp`` only then, and the home node holds later reads of the
+line until the probing read is acknowledged (integration notes). So the home
+node never reads stale data from the slice. When the slice stalls, free
+dirty-buffer lines fall to the demand reserve and back-invalidations stop,
+while demand probes and response credits go on. Fills then wait on a full
+pool. Reads that join the dirty recalls still waiting for their writebacks
+cannot be acknowledged before their ``hn_cmp``, so they can hold every waiting
+grant of a bank, and ``hn_req_ready`` then stays low until the slice moves.
+This is back-pressure, not deadlock.
 
 Mesh link
 ~~~~~~~~~
@@ -788,10 +921,11 @@ dirty buffer (by line)  [255:0]    beat 0 (bytes 0 to 31) in the first macro,
                                    beat 1 in the second
 ======================  =========  ==========================================
 
-Each tracker entry also has an 18-bit record in flip-flops beside the macro:
-its kind (recall or demand probe), bank, pool entry or requesting core (5
-bits), a flag for a reserved buffer line, the count of targets still to
-answer and, for a demand probe, its read's 4-bit waiting-grant entry. Its
+Each tracker entry also has a 19-bit record in flip-flops beside the macro:
+its kind (recall or demand probe, 1 bit), bank (2 bits), pool entry or
+requesting core (5 bits, 6 with a pool of more than 32 entries), a flag for
+a reserved buffer line (1 bit), the count of targets still to answer (5
+bits) and, for a demand probe, its read's waiting-grant entry (5 bits). Its
 busy, generation and waiting bits are separate flip-flops.
 
 The kit's SRAM views are typical only, so timing derates them by 10% at every
@@ -891,12 +1025,15 @@ level           chains                      clock
 ``torrent_sf``  42                          the top's ``hclk`` flip-flops
 ==============  ==========================  ================================
 
-The bank's 5,196 scan flip-flops fill its eight chains to about 650 each. The
-top's own ``clk`` flip-flops must number at most 10,000 to fit chains 32 to
-41, and the stitched top holds 854 or 855 in each of them. Its ``hclk``
-flip-flops must number at most 1,000. A chain of 1,000 flip-flops shifts in 10
-us. In the RTL the scan outputs are tied low and the flow stitches the chains
-by location after a first global placement. Clock gates take ``scan_en`` on
+In the sign-off netlists of release 1.0 the bank's 4,253 scan flip-flops
+fill its eight chains with 531 or 532 each, and the top's own ``clk``
+flip-flops fill chains 32 to 41 with 940 or 941 each. These are release
+1.0's figures, and the layout of release 1.1 updates them. The top's own
+``clk`` flip-flops must number at most 10,000 to fit chains 32 to 41, and
+its ``hclk`` flip-flops at most 1,000. A chain of 1,000 flip-flops shifts in
+10 us. In the RTL the scan outputs are tied low. The flow stitches the
+chains by location after a first global placement and orders them again by
+leaf clock net once the clock tree is built. Clock gates take ``scan_en`` on
 their test enable.
 
 Floorplan
@@ -905,11 +1042,13 @@ Floorplan
 Bank
 ~~~~
 
-The bank measures 122.6 x 134.2 um, with a core of 120.5 x 132.0 um inside a
-1.08 um margin. Its ports are on the north edge (its spine edge), over the
-ends of two north to south datapath strips. Every fakeram pin is on the
-macro's west edge, so each strip is faced by two columns of two tag macros
-with their pin edges turned toward it:
+The sizes in this section are those of release 1.0's layout, which the layout
+of release 1.1 updates (section Release 1.1 plan, Floorplan, gives the
+estimate). In release 1.0 the bank measures 122.6 x 134.2 um, with a core of
+120.5 x 132.0 um inside a 1.08 um margin. Its ports are on the north edge (its
+spine edge), over the ends of two north to south datapath strips. Every
+fakeram pin is on the macro's west edge, so each strip is faced by two columns
+of two tag macros with their pin edges turned toward it:
 
 ==========  ==========================  ===========  =====================
 macros      place                       orientation  pins face
@@ -930,13 +1069,14 @@ column A.
 
 The outline follows from the 52% starting utilization. The core is 489 rows
 (132.03 um) tall, which holds a column of two tag macros and the age macro
-with that channel. At the floorplan the cells cover 2,300.1 um² and the
-macros 5,969.0 um² (eight tag macros of 16.72 x 42.0 um and the age macro of
-8.36 x 42.0 um), so the core needs 15,902 um² and is 120.474 um wide. That
-width holds the four tag columns (66.88 um) and two strips of 26.784 um. At
-RTL freeze the cells covered 2,214.5 um² and the core was 119.232 um wide;
-the waiting grants and the smaller pool of the review fixes added 85.6 um²
-of cells and 1.24 um of width, within the outline goal of 16,500 um².
+with that channel. In release 1.0, at the floorplan, the cells cover 2,300.1
+um² and the macros 5,969.0 um² (eight tag macros of 16.72 x 42.0 um and the
+age macro of 8.36 x 42.0 um), so the core needs 15,902 um² and is 120.474 um
+wide. That width holds the four tag columns (66.88 um) and two strips of
+26.784 um. At RTL freeze the cells covered 2,214.5 um² and the core was
+119.232 um wide; the waiting grants and the smaller pool of the review fixes
+added 85.6 um² of cells and 1.24 um of width, within the outline goal of
+16,500 um².
 
 The signal pins are on M5 over the two strips, and the stretches over the
 tag columns and their halos are closed to pins. The clock pin is on M5 at the
@@ -955,12 +1095,14 @@ M6     straps 0.288 um wide, every 4.32 um, supply pins
 Top
 ~~~
 
-The top is 312.93 um square. The spine runs east to west across the middle.
-The northwest (``u_bank2``) and northeast (``u_bank3``) banks lie north of
-it, mirrored about the x axis so that their ports face the spine, and the
-southwest (``u_bank0``) and southeast (``u_bank1``) banks lie south of it.
-The 45 x 45 um aging-monitor keep-out sits at the northeast corner, with a
-placement blockage and routing blockages on M1 to M7. The top routes to M7.
+The positions and sizes in this section are those of release 1.0's layout,
+which the layout of release 1.1 updates. In release 1.0 the top is 312.93 um
+square. The spine runs east to west across the middle. The northwest
+(``u_bank2``) and northeast (``u_bank3``) banks lie north of it, mirrored
+about the x axis so that their ports face the spine, and the southwest
+(``u_bank0``) and southeast (``u_bank1``) banks lie south of it. The 45 x 45
+um aging-monitor keep-out sits at the northeast corner, with a placement
+blockage and routing blockages on M1 to M7. The top routes to M7.
 
 ============================  =================  ===========
 instance                      origin (um)        orientation
@@ -1075,7 +1217,9 @@ the bank 520 ps from its pin to a register, or from a register to its pin,
 and leaves the top 556 - 140 - 100 = 316 ps for its register's clock-to-output
 or setup and its buffering. In shift mode the bank's scan ports take 40% of
 10 ns. Every bank input has a ``BUFx4_ASAP7_75t_R`` driver and every output a
-10 fF load.
+10 fF load. The bank's constraints name the recall completion inputs one by
+one (``rcl_valid``, ``rcl_entry``, ``rcl_txn``, ``rcl_addr``), because a
+pattern ``rcl_*`` would also give the ``rcl_answer`` outputs an input delay.
 
 Clock tree, power and cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1094,18 +1238,21 @@ cells                           about 20,000 placed a bank, 28,000
 ==============================  =========================================
 
 The top's 300 ps of insertion covers its trunk from the west clock pin to the
-farthest bank clock pin, the northeast bank's at about (206, 171) um, some 220
-um of M6 and M7. Hold repair at the SRAM inputs can add about 3,000 buffers a
-bank, which the placed count includes. At least 90% of the non-leaf clock
-wire lies on the trunk layers.
+farthest bank clock pin. In release 1.0's layout that is the southeast bank's
+(``u_bank1``), at about (250, 136) um on the south edge of the spine, some 274
+um of M6 and M7 from the clock pin at (0, 160) um. The northeast bank's, at
+about (207, 173) um, is some 219 um away. Hold repair at the SRAM inputs can
+add about 3,000 buffers a bank, which the placed count includes. At least 90%
+of the non-leaf clock wire lies on the trunk layers.
 
 The IR budget splits the 2% per rail between the levels because their drops
 add. Static drop is judged at the typical corner, whose supply is 0.70 V, so
 the bank has 4.2 mV inside its own supply pins and the top 9.8 mV from its
 M7 supply pins to every pin of a cell, an SRAM or a bank. The macros
 dissipate 1.5 mW each (256x64, 256x32, 128x64) and 3 mW each (64x256), on top
-of their Liberty power. The last power run of the sustained workload gave the
-loads below, the bank's own figure taken from its own run:
+of their Liberty power. The last power run of the sustained workload on
+release 1.0's layouts gave the loads below, the bank's own figure taken from
+its own run:
 
 ==================  ========  ========
 load                power     current
@@ -1177,13 +1324,16 @@ joined from M7, and the SRAMs' M4 pins are joined from M5.
 Cell counts
 ~~~~~~~~~~~
 
-The bank synthesizes to 13,776 cells, 4,253 of them flip-flops, and the
-top's own logic to 27,560. The plan gave the top 14,000 cells. The top holds
-much of its storage in flip-flops:
+The cell counts of this section are release 1.0's, which the synthesis and
+layout of release 1.1 update. In release 1.0 the bank synthesized to 13,776
+cells, 4,253 of them flip-flops, and the top's own logic to 27,560. The plan
+gave the top 14,000 cells. The top holds much of its storage in flip-flops
+(widths of release 1.1, each one bit wider than in release 1.0 for the
+5-bit waiting-grant entry):
 
-* the order window, 64 responses of 40 bits,
-* the recall tracker's 128 records of 18 bits beside its macro,
-* the demand queue, 12 entries of 77 bits,
+* the order window, 64 responses of 41 bits,
+* the recall tracker's 128 records of 19 bits beside its macro,
+* the demand queue, 12 entries of 78 bits,
 * nine 32-bit event counters and their snapshots,
 * two 256-bit data registers, one for a response beat and one for a
   writeback beat.
@@ -1191,8 +1341,8 @@ much of its storage in flip-flops:
 The locked ceiling for the top's own logic is 52,000 cells. No cell is added
 to approach it.
 
-The placed cells of the final layouts split as below (``make cell-split`` on
-the final DEFs; fillers and decaps left out):
+The placed cells of release 1.0's final layouts split as below (``make
+cell-split`` on the final DEFs, fillers and decaps left out):
 
 =====================  ========  ==========
 cells                  tsf_bank  torrent_sf
@@ -1561,7 +1711,10 @@ read, its ``hn_cmp``. The bench asserts that every acknowledgement follows
 both. The core model holds any snoop of the line from the response until
 the data arrives, without limit, and before the response answers at once.
 It also asserts that no SnpInvalid of a line leaves while a read of it
-awaits its acknowledgement, nor in the four cycles after it. The second part
+awaits its acknowledgement, nor in the four cycles after it. Where the design
+joins reads the check is made per core, for SnpInvalid flits to the read's
+own core, because a joined read waits while the recall's flits to other
+cores leave. The second part
 is seen to fail by ``make ack-gap-fault``, which books each acknowledgement
 ten cycles after it is driven (``+ack_book_late=10``), so that the recalls of
 the ``recall_races`` run that follow an acknowledgement by 11 to 14 cycles
@@ -1574,7 +1727,7 @@ the core evictions notified and half silent, and the mesh answering after 20
 to 60 cycles with dirty data in one response in five. Over its measurement
 window after warm-up it prints ``FIGURE lookup_rate_pct`` (at least 99.0),
 ``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE fills`` (at least 4,000).
-These are measured again at 16 waiting grants and 20 pool entries. It also
+They are measured at the sizes of the design's package. It also
 counts the cycles in which ``hn_req_ready`` is low because a bank has no
 waiting grant to spare. ``make sim-seeds`` runs the workload and the
 interleave run on seeds 1 to 9 (``+seed``), each held to the lookup rate
@@ -1593,8 +1746,8 @@ that the design does not join reads and run nothing else.
 The bench checks the tracking invariant (a core that holds a line has its
 presence bit set), the outcome table, response order, the seven-cycle bound on
 every uncontended lookup (section Bank pipeline) in every run, that no
-SnpInvalid of a line is sent between a read's response and its
-acknowledgement, ``hn_rsp_tag``, ``hn_rsp_error``, ``STATUS.ack_error``, the
+SnpInvalid of a line is sent to a read's core between the read's response and
+its acknowledgement, ``hn_rsp_tag``, ``hn_rsp_error``, ``STATUS.ack_error``, the
 ``hn_cmp`` rule, writeback data, both credit flows, the link handshake,
 dropped-response counting and the AHB registers. Every run must also pass in
 the four-state simulator. Each counterexample of the protocol models is kept
@@ -1956,14 +2109,7 @@ The message model does not yet hold joined reads. The build part of the
 release adds them to its main, reset, window and stall configurations, with
 a run in which a core of the recall's presence joins, which must fail on
 progress. The pipeline model gains a join and the completion's free in the
-update stage. Text of release 1.0 that the build part changes with the RTL:
-the fixed widths of sections Grant acknowledgement and Lookup ingress and
-order window, the pool location in bits 4:0, and section Writeback, where a
-read of another core no longer parks behind a dirty recall but joins it. The
-interface document's widths of ``hn_rsp_tag``, ``hn_ack_tag``,
-``rsp_ack_entry`` and ``ack_entry``, its bank ports ``rsp_joined`` and
-``rcl_answer``, and the integration notes' rule for acknowledgement tags
-change with them.
+update stage.
 
 The plan keeps one response a cycle and request order on ``hn_rsp``. It does
 not speed up the recall itself, which the mesh's answer of 20 to 60 cycles
