@@ -43,17 +43,20 @@ port                   dir  width  function
 ``hn_rsp_valid``       out  1      one response, in request order
 ``hn_rsp_hit``         out  1      the line was tracked when the lookup was
                                    applied
-``hn_rsp_presence``    out  32     presence before the update, zero on a miss
-``hn_rsp_probe``       out  1      the lookup raised demand probes
+``hn_rsp_presence``    out  32     presence before the update, zero on a miss,
+                                   the recall's targets for a joined read
+``hn_rsp_probe``       out  1      the lookup raised demand probes or joined a
+                                   recall in flight
 ``hn_rsp_error``       out  1      a parity error was found in a way of the set
                                    that the lookup read
-``hn_rsp_tag``         out  6      grant tag of a read (``{bank, entry}``),
-                                   zero for other opcodes
+``hn_rsp_tag``         out  7      grant tag of a read (``{bank, entry}``, bank
+                                   in bits 6:5), zero for other opcodes
 ``hn_ack_valid``       in   1      a read's core has its data or grant (CHI
                                    CompAck), one-cycle pulse
-``hn_ack_tag``         in   6      ``hn_rsp_tag`` of that read's response
+``hn_ack_tag``         in   7      ``hn_rsp_tag`` of that read's response
 ``hn_ack_core``        in   5      requesting core of that read
-``hn_cmp_valid``       out  1      the demand probes of one lookup are done
+``hn_cmp_valid``       out  1      the demand probes of one lookup, or the
+                                   recall that it joined, are done
 ``hn_cmp_addr``        out  34     line address (``addr[39:6]``) of that lookup
 ``hn_cmp_core``        out  5      requesting core of that lookup
 =====================  ===  =====  =============================================
@@ -72,7 +75,9 @@ has dropped the old link (section Credits across a link reset).
 
 ``hn_cmp_valid`` is a one-cycle pulse. It follows the last snoop response of
 the lookup's demand probes and, where one of them returned dirty data, the
-acceptance of that line's second writeback beat by the cache slice. It
+acceptance of that line's second writeback beat by the cache slice. For a read
+that joined a recall it follows the recall's last snoop response and, where
+the line came back dirty, the acceptance of its second writeback beat. It
 comes once that lookup's response has left the order window, at least one
 cycle after its ``hn_rsp_valid``. The order of ``hn_cmp`` between lookups is
 free. Demand probes leave without waiting for their lookup's ``hn_rsp``.
@@ -84,9 +89,11 @@ core, after its ``hn_rsp_valid`` and, where it raised probes, after its
 ``hn_cmp``. Evict, WriteBack and reserved opcodes are never acknowledged.
 Acknowledgements may come in any order. An acknowledgement frees the waiting
 grant that its tag names if that grant is taken and its core matches.
-Otherwise it changes nothing and sets ``STATUS.ack_error``. A read that is
-never acknowledged keeps its waiting grant until a core reset.
-``hn_ack_valid`` is ignored while the core domain is in reset.
+Otherwise it changes nothing and sets ``STATUS.ack_error``. A bank has 20
+waiting grants, so a tag whose bits 4:0 are 20 to 31 names none and is dropped
+in the same way. A read that is never acknowledged keeps its waiting grant
+until a core reset. ``hn_ack_valid`` is ignored while the core domain is in
+reset.
 
 Mesh
 ~~~~
@@ -186,8 +193,8 @@ offset  name           access   reset        content
 ======  =============  =======  ===========  ========================================
 0x000   ID             RO       0x5453_4601  identifier
 0x004   CTRL           RW       0x1          [0] sweep enable
-0x008   HIGH_WATER     RW       15           [6:0] pool high-water mark, clamped on
-                                             write to 16 and read back clamped
+0x008   HIGH_WATER     RW       18           [6:0] pool high-water mark, clamped on
+                                             write to 20 and read back clamped
 0x00C   RESERVE        RW       0x0008_1002  [5:0] snoop credit reserve, [14:8]
                                              tracker reserve, [21:16] dirty-buffer
                                              reserve
@@ -199,8 +206,9 @@ offset  name           access   reset        content
 0x014   SNAPSHOT       WO       none         a write of any value copies every
                                              counter and the snoop credit count
 0x020   LOOKUPS        RO       0            lookups accepted
-0x024   FILLS          RO       0            fills
-0x028   FILL_WAITS     RO       0            fills that parked on a recall
+0x024   FILLS          RO       0            fills, joined reads included
+0x028   FILL_WAITS     RO       0            reads that parked, counted once a
+                                             read
 0x02C   NOMINATIONS    RO       0            ways moved into a pool
 0x030   CANCELS        RO       0            nominated entries cancelled
 0x034   RECALLS        RO       0            granted entries written into the
@@ -256,10 +264,11 @@ port                   dir  width  function
 ``rsp_addr``           out  34     line address of the lookup
 ``rsp_core``           out  5      requesting core
 ``rsp_error``          out  1      a parity error in the set read
-``rsp_ack_entry``      out  4      waiting grant taken by a read, no meaning
+``rsp_ack_entry``      out  5      waiting grant taken by a read, no meaning
                                    for other opcodes
+``rsp_joined``         out  1      the read joined a recall in flight
 ``ack_valid``          in   1      one acknowledgement for this bank
-``ack_entry``          in   4      the waiting grant that it names
+``ack_entry``          in   5      the waiting grant that it names
 ``ack_core``           in   5      the read's requesting core
 ``ack_free``           out  1      pulse: an acknowledgement freed a waiting
                                    grant
@@ -277,6 +286,12 @@ port                   dir  width  function
 ``rcl_entry``          in   6      its pool entry
 ``rcl_txn``            in   8      its transaction number
 ``rcl_addr``           in   34     its line address
+``rcl_answer``         out  1      answer to a ``rcl_valid``, two cycles after
+                                   it
+``rcl_answer_joined``  out  1      the completion matched and a read had
+                                   joined the recall
+``rcl_answer_core``    out  5      requesting core of the joined read
+``rcl_answer_entry``   out  5      waiting grant of the joined read
 ``cfg_high_water``     in   7      high-water mark, clamped by the bank too
 ``cfg_sweep_enable``   in   1      background sweep on
 ``evt_fill``           out  1      pulse: a fill
@@ -289,13 +304,21 @@ port                   dir  width  function
 =====================  ===  =====  =============================================
 
 The top starts with ``LK_CREDITS`` = 8 credits a bank after reset and spends
-one per ``lk_valid``. It also starts a grant count of ``ACK_ENTRIES`` = 16 a
+one per ``lk_valid``. It also starts a grant count of ``ACK_ENTRIES`` = 20 a
 bank, takes one for each read on ``lk_valid`` and adds one for each
-``ack_free``. The top registers each ``hn_ack`` and sends it to the bank in
-``hn_ack_tag[5:4]``, with ``hn_ack_tag[3:0]`` on ``ack_entry``. ``nom_req`` is
+``ack_free``. The top registers each ``hn_ack`` and sends it to the bank that
+``hn_ack_tag[6:5]`` names, with ``hn_ack_tag[4:0]`` on ``ack_entry``. The bank
+drops an ``ack_entry`` of 20 to 31 with ``evt_ack_error``. ``nom_req`` is
 answered by one ``nom_ack`` before the next ``nom_req`` of that bank. A bank's
 responses leave in lookup order, except that a parked lookup answers after its
 replay.
+
+A response with ``rsp_joined`` set has ``rsp_probe`` clear, and the top
+gives ``hn_rsp_probe`` for it. Every ``rcl_valid`` gets exactly one
+``rcl_answer``, two cycles later, whether or not the completion matched its
+entry. ``rcl_answer_joined``, ``rcl_answer_core`` and ``rcl_answer_entry``
+are valid with it and carry meaning only when ``rcl_answer_joined`` is set.
+The top keeps the recall's tracker entry until the answer.
 
 Where requests meet
 -------------------
@@ -329,10 +352,13 @@ The line's pool entry is in one of three statuses when the lookup is applied:
 =========================  ==========================  ============================
 lookup                     nominated                   granted or issued
 =========================  ==========================  ============================
-ReadShared, ReadUnique,    cancel, ``hit`` 1, the      parks until the recall
-CleanUnique                entry's presence, line      completes, then replays as
-                           back in the tags, outcome   a miss: ``hit`` 0,
-                           table applied               presence 0, fill
+ReadShared, ReadUnique,    cancel, ``hit`` 1, the      core in the entry's
+CleanUnique                entry's presence, line      presence: parks until the
+                           back in the tags, outcome   recall completes, then
+                           table applied               replays as a miss (``hit``
+                                                       0, presence 0, fill).
+                                                       Other core: joins the
+                                                       recall (below)
 Evict, WriteBack           ``hit`` 1, core's bit       ``hit`` 1, the entry's
                            cleared, an empty entry     presence, no change
                            freed
@@ -347,12 +373,39 @@ grant is free, and the bench tells the two outcomes apart by ``hn_rsp_hit``.
 After a cancel no SnpInvalid for that nomination is sent. After a grant every
 holder of the entry's presence gets one SnpInvalid.
 
+Read joining a recall
+~~~~~~~~~~~~~~~~~~~~~
+
+A ReadShared, ReadUnique or CleanUnique of core ``c`` whose line is in an
+issued pool entry, where ``c`` is not in that entry's presence, joins the
+recall. It is answered without waiting for the recall, with ``hit`` 1, the
+entry's presence (the recall's targets) and ``hn_rsp_probe`` 1, and no
+demand probe is sent for it. The line is then tracked as after a miss fill by
+``c`` (presence ``{c}``, the state of a miss), and the read takes a waiting
+grant and a tag like any read. Its ``hn_cmp`` follows the recall's last
+snoop response and, for a dirty line, the acceptance of its second writeback
+beat. A full set with no free pool entry parks the read on the full pool,
+and it joins or misses when it replays.
+
+While the recall is still in flight, later lookups of the line meet the copy
+that the join wrote:
+
+* A read of a core in the recall's presence parks until the recall
+  completes, whether the copy is in the tags or has moved into the pool.
+* A read of another core is applied to the copy as the outcome table says.
+* An Evict or WriteBack is applied to the copy, and its response gives the
+  union of the copy's presence and the recall's.
+* A reserved opcode answers with the copy's presence alone.
+
 Lookup of a line that awaits acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From a read's application until its acknowledgement, no SnpInvalid of its
-line is sent, so none is sent between that read's ``hn_rsp_valid`` and its
-``hn_ack_valid``. Lookups of the line in that time are applied in request
+line is sent to the read's core, so none reaches it between that read's
+``hn_rsp_valid`` and its ``hn_ack_valid``. The line is not granted for
+recall in that time. A recall that a read joined was granted before it, and
+its SnpInvalid flits go only to the recall's targets, which do not include
+the read's core. Lookups of the line in that time are applied in request
 order as the outcome table says, and answer as they would without the wait.
 A read is accepted only while its bank has a waiting grant to spare, so no
 read waits inside the block for an acknowledgement, and ``hn_req_ready``
@@ -377,28 +430,38 @@ the edges.
 Acknowledgement with a wrong tag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An acknowledgement whose tag names a free waiting grant, or one of another
-core, changes nothing and sets ``STATUS.ack_error``. This covers an
-acknowledgement sent before its response and one sent twice. A second
-acknowledgement that comes after the entry was taken again by a read of the
-same core frees that read's entry instead, and the fault shows only when a
-later acknowledgement finds its entry free.
+An acknowledgement whose tag names a free waiting grant, one of another core,
+or one of entries 20 to 31, which do not exist, changes nothing and sets
+``STATUS.ack_error``. This covers an acknowledgement sent before its response
+and one sent twice. A second acknowledgement that comes after the entry was
+taken again by a read of the same core frees that read's entry instead, and
+the fault shows only when a later acknowledgement finds its entry free.
 
 Evict crossing a recall
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 An Evict or WriteBack of a line whose recall is issued answers ``hit`` 1 with
-the entry's presence and changes nothing. The entry stays issued, and the
+the entry's presence and changes nothing, unless a read has joined the
+recall (section Read joining a recall). The entry stays issued, and the
 recall's snoop still goes to that core, which answers clean because it no
 longer holds the line. The entry is freed only by the recall's completion,
 which the bank accepts only with matching entry, transaction number and
-line address. After the completion, an Evict of the line misses.
+line address. After the completion, an Evict of the line misses, unless a
+read joined the recall and its copy is still tracked.
 
 A lookup in the cycle of a completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fill that meets a completion of its line either parks and replays at once
-or finds the entry freed. Both give ``hit`` 0, presence 0 and a fill.
+A read that meets a completion of its line, by a core in the recall's
+presence, either parks and replays at once or finds the entry freed. Both
+give ``hit`` 0, presence 0 and a fill. A read of another core either joins
+the recall, and then gets its ``hn_cmp`` after the completion, or finds the
+entry freed and is answered as a plain fill (``hit`` 0, presence 0,
+``hn_rsp_probe`` 0). The bank decides this in its update stage, where a
+completion's free is bypassed for reads, so every read answered with
+``hn_rsp_probe`` gets its ``hn_cmp``. An Evict or WriteBack in the cycle of
+the free is answered as against the issued entry, or for a joined line as
+against the copy alone.
 
 Response against a cancel
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,12 +500,15 @@ Lookup of a line whose dirty recall is writing back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The recall's pool entry stays issued until the second writeback beat of the
-line has been accepted. A fill of the line parks until then, so the home
-node reads the slice only after the new data is in it. An Evict or WriteBack
-answers as against an issued entry. A demand probe that returned dirty data
-gives ``hn_cmp`` only after the same acceptance. Its line stays in the tags,
-so a later read of it would hit with no probe. The home node holds such a
-read until the earlier read is acknowledged (integration notes).
+line has been accepted. A read of the line by a core in the recall's presence
+parks until then. A read of another core joins the recall, and its ``hn_cmp``
+comes only after that acceptance. In both cases the home node reads the slice
+only after the new data is in it. An Evict or WriteBack answers as against an
+issued entry, or for a joined line as section Read joining a recall gives. A
+demand probe that returned dirty data gives ``hn_cmp`` only after the same
+acceptance. Its line stays in the tags, so a later read of it would hit with
+no probe. The home node holds such a read until the earlier read is
+acknowledged (integration notes).
 
 Credits across a link reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
