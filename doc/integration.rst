@@ -9,11 +9,13 @@ tile and the system must do for the block to work, and what is handed over.
 Outline and pins
 ----------------
 
-The block is a square of 312.93 x 312.93 um with its origin at the southwest
-corner. It routes on M1 to M7. Each interface has its pins on one edge, at
-the ends of the spine that runs east to west across the middle of the block,
-or for the mesh at the south arm between the two southern banks. The LEF
-gives every pin's shape, and the spans above are those of the pins' centres.
+The block is a square with its origin at the southwest corner, 312.93 x
+312.93 um in release 1.0. It routes on M1 to M7. Each interface has its pins
+on one edge, at the ends of the spine that runs east to west across the
+middle of the block, or for the mesh at the south arm between the two
+southern banks. The LEF gives every pin's shape, and the spans below are
+those of the pins' centres in release 1.0's layout. The coordinates of this
+note are release 1.0's, which the layout of release 1.1 updates.
 
 ======================================  =====  =====  ======================
 pins                                    edge   layer  span
@@ -31,25 +33,25 @@ pins                                    edge   layer  span
 Keep-out
 ~~~~~~~~
 
-The northeast corner, from (267.93, 267.93) to (312.93, 312.93) um, is kept
-free for the tile's aging monitor. The block has no cell there and no shape
-on M1 to M7. The LEF leaves the corner open on M1 to M7 and on the implant
-layers, so that the monitor can be placed in it as a macro that overlaps the
-block's outline. ASAP7's technology LEF defines no OVERLAP layer, so the
-outline stays the full square, and the chip's placement check must accept
-the monitor's overlap in the corner. The monitor's wires must leave the
-corner to the north or east, or on M8 and above, because the block
-obstructs M1 to M7 on its other two sides.
+The northeast corner, 45 x 45 um (from (267.93, 267.93) to (312.93, 312.93) um
+in release 1.0), is kept free for the tile's aging monitor. The block has no
+cell there and no shape on M1 to M7. The LEF leaves the corner open on M1 to
+M7 and on the implant layers, so that the monitor can be placed in it as a
+macro that overlaps the block's outline. ASAP7's technology LEF defines no
+OVERLAP layer, so the outline stays the full square, and the chip's placement
+check must accept the monitor's overlap in the corner. The monitor's wires
+must leave the corner to the north or east, or on M8 and above, because the
+block obstructs M1 to M7 on its other two sides.
 
 Supply pins
 ~~~~~~~~~~~
 
-The supply pins ``VDD`` and ``VSS`` are the straps of the block's grid on
-M7. Each net has 58 vertical straps, 0.544 um wide at a pitch of 5.4 um,
-with every ``VSS`` strap 1.024 um west of a ``VDD`` strap. The straps run the
-height of the block, and the eight of each net east of x = 267.93 um end at
-y = 267.86 um, below the keep-out. The chip's straps onto
-the M7 pins are described in section Power.
+The supply pins ``VDD`` and ``VSS`` are the straps of the block's grid on M7.
+In release 1.0 each net has 58 vertical straps, 0.544 um wide at a pitch of
+5.4 um, with every ``VSS`` strap 1.024 um west of a ``VDD`` strap. The straps
+run the height of the block, and the eight of each net east of x = 267.93 um
+end at y = 267.86 um, below the keep-out. The chip's straps onto the M7 pins
+are described in section Power.
 
 Clocks
 ------
@@ -57,16 +59,16 @@ Clocks
 ``clk`` and ``hclk`` enter on M6 at the west edge. Each has one tree, and the
 ``clk`` tree also drives the clock pins of the four banks, whose own trees
 continue to their flip-flops. The table gives the arrival of the rising edge
-at the flip-flops' clock pins, without derates, for the block's own
-flip-flops and for those in the banks. Insertion is the latest of these
-arrivals and skew the spread over both levels. The figures come from the
-sessions of ``make handoff`` on the routed top (with its grid on M1 to M7)
-and the bank's final layout, each timed on its own extracted wires. Their
-reports are kept in the hand-off's ``work`` folder. The top reaches each
-bank's clock pin through the bank's LEF and Liberty view, and the banks'
-column adds the arrivals of the bank's own session to the top's arrival at
-that pin. The skew and insertion targets are therefore signed off on the flat
-timing of both levels together, which the own checks' record gives.
+at the flip-flops' clock pins, without derates, for the block's own flip-flops
+and for those in the banks. Insertion is the latest of these arrivals and skew
+the spread over both levels. The figures are release 1.0's. They come from the
+sessions of ``make handoff`` on the routed top (with its grid on M1 to M7) and
+the bank's final layout, each timed on its own extracted wires. Their reports
+are kept in the hand-off's ``work`` folder. The top reaches each bank's clock
+pin through the bank's LEF and Liberty view, and the banks' column adds the
+arrivals of the bank's own session to the top's arrival at that pin. The skew
+and insertion targets are therefore signed off on the flat timing of both
+levels together, which the own checks' record gives.
 
 ===========  =============  ==============  =========  =====  ========  =============
 corner       ``clk``, top   ``clk``, banks  insertion  skew   ``hclk``  ``hclk`` skew
@@ -78,8 +80,8 @@ corner       ``clk``, top   ``clk``, banks  insertion  skew   ``hclk``  ``hclk``
 ``FF_aged``  286 to 306 ps  276 to 298 ps   306 ps     31 ps  37 ps     1 ps
 ===========  =============  ==============  =========  =====  ========  =============
 
-The clock pins load the chip with 2.47 to 2.90 fF (``clk``) and 5.51 to
-5.93 fF (``hclk``) over the corners, and each must be driven with a
+In release 1.0 the clock pins load the chip with 2.47 to 2.90 fF (``clk``) and
+5.51 to 5.93 fF (``hclk``) over the corners, and each must be driven with a
 transition of at most 60 ps. ``clk`` and ``hclk`` are asynchronous, and the
 block bounds every crossing between them itself.
 
@@ -109,7 +111,8 @@ register clock pin as the reference of every budget, the one nearest the
 mean at all five corners, and needs no script of the sign-off installation.
 The committed constraints take the mean of the one corner, and the difference
 between their budgets and those of the hand-off SDC was not measured on the
-final layout. The SDC carries the means as comments.
+final layout. The SDC carries the means as comments, which were in release
+1.0:
 
 ========  ========  ===========  ========  ========  ===========
 clock     ``SS``    ``SS_aged``  ``TT``    ``FF``    ``FF_aged``
@@ -134,40 +137,51 @@ The home node must take every response in the cycle it is given, because
 ``hn_rsp`` has no ready. A lookup with ``hn_rsp_probe`` set must not be
 granted until its ``hn_cmp``. For a fill, the home node reads the line from
 the slice after the response. The block makes a fill wait until any dirty
-recall of the line has been written back, so that read is current. The home
-node writes the data of a core's WriteBack to the slice before it issues a
-later lookup of that line.
+recall of the line has been written back, or answers it as a joined read
+(below), so that read is current. The home node writes the data of a core's
+WriteBack to the slice before it issues a later lookup of that line.
 
-The home node keeps the 6-bit ``hn_rsp_tag`` of every ReadShared, ReadUnique
-and CleanUnique response and returns it on ``hn_ack_tag``, with the read's
-core on ``hn_ack_core``, once the core has received the data, or the grant
-of a CleanUnique. For a read with ``hn_rsp_probe`` set the acknowledgement
-must also follow its ``hn_cmp``. Every read is acknowledged once, whether it
-hit or missed and whether it raised probes, and Evict, WriteBack and reserved
-opcodes are not acknowledged. Until the acknowledgement the block neither
-recalls nor back-invalidates the line.
+The home node keeps the 7-bit ``hn_rsp_tag`` of every ReadShared, ReadUnique
+and CleanUnique response and returns it unchanged on ``hn_ack_tag``, with
+the read's core on ``hn_ack_core``, once the core has received the data, or
+the grant of a CleanUnique. For a read with ``hn_rsp_probe`` set the
+acknowledgement must also follow its ``hn_cmp``. Every read is acknowledged
+once, whether it hit or missed and whether it raised probes, and Evict,
+WriteBack and reserved opcodes are not acknowledged. Until the
+acknowledgement the block grants no recall of the line and sends no
+back-invalidation of it to the read's core.
 
-Each bank holds 16 unacknowledged reads, a count set after eight were
-measured to lose the lookup rate (the specification, section Grant
-acknowledgement). Slow acknowledgements, or many probing reads, use up a
-bank's waiting grants, and ``hn_req_ready`` then falls for every bank until
-an acknowledgement comes. By estimate, a home node that acknowledges 30
-cycles after the response keeps 5 to 7 of a bank's 16 in use on average,
-and the rest covers the longer hold of probing reads. The sustained
-workload, whose home node acknowledges 4 to 30 cycles after the later of the
-response and ``hn_cmp``, measures 98.99% of one lookup a cycle, just under
-the 99% target, and 99.09% with home nodes interleaved on ``addr[10:6]``.
-The home node should acknowledge as early as it can.
+A read of a line whose recall is in flight, by a core that the recall does
+not target, joins the recall. Its response has ``hit`` and
+``hn_rsp_probe`` set and gives the recall's targets as the presence, and its
+``hn_cmp`` comes after the recall's last response and any writeback of the
+line. The home node treats it as any read with ``hn_rsp_probe`` set. It
+grants the line only after ``hn_cmp`` and reads the data from the slice only
+then, because the recall's dirty data may reach the slice until then.
 
-An acknowledgement whose tag names a free waiting grant, or one of another
-core, is dropped and sets ``STATUS.ack_error``. The bit shows a fault of the
-home node, such as an acknowledgement sent twice or with a stale tag. Such a
-fault may already have freed the waiting grant of another read of the same
-core, whose line could then be recalled before its grant arrives. A read that
-is never acknowledged keeps its waiting grant until ``rst_n``, and once a bank
-has lost all sixteen in this way the block takes no lookup. After either fault
-the system recovers the filter by the flush and ``rst_n`` given below for a
-tag error.
+Each bank holds 20 unacknowledged reads, and eight were measured to lose the
+lookup rate (the specification, section Grant acknowledgement). Slow
+acknowledgements, or many probing reads, use up a bank's waiting grants, and
+``hn_req_ready`` then falls for every bank until an acknowledgement comes. In
+release 1.0's sustained workload, whose home node acknowledges 4 to 30 cycles
+after the later of the response and ``hn_cmp``, a bank had about 6.6 grants in
+use on average, and the rest covers the longer hold of probing reads. With
+release 1.0's 16 grants a bank and no joined reads the workload measured
+98.99% of one lookup a cycle, just under the 99% target, and 99.09% with home
+nodes interleaved on ``addr[10:6]``. Release 1.1 takes its 20 grants and
+joined reads to close that gap (the specification, section Release 1.1
+plan). The home node should acknowledge as early as it can.
+
+An acknowledgement whose tag names a free waiting grant, one of another
+core, or one of entries 20 to 31 (bits 4:0 of the tag), which do not exist,
+is dropped and sets ``STATUS.ack_error``. The bit shows a fault of the home
+node, such as an acknowledgement sent twice, with a stale tag or with a tag
+that it did not receive. Such a fault may already have freed the waiting
+grant of another read of the same core, whose line could then be recalled
+before its grant arrives. A read that is never acknowledged keeps its
+waiting grant until ``rst_n``, and once a bank has lost all twenty in this
+way the block takes no lookup. After either fault the system recovers the
+filter by the flush and ``rst_n`` given below for a tag error.
 
 Two rules outside the block keep the filter exact:
 
@@ -279,7 +293,8 @@ The top has ``scan_in[42:0]`` and ``scan_out[42:0]``, and each bank
 through the top to the banks' pins. Every chain has one clock, and its output
 repeats its input after as many shift cycles as it has flip-flops, inverted
 where the table says so, because ASAP7's scan flip-flop drives only its
-inverted output.
+inverted output. The chain lengths are those of release 1.0's sign-off
+netlists, which the layout of release 1.1 updates.
 
 ==============  ==============================================  ========  =====================  =====================
 level           chains                                          clock     flip-flops             output
@@ -299,18 +314,18 @@ low. Resets are synchronous, so none needs a scan bypass. Clock gates take
 ``scan_en`` on their test enable. The synchronizer flip-flops of the
 crossings are on no chain, and the top has 16 flip-flops without scan in
 all. The chain lengths are those that the scan check traced in the sign-off
-netlists of both levels.
+netlists of both levels of release 1.0.
 
 Power
 -----
 
 The block's supply pins are its vertical M7 straps, 0.544 um wide, with a VSS
 strap centred at x = 1.0 um and a VDD strap at 2.024 um in every 5.4 um. They
-run the height of the die, except where the straps east of x = 267.93 um stop
-below the aging-monitor keep-out. Nothing of the block lies above M7. The
-chip feeds the block from horizontal M8 straps of its own, with a via array
-at every crossing of an M8 and an M7 strap of one net, and must provide at
-least these straps over the block:
+run the height of the die, except where the straps east of the keep-out's west
+edge (x = 267.93 um in release 1.0) stop below the aging-monitor keep-out.
+Nothing of the block lies above M7. The chip feeds the block from horizontal
+M8 straps of its own, with a via array at every crossing of an M8 and an M7
+strap of one net, and must provide at least these straps over the block:
 
 =====  ==========  =======  ======  ==========================  ===========
 layer  direction   pitch    width   offset of the first centre  net order
@@ -323,13 +338,13 @@ The pitch is that of a VSS and VDD pair, and each VDD strap is centred
 corner with the block upright, so the block must be placed upright or
 mirrored about the y axis, on the chip's M8 pitch. The block's static drop
 (1.4% of the supply at the top and 0.6% inside the banks) is signed off with
-ideal supplies at these crossings, 1,642 on VDD and 1,650 on VSS, taken from
-the floorplan of the 312.93 um die. In the second closure run (the sign-off
-of release 1.0 from a clean checkout) it measures 0.682% on VDD and 0.748%
-on VSS at the top, and 0.221% inside a bank. The drop of the
-chip's own grid down to its M8 straps counts against the chip's share of the
-supply. The block draws about 270 mA a rail at the typical corner on the
-sustained workload.
+ideal supplies at these crossings. In release 1.0 they were 1,642 on VDD
+and 1,650 on VSS, taken from the floorplan of the 312.93 um die, and in the
+second closure run (the sign-off of release 1.0 from a clean checkout) the
+drop measured 0.682% on VDD and 0.748% on VSS at the top, and 0.221% inside
+a bank. The drop of the chip's own grid down to its M8 straps counts against
+the chip's share of the supply. In release 1.0 the block drew about 270 mA a
+rail at the typical corner on the sustained workload.
 
 Hand-off views
 --------------
@@ -380,8 +395,11 @@ in a session with the same libraries and constraints. The top's views are
 compared with the session that wrote them, the bank's with a session of the
 bank's routed layout on its extracted wires.
 
-At the final hand-off every check passes. The LEF checks find 955 signal
-pins at the top and 358 in the bank, each with its ``VDD`` and ``VSS``. The
-top's Liberty views lie at worst 6.04 ps from their session's timing at
-``SS_aged`` and 2.67 ps at ``FF_aged``, and the bank's at worst 1.56 ps and
-0.73 ps. The run records give the figures.
+At the final hand-off of release 1.0 every check passed. The LEF checks
+found 955 signal pins at the top and 358 in the bank, each with its ``VDD``
+and ``VSS``. The ports of release 1.1 give 957 signal pins at the top and
+373 in the bank, for the wider grant tags and entries, ``rsp_joined`` and
+the ``rcl_answer`` group. The top's Liberty views of release 1.0 lay at worst
+6.04 ps from their session's timing at ``SS_aged`` and 2.67 ps at
+``FF_aged``, and the bank's at worst 1.56 ps and 0.73 ps. The run records
+give the figures.
