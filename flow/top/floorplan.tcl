@@ -23,7 +23,7 @@ set bank_height [expr {double([$bank getHeight]) / $dbu}]
 # outline
 # The north row holds two banks and the 45 um keep-out, and neither of its two channels may pass 12 um,
 # so the square die is the keep-out, two banks and two channels wide, in whole rows. Channels of 11.4 um
-# keep the die within its outline goal of 98,000 um2 after the bank grew 1.2 um for its waiting grants.
+# leave the rounding to whole rows inside the 12 um limit.
 # The banks stand 2 um from the south and east edges, which leaves the spine and the arm the rest.
 set keepout 45.0
 set channel 11.4
