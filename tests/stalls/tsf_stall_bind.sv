@@ -30,7 +30,8 @@ bind torrent_sf tsf_stall_monitor u_stall_monitor (
 
   .rsp_valid     (rsp_valid),
   .rsp_read      (rsp_read),
-  .rsp_probe     (rsp_probe),
+  // a joined read is timed as a probing read, since its response carries hn_rsp_probe
+  .rsp_probe     (rsp_probe | rsp_joined),
   .rsp_ack_entry (rsp_ack_entry),
   .rsp_addr      (rsp_addr),
   .rsp_core      (rsp_core),
