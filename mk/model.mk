@@ -13,13 +13,18 @@ messages_stall_CONSTANTS := SLICE_STALLS=true
 messages_window_CONSTANTS := ORDER_WINDOW=true SNOOPS=1 MAXVER=0 ACK_DELAY=true
 
 # runs that must fail, each with the property it breaks
-MODEL_FAILING_RUNS := messages_noack messages_bank_wait messages_named_park pipeline_scan_overlap
+MODEL_FAILING_RUNS := messages_noack messages_bank_wait messages_named_park messages_holder_join \
+                      messages_evict_union pipeline_scan_overlap
 messages_noack_CONSTANTS := $(messages_window_CONSTANTS) ACK_RULE=false
 messages_noack_EXPECT := every holder is tracked
 messages_bank_wait_CONSTANTS := $(messages_window_CONSTANTS) RESERVE_AT_INGRESS=false ACK_ENTRIES=1
 messages_bank_wait_EXPECT := work drains unless the slice stalls for good
 messages_named_park_CONSTANTS := $(messages_window_CONSTANTS) UNNAMED_WAY_RULE=false
 messages_named_park_EXPECT := work drains unless the slice stalls for good
+messages_holder_join_CONSTANTS := JOIN_HOLDER_RULE=false
+messages_holder_join_EXPECT := no SnpInvalid to a core whose read awaits acknowledgement
+messages_evict_union_CONSTANTS := JOIN_UNION_RULE=false
+messages_evict_union_EXPECT := Evict answer leaves out a tracked core
 pipeline_scan_overlap_CONSTANTS := SCAN_RULE=false
 pipeline_scan_overlap_EXPECT := uncontended lookup waits at the arbiter
 

@@ -41,6 +41,8 @@ const
   HOME_ORDER_RULE: true;
   MESH_ORDER_RULE: true;
   WINDOW_RULE: true;
+  JOIN_HOLDER_RULE: true;
+  JOIN_UNION_RULE: true;
 
 type
   Core: scalarset(CORES);
@@ -91,6 +93,8 @@ type
     unique: boolean;
     index: TrackerIndex;
     gen: Gen;
+    joined: boolean;
+    joined_core: Core;
   end;
 
   Park: record
@@ -298,6 +302,21 @@ begin
   return false;
 end;
 
+-- a SnpInvalid of the line that waits in the tracker or the mesh for the core
+function InvalidOutstanding(c: Core; l: Line): boolean;
+begin
+  for t: TrackerIndex do
+    if trackers[t].busy & !trackers[t].granting & trackers[t].recall & trackers[t].line = l
+       & trackers[t].unsent[c] then return true; endif;
+  endfor;
+  for i: 0..SNOOPS-1 do
+    if i < snoops[c].count & snoops[c].entries[i].op = SnpInvalid & snoops[c].entries[i].line = l then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- a recall goes out behind every demand probe already received, and takes
 -- a dirty-buffer line above the demand reserve unless a fill waits on it
 function RecallMayGo(t: TrackerIndex): boolean;
@@ -353,6 +372,8 @@ begin
   undefine pool.unique;
   undefine pool.index;
   undefine pool.gen;
+  pool.joined := false;
+  undefine pool.joined_core;
 end;
 
 procedure ClearTracker(t: TrackerIndex);
@@ -508,6 +529,62 @@ begin
   endif;
 end;
 
+-- an Evict or WriteBack answers with the presence before its update, which
+-- must name every core of each copy of the line in the tags and the pool
+procedure CheckEvictAnswer(l: Line; answer: Presence);
+begin
+  for w: Slot do
+    if ways[w].valid & ways[w].line = l then
+      for d: Core do
+        assert !ways[w].presence[d] | answer[d] "Evict answer leaves out a tracked core";
+      endfor;
+    endif;
+  endfor;
+  if pool.status != Free & pool.line = l then
+    for d: Core do
+      assert !pool.presence[d] | answer[d] "Evict answer leaves out a tracked core";
+    endfor;
+  endif;
+end;
+
+-- the presence of a joined entry of the line, which an Evict or WriteBack
+-- adds to its answer
+function JoinedPresence(l: Line): Presence;
+var p: Presence;
+begin
+  for d: Core do
+    p[d] := JOIN_UNION_RULE & pool.status = Issued & pool.joined & pool.line = l & pool.presence[d];
+  endfor;
+  return p;
+end;
+
+-- A read of a core outside an issued entry's presence is applied as a fill
+-- and marks the entry joined. The pool's one entry is the recall's, so the
+-- join takes the spare way as a free way of a set that is not full, and
+-- parks on the full pool where both ways are taken.
+function Join(lk: Lookup): boolean;
+var w: Slot;
+begin
+  if EveryWayNamed() then
+    return false;
+  endif;
+  if !ways[0].valid then
+    w := 0;
+  elsif UNNAMED_WAY_RULE & !ways[1].valid then
+    w := 1;
+  else
+    return false;
+  endif;
+  ways[w].valid := true;
+  ways[w].line := lk.line;
+  for d: Core do ways[w].presence[d] := (d = lk.core); endfor;
+  ways[w].unique := (lk.op != ReadShared);
+  pool.joined := true;
+  pool.joined_core := lk.core;
+  Answer(lk, pool.presence[lk.core], true);
+  return true;
+end;
+
 -- one lookup, applied in the update stage; returns false when it parks
 function Apply(lk: Lookup): boolean;
 var
@@ -520,18 +597,31 @@ var
   moved: Way;
   w: Slot;
   hit: boolean;
+  joined: Presence;
 begin
   c := lk.core;
   l := lk.line;
   probed := false;
   for d: Core do before[d] := false; endfor;
+  joined := JoinedPresence(l);
+
+  -- a joined entry matches only a read of a core that its recall targets,
+  -- and other lookups go on to the line's copy in the tags
+  if pool.status = Issued & pool.joined & pool.line = l then
+    if ReadOp(lk.op) & pool.presence[c] then
+      return false;
+    endif;
 
   -- pool hit
-  if pool.status != Free & pool.line = l then
+  elsif pool.status != Free & pool.line = l then
     if pool.status = Issued then
       if ReadOp(lk.op) then
+        if !pool.presence[c] | !JOIN_HOLDER_RULE then
+          return Join(lk);
+        endif;
         return false;
       endif;
+      CheckEvictAnswer(l, pool.presence);
       -- without the completion check, an Evict frees an issued entry, as the
       -- first version of the design did
       if !COMPLETION_CHECK then
@@ -541,6 +631,7 @@ begin
       return true;
     endif;
     if !ReadOp(lk.op) then
+      CheckEvictAnswer(l, pool.presence);
       pool.presence[c] := false;
       if Empty(pool.presence) then FreePool(); WakeParks(); endif;
       return true;
@@ -603,6 +694,8 @@ begin
         ways[w].unique := true;
       endif;
     case Evict, WriteBack:
+      for d: Core do before[d] := before[d] | joined[d]; endfor;
+      CheckEvictAnswer(l, before);
       ways[w].presence[c] := false;
       if Empty(ways[w].presence) then ClearWay(w); endif;
     endswitch;
@@ -612,6 +705,7 @@ begin
 
   -- miss
   if !ReadOp(lk.op) then
+    CheckEvictAnswer(l, joined);
     return true;
   endif;
   if EveryWayNamed() then
@@ -636,22 +730,28 @@ begin
   return true;
 end;
 
+-- the tracker keeps a recall's entry until the bank answers its completion
 procedure Complete(t: TrackerIndex);
 begin
+  if trackers[t].reserved then
+    buffer_used := buffer_used - 1;
+    trackers[t].reserved := false;
+  endif;
   if trackers[t].recall then
     assert !completion_valid "completion overrun";
     completion_valid := true;
     completion_index := t;
     completion_gen := trackers[t].gen;
     completion_line := trackers[t].line;
-  elsif home[trackers[t].requester].phase = Answered then
+    return;
+  endif;
+  if home[trackers[t].requester].phase = Answered then
     -- hn_cmp never comes before the lookup's response
     home[trackers[t].requester].completed := true;
   else
     assert home[trackers[t].requester].phase = WaitCompletion "completion without a waiting lookup";
     home[trackers[t].requester].phase := Delivering;
   endif;
-  if trackers[t].reserved then buffer_used := buffer_used - 1; endif;
   ClearTracker(t);
   trackers[t].gen := 1 - trackers[t].gen;
 end;
@@ -663,6 +763,19 @@ begin
   if Empty(trackers[t].waiting) & !trackers[t].data & (trackers[t].recall | trackers[t].ahead = 0) then
     Complete(t);
   endif;
+end;
+
+-- a joined answer turns the recall's entry into a demand probe of the
+-- joined read without targets, so its hn_cmp follows the read's response
+procedure JoinedProbe(t: TrackerIndex; c: Core);
+begin
+  trackers[t].recall := false;
+  trackers[t].requester := c;
+  undefine trackers[t].op;
+  undefine trackers[t].dirty;
+  trackers[t].data := false;
+  trackers[t].ahead := window_count;
+  CheckDone(t);
 end;
 
 procedure ResetBlock();
@@ -985,14 +1098,23 @@ begin
   endif;
 end;
 
+-- the bank answers every completion, a joined one with the joined read's
+-- core
 rule "bank takes a completion"
   completion_valid
 ==>
+var
+  t: TrackerIndex;
+  joined: boolean;
+  c: Core;
 begin
+  t := completion_index;
   if COMPLETION_CHECK then
     assert pool.status = Issued & pool.index = completion_index
            & pool.gen = completion_gen & pool.line = completion_line "completion does not match its entry";
   endif;
+  joined := pool.status = Issued & pool.index = t & pool.joined;
+  if joined then c := pool.joined_core; endif;
   if pool.status != Free then
     FreePool();
   endif;
@@ -1001,6 +1123,12 @@ begin
   undefine completion_index;
   undefine completion_gen;
   undefine completion_line;
+  if joined then
+    JoinedProbe(t, c);
+  else
+    ClearTracker(t);
+    trackers[t].gen := 1 - trackers[t].gen;
+  endif;
 end;
 
 -- top: scheduler, tracker, dirty buffer
@@ -1218,8 +1346,11 @@ invariant "every holder is tracked"
     cores[c].cache[l].state != Invalid -> Tracked(l, c)
   endforall endforall;
 
-invariant "no line awaiting acknowledgement is in the pool"
-  !ACK_RULE | pool.status = Free | !Protected(pool.line);
+invariant "no SnpInvalid to a core whose read awaits acknowledgement"
+  !ACK_RULE
+  | forall c: Core do forall l: Line do
+      waiting[c][l] = 0 | !InvalidOutstanding(c, l)
+    endforall endforall;
 
 invariant "shared copies are current"
   forall l: Line do forall c: Core do
