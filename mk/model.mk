@@ -14,7 +14,8 @@ messages_window_CONSTANTS := ORDER_WINDOW=true SNOOPS=1 MAXVER=0 ACK_DELAY=true
 
 # runs that must fail, each with the property it breaks
 MODEL_FAILING_RUNS := messages_noack messages_bank_wait messages_named_park messages_holder_join \
-                      messages_evict_union pipeline_scan_overlap
+                      messages_evict_union pipeline_scan_overlap pipeline_join_bypass pipeline_join_answer \
+                      pipeline_join_clear
 messages_noack_CONSTANTS := $(messages_window_CONSTANTS) ACK_RULE=false
 messages_noack_EXPECT := every holder is tracked
 messages_bank_wait_CONSTANTS := $(messages_window_CONSTANTS) RESERVE_AT_INGRESS=false ACK_ENTRIES=1
@@ -27,6 +28,12 @@ messages_evict_union_CONSTANTS := JOIN_UNION_RULE=false
 messages_evict_union_EXPECT := Evict answer leaves out a tracked core
 pipeline_scan_overlap_CONSTANTS := SCAN_RULE=false
 pipeline_scan_overlap_EXPECT := uncontended lookup waits at the arbiter
+pipeline_join_bypass_CONSTANTS := JOIN_BYPASS_RULE=false
+pipeline_join_bypass_EXPECT := every joined read gets its answer
+pipeline_join_answer_CONSTANTS := JOIN_ANSWER_RULE=false
+pipeline_join_answer_EXPECT := every joined read gets its answer
+pipeline_join_clear_CONSTANTS := JOIN_CLEAR_RULE=false
+pipeline_join_clear_EXPECT := answer names no joined read
 
 .PHONY: model model-tools
 .PRECIOUS: $(MODEL_DIR)/messages_%.m $(MODEL_DIR)/pipeline_%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin

@@ -23,12 +23,15 @@ const
   WAIT_RULE: true;
   RESERVE_RULE: true;
   HANDOVER_RULE: true;
+  JOIN_BYPASS_RULE: true;
+  JOIN_ANSWER_RULE: true;
+  JOIN_CLEAR_RULE: true;
 
 type
   SetIndex: 0..SETS-1;
   WayIndex: 0..WAYS-1;
   Word: 0..WORDS-1;
-  Kind: enum {Fill, Hit, Scan};
+  Kind: enum {Fill, Hit, Scan, Join};
   PoolStatus: enum {Free, Nominated, Issued};
   Event: enum {Quiet, Release, Acknowledge, GrantRequest};
 
@@ -59,6 +62,7 @@ type
     view: Content;
     followed: boolean;
     pool_free: boolean;
+    matched: boolean;
   end;
 
   Update: record
@@ -87,6 +91,17 @@ var
   grant_pending: boolean;
   grant_blocked: boolean;
 
+  recall_open: boolean;
+  pool_joined: boolean;
+  joined_set: SetIndex;
+  joined_way: WayIndex;
+  releasing: boolean;
+  answer_valid: boolean;
+  answer_joined: boolean;
+  answer_set: SetIndex;
+  answer_way: WayIndex;
+  join_waits: array[SetIndex] of array[WayIndex] of boolean;
+
 function Next(w: Word): Word;
 begin
   if w = WORDS - 1 then return 1; endif;
@@ -108,6 +123,12 @@ begin
     if c.ways[w] = 0 then return false; endif;
   endfor;
   return true;
+end;
+
+-- a join is applied as a fill, so it may park on a full pool as well
+function FillKind(k: Kind): boolean;
+begin
+  return k = Fill | k = Join;
 end;
 
 function Waits(s: SetIndex; w: WayIndex): boolean;
@@ -174,9 +195,9 @@ function FillsAhead(): 0..3;
 var n: 0..3;
 begin
   n := 0;
-  if access.valid & access.kind = Fill then n := n + 1; endif;
-  if read_register.request.valid & read_register.request.kind = Fill then n := n + 1; endif;
-  if compare_register.request.valid & compare_register.request.kind = Fill then n := n + 1; endif;
+  if access.valid & FillKind(access.kind) then n := n + 1; endif;
+  if read_register.request.valid & FillKind(read_register.request.kind) then n := n + 1; endif;
+  if compare_register.request.valid & FillKind(compare_register.request.kind) then n := n + 1; endif;
   return n;
 end;
 
@@ -206,6 +227,7 @@ begin
     for w: WayIndex do
       sram[s].ways[w] := 0;
       waiting[s][w] := 0;
+      join_waits[s][w] := false;
     endfor;
     sram[s].youngest := 0;
   endfor;
@@ -220,6 +242,7 @@ begin
   undefine compare_register.view;
   undefine compare_register.followed;
   undefine compare_register.pool_free;
+  undefine compare_register.matched;
   ClearUpdate(update_register);
   update_deferred := false;
   ClearUpdate(written);
@@ -231,6 +254,15 @@ begin
   endfor;
   grant_pending := false;
   grant_blocked := false;
+  recall_open := false;
+  pool_joined := false;
+  undefine joined_set;
+  undefine joined_way;
+  releasing := false;
+  answer_valid := false;
+  undefine answer_joined;
+  undefine answer_set;
+  undefine answer_way;
 end;
 
 -- one clk edge: the lookup offered to the bank input register in the cycle
@@ -241,12 +273,13 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
         scan: boolean; scan_set: SetIndex; event: Event; es: SetIndex; ew: WayIndex do
   rule "clk edge"
     (offer | (kind = Fill & s = 0 & !read)) & kind != Scan & (kind = Hit | w = 0)
-    & (!offer | kind != Fill | read)
+    & (!offer | !FillKind(kind) | read)
+    & (!offer | kind != Join | (pool = Issued & !releasing & !recall_open))
     & (!offer | !read | !RESERVE_RULE | FreeWaiting() > ReadsHeld())
     & (scan | scan_set = 0)
     & (event = Acknowledge | (es = 0 & ew = 0))
-    & (event != Release | pool = Issued)
-    & (event != Acknowledge | waiting[es][ew] > 0)
+    & (event != Release | (pool = Issued & !releasing))
+    & (event != Acknowledge | (waiting[es][ew] > 0 & !join_waits[es][ew]))
     & (event != GrantRequest | (pool = Nominated & !grant_pending))
   ==>
   var
@@ -273,6 +306,10 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
     taken: boolean;
     grant_block: boolean;
     pool_before: PoolStatus;
+    joins: boolean;
+    join_now: boolean;
+    join_set: SetIndex;
+    join_way: WayIndex;
   begin
     pool_before := pool;
 
@@ -290,7 +327,7 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
     previous_read := access.valid & (access.kind != Scan | !GIVE_UP_RULE);
     replay_go := !update_register.valid & !hold_lookups & park_count > 0 & ready[0]
                  & !(STALL_RULE & previous_read & access.set = parks[0].set);
-    head_ready := ingress.valid & (ingress.kind != Fill | PARKS - park_count > FillsAhead())
+    head_ready := ingress.valid & (!FillKind(ingress.kind) | PARKS - park_count > FillsAhead())
                   & !(STALL_RULE & previous_read & access.set = ingress.set);
     yield := update_register.valid & !update_deferred
              & !(compare_register.request.valid
@@ -343,17 +380,24 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
 
     -- update stage, with the pool and the waiting grants as they are now
     grant_block := false;
+    join_now := false;
     ClearUpdate(next_update);
     r := compare_register.request;
     if r.valid then
       view := compare_register.view;
       full := Full(view);
-      grant_block := full & (r.kind = Fill | r.kind = Scan);
+      grant_block := full & (FillKind(r.kind) | r.kind = Scan);
       taken := pool != Free;
       if !POOL_RULE then taken := !compare_register.pool_free; endif;
-      writes := r.kind = Hit | (r.kind = Fill & !(full & taken));
+      writes := r.kind = Hit | (FillKind(r.kind) & !(full & taken));
 
-      if r.kind = Fill & full & taken then
+      -- A read matched in the compare stage joins only if its entry is still
+      -- issued at this edge. The completion's free is taken here, because the
+      -- answer to that completion has already left without this read.
+      joins := r.kind = Join & compare_register.matched & pool = Issued
+               & !(JOIN_BYPASS_RULE & releasing);
+
+      if FillKind(r.kind) & full & taken then
         assert park_count < PARKS "park slot overrun";
         parks[park_count] := r;
         parks[park_count].replay := false;
@@ -364,7 +408,7 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
 
       if writes then
         target := Target(r, r.set, view);
-        if r.kind = Fill & full then
+        if FillKind(r.kind) & full then
           assert HasVictim(r.set, view) "fill finds no victim";
           assert !Waits(r.set, target) "fill nominates a waiting way";
           assert pool = Free "pool entry taken twice";
@@ -382,6 +426,12 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
         if r.read then
           assert FreeWaiting() > 0 "no waiting grant for a read";
           waiting[r.set][next_update.way] := waiting[r.set][next_update.way] + 1;
+        endif;
+        if joins then
+          join_now := true;
+          join_set := r.set;
+          join_way := next_update.way;
+          join_waits[r.set][next_update.way] := true;
         endif;
       elsif r.kind = Scan & full & !taken & HasVictim(r.set, view)
             & !(GIVE_UP_RULE & compare_register.followed) then
@@ -421,11 +471,17 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
       next_compare.followed := access.valid & access.set = r.set;
       next_compare.pool_free := pool_before = Free;
       if POOL_RULE then undefine next_compare.pool_free; endif;
+      if r.kind = Join then
+        next_compare.matched := recall_open;
+      else
+        undefine next_compare.matched;
+      endif;
     else
       ClearRequest(next_compare.request);
       undefine next_compare.view;
       undefine next_compare.followed;
       undefine next_compare.pool_free;
+      undefine next_compare.matched;
     endif;
 
     -- read register
@@ -461,12 +517,48 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
       endif;
     endif;
 
-    switch event
-    case Release:
+    -- the tracker takes the last answer, which lets a joined read be
+    -- acknowledged
+    if answer_valid then
+      if answer_joined then
+        assert join_waits[answer_set][answer_way] "answer names no joined read";
+        join_waits[answer_set][answer_way] := false;
+      endif;
+      answer_valid := false;
+      undefine answer_joined;
+      undefine answer_set;
+      undefine answer_way;
+    endif;
+
+    -- completion's free, one edge after its answer; a join loaded in this
+    -- edge stays marked, as in the entry's flag
+    if releasing then
       pool := Free;
+      releasing := false;
+      recall_open := false;
+      if JOIN_CLEAR_RULE then
+        pool_joined := false;
+        undefine joined_set;
+        undefine joined_way;
+      endif;
       for i: 0..PARKS-1 do
         ready[i] := i < park_count;
       endfor;
+    endif;
+
+    switch event
+    case Release:
+      -- the answer takes a join of this edge from the update stage
+      answer_valid := true;
+      answer_joined := pool_joined | (JOIN_ANSWER_RULE & join_now);
+      if JOIN_ANSWER_RULE & join_now then
+        answer_set := join_set;
+        answer_way := join_way;
+      elsif pool_joined then
+        answer_set := joined_set;
+        answer_way := joined_way;
+      endif;
+      releasing := true;
     case Acknowledge:
       waiting[es][ew] := waiting[es][ew] - 1;
     case GrantRequest:
@@ -476,6 +568,11 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
     endswitch;
 
     -- registers
+    if join_now then
+      pool_joined := true;
+      joined_set := join_set;
+      joined_way := join_way;
+    endif;
     written := update_register;
     if !deferred then
       update_register := next_update;
@@ -494,6 +591,7 @@ ruleset offer: boolean; kind: Kind; s: SetIndex; w: WayIndex; read: boolean;
       if kind = Hit then next_ingress.way := w; else undefine next_ingress.way; endif;
       next_ingress.read := read;
       next_ingress.replay := false;
+      if kind = Join then recall_open := true; endif;
       next_ingress.timed := park_count = 0
         & !(update_register.valid & update_register.age)
         & !(access.valid & access.kind != Scan)
@@ -508,3 +606,10 @@ invariant "idle pipeline holds the reference sets"
   (!ingress.valid & !access.valid & !read_register.request.valid
    & !compare_register.request.valid & !update_register.valid)
   -> forall s: SetIndex do SameContent(sram[s], golden[s]) endforall;
+
+invariant "every joined read gets its answer"
+  forall s: SetIndex do forall w: WayIndex do
+    join_waits[s][w]
+    -> ((pool = Issued & pool_joined & joined_set = s & joined_way = w)
+        | (answer_valid & answer_joined & answer_set = s & answer_way = w))
+  endforall endforall;
