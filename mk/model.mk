@@ -58,8 +58,13 @@ $(MODEL_DIR)/messages_%.m: $(MODEL_SRC)/tsf_messages.m
 	@mkdir -p $(MODEL_DIR)
 	$(PYTHON) model/murphi/set_constants.py $< $@ $(messages_$*_CONSTANTS)
 
+# runs that must pass keep the state unpacked and track no scalarset
+# permutations, which takes about 15% off the reset run; runs that must fail
+# keep both for readable traces
+$(MODEL_DIR)/pipeline.c $(foreach run,$(MODEL_MESSAGE_RUNS),$(MODEL_DIR)/$(run).c): MODEL_OPTIONS := --pack-state off --scalarset-schedules off
+
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
-	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection off $(MODEL_OPTIONS) --output $@ $<
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
