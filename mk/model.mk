@@ -4,11 +4,11 @@ MODEL_THREADS := 2
 MODEL_SECONDS := 300
 
 # the message model runs in four configurations of its constants; the reset
-# run parks one lookup at a time and the order window run has no writes, to
-# stay inside the time limit
+# run parks one lookup at a time and keeps one waiting grant, and the order
+# window run has no writes, to stay inside the time limit
 MODEL_MESSAGE_RUNS := messages_main messages_reset messages_stall messages_window
 messages_main_CONSTANTS :=
-messages_reset_CONSTANTS := RESETS=1 PARKS=1
+messages_reset_CONSTANTS := RESETS=1 PARKS=1 ACK_ENTRIES=1
 messages_stall_CONSTANTS := SLICE_STALLS=true
 messages_window_CONSTANTS := ORDER_WINDOW=true SNOOPS=1 MAXVER=0 ACK_DELAY=true
 
