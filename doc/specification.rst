@@ -1241,57 +1241,87 @@ pool of one entry, two park slots, two waiting grants, two tracker entries,
 a dirty recall buffer of two lines with a demand reserve of one, two cores
 and two lines, and the mesh holds up to two snoops for each core. Each line
 has a version number that a core's write raises. Its messages are the lookup
-of each opcode, the fill, the nomination, the grant request and answer, the
-cancel and swap, demand probes and back-invalidations, clean and dirty
-responses, the recall completion, the writeback acceptance, ``hn_cmp``, the
-home node's grant of data, the acknowledgement, and the core reset with the
-link handshake. A message that its receiver does not expect is an error: a
-response for a free entry, another generation or a core that is not a
-target, a completion that does not match its entry, a dirty response without
-a reserved line, a grant without a request and an acknowledgement without a
-waiting grant.
+of each opcode, the fill, the joined read, the nomination, the grant request
+and answer, the cancel and swap, demand probes and back-invalidations, clean
+and dirty responses, the recall completion and the bank's answer to it, the
+writeback acceptance, ``hn_cmp``, the home node's grant of data, the
+acknowledgement, and the core reset with the link handshake. A message that
+its receiver does not expect is an error: a response for a free entry,
+another generation or a core that is not a target, a completion that does
+not match its entry, a dirty response without a reserved line, a grant
+without a request and an acknowledgement without a waiting grant.
 
 A read takes a waiting grant when it is applied and keeps it until its
 acknowledgement, and its line is never nominated meanwhile. The top accepts
 a request only while a waiting grant is left for one more read after the
 reads accepted and not yet applied. The spare way stands for the unnamed way
-that a full set keeps while no more than seven of its ways are named: it
-takes a line only while the first way awaits its acknowledgement. The block
-has 16 waiting grants a bank and moves a named line into the pool held when
-every way of its set is named; the model does not hold that case. The home node delivers a read's data after its response
+that a full set keeps while no more than seven of its ways are named: a fill
+or a cancel puts a line there only while the first way awaits its
+acknowledgement. The block has 20 waiting grants a bank and moves a named
+line into the pool held when every way of its set is named; the model does
+not hold that case. The home node delivers a read's data after its response
 and, for a probing read, after ``hn_cmp``, and acknowledges it after the
 data. The model keeps a window-exit rule of its own: ``hn_cmp`` waits
 until every read that was in the order window when the demand probe started
 has left it. This includes the probe's own read, so the model's rule meets
 the block's, under which ``hn_cmp`` waits for that read's response alone.
 
-===========  ==============================================================
-property     check
-===========  ==============================================================
-ownership    a core that holds a line unique is its only holder
-tracking     a core that holds a line has its presence bit in the tags or
-             the pool, or an outstanding snoop of that line
-protection   no line whose read awaits acknowledgement is in the pool
-data         a shared copy is the latest version, a core writes only the
-             latest version, and the home node never reads a stale line
-             from the slice
-order        no lookup is applied while an earlier lookup of its line is
-             parked
-progress     from every state every request, lookup, snoop and
-             acknowledgement can complete and every waiting grant be freed
-             (deadlock freedom), with the slice taking writebacks after any
-             delay
-stall        with the slice stalled for good, every snoop is answered and
-             every response taken, except a snoop that a core holds until
-             its grant
-===========  ==============================================================
+A read of a core outside the presence of an issued entry joins its recall.
+It is applied at once as a fill with its own waiting grant, answered with
+``hit``, the entry's presence and ``probe``, and the entry is marked joined
+with the read's core. A read of a core in the presence parks until the
+completion, as before. A joined entry matches no other lookup, so an Evict
+or WriteBack of the line is applied to the copy in the tags and answers with
+the presence of both. The tracker keeps a recall's entry until the bank
+answers the completion, and a joined answer turns the entry into a demand
+probe of the joined read with no targets. The read's ``hn_cmp`` therefore
+follows every response of the recall, its writeback and the read's response
+leaving the order window. The pool's one entry is the recall's own, so a
+join takes the first way where it is free, and otherwise the spare way,
+which then stands for a free way of a set that is not full. Where both ways
+are taken the join parks on the full pool and is applied as a plain fill
+after the completion.
 
-It runs in four configurations: ``main``, ``reset`` (one core-domain reset
-at any point, with old snoops and responses left in the mesh, and one park
-slot), ``stall`` (the slice never takes a writeback) and ``window`` (the
-order window, which holds a read's answer until every older read's answer
-has left it, with acknowledgements that wait in a queue of two, one snoop a
-core and no writes).
+==============  ==============================================================
+property        check
+==============  ==============================================================
+ownership       a core that holds a line unique is its only holder
+tracking        a core that holds a line has its presence bit in the tags or
+                the pool, or an outstanding snoop of that line
+protection      no SnpInvalid of a line waits in the tracker or the mesh for a
+                core whose read of that line awaits acknowledgement, which
+                includes the time the acknowledgement waits in its queue
+Evict answer    an Evict or WriteBack answers with every core of each copy of
+                its line in the tags and the pool
+data            a shared copy is the latest version, a core writes only the
+                latest version, and the home node never reads a stale line
+                from the slice
+order           no lookup is applied while an earlier lookup of its line is
+                parked
+progress        from every state every request, lookup, snoop and
+                acknowledgement can complete and every waiting grant be freed
+                (deadlock freedom), with the slice taking writebacks after any
+                delay
+stall           with the slice stalled for good, every snoop is answered and
+                every response taken, except a snoop that a core holds until
+                its grant
+==============  ==============================================================
+
+Protection held per line before joined reads: no line whose read awaited
+acknowledgement was in the pool. A joined line stays in the pool while its
+read awaits acknowledgement, so the property is now held per core, as the
+bench's check of SnpInvalid flits is.
+
+It runs in four configurations, each with joined reads: ``main``, ``reset``
+(one core-domain reset at any point, with old snoops and responses left in
+the mesh, one park slot and one waiting grant), ``stall`` (the slice never
+takes a writeback) and ``window`` (the order window, which holds a read's
+answer until every older read's answer has left it, with acknowledgements
+that wait in a queue of two, one snoop a core and no writes). The reset
+configuration was cut to one waiting grant with joined reads. With two it
+reached 4,885,058 states and ran past five minutes on the project's machine
+under the load of other jobs, as the reset run of release 1.0 did at
+5,021,002 states, and with one it reaches 808,391.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1302,9 +1332,9 @@ every register of the bank input, arbiter, SRAM access, read, compare and
 update stages and the write are loaded together. A way word is a small
 counter, so a lost or stale update changes the set. A reference copy of
 every set is updated in request order at the update stage. In each edge the
-model may offer a lookup (a fill or a hit, a read or not), give the scanner
-a set, and take one event: a recall completion, the acknowledgement of a
-waiting way or a grant request.
+model may offer a lookup (a fill, a hit or a read that may join, a read or
+not), give the scanner a set, and take one event: a recall completion, the
+acknowledgement of a waiting way or a grant request.
 
 The arbiter is the one built, as far as two sets of one way can hold it. The pending update gives its slot once to a
 lookup of another set, and a nomination's update also to a lookup of its
@@ -1317,6 +1347,20 @@ parks with no free entry until a recall completion replays it. Victim
 choice skips a way that a waiting grant names, and the ingress accepts a
 read only while a waiting grant is left for it.
 
+A read that may join is a read of the issued entry's line by a core outside
+its presence, offered while the entry is issued and not joined. Its compare
+stage notes whether the entry still holds the line. A completion reaches the
+pool at one edge, where the bank registers its answer, and frees the entry
+at the next. The read joins in the update stage only where the entry is
+issued at that edge and not being freed, because the completion's free is
+bypassed into the update stage. It then fills its set as a fill does, takes
+its waiting grant and marks the entry joined. A read that finds the entry
+freed, or being freed, is applied as a plain fill, and one that meets a full
+set parks on the full pool. The answer takes the joined flag and waiting
+grant from the entry, or from a join in the update stage at the same edge.
+The free clears the joined flag. The top takes the answer at the next edge,
+and a joined read's waiting grant can be acknowledged only after that.
+
 The model checks that:
 
 * at every compare the bypassed view equals the reference set,
@@ -1325,29 +1369,53 @@ The model checks that:
 * an idle pipeline's SRAM equals the reference,
 * a lookup that meets no other lookup or replay of its bank, the update
   register included, issues in the cycle after it enters, so that it is
-  answered in seven cycles (section Bank pipeline).
+  answered in seven cycles (section Bank pipeline),
+* every joined read's waiting grant is named by the issued entry's joined
+  fields or by the answer in flight until the top takes the answer, so that
+  no join is lost,
+* an answer that reports a join names a joined read that waits for it.
 
 Results
 ~~~~~~~
 
-Every configuration runs on two threads. The state counts and times of one
-``make model`` run on the project's machine, which other jobs shared, are
-below. The whole run took 727 s. Four runs switch a rule off and must fail
-on the property named.
+Every run uses two threads, and ``make -j2 model`` runs two at a time. The
+state counts and times below come from one such run on commit ``b75ecb7``,
+on the project's machine, which other jobs shared. The whole run took
+617 s. Nine runs switch a rule off and must fail on the property named.
 
-======================  ==========  ========  ==============================
+======================  ==========  ========  ==================================
 run                     states      time (s)  outcome
-======================  ==========  ========  ==============================
-pipeline                109,424     18        no error
-messages, main          2,724,316   102       no error
-messages, reset         5,021,002   198       no error
-messages, stall         2,724,316   58        no error
-messages, window        1,933,512   84        no error
-messages, noack         942         0         fails on tracking, as it must
-messages, bank_wait     626,928     38        fails on progress, as it must
-messages, named_park    1,965,428   139       fails on progress, as it must
-pipeline, scan_overlap  6,339       1         fails on the bound, as it must
-======================  ==========  ========  ==============================
+======================  ==========  ========  ==================================
+pipeline                191,225     51        no error
+messages, main          2,559,952   153       no error
+messages, reset         808,391     46        no error
+messages, stall         2,559,952   73        no error
+messages, window        1,905,684   116       no error
+messages, noack         7,542       0         fails on tracking, as it must
+messages, bank_wait     696,616     66        fails on progress, as it must
+messages, named_park    1,901,440   238       fails on progress, as it must
+messages, holder_join   4,380       0         fails on protection, as it must
+messages, evict_union   15,825      0         fails on the Evict answer, as it
+                                              must
+pipeline, scan_overlap  6,701       1         fails on the bound, as it must
+pipeline, join_bypass   134,516     33        fails on the lost join, as it
+                                              must
+pipeline, join_answer   131,063     32        fails on the lost join, as it
+                                              must
+pipeline, join_clear    226,834     61        fails on the answer's joined
+                                              read, as it must
+======================  ==========  ========  ==================================
+
+The run in which a core of the recall's presence may join fails on
+protection rather than on progress. In its shortest trace core 1 holds line
+X, X is granted for recall, and core 1's CleanUnique of X joins before the
+tracker has sent its SnpInvalid, which then waits for core 1 while its read
+awaits acknowledgement. Protection is an invariant, checked in each state as
+it is reached, and progress is checked only once every state has been
+reached, so protection stops the run first. With the protection property
+taken out, the same run fails on progress (2,380,176 states). Core 1 holds
+the SnpInvalid from its read's response until its data, the data waits for
+``hn_cmp``, and ``hn_cmp`` waits for the response to that snoop.
 
 With one design rule switched off, each model finds the fault below, and
 each is kept as a test case. The rows marked as earlier runs were not rerun
@@ -1383,9 +1451,28 @@ unnamed way           a fill parked on a recall replays into a   new rule, case 
                       set whose way is named by a read that
                       waits for ``hn_cmp``, which waits for the
                       parked fill
-core holds snoop      none: both configurations reach the same   integration rule kept,
-                      states without the hold, which therefore   no longer needed by the
-                      never applies                              filter
+holder parks          a read of a core in the recall's presence  rule of the plan confirmed
+                      joins before the tracker sends that core   (case C2)
+                      its SnpInvalid
+Evict union           an Evict by an old holder after a join     rule of the plan confirmed
+                      answers with the copy's presence alone,    (case C5)
+                      without the core that the joined entry
+                      still tracks
+join bypass           a read matched before a completion's free  rule of the plan confirmed
+                      joins at the edge of the free, after the   (case C1)
+                      answer has left without it, and its
+                      waiting grant is never answered
+join answer           a read joins at the edge at which the      rule of the plan confirmed
+                      completion reaches the pool, and the       (case C1)
+                      answer, taken from the entry alone,
+                      leaves it out
+joined flag clear     a freed entry keeps its joined flag, and   rule of the plan confirmed
+                      the next recall through it is answered as  (case C1)
+                      joined with a grant already answered
+core holds snoop      none: main and window reach the same       integration rule kept,
+                      states without the hold (2,559,952 and     no longer needed by the
+                      1,905,684 with joined reads), which        filter
+                      therefore never applies
 completion check      an Evict frees an issued entry, and the    rule of the plan confirmed
                       old completion frees its next victim       (earlier run)
 demand first          a back-invalidation reaches an owner       new rule (section Probe
@@ -1422,10 +1509,24 @@ Writing the models forced these decisions, which the design follows:
   parks for a named way: in the block a named line that must leave its way
   moves into the pool held (section Grant acknowledgement).
 * A line whose read awaits acknowledgement is never nominated. With this
-  rule and the home node's ordering of reads of one line, no snoop of a line
-  reaches a core between its read's answer and its data. Without the core's
-  hold the message model reaches the same states, so the hold never
-  applies. The integration notes keep it.
+  rule, the home node's ordering of reads of one line and a read of a
+  recall's target that parks, no SnpInvalid of a line reaches a core while
+  its read of the line awaits acknowledgement, joined reads included.
+  Without the core's hold the message model reaches the same states, so the
+  hold never applies. The integration notes keep it.
+* A read of a core in an issued entry's presence parks until the
+  completion and never joins. Its core would hold the recall's SnpInvalid
+  from the read's response until its data, and the data waits for the
+  ``hn_cmp`` that the recall's completion gives.
+* The join is decided in the update stage, against the entry's status at
+  that edge, with the completion's free bypassed there. The answer to a
+  completion takes a join of the same edge from the update stage, and
+  freeing an entry clears its joined flag. Each of the three, left out,
+  loses a joined read's ``hn_cmp`` or answers a read that is not waiting
+  (case C1).
+* The tracker keeps a recall's entry until the bank answers the
+  completion, so that a joined answer has an entry to become the read's
+  demand probe.
 * The home node does not issue a read of a line while another read of it is
   in progress. The block cannot enforce it.
 * A CleanUnique whose copy is invalidated before its grant leaves the core
@@ -1453,11 +1554,12 @@ following:
 * In the message model a lookup is applied in one step (the pipeline model
   covers its cycles), with one set of one way and a spare way and a lookup
   queue of one.
-* The message model has two waiting grants (one in the run without the
-  ingress count, because with two cores only one other read can hold a
-  grant that does not come back). An acknowledgement names its read by line
-  and core rather than by grant tag, and a wrong, early or repeated
-  acknowledgement and ``STATUS.ack_error`` are not modelled.
+* The message model has two waiting grants (one in the reset configuration,
+  and one in the run without the ingress count, because with two cores only
+  one other read can hold a grant that does not come back). An
+  acknowledgement names its read by line and core rather than by grant tag,
+  and a wrong, early or repeated acknowledgement and ``STATUS.ack_error``
+  are not modelled.
 * ``hn_cmp`` waits for the reads that were in the order window when its
   probes started, rather than for the probe's own read alone as in the
   block. The model therefore never gives ``hn_cmp`` as early as the block
@@ -1471,16 +1573,29 @@ following:
   window configuration, which has one snoop a core and no writes. The AHB
   registers, parity, the scanner's sweep and the high-water mark are not
   modelled, and the scheduler may ask for any nominated entry.
-* The reset configuration parks one lookup at a time and resets once.
+* The reset configuration parks one lookup at a time, keeps one waiting
+  grant and resets once. With one grant no two reads are in flight around
+  the reset, and the spare way takes only joined reads.
+* A join in the message model finds the pool's one entry taken by its own
+  recall, so it fills only a free way, and where both ways are taken it
+  parks until the completion and is then applied as a miss. A join whose
+  victim moves into another pool entry, and a joined copy that a later fill
+  moves into the pool held, so that the pool holds two entries of the line,
+  are not modelled.
+* The bank's answer to a completion is taken in the same step as the
+  completion in the message model. Its edges are in the pipeline model,
+  which has neither the tracker nor ``hn_cmp``.
 * The pipeline model has one way a set, because two ways ran past five
   minutes. The age word, the choice among ways and a waiting-grant mask over
   several ways are therefore not covered, and one waiting grant never names
   every way. With its one park slot a fill issues only while no other fill is
   in flight, so the pool claim needs a run with two slots.
-* The pipeline model leaves out the grant answer and the recall (a pool
-  release is an input), the outcome table and the scanner's queue and sweep
-  (any set may be offered in any cycle). A parked fill replays only on a
-  pool release.
+* The pipeline model leaves out the grant answer and the recall (a recall
+  completion is an input), the outcome table and the scanner's queue and
+  sweep (any set may be offered in any cycle). A parked fill replays only on
+  a pool release. One read that may join is in flight at a time, and a read
+  of a core in the presence and the Evict's answer are left to the message
+  model.
 
 Verification plan
 -----------------
