@@ -4,24 +4,36 @@ MODEL_THREADS := 2
 MODEL_SECONDS := 300
 
 # the message model runs in four configurations of its constants; the reset
-# run parks one lookup at a time and the order window run has no writes, to
-# stay inside the time limit
+# run parks one lookup at a time and keeps one waiting grant, and the order
+# window run has no writes, to stay inside the time limit
 MODEL_MESSAGE_RUNS := messages_main messages_reset messages_stall messages_window
 messages_main_CONSTANTS :=
-messages_reset_CONSTANTS := RESETS=1 PARKS=1
+messages_reset_CONSTANTS := RESETS=1 PARKS=1 ACK_ENTRIES=1
 messages_stall_CONSTANTS := SLICE_STALLS=true
 messages_window_CONSTANTS := ORDER_WINDOW=true SNOOPS=1 MAXVER=0 ACK_DELAY=true
 
 # runs that must fail, each with the property it breaks
-MODEL_FAILING_RUNS := messages_noack messages_bank_wait messages_named_park pipeline_scan_overlap
+MODEL_FAILING_RUNS := messages_noack messages_bank_wait messages_named_park messages_holder_join \
+                      messages_evict_union pipeline_scan_overlap pipeline_join_bypass pipeline_join_answer \
+                      pipeline_join_clear
 messages_noack_CONSTANTS := $(messages_window_CONSTANTS) ACK_RULE=false
 messages_noack_EXPECT := every holder is tracked
 messages_bank_wait_CONSTANTS := $(messages_window_CONSTANTS) RESERVE_AT_INGRESS=false ACK_ENTRIES=1
 messages_bank_wait_EXPECT := work drains unless the slice stalls for good
 messages_named_park_CONSTANTS := $(messages_window_CONSTANTS) UNNAMED_WAY_RULE=false
 messages_named_park_EXPECT := work drains unless the slice stalls for good
+messages_holder_join_CONSTANTS := JOIN_HOLDER_RULE=false
+messages_holder_join_EXPECT := no SnpInvalid to a core whose read awaits acknowledgement
+messages_evict_union_CONSTANTS := JOIN_UNION_RULE=false
+messages_evict_union_EXPECT := Evict answer leaves out a tracked core
 pipeline_scan_overlap_CONSTANTS := SCAN_RULE=false
 pipeline_scan_overlap_EXPECT := uncontended lookup waits at the arbiter
+pipeline_join_bypass_CONSTANTS := JOIN_BYPASS_RULE=false
+pipeline_join_bypass_EXPECT := every joined read gets its answer
+pipeline_join_answer_CONSTANTS := JOIN_ANSWER_RULE=false
+pipeline_join_answer_EXPECT := every joined read gets its answer
+pipeline_join_clear_CONSTANTS := JOIN_CLEAR_RULE=false
+pipeline_join_clear_EXPECT := answer names no joined read
 
 .PHONY: model model-tools
 .PRECIOUS: $(MODEL_DIR)/messages_%.m $(MODEL_DIR)/pipeline_%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
@@ -46,8 +58,13 @@ $(MODEL_DIR)/messages_%.m: $(MODEL_SRC)/tsf_messages.m
 	@mkdir -p $(MODEL_DIR)
 	$(PYTHON) model/murphi/set_constants.py $< $@ $(messages_$*_CONSTANTS)
 
+# runs that must pass keep the state unpacked and track no scalarset
+# permutations, which takes about 15% off the reset run; runs that must fail
+# keep both for readable traces
+$(MODEL_DIR)/pipeline.c $(foreach run,$(MODEL_MESSAGE_RUNS),$(MODEL_DIR)/$(run).c): MODEL_OPTIONS := --pack-state off --scalarset-schedules off
+
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
-	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+	rumur --threads $(MODEL_THREADS) --deadlock-detection off $(MODEL_OPTIONS) --output $@ $<
 
 $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
