@@ -547,6 +547,13 @@ and reproduced, apart from the joined fields' area (case C4).
        SRAM access and update, every ``hn_rsp_probe`` followed by
        ``hn_cmp``, under a progress timeout; the pipeline model with a join
        and the free in the update stage (build part)
+
+       Covered at release 1.1: ``recall_races`` passes in both
+       simulators (114 joined reads, joins at offsets -10 to 0 and fills
+       at 1 to 30), and the pipeline model passes, with
+       ``pipeline_join_bypass`` failing on the lost join (run record
+       Bench on the RTL of release 1.1, specification section Protocol
+       models).
    * - C2
      - A recall's flit to core 1 leaves, and those to cores 2 and 3 wait
        behind demand probes. Core 7 joins and is answered. The SnpInvalid to
@@ -563,6 +570,12 @@ and reproduced, apart from the joined fields' area (case C4).
      - the bench's SnpInvalid check per core with ``JOINED_READS``,
        ``make ack-gap-fault`` still failing its bad input; ``make model``
        with joins (build part)
+
+       Covered at release 1.1: the bench's per-core SnpInvalid check in
+       every run, ``make ack-gap-fault`` failing its bad input, and
+       ``make model`` with joins in all four configurations, where
+       ``messages_holder_join`` fails on protection (specification,
+       section Protocol models).
    * - C3
      - The plan widens the tags but the specification keeps 4-bit waiting
        grant fields in the order window's slot, the tracker's record and the
@@ -577,6 +590,9 @@ and reproduced, apart from the joined fields' area (case C4).
      - ``ack_window``: probing reads on entries 16 to 19 while reads on 0 to
        3 are in the window, in both orders, with their tags,
        ``STATUS.ack_error`` clear and the order of ``hn_cmp``
+
+       Covered at release 1.1: ``ack_window`` passes in both simulators,
+       with the range test of entries 20 and 31 in each bank.
    * - C4
      - The plan booked 120 um² for 264 joined flip-flops, 0.45 um² each,
        while the candidate sizes cost 0.75 to 0.84 um² a flip-flop. The bank
@@ -589,6 +605,10 @@ and reproduced, apart from the joined fields' area (case C4).
        synthesized RTL of release 1.1 at 52% before its floorplan.
      - ``tools/size_synthesis.sh`` on the RTL of release 1.1, the bank
        floorplan check at 52% (build part)
+
+       Covered at release 1.1: synthesis of the bank gives 16,768 cells,
+       the floorplan check passes at 52.0%, and the outline is 17,355
+       um² (run record Layouts of release 1.1).
    * - C5
      - An Evict or WriteBack of a recall target after a join answers with
        the tags copy's presence, which lacks the writer, although the
@@ -596,6 +616,10 @@ and reproduced, apart from the joined fields' area (case C4).
      - low
      - The response gives the union of the two presences.
      - ``recall_races``: an Evict of the joined line by an old holder
+
+       Covered at release 1.1: ``recall_races`` passes, with the Evict
+       of the joined line by an old holder with the copy in the tags and
+       in the pool.
    * - C6
      - A second read of a joined line has no defined result: before the
        first read's acknowledgement the home node may not issue it, and
@@ -605,6 +629,9 @@ and reproduced, apart from the joined fields' area (case C4).
        its presence, which park until the completion, as a safeguard.
      - ``recall_races``: a read of a core in the presence after the join
        waits for the recall
+
+       Covered at release 1.1: ``recall_races`` passes, with the read of
+       a core in the presence after the join.
    * - C7
      - The tracker had to infer a completion without a join from silence at
        a fixed latency, and the converted completion had no place in the
@@ -613,6 +640,9 @@ and reproduced, apart from the joined fields' area (case C4).
      - ``rcl_answer`` answers every completion with a joined bit, and a
        converted completion is marked waiting, so a retry reads its line.
      - ``recall_races`` under a progress timeout
+
+       Covered at release 1.1: ``recall_races`` passes under its
+       progress bound of 200 cycles.
    * - C8
      - Text of release 1.0 goes stale with the change: section Writeback
        says a fill parks behind a dirty recall, and the pool location is in
@@ -620,6 +650,11 @@ and reproduced, apart from the joined fields' area (case C4).
      - low
      - The plan lists the text that the build part changes with the RTL.
      - documents at the RTL of release 1.1
+
+       Covered at release 1.1: the specification's sections Grant
+       acknowledgement, Lookup ingress and order window and Writeback,
+       the interface document and the integration notes describe the RTL
+       of release 1.1.
    * - C9
      - The plan's outline goals gave no figures, and release 1.0's goals
        (16,500 um² and 98,000 um²) no longer hold the outline.
@@ -627,6 +662,10 @@ and reproduced, apart from the joined fields' area (case C4).
      - The plan gives about 16,690 um² for the bank's core and about
        106,200 um² for the top.
      - sign-off goals of release 1.1
+
+       Covered at release 1.1: the locked goals of 17,600 um² and
+       108,900 um² hold the outlines of 17,355 um² and 106,380 um² in
+       the sign-off runs.
    * - C10
      - At the dirty buffer's reserve, recall flits stop, and joined reads
        can hold all 20 waiting grants of a bank, which stops the ingress for
@@ -635,6 +674,10 @@ and reproduced, apart from the joined fields' area (case C4).
      - None in the design: it is back-pressure and recovers when the slice
        accepts writebacks. The plan's tests add joins to the slice stall.
      - ``dirty_stall`` with joins
+
+       Covered at release 1.1: ``dirty_stall`` passes, with 20 joined
+       reads whose ``hn_cmp`` came within 109 cycles of the slice
+       moving.
    * - C11
      - In the blocked-cycle paragraph of section Grant, with the SRAM
        sampled at ``n + 3``, the held arbiter cycles were one edge early,
@@ -644,6 +687,8 @@ and reproduced, apart from the joined fields' area (case C4).
        The figures that the ports show (the lookup accepted at ``m + 20``
        answered at ``m + 31``) are those that the bench measures on the RTL.
      - ``pool_races``: the grant hold-off in each bank
+
+       Covered at release 1.1: ``pool_races`` passes in both simulators.
    * - C12
      - ``nom_req`` registered at ``m + 4`` from ``nom_avail`` at ``m + 3``
        needs logic between a bank pin and a top register within the port
@@ -652,3 +697,6 @@ and reproduced, apart from the joined fields' area (case C4).
      - None: the path is that of release 1.0, which met setup in the
        sign-off of both levels.
      - sign-off slack of the top
+
+       Covered at release 1.1: the top's sign-off slack is +53.8 ps at
+       ``SS_aged``.
