@@ -2016,19 +2016,19 @@ Release 1.1 takes 20 waiting grants and 24 pool entries a bank, keeps 16
 window slots a bank, the demand queue of 12 and the lookup credits of 8, and
 adds joined reads:
 
-======================  ==========  ===========  ===============================
-size                    release 1.0 release 1.1  follows from
-======================  ==========  ===========  ===============================
-``ACK_ENTRIES``         16          20           the grant count's tail
-``POOL_ENTRIES``        20          24           ``ACK_ENTRIES + 4``
-high-water limit        16          20           ``POOL_ENTRIES - 4``
-high-water reset        15          18           ``3 * POOL_ENTRIES / 4``
-grant tag bits          6           7            ``2 + clog2(ACK_ENTRIES)``
-``WINDOW_SLOTS``        16          16           no depth removes head waits
-order window slot       40 bits     41 bits      ``36 + clog2(ACK_ENTRIES)``
-tracker record          18 bits     19 bits      its waiting grant entry, 5 bits
-demand queue entry      77 bits     78 bits      ``73 + clog2(ACK_ENTRIES)``
-======================  ==========  ===========  ===============================
+======================  ===========  ===========  ===============================
+size                    release 1.0  release 1.1  follows from
+======================  ===========  ===========  ===============================
+``ACK_ENTRIES``         16           20           the grant count's tail
+``POOL_ENTRIES``        20           24           ``ACK_ENTRIES + 4``
+high-water limit        16           20           ``POOL_ENTRIES - 4``
+high-water reset        15           18           ``3 * POOL_ENTRIES / 4``
+grant tag bits          6            7            ``2 + clog2(ACK_ENTRIES)``
+``WINDOW_SLOTS``        16           16           no depth removes head waits
+order window slot       40 bits      41 bits      ``36 + clog2(ACK_ENTRIES)``
+tracker record          18 bits      19 bits      its waiting grant entry, 5 bits
+demand queue entry      77 bits      78 bits      ``73 + clog2(ACK_ENTRIES)``
+======================  ===========  ===========  ===============================
 
 The pool may take ``ACK_ENTRIES + 1`` to 64 entries. The bank's pool entry
 ports and pool count already hold 64 (6 and 7 bits), and the recall
@@ -2125,12 +2125,12 @@ the capture of ``rcl_answer`` and its path into a waiting probe record.
 Rate with joined reads
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The joined reads are not yet in the RTL, so their effect is estimated from a
-run at 20 grants and 24 pool entries with the stall monitor
-(``scripts/size_candidates.sh``, run record of the lookup stalls). Every read
-that parked in the eighteen runs of release 1.0 hit an issued pool entry,
-and 23 of the 34 were by cores outside the entry's presence, which would
-join. The head waits of those reads, and of lookups queued behind them, are
+The joined reads were not yet in the RTL when the plan was made, so their
+effect was estimated from a run at 20 grants and 24 pool entries with the
+stall monitor (``scripts/size_candidates.sh``, run record of the lookup
+stalls). Every read that parked in the eighteen runs of release 1.0 hit an
+issued pool entry, and 23 of the 34 were by cores outside the entry's
+presence, which would join. The head waits of those reads, and of lookups queued behind them, are
 the removable cycles. The cycles left are the stalled cycles less the
 removable ones, but never fewer than the stalls in which only the grant
 count failed:
@@ -2150,6 +2150,11 @@ answered read. A joined read holds its grant count from its acceptance to
 its acknowledgement as a parked read does, so the grant count is no worse. The joined case came 0.05 to 0.08 times a 1,000 cycles. No
 second read of a line arrived while a read of it was parked, because the
 home node holds it until the first is acknowledged.
+
+The RTL of release 1.1 now measures 99.57 to 99.98% in the workload run and
+99.74 to 100.00% in the interleave run on seeds 1 to 9, with fill waits of
+0.054% or less, so every seed of both runs meets the goal (run record Bench
+on the RTL of release 1.1).
 
 Floorplan
 ~~~~~~~~~
@@ -2220,15 +2225,20 @@ failing lines are listed until the RTL of release 1.1 passes them.
 Left out
 ~~~~~~~~
 
-The message model does not yet hold joined reads. The build part of the
-release adds them to its main, reset, window and stall configurations, with
-a run in which a core of the recall's presence joins, which must fail on
-progress. The pipeline model gains a join and the completion's free in the
-update stage.
+The protocol models hold joined reads within the limits of section Protocol
+models. The message model's one pool entry is the recall's own, so a join
+whose victim moves into another pool entry is not modelled, nor a joined
+copy that a later fill moves into the pool held, which leaves two entries of
+the line in the pool. The message model takes the bank's answer to a
+completion in the same step as the completion, and the pipeline model,
+which holds the answer's edges, has neither the tracker nor ``hn_cmp``. The
+pipeline model keeps one read that may join in flight at a time and leaves
+a read of a core in the presence and the Evict's answer to the message
+model. In the reset configuration no two reads are in flight around the
+reset, and the spare way takes only joined reads.
 
 The plan keeps one response a cycle and request order on ``hn_rsp``. It does
 not speed up the recall itself, which the mesh's answer of 20 to 60 cycles
 sets, and a read of a core that the recall targets still waits for it. The
 demand queue, the lookup credits and the window depth are unchanged, since
-none limits the rate. The figures for joined reads are estimates from the
-RTL of release 1.0 until the RTL of release 1.1 is run.
+none limits the rate.
