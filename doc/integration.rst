@@ -9,32 +9,31 @@ tile and the system must do for the block to work, and what is handed over.
 Outline and pins
 ----------------
 
-The block is a square with its origin at the southwest corner, 312.93 x
-312.93 um in release 1.0. It routes on M1 to M7. Each interface has its pins
+The block is a square with its origin at the southwest corner, 326.16 x
+326.16 um. It routes on M1 to M7. Each interface has its pins
 on one edge, at the ends of the spine that runs east to west across the
 middle of the block, or for the mesh at the south arm between the two
 southern banks. The LEF gives every pin's shape, and the spans below are
-those of the pins' centres in release 1.0's layout. The coordinates of this
-note are release 1.0's, which the layout of release 1.1 updates.
+those of the pins' origins in the final layout of release 1.1.
 
 ======================================  =====  =====  ======================
 pins                                    edge   layer  span
 ======================================  =====  =====  ======================
-``hn_*``                                west   M4     y = 139.0 to 168.6 um
-``ahb_*``                               west   M4     y = 139.4 to 169.7 um
-``rst_n``, ``hresetn``                  west   M4     y = 146.7 and 142.4 um
-``scan_en``, ``scan_in``, ``scan_out``  west   M4     y = 137.1 to 171.5 um
-``clk``                                 west   M6     y = 160.02 um
-``hclk``                                west   M6     y = 158.74 um
-``cs_*``                                east   M4     y = 137.8 to 171.5 um
-``mesh_*``                              south  M3     x = 135.0 to 187.3 um
+``hn_*``                                west   M4     y = 139.0 to 170.8 um
+``ahb_*``                               west   M4     y = 140.0 to 180.8 um
+``rst_n``, ``hresetn``                  west   M4     y = 148.4 and 144.4 um
+``scan_en``, ``scan_in``, ``scan_out``  west   M4     y = 137.1 to 184.6 um
+``clk``                                 west   M6     y = 165.39 um
+``hclk``                                west   M6     y = 164.11 um
+``cs_*``                                east   M4     y = 145.6 to 184.7 um
+``mesh_*``                              south  M3     x = 141.7 to 193.8 um
 ======================================  =====  =====  ======================
 
 Keep-out
 ~~~~~~~~
 
-The northeast corner, 45 x 45 um (from (267.93, 267.93) to (312.93, 312.93) um
-in release 1.0), is kept free for the tile's aging monitor. The block has no
+The northeast corner, 45 x 45 um (from (281.16, 281.16) to (326.16, 326.16)
+um), is kept free for the tile's aging monitor. The block has no
 cell there and no shape on M1 to M7. The LEF leaves the corner open on M1 to
 M7 and on the implant layers, so that the monitor can be placed in it as a
 macro that overlaps the block's outline. ASAP7's technology LEF defines no
@@ -47,10 +46,10 @@ Supply pins
 ~~~~~~~~~~~
 
 The supply pins ``VDD`` and ``VSS`` are the straps of the block's grid on M7.
-In release 1.0 each net has 58 vertical straps, 0.544 um wide at a pitch of
-5.4 um, with every ``VSS`` strap 1.024 um west of a ``VDD`` strap. The straps
-run the height of the block, and the eight of each net east of x = 267.93 um
-end at y = 267.86 um, below the keep-out. The chip's straps onto the M7 pins
+``VDD`` has 60 vertical straps and ``VSS`` 61, 0.544 um wide at a pitch of
+5.4 um, with every ``VDD`` strap 1.024 um east of a ``VSS`` strap. The straps
+run the height of the block, and those east of x = 281.16 um (eight of
+``VDD``, nine of ``VSS``) end at y = 281.09 um, below the keep-out. The chip's straps onto the M7 pins
 are described in section Power.
 
 Clocks
@@ -61,7 +60,7 @@ Clocks
 continue to their flip-flops. The table gives the arrival of the rising edge
 at the flip-flops' clock pins, without derates, for the block's own flip-flops
 and for those in the banks. Insertion is the latest of these arrivals and skew
-the spread over both levels. The figures are release 1.0's. They come from the
+the spread over both levels. The figures are release 1.1's. They come from the
 sessions of ``make handoff`` on the routed top (with its grid on M1 to M7) and
 the bank's final layout, each timed on its own extracted wires. Their reports
 are kept in the hand-off's ``work`` folder. The top reaches each bank's clock
@@ -73,15 +72,15 @@ levels together, which the own checks' record gives.
 ===========  =============  ==============  =========  =====  ========  =============
 corner       ``clk``, top   ``clk``, banks  insertion  skew   ``hclk``  ``hclk`` skew
 ===========  =============  ==============  =========  =====  ========  =============
-``SS``       506 to 534 ps  471 to 506 ps   534 ps     63 ps  62 ps     1 ps
-``SS_aged``  534 to 564 ps  497 to 534 ps   564 ps     67 ps  65 ps     1 ps
-``TT``       357 to 379 ps  339 to 364 ps   379 ps     40 ps  45 ps     1 ps
-``FF``       271 to 292 ps  263 to 285 ps   292 ps     29 ps  36 ps     1 ps
-``FF_aged``  286 to 306 ps  276 to 298 ps   306 ps     31 ps  37 ps     1 ps
+``SS``       508 to 533 ps  473 to 516 ps   533 ps     60 ps  68 ps     2 ps
+``SS_aged``  538 to 563 ps  499 to 544 ps   563 ps     64 ps  71 ps     2 ps
+``TT``       358 to 382 ps  341 to 374 ps   382 ps     41 ps  49 ps     2 ps
+``FF``       273 to 296 ps  264 to 292 ps   296 ps     32 ps  39 ps     2 ps
+``FF_aged``  287 to 310 ps  277 to 306 ps   310 ps     33 ps  41 ps     2 ps
 ===========  =============  ==============  =========  =====  ========  =============
 
-In release 1.0 the clock pins load the chip with 2.47 to 2.90 fF (``clk``) and
-5.51 to 5.93 fF (``hclk``) over the corners, and each must be driven with a
+The clock pins load the chip with 2.24 to 2.66 fF (``clk``) and
+6.08 to 6.51 fF (``hclk``) over the corners, and each must be driven with a
 transition of at most 60 ps. ``clk`` and ``hclk`` are asynchronous, and the
 block bounds every crossing between them itself.
 
@@ -168,9 +167,9 @@ after the later of the response and ``hn_cmp``, a bank had about 6.6 grants in
 use on average, and the rest covers the longer hold of probing reads. With
 release 1.0's 16 grants a bank and no joined reads the workload measured
 98.99% of one lookup a cycle, just under the 99% target, and 99.09% with home
-nodes interleaved on ``addr[10:6]``. Release 1.1 takes its 20 grants and
-joined reads to close that gap (the specification, section Release 1.1
-plan). The home node should acknowledge as early as it can.
+nodes interleaved on ``addr[10:6]``. With 20 grants and joined reads,
+release 1.1 measures 99.57% and 99.98%, and 99.57 to 99.98% and 99.74 to
+100.00% on seeds 1 to 9 of the two runs. The home node should acknowledge as early as it can.
 
 An acknowledgement whose tag names a free waiting grant, one of another
 core, or one of entries 20 to 31 (bits 4:0 of the tag), which do not exist,
@@ -293,17 +292,15 @@ The top has ``scan_in[42:0]`` and ``scan_out[42:0]``, and each bank
 through the top to the banks' pins. Every chain has one clock, and its output
 repeats its input after as many shift cycles as it has flip-flops, inverted
 where the table says so, because ASAP7's scan flip-flop drives only its
-inverted output. The chain lengths are those of release 1.0's sign-off
-netlists, which the layout of release 1.1 updates.
+inverted output.
 
 ==============  ==============================================  ========  =====================  =====================
 level           chains                                          clock     flip-flops             output
 ==============  ==============================================  ========  =====================  =====================
-``tsf_bank``    0, 2, 5                                         ``clk``   531 each               inverted
-``tsf_bank``    1, 3, 4, 6, 7                                   ``clk``   532 each               true
+``tsf_bank``    1, 2, 3, 5, 6, 7                                ``clk``   617 each               inverted
+``tsf_bank``    0, 4                                            ``clk``   616 each               true
 ``torrent_sf``  0 to 31, bank ``b`` chain ``k`` at ``8*b + k``  ``clk``   as bank chain ``k``    as bank chain ``k``
-``torrent_sf``  32, 34, 37, 39                                  ``clk``   940 each               true
-``torrent_sf``  33, 35, 36, 38, 40, 41                          ``clk``   941 each               inverted
+``torrent_sf``  32 to 41                                        ``clk``   964 each               true
 ``torrent_sf``  42                                              ``hclk``  76                     true
 ==============  ==============================================  ========  =====================  =====================
 
@@ -313,8 +310,8 @@ both clocks at 10 ns. Capture runs on the functional clocks with ``scan_en``
 low. Resets are synchronous, so none needs a scan bypass. Clock gates take
 ``scan_en`` on their test enable. The synchronizer flip-flops of the
 crossings are on no chain, and the top has 16 flip-flops without scan in
-all. The chain lengths are those that the scan check traced in the sign-off
-netlists of both levels of release 1.0.
+all. The chain lengths are those that the floorplan checks traced in the
+final layouts of release 1.1.
 
 Power
 -----
@@ -322,7 +319,7 @@ Power
 The block's supply pins are its vertical M7 straps, 0.544 um wide, with a VSS
 strap centred at x = 1.0 um and a VDD strap at 2.024 um in every 5.4 um. They
 run the height of the die, except where the straps east of the keep-out's west
-edge (x = 267.93 um in release 1.0) stop below the aging-monitor keep-out.
+edge (x = 281.16 um) stop below the aging-monitor keep-out.
 Nothing of the block lies above M7. The chip feeds the block from horizontal
 M8 straps of its own, with a via array at every crossing of an M8 and an M7
 strap of one net, and must provide at least these straps over the block:
@@ -338,13 +335,12 @@ The pitch is that of a VSS and VDD pair, and each VDD strap is centred
 corner with the block upright, so the block must be placed upright or
 mirrored about the y axis, on the chip's M8 pitch. The block's static drop
 (1.4% of the supply at the top and 0.6% inside the banks) is signed off with
-ideal supplies at these crossings. In release 1.0 they were 1,642 on VDD
-and 1,650 on VSS, taken from the floorplan of the 312.93 um die, and in the
-second closure run (the sign-off of release 1.0 from a clean checkout) the
-drop measured 0.682% on VDD and 0.748% on VSS at the top, and 0.221% inside
-a bank. The drop of the chip's own grid down to its M8 straps counts against
-the chip's share of the supply. In release 1.0 the block drew about 270 mA a
-rail at the typical corner on the sustained workload.
+ideal supplies at these crossings. They are 1,781 on VDD and 1,794 on VSS,
+taken from the floorplan of the 326.16 um die (``flow/top/feeds.py``), and in
+the sign-off of release 1.1 the drop measured 0.807% on VDD and 0.640% on VSS
+at the top, and 0.208% inside a bank. The drop of the chip's own grid down to
+its M8 straps counts against the chip's share of the supply. The block draws
+about 275 mA a rail at the typical corner on the sustained workload.
 
 Hand-off views
 --------------
@@ -395,11 +391,10 @@ in a session with the same libraries and constraints. The top's views are
 compared with the session that wrote them, the bank's with a session of the
 bank's routed layout on its extracted wires.
 
-At the final hand-off of release 1.0 every check passed. The LEF checks
-found 955 signal pins at the top and 358 in the bank, each with its ``VDD``
-and ``VSS``. The ports of release 1.1 give 957 signal pins at the top and
-373 in the bank, for the wider grant tags and entries, ``rsp_joined`` and
-the ``rcl_answer`` group. The top's Liberty views of release 1.0 lay at worst
-6.04 ps from their session's timing at ``SS_aged`` and 2.67 ps at
-``FF_aged``, and the bank's at worst 1.56 ps and 0.73 ps. The run records
-give the figures.
+At the hand-off of release 1.1 every check passed. The LEF checks found 957
+signal pins at the top and 373 in the bank, each with its ``VDD`` and
+``VSS``, against 955 and 358 in release 1.0, for the wider grant tags and
+entries, ``rsp_joined`` and the ``rcl_answer`` group. The top's Liberty views
+lay at worst 9.57 ps from their session's timing at ``SS_aged`` (a
+clock-to-output arc) and 4.77 ps at ``FF_aged``, and the bank's at worst
+1.68 ps and 0.79 ps.
