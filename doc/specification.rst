@@ -1025,10 +1025,10 @@ level           chains                      clock
 ``torrent_sf``  42                          the top's ``hclk`` flip-flops
 ==============  ==========================  ================================
 
-In the sign-off netlists of release 1.0 the bank's 4,253 scan flip-flops
-fill its eight chains with 531 or 532 each, and the top's own ``clk``
-flip-flops fill chains 32 to 41 with 940 or 941 each. These are release
-1.0's figures, and the layout of release 1.1 updates them. The top's own
+In the final layouts of release 1.1 the bank's 4,934 scan flip-flops fill
+its eight chains with 616 or 617 each, and the top's own ``clk`` flip-flops
+fill chains 32 to 41 with 964 each (release 1.0: 4,253 bank flip-flops in
+chains of 531 or 532, and top chains of 940 or 941). The top's own
 ``clk`` flip-flops must number at most 10,000 to fit chains 32 to 41, and
 its ``hclk`` flip-flops at most 1,000. A chain of 1,000 flip-flops shifts in
 10 us. In the RTL the scan outputs are tied low. The flow stitches the
@@ -1324,9 +1324,9 @@ joined from M7, and the SRAMs' M4 pins are joined from M5.
 Cell counts
 ~~~~~~~~~~~
 
-The cell counts of this section are release 1.0's, which the synthesis and
-layout of release 1.1 update. In release 1.0 the bank synthesized to 13,776
-cells, 4,253 of them flip-flops, and the top's own logic to 27,560. The plan
+In release 1.1 the bank synthesizes to 16,768 cells, 4,934 of them
+flip-flops, and the top's own logic to 28,599, against 13,776, 4,253 and
+27,560 in release 1.0. The plan
 gave the top 14,000 cells. The top holds much of its storage in flip-flops
 (widths of release 1.1, each one bit wider than in release 1.0 for the
 5-bit waiting-grant entry):
@@ -1341,24 +1341,25 @@ gave the top 14,000 cells. The top holds much of its storage in flip-flops
 The locked ceiling for the top's own logic is 52,000 cells. No cell is added
 to approach it.
 
-The placed cells of release 1.0's final layouts split as below (``make
-cell-split`` on the final DEFs, fillers and decaps left out):
+The placed cells of the final layouts split as below (``make cell-split``
+on the final DEFs, fillers and decaps left out), release 1.0 and then
+release 1.1:
 
-=====================  ========  ==========
-cells                  tsf_bank  torrent_sf
-=====================  ========  ==========
-logic                  8,965     17,944
-flip-flops             0         16
-scan flip-flops        4,253     9,482
-clock buffers          512       1,036
-clock gates            87        273
-hold cells             2,209     1,652
-repeaters              5,527     13,830
-port buffers           293       682
-taps                   1,962     3,395
-tie cells              35        18
-placed cells           23,843    48,328
-=====================  ========  ==========
+=====================  ================  ================
+cells                  tsf_bank          torrent_sf
+=====================  ================  ================
+logic                  8,965 / 11,471    17,944 / 18,617
+flip-flops             0 / 0             16 / 16
+scan flip-flops        4,253 / 4,934     9,482 / 9,716
+clock buffers          512 / 518         1,036 / 1,227
+clock gates            87 / 127          273 / 401
+hold cells             2,209 / 2,147     1,652 / 1,510
+repeaters              5,527 / 8,363     13,830 / 13,446
+port buffers           293 / 256         682 / 809
+taps                   1,962 / 2,288     3,395 / 3,921
+tie cells              35 / 35           18 / 17
+placed cells           23,843 / 30,139   48,328 / 49,680
+=====================  ================  ================
 
 The 16 flip-flops without scan at the top are the stages of its
 synchronizers, kept plain. Hold cells were the group that grew without a cause in the
