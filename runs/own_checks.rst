@@ -74,6 +74,53 @@ modelled afresh at run time with nonblocking updates. With the kit's UDP
 flip-flops the simulator shifted some chains two places in one edge, so
 every output followed its input through about 330 of its 649 flip-flops.
 
+Release 1.1
+-----------
+
+``make own-checks`` ran on the sign-off runs of both levels built from
+commit 9b89e44 (``build/signoff/tsf_bank`` and ``build/signoff/torrent_sf``,
+whose figures the clean-checkout sign-off of release 1.1 repeated). The
+stitch joined 1,413 nets across the bank boundary at every corner. Every
+check passed.
+
+==========  ==========  =========  ========  =================================
+mode        corner      setup, ps  hold, ps  across the bank, setup / hold, ps
+==========  ==========  =========  ========  =================================
+func        SS          97.0       28.2      149.2 / 65.9
+func        SS_aged     66.8       29.1      97.5 / 69.4
+func        TT          238.1      17.3      430.4 / 45.4
+func        FF          300.6      8.9       585.2 / 34.1
+func        FF_aged     291.3      10.3      559.4 / 35.8
+shift       SS          369.3      30.8      5244.1 / 115.2
+shift       SS_aged     326.3      33.4      5202.9 / 122.4
+shift       TT          620.6      17.3      5483.6 / 72.6
+shift       FF          755.7      9.7       5617.8 / 45.5
+shift       FF_aged     735.6      11.1      5598.7 / 49.5
+==========  ==========  =========  ========  =================================
+
+Flat setup is +66.8 ps at ``SS_aged`` and hold +8.9 ps at ``FF``, against
++30.1 and +6.1 ps in release 1.0, so neither margin fell.
+
+=================================  ===================  ===================
+figure                             release 1.0          release 1.1
+=================================  ===================  ===================
+``clk`` skew, ``SS_aged``          62.7 ps              59.7 ps
+``clk`` insertion, ``SS_aged``     572.5 ps             570.2 ps
+views against flat, ``SS_aged``    setup -5.0, hold     setup -4.5, hold
+                                   +6.2 ps              +4.7 ps
+views against flat, ``FF_aged``    setup -1.6, hold     setup -1.0, hold
+                                   +2.6 ps              +1.3 ps
+trunk share, bank                  95.3% (M5, M6)       92.7% (M5, M6)
+trunk share, top                   95.9% (M6, M7)       94.5% (M6, M7)
+SLVT share, bank / top             1.6% / 0%            7.4% / 0%
+scan shift                         every chain          every chain (43 at
+                                                        the top, 29,452
+                                                        flip-flops)
+=================================  ===================  ===================
+
+The ``clk`` tree reaches 29,380 registers over both levels. The latest
+arrival is in the writeback port's data register, the earliest in bank 3.
+
 Sign-off runs
 -------------
 
