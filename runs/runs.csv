@@ -45,3 +45,9 @@ bank_closure,sign-off,0.083,0.000,0.012,,0,16456,21881,make signoff from a clean
 top_closure,sign-off,0.025,0.000,0.006,,0,97925,44933,make signoff from a clean checkout of 9d28ebd; SIGNOFF OPEN on the listed lookup rate (98.99%); 29 checks passed
 bank_closure2,sign-off,0.083,0.000,0.012,,0,16456,21881,make signoff from a clean checkout of be18d6b; SIGNOFF PASS with 30 checks; record repeated
 top_closure2,sign-off,0.025,0.000,0.006,,0,97925,44933,make signoff from a clean checkout of be18d6b; SIGNOFF OPEN on the listed lookup rate (98.99%); 29 checks passed; mutants 30 of 30 and 19 of 20
+release_1_1_bank_no_region,final,0.060,0.000,0.013,0,,,,joined-read RTL at 20 and 24 without the east band region; flow's last stage at SS_aged and FF
+release_1_1_bank,place,0.054,0.000,,,,9882,,east band region for the third pool group; SS_aged on estimated wires; ideal clock
+release_1_1_bank,final,0.057,0.000,0.011,0,0,10057,,flow's last stage at SS_aged and FF
+release_1_1_bank,signoff,0.063,0.000,0.011,0,0,17355,30139,clean checkout of 9b89e44; die area and placed cells
+release_1_1_top,final,0.055,0.000,0.009,0,0,,,flow's ECO stage; die 326.16 um
+release_1_1_top,signoff,0.054,0.000,0.009,0,0,106380,49680,clean checkout of 9b89e44; die area and placed cells
