@@ -48,6 +48,6 @@ top_closure2,sign-off,0.025,0.000,0.006,,0,97925,44933,make signoff from a clean
 release_1_1_bank_no_region,final,0.060,0.000,0.013,0,,,,joined-read RTL at 20 and 24 without the east band region; flow's last stage at SS_aged and FF
 release_1_1_bank,place,0.054,0.000,,,,9882,,east band region for the third pool group; SS_aged on estimated wires; ideal clock
 release_1_1_bank,final,0.057,0.000,0.011,0,0,10057,,flow's last stage at SS_aged and FF
-release_1_1_bank,signoff,0.063,0.000,0.011,0,0,17355,30139,clean checkout of 9b89e44; die area and placed cells
+release_1_1_bank,sign-off,0.063,0.000,0.011,,0,17355,27851,make signoff SIGNOFF_FLAGS=--record from a clean checkout of 9b89e44; SIGNOFF PASS
 release_1_1_top,final,0.055,0.000,0.009,0,0,,,flow's ECO stage; die 326.16 um
-release_1_1_top,signoff,0.054,0.000,0.009,0,0,106380,49680,clean checkout of 9b89e44; die area and placed cells
+release_1_1_top,sign-off,0.054,0.000,0.009,,0,106380,45759,make signoff SIGNOFF_FLAGS=--record from a clean checkout of 9b89e44; SIGNOFF PASS
