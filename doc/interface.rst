@@ -254,7 +254,8 @@ port                   dir  width  function
 ``lk_credit``          out  1      one ingress entry freed
 ``bank_ready``         out  1      the array clear is done
 ``rsp_valid``          out  1      one response
-``rsp_seq``            out  6      order number of the lookup
+``rsp_seq``            out  6      order number of the lookup, of which
+                                   the top reads bits 3:0
 ``rsp_hit``            out  1      the line was tracked
 ``rsp_presence``       out  32     presence before the update
 ``rsp_probe``          out  1      demand probes are needed

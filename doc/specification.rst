@@ -1876,6 +1876,53 @@ in which no control output is unknown after reset, flat timing across the
 hierarchy, the floorplan and scan check (utilization, keep-out, pin sides,
 macro orientation, chains, routing layers), and the protocol models.
 
+Mutations that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutations of the sign-off's draw change no output of ``torrent_sf`` in
+any run, and the bench keeps them as listed survivors with the arguments
+below. Both follow the locked RTL of release 1.1.
+
+Park slot 1 order bit 4 held at zero (``tsf_park_queue``, ``entry_seq[4]`` of
+slot 1, in every bank instance):
+
+1. The top gives each lookup ``lk_seq = {bank, index}``, so bit 4 is bit 0
+   of the bank number. It is one in banks 1 and 3 and zero in banks 0 and 2.
+2. The order number goes through the bank unchanged. The ingress, the
+   pipeline stages and the park slots copy it, and it reaches only
+   ``rsp_seq`` and, for a lookup that parks again, the park slot. No
+   compare, select or count reads it.
+3. In banks 1 and 3 the mutation clears ``rsp_seq[4]`` of a lookup replayed
+   from slot 1. The bank's own output differs there.
+4. The top reads ``rsp_seq[3:0]`` alone, as the order window index. Bits 5:4
+   go only into an unread reduction, so no register and no port of the top
+   depends on them.
+
+The bench drives the bank only through the top (section Verification plan),
+so no run can see the mutation. A bench of the bank alone would.
+
+Grant request of the pool without its reset (``tsf_victim_pool``,
+``pending``):
+
+1. The bank's ``rst_n`` is the top's core reset register, which also resets
+   the scheduler's ``nom_req``. At the first edge of a core reset
+   ``nom_req`` falls, and the bank's registered copy falls one edge later.
+2. The same edge resets the compare stage (``cmp_valid``), so
+   ``grant_block`` is low, and resets every pool entry's nominated and
+   issued state and ``pending_blocked``.
+3. A request that stands is therefore granted in the next cycle, and the
+   grant selects no entry because none is nominated. With the registered
+   ``nom_req`` low, ``pending`` is low by the third edge of the reset and
+   stays low until the reset ends.
+4. While it is still high, ``pending`` reaches only the grant (no entry),
+   ``withhold`` (low, since ``pending_blocked`` is reset) and the ingress's
+   scanner start, which the array clear already holds off (``clearing`` is
+   set by the reset).
+5. The core reset lasts at least 16 cycles (section Minimum lengths), so
+   every register is the same as in the design with the reset when the
+   reset ends, and the two behave alike from then on. A fabric reset alone
+   does not reset the banks and does not reach ``pending``.
+
 RTL freeze
 ----------
 
