@@ -202,3 +202,24 @@ own-scan:
 	$(PYTHON) scripts/scan_shift.py --top torrent_sf --netlist $(OWN_TOP_NETLIST) $(OWN_BANK_NETLIST) \
 	  --macro-models tb/macros/fakeram_256x64.sv tb/macros/fakeram7_256x32.sv tb/macros/fakeram7_128x64.sv tb/macros/fakeram7_64x256.sv \
 	  --clocks clk hclk --hold rst_n=1 hresetn=1 --out $(OWN_BUILD)/scan_top $(OWN_SCAN_MODELS)
+
+# the five compare points that the top's RTL proof leaves to random cycles,
+# every value of their inputs simulated on the proof's remaining miter
+MITER_REST := $(BUILD)/signoff/torrent_sf/rtl/abc.rest.aig
+MITER_PARTS ?= 2
+
+.PHONY: miter-exhaust miter-exhaust-bad
+
+miter-exhaust:
+	@test -f $(MITER_REST) || { echo "FAIL $(MITER_REST) is missing: run the top's sign-off first"; exit 1; }
+	@status=0; for part in $$(seq 0 $$(( $(MITER_PARTS) - 1 ))); do \
+	  $(PYTHON) scripts/miter_exhaust.py $(MITER_REST) --part $$part --parts $(MITER_PARTS) & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+
+# an AND of two inputs is 1 for one value, which the script must report
+miter-exhaust-bad:
+	@mkdir -p $(OWN_BAD)
+	@printf 'aig 3 2 0 1 1\n6\n\002\002' > $(OWN_BAD)/miter_and.aig
+	@if $(PYTHON) scripts/miter_exhaust.py $(OWN_BAD)/miter_and.aig; then \
+	  echo "FAIL the miter script passed an output that can be 1"; exit 1; \
+	else echo "PASS the miter script reported the bad miter"; fi
