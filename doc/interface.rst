@@ -462,6 +462,9 @@ completion's free is bypassed for reads, so every read answered with
 ``hn_rsp_probe`` gets its ``hn_cmp``. An Evict or WriteBack in the cycle of
 the free is answered as against the issued entry, or for a joined line as
 against the copy alone.
+For a joined line the outcome is fixed by the cycle of the free, which the
+specification, section Reads that join a recall, gives from the edge of the
+recall's last response.
 
 Response against a cancel
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -579,6 +579,22 @@ in that cycle would never reach the tracker and the read would get no
 Evict or WriteBack in that cycle is answered as against the issued entry, as
 in release 1.0, or for a joined line as against the copy alone.
 
+The free can be placed from the ports. While the recall tracker's macro port
+has no other work, the entry of a clean recall whose last snoop response is
+sampled at edge ``r`` is freed in the cycle after edge ``r + 6``. That cycle
+is the update stage of a lookup accepted at edge ``r + 1`` that no other
+lookup of its bank delays. A lookup of a joined line accepted at edge ``n``
+in this way is applied as follows:
+
+==============  ========================================  =======================
+accepted        read of a core in the recall's presence   Evict or WriteBack
+==============  ========================================  =======================
+``n <= r``      parks, counted in FILL_WAITS, and         ``hit`` 1, both
+                replays after the free                    presences
+``n >= r + 1``  applied to the copy without parking,      ``hit`` 1, the copy's
+                answered at ``n + 7``                     presence alone
+==============  ========================================  =======================
+
 The home node acknowledges a joined read after its ``hn_cmp``, as for any
 read with ``hn_rsp_probe``, and reads the slice only after ``hn_cmp``, so it
 reads the recall's dirty data (integration notes).
@@ -1798,7 +1814,12 @@ run                covers
 ``ahb_limits``     AHB settings at their limits during traffic
 ``hot_sets``       every core on four overfull sets of each bank with a slow
                    mesh, the reserve and high-water mark switched under
-                   traffic
+                   traffic, then, where the design joins reads, a joined
+                   entry in pool entry 8 behind eight held recalls, waiting
+                   grant 6 of bank 3 in pool entry 2 behind two nominated
+                   entries, and an Evict and a read of an old holder
+                   accepted from two cycles before to four after a joined
+                   recall's last response in bank 0
 ``ack_window``     lookups of a line that awaits acknowledgement,
                    acknowledgements out of order and late, a bank with every
                    waiting grant taken, fills and cancels into a full set
