@@ -605,6 +605,20 @@ nomination gives its slot to a lookup (section Arbiter). The queue holds four
 sets, and a set pushed while it is full is dropped, because a fill into a
 full set takes its own victim. Queued sets go ahead of the sweep.
 
+The occupancy is the bank's ``pool_count``, which the top does not use, and
+no top port or register shows it directly. It rises by one with each way
+moved into the pool (NOMINATIONS) and falls by one with each cancel
+(CANCELS), each nominated entry that an Evict or WriteBack empties, and each
+recall completion. An entry is issued before its first SnpInvalid leaves and
+is freed only after the recall's last snoop response and any writeback, so
+every recall between its first SnpInvalid and its last response is counted.
+A fill waits on a full pool (FILL_WAITS) only at ``POOL_ENTRIES`` entries.
+Where no fill meets a full set and no lookup cancels or empties a pooled
+line, every nomination is the scanner's. The recalls of a bank open at the
+ports then never exceed HIGH_WATER. While RESERVE holds recalls off, the
+scanner brings the occupancy to exactly the mark and stops there, as long as
+full sets remain.
+
 Age rule
 ~~~~~~~~
 
