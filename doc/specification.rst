@@ -967,7 +967,10 @@ restarts empty. ``hn_req_ready`` and ``mesh_link_active`` fall and stay low
 through the 256-cycle array clear, and ``hn_req_ready`` stays low until the
 mesh has lowered ``mesh_link_ack``. Lookups in flight are not answered, and
 lines in the dirty recall buffer are lost (the integration notes give the
-flush that goes with this reset). The event counters clear. The
+flush that goes with this reset). Recalls and demand probes in flight are
+dropped with the tracker, so no ``hn_cmp`` follows for a lookup from before
+the reset, a read that joined a recall included, and no snoop or writeback
+of such a recall leaves after it. The event counters clear. The
 configuration registers return to their reset values in both domains, so
 readback always shows what the hardware uses, and an AHB access that needs
 the core domain returns an error while the core domain is seen in reset.
@@ -979,7 +982,9 @@ Fabric reset alone
 A reset of ``hclk`` alone returns the configuration to its reset values in
 both domains, clears the snapshot and status registers, and ends any AHB
 transfer. Lookups, probes and recalls go on, under the reset values from the
-cycle the ``clk`` side sees the reset.
+cycle the ``clk`` side sees the reset. A read that has joined a recall keeps
+its waiting grant, and its ``hn_cmp`` follows the recall's completion as
+without the reset.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
