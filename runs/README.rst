@@ -43,6 +43,7 @@ record                         what it decided
 ``bench_mutants.rst``          tests for top mutants 5 and 106, the gap check's bad input
 ``lookup_stalls.rst``          why lookups stall, by ready term and by park
 ``bench_sizes.rst``            the bench on the design's sizes, its tests of release 1.1
+``bench_bounds.rst``           the bench's fixed bounds and their derivations, unreached branches
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
