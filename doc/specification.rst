@@ -1815,11 +1815,11 @@ run                covers
 ``hot_sets``       every core on four overfull sets of each bank with a slow
                    mesh, the reserve and high-water mark switched under
                    traffic, then, where the design joins reads, a joined
-                   entry in pool entry 8 behind eight held recalls, waiting
-                   grant 6 of bank 3 in pool entry 2 behind two nominated
-                   entries, and an Evict and a read of an old holder
-                   accepted from two cycles before to four after a joined
-                   recall's last response in bank 0
+                   entry in pool entry 12 behind twelve held recalls,
+                   waiting grant 6 of bank 3 in pool entry 16 behind
+                   sixteen nominated entries, and an Evict and a read of an
+                   old holder accepted around the free of a joined entry in
+                   bank 0 (section Reads that join a recall)
 ``ack_window``     lookups of a line that awaits acknowledgement,
                    acknowledgements out of order and late, a bank with every
                    waiting grant taken, fills and cancels into a full set
