@@ -1816,7 +1816,7 @@ run                covers
                    mesh, the reserve and high-water mark switched under
                    traffic, then, where the design joins reads, a joined
                    entry in pool entry 12 behind twelve held recalls,
-                   waiting grant 6 of bank 3 in pool entry 16 behind
+                   waiting grant 13 of bank 3 in pool entry 16 behind
                    sixteen nominated entries, and an Evict and a read of an
                    old holder accepted around the free of a joined entry in
                    bank 0 (section Reads that join a recall)
