@@ -1801,9 +1801,12 @@ run                covers
                    sets 1 to 8 cycles after it in each bank, with the sweep
                    off, whose latencies are 7, 7 and 7 cycles, and 7, 7 and
                    8 at a gap of 4 (section Arbiter)
-``pool_races``     cancel into a full set, a lookup in each cycle around a
-                   grant, and the grant hold-off after 15 blocked cycles,
-                   counted from an acknowledgement (section Grant)
+``pool_races``     the pool filled to a high-water mark of 3 and drained,
+                   a fill parked on a full pool in each park slot and the
+                   recall that its urgency brings, cancel into a full set,
+                   a lookup in each cycle around a grant, and the grant
+                   hold-off after 15 blocked cycles, counted from an
+                   acknowledgement (section Grant)
 ``recall_races``   an Evict crossing an issued recall, completions with a
                    wrong transaction or address, and, where the design
                    joins reads, a read of another core joining a held
@@ -1811,7 +1814,8 @@ run                covers
                    WriteBack by an old holder with the copy in the tags and
                    in the pool, a read of a holder that waits, and the
                    recall's response swept from 10 cycles before to 30
-                   after the join's acceptance
+                   after the join's acceptance, then every tracker entry
+                   taken twice, by recalls of odd and of even target counts
 ``dirty_stall``    ``cs_wb_ready`` held low while the line is requested
                    again, a long stall while demand probes go on, and,
                    where the design joins reads, twenty joined reads of
@@ -1824,13 +1828,16 @@ run                covers
                    while the mesh holds the link down after a core reset,
                    lookups of nominated lines that cancel them, then every
                    bank made urgent by a fill on a full pool with RECALLS
-                   still zero (section Grant)
+                   still zero (section Grant), and ``rst_n`` while a joined
+                   read waits on its recall at the mesh or at the slice
 ``fabric_reset``   ``hresetn`` alone mid-traffic, in each cycle of a
                    configuration write and of a counter snapshot, both
-                   resets together
+                   resets together, and ``hresetn`` while a joined read
+                   waits on its recall at the mesh or at the slice
 ``reset_random``   both resets at their minimum lengths from a random start
                    state
-``ahb_limits``     AHB settings at their limits during traffic
+``ahb_limits``     AHB settings at their limits during traffic, and a core
+                   reset at 16 offsets over a waiting configuration write
 ``hot_sets``       every core on four overfull sets of each bank with a slow
                    mesh, the reserve and high-water mark switched under
                    traffic, then, where the design joins reads, a joined
