@@ -44,10 +44,15 @@ record                         what it decided
 ``lookup_stalls.rst``          why lookups stall, by ready term and by park
 ``bench_sizes.rst``            the bench on the design's sizes, its tests of release 1.1
 ``bench_bounds.rst``           the bench's fixed bounds and their derivations, unreached branches
+``release_1_1_bench.rst``      the bench, seeds, stalls, mutants and coverage of release 1.1
+``release_1_1_layout.rst``     the outlines, floorplan, slacks and cells of release 1.1
+``release_1_1_1_bench.rst``    the survivors of release 1.1 and the phases that catch them
+``release_1_1_1_signoff.rst``  the top's undecided compare points and the DRC windows
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
-lines of the last whole sign-off run of each level, and ``signoff.csv`` its
-recorded figures. ``release_tsf_bank.txt`` and ``release_torrent_sf.txt``
-keep those of the release runs of release 1.0, and ``release_handoff.txt``
-the lines of its hand-off checks.
+lines of the sign-off run of each level that recorded its figures (clean
+checkout of 9b89e44), and ``signoff.csv`` those figures.
+``release_tsf_bank.txt`` and ``release_torrent_sf.txt`` keep those of the
+release runs of release 1.1.1 (clean checkout of a49eef9), and
+``release_handoff.txt`` the lines of its hand-off checks.
