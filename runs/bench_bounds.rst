@@ -115,7 +115,8 @@ the interface document (section Registers) cannot be counted from it.
 Branches that no input reaches
 ------------------------------
 
-The top's coverage on release 1.1 missed seven branches. The sweep of
+The coverage on release 1.1 missed eight branches, seven of them in the
+top's own units. The sweep of
 core resets against a waiting configuration write in ``ahb_limits``
 (``ahb_crossing_checks``) now reaches ``tsf_ahb_slave.sv`` lines 120 and 121
 in 8 of its 16 offsets, and the write then ends with ERROR. The others are
@@ -140,6 +141,10 @@ not reached, for these reasons:
   and 419, the ``default`` arms. The state registers are written only with
   listed states and are reset synchronously, and scan is stitched in
   synthesis, so the RTL has no path to the unlisted encodings.
+* ``tsf_victim_pool.sv`` line 469, the bank's own clamp of the high-water
+  mark. The top's register clamps every write to ``HIGH_WATER_MAX`` = 20
+  and resets to 18, and the banks are built with the same limit, so
+  ``cfg_high_water`` never exceeds it.
 * ``tsf_probe_scheduler.sv`` line 409 is reachable but not reached. It needs
   two banks to refuse grant requests in the same cycle, so one bank's
   request must wait exactly one cycle longer than the other's while both

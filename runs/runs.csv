@@ -51,3 +51,5 @@ release_1_1_bank,final,0.057,0.000,0.011,0,0,10057,,flow's last stage at SS_aged
 release_1_1_bank,sign-off,0.063,0.000,0.011,,0,17355,27851,make signoff SIGNOFF_FLAGS=--record from a clean checkout of 9b89e44; SIGNOFF PASS
 release_1_1_top,final,0.055,0.000,0.009,0,0,,,flow's ECO stage; die 326.16 um
 release_1_1_top,sign-off,0.054,0.000,0.009,,0,106380,45759,make signoff SIGNOFF_FLAGS=--record from a clean checkout of 9b89e44; SIGNOFF PASS
+release_1_1_1_bank,sign-off,0.063,0.000,0.011,,0,17355,27851,make signoff SIGNOFF_FLAGS=--release from a clean checkout of a49eef9; SIGNOFF PASS; mutants 29 of 30 and 20 of 20
+release_1_1_1_top,sign-off,0.054,0.000,0.009,,0,106380,45759,make signoff SIGNOFF_FLAGS=--release from a clean checkout of a49eef9; SIGNOFF PASS; mutants 30 of 30 and 19 of 20

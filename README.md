@@ -18,32 +18,91 @@ review are in `doc/`. Run records are in `runs/`.
 
 ## Status
 
-Release 1.1 is signed off at both levels. From a clean checkout, `make
-signoff` gave SIGNOFF PASS for the bank `tsf_bank` and the top
-`torrent_sf`, and the release runs of both levels passed with nothing open
-(section Release 1.1). Every project check that the sign-off command does
-not make passes (flat timing, flat clock skew and insertion, the views
-against flat timing, clock trunk share, SLVT share, scan shift).
+Release 1.1.1 is signed off at both levels. It keeps the RTL, constraints
+and flow of release 1.1 and gives the bench a test for each mutant survivor
+of release 1.1. From a clean checkout of commit a49eef9, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the bank `tsf_bank` and the
+top `torrent_sf`, with the lock check passing, and the layout figures are
+those of release 1.1 (section Release 1.1.1). Every project check that the
+sign-off command does not make passes (flat timing, flat clock skew and
+insertion, the views against flat timing, clock trunk share, SLVT share,
+scan shift).
 
-The sustained lookup rate, the one open item of release 1.0, is 99.57% on
-the sign-off seed, and every one of the nine seeds of the workload and the
-interleave run is at 99.57% or more with a fill wait of 0.054% or less.
-The review rows of release 1.1 (design review, section Release 1.1 review)
-each name the run that covered them. Mutant survivors, all of which the
-bench of release 1.1 cannot be changed to catch, are listed in `tb/pending`
-with their lines and the reason.
+The sustained lookup rate is 99.57% on the sign-off seed, and every one of
+the nine seeds of the workload and the interleave run is at 99.57% or more
+with a fill wait of 0.054% or less. The two mutant survivors that no port of
+the top can show are kept in `tb/pending` with their proofs.
 
-Figures below come from `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout of commit 9b89e44 (`runs/signoff_*.txt`, `runs/signoff.csv`) and
-the project's own checks of the same layouts, unless a row names another
-run. That checkout stood where the sign-off command finds no locked copy to
-compare with, so its lock check was not applicable; the release runs on the
-same builds (`runs/release_*.txt`) ran it and passed. Later commits change only records and documents. Figures through the
-SRAMs rest on their typical-only timing views and are estimates.
+Figures below come from the release runs of commit a49eef9
+(`runs/release_*.txt`) and the project's own checks of the same layouts,
+unless a row names another run. The layout figures are equal to those of
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 9b89e44
+(`runs/signoff_*.txt`, `runs/signoff.csv`), from the same RTL,
+constraints and flow. Later commits change only records and documents.
+Figures through the SRAMs rest on their typical-only timing views and are
+estimates. What the sign-off's notes leave out of each passed check is in
+the section What the sign-off leaves out.
+
+## Release 1.1.1
+
+Release 1.1.1 is tagged `v1.1.1`. Its figures come from commit a49eef9, and
+the commits after it add only records and documents. Its RTL, constraints,
+flow and sign-off configurations are those of release 1.1, and a clean
+checkout of a49eef9 built both levels with `make signoff
+SIGNOFF_FLAGS=--release`. The new
+phases of the bench and the mutant each one catches are in
+`runs/release_1_1_1_bench.rst`, and the bench's fixed bounds with their
+derivations in `runs/bench_bounds.rst`.
+
+| item | release 1.1 | release 1.1.1 |
+| --- | --- | --- |
+| bank mutants, all / control | 26 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| top mutants, all / control | 27 of 30, 18 of 20 | 30 of 30, 19 of 20 |
+| bank coverage, lines / branches | 100%, 99.54% | 100%, 99.54% |
+| top coverage, lines / branches | 99.59%, 98.67% | 99.72%, 98.84% |
+| bank runs, cycles in all | 478,421 | 503,692 |
+
+What is still open:
+
+| item | reason |
+| --- | --- |
+| bank mutant 27 | changes only the bank's `rsp_seq[4]`, which the top never reads, so the bench, which drives the bank through the top, cannot see it (specification, section Mutations that no port shows) |
+| top mutant 100 | the pool's grant request without its reset falls by the third edge of every core reset, so no port differs (same section) |
+| `tsf_probe_scheduler.sv` line 409 | reachable with two banks refusing grant requests in the same cycle, and not reached; a 32-trial sweep did not hit it |
+| six other unreached branches, the bank's high-water clamp among them | no input at the top's ports reaches them (`runs/bench_bounds.rst`, section Branches that no input reaches) |
+| the top's RTL proof | 5 compare points rest on random cycles in the sign-off; `make miter-exhaust` on every value of their 34 inputs found no difference (`runs/release_1_1_1_signoff.rst`) |
+| bench run time | 107 s (top) and 120 s (bank) noted by the sign-off with other jobs on the machine, against its advice of 40 s |
+
+The items open in release 1.1 that this release does not touch remain: the
+bank's setup at `SS_aged` (+62.7 ps against +82.7 ps in release 1.0), the
+top's views at `SS_aged` (9.57 ps from the session, limit 10 ps) and the
+reset run of the message model with one waiting grant.
+
+### What the sign-off leaves out
+
+The sign-off command reports each of these checks as passed and says in a
+note what it did not judge (`runs/release_*.txt`).
+
+| check | level | what the note leaves out |
+| --- | --- | --- |
+| RTL against the netlist (`rtl`) | top | 5 of 30,833 compare points, the bits of the recall tracker's remaining-target count (`u_tracker.s2_init_record[9:5]`), rest on 64 random runs of 20,000 cycles and are not proved; why, and the project's exhaustive run, in `runs/release_1_1_1_signoff.rst` |
+| RTL against the netlist, netlist against the layout (`rtl`, `equiv`) | both | functional mode only, with `scan_en` held at 0 and the scan outputs not compared; the chains are checked by the project's scan shift simulation |
+| DRC | both | the deck ran on 37 of the bank's 182 windows and 218 of the top's 1,089, and not on the rest; markers in the 10 (bank) and 14 (top) rules that the kit's own blocks also break are not judged; the SRAMs are black boxes |
+| LVS | both | the kit has no LVS deck, so metal and vias are traced to the cells' pins and no device is extracted; the SRAMs are black boxes, and the top traces the banks to their pins and not inside |
+| slack | both | paths through the SRAMs rest on their typical-only timing views; the top times the banks by their Liberty views, not flat (the project's flat timing covers that) |
+| corners | both | one set of RC rules serves the slow and the fast corners |
+| power, IR drop | both | glitch power is left out; SRAM power is what Liberty and the limits state; static IR with ideal supplies at the pins (bank) or the feed points (top) |
+| crossings | both | structure only (Gray coding, pulse widths and data stability are left to the bench); the shift mode and the paths along the chains are not searched |
+| routing | both | nets with a non-default rule are held to the LEF's spacing, not to the rule's |
+| antenna | both | not applicable, because the kit has no antenna rules |
+| electrical | both | fanout is not limited by Liberty or the SDC |
+| mutants | top | 6 mutants set aside by rule and redrawn, without proof (each changes only a RAM's idle pins, unused reads or word order, or scan mode) |
+| coverage | both | 3 points in constant functions or in code that constants switch off are not counted |
+| bench | both | the runs take longer than the 40 s that the command advises for its netlist simulation and mutants |
 
 ## Release 1.1
 
-Release 1.1 takes 20 waiting grants and 24 pool entries a bank, 7-bit grant
+Release 1.1 is commit 3652311, tagged `v1.1`. It takes 20 waiting grants and 24 pool entries a bank, 7-bit grant
 tags and joined reads, by which a read that meets a recall of another core
 is answered at once and completed after the recall (specification, sections
 Reads that join a recall and Release 1.1 plan). The bank's outline grew to
@@ -111,7 +170,7 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 | update hand-over, once | second lookup behind a handed-over slot waits one cycle | | the bench's check passes in every bank | bench `same_set` |
 | cells | ceiling 52,000 top; plan 20,000 a bank | 30,139 placed, 16,768 synthesized | 49,680 placed, 28,599 synthesized | sign-off placement and size, `make cell-split` |
 | DRC and LVS | no marker | pass | pass | sign-off drc, lvs |
-| mutants, coverage | 85% / 70%, 90% | 26 of 30, 19 of 20; lines 100%, branches 99.5% | 27 of 30, 18 of 20; lines 99.6%, branches 98.7% | sign-off mutants, coverage |
+| mutants, coverage | 85% / 70%, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.5% | 30 of 30, 19 of 20; lines 99.7%, branches 98.8% | sign-off mutants, coverage |
 | protocol models | no error, each under 5 minutes | | every configuration, 617 s in all (`make -j2 model`) | `make model` |
 
 ## Building
@@ -141,6 +200,7 @@ protocol models need the Debian package `rumur`.
 | `make cell-split` | the placed-cell split of each level's final layout | seconds |
 | `make own-checks` | flat timing, flat clock skew and insertion, the views against flat timing, clock trunk share, SLVT share and the scan shift simulation | 10 minutes |
 | `make own-stitch-bad`, `make own-views-bad` | the join of the two levels' parasitics, and the views' agreement with flat timing, on bad inputs, which must each fail | seconds |
+| `make miter-exhaust`, `make miter-exhaust-bad` | every value of the inputs of the compare points that the top's RTL proof leaves undecided, on the miter of the last top sign-off run, and the script on a bad miter | 18 minutes |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
