@@ -194,7 +194,7 @@ protocol models need the Debian package `rumur`.
 | `tools/size_synthesis.sh`, `tools/compare_rtl.py` | synthesis of both levels at candidate sizes, and the netlists of an RTL change against a reference commit (`tools/README.rst`) | minutes |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view and SPEF for each corner | 3 minutes |
 | `make gds-top` | the top from RTL to GDS through its ECO stage, with the bank's views | 4 minutes |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 60 minutes for release 1.0; 2 h 41 min for release 1.1 with other runs on the machine |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 60 minutes for release 1.0; 2 h 41 min for release 1.1 and 3 h 1 min for release 1.1.1, each with other runs on the machine |
 | `make handoff` | the hand-off of both levels under `build/handoff`: routed database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode (`doc/integration.rst`, section Hand-off views) | 4 minutes |
 | `make check-handoff`, `make check-handoff-cases` | the LEF pins against the netlists and each Liberty view against its level's port timing, then each of these checks on its bad input in `tests/cases/` | 3 minutes |
 | `make cell-split` | the placed-cell split of each level's final layout | seconds |
