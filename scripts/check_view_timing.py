@@ -4,7 +4,9 @@
 The port-path timing is a table written by flow/common/port_timing.tcl in the
 session that wrote the view, or in one with the same libraries, layout and
 constraints. Checks are read at zero clock and data slew, delays at zero clock
-slew and the given output load. Every arc must be on both sides.
+slew and at the load that a timer reading the view sees on the pin: the given
+output load of the session plus the pin's own capacitance in the view, which
+stands for the level's wire to the port. Every arc must be on both sides.
 """
 
 import argparse
@@ -112,7 +114,7 @@ def view_arcs(path, load):
     if len(cells) != 1:
         raise ViewError(f"{path}: expected one cell, found {len(cells)}")
     conditions = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                  "input_net_transition": 0.0, "total_output_net_capacitance": load}
+                  "input_net_transition": 0.0}
     pins = []
     for group in cells[0][3]:
         if group[0] == "pin":
@@ -137,6 +139,8 @@ def view_arcs(path, load):
             elif kind in DELAYS:
                 for data, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
                     if table in tables:
+                        own = pin[2].get(f"{data}_capacitance", pin[2].get("capacitance", "0"))
+                        conditions["total_output_net_capacitance"] = load + float(own)
                         value = table_value(tables[table], templates, conditions)
                         late = (DELAYS[kind] + "_late", port, related, data)
                         early = (DELAYS[kind] + "_early", port, related, data)
@@ -211,6 +215,9 @@ def main():
             resting[macros[key]] = resting.get(macros[key], 0) + 1
     for names, count in sorted(resting.items()):
         print(f"  {count} arcs rest on the views of {names} and are estimates")
+    if compared:
+        difference, key = compared[0]
+        print(f"view timing: largest difference {difference:+.2f} ps, {key[0]} {key[1]} from {key[2]}, data {key[3]}")
     failed = over or only_view or only_session
     print(f"view timing: {'FAIL' if failed else 'PASS'}: {len(over)} arcs over {arguments.limit:g} ps, "
           f"{len(only_view)} only in the view, {len(only_session)} only in the session")
