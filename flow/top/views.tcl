@@ -18,6 +18,19 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# The view counts a driver or a transition at a clock port into every arc, so stop if the constraints
+# left one there.
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      set slew [get_property $source $property]
+      if {$slew > 0} {
+        error "clock port [get_full_name $source] has $property $slew, which the view would add to every arc"
+      }
+    }
+  }
+}
+
 write_timing_model -library_name torrent_sf_$corner -cell_name torrent_sf $out/lib/torrent_sf_$corner.lib
 
 # clock entry points, the banks' clock pins counted with their views' insertion delay
