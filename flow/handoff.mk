@@ -3,7 +3,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_BANK := $(HANDOFF)/tsf_bank
 HANDOFF_TOP := $(HANDOFF)/torrent_sf
 HANDOFF_CORNERS := SS SS_aged TT FF FF_aged
-HANDOFF_CHECK_CORNERS := SS_aged FF_aged
+HANDOFF_CHECK_CORNERS := $(HANDOFF_CORNERS)
 HANDOFF_MODES := func shift
 SUPPLY_PIN_LAYER ?= M7
 
@@ -100,13 +100,20 @@ check-handoff-lef: handoff
 	$(PYTHON) scripts/check_lef_pins.py --lef $(HANDOFF_TOP)/torrent_sf.lef --netlist $(HANDOFF_TOP)/torrent_sf.v --module torrent_sf \
 	  --supply-layer $(SUPPLY_PIN_LAYER)
 
+HANDOFF_VIEW_TIMING := $(HANDOFF_WORK)/view_timing
+
 check-handoff-timing: handoff
+	mkdir -p $(HANDOFF_VIEW_TIMING)
 	failed=0; for corner in $(HANDOFF_CHECK_CORNERS); do \
 	  $(PYTHON) scripts/check_view_timing.py --lib $(HANDOFF_TOP)/torrent_sf_$$corner.lib \
-	    --ports $(HANDOFF_WORK)/top/checks/torrent_sf_$$corner.ports.tsv || failed=1; \
+	    --ports $(HANDOFF_WORK)/top/checks/torrent_sf_$$corner.ports.tsv > $(HANDOFF_VIEW_TIMING)/torrent_sf_$$corner.txt || failed=1; \
 	  $(PYTHON) scripts/check_view_timing.py --lib $(HANDOFF_BANK)/tsf_bank_$$corner.lib \
-	    --ports $(HANDOFF_WORK)/bank/checks/tsf_bank_$$corner.ports.tsv || failed=1; \
-	done; [ $$failed -eq 0 ]
+	    --ports $(HANDOFF_WORK)/bank/checks/tsf_bank_$$corner.ports.tsv > $(HANDOFF_VIEW_TIMING)/tsf_bank_$$corner.txt || failed=1; \
+	done; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do cat $(HANDOFF_VIEW_TIMING)/torrent_sf_$$corner.txt $(HANDOFF_VIEW_TIMING)/tsf_bank_$$corner.txt; done; \
+	for corner in $(HANDOFF_CHECK_CORNERS); do for level in torrent_sf tsf_bank; do \
+	  printf '%-10s %-8s %s\n' $$level $$corner "$$(grep -h 'largest difference' $(HANDOFF_VIEW_TIMING)/$${level}_$$corner.txt || echo 'no comparison')"; \
+	done; done; [ $$failed -eq 0 ]
 
 # each check on its bad input, which it must fail
 check-handoff-cases:
