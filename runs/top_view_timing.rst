@@ -114,8 +114,20 @@ corner       clock to output, late        clock to output, early       setup    
 ``FF_aged``  -4.19 / +0.64 (scan_out)     -4.77 / -0.54                +0.19 / +0.19                             +0.01 / +0.01
 ===========  ===========================  ===========================  ========================================  ========================================
 
-Before, every worst clock-to-output arc was ``hn_cmp_addr[38]`` rise. The
-bank's largest difference moved from -1.68 ps (``nom_addr[21]``, early, at
+Before, every worst clock-to-output arc was ``hn_cmp_addr[38]`` rise. Its
+early arc at each corner, in ps:
+
+===========  =======  ====================  ===========================
+corner       session  view, read at 10 fF   view, read at 10 + 4.44 fF
+===========  =======  ====================  ===========================
+``SS``       866.07   856.90                865.24
+``SS_aged``  916.60   907.03                915.75
+``TT``       601.06   594.94                600.66
+``FF``       451.70   447.48                451.61
+``FF_aged``  475.66   470.89                475.25
+===========  =======  ====================  ===========================
+
+The bank's largest difference moved from -1.68 ps (``nom_addr[21]``, early, at
 ``SS_aged``) to +0.98 ps (``scan_out[3]``, late), and is under 1 ps at every
 corner. Every check passed before and after.
 
