@@ -114,6 +114,27 @@ check-handoff-cases:
 	  --supply-layer M7
 	! $(PYTHON) scripts/check_view_timing.py --lib tests/cases/view_timing_bad.lib --ports tests/cases/view_timing_bad.ports.tsv
 
+# Cells, area and power of the layouts under CENSUS_FROM, after each stage. The sign-off outputs are
+# read from CENSUS_FROM/signoff, and everything written goes to CENSUS_OUT.
+CENSUS_FROM ?= $(BUILD)
+CENSUS_OUT ?= $(BUILD)/census
+CENSUS_BANK_LEF = $(CENSUS_FROM)/bank/views/tsf_bank.lef
+CENSUS_LEFS = $(addprefix $(KIT_LEF)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef fakeram7_128x64.lef fakeram7_64x256.lef) \
+  $(CENSUS_BANK_LEF)
+CENSUS_BANK_STAGES = floorplan=$(CENSUS_FROM)/bank/floorplan/floorplan.def global=$(CENSUS_FROM)/bank/global/global.def \
+  place=$(CENSUS_FROM)/bank/place/place.def cts=$(CENSUS_FROM)/bank/cts/cts.def route=$(CENSUS_FROM)/bank/route/route.def \
+  final=$(CENSUS_FROM)/bank/final/tsf_bank.def
+CENSUS_TOP_STAGES = $(foreach stage,1_floorplan 2_place 3_cts 4_route,$(stage)=$(CENSUS_FROM)/top/pnr/$(stage).def) \
+  5_eco=$(CENSUS_FROM)/top/final/torrent_sf.def
+CENSUS_SIGNOFF = $(CENSUS_FROM)/signoff
 cell-split:
-	$(PYTHON) scripts/cell_split.py --level tsf_bank --def $(BANK_BUILD)/final/tsf_bank.def \
-	  --level torrent_sf --def $(TOP_FINAL)/torrent_sf.def
+	@mkdir -p $(CENSUS_OUT)
+	$(PYTHON) scripts/cell_split.py --level tsf_bank --lef $(CENSUS_LEFS) $(addprefix --stage ,$(CENSUS_BANK_STAGES)) \
+	  --report $(CENSUS_SIGNOFF)/tsf_bank/report.json --power $(CENSUS_SIGNOFF)/tsf_bank/power/instances.tsv \
+	  --limits signoff/tsf_bank.limits.toml > $(CENSUS_OUT)/cell_split_tsf_bank.txt || { cat $(CENSUS_OUT)/cell_split_tsf_bank.txt; exit 1; }
+	$(PYTHON) scripts/cell_split.py --level torrent_sf --lef $(CENSUS_LEFS) $(addprefix --stage ,$(CENSUS_TOP_STAGES)) \
+	  --report $(CENSUS_SIGNOFF)/torrent_sf/report.json --power $(CENSUS_SIGNOFF)/torrent_sf/power/instances.tsv \
+	  --limits signoff/torrent_sf.limits.toml --partition-report tsf_bank=$(CENSUS_SIGNOFF)/tsf_bank/report.json \
+	  > $(CENSUS_OUT)/cell_split_torrent_sf.txt || { cat $(CENSUS_OUT)/cell_split_torrent_sf.txt; exit 1; }
+	cat $(CENSUS_OUT)/cell_split_tsf_bank.txt $(CENSUS_OUT)/cell_split_torrent_sf.txt
