@@ -127,7 +127,14 @@ CENSUS_BANK_STAGES = floorplan=$(CENSUS_FROM)/bank/floorplan/floorplan.def globa
   final=$(CENSUS_FROM)/bank/final/tsf_bank.def
 CENSUS_TOP_STAGES = $(foreach stage,1_floorplan 2_place 3_cts 4_route,$(stage)=$(CENSUS_FROM)/top/pnr/$(stage).def) \
   5_eco=$(CENSUS_FROM)/top/final/torrent_sf.def
+CENSUS_BANK_FINAL = $(CENSUS_FROM)/bank/final/tsf_bank.def
+CENSUS_TOP_FINAL = $(CENSUS_FROM)/top/final/torrent_sf.def
 CENSUS_SIGNOFF = $(CENSUS_FROM)/signoff
+# the top's repair gives a net a repeater from 100 um of wire
+CENSUS_LONG_NET_UM := 100
+
+.PHONY: repeater-census repeater-timing
+
 cell-split:
 	@mkdir -p $(CENSUS_OUT)
 	$(PYTHON) scripts/cell_split.py --level tsf_bank --lef $(CENSUS_LEFS) $(addprefix --stage ,$(CENSUS_BANK_STAGES)) \
@@ -138,3 +145,39 @@ cell-split:
 	  --limits signoff/torrent_sf.limits.toml --partition-report tsf_bank=$(CENSUS_SIGNOFF)/tsf_bank/report.json \
 	  > $(CENSUS_OUT)/cell_split_torrent_sf.txt || { cat $(CENSUS_OUT)/cell_split_torrent_sf.txt; exit 1; }
 	cat $(CENSUS_OUT)/cell_split_tsf_bank.txt $(CENSUS_OUT)/cell_split_torrent_sf.txt
+
+repeater-census:
+	@mkdir -p $(CENSUS_OUT)
+	$(PYTHON) scripts/repeater_census.py --level tsf_bank --def $(CENSUS_BANK_FINAL) --lef $(CENSUS_LEFS) \
+	  $(addprefix --stage ,$(CENSUS_BANK_STAGES)) --out $(CENSUS_OUT)/tsf_bank_cells.tsv > $(CENSUS_OUT)/census_tsf_bank.txt \
+	  || { cat $(CENSUS_OUT)/census_tsf_bank.txt; exit 1; }
+	$(PYTHON) scripts/repeater_census.py --level torrent_sf --def $(CENSUS_TOP_FINAL) --lef $(CENSUS_LEFS) --partition tsf_bank \
+	  --long-net $(CENSUS_LONG_NET_UM) $(addprefix --stage ,$(CENSUS_TOP_STAGES)) --out $(CENSUS_OUT)/torrent_sf_cells.tsv \
+	  > $(CENSUS_OUT)/census_torrent_sf.txt || { cat $(CENSUS_OUT)/census_torrent_sf.txt; exit 1; }
+	cat $(CENSUS_OUT)/census_tsf_bank.txt $(CENSUS_OUT)/census_torrent_sf.txt
+
+# Each level's final database is timed once with a sample of every large group, then once for each group
+# with its buffers and delay cells taken out.
+CENSUS_BANK_TIMING = env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$(CENSUS_FROM)/grade/SS_aged \
+  TIMING_CORNERS="SS_aged:$(CENSUS_FROM)/grade/SS_aged:SS FF:$(KIT_DIR)/lib/NLDM:FF" TIMING_LEVEL=bank \
+  TIMING_DB=$(CENSUS_FROM)/bank/final/tsf_bank.odb TIMING_SDC=$(BANK_SDC)
+CENSUS_TOP_TIMING = env TOP_KIT=$(KIT_DIR) TOP_THREADS=$(TOP_THREADS) TOP_LIB_DIR=$(CENSUS_FROM)/grade/SS_aged \
+  TOP_FAST_LIB_DIR=$(KIT_DIR)/lib/NLDM TOP_BANK_LEF=$(CENSUS_BANK_LEF) TOP_BANK_LIB=$(CENSUS_FROM)/bank/views/tsf_bank_SS_aged.lib \
+  TOP_FAST_BANK_LIB=$(CENSUS_FROM)/bank/views/tsf_bank_FF.lib TIMING_LEVEL=top TIMING_DB=$(CENSUS_FROM)/top/pnr/5_eco.odb \
+  TIMING_SDC=$(TOP_SDC)
+
+repeater-timing: repeater-census
+	for entry in tsf_bank:BANK torrent_sf:TOP; do \
+	  level=$${entry%%:*}; folder=$(CENSUS_OUT)/timing_$$level; rm -rf $$folder; \
+	  $(PYTHON) scripts/repeater_timing.py select --cells $(CENSUS_OUT)/$${level}_cells.tsv --out $$folder || exit 1; \
+	  if [ $$level = tsf_bank ]; then session='$(CENSUS_BANK_TIMING)'; else session='$(CENSUS_TOP_TIMING)'; fi; \
+	  eval $$session TIMING_SAMPLE=$$folder/sample.tsv TIMING_OUT=$$folder/sample.result.tsv \
+	    $(TOP_PNR_RUN) scripts/repeater_timing.tcl > $$folder/sample.log 2>&1 || { tail -5 $$folder/sample.log; exit 1; }; \
+	  for list in $$folder/remove_*.txt; do \
+	    eval $$session TIMING_REMOVE=$$list TIMING_OUT=$${list%.txt}.result.tsv \
+	      $(TOP_PNR_RUN) scripts/repeater_timing.tcl > $${list%.txt}.log 2>&1 || { tail -5 $${list%.txt}.log; exit 1; }; \
+	  done; \
+	  $(PYTHON) scripts/repeater_timing.py summary --level $$level --cells $(CENSUS_OUT)/$${level}_cells.tsv --dir $$folder \
+	    > $(CENSUS_OUT)/timing_$$level.txt || { cat $(CENSUS_OUT)/timing_$$level.txt; exit 1; }; \
+	  cat $(CENSUS_OUT)/timing_$$level.txt; \
+	done
