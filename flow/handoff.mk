@@ -118,6 +118,7 @@ check-handoff-cases:
 # read from CENSUS_FROM/signoff, and everything written goes to CENSUS_OUT.
 CENSUS_FROM ?= $(BUILD)
 CENSUS_OUT ?= $(BUILD)/census
+CENSUS_PICTURES ?= $(CENSUS_OUT)
 CENSUS_BANK_LEF = $(CENSUS_FROM)/bank/views/tsf_bank.lef
 CENSUS_LEFS = $(addprefix $(KIT_LEF)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram7_256x32.lef fakeram7_128x64.lef fakeram7_64x256.lef) \
@@ -133,7 +134,7 @@ CENSUS_SIGNOFF = $(CENSUS_FROM)/signoff
 # the top's repair gives a net a repeater from 100 um of wire
 CENSUS_LONG_NET_UM := 100
 
-.PHONY: repeater-census repeater-timing
+.PHONY: repeater-census repeater-timing cell-density
 
 cell-split:
 	@mkdir -p $(CENSUS_OUT)
@@ -181,3 +182,10 @@ repeater-timing: repeater-census
 	    > $(CENSUS_OUT)/timing_$$level.txt || { cat $(CENSUS_OUT)/timing_$$level.txt; exit 1; }; \
 	  cat $(CENSUS_OUT)/timing_$$level.txt; \
 	done
+
+cell-density: repeater-census
+	@mkdir -p $(CENSUS_PICTURES)
+	$(PYTHON) scripts/cell_density.py --def $(CENSUS_BANK_FINAL) --cells $(CENSUS_OUT)/tsf_bank_cells.tsv --lef $(CENSUS_LEFS) \
+	  --bin 3 --scale 4 --out $(CENSUS_PICTURES)/bank_repeater_density.png
+	$(PYTHON) scripts/cell_density.py --def $(CENSUS_TOP_FINAL) --cells $(CENSUS_OUT)/torrent_sf_cells.tsv --lef $(CENSUS_LEFS) \
+	  --partition tsf_bank --bin 4 --scale 3 --out $(CENSUS_PICTURES)/top_repeater_density.png
