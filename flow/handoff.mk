@@ -134,7 +134,7 @@ CENSUS_SIGNOFF = $(CENSUS_FROM)/signoff
 # the top's repair gives a net a repeater from 100 um of wire
 CENSUS_LONG_NET_UM := 100
 
-.PHONY: repeater-census repeater-timing cell-density
+.PHONY: repeater-census repeater-timing cell-density census-bad
 
 cell-split:
 	@mkdir -p $(CENSUS_OUT)
@@ -189,3 +189,32 @@ cell-density: repeater-census
 	  --bin 3 --scale 4 --out $(CENSUS_PICTURES)/bank_repeater_density.png
 	$(PYTHON) scripts/cell_density.py --def $(CENSUS_TOP_FINAL) --cells $(CENSUS_OUT)/torrent_sf_cells.tsv --lef $(CENSUS_LEFS) \
 	  --partition tsf_bank --bin 4 --scale 3 --out $(CENSUS_PICTURES)/top_repeater_density.png
+
+# each script on bad inputs made from the bank's layouts, which it must refuse with the reason given
+CENSUS_BAD = $(CENSUS_OUT)/bad
+census_refuses = { $(3) > $(CENSUS_BAD)/$(1).txt 2>&1; status=$$?; cat $(CENSUS_BAD)/$(1).txt; \
+  if [ $$status -eq 0 ] || ! grep -q '$(2)' $(CENSUS_BAD)/$(1).txt; then echo "FAIL $(1): not refused with '$(2)'"; exit 1; fi; }
+
+census-bad: repeater-census
+	@mkdir -p $(CENSUS_BAD)
+	printf 'VERSION 5.8 ;\nDESIGN empty ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 1000 1000 ) ;\nCOMPONENTS 0 ;\nEND COMPONENTS\nEND DESIGN\n' \
+	  > $(CENSUS_BAD)/empty.def
+	sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_Q /' $(CENSUS_BANK_FINAL) > $(CENSUS_BAD)/unknown_master.def
+	$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["cell_area_um2"] += 1; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(CENSUS_SIGNOFF)/tsf_bank/report.json $(CENSUS_BAD)/area_report.json
+	sed 's/^macro_mw.fakeram_256x64 = 1.5/macro_mw.fakeram_256x64 = 1.0/' signoff/tsf_bank.limits.toml > $(CENSUS_BAD)/limits.toml
+	@$(call census_refuses,split_empty,no components,$(PYTHON) scripts/cell_split.py --level bad --lef $(CENSUS_LEFS) --stage empty=$(CENSUS_BAD)/empty.def)
+	@$(call census_refuses,split_unknown_master,unknown master BUFx2_ASAP7_75t_Q,$(PYTHON) scripts/cell_split.py --level bad --lef $(CENSUS_LEFS) \
+	  --stage final=$(CENSUS_BAD)/unknown_master.def)
+	@$(call census_refuses,split_area,disagrees with the sign-off,$(PYTHON) scripts/cell_split.py --level bad --lef $(CENSUS_LEFS) --stage final=$(CENSUS_BANK_FINAL) \
+	  --report $(CENSUS_BAD)/area_report.json)
+	@$(call census_refuses,split_power,does not add up,$(PYTHON) scripts/cell_split.py --level bad --lef $(CENSUS_LEFS) --stage final=$(CENSUS_BANK_FINAL) \
+	  --report $(CENSUS_SIGNOFF)/tsf_bank/report.json --power $(CENSUS_SIGNOFF)/tsf_bank/power/instances.tsv \
+	  --limits $(CENSUS_BAD)/limits.toml)
+	@$(call census_refuses,census_unknown_master,unknown master BUFx2_ASAP7_75t_Q,$(PYTHON) scripts/repeater_census.py --level bad --def $(CENSUS_BAD)/unknown_master.def \
+	  --lef $(CENSUS_LEFS) --stage final=$(CENSUS_BAD)/unknown_master.def)
+	@$(call census_refuses,census_empty,no components,$(PYTHON) scripts/repeater_census.py --level bad --def $(CENSUS_BAD)/empty.def \
+	  --lef $(CENSUS_LEFS) --stage final=$(CENSUS_BAD)/empty.def)
+	@$(call census_refuses,density_wrong_layout,is not in,$(PYTHON) scripts/cell_density.py --def $(CENSUS_TOP_FINAL) --cells $(CENSUS_OUT)/tsf_bank_cells.tsv \
+	  --lef $(CENSUS_LEFS) --out $(CENSUS_BAD)/wrong_layout.png)
+	@echo "census-bad: every bad input was refused"
