@@ -150,10 +150,12 @@ cell-split:
 repeater-census:
 	@mkdir -p $(CENSUS_OUT)
 	$(PYTHON) scripts/repeater_census.py --level tsf_bank --def $(CENSUS_BANK_FINAL) --lef $(CENSUS_LEFS) \
-	  $(addprefix --stage ,$(CENSUS_BANK_STAGES)) --out $(CENSUS_OUT)/tsf_bank_cells.tsv > $(CENSUS_OUT)/census_tsf_bank.txt \
+	  $(addprefix --stage ,$(CENSUS_BANK_STAGES)) --power $(CENSUS_SIGNOFF)/tsf_bank/power/instances.tsv \
+	  --out $(CENSUS_OUT)/tsf_bank_cells.tsv > $(CENSUS_OUT)/census_tsf_bank.txt \
 	  || { cat $(CENSUS_OUT)/census_tsf_bank.txt; exit 1; }
 	$(PYTHON) scripts/repeater_census.py --level torrent_sf --def $(CENSUS_TOP_FINAL) --lef $(CENSUS_LEFS) --partition tsf_bank \
-	  --long-net $(CENSUS_LONG_NET_UM) $(addprefix --stage ,$(CENSUS_TOP_STAGES)) --out $(CENSUS_OUT)/torrent_sf_cells.tsv \
+	  --long-net $(CENSUS_LONG_NET_UM) $(addprefix --stage ,$(CENSUS_TOP_STAGES)) \
+	  --power $(CENSUS_SIGNOFF)/torrent_sf/power/instances.tsv --out $(CENSUS_OUT)/torrent_sf_cells.tsv \
 	  > $(CENSUS_OUT)/census_torrent_sf.txt || { cat $(CENSUS_OUT)/census_torrent_sf.txt; exit 1; }
 	cat $(CENSUS_OUT)/census_tsf_bank.txt $(CENSUS_OUT)/census_torrent_sf.txt
 

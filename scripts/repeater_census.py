@@ -168,6 +168,24 @@ def net_class(netlist, root, sinks, span, registers, long_net):
     return "other logic"
 
 
+def read_power(path, layout):
+    """Total power in mW of each instance, from the sign-off's table of the same layout."""
+    power = {}
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or "total_w" not in header:
+            raise ValueError(f"{path}: not a per-instance power table")
+        column = header.index("total_w")
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] not in layout.components or layout.components[fields[0]] != fields[1]:
+                raise ValueError(f"{path}: {fields[0]} ({fields[1]}) is not in the layout")
+            power[fields[0]] = float(fields[column]) * 1e3
+    if len(power) != len(layout.components):
+        raise ValueError(f"{path}: {len(power)} instances, the layout has {len(layout.components)}")
+    return power
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -178,6 +196,7 @@ def main():
     parser.add_argument("--partition", action="append", default=[], help="master of a placed partition")
     parser.add_argument("--long-net", type=float, help="span in um of a tree from its driver to its sinks counted long")
     parser.add_argument("--prefixes", type=int, default=10)
+    parser.add_argument("--power", help="the sign-off's per-instance power table of the layout given by --def")
     parser.add_argument("--out", help="one line per counted cell, for pictures and timing samples")
     arguments = parser.parse_args()
 
@@ -223,9 +242,18 @@ def main():
     if not records:
         print(f"repeater census: {arguments.layout} holds no repeaters or hold cells")
         return 1
+    if arguments.power:
+        try:
+            power = read_power(arguments.power, layout)
+        except (OSError, ValueError) as error:
+            print(f"repeater census: {error}")
+            return 1
+        for record in records:
+            record["power_mw"] = power[record["instance"]]
 
     labels = [label for label, _ in stages]
-    header = ["net class", "repeaters", "hold cells", "area um2"] + [f"new in {label}" for label in labels]
+    header = ["net class", "repeaters", "hold cells", "area um2"] + (["power mW"] if arguments.power else []) \
+        + [f"new in {label}" for label in labels]
     rows = []
     for kind in CLASSES + ["all"]:
         chosen = [record for record in records if kind in ("all", record["class"])]
@@ -234,6 +262,7 @@ def main():
         rows.append([kind, f"{sum(record['row'] == 'repeaters' for record in chosen):,}",
                      f"{sum(record['row'] == 'hold cells' for record in chosen):,}",
                      f"{sum(record['area'] for record in chosen):.2f}"]
+                    + ([f"{sum(record['power_mw'] for record in chosen):.3f}"] if arguments.power else [])
                     + [f"{sum(record['stage'] == label for record in chosen):,}" for label in labels])
     widths = [max(len(row[index]) for row in rows + [header]) for index in range(len(header))]
     print(f"{arguments.level}: repeaters and hold cells by net class"
