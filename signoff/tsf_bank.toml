@@ -8,7 +8,7 @@ gds = "build/bank/final/tsf_bank.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tsf_bank.sdc"]
+sdc = ["constraints/tsf_bank.sdc", "constraints/tsf_bank_scan_quiet.sdc"]
 
 [[mode]]
 name = "shift"

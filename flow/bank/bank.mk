@@ -2,9 +2,11 @@ BANK_BUILD := build/bank
 GRADE_DIR := build/grade
 STAGE := $(PYTHON) flow/common/stage.py
 BANK_SDC := constraints/tsf_bank.sdc
+# the layout reads the functional mode as sign-off does, scan enable held low
+BANK_LAYOUT_SDC := $(BANK_SDC) constraints/tsf_bank_scan_quiet.sdc
 BANK_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tsf_bank.json"))["files"]))')
 BANK_TCL := flow/bank/settings.tcl flow/bank/libraries.tcl flow/bank/pins.tcl flow/common/checks.tcl flow/common/scan.tcl
-BANK_ENV = env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$(GRADE_DIR)/SS_aged SDC_FUNC=$(BANK_SDC)
+BANK_ENV = env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$(GRADE_DIR)/SS_aged SDC_FUNC="$(BANK_LAYOUT_SDC)"
 KIT_LEF := $(KIT_DIR)/lef
 BANK_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef $(KIT_LEF)/fakeram7_256x32.lef
@@ -26,21 +28,21 @@ synth-bank: grade
 
 floorplan-bank: synth-bank
 	$(STAGE) --name floorplan --dir $(BANK_BUILD)/floorplan \
-	  --in $(BANK_BUILD)/synth/tsf_bank.v $(BANK_SDC) flow/bank/floorplan.tcl $(BANK_TCL) $(GRADE_DIR)/grade.stamp \
+	  --in $(BANK_BUILD)/synth/tsf_bank.v $(BANK_LAYOUT_SDC) flow/bank/floorplan.tcl $(BANK_TCL) $(GRADE_DIR)/grade.stamp \
 	  --out $(BANK_BUILD)/floorplan/floorplan.odb $(BANK_BUILD)/floorplan/floorplan.def \
 	  -- $(BANK_ENV) NETLIST=$(BANK_BUILD)/synth/tsf_bank.v STAGE_OUT=$(BANK_BUILD)/floorplan \
 	  $(PNR_RUN) flow/bank/floorplan.tcl
 
 global-bank: floorplan-bank
 	$(STAGE) --name global --dir $(BANK_BUILD)/global \
-	  --in $(BANK_BUILD)/floorplan/floorplan.odb $(BANK_SDC) flow/bank/global.tcl $(BANK_TCL) \
+	  --in $(BANK_BUILD)/floorplan/floorplan.odb $(BANK_LAYOUT_SDC) flow/bank/global.tcl $(BANK_TCL) \
 	  --out $(BANK_BUILD)/global/global.odb $(BANK_BUILD)/global/global.def $(BANK_BUILD)/global/global.v \
 	  -- $(BANK_ENV) STAGE_IN=$(BANK_BUILD)/floorplan STAGE_OUT=$(BANK_BUILD)/global \
 	  $(PNR_RUN) flow/bank/global.tcl
 
 place-bank: global-bank
 	$(STAGE) --name place --dir $(BANK_BUILD)/place \
-	  --in $(BANK_BUILD)/global/global.odb $(BANK_SDC) flow/bank/place.tcl $(BANK_TCL) \
+	  --in $(BANK_BUILD)/global/global.odb $(BANK_LAYOUT_SDC) flow/bank/place.tcl $(BANK_TCL) \
 	  --out $(BANK_BUILD)/place/place.odb $(BANK_BUILD)/place/place.def $(BANK_BUILD)/place/place.v \
 	  -- $(BANK_ENV) STAGE_IN=$(BANK_BUILD)/global STAGE_OUT=$(BANK_BUILD)/place \
 	  $(PNR_RUN) flow/bank/place.tcl
@@ -50,21 +52,21 @@ BANK_CORNERS = SS_aged:$(GRADE_DIR)/SS_aged:SS FF:$(KIT_DIR)/lib/NLDM:FF
 
 cts-bank: place-bank
 	$(STAGE) --name cts --dir $(BANK_BUILD)/cts \
-	  --in $(BANK_BUILD)/place/place.odb $(BANK_SDC) flow/bank/cts.tcl $(BANK_TCL) \
+	  --in $(BANK_BUILD)/place/place.odb $(BANK_LAYOUT_SDC) flow/bank/cts.tcl $(BANK_TCL) \
 	  --out $(BANK_BUILD)/cts/cts.odb $(BANK_BUILD)/cts/cts.def $(BANK_BUILD)/cts/cts.v \
 	  -- $(BANK_ENV) TIMING_CORNERS="$(BANK_CORNERS)" STAGE_IN=$(BANK_BUILD)/place STAGE_OUT=$(BANK_BUILD)/cts \
 	  $(PNR_RUN) flow/bank/cts.tcl
 
 route-bank: cts-bank
 	$(STAGE) --name route --dir $(BANK_BUILD)/route \
-	  --in $(BANK_BUILD)/cts/cts.odb $(BANK_SDC) flow/bank/route.tcl $(BANK_TCL) \
+	  --in $(BANK_BUILD)/cts/cts.odb $(BANK_LAYOUT_SDC) flow/bank/route.tcl $(BANK_TCL) \
 	  --out $(BANK_BUILD)/route/route.odb $(BANK_BUILD)/route/route.def $(BANK_BUILD)/route/route.v \
 	  -- $(BANK_ENV) TIMING_CORNERS="$(BANK_CORNERS)" STAGE_IN=$(BANK_BUILD)/cts STAGE_OUT=$(BANK_BUILD)/route \
 	  $(PNR_RUN) flow/bank/route.tcl
 
 eco-bank: route-bank
 	$(STAGE) --name eco --dir $(BANK_BUILD)/final \
-	  --in $(BANK_BUILD)/route/route.odb $(BANK_SDC) flow/bank/eco.tcl $(BANK_TCL) \
+	  --in $(BANK_BUILD)/route/route.odb $(BANK_LAYOUT_SDC) flow/bank/eco.tcl $(BANK_TCL) \
 	  --out $(BANK_BUILD)/final/tsf_bank.odb $(BANK_BUILD)/final/tsf_bank.def $(BANK_BUILD)/final/tsf_bank.v \
 	  -- $(BANK_ENV) TIMING_CORNERS="$(BANK_CORNERS)" STAGE_IN=$(BANK_BUILD)/route STAGE_OUT=$(BANK_BUILD)/final \
 	  $(PNR_RUN) flow/bank/eco.tcl

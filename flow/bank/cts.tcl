@@ -7,15 +7,17 @@ set out $::env(STAGE_OUT)
 
 read_bank_liberty
 read_db $::env(STAGE_IN)/place.odb
-read_strict_sdc $::env(SDC_FUNC)
+read_strict_sdcs $::env(SDC_FUNC)
 read_bank_parasitics
 set_dont_use $dont_use
+set_opt_config -spend_slack 1
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # clock wires are estimated as the trunk layer, not the platform's average
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_leaf_fanout
 set_propagated_clock [all_clocks]
 
 # chains by leaf clock net
@@ -27,10 +29,10 @@ reorder_scan_chains $chain_heads
 
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
-read_strict_sdc $::env(SDC_FUNC)
+read_strict_sdcs $::env(SDC_FUNC)
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 check_macros

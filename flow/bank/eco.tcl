@@ -16,10 +16,11 @@ proc read_extraction {spef} {
 read_bank_liberty
 read_db $::env(STAGE_IN)/route.odb
 set ::clock_tree_built 1
-read_strict_sdc $::env(SDC_FUNC)
+read_strict_sdcs $::env(SDC_FUNC)
 read_bank_parasitics
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+set_opt_config -spend_slack 1
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -33,8 +34,12 @@ report_check_types -max_slew -max_capacitance -violators > $out/eco_electrical_b
 # repair round on the routed database
 remove_fillers
 global_route -start_incremental
+# the scan enable's tree is repaired for slew with the enable free, since
+# sign-off holds its nets to the slew limit in both modes
+unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 0

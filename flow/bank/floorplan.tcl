@@ -9,7 +9,7 @@ read_bank_lefs
 read_bank_liberty
 read_verilog $::env(NETLIST)
 link_design tsf_bank
-read_strict_sdc $::env(SDC_FUNC)
+read_strict_sdcs $::env(SDC_FUNC)
 set_dont_use $dont_use
 
 # outline

@@ -7,11 +7,12 @@ set out $::env(STAGE_OUT)
 read_bank_liberty
 read_db $::env(STAGE_IN)/cts.odb
 set ::clock_tree_built 1
-read_strict_sdc $::env(SDC_FUNC)
+read_strict_sdcs $::env(SDC_FUNC)
 read_bank_parasitics
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+set_opt_config -spend_slack 1
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
@@ -20,8 +21,12 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+# the scan enable's tree is repaired for slew with the enable free, since
+# sign-off holds its nets to the slew limit in both modes
+unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -21,11 +21,8 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# placement
-set place_density 0.62
-# the third group of eight pool entries with its key copy and the waiting
-# grants above 16, in the band's east half under columns C and D
-set east_band_cells {^(u_pool\.g_entry\[(1[6-9]|2[0-3])\]\.|u_pool\.(joined|issued|nominated|released|match_entry|joined_match_entry)\[(1[6-9]|2[0-3])\]|u_grants\.g_entry\[1[6-9]\]\.|u_pipeline\.rd_key_copy\[(6[4-9]|[78][0-9]|9[0-5])\])}
+# placement, at the density that routed clean with the shortest wires
+set place_density 0.75
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
 
 # cells
@@ -39,6 +36,7 @@ set scan_chain_limit 1000
 set clock_max_skew 40
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_leaf_fanout 30
 set hold_margin 10
 # the kit's delay cells, barred with the other small cells, serve hold repair
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
@@ -53,3 +51,4 @@ foreach flavour {R L SL} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }
 }
+

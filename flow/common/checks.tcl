@@ -140,3 +140,9 @@ proc check_slvt_share {limit} {
     error "SLVT cells are [format %.1f $share]% of the cells, over $limit%"
   }
 }
+
+proc read_strict_sdcs {files} {
+  foreach file $files {
+    read_strict_sdc $file
+  }
+}
