@@ -11,7 +11,8 @@ SUPPLY_PIN_LAYER ?= M7
 # earlier stages are not asked again. make signoff rebuilds both levels first.
 HANDOFF_KEEP = $(if $(wildcard $(VIEWS_DB_eco)),-o eco-bank) $(if $(wildcard $(TOP_PNR)/5_eco.odb),-o eco-top)
 
-HANDOFF_BANK_SDCS := func:constraints/tsf_bank.sdc shift:constraints/tsf_bank_shift.sdc
+# a mode with several constraint files names them with commas
+HANDOFF_BANK_SDCS := func:constraints/tsf_bank.sdc,constraints/tsf_bank_scan_quiet.sdc shift:constraints/tsf_bank_shift.sdc
 HANDOFF_TOP_SDCS := func:constraints/torrent_sf.sdc shift:constraints/torrent_sf_shift.sdc
 
 HANDOFF_TOP_DB := $(TOP_PNR)/5_eco.odb
@@ -41,13 +42,13 @@ handoff-bank: handoff-layouts
 	    $(PNR_RUN) flow/bank/handoff.tcl || exit 1; \
 	done
 	for entry in $(HANDOFF_BANK_SDCS); do \
-	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
+	  mode=$${entry%%:*}; sdc=$$(echo $${entry#*:} | tr , ' '); \
 	  $(STAGE) --name bank_sdc_$$mode --dir $(HANDOFF_WORK)/bank \
 	    --in $(VIEWS_DB_eco) $$sdc flow/bank/sdc.tcl $(HANDOFF_SDC_TCL) $(BANK_TCL) \
 	      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/bank/spef/tsf_bank_$(corner).spef) \
 	    --out $(HANDOFF_WORK)/bank/tsf_bank_$$mode.sdc \
 	    -- env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$(GRADE_DIR)/SS_aged TIMING_CORNERS="$(VIEW_CORNERS)" \
-	    VIEW_DB=$(VIEWS_DB_eco) VIEW_OUT=$(HANDOFF_WORK)/bank MODE_SDC=$$sdc MODE_SDC_OUT=$(HANDOFF_WORK)/bank/tsf_bank_$$mode.sdc \
+	    VIEW_DB=$(VIEWS_DB_eco) VIEW_OUT=$(HANDOFF_WORK)/bank MODE_SDC="$$sdc" MODE_SDC_OUT=$(HANDOFF_WORK)/bank/tsf_bank_$$mode.sdc \
 	    $(PNR_RUN) flow/bank/sdc.tcl || exit 1; \
 	done
 	cp $(VIEWS_DB_eco) $(BANK_BUILD)/final/tsf_bank.def $(BANK_BUILD)/final/tsf_bank.gds $(BANK_BUILD)/final/tsf_bank.v \

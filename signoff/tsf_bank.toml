@@ -34,6 +34,16 @@ name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 lib = { SS = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", TT = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", FF = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib", SS_aged = "build/grade/SS_aged/fakeram7_256x32.lib", FF_aged = "build/grade/FF_aged/fakeram7_256x32.lib" }
 
+# release 1.2 targets: a tenth less cell area and a twentieth less power than
+# release 1.1.1 (4,021.0 um2 and 41.91 mW), the timing targets unchanged
+[[goal]]
+figure = "cell_area_um2"
+max = 3619
+
+[[goal]]
+figure = "power_mw"
+max = 39.8
+
 # Port budgets of the bank, shared with the top: each port is registered at
 # both ends, and the top keeps half the period for its side, the spine and the
 # skew between the levels.

@@ -12,6 +12,8 @@ foreach entry $::env(TIMING_CORNERS) {
 }
 
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+foreach file $::env(MODE_SDC) {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 source $flow_dir/../common/resolve_sdc.tcl

@@ -4,9 +4,12 @@
 # also propagates the clocks of a built tree, so the propagation takes the place of its source line.
 set sdc_in $::env(MODE_SDC)
 set sdc_out $::env(MODE_SDC_OUT)
-set stream [open $sdc_in]
-set text [read $stream]
-close $stream
+set text ""
+foreach file $sdc_in {
+  set stream [open $file]
+  append text [read $stream]
+  close $stream
+}
 
 set corners [lmap scene [sta::scenes] { $scene name }]
 set resolved {}
