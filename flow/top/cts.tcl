@@ -2,9 +2,8 @@ source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/../common/scan.tcl
 
 read_db $::env(TOP_OUT)/2_place.odb
+set_opt_config -spend_slack 1
 read_sdc $::env(TOP_SDC)
-# scan_en stays free in the flow, so that its tree is buffered for slew and the shift paths get hold repair
-unset_case_analysis [get_ports scan_en]
 source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
@@ -28,10 +27,11 @@ reorder_scan_chains [lmap net [$block getNets] {
 # port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 100 -slew_margin 15
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 check_placement

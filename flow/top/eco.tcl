@@ -1,10 +1,9 @@
 source [file dirname [info script]]/open.tcl
 
 read_db $::env(TOP_OUT)/4_route.odb
+set_opt_config -spend_slack 1
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-# scan_en stays free in the flow, so that its tree is buffered for slew and the shift paths get hold repair
-unset_case_analysis [get_ports scan_en]
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -56,7 +55,9 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set before [net_signatures]
   global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin 5 -cap_margin 5
+  set_case_analysis 0 [get_ports scan_en]
   # A margin just below zero repairs only the endpoints that fail hold. From zero up, the repair also pads
   # endpoints that meet it narrowly, and each padded net is one more to reroute through the spine.
   repair_timing -setup -hold -hold_margin -0.001

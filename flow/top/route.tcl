@@ -1,10 +1,9 @@
 source [file dirname [info script]]/open.tcl
 
 read_db $::env(TOP_OUT)/3_cts.odb
+set_opt_config -spend_slack 1
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-# scan_en stays free in the flow, so that its tree is buffered for slew and the shift paths get hold repair
-unset_case_analysis [get_ports scan_en]
 source $kit/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -18,7 +17,9 @@ set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3-M7 0.0
 global_route -allow_congestion -congestion_report_file $reports/4_route_congestion.rpt
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 100 -slew_margin 15
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental
