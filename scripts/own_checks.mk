@@ -223,3 +223,76 @@ miter-exhaust-bad:
 	@if $(PYTHON) scripts/miter_exhaust.py $(OWN_BAD)/miter_and.aig; then \
 	  echo "FAIL the miter script passed an output that can be 1"; exit 1; \
 	else echo "PASS the miter script reported the bad miter"; fi
+
+# The share of the period that the top's side takes at every bank pin, timed
+# on the top's ECO database with the bank's views, and the bank port budgets
+# that follow. Setup at SS_aged, hold at the fast corners.
+BUDGET_OUT ?= $(OWN_BUILD)/budgets
+BUDGET_TOP_DB ?= $(BUILD)/top/pnr/5_eco.odb
+BUDGET_TOP_SPEF ?= $(BUILD)/top/pnr/reports/5_eco_after.spef
+BUDGET_TOP_SDC ?= constraints/torrent_sf.sdc
+BUDGET_BANK_DB ?= $(BUILD)/bank/final/tsf_bank.odb
+BUDGET_BANK_VIEWS ?= $(BUILD)/bank/views
+BUDGET_BANK_SDC ?= constraints/tsf_bank.sdc
+BUDGET_GRADE_DIR ?= $(OWN_GRADE_DIR)
+BUDGET_MARGIN_PCT ?= 5
+BUDGET_HOLD_MARGIN_PCT ?= 2
+BUDGET_SETUP_CORNER := SS_aged
+BUDGET_HOLD_CORNERS := FF FF_aged
+
+# as in the bank's constraints
+BUDGET_NOW_PCT := 50
+BUDGET_SETUP_UNCERTAINTY := 35
+BUDGET_HOLD_UNCERTAINTY := 10
+
+# corner: Liberty folder, the kit's corner name
+BUDGET_LIBS_SS_aged = $(BUDGET_GRADE_DIR)/SS_aged SS
+BUDGET_LIBS_FF = $(OWN_KIT_LIB) FF
+BUDGET_LIBS_FF_aged = $(BUDGET_GRADE_DIR)/FF_aged FF
+
+BUDGET_RUN = $(PNR) -exit -no_splash -threads $(OWN_THREADS)
+BUDGET_REPORT = $(PYTHON) scripts/port_budgets.py --banks $(OWN_BANK_INSTANCES) \
+  --budget-pct $(BUDGET_NOW_PCT) --margin-pct $(BUDGET_MARGIN_PCT) --hold-margin-pct $(BUDGET_HOLD_MARGIN_PCT) \
+  --setup-uncertainty $(BUDGET_SETUP_UNCERTAINTY) --hold-uncertainty $(BUDGET_HOLD_UNCERTAINTY)
+
+.PHONY: port-budgets port-budgets-bad
+
+port-budgets:
+	@$(call own_need,$(BUDGET_TOP_DB) $(BUDGET_TOP_SPEF) $(BUDGET_BANK_DB) $(BUDGET_BANK_VIEWS)/tsf_bank.lef)
+	@mkdir -p $(BUDGET_OUT)
+	@for corner in $(BUDGET_SETUP_CORNER) $(BUDGET_HOLD_CORNERS); do \
+	  case $$corner in SS_aged) set -- $(BUDGET_LIBS_SS_aged);; FF) set -- $(BUDGET_LIBS_FF);; FF_aged) set -- $(BUDGET_LIBS_FF_aged);; \
+	    *) echo "port budgets: no libraries for corner $$corner"; exit 2;; esac; \
+	  common="BUDGET_CORNER=$$corner BUDGET_KIT=$(KIT_DIR) BUDGET_LIB_DIR=$$1 BUDGET_KIT_CORNER=$$2"; \
+	  echo "port budgets: $$corner"; \
+	  env $$common BUDGET_LEVEL=bank BUDGET_OUT=$(BUDGET_OUT)/bank_$$corner.tsv BUDGET_DB=$(BUDGET_BANK_DB) \
+	    BUDGET_SPEF=$(BUDGET_BANK_VIEWS)/tsf_bank_$$corner.spef BUDGET_SDC=$(BUDGET_BANK_SDC) \
+	    $(BUDGET_RUN) scripts/port_budgets.tcl > $(BUDGET_OUT)/bank_$$corner.log 2>&1 \
+	    || { tail -5 $(BUDGET_OUT)/bank_$$corner.log; exit 2; }; \
+	  env $$common BUDGET_LEVEL=top BUDGET_OUT=$(BUDGET_OUT)/top_$$corner.tsv BUDGET_DB=$(BUDGET_TOP_DB) \
+	    BUDGET_SPEF=$(BUDGET_TOP_SPEF) BUDGET_SDC=$(BUDGET_TOP_SDC) BUDGET_BANK_COUNT=4 \
+	    BUDGET_BANK_LEF=$(BUDGET_BANK_VIEWS)/tsf_bank.lef BUDGET_BANK_LIB=$(BUDGET_BANK_VIEWS)/tsf_bank_$$corner.lib \
+	    $(BUDGET_RUN) scripts/port_budgets.tcl > $(BUDGET_OUT)/top_$$corner.log 2>&1 \
+	    || { tail -5 $(BUDGET_OUT)/top_$$corner.log; exit 2; }; \
+	done
+	$(BUDGET_REPORT) --view $(BUDGET_BANK_VIEWS)/tsf_bank_$(BUDGET_SETUP_CORNER).lib \
+	  --setup $(BUDGET_OUT)/top_$(BUDGET_SETUP_CORNER).tsv $(BUDGET_OUT)/bank_$(BUDGET_SETUP_CORNER).tsv \
+	  $(foreach corner,$(BUDGET_HOLD_CORNERS),--hold $(BUDGET_OUT)/top_$(corner).tsv $(BUDGET_OUT)/bank_$(corner).tsv) \
+	  --pins $(BUDGET_OUT)/pins.tsv --out $(BUDGET_OUT)/groups.txt
+
+# On the sessions of port-budgets: a top table without u_bank2's lk_valid,
+# and a view that is not there, must each stop the report.
+port-budgets-bad:
+	@$(call own_need,$(BUDGET_OUT)/top_$(BUDGET_SETUP_CORNER).tsv $(BUDGET_OUT)/bank_$(BUDGET_SETUP_CORNER).tsv)
+	@mkdir -p $(OWN_BAD)
+	@grep -v -P '^[^\t]*\t[^\t]*\tu_bank2\tlk_valid\t' $(BUDGET_OUT)/top_$(BUDGET_SETUP_CORNER).tsv > $(OWN_BAD)/budgets_no_pin.tsv
+	@for case in pin view; do \
+	  if [ $$case = pin ]; then top=$(OWN_BAD)/budgets_no_pin.tsv; view=$(BUDGET_BANK_VIEWS)/tsf_bank_$(BUDGET_SETUP_CORNER).lib; \
+	  else top=$(BUDGET_OUT)/top_$(BUDGET_SETUP_CORNER).tsv; view=$(OWN_BAD)/no_such_view.lib; fi; \
+	  if $(BUDGET_REPORT) --view $$view --setup $$top $(BUDGET_OUT)/bank_$(BUDGET_SETUP_CORNER).tsv \
+	    --hold $$top $(BUDGET_OUT)/bank_$(BUDGET_SETUP_CORNER).tsv \
+	    --pins $(OWN_BAD)/budgets_pins.tsv --out $(OWN_BAD)/budgets_groups.txt > $(OWN_BAD)/budgets_$$case.txt 2>&1; then \
+	    echo "FAIL the port budgets passed without the $$case"; exit 1; fi; \
+	  grep -q 'port budgets: ' $(OWN_BAD)/budgets_$$case.txt || { cat $(OWN_BAD)/budgets_$$case.txt; exit 1; }; \
+	  echo "PASS without the $$case: $$(cat $(OWN_BAD)/budgets_$$case.txt)"; \
+	done
