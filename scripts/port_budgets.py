@@ -20,7 +20,8 @@ GROUPS = [
     ("to the top", "status", "bank_ready nom_avail nom_urgent pool_count rcl_answer*"),
     ("to the top", "events", "evt_*"),
     ("reset", "reset", "rst_n"),
-    ("scan", "scan", "scan_en scan_in scan_out"),
+    ("scan", "scan enable", "scan_en"),
+    ("scan", "scan chains", "scan_in scan_out"),
 ]
 
 
@@ -76,6 +77,17 @@ def bank_reference(path):
     late = number(row, "reference_late", path) - number(row, "port_late", path)
     mean = number(row, "mean", path) - (number(row, "port_early", path) + number(row, "port_late", path)) / 2
     return {"corner": row["corner"], "reference": row["reference"], "early": early, "late": late, "mean": mean}
+
+
+def bank_slacks(path):
+    """The bank's own worst slack at each port under its present budgets."""
+    ports_path = re.sub(r"\.tsv$", "_ports.tsv", path)
+    found = {}
+    for row in read_table(ports_path):
+        if row["slack"] == "-":
+            continue
+        found[(re.sub(r"\\", "", row["port"]), row["side"])] = number(row, "slack", ports_path)
+    return found
 
 
 def external_delays(path, reference, setup_uncertainty, hold_uncertainty):
@@ -138,6 +150,7 @@ def main():
     lines = []
     headers = []
     worst = {}
+    own = {}
     untimed = {}
     period = None
     for check, top_path, bank_path in sessions:
@@ -154,6 +167,12 @@ def main():
         if extra:
             raise Failure(f"{top_path}: pins that the view does not have, such as {', '.join(extra[:5])}")
         side = "max" if check == "setup" else "min"
+        for (port, port_side), slack in bank_slacks(bank_path).items():
+            if port_side != side or port == "clk":
+                continue
+            key = (check, group_of(port))
+            if key not in own or slack < own[key][0]:
+                own[key] = (slack, port, corner)
         for (bank, pin), entry in sorted(delays.items()):
             period = entry.get("period", period)
             group = group_of(pin)
@@ -181,7 +200,7 @@ def main():
               "",
               "setup: the largest share that the top's side takes, and the budget that follows",
               f"{'group':14} {'interface':18} {'pin time':>9} {'clock':>7} {'inside':>7} {'share':>7} {'budget':>7}  "
-              f"{'50% is':12} pin"]
+              f"{'50% is':12} {'bank':>7} {'then':>7}  pin"]
     status = 0
     for level, name, _ in GROUPS:
         entry = worst.get(("setup", (level, name)))
@@ -191,10 +210,13 @@ def main():
         budget = math.ceil(share(delay) + args.margin_pct)
         verdict = "too loose" if budget > args.budget_pct else "too tight" if budget < args.budget_pct else "right"
         verdict += f" {abs(budget - args.budget_pct):g}%" if budget != args.budget_pct else ""
+        slack = own.get(("setup", (level, name)), (None,))[0]
+        now = "-" if slack is None else f"{slack:7.1f}"
+        then = "-" if slack is None else f"{slack - (budget - args.budget_pct) * period / 100:7.1f}"
         report.append(f"{level:14} {name:18} {time:9.1f} {clock:7.1f} {inside:7.1f} {share(delay):6.1f}% {budget:6d}%  "
-                      f"{verdict:12} {pin} {data} ({kind})")
+                      f"{verdict:12} {now:>7} {then:>7}  {pin} {data} ({kind})")
     report += ["", "hold: the smallest minimum delay that the top's side allows, over the hold corners",
-               f"{'group':14} {'interface':18} {'pin time':>9} {'clock':>7} {'inside':>7} {'delay':>9} {'budget':>9}  pin"]
+               f"{'group':14} {'interface':18} {'pin time':>9} {'clock':>7} {'inside':>7} {'delay':>9} {'budget':>9} {'bank':>7} {'then':>7}  pin"]
     for level, name, _ in GROUPS:
         entry = worst.get(("hold", (level, name)))
         if entry is None:
@@ -205,12 +227,15 @@ def main():
         if delay < 0:
             status = 1
             flag = "  FAIL below the present 0"
-        report.append(f"{level:14} {name:18} {time:9.1f} {clock:7.1f} {inside:7.1f} {delay:7.1f}ps {budget:7d}ps  "
-                      f"{pin} {data} at {corner} ({kind}){flag}")
+        slack = own.get(("hold", (level, name)), (None,))[0]
+        now = "-" if slack is None else f"{slack:7.1f}"
+        then = "-" if slack is None else f"{slack + budget:7.1f}"
+        report.append(f"{level:14} {name:18} {time:9.1f} {clock:7.1f} {inside:7.1f} {delay:7.1f}ps {budget:7d}ps "
+                      f"{now:>7} {then:>7}  {pin} {data} at {corner} ({kind}){flag}")
     notes = sorted({(check, group[1], pin) for (check, group), names in untimed.items() for pin in names})
     if notes:
         report += ["", "untimed pins (no check in the view or no reader in the top): "
-                   + ", ".join(sorted({re.sub(r'\[\d+\]$', '[*]', pin) for _, _, pin in notes}))]
+                   + ", ".join(sorted({pin for _, _, pin in notes}))]
     text = "\n".join(headers + [""] + report) + "\n"
     with open(args.out, "w") as stream:
         stream.write(text)

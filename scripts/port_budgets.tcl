@@ -37,7 +37,7 @@ set kit [input BUDGET_KIT]
 set lib_dir [input BUDGET_LIB_DIR]
 set kit_corner [input BUDGET_KIT_CORNER]
 set out [input BUDGET_OUT]
-file delete -force $out
+file delete -force $out [file rootname $out]_ports.tsv
 
 # libraries of the corner
 read_lef $kit/lef/asap7_tech_1x_201209.lef
@@ -96,6 +96,25 @@ if {$level eq "bank"} {
   puts $result "corner\tperiod\tmean\treference\treference_early\treference_late\tport_early\tport_late"
   puts $result [join [list $corner $period [mean_clock_arrival clk] [get_full_name $reference] \
     $reference_early $reference_late $port_early $port_late] "\t"]
+
+  # the bank's own slack at every port under its present budgets
+  set ports [open [file rootname $out]_ports.tsv w]
+  puts $ports "port\tdirection\tside\tslack"
+  foreach port [all_inputs -no_clocks] {
+    foreach side {max min} {
+      set end [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1] 0]
+      set slack [expr {$end eq "" ? "-" : [sta::time_sta_ui [$end slack]]}]
+      puts $ports [join [list [get_full_name $port] input $side $slack] "\t"]
+    }
+  }
+  foreach port [all_outputs] {
+    foreach side {max min} {
+      set end [lindex [find_timing_paths -to $port -path_delay $side -group_path_count 1] 0]
+      set slack [expr {$end eq "" ? "-" : [sta::time_sta_ui [$end slack]]}]
+      puts $ports [join [list [get_full_name $port] output $side $slack] "\t"]
+    }
+  }
+  close $ports
   close $result
   file rename -force $out.new $out
   exit 0
