@@ -1256,6 +1256,56 @@ or setup and its buffering. In shift mode the bank's scan ports take 40% of
 one (``rcl_valid``, ``rcl_entry``, ``rcl_txn``, ``rcl_addr``), because a
 pattern ``rcl_*`` would also give the ``rcl_answer`` outputs an input delay.
 
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+The 50% of section Bank port delays was set before layout. On the layouts
+of release 1.1.1, ``make port-budgets`` times every bank pin in the top's ECO
+database with the bank's views and gives, for each pin, the external delay
+at which the bank's own check of that pin would show the top's slack,
+counted from the bank's reference register as its constraints count it
+(run record Bank port budgets). A group's setup budget is its largest share
+at ``SS_aged`` plus 5% of the period (55.6 ps) for the skew between the
+levels and later layout changes. Its minimum is the smallest delay at ``FF``
+and ``FF_aged`` less 2% of the period (22.2 ps).
+
+=================  ===================  ==============================  ======  ===========  =======
+group              share of the top     set by                          budget  smallest     minimum
+                   at ``SS_aged``                                               min delay
+=================  ===================  ==============================  ======  ===========  =======
+lookup             55.6%                ``u_bank1/lk_addr[20]``         61%     50.4 ps      28 ps
+grant              57.3%                ``u_bank1/ack_entry[4]``        63%     63.1 ps      40 ps
+recall completion  44.9%                ``u_bank1/rcl_addr[18]``        50%     82.3 ps      60 ps
+configuration      53.8%                ``u_bank1/cfg_high_water[2]``   59%     59.7 ps      37 ps
+response           64.7%                ``u_bank1/rsp_seq[3]``          70%     -11.6 ps     -34 ps
+nomination         57.9%                ``u_bank0/nom_ack``             63%     2.2 ps       -20 ps
+status             59.6%                ``u_bank1/rcl_answer``          65%     19.8 ps      -3 ps
+events             57.5%                ``u_bank1/evt_fill``            63%     5.9 ps       -17 ps
+reset              41.2%                ``u_bank3/rst_n``               47%     125.9 ps     103 ps
+scan enable        44.3%                ``u_bank3/scan_en``             50%     98.3 ps      76 ps
+scan chains        56.2%                ``u_bank1/scan_in[4]``          62%     1.2 ps       -21 ps
+=================  ===================  ==============================  ======  ===========  =======
+
+The status group holds ``bank_ready``, ``nom_avail``, ``nom_urgent``,
+``pool_count`` and the ``rcl_answer`` outputs, and the response group
+``lk_credit``, ``ack_free`` and the ``rsp_`` outputs. The input groups are
+set by ``u_bank1``, the bank farthest from the top's registers, because one
+register of the top drives all four banks. The output groups are set by the
+top's logic behind the pin, in every bank. For all groups but the recall
+completion, the reset and the scan enable, 50% assumes more of the period
+than the top leaves the bank. The reset could give the bank 3% more.
+
+The bank's present layout meets the derived budgets except on the response
+(29.3 ps short), nomination (18.2 ps) and status (10.3 ps) groups, where the
+two levels leave less than the margin between them and the release closes on
+the bank's spare slack. The minimum of 0 holds at every input. The top gives
+50 ps or more at the functional inputs and 1.2 ps at the chains. It does not
+hold on the response group, whose outputs
+into the order window of ``u_bank0`` and ``u_bank2`` must stay stable up to
+11.6 ps longer than the bank guarantees at ``FF_aged``. The top's own hold
+check covers that (+47.6 ps), and the bank's constraints still give every
+port 50% and 0.
+
 Clock tree, power and cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
