@@ -102,14 +102,14 @@ if {$level eq "bank"} {
   puts $ports "port\tdirection\tside\tslack"
   foreach port [all_inputs -no_clocks] {
     foreach side {max min} {
-      set end [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1] 0]
+      set end [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1 -sort_by_slack] 0]
       set slack [expr {$end eq "" ? "-" : [sta::time_sta_ui [$end slack]]}]
       puts $ports [join [list [get_full_name $port] input $side $slack] "\t"]
     }
   }
   foreach port [all_outputs] {
     foreach side {max min} {
-      set end [lindex [find_timing_paths -to $port -path_delay $side -group_path_count 1] 0]
+      set end [lindex [find_timing_paths -to $port -path_delay $side -group_path_count 1 -sort_by_slack] 0]
       set slack [expr {$end eq "" ? "-" : [sta::time_sta_ui [$end slack]]}]
       puts $ports [join [list [get_full_name $port] output $side $slack] "\t"]
     }
@@ -148,9 +148,9 @@ foreach case {held free} {
       foreach side {max min} {
         foreach data {rise fall} {
           if {$direction eq "input"} {
-            set ends [find_timing_paths -${data}_to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            set ends [find_timing_paths -${data}_to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
           } else {
-            set ends [find_timing_paths -${data}_through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            set ends [find_timing_paths -${data}_through $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
           }
           set end [lindex $ends 0]
           if {$end eq "" || [$end is_unconstrained]} {
