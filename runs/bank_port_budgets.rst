@@ -74,6 +74,26 @@ from the top's clock edge (216.9 ps at the bank's clock pin and 344.5 ps
 inside), against 565.8 ps in the flat session's latency table of the
 release's own checks.
 
+The equivalence was checked by hand on five pins of ``u_bank1`` at
+``SS_aged``, rising data. The bank's own session was run with its
+constraints as they stand, and its slack moved by the difference between
+the pin's delay and 555.5 ps:
+
+=================  ==========  =============  =================  ===========
+pin                delay       bank at 50%    bank at the delay  top's slack
+=================  ==========  =============  =================  ===========
+``lk_addr[20]``    617.3 ps    262.6 ps       200.8 ps           196.8 ps
+``ack_entry[4]``   636.4 ps    247.2 ps       166.3 ps           173.7 ps
+``rst_n``          417.7 ps    68.3 ps        206.1 ps           191.3 ps
+``nom_ack``        552.6 ps    233.9 ps       236.8 ps           226.2 ps
+``rsp_seq[3]``     718.8 ps    260.1 ps       96.8 ps            92.0 ps
+=================  ==========  =============  =================  ===========
+
+They agree within 15 ps, or 1.3% of the period, which the 5% margin covers.
+At the outputs part of the difference is the bank's own pessimism credit
+between its reference register and the launching register (20.0 ps on both
+outputs above). The 14.8 ps at ``rst_n`` was not traced.
+
 Reference register
 ------------------
 
@@ -227,7 +247,8 @@ Not checked
   not compared.
 * The bank's own check takes a pessimism credit between its reference
   register and the launching register of an output path (13.9 ps on
-  ``rsp_valid``), which the equivalent delays leave out.
+  ``rsp_valid``, 20.0 ps on ``nom_ack``), which the equivalent delays leave
+  out. Only the five pins above were checked for the equivalence.
 * Hold at SS and ``SS_aged``, the typical corner and the shift mode were not
   timed.
 * Neither level was built or signed off with the derived budgets, and the
