@@ -55,7 +55,8 @@ input, hold         arrival - (bank clock, late, less credit) - reference, early
 output, hold        bank clock, early + reference, late + 10 ps - required
 ==================  ===================================================================
 
-Setup uncertainty cancels, because both sides of each sum carry it once.
+The 35 ps and 10 ps take out the uncertainty that the top's required time
+holds, because the bank's own check applies it again.
 The budget of a group is its largest setup share plus a margin of 5% of the
 period (55.6 ps) for the skew between the levels and later layout changes,
 rounded up to a whole percent. For hold the budget is the smallest minimum
@@ -66,9 +67,9 @@ the change of budget.
 The views session is used rather than flat timing because a bank pin is a
 timing node only where the bank is a cell. In the flat session the boundary
 is a hierarchical pin, and the net from the top's driver to the bank's first
-cell is one net. The views agree with flat timing on paths through the bank
-pins within 4.5 ps for setup and 4.7 ps for hold (own checks, section
-Targets and results of the README). The clock terms agree as well. At
+cell is one net. The views agree with flat timing on the worst paths
+through the bank pins within 4.5 ps for setup and 4.7 ps for hold (own
+checks, section Targets and results of the README). The clock terms agree as well. At
 ``SS_aged`` the reference register of ``u_bank1`` lies at 561.4 ps late
 from the top's clock edge (216.9 ps at the bank's clock pin and 344.5 ps
 inside), against 565.8 ps in the flat session's latency table of the
