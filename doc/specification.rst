@@ -1288,9 +1288,10 @@ scan chains        56.2%                ``u_bank1/scan_in[4]``          62%     
 
 The status group holds ``bank_ready``, ``nom_avail``, ``nom_urgent``,
 ``pool_count`` and the ``rcl_answer`` outputs, and the response group
-``lk_credit``, ``ack_free`` and the ``rsp_`` outputs. The input groups are
-set by ``u_bank1``, the bank farthest from the top's registers, because one
-register of the top drives all four banks. The output groups are set by the
+``lk_credit``, ``ack_free`` and the ``rsp_`` outputs. The lookup, grant,
+recall completion, configuration and chain inputs are set by ``u_bank1``,
+the bank farthest from the top's registers, because one register of the top
+drives all four banks. The output groups are set by the
 top's logic behind the pin, in every bank. For all groups but the recall
 completion, the reset and the scan enable, 50% assumes more of the period
 than the top leaves the bank. The reset could give the bank 3% more.

@@ -159,12 +159,14 @@ nomination         57.9%    49.7%    51.6%    45.1%
 status             53.8%    59.6%    55.0%    56.6%
 events             15.2%    57.5%    33.6%    51.5%
 reset              28.8%    37.6%    38.6%    41.2%
-scan               39.0%    56.2%    43.8%    50.2%
+scan (all)         39.0%    56.2%    43.8%    50.2%
 =================  =======  =======  =======  =======
 
-Every input group except the reset is set by ``u_bank1``, the southeast
-bank, which is the farthest from the top's ingress and grant registers at
-the west end of the spine. Each of those registers drives all four banks.
+Every input group but the reset and the scan enable is set by
+``u_bank1``, the southeast bank, which is the farthest from the top's
+ingress and grant registers at the west end of the spine (``lk_addr[20]``
+at (19.4, 158.0) um, ``u_bank1`` from x = 194.8 um). Each of those
+registers drives all four banks.
 The same ingress register ``lk_addr[20]`` reaches the pin of ``u_bank0``
 at 801.6 ps and that of ``u_bank1`` at 1167.5 ps from the top's clock edge,
 a share of 241 ps against 617 ps. The outputs are set by logic behind the
@@ -203,19 +205,18 @@ scan               ``scan_en``        98.3 ps    76 ps     36.6 / 112.6        `
 scan               chains             1.2 ps     -21 ps    34.2 / 13.2         ``u_bank0/scan_in[0]``, FF
 =================  =================  =========  ========  ==================  ============================
 
-At every functional input the top's side holds the data at least 50 ps
-after the bank's reference register is clocked, so the minimum of 0 is safe
-there, and the bank's hold repair at its inputs works against a minimum that
-the top exceeds by 50 ps or more. At the
-outputs the minimum of 0 is not safe for the response group. The order
-window's registers at the west end of the spine are clocked later than the
-bank's reference register and are close to ``u_bank0`` and ``u_bank2``, so
-27 response pins of those two banks need their data held 2.7 to 11.6 ps
-longer than the bank guarantees. The top's own hold slack there is
-+47.6 ps (``u_bank2/rsp_presence[2]`` at ``FF_aged``), so the release is
-safe, and the bank's hold slack at its response ports (38.0 ps) covers a
-minimum output delay of -34 ps. The script exits 1 on this group for that
-reason.
+At every functional input the data from the top changes at least 50 ps after
+the bank's reference register is clocked, so the minimum of 0 is safe there,
+and the bank's hold repair at its inputs works against a minimum that the
+top exceeds by 50 ps or more. At the outputs the minimum of 0 is not safe
+for the response group. The order window's registers lie in the spine
+between ``u_bank0`` and ``u_bank2`` (the worst pin's at (107.1, 179.3) um),
+so the paths from those banks' response pins are short, and 27 response pins
+of those two banks need their data held 2.7 to 11.6 ps longer than the bank
+guarantees. The top's own hold slack there is +47.6 ps
+(``u_bank2/rsp_presence[2]`` at ``FF_aged``), so the release is safe, and
+the bank's hold slack at its response ports (38.0 ps) covers a minimum
+output delay of -34 ps. The script exits 1 on this group for that reason.
 
 Untimed pins
 ------------
