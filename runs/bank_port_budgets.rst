@@ -258,5 +258,9 @@ Not checked
   would take hold cells out of the bank was not tried.
 * The chains' shares start at the top's ``scan_in`` ports, with the 10% that
   the top's constraints give the outside.
+* Where the bank's layout reads a second constraint file that holds
+  ``scan_en`` at 0, ``make port-budgets`` reads it too. A run on the release
+  with such a file gave the same shares and reference registers, and no bank
+  slack for the scan enable.
 * The figures through the SRAMs rest on their typical-only views and are
   estimates, which does not touch the port paths themselves.

@@ -233,7 +233,7 @@ BUDGET_TOP_SPEF ?= $(BUILD)/top/pnr/reports/5_eco_after.spef
 BUDGET_TOP_SDC ?= constraints/torrent_sf.sdc
 BUDGET_BANK_DB ?= $(BUILD)/bank/final/tsf_bank.odb
 BUDGET_BANK_VIEWS ?= $(BUILD)/bank/views
-BUDGET_BANK_SDC ?= constraints/tsf_bank.sdc
+BUDGET_BANK_SDC ?= $(or $(BANK_LAYOUT_SDC),$(BANK_SDC))
 BUDGET_GRADE_DIR ?= $(OWN_GRADE_DIR)
 BUDGET_MARGIN_PCT ?= 5
 BUDGET_HOLD_MARGIN_PCT ?= 2
@@ -266,11 +266,11 @@ port-budgets:
 	  common="BUDGET_CORNER=$$corner BUDGET_KIT=$(KIT_DIR) BUDGET_LIB_DIR=$$1 BUDGET_KIT_CORNER=$$2"; \
 	  echo "port budgets: $$corner"; \
 	  env $$common BUDGET_LEVEL=bank BUDGET_OUT=$(BUDGET_OUT)/bank_$$corner.tsv BUDGET_DB=$(BUDGET_BANK_DB) \
-	    BUDGET_SPEF=$(BUDGET_BANK_VIEWS)/tsf_bank_$$corner.spef BUDGET_SDC=$(BUDGET_BANK_SDC) \
+	    BUDGET_SPEF=$(BUDGET_BANK_VIEWS)/tsf_bank_$$corner.spef BUDGET_SDC="$(BUDGET_BANK_SDC)" \
 	    $(BUDGET_RUN) scripts/port_budgets.tcl > $(BUDGET_OUT)/bank_$$corner.log 2>&1 \
 	    || { tail -5 $(BUDGET_OUT)/bank_$$corner.log; exit 2; }; \
 	  env $$common BUDGET_LEVEL=top BUDGET_OUT=$(BUDGET_OUT)/top_$$corner.tsv BUDGET_DB=$(BUDGET_TOP_DB) \
-	    BUDGET_SPEF=$(BUDGET_TOP_SPEF) BUDGET_SDC=$(BUDGET_TOP_SDC) BUDGET_BANK_COUNT=4 \
+	    BUDGET_SPEF=$(BUDGET_TOP_SPEF) BUDGET_SDC="$(BUDGET_TOP_SDC)" BUDGET_BANK_COUNT=4 \
 	    BUDGET_BANK_LEF=$(BUDGET_BANK_VIEWS)/tsf_bank.lef BUDGET_BANK_LIB=$(BUDGET_BANK_VIEWS)/tsf_bank_$$corner.lib \
 	    $(BUDGET_RUN) scripts/port_budgets.tcl > $(BUDGET_OUT)/top_$$corner.log 2>&1 \
 	    || { tail -5 $(BUDGET_OUT)/top_$$corner.log; exit 2; }; \

@@ -71,7 +71,12 @@ foreach sram $srams {
 read_db [input_file BUDGET_DB]
 read_spef [input_file BUDGET_SPEF]
 set ::clock_tree_built 1
-read_sdc [input_file BUDGET_SDC]
+foreach sdc [input BUDGET_SDC] {
+  if {![file readable $sdc]} {
+    error "port budgets: BUDGET_SDC names $sdc, which cannot be read"
+  }
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
 set result [open $out.new w]
@@ -127,8 +132,8 @@ if {[llength $banks] != [input BUDGET_BANK_COUNT]} {
 }
 puts $result "corner\tperiod\tbank\tpin\tdirection\tside\tdata\tpin_time\tclock_early\tclock_late\tcapture\tcredit\tmargin\tslack\tfrom\tto\tnote"
 
-# The top's flow leaves scan_en free, and the sign-off holds it at 0. The
-# scan ports are timed both ways, the other ports with the case as signed off.
+# scan_en is a constant in this mode, so the scan ports are timed a second
+# time with it free, which gives the enable a figure too
 foreach case {held free} {
   if {$case eq "free"} {
     unset_case_analysis [get_ports scan_en]
