@@ -107,6 +107,9 @@ def external_delays(path, reference, setup_uncertainty, hold_uncertainty):
         if row["pin_time"] == "-":
             found[key]["untimed"].add(case)
             continue
+        clocks = {row["from"].rsplit(":", 1)[-1], row["to"].rsplit(":", 1)[-1]}
+        if clocks != {"clk"}:
+            raise Failure(f"{path}: {bank}/{pin} is timed against {', '.join(sorted(clocks))}, not clk alone")
         period = number(row, "period", path)
         time = number(row, "pin_time", path)
         clock_early = number(row, "clock_early", path)
@@ -121,7 +124,7 @@ def external_delays(path, reference, setup_uncertainty, hold_uncertainty):
         else:
             clock, inside = clock_early, reference["late"]
             delay = clock + inside + hold_uncertainty - time
-        entry = (delay, row["data"], row["from"].split(":")[0], row["to"].split(":")[0], time, clock, inside)
+        entry = (delay, row["data"], row["from"].rsplit(":", 1)[0], row["to"].rsplit(":", 1)[0], time, clock, inside)
         delays = found[key]["delays"]
         # setup: the largest delay; hold: the smallest
         if side not in delays or (delay > delays[side][0] if side == "max" else delay < delays[side][0]):
