@@ -100,7 +100,7 @@ def external_delays(path, reference, setup_uncertainty, hold_uncertainty):
         case = row["note"]
         key = (bank, pin)
         found.setdefault(key, {"direction": direction, "delays": {}, "untimed": set()})
-        # scan ports as the top's flow times them, with scan_en free
+        # scan ports from the pass with scan_en free
         wanted = "free" if pin.startswith("scan_") else "held"
         if not case.endswith(wanted) and case != "no net":
             continue
