@@ -18,14 +18,15 @@ swap_scan_flops scan_en
 global_connect
 
 # a first placement gives the flops' places for the chain order
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density -random_seed $place_seed
 stitch_scan_chains $scan_chains $scan_chain_limit scan_in scan_out
 
 place_bank_pins
 # Timing-driven placement keeps no buffers or sizes of its own: it would repair
 # on rough wires and the later stages never take such cells back.
 set_opt_config -spend_slack 1
-global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
+  -random_seed $place_seed
 
 check_macros
 check_supplies -floorplanning

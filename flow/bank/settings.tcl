@@ -23,6 +23,7 @@ set tap_distance 25
 
 # placement, at the density that routed clean with the shortest wires
 set place_density 0.75
+set place_seed 1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
 
 # cells

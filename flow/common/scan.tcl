@@ -110,23 +110,42 @@ proc connect_chain {order input output} {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # the scan output is tied low until stitched, so its tie goes and the last flop drives it
+  # The scan output is tied low until stitched, through a buffer in some
+  # netlists. The tie and buffers that then drive nothing go, since a net left
+  # with the port's name would drive the port a second time in the netlist.
   set old [$output_term getNet]
   if {$old ne "NULL"} {
     $output_term disconnect
-    if {[llength [$old getBTerms]] == 0} {
-      foreach iterm [$old getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      if {[llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
-      }
-    }
+    drop_unloaded $old
   }
   $output_term connect $net
+}
+
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set next NULL
+    if {$driver ne "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {![string match TIE* $master] && ![string match BUF* $master]} {
+        return
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 # Once the tree is built, each chain is reordered so that the flops of one
