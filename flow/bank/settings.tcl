@@ -23,7 +23,8 @@ set tap_distance 25
 
 # placement, at the density that routed clean with the shortest wires
 set place_density 0.75
-set place_seed 1
+# the best of four placement draws (seeds 1 to 4) by cell area at equal timing closure
+set place_seed 3
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
 
 # cells
