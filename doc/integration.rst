@@ -397,4 +397,11 @@ signal pins at the top and 373 in the bank, each with its ``VDD`` and
 entries, ``rsp_joined`` and the ``rcl_answer`` group. The top's Liberty views
 lay at worst 9.57 ps from their session's timing at ``SS_aged`` (a
 clock-to-output arc) and 4.77 ps at ``FF_aged``, and the bank's at worst
-1.68 ps and 0.79 ps.
+1.68 ps and 0.79 ps. The check then read each output arc at the session's load alone.
+A timer that reads a view adds the pin's own capacitance, the top's wire to
+the port (up to 4.44 fF), to the outside load, and the check now does the
+same and covers all five corners. Read so, the release 1.1.1 views of the
+top lie within 1.13 ps of their session on every clock-to-output arc. Three
+hold arcs of ``hn_req_op[2:0]`` stay 5.04 to 5.05 ps apart at SS and
+``SS_aged``, through an output-to-output arc of a full adder that the view
+writer does not follow (run record of the top's views).

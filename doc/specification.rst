@@ -1251,7 +1251,9 @@ delay of **50% of the period, 0.556 ns**, with a minimum of zero. That leaves
 the bank 520 ps from its pin to a register, or from a register to its pin,
 and leaves the top 556 - 140 - 100 = 316 ps for its register's clock-to-output
 or setup and its buffering. In shift mode the bank's scan ports take 40% of
-10 ns. Every bank input has a ``BUFx4_ASAP7_75t_R`` driver and every output a
+10 ns. In the functional mode ``scan_en`` is held low, as the top holds
+it, by a second constraint file that synthesis does not read, so its budget
+there times nothing, and its tree is timed only in shift mode. Every bank input has a ``BUFx4_ASAP7_75t_R`` driver and every output a
 10 fF load. The bank's constraints name the recall completion inputs one by
 one (``rcl_valid``, ``rcl_entry``, ``rcl_txn``, ``rcl_addr``), because a
 pattern ``rcl_*`` would also give the ``rcl_answer`` outputs an input delay.
@@ -1458,6 +1460,53 @@ inputs, whose pins need about 50 ps of hold at every corner. Repeaters come
 from the setup repair on the SRAM read paths and the spine, and at the top
 also from the wire-length repair of the 256-bit mesh and writeback buses,
 which cross the arm and the spine.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+Release 1.2 keeps the netlists, outlines and macro places of release 1.1.1
+and changes only the constraints of the layout and the settings of its
+stages. Each setting below comes from a layout run of the release 1.2 work
+(run record Release 1.2 layout, where each run is listed).
+
+=====================================  ==========================  =====================================================
+setting                                value                       reason
+=====================================  ==========================  =====================================================
+``scan_en`` in the functional mode     held low                    as the top holds it; timed only in shift mode, where
+                                                                   it is held high, and freed only for the slew repair
+                                                                   of its tree, which sign-off holds to 110 ps
+repair inside timing-driven placement  not kept                    it buffered on rough wires and kept 568 um² in the
+                                                                   bank (+20% of its cells then) that no later stage
+                                                                   took back
+bank east band region                  none                        the region held 288 um² of pool and grant cells
+                                                                   apart; without it the bank's cells fell 65 um²
+bank placement density                 0.75                        0.62 left 5% more wire; 0.85 overflowed global
+                                                                   route and added 270 um² of repeaters and hold cells
+bank placement draw                    seed 3                      the best of seeds 1 to 4 by cell area (the draws
+                                                                   spread over 146 um²)
+setup repair                           spare slack to area         set_opt_config -spend_slack, in every stage
+bank hold margin                       10 ps, missed ends only     flat hold inside a block reads 4 to 6 ps worse than
+                                                                   the block alone (run record of the bank's hold
+                                                                   margin); padding the ends that already met it took
+                                                                   about 900 more hold cells for a worst hold of 11.8
+                                                                   against 10.1 ps in the flow's own extraction
+top hold margin                        5 ps at the tree and        with only missed ends padded, the top's ECO read
+                                       global route, padded        2.6 ps of hold, under the 5 ps target, so the top
+                                                                   keeps its padding; its ECO repairs only ends that
+                                                                   fail
+clock leaves, bank                     30 pins at most             606 clock buffers against 632 at 64 pins, with the
+                                                                   same slew at the registers (46.2 ps aimed)
+top slew margin                        15%, 5% in the ECO          25% cost 71 router violations at the arm's mouth
+                                                                   (run record of the top's sign-off checks)
+top maximum wire length                100 um                      without it the top's repeaters grew 33 um² and its
+                                                                   setup fell from 46.9 to 23.7 ps; at 200 um they
+                                                                   grew 82 um²
+=====================================  ==========================  =====================================================
+
+Explicit power recovery (``repair_timing`` in its power mode) was tried at
+every stage and at the tree and global route only. At every stage it left
+the bank 2.5 ps short of setup, and at the tree and global route the ECO
+round put back more cells than it took (+125 um²), so no stage runs it.
 
 Protocol models
 ---------------

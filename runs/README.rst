@@ -48,6 +48,10 @@ record                         what it decided
 ``release_1_1_layout.rst``     the outlines, floorplan, slacks and cells of release 1.1
 ``release_1_1_1_bench.rst``    the survivors of release 1.1 and the phases that catch them
 ``release_1_1_1_signoff.rst``  the top's undecided compare points and the DRC windows
+``area_power_baseline.rst``    where release 1.1.1's cell area and power go, by class, stage and net
+``top_view_timing.rst``        the top's views against their session, read at the pins' own load
+``bank_port_budgets.rst``      the share of the period that the top takes at each bank pin
+``release_1_2_layout.rst``     the layout runs of release 1.2 for cell area and power
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
