@@ -55,8 +55,12 @@ record                         what it decided
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
-lines of the sign-off run of each level that recorded its figures (clean
-checkout of 9b89e44), and ``signoff.csv`` those figures.
+lines of the sign-off run of each level that recorded its figures, and
+``signoff.csv`` those figures. For release 1.2 these are runs with
+``--record`` in the working tree at e610689 of every check but the bench,
+coverage and mutants, whose RTL and bench are those of release 1.1.1, and at
+the top also but DRC. The top's power and levels ran again once the bank's
+run stood where the levels check looks for it.
 ``release_tsf_bank.txt`` and ``release_torrent_sf.txt`` keep those of the
 release runs of release 1.1.1 (clean checkout of a49eef9), and
 ``release_handoff.txt`` the lines of its hand-off checks.

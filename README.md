@@ -18,7 +18,15 @@ review are in `doc/`. Run records are in `runs/`.
 
 ## Status
 
-Release 1.1.1 is signed off at both levels. It keeps the RTL, constraints
+Release 1.1.1 is signed off at both levels (tag `v1.1.1`). Release 1.2
+reworks the physical flow for standard-cell area and power (section Release
+1.2): the bank's cell area fell 7.8% and the top's 3.5%, with the timing
+targets held, and the four area and power targets of release 1.2 are missed
+and stand in `tb/pending`. Its release run is recorded in section Release
+1.2 once it has run; with those four goals open it cannot end in SIGNOFF
+PASS.
+
+Release 1.1.1 kept the RTL, constraints
 and flow of release 1.1 and gives the bench a test for each mutant survivor
 of release 1.1. From a clean checkout of commit a49eef9, `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the bank `tsf_bank` and the
@@ -42,6 +50,92 @@ constraints and flow. Later commits change only records and documents.
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates. What the sign-off's notes leave out of each passed check is in
 the section What the sign-off leaves out.
+
+## Release 1.2
+
+Release 1.2 reworks the physical flow of both levels for standard-cell area
+and power, on the RTL, bench, outlines and macro places of release 1.1.1.
+Its RTL is that of commit 3652311, its bench that of 837a337. The figures
+below come from `make signoff SIGNOFF_FLAGS=--record` in the working tree
+at the commit that recorded them (`runs/signoff_*.txt`) and from the layout
+runs in `runs/release_1_2_layout.rst`; the release run is described in
+section Status. What the runs found and changed:
+
+* The bank's functional mode holds `scan_en` low, as the top's does, in a
+  second constraint file that synthesis does not read, so the bank's
+  netlist stays that of release 1.1.1. Both levels free the enable only for
+  the slew repair of its tree.
+* Timing-driven placement keeps none of its own repair. It had buffered on
+  rough wires and kept 568 um² in the bank, which no later stage took back.
+* The bank's east band region is gone (placement before,
+  `runs/bank_placement.png`, and after, `runs/bank_placement_1_2.png`), and
+  the bank places at a density of 0.75 with placement seed 3.
+* Setup repair gives spare slack to area, the bank's hold repair pads only
+  the ends that miss its 10 ps margin, and the bank's clock leaves drive at
+  most 30 pins.
+* Scan stitching removes the buffers behind a scan output's tie, which
+  placement no longer removed for it.
+
+Each setting and margin is derived in the specification, section Layout
+settings, and the bank's port budgets against what the top's side takes
+in section Bank port budgets. Where the area and power of release 1.1.1
+went is in `runs/area_power_baseline.rst`.
+
+| figure | release 1.1.1 | release 1.2 | target of release 1.2 |
+| --- | --- | --- | --- |
+| bank cell area | 4,021.0 um² | 3,707.4 um² (-7.8%) | 3,619 um², missed |
+| bank power | 41.91 mW | 41.93 mW | 39.8 mW, missed |
+| top cell area (own cells) | 7,540.0 um² | 7,272.8 um² (-3.5%) | 6,786 um², missed |
+| top power (all levels) | 192.71 mW | 192.26 mW | 183.1 mW, missed |
+| bank placed cells (taps out) | 27,851 | 22,234 | |
+| bank repeaters / hold cells / clock buffers | 8,363 / 2,147 / 518 | 3,726 / 846 / 621 | |
+| top placed cells (taps out) | 45,759 | 44,974 | |
+| top repeaters / hold cells / clock buffers | 13,446 / 1,510 / 1,227 | 12,742 / 1,566 / 1,103 | |
+| bank setup at `SS_aged` / hold at FF | +62.7 / +10.7 ps | +52.1 / +7.4 ps | +20 / +5 ps |
+| top setup at `SS_aged` / hold at FF | +53.8 / +8.9 ps | +44.9 / +9.5 ps | +20 / +5 ps |
+| flat hold at FF | +8.9 ps | +7.4 ps | +5 ps |
+| bank clock skew / insertion at `SS_aged` | 35.1 / 325.6 ps | 34.5 / 319.9 ps | 100 / 600 ps flat |
+| top clock skew / insertion at `SS_aged` | 26.6 / 553.6 ps | 28.3 / 520.0 ps | |
+| bank wire length | 228,966 um | 208,987 um | |
+| top wire length | 531,126 um | 526,365 um | |
+
+Power by group, in mW at the sign-off's power corner with the bench's
+activity (the SRAMs with the power that the limits add to their Liberty
+power):
+
+| group | bank 1.1.1 | bank 1.2 | top's own cells 1.1.1 | top's own cells 1.2 |
+| --- | --- | --- | --- | --- |
+| clock network | 1.590 | 1.629 | 2.981 | 2.688 |
+| registers | 2.207 | 2.219 | 3.242 | 3.233 |
+| combinational logic | 0.537 | 0.569 | 0.737 | 0.800 |
+| repeaters | 0.753 | 0.648 | 2.546 | 2.296 |
+| hold cells | 0.067 | 0.035 | 0.096 | 0.067 |
+| port buffers | 0.023 | 0.075 | 0.202 | 0.213 |
+| SRAMs | 36.735 | 36.752 | 15.250 | 15.254 |
+
+The power targets are out of the layout's reach: the bank's SRAMs take
+36.75 of its 41.93 mW, their clock energy per edge and the limits' 1.5 mW
+each, and all its standard cells 5.18 mW, of which the repeaters and hold
+cells that the flow can take back are 0.68 mW. Five percent of the bank is
+2.1 mW. The top's power counts the four banks' at their own figure. The
+area targets were missed after the runs in `runs/release_1_2_layout.rst`:
+the repair at its cause, power recovery by the repair's own power mode and
+by giving spare slack to area, and the placement density and draw. The
+bank's area moves by up to 150 um² between placement draws. The four
+targets stay in `tb/pending` with their best figures.
+
+Still open, and candidates for a later release:
+
+| item | figure or reason |
+| --- | --- |
+| bank SRAM clocks | the tag and age SRAMs draw their clock energy on every edge whatever `ce_in` says; gating their clocks in the RTL when no lookup or fill uses them is the largest power at stake (21.9 mW of Liberty power a bank) |
+| synthesis of the bank with `scan_en` held | synthesis still times the enable at speed; a synthesis with it held low gave another netlist, which was not laid out |
+| the top's netlist | the top's synthesis times the bank pins by the bank's new views, so its netlist changed from 28,599 to 28,491 cells with the same RTL and script |
+| bank port budgets | at `SS_aged` the top takes more than 50% of the period on eight of the eleven pin groups; the response, nomination and status groups would miss budgets derived with a 5% margin by 10 to 29 ps |
+| the bank's south band | at a density of 0.75 the cells leave the band's southern half empty, which a smaller outline could give back |
+| clock gates placed by their flip-flops | not tried |
+| the top's views, hold of `hn_req_op[2:0]` | 5.04 to 5.05 ps from the session at SS and `SS_aged`, through a full adder's output-to-output arc that the view writer does not follow (`runs/top_view_timing.rst`) |
+| `rsp_seq[4]` of the bank | an output that the top never reads |
 
 ## Release 1.1.1
 
@@ -197,7 +291,9 @@ protocol models need the Debian package `rumur`.
 | `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 60 minutes for release 1.0; 2 h 41 min for release 1.1 and 3 h 1 min for release 1.1.1, each with other runs on the machine |
 | `make handoff` | the hand-off of both levels under `build/handoff`: routed database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode (`doc/integration.rst`, section Hand-off views) | 4 minutes |
 | `make check-handoff`, `make check-handoff-cases` | the LEF pins against the netlists and each Liberty view against its level's port timing, then each of these checks on its bad input in `tests/cases/` | 3 minutes |
-| `make cell-split` | the placed-cell split of each level's final layout | seconds |
+| `make cell-split` | the placed cells and their area by class after every stage of each level, and the sign-off's power by group (`CENSUS_FROM` points it at another build) | seconds |
+| `make repeater-census`, `make repeater-timing`, `make cell-density`, `make census-bad` | the repeaters and hold cells by net class and stage, a timed sample of each class, their density pictures, and each of these on bad inputs (`runs/area_power_baseline.rst`) | minutes |
+| `make port-budgets`, `make port-budgets-bad` | the share of the period that the top takes at each bank pin, and the check on bad inputs (`runs/bank_port_budgets.rst`) | minutes |
 | `make own-checks` | flat timing, flat clock skew and insertion, the views against flat timing, clock trunk share, SLVT share and the scan shift simulation | 10 minutes |
 | `make own-stitch-bad`, `make own-views-bad` | the join of the two levels' parasitics, and the views' agreement with flat timing, on bad inputs, which must each fail | seconds |
 | `make miter-exhaust`, `make miter-exhaust-bad` | every value of the inputs of the compare points that the top's RTL proof leaves undecided, on the miter of the last top sign-off run, and the script on a bad miter | 18 minutes |
