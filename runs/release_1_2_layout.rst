@@ -126,3 +126,42 @@ t8     t7, hold repair of missed ends only                     7,163.9   +20.5  
 Run t8 left 2.6 ps of hold after
 the ECO, under the 5 ps target, so the top keeps its hold padding. The top's
 settings are those of t7.
+
+The top of the release was then laid out on the release's bank views. Its
+synthesis times the bank pins by those views, so its netlist moved from
+28,599 to 28,491 cells with the same RTL and script. The sign-off read
+7,272.8 um², setup +44.9 ps and hold +9.5 ps.
+
+Clock trees
+-----------
+
+From the tree stage's reports (latency and wire as the tree builder
+estimates them) and the sign-off's clocks check (insertion at ``SS_aged``):
+
+==========================  ==============  ==============  ==============  ==============
+figure                      bank 1.1.1      bank 1.2        top 1.1.1       top 1.2
+==========================  ==============  ==============  ==============  ==============
+clock buffers               518             621             1,227           1,103
+leaf buffers                385             454             967             919
+levels                      9               8               15              12
+tree wire                   15,074 um       15,788 um       28,758 um       28,035 um
+latency at the tree stage   340 to 374 ps   327 to 348 ps   218 to 581 ps   184 to 541 ps
+insertion at ``SS_aged``    325.6 ps        319.9 ps        553.6 ps        520.0 ps
+clock skew                  35.1 ps         34.5 ps         26.6 ps         28.3 ps
+clock network power         1.590 mW        1.629 mW        2.981 mW        2.688 mW
+==========================  ==============  ==============  ==============  ==============
+
+The bank's leaves of at most 30 pins took one level off its tree and more
+buffers at its leaves, and its clock power rose 2%. At the top the tree lost
+three levels and 124 buffers with the placement's repair gone, and its clock
+power fell 10%. The clock gates were left where placement puts them; placing
+them by their flip-flops was not tried. The trunk share is in the own checks
+of the release run.
+
+Not checked here
+----------------
+
+Each setting was judged on one placement draw, but the seeds. The runs of
+the top used the bank views of release 1.1.1 until the last one. No run
+tried the derived port budgets (run record Bank port budgets), a smaller
+bank outline, or changes of synthesis.
