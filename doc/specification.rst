@@ -1461,6 +1461,13 @@ from the setup repair on the SRAM read paths and the spine, and at the top
 also from the wire-length repair of the 256-bit mesh and writeback buses,
 which cross the arm and the spine.
 
+In release 1.2 the bank's placed cells fall to 24,522 with the taps (3,726
+repeaters, 846 hold cells, 621 clock buffers) and the top's to 48,895
+(12,742 repeaters, 1,566 hold cells, 1,103 clock buffers), from the layout
+settings below. Most of the repeaters left are the slew repair's, on nets
+that the synthesized netlist gives more load than a weak driver meets at
+110 ps (run record Release 1.2 layout).
+
 Layout settings
 ~~~~~~~~~~~~~~~
 
