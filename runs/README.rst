@@ -62,5 +62,7 @@ coverage and mutants, whose RTL and bench are those of release 1.1.1, and at
 the top also but DRC. The top's power and levels ran again once the bank's
 run stood where the levels check looks for it.
 ``release_tsf_bank.txt`` and ``release_torrent_sf.txt`` keep those of the
-release runs of release 1.1.1 (clean checkout of a49eef9), and
-``release_handoff.txt`` the lines of its hand-off checks.
+release runs of release 1.2 (clean checkout of b2c84a3, ``make -k signoff
+SIGNOFF_FLAGS=--release``), with their notes, and ``release_handoff.txt``
+the lines of its own checks and hand-off checks. Those of release 1.1.1 are
+in the history at tag ``v1.1.1``.

@@ -165,3 +165,17 @@ Each setting was judged on one placement draw, but the seeds. The runs of
 the top used the bank views of release 1.1.1 until the last one. No run
 tried the derived port budgets (run record Bank port budgets), a smaller
 bank outline, or changes of synthesis.
+
+Release run
+-----------
+
+``make -k signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+b2c84a3 took 2 h 44 min and gave the figures of the recording runs. Both
+levels ended in SIGNOFF FAIL, on the four open goals and, at the top, on the
+levels check, which needs the bank's run to pass. Every other check of the
+sign-off command passed at both levels, DRC at the top among them. The own
+checks passed but one: the top's timing by the bank views read 48.5 ps of
+setup through the bank pins at ``SS_aged`` where flat timing read 59.7 ps,
+11.2 ps apart against the check's 10 ps (release 1.1.1: 4.5 ps), on a path
+from a response output of ``u_bank1`` to ``u_ingress.outstanding[5]``. Its
+cause was not traced. The lines are in ``release_*.txt``.

@@ -55,3 +55,5 @@ release_1_1_1_bank,sign-off,0.063,0.000,0.011,,0,17355,27851,make signoff SIGNOF
 release_1_1_1_top,sign-off,0.054,0.000,0.009,,0,106380,45759,make signoff SIGNOFF_FLAGS=--release from a clean checkout of a49eef9; SIGNOFF PASS; mutants 30 of 30 and 19 of 20
 release_1_2_bank,sign-off,0.052,0.000,0.007,,0,17355,22234,signoff run --record --only of every check but bench coverage and mutants in the working tree at e610689; goals cell_area_um2 (3707.4) and power_mw (41.93) fail; every other check passed
 release_1_2_top,sign-off,0.045,0.000,0.010,,0,106380,44974,signoff run --record --only of every check but bench coverage mutants and drc in the working tree at e610689; goals cell_area_um2 (7272.8) and power_mw (192.26) fail and levels with the bank's run; every other check passed
+release_1_2_bank_release,sign-off,0.052,0.000,0.007,,0,17355,22234,make -k signoff SIGNOFF_FLAGS=--release from a clean checkout of b2c84a3; SIGNOFF FAIL on the open goals cell_area_um2 and power_mw alone; mutants 29 of 30 and 20 of 20
+release_1_2_top_release,sign-off,0.045,0.000,0.010,,0,106380,44974,make -k signoff SIGNOFF_FLAGS=--release from a clean checkout of b2c84a3; SIGNOFF FAIL on the open goals and on levels (the bank's run fails its goals); own-views misses by 11.2 ps at SS_aged

@@ -20,11 +20,15 @@ review are in `doc/`. Run records are in `runs/`.
 
 Release 1.1.1 is signed off at both levels (tag `v1.1.1`). Release 1.2
 reworks the physical flow for standard-cell area and power (section Release
-1.2): the bank's cell area fell 7.8% and the top's 3.5%, with the timing
-targets held, and the four area and power targets of release 1.2 are missed
-and stand in `tb/pending`. Its release run is recorded in section Release
-1.2 once it has run; with those four goals open it cannot end in SIGNOFF
-PASS.
+1.2): the bank's cell area fell 7.8% and the top's 3.5%. Its release run,
+`make -k signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+b2c84a3 beside the locked files, passed every check of both levels but the
+goals, where the four area and power targets of release 1.2 are missed and
+stand in `tb/pending`, and the top's levels check, which needs the bank's
+run to pass. The verdict of both levels is therefore SIGNOFF FAIL, and
+release 1.2 is not signed off. Of the project's own checks, the views
+against flat timing fail at `SS_aged`, 11.2 ps apart against a limit of
+10 ps (section Release 1.2); the others pass.
 
 Release 1.1.1 kept the RTL, constraints
 and flow of release 1.1 and gives the bench a test for each mutant survivor
@@ -41,12 +45,10 @@ the nine seeds of the workload and the interleave run is at 99.57% or more
 with a fill wait of 0.054% or less. The two mutant survivors that no port of
 the top can show are kept in `tb/pending` with their proofs.
 
-Figures below come from the release runs of commit a49eef9
-(`runs/release_*.txt`) and the project's own checks of the same layouts,
-unless a row names another run. The layout figures are equal to those of
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 9b89e44
-(`runs/signoff_*.txt`, `runs/signoff.csv`), from the same RTL,
-constraints and flow. Later commits change only records and documents.
+The table of section Targets and results comes from the release run of
+release 1.2 (commit b2c84a3, `runs/release_*.txt`) and the project's own
+checks of the same layouts, unless a row names another run. Later commits
+change only records and documents.
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates. What the sign-off's notes leave out of each passed check is in
 the section What the sign-off leaves out.
@@ -56,10 +58,11 @@ the section What the sign-off leaves out.
 Release 1.2 reworks the physical flow of both levels for standard-cell area
 and power, on the RTL, bench, outlines and macro places of release 1.1.1.
 Its RTL is that of commit 3652311, its bench that of 837a337. The figures
-below come from `make signoff SIGNOFF_FLAGS=--record` in the working tree
-at the commit that recorded them (`runs/signoff_*.txt`) and from the layout
-runs in `runs/release_1_2_layout.rst`; the release run is described in
-section Status. What the runs found and changed:
+below come from the release run from a clean checkout of commit b2c84a3
+(`runs/release_*.txt`), equal to those of the recording runs in the working
+tree at e610689 (`runs/signoff_*.txt`), and from the layout runs in
+`runs/release_1_2_layout.rst`. Later commits change only records and
+documents. What the runs found and changed:
 
 * The bank's functional mode holds `scan_en` low, as the top's does, in a
   second constraint file that synthesis does not read, so the bank's
@@ -124,17 +127,41 @@ by giving spare slack to area, and the placement density and draw. The
 bank's area moves by up to 150 um² between placement draws. The four
 targets stay in `tb/pending` with their best figures.
 
+The release run took 2 h 44 min. Every check of the sign-off command passed
+at both levels but these:
+
+| level | check | reason |
+| --- | --- | --- |
+| `tsf_bank` | goals `cell_area_um2`, `power_mw` | 3,707.4 um² and 41.93 mW against 3,619 um² and 39.8 mW, open in `tb/pending` |
+| `torrent_sf` | goals `cell_area_um2`, `power_mw` | 7,272.8 um² and 192.26 mW against 6,786 um² and 183.1 mW, open in `tb/pending` |
+| `torrent_sf` | levels | the bank's own run ends in FAIL on its goals |
+
+Mutants and coverage are those of release 1.1.1 (bank 29 of 30 and 20 of
+20, top 30 of 30 and 19 of 20). The project's own checks gave flat setup
++44.9 ps at `SS_aged` and hold +7.4 ps at FF, flat skew 64.3 ps and
+insertion 537.7 ps at `SS_aged`, trunk shares of 92.5% and 95.1%, SLVT
+8.6% and 0%, and every chain of both levels shifted as predicted. The
+hand-off checks passed, every view arc within 3.07 ps of its session. The
+check of the top's timing by the bank views against flat timing failed at
+`SS_aged`: through the bank pins the views read setup 48.5 ps where flat
+timing reads 59.7 ps, 11.2 ps apart against its limit of 10 ps (release
+1.1.1: 4.5 ps). The worst such path runs from a response output of
+`u_bank1` to `u_ingress.outstanding[5]`, so the bank's views give its
+response outputs a later clock-to-output than flat timing. The views err on
+the safe side there, and the cause was not traced.
+
 Still open, and candidates for a later release:
 
 | item | figure or reason |
 | --- | --- |
+| the bank views against flat timing | 11.2 ps at `SS_aged` through the bank's response outputs, over the check's 10 ps |
 | bank SRAM clocks | the tag and age SRAMs draw their clock energy on every edge whatever `ce_in` says; gating their clocks in the RTL when no lookup or fill uses them is the largest power at stake (21.9 mW of Liberty power a bank) |
 | synthesis of the bank with `scan_en` held | synthesis still times the enable at speed; a synthesis with it held low gave another netlist, which was not laid out |
 | the top's netlist | the top's synthesis times the bank pins by the bank's new views, so its netlist changed from 28,599 to 28,491 cells with the same RTL and script |
 | bank port budgets | at `SS_aged` the top takes more than 50% of the period on eight of the eleven pin groups; the response, nomination and status groups would miss budgets derived with a 5% margin by 10 to 29 ps |
 | the bank's south band | at a density of 0.75 the cells leave the band's southern half empty, which a smaller outline could give back |
 | clock gates placed by their flip-flops | not tried |
-| the top's views, hold of `hn_req_op[2:0]` | 5.04 to 5.05 ps from the session at SS and `SS_aged`, through a full adder's output-to-output arc that the view writer does not follow (`runs/top_view_timing.rst`) |
+| the top's views, hold of `hn_req_op[2:0]` | 5.04 to 5.05 ps from the session at SS and `SS_aged` on release 1.1.1's views, through a full adder's output-to-output arc that the view writer does not follow (`runs/top_view_timing.rst`); on release 1.2's views every arc lies within 3.07 ps |
 | `rsp_seq[4]` of the bank | an output that the top never reads |
 
 ## Release 1.1.1
@@ -241,18 +268,20 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 
 | target | limit | bank | top | source |
 | --- | --- | --- | --- | --- |
-| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | 0 ps or more | +62.7 ps | +53.8 ps (banks by their views) | sign-off slack |
-| hold at SS and FF, fresh and aged, 10 ps uncertainty | 0 ps or more | +10.7 ps | +8.9 ps | sign-off slack |
-| setup and hold flat across both levels | 0 ps or more | | setup +66.8 ps at `SS_aged`, hold +8.9 ps at `FF` | own-flat |
-| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -4.5 / -1.0 ps, hold +4.7 / +1.3 ps at `SS_aged` / `FF_aged` | own-views |
-| max transition, data / clock | 110 / 60 ps | met (worst data 99.5 ps) | met (worst data 94.2 ps) | sign-off electrical |
-| clock skew, flat | 100 ps | 35 ps in the bank | 59.7 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
-| insertion delay, flat | 600 ps | 326 ps in the bank | 570.2 ps at `SS_aged` | sign-off clocks, own-clock |
-| non-leaf clock wire on the trunk layers | 90% | 92.7% on M5 and M6 | 94.5% on M6 and M7 | own-trunk |
-| SLVT share | 25% | 7.4% | 0% | own-vt |
-| static IR drop | 0.6% bank, 1.4% top | 0.21% | 0.81% | sign-off ir, on the chip's feed points |
+| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +52.1 ps | +44.9 ps (banks by their views) | sign-off slack |
+| hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +7.4 ps | +9.5 ps | sign-off slack |
+| setup and hold flat across both levels | +20 / +5 ps or more | | setup +44.9 ps at `SS_aged`, hold +7.4 ps at `FF` | own-flat |
+| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -11.2 / -4.1 ps (missed at `SS_aged`), hold +5.8 / +1.5 ps at `SS_aged` / `FF_aged` | own-views |
+| max transition, data / clock | 110 / 60 ps | met | met | sign-off electrical |
+| clock skew, flat | 100 ps | 34.5 ps in the bank | 64.3 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
+| insertion delay, flat | 600 ps | 320 ps in the bank | 537.7 ps at `SS_aged` | sign-off clocks, own-clock |
+| non-leaf clock wire on the trunk layers | 90% | 92.5% on M5 and M6 | 95.1% on M6 and M7 | own-trunk |
+| SLVT share | 25% | 8.6% | 0% | own-vt |
+| static IR drop | 0.6% bank, 1.4% top | 0.20% | 0.81% | sign-off ir, on the chip's feed points |
 | supplies of the top | M7 at most | | M1 to M7, pins on the M7 straps | sign-off grid, routing |
 | die area | 17,600 um², 108,900 um² | 17,355 um² | 106,380 um² | sign-off goals |
+| standard-cell area, release 1.2 | 3,619 um², 6,786 um² | 3,707.4 um², missed | 7,272.8 um², missed | sign-off goals, open in `tb/pending` |
+| power, release 1.2 | 39.8 mW, 183.1 mW | 41.93 mW, missed | 192.26 mW, missed | sign-off goals, open in `tb/pending` |
 | starting utilization of the bank | 52% | 52.0% | | bank floorplan check |
 | top channels | 12 um | | 11.76 um at most (beside the dirty buffer's SRAMs) | top floorplan check |
 | keep-out, 45 x 45 um, M1 to M7 | no cell or shape | | none | top floorplan check |
@@ -262,7 +291,7 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 | fills that wait on a recall | under 1% | | 0.038% of 5,323 fills; at most 0.054% on any seed | bench `workload`, sign-off goals |
 | lookup latency, uncontended | 7 cycles | | at most 7 on every such lookup of every run | bench |
 | update hand-over, once | second lookup behind a handed-over slot waits one cycle | | the bench's check passes in every bank | bench `same_set` |
-| cells | ceiling 52,000 top; plan 20,000 a bank | 30,139 placed, 16,768 synthesized | 49,680 placed, 28,599 synthesized | sign-off placement and size, `make cell-split` |
+| cells | ceiling 52,000 top; plan 20,000 a bank | 24,522 placed, 16,768 synthesized | 48,895 placed, 28,491 synthesized | sign-off placement and size, `make cell-split` |
 | DRC and LVS | no marker | pass | pass | sign-off drc, lvs |
 | mutants, coverage | 85% / 70%, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.5% | 30 of 30, 19 of 20; lines 99.7%, branches 98.8% | sign-off mutants, coverage |
 | protocol models | no error, each under 5 minutes | | every configuration, 617 s in all (`make -j2 model`) | `make model` |
@@ -288,7 +317,7 @@ protocol models need the Debian package `rumur`.
 | `tools/size_synthesis.sh`, `tools/compare_rtl.py` | synthesis of both levels at candidate sizes, and the netlists of an RTL change against a reference commit (`tools/README.rst`) | minutes |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view and SPEF for each corner | 3 minutes |
 | `make gds-top` | the top from RTL to GDS through its ECO stage, with the bank's views | 4 minutes |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 60 minutes for release 1.0; 2 h 41 min for release 1.1 and 3 h 1 min for release 1.1.1, each with other runs on the machine |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 60 minutes for release 1.0; 2 h 41 min for release 1.1, 3 h 1 min for release 1.1.1 and 2 h 44 min for release 1.2 (with `-k`, since its goals fail), each with other runs on the machine |
 | `make handoff` | the hand-off of both levels under `build/handoff`: routed database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode (`doc/integration.rst`, section Hand-off views) | 4 minutes |
 | `make check-handoff`, `make check-handoff-cases` | the LEF pins against the netlists and each Liberty view against its level's port timing, then each of these checks on its bad input in `tests/cases/` | 3 minutes |
 | `make cell-split` | the placed cells and their area by class after every stage of each level, and the sign-off's power by group (`CENSUS_FROM` points it at another build) | seconds |
