@@ -1111,7 +1111,9 @@ wide. That width holds the four tag columns (66.88 um) and two strips of
 26.784 um. At RTL freeze the cells covered 2,214.5 um² and the core was
 119.232 um wide; the waiting grants and the smaller pool of the review fixes
 added 85.6 um² of cells and 1.24 um of width, within the outline goal of
-16,500 um².
+16,500 um². From release 1.2 the core is held at the width of release 1.1
+(2,355 sites, 127.17 um, a die of 129.33 x 134.19 um) whatever the netlist's
+area, because the top's floorplan and its channels are built on that outline.
 
 The signal pins are on M5 over the two strips, and the stretches over the
 tag columns and their halos are closed to pins. The clock pin is on M5 at the

@@ -28,13 +28,11 @@ foreach inst [$block getInsts] {
 }
 
 # The height holds a column of two tag macros over the age macro with a
-# channel between. The width then gives the starting utilization.
+# channel between.
 set site_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set row_height [expr {double([[$site_master getSite] getHeight]) / $dbu}]
 set site_width [expr {double([[$site_master getSite] getWidth]) / $dbu}]
 set core_height [expr {$core_rows * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 puts "floorplan: cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
 puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um at [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]%"

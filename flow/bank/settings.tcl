@@ -1,5 +1,8 @@
 # floorplan
-set utilization 0.52
+# The outline is that of release 1.1, sized at a starting utilization of 52%
+# of its netlist. The top's floorplan and channels are built on it, so later
+# netlists keep it.
+set core_sites 2355
 set site asap7sc7p5t
 set core_margin 1.08
 set tag_macro fakeram_256x64
