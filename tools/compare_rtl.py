@@ -19,6 +19,8 @@ CELL_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 BANK_FLAVOURS = ["RVT", "LVT", "SLVT"]
 TOP_FLAVOURS = ["RVT", "LVT"]
 TOP_MACROS = ["fakeram7_128x64.lib", "fakeram7_64x256.lib"]
+# the functional mode of the bank, as its layout reads it
+BANK_SDC = ["constraints/tsf_bank.sdc", "constraints/tsf_bank_scan_quiet.sdc"]
 
 
 def digest(path):
@@ -30,18 +32,14 @@ def design_files(tree, design, skip_bank=False):
     return [os.path.join(tree, name) for name in files if not (skip_bank and name.startswith("rtl/bank/"))]
 
 
-def run(command, log, cwd=None, cpus=None):
-    preexec = None
-    if cpus:
-        # the bank script sets its own thread count; the affinity keeps it to the cores given
-        preexec = lambda: os.sched_setaffinity(0, cpus)
+def run(command, log, cwd=None):
     with open(log, "w") as stream:
-        result = subprocess.run(command, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT, preexec_fn=preexec)
+        result = subprocess.run(command, cwd=cwd, stdout=stream, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         raise SystemExit(f"compare: {command[0]} ended with {result.returncode}, see {log}")
 
 
-def synthesize(label, tree, out, arguments, cpus):
+def synthesize(label, tree, out, arguments):
     folder = os.path.join(out, label)
     bank = os.path.join(folder, "bank")
     top = os.path.join(folder, "top")
@@ -53,8 +51,8 @@ def synthesize(label, tree, out, arguments, cpus):
         stream.write("\n".join(design_files(tree, "torrent_sf", skip_bank=True)) + "\n")
 
     run(["gatesyn", "--run-record", os.path.join(bank, "run-record.json"), "tools/synth_bank.tcl", bank,
-         os.path.join(bank, "files.txt"), "constraints/tsf_bank.sdc", arguments.lib_dir, arguments.kit],
-        os.path.join(bank, "synth.log"), cwd=arguments.work_tree, cpus=cpus)
+         os.path.join(bank, "files.txt"), " ".join(BANK_SDC), arguments.lib_dir, arguments.kit, str(arguments.threads)],
+        os.path.join(bank, "synth.log"), cwd=arguments.work_tree)
     run(["gatesyn", "--run-record", os.path.join(top, "run-record.json"), "tools/synth_top.tcl", top,
          os.path.join(top, "files.txt"), "constraints/torrent_sf.sdc", arguments.lib_dir, arguments.bank_lib,
          str(arguments.threads)],
@@ -148,10 +146,9 @@ def main():
                              stdout=subprocess.PIPE, check=True)
     subprocess.run(["tar", "-x", "-C", reference_tree], input=archive.stdout, check=True)
 
-    cpus = sorted(os.sched_getaffinity(0))[:arguments.threads]
     netlists = {
-        "reference": synthesize("reference", reference_tree, out, arguments, cpus),
-        "work": synthesize("work", arguments.work_tree, out, arguments, cpus),
+        "reference": synthesize("reference", reference_tree, out, arguments),
+        "work": synthesize("work", arguments.work_tree, out, arguments),
     }
 
     status = 0

@@ -1,5 +1,5 @@
-lassign $argv out_dir file_list sdc_file lib_dir kit_dir
-set_thread_count 8
+lassign $argv out_dir file_list sdc_files lib_dir kit_dir threads
+set_thread_count $threads
 
 # cell libraries ahead of the macros, since the first gives the units
 foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -32,7 +32,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# every constraint file of the functional mode
+foreach sdc_file $sdc_files {
+  read_sdc -read_dir /opt/signoff $sdc_file
+}
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt

@@ -7,8 +7,8 @@ PYTHON ?= python3
 TOOL_THREADS := 8
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# bank synthesis (out folder, RTL file list, SDC, Liberty folder)
-SYNTH_BANK = $(SYNTH) --run-record $(1)/run-record.json tools/synth_bank.tcl $(1) $(2) $(3) $(4) $(KIT_DIR)
+# bank synthesis (out folder, RTL file list, SDC files, Liberty folder)
+SYNTH_BANK = $(SYNTH) --run-record $(1)/run-record.json tools/synth_bank.tcl $(1) $(2) "$(3)" $(4) $(KIT_DIR) $(TOOL_THREADS)
 
 # a layout stage script
 PNR_RUN = $(PNR) -exit -no_splash -threads $(TOOL_THREADS)
