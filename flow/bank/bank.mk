@@ -2,7 +2,7 @@ BANK_BUILD := build/bank
 GRADE_DIR := build/grade
 STAGE := $(PYTHON) flow/common/stage.py
 BANK_SDC := constraints/tsf_bank.sdc
-# the layout reads the functional mode as sign-off does, scan enable held low
+# synthesis and layout read the functional mode as sign-off does, scan enable held low
 BANK_LAYOUT_SDC := $(BANK_SDC) constraints/tsf_bank_scan_quiet.sdc
 BANK_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tsf_bank.json"))["files"]))')
 BANK_TCL := flow/bank/settings.tcl flow/bank/libraries.tcl flow/bank/pins.tcl flow/common/checks.tcl flow/common/scan.tcl
@@ -22,9 +22,9 @@ synth-bank: grade
 	mkdir -p $(BANK_BUILD)/synth
 	printf '%s\n' $(BANK_RTL) > $(BANK_BUILD)/synth/files.txt
 	$(STAGE) --name synth --dir $(BANK_BUILD)/synth \
-	  --in $(BANK_RTL) tools/synth_bank.tcl $(BANK_SDC) $(GRADE_DIR)/grade.stamp \
+	  --in $(BANK_RTL) tools/synth_bank.tcl $(BANK_LAYOUT_SDC) $(GRADE_DIR)/grade.stamp \
 	  --out $(BANK_BUILD)/synth/tsf_bank.v \
-	  -- $(call SYNTH_BANK,$(BANK_BUILD)/synth,$(BANK_BUILD)/synth/files.txt,$(BANK_SDC),$(GRADE_DIR)/SS_aged)
+	  -- $(call SYNTH_BANK,$(BANK_BUILD)/synth,$(BANK_BUILD)/synth/files.txt,$(BANK_LAYOUT_SDC),$(GRADE_DIR)/SS_aged)
 
 floorplan-bank: synth-bank
 	$(STAGE) --name floorplan --dir $(BANK_BUILD)/floorplan \
