@@ -125,3 +125,16 @@ views-bank: $(VIEWS_FROM)-bank
 	    STAGE_OUT=$(BANK_BUILD)/views $(PNR_RUN) flow/bank/views.tcl || exit 1; \
 	  lef=0; \
 	done
+
+# each clock gate's distance to the registers it clocks, after placement and the tree
+.PHONY: clock-gates-bank clock-gates-bad
+clock-gates-bank: cts-bank
+	$(PYTHON) scripts/clock_gate_spread.py --lef $(BANK_LEFS) \
+	  --def place=$(BANK_BUILD)/place/place.def cts=$(BANK_BUILD)/cts/cts.def
+
+# a layout whose gates are all renamed to flip-flops must be refused
+clock-gates-bad: place-bank
+	sed 's/ ICGx1_ASAP7_75t_R / DFFHQNx1_ASAP7_75t_R /' $(BANK_BUILD)/place/place.def > $(BANK_BUILD)/place/no_gates.def
+	! $(PYTHON) scripts/clock_gate_spread.py --lef $(BANK_LEFS) --def bad=$(BANK_BUILD)/place/no_gates.def \
+	  2> $(BANK_BUILD)/place/no_gates.txt
+	grep 'no clock gates' $(BANK_BUILD)/place/no_gates.txt
