@@ -1474,7 +1474,10 @@ Layout settings
 Release 1.2 keeps the netlists, outlines and macro places of release 1.1.1
 and changes only the constraints of the layout and the settings of its
 stages. Each setting below comes from a layout run of the release 1.2 work
-(run record Release 1.2 layout, where each run is listed).
+(run record Release 1.2 layout, where each run is listed). After release
+1.2 the bank's synthesis reads the constraints of its layout too, which
+changes its netlist and makes its core one site (0.054 um) wider (run
+record Bank synthesis with the scan enable held).
 
 =====================================  ==========================  =====================================================
 setting                                value                       reason
@@ -1482,6 +1485,10 @@ setting                                value                       reason
 ``scan_en`` in the functional mode     held low                    as the top holds it; timed only in shift mode, where
                                                                    it is held high, and freed only for the slew repair
                                                                    of its tree, which sign-off holds to 110 ps
+bank synthesis constraints             both files of the           the netlist is timed with ``scan_en`` held low, as it
+                                       functional mode             is laid out and signed off; over four placement
+                                                                   draws the bank's cell area after the ECO moved by
+                                                                   -60 to +64 um² a draw against release 1.2's netlist
 repair inside timing-driven placement  not kept                    it buffered on rough wires and kept 568 um² in the
                                                                    bank (+20% of its cells then) that no later stage
                                                                    took back
@@ -1514,6 +1521,11 @@ Explicit power recovery (``repair_timing`` in its power mode) was tried at
 every stage and at the tree and global route only. At every stage it left
 the bank 2.5 ps short of setup, and at the tree and global route the ECO
 round put back more cells than it took (+125 um²), so no stage runs it.
+
+Clock gates placed at the centroid of the registers that they clock, before
+legalization at placement, were tried once. The tree builder moves each
+gate to its loads anyway, and the bank's tree came out with 16 more buffers
+and 520 um more wire, so placement leaves the gates where it puts them.
 
 Protocol models
 ---------------

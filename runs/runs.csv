@@ -57,3 +57,10 @@ release_1_2_bank,sign-off,0.052,0.000,0.007,,0,17355,22234,signoff run --record 
 release_1_2_top,sign-off,0.045,0.000,0.010,,0,106380,44974,signoff run --record --only of every check but bench coverage mutants and drc in the working tree at e610689; goals cell_area_um2 (7272.8) and power_mw (192.26) fail and levels with the bank's run; every other check passed
 release_1_2_bank_release,sign-off,0.052,0.000,0.007,,0,17355,22234,make -k signoff SIGNOFF_FLAGS=--release from a clean checkout of b2c84a3; SIGNOFF FAIL on the open goals cell_area_um2 and power_mw alone; mutants 29 of 30 and 20 of 20
 release_1_2_top_release,sign-off,0.045,0.000,0.010,,0,106380,44974,make -k signoff SIGNOFF_FLAGS=--release from a clean checkout of b2c84a3; SIGNOFF FAIL on the open goals and on levels (the bank's run fails its goals); own-views misses by 11.2 ps at SS_aged
+bank_synth_s0,cts,0.035,0.000,0.010,,,9697,21741,release 1.2 rebuilt at 3 threads with DEFs equal to the release build's; cell area 3661.3 um2 (run record Bank synthesis with the scan enable held)
+bank_synth_s1,cts,0.039,0.000,0.010,,,9663,21177,synthesis reads both functional constraint files; cell area 3627.4 um2
+bank_synth_s1,final,0.055,0.000,0.010,,0,9779,22745,as above after the ECO stage; cell area 3743.5 um2 against 3707.4 in release 1.2
+bank_synth_s1_seed1,final,0.048,0.000,0.010,,0,9954,25831,s1 with placement seed 1; cell area 3918.0 um2
+bank_synth_s1_seed2,final,0.037,0.000,0.010,,0,9720,22007,s1 with placement seed 2; cell area 3684.4 um2
+bank_synth_s1_seed4,final,0.029,0.000,0.010,,0,9792,22861,s1 with placement seed 4; cell area 3756.5 um2
+bank_synth_s2,cts,0.039,0.000,0.010,,,9677,21346,s1 with each clock gate at its registers' centroid at placement; 16 more clock buffers and 520 um more tree wire; not kept; cell area 3640.8 um2

@@ -156,11 +156,11 @@ Still open, and candidates for a later release:
 | --- | --- |
 | the bank views against flat timing | 11.2 ps at `SS_aged` through the bank's response outputs, over the check's 10 ps |
 | bank SRAM clocks | the tag and age SRAMs draw their clock energy on every edge whatever `ce_in` says; gating their clocks in the RTL when no lookup or fill uses them is the largest power at stake (21.9 mW of Liberty power a bank) |
-| synthesis of the bank with `scan_en` held | synthesis still times the enable at speed; a synthesis with it held low gave another netlist, which was not laid out |
+| synthesis of the bank with `scan_en` held | after release 1.2 the bank's synthesis holds the enable low; over four placement draws its cell area after the ECO moved by -60 to +64 um² against release 1.2's netlist, and neither sign-off nor the top ran on it (`runs/bank_synthesis_1_2.rst`) |
 | the top's netlist | the top's synthesis times the bank pins by the bank's new views, so its netlist changed from 28,599 to 28,491 cells with the same RTL and script |
 | bank port budgets | at `SS_aged` the top takes more than 50% of the period on eight of the eleven pin groups; the response, nomination and status groups would miss budgets derived with a 5% margin by 10 to 29 ps |
 | the bank's south band | at a density of 0.75 the cells leave the band's southern half empty, which a smaller outline could give back |
-| clock gates placed by their flip-flops | not tried |
+| clock gates placed by their flip-flops | tried once and not kept: the tree builder moves the gates to their loads anyway, and the bank's tree grew by 16 buffers and 520 um of wire (`runs/bank_synthesis_1_2.rst`) |
 | the top's views, hold of `hn_req_op[2:0]` | 5.04 to 5.05 ps from the session at SS and `SS_aged` on release 1.1.1's views, through a full adder's output-to-output arc that the view writer does not follow (`runs/top_view_timing.rst`); on release 1.2's views every arc lies within 3.07 ps |
 | `rsp_seq[4]` of the bank | an output that the top never reads |
 
