@@ -33,9 +33,10 @@ s1-N  s1 with placement seed N (1, 2 and 4), through the ECO stage         ``bui
 
 Run s0 gave the netlist of release 1.2 byte for byte (digest 72a643e8) and
 the same floorplan, global, placement and clock tree DEFs as the release
-build (clean checkout of b2c84a3), so the thread count changes nothing and
-the release build's route and ECO databases stand for s0 after the clock
-tree. Run s1 went on through routing and the ECO stage.
+build (clean checkout of b2c84a3), so the thread count changes nothing up
+to the tree stage. The release build's route and ECO databases stand for
+s0 after it, and were not rebuilt at 3 threads. Run s1 went on through
+routing and the ECO stage.
 
 Synthesis
 ---------
