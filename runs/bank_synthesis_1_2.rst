@@ -43,8 +43,18 @@ Synthesis
 
 The netlist of s1 is proved equal to the RTL after global placement (``make
 equiv-bank``, functional mode with ``scan_en`` at 0). Its log shows no
-constraint line that failed. The floorplan DEF holds the synthesized
-netlist with its taps:
+constraint line that failed. A copy of the synthesis script with a path
+report from ``scan_en`` in place of the netlist, run once on each set of
+files, shows the enable timed before and untimed now::
+
+    main constraints alone:
+    Endpoint u_pipeline.u_response_gate.u_icg/SE, slack 257.9844
+      555.5000   555.5000   input delay and latency
+      157.4277   712.9277 ^    127    90.3303   347.0832  scan_en (port) scan_en
+    both files:
+    no path is found
+
+The floorplan DEF holds the synthesized netlist with its taps:
 
 ==================  ======  ========  ==========  ==========
 class               s0      s1        s0 um²      s1 um²
@@ -58,8 +68,9 @@ all but taps        16,768  16,769    2,760.77    2,762.62
 
 The counts hardly move, but the cells do: synthesis chose other gates
 almost everywhere (for example 2,587 against 2,310 ``INVx1`` cells of the
-regular flavour, and 172 against 232 ``AO221x1``), because with the enable
-held its worst path is another one. Its own estimate by ideal clocks fell
+regular flavour, and 172 against 232 ``AO221x1``), although the enable's
+own paths met by 258 ps while it was free. The cause inside synthesis was
+not traced. Its own estimate by ideal clocks fell
 from -245.6 to -331.0 ps of worst slack before any repair, and by its
 estimate of the layout the clock is met with 2 ps to spare against 3 ps.
 The latest path moved from the grant table's place bits
