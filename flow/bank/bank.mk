@@ -2,7 +2,7 @@ BANK_BUILD := build/bank
 GRADE_DIR := build/grade
 STAGE := $(PYTHON) flow/common/stage.py
 BANK_SDC := constraints/tsf_bank.sdc
-# the layout reads the functional mode as sign-off does, scan enable held low
+# synthesis and layout read the functional mode as sign-off does, scan enable held low
 BANK_LAYOUT_SDC := $(BANK_SDC) constraints/tsf_bank_scan_quiet.sdc
 BANK_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/tsf_bank.json"))["files"]))')
 BANK_TCL := flow/bank/settings.tcl flow/bank/libraries.tcl flow/bank/pins.tcl flow/common/checks.tcl flow/common/scan.tcl
@@ -22,9 +22,9 @@ synth-bank: grade
 	mkdir -p $(BANK_BUILD)/synth
 	printf '%s\n' $(BANK_RTL) > $(BANK_BUILD)/synth/files.txt
 	$(STAGE) --name synth --dir $(BANK_BUILD)/synth \
-	  --in $(BANK_RTL) tools/synth_bank.tcl $(BANK_SDC) $(GRADE_DIR)/grade.stamp \
+	  --in $(BANK_RTL) tools/synth_bank.tcl $(BANK_LAYOUT_SDC) $(GRADE_DIR)/grade.stamp \
 	  --out $(BANK_BUILD)/synth/tsf_bank.v \
-	  -- $(call SYNTH_BANK,$(BANK_BUILD)/synth,$(BANK_BUILD)/synth/files.txt,$(BANK_SDC),$(GRADE_DIR)/SS_aged)
+	  -- $(call SYNTH_BANK,$(BANK_BUILD)/synth,$(BANK_BUILD)/synth/files.txt,$(BANK_LAYOUT_SDC),$(GRADE_DIR)/SS_aged)
 
 floorplan-bank: synth-bank
 	$(STAGE) --name floorplan --dir $(BANK_BUILD)/floorplan \
@@ -125,3 +125,16 @@ views-bank: $(VIEWS_FROM)-bank
 	    STAGE_OUT=$(BANK_BUILD)/views $(PNR_RUN) flow/bank/views.tcl || exit 1; \
 	  lef=0; \
 	done
+
+# each clock gate's distance to the registers it clocks, after placement and the tree
+.PHONY: clock-gates-bank clock-gates-bad
+clock-gates-bank: cts-bank
+	$(PYTHON) scripts/clock_gate_spread.py --lef $(BANK_LEFS) \
+	  --def place=$(BANK_BUILD)/place/place.def cts=$(BANK_BUILD)/cts/cts.def
+
+# a layout whose gates are all renamed to flip-flops must be refused
+clock-gates-bad: place-bank
+	sed 's/ ICGx1_ASAP7_75t_R / DFFHQNx1_ASAP7_75t_R /' $(BANK_BUILD)/place/place.def > $(BANK_BUILD)/place/no_gates.def
+	! $(PYTHON) scripts/clock_gate_spread.py --lef $(BANK_LEFS) --def bad=$(BANK_BUILD)/place/no_gates.def \
+	  2> $(BANK_BUILD)/place/no_gates.txt
+	grep 'no clock gates' $(BANK_BUILD)/place/no_gates.txt
