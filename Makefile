@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/bank/bank.mk
 -include flow/top/top.mk
 -include scripts/own_checks.mk
+-include scripts/sram_access.mk
 -include flow/handoff.mk
 
 SIGNOFF := signoff
