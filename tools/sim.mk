@@ -136,3 +136,22 @@ size-fault-%: FORCE
 	else \
 	  echo "FAIL size-fault-$*: the run failed otherwise, see $$out/size_rule.log"; exit 1; \
 	fi
+
+# the workload run with the SRAM access monitor bound into the bench's build
+SRAM_ACCESS_OUT := $(BUILD)/sram_access
+SRAM_ACCESS_THREADS ?= 3
+
+.PHONY: sram-access sram-access-build
+
+sram-access-build: $(SIM_OUT)/files.f
+	@mkdir -p $(SRAM_ACCESS_OUT)
+	@cat $(SIM_OUT)/files.f > $(SRAM_ACCESS_OUT)/files.f.new
+	@echo scripts/sram_access.sv >> $(SRAM_ACCESS_OUT)/files.f.new
+	@cmp -s $(SRAM_ACCESS_OUT)/files.f.new $(SRAM_ACCESS_OUT)/files.f || mv $(SRAM_ACCESS_OUT)/files.f.new $(SRAM_ACCESS_OUT)/files.f
+	@rm -f $(SRAM_ACCESS_OUT)/files.f.new
+	tools/sim_verilator.sh build $(SRAM_ACCESS_OUT) $(SRAM_ACCESS_OUT)/files.f $(SRAM_ACCESS_THREADS)
+
+sram-access: sram-access-build
+	@rm -f $(SRAM_ACCESS_OUT)/counts.txt
+	tools/sim_verilator.sh run $(SRAM_ACCESS_OUT) workload +test=workload +seed=$(SIM_SEED) $(SIM_PERIOD) +sram_access=$(SRAM_ACCESS_OUT)/counts.txt
+	$(SRAM_ACCESS_REPORT) --counts $(SRAM_ACCESS_OUT)/counts.txt --log $(SRAM_ACCESS_OUT)/workload.log --out $(SRAM_ACCESS_OUT)
