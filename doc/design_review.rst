@@ -700,3 +700,61 @@ and reproduced, apart from the joined fields' area (case C4).
 
        Covered at release 1.1: the top's sign-off slack is +53.8 ps at
        ``SS_aged``.
+
+Release 1.2 SRAM clock gates
+----------------------------
+
+The SRAM clock gates of release 1.2 (specification, section Memories) change
+the RTL of every wrapper. Case G1 was found by the bench on the first
+version of the change, and the others by working the change through. Each
+names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - G1
+     - A tag way gated by its own ``ce`` has no clock edge in an idle
+       bank, so the testbench's soft-error injection, which acts at the
+       macro's falling clock edge, lands after the next read of the word.
+     - serious
+     - A tag way's clock stops only in write cycles that write another
+       way (enable ``ce | !we``). The age macro and the top's macros are
+       gated by ``ce``, since their models inject nothing.
+     - ``parity``: failed with ``ce`` alone, passes with ``ce | !we``
+       (run record SRAM clock gating)
+   * - G2
+     - The enable is formed late in the cycle by the arbiter and the
+       update stage, and must meet the gate's setup, which counts from the
+       gate's clock pin, ahead of the macro's.
+     - medium
+     - None in the RTL. The gates sit by their macros, and the sign-off's
+       gating check times the enables at every corner.
+     - sign-off slack, gating items, at ``SS_aged``
+   * - G3
+     - With its clock stopped a macro holds its last read data, where the
+       free-running macro read an unknown word after a cycle without a
+       read.
+     - low
+     - None: the design uses read data only in the cycle after a read,
+       as section Memories states.
+     - every bench run in both simulators, ``xcheck``
+   * - G4
+     - In shift mode the macros hold no chain, but their clocks pass
+       through gates whose enables come from scan flip-flops.
+     - low
+     - ``scan_en`` opens every gate, so the macros are clocked in every
+       shift cycle and their input hold is timed in that mode as before.
+     - sign-off slack in the shift mode, the scan shift check
+   * - G5
+     - The gate delays the macro's clock behind the registers' clock,
+       so the macro's input hold grows by the gate's delay.
+     - medium
+     - None in the RTL. Hold repair pads the macro inputs, and the
+       sign-off's hold check covers them at every corner.
+     - sign-off slack, hold at ``FF`` and ``FF_aged``

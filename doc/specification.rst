@@ -961,6 +961,33 @@ busy, generation and waiting bits are separate flip-flops.
 The kit's SRAM views are typical only, so timing derates them by 10% at every
 corner, and every figure that rests on them is an estimate.
 
+Each macro takes its clock through a clock gate (``tsf_clock_gate``) in its
+wrapper, because the macro draws its clock energy on every edge whether
+``ce_in`` is set or not. The gate's enable is:
+
+====================  ===========================  =================================
+wrapper               clock enable                 clock stops in
+====================  ===========================  =================================
+``tsf_sram_tag``      ``ce | !we``                 write cycles that write another way
+``tsf_sram_age``      ``ce``                       cycles without a read or write
+``tsf_sram_tracker``  ``ce``                       cycles without a read or write
+``tsf_sram_dbuf``     ``ce``                       cycles without a read or write
+====================  ===========================  =================================
+
+A tag way is clocked in reads and idle cycles too. The testbench models a
+soft error by flipping a stored bit at the tag macro's falling clock edge, so
+a way whose clock stopped in an idle bank would take the error late, and the
+``parity`` run fails with a tag way gated by ``ce`` alone (run record SRAM
+clock gating). Gating a way by ``ce`` alone would save about 6.5 mW more a
+bank on the workload.
+
+Read data therefore holds its last value while a macro's clock is stopped,
+where the free-running macro read an unknown word. The design reads a macro's
+data only in the cycle after a read, so nothing depends on either value. In
+shift mode ``scan_en`` opens every gate, so the macros are clocked in every
+shift cycle as the chains are. They hold no chain, and their inputs' hold is
+timed in that mode as before.
+
 Clocks
 ------
 
