@@ -35,10 +35,10 @@ handoff-bank: handoff-layouts
 	for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; rest=$${entry#*:}; libs=$${rest%:*}; kit_corner=$${rest##*:}; \
 	  $(STAGE) --name bank_$$corner --dir $(HANDOFF_WORK)/bank \
-	    --in $(VIEWS_DB_eco) $(BANK_BUILD)/views/tsf_bank_views.sdc $(HANDOFF_BANK_TCL) \
+	    --in $(VIEWS_DB_eco) $(VIEWS_SPEF_eco) $(BANK_BUILD)/views/tsf_bank_views.sdc $(HANDOFF_BANK_TCL) \
 	    --out $(HANDOFF_WORK)/bank/spef/tsf_bank_$$corner.spef $(HANDOFF_WORK)/bank/checks/tsf_bank_$$corner.ports.tsv \
 	    -- env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$$libs CORNER_KIT=$$kit_corner VIEW_CORNER=$$corner \
-	    VIEW_DB=$(VIEWS_DB_eco) VIEW_SDC=$(BANK_BUILD)/views/tsf_bank_views.sdc VIEW_OUT=$(HANDOFF_WORK)/bank \
+	    VIEW_DB=$(VIEWS_DB_eco) VIEW_SPEF=$(VIEWS_SPEF_eco) VIEW_SDC=$(BANK_BUILD)/views/tsf_bank_views.sdc VIEW_OUT=$(HANDOFF_WORK)/bank \
 	    $(PNR_RUN) flow/bank/handoff.tcl || exit 1; \
 	done
 	for entry in $(HANDOFF_BANK_SDCS); do \

@@ -112,16 +112,30 @@ VIEWS_DB_eco := $(BANK_BUILD)/final/tsf_bank.odb
 VIEW_CORNERS := SS:$(KIT_DIR)/lib/NLDM:SS SS_aged:$(GRADE_DIR)/SS_aged:SS TT:$(KIT_DIR)/lib/NLDM:TT \
   FF:$(KIT_DIR)/lib/NLDM:FF FF_aged:$(GRADE_DIR)/FF_aged:FF
 
-views-bank: $(VIEWS_FROM)-bank
+# The routed bank is extracted once from its DEF by the open extractor, with
+# the kit's rules and via resistances, as sign-off extracts it. The kit has one
+# set of rules, so every corner reads the same parasitics.
+VIEWS_SPEF_eco := $(BANK_BUILD)/views/tsf_bank.spef
+VIEWS_SPEF := $(VIEWS_SPEF_$(VIEWS_FROM))
+
+$(VIEWS_SPEF_eco): eco-bank
+	$(STAGE) --name views_extract --dir $(BANK_BUILD)/views \
+	  --in $(BANK_BUILD)/final/tsf_bank.def flow/bank/extract.tcl \
+	  --out $@ \
+	  -- env KIT_DIR=$(KIT_DIR) EXTRACT_LEFS="$(KIT_LEF)/asap7_tech_1x_201209.lef $(BANK_LEFS)" \
+	  EXTRACT_DEF=$(BANK_BUILD)/final/tsf_bank.def EXTRACT_SPEF=$@ \
+	  $(OPENROAD) -no_splash -threads $(TOOL_THREADS) -exit flow/bank/extract.tcl
+
+views-bank: $(VIEWS_FROM)-bank $(VIEWS_SPEF)
 	mkdir -p $(BANK_BUILD)/views
 	grep -v '^set_driving_cell' $(BANK_SDC) > $(BANK_BUILD)/views/tsf_bank_views.sdc
 	lef=1; for entry in $(VIEW_CORNERS); do \
 	  corner=$${entry%%:*}; rest=$${entry#*:}; libs=$${rest%:*}; kit_corner=$${rest##*:}; \
 	  $(STAGE) --name views_$$corner --dir $(BANK_BUILD)/views \
-	    --in $(VIEWS_DB_$(VIEWS_FROM)) $(BANK_BUILD)/views/tsf_bank_views.sdc flow/bank/views.tcl $(BANK_TCL) \
+	    --in $(VIEWS_DB_$(VIEWS_FROM)) $(VIEWS_SPEF) $(BANK_BUILD)/views/tsf_bank_views.sdc flow/bank/views.tcl $(BANK_TCL) \
 	    --out $(BANK_BUILD)/views/tsf_bank_$$corner.lib \
 	    -- env KIT_DIR=$(KIT_DIR) CORNER_LIBS=$$libs CORNER_KIT=$$kit_corner VIEW_CORNER=$$corner VIEW_LEF=$$lef \
-	    VIEW_DB=$(VIEWS_DB_$(VIEWS_FROM)) VIEW_SDC=$(BANK_BUILD)/views/tsf_bank_views.sdc \
+	    VIEW_DB=$(VIEWS_DB_$(VIEWS_FROM)) VIEW_SPEF=$(VIEWS_SPEF) VIEW_SDC=$(BANK_BUILD)/views/tsf_bank_views.sdc \
 	    STAGE_OUT=$(BANK_BUILD)/views $(PNR_RUN) flow/bank/views.tcl || exit 1; \
 	  lef=0; \
 	done

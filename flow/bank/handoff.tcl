@@ -4,12 +4,10 @@ source $flow_dir/libraries.tcl
 set out $::env(VIEW_OUT)
 set corner $::env(VIEW_CORNER)
 
-# one corner, as the bank's own views are written, but timed with the routed wires
+# one corner on the extraction of the views, which is also handed over
 read_bank_liberty
 read_db $::env(VIEW_DB)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/spef/tsf_bank_$corner.spef
+file copy -force $::env(VIEW_SPEF) $out/spef/tsf_bank_$corner.spef
 read_spef $out/spef/tsf_bank_$corner.spef
 
 set ::clock_tree_built 1

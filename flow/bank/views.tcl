@@ -20,13 +20,15 @@ read_sdc $::env(VIEW_SDC)
 read_bank_parasitics
 if {$routed} {
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 
-  # The timer sees an extraction only through a SPEF, so without this round
-  # trip the view leaves out every wire, about 90 ps of the bank's clock tree.
-  write_spef $out/tsf_bank_$corner.spef
-  read_spef $out/tsf_bank_$corner.spef
+  # The view rests on the open extractor's parasitics, which sign-off and the
+  # flat timing also read. The layout tool's own extraction gives the bank
+  # about 9% more wire capacitance, which made the views read the response
+  # outputs up to 15 ps late at SS_aged.
+  if {![info exists ::env(VIEW_SPEF)] || ![file readable $::env(VIEW_SPEF)]} {
+    error "views: a routed database needs its extraction in VIEW_SPEF"
+  }
+  read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
