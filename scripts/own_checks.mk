@@ -48,7 +48,7 @@ OWN_FLAT_ESTIMATE ?= 0
 OWN_FLAT := $(OWN_BUILD)/flat
 OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/$(mode)_$(corner).txt))
 
-.PHONY: own-checks own-flat own-clock own-views own-views-bad own-trunk own-vt own-scan own-force own-flat-estimate own-stitch-bad
+.PHONY: own-checks own-flat own-clock own-views own-views-extraction own-views-bad own-trunk own-vt own-scan own-force own-flat-estimate own-stitch-bad
 
 own-force:
 
@@ -110,7 +110,15 @@ OWN_VIEWS := $(OWN_BUILD)/views
 OWN_VIEW_CORNERS := SS_aged FF_aged
 OWN_VIEW_LIMIT_PS := 10
 
-$(OWN_VIEWS)/%.txt: scripts/views_timing.tcl $(OWN_FLAT)/inputs.txt
+# The sessions also rerun whenever other bank views are named or one changes.
+$(OWN_VIEWS)/inputs.txt: own-force
+	@$(call own_need,$(foreach corner,$(OWN_VIEW_CORNERS),$(OWN_BANK_VIEWS)/tsf_bank_$(corner).lib))
+	@mkdir -p $(@D)
+	@ls -l --time-style=+%s $(foreach corner,$(OWN_VIEW_CORNERS),$(OWN_BANK_VIEWS)/tsf_bank_$(corner).lib) > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+$(OWN_VIEWS)/%.txt: scripts/views_timing.tcl $(OWN_FLAT)/inputs.txt $(OWN_VIEWS)/inputs.txt
 	@mode=$(firstword $(subst _, ,$*)); corner=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*); \
 	libs="$(OWN_LIBS_$(patsubst $(firstword $(subst _, ,$*))_%,%,$*))"; set -- $$libs; \
 	[ $$# -eq 3 ] || { echo "own checks: no libraries for corner $$corner"; exit 2; }; \
@@ -123,16 +131,36 @@ $(OWN_VIEWS)/%.txt: scripts/views_timing.tcl $(OWN_FLAT)/inputs.txt
 	  $(OWN_STA) -no_splash -threads 1 -exit scripts/views_timing.tcl > $(OWN_VIEWS)/$*.log 2>&1; \
 	[ -s $@ ] || { tail -5 $(OWN_VIEWS)/$*.log; echo "own checks: views session $* did not finish"; exit 2; }
 
-own-views: $(foreach corner,$(OWN_VIEW_CORNERS),$(OWN_FLAT)/func_$(corner).txt $(OWN_VIEWS)/func_$(corner).txt)
+# The views must rest on the bank parasitics that the flat session reads,
+# compared below the SPEF header, which names the program and its version.
+own_same_extraction = for spef in $(2); do \
+	  sed '1,/^\*VERSION/d' $$spef > $(OWN_BUILD)/extraction.body || exit 2; \
+	  sed '1,/^\*VERSION/d' $(1) | cmp -s - $(OWN_BUILD)/extraction.body || { rm -f $(OWN_BUILD)/extraction.body; \
+	    echo "own checks: the bank views rest on $(1), which is not the extraction in $$spef"; exit 1; }; \
+	done; rm -f $(OWN_BUILD)/extraction.body
+
+own-views-extraction:
+	@$(call own_need,$(OWN_BANK_VIEWS)/tsf_bank.spef $(foreach corner,$(OWN_VIEW_CORNERS),$(OWN_BANK_SPEF_DIR)/$(corner).spef))
+	@mkdir -p $(OWN_BUILD)
+	@$(call own_same_extraction,$(OWN_BANK_VIEWS)/tsf_bank.spef,$(foreach corner,$(OWN_VIEW_CORNERS),$(OWN_BANK_SPEF_DIR)/$(corner).spef))
+	@echo "own checks: the bank views rest on the extraction of $(OWN_BANK_SPEF_DIR)"
+
+own-views: own-views-extraction $(foreach corner,$(OWN_VIEW_CORNERS),$(OWN_FLAT)/func_$(corner).txt $(OWN_VIEWS)/func_$(corner).txt)
 	$(PYTHON) scripts/view_agreement.py --limit $(OWN_VIEW_LIMIT_PS) \
 	  $(foreach corner,$(OWN_VIEW_CORNERS),--pair $(OWN_FLAT)/func_$(corner).txt $(OWN_VIEWS)/func_$(corner).txt)
 
-# a views summary 20 ps off the flat one must fail the agreement
+# A views summary 20 ps off the flat one must fail the agreement, and views
+# extracted with one net's capacitance changed must fail the extraction check.
 own-views-bad:
 	@mkdir -p $(OWN_BAD)
 	printf 'flat func SS_aged: setup 64.7 ps, hold 25.5 ps, across the bank boundary setup 95.8 ps, hold 62.4 ps\n' > $(OWN_BAD)/views_flat.txt
 	printf 'views func SS_aged: across the bank boundary setup 75.8 ps, hold 62.4 ps\n' > $(OWN_BAD)/views_far.txt
 	! $(PYTHON) scripts/view_agreement.py --limit $(OWN_VIEW_LIMIT_PS) --pair $(OWN_BAD)/views_flat.txt $(OWN_BAD)/views_far.txt
+	@$(call own_need,$(OWN_BANK_SPEF_DIR)/SS_aged.spef)
+	sed '0,/^\(\*D_NET \S*\) \S*/s//\1 0.001/' $(OWN_BANK_SPEF_DIR)/SS_aged.spef > $(OWN_BAD)/views_other_extraction.spef
+	@if ( $(call own_same_extraction,$(OWN_BAD)/views_other_extraction.spef,$(OWN_BANK_SPEF_DIR)/SS_aged.spef) ); then \
+	  echo "own checks: views on another extraction passed"; exit 1; fi
+	@rm -f $(OWN_BAD)/views_other_extraction.spef
 
 own-clock: $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).txt)
 	$(PYTHON) scripts/clock_report.py latency --skew $(OWN_SKEW_PS) --insertion $(OWN_INSERTION_PS) \

@@ -324,7 +324,7 @@ protocol models need the Debian package `rumur`.
 | `make repeater-census`, `make repeater-timing`, `make cell-density`, `make census-bad` | the repeaters and hold cells by net class and stage, a timed sample of each class, their density pictures, and each of these on bad inputs (`runs/area_power_baseline.rst`) | minutes |
 | `make port-budgets`, `make port-budgets-bad` | the share of the period that the top takes at each bank pin, and the check on bad inputs (`runs/bank_port_budgets.rst`) | minutes |
 | `make own-checks` | flat timing, flat clock skew and insertion, the views against flat timing, clock trunk share, SLVT share and the scan shift simulation | 10 minutes |
-| `make own-stitch-bad`, `make own-views-bad` | the join of the two levels' parasitics, and the views' agreement with flat timing, on bad inputs, which must each fail | seconds |
+| `make own-stitch-bad`, `make own-views-bad` | the join of the two levels' parasitics, the views' agreement with flat timing, and the views' extraction against the flat session's, on bad inputs, which must each fail | seconds |
 | `make miter-exhaust`, `make miter-exhaust-bad` | every value of the inputs of the compare points that the top's RTL proof leaves undecided, on the miter of the last top sign-off run, and the script on a bad miter | 18 minutes |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
