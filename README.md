@@ -154,7 +154,7 @@ Still open, and candidates for a later release:
 
 | item | figure or reason |
 | --- | --- |
-| the bank views against flat timing | 11.2 ps at `SS_aged` through the bank's response outputs, over the check's 10 ps |
+| the bank views against flat timing | 11.2 ps at `SS_aged` through the bank's response outputs, over the check's 10 ps; the views were written on the layout tool's own extraction, and written again on sign-off's they agree within 0.7 ps (`runs/view_timing_1_2.rst`), which needs a new release run |
 | bank SRAM clocks | the tag and age SRAMs draw their clock energy on every edge whatever `ce_in` says; gating their clocks in the RTL when no lookup or fill uses them is the largest power at stake (21.9 mW of Liberty power a bank) |
 | synthesis of the bank with `scan_en` held | synthesis still times the enable at speed; a synthesis with it held low gave another netlist, which was not laid out |
 | the top's netlist | the top's synthesis times the bank pins by the bank's new views, so its netlist changed from 28,599 to 28,491 cells with the same RTL and script |
@@ -271,7 +271,7 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 | setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +52.1 ps | +44.9 ps (banks by their views) | sign-off slack |
 | hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +7.4 ps | +9.5 ps | sign-off slack |
 | setup and hold flat across both levels | +20 / +5 ps or more | | setup +44.9 ps at `SS_aged`, hold +7.4 ps at `FF` | own-flat |
-| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -11.2 / -4.1 ps (missed at `SS_aged`), hold +5.8 / +1.5 ps at `SS_aged` / `FF_aged` | own-views |
+| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -11.2 / -4.1 ps (missed at `SS_aged`), hold +5.8 / +1.5 ps at `SS_aged` / `FF_aged`; setup -0.7 / -0.1 ps, hold -0.3 / +0.0 ps on views written on sign-off's extraction (`runs/view_timing_1_2.rst`) | own-views |
 | max transition, data / clock | 110 / 60 ps | met | met | sign-off electrical |
 | clock skew, flat | 100 ps | 34.5 ps in the bank | 64.3 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
 | insertion delay, flat | 600 ps | 320 ps in the bank | 537.7 ps at `SS_aged` | sign-off clocks, own-clock |
