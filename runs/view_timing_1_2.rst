@@ -129,6 +129,16 @@ The views' hold at ``FF_aged`` fell by 1.5 ps to the flat figure, so they no
 longer hide that much hold from the top. The hold path through ``rsp_seq[3]``
 at ``SS_aged`` now reads 536.80 ps with the views against 537.14 ps flat.
 
+The sign-off's timing group of the top was run on the new views, the
+release's top layout and grade libraries (``signoff run
+signoff/torrent_sf.toml --only timing`` into a scratch folder). Its checks
+electrical, parasitics, slack and corners passed, and the worst setup and
+hold of both modes at all five corners equal the release's to the reported
+0.1 ps (setup +44.9 ps at ``SS_aged``, hold +9.5 ps at FF), because those
+paths lie inside the top. Its reports show bank pins only on shift paths, for
+example ``u_bank1/scan_in[5]`` at ``SS_aged`` with 5.2215 ns of slack against
+5.2228 ns in the release.
+
 The check
 ---------
 
