@@ -131,8 +131,10 @@ at ``SS_aged`` now reads 536.80 ps with the views against 537.14 ps flat.
 
 The sign-off's timing group of the top was run on the new views, the
 release's top layout and grade libraries (``signoff run
-signoff/torrent_sf.toml --only timing`` into a scratch folder). Its checks
-electrical, parasitics, slack and corners passed, and the worst setup and
+signoff/torrent_sf.toml --only timing`` into a scratch folder, 49 min). All
+eight of its checks passed (SIGNOFF PARTIAL for the group alone), and the
+figures line read ``setup_slack_ns=0.044905 hold_slack_ns=0.009538``, as in
+the release. The worst setup and
 hold of both modes at all five corners equal the release's to the reported
 0.1 ps (setup +44.9 ps at ``SS_aged``, hold +9.5 ps at FF), because those
 paths lie inside the top. Its reports show bank pins only on shift paths, for
