@@ -54,6 +54,7 @@ record                         what it decided
 ``release_1_2_layout.rst``     the layout runs of release 1.2 for cell area and power
 ``bank_synthesis_1_2.rst``     the bank synthesized with ``scan_en`` held, and clock gates placed by their registers
 ``sram_access.rst``            SRAM accesses by unit and the saving of clock gating
+``view_timing_1_2.rst``        the bank views on sign-off's extraction, against flat timing
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
