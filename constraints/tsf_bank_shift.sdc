@@ -30,10 +30,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.40 * $period}]
 
-# lookup, grant, recall completion and configuration from the top
+# lookup, grant, recall completion and configuration from the top. The
+# minimums are those of the functional mode, because the same registers and
+# wires of the top drive these pins while shifting.
 set from_top [get_ports {bank_id* lk_valid lk_addr* lk_op* lk_core* lk_seq* ack_valid ack_entry* ack_core* nom_req nom_txn* rcl_valid rcl_entry* rcl_txn* rcl_addr* cfg_*}]
 set_input_delay {*}$outside -max $budget $from_top
-set_input_delay {*}$outside -min 0 $from_top
+set_input_delay {*}$outside -min 41 [get_ports {bank_id* lk_valid lk_addr* lk_op* lk_core* lk_seq*}]
+set_input_delay {*}$outside -min 29 [get_ports {ack_valid ack_entry* ack_core* nom_req nom_txn*}]
+set_input_delay {*}$outside -min 63 [get_ports {rcl_valid rcl_entry* rcl_txn* rcl_addr*}]
+set_input_delay {*}$outside -min 54 [get_ports cfg_*]
 
 # response, nomination, status and events to the top
 set to_top [get_ports {lk_credit bank_ready rsp_* ack_free nom_ack nom_granted nom_entry* nom_addr* nom_presence* nom_dirty nom_avail nom_urgent rcl_answer* evt_* pool_count*}]
@@ -42,7 +47,7 @@ set_output_delay {*}$outside -min 0 $to_top
 
 # reset, synchronous and driven by a register of the top
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 127 [get_ports rst_n]
 
 # scan
 set_input_delay {*}$outside -max $budget [get_ports scan_in*]

@@ -45,23 +45,111 @@ figure = "power_mw"
 max = 39.8
 
 # Port budgets of the bank, shared with the top: each port is registered at
-# both ends, and the top keeps half the period for its side, the spine and the
-# skew between the levels.
+# both ends. The loosest of the groups below stands for every port, and each
+# group then holds the bank to its own budget (the specification, section
+# Bank port budgets). A minimum is given as a bound on the bank's -min, so
+# 3.70% lets the bank assume no more than 41 ps.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0, 50]
+input_pct = [11.44, 49]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[timing.port]]
+name = ["bank_id*", "lk_valid", "lk_addr*", "lk_op*", "lk_core*", "lk_seq*"]
+modes = ["func"]
+input_pct = [3.70, 64]
+
+[[timing.port]]
+name = ["ack_valid", "ack_entry*", "ack_core*", "nom_req", "nom_txn*"]
+modes = ["func"]
+input_pct = [2.62, 61]
+
+[[timing.port]]
+name = ["rcl_valid", "rcl_entry*", "rcl_txn*", "rcl_addr*"]
+modes = ["func"]
+input_pct = [5.68, 53]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_pct = [4.87, 62]
+
+[[timing.port]]
+name = ["lk_credit", "rsp_*", "ack_free"]
+modes = ["func"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["nom_ack", "nom_granted", "nom_entry*", "nom_addr*", "nom_presence*", "nom_dirty"]
+modes = ["func"]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = ["bank_ready", "nom_avail", "nom_urgent", "rcl_answer*"]
+modes = ["func"]
+output_pct = [0, 74]
+
+[[timing.port]]
+name = ["evt_*"]
+modes = ["func"]
+output_pct = [0, 59]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_pct = [11.44, 49]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0, 64]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 64]
+
+# the same minimums while shifting, in parts of the 10 ns period
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0, 40]
+input_pct = [1.27, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[timing.port]]
+name = ["bank_id*", "lk_valid", "lk_addr*", "lk_op*", "lk_core*", "lk_seq*"]
+modes = ["shift"]
+input_pct = [0.41, 40]
+
+[[timing.port]]
+name = ["ack_valid", "ack_entry*", "ack_core*", "nom_req", "nom_txn*"]
+modes = ["shift"]
+input_pct = [0.29, 40]
+
+[[timing.port]]
+name = ["rcl_valid", "rcl_entry*", "rcl_txn*", "rcl_addr*"]
+modes = ["shift"]
+input_pct = [0.63, 40]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_pct = [0.54, 40]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["shift"]
+input_pct = [0, 40]
 
 [[allow]]
 what = "unread_input"
