@@ -25,6 +25,11 @@ set tap_distance 25
 set place_density 0.75
 # the best of four placement draws (seeds 1 to 4) by cell area at equal timing closure
 set place_seed 3
+# Response and status registers go by their pins. The nomination registers
+# stay by the grant multiplexer that feeds them, since pinning them cost
+# 49 um2 and 11 ps of the bank's worst slack for a group that closes without.
+set pinned_outputs {lk_credit rsp_* ack_free bank_ready nom_avail nom_urgent rcl_answer*}
+set pinned_rows 16
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
 
 # cells
