@@ -241,7 +241,6 @@ BUDGET_SETUP_CORNER := SS_aged
 BUDGET_HOLD_CORNERS := FF FF_aged
 
 # as in the bank's constraints
-BUDGET_NOW_PCT := 50
 BUDGET_SETUP_UNCERTAINTY := 35
 BUDGET_HOLD_UNCERTAINTY := 10
 
@@ -252,7 +251,7 @@ BUDGET_LIBS_FF_aged = $(BUDGET_GRADE_DIR)/FF_aged FF
 
 BUDGET_RUN = $(PNR) -exit -no_splash -threads $(OWN_THREADS)
 BUDGET_REPORT = $(PYTHON) scripts/port_budgets.py --banks $(OWN_BANK_INSTANCES) \
-  --budget-pct $(BUDGET_NOW_PCT) --margin-pct $(BUDGET_MARGIN_PCT) --hold-margin-pct $(BUDGET_HOLD_MARGIN_PCT) \
+  --margin-pct $(BUDGET_MARGIN_PCT) --hold-margin-pct $(BUDGET_HOLD_MARGIN_PCT) \
   --setup-uncertainty $(BUDGET_SETUP_UNCERTAINTY) --hold-uncertainty $(BUDGET_HOLD_UNCERTAINTY)
 
 .PHONY: port-budgets port-budgets-bad

@@ -80,13 +80,15 @@ def bank_reference(path):
 
 
 def bank_slacks(path):
-    """The bank's own worst slack at each port under its present budgets."""
+    """The bank's own worst slack at each port under its present budgets,
+    with the external delay that its constraints give the port."""
     ports_path = re.sub(r"\.tsv$", "_ports.tsv", path)
     found = {}
     for row in read_table(ports_path):
         if row["slack"] == "-":
             continue
-        found[(re.sub(r"\\", "", row["port"]), row["side"])] = number(row, "slack", ports_path)
+        found[(re.sub(r"\\", "", row["port"]), row["side"])] = (number(row, "slack", ports_path),
+                                                               number(row, "delay", ports_path))
     return found
 
 
@@ -139,7 +141,6 @@ def main():
     parser.add_argument("--setup", nargs=2, metavar=("TOP", "BANK"), required=True)
     parser.add_argument("--hold", nargs=2, metavar=("TOP", "BANK"), action="append", required=True)
     parser.add_argument("--banks", nargs="+", required=True)
-    parser.add_argument("--budget-pct", type=float, required=True, help="the bank's present max budget")
     parser.add_argument("--margin-pct", type=float, required=True)
     parser.add_argument("--hold-margin-pct", type=float, required=True)
     parser.add_argument("--setup-uncertainty", type=float, required=True)
@@ -155,6 +156,7 @@ def main():
     worst = {}
     own = {}
     untimed = {}
+    shared = set()
     period = None
     for check, top_path, bank_path in sessions:
         reference = bank_reference(bank_path)
@@ -170,18 +172,17 @@ def main():
         if extra:
             raise Failure(f"{top_path}: pins that the view does not have, such as {', '.join(extra[:5])}")
         side = "max" if check == "setup" else "min"
-        for (port, port_side), slack in bank_slacks(bank_path).items():
+        for (port, port_side), (slack, delay) in bank_slacks(bank_path).items():
             if port_side != side or port == "clk":
                 continue
-            key = (check, group_of(port))
-            if key not in own or slack < own[key][0]:
-                own[key] = (slack, port, corner)
+            own.setdefault((check, group_of(port)), []).append((slack, delay, port))
         for (bank, pin), entry in sorted(delays.items()):
             period = entry.get("period", period)
             group = group_of(pin)
             if side not in entry["delays"]:
                 untimed.setdefault((check, group), set()).add(pin)
                 continue
+            shared.add((check, pin))
             delay, data, start, end, time, clock, inside = entry["delays"][side]
             kind = ("input" if entry["direction"] == "input" else "output")
             lines.append(f"{check}\t{corner}\t{group[0]}\t{group[1]}\t{bank}/{pin}\t{kind}\t{data}\t{delay:.1f}"
@@ -198,12 +199,29 @@ def main():
         stream.write("\n".join(lines) + "\n")
 
     share = lambda delay: 100 * delay / period
+
+    def bank_figures(check, group, budget):
+        """The bank's worst slack in the group now and at the budget, and the
+        delays that its constraints give the pins that have a share. A port
+        that the top does not time keeps its present delay."""
+        ports = own.get((check, group), [])
+        if not ports:
+            return None, None, set()
+        now = min(slack for slack, _, _ in ports)
+        moved = [slack - (budget - delay) if check == "setup" else slack + (budget - delay)
+                 if (check, port) in shared else slack for slack, delay, port in ports]
+        present = {round(delay, 1) for _, delay, port in ports if (check, port) in shared}
+        return now, min(moved), present
+
+    def shown(value):
+        return "-" if value is None else f"{value:7.1f}"
+
     report = [f"period {period:.1f} ps; margin {args.margin_pct:g}% for setup and {args.hold_margin_pct:g}% for hold; "
-              f"present budget {args.budget_pct:g}% and a minimum of 0",
+              "present budgets as the bank's constraints give them",
               "",
               "setup: the largest share that the top's side takes, and the budget that follows",
               f"{'group':14} {'interface':18} {'pin time':>9} {'clock':>7} {'inside':>7} {'share':>7} {'budget':>7}  "
-              f"{'50% is':12} {'bank':>7} {'then':>7}  pin"]
+              f"{'present is':16} {'bank':>7} {'then':>7}  pin"]
     status = 0
     for level, name, _ in GROUPS:
         entry = worst.get(("setup", (level, name)))
@@ -211,15 +229,20 @@ def main():
             raise Failure(f"no timed pin in the group {name}")
         delay, pin, data, corner, kind, time, clock, inside = entry
         budget = math.ceil(share(delay) + args.margin_pct)
-        verdict = "too loose" if budget > args.budget_pct else "too tight" if budget < args.budget_pct else "right"
-        verdict += f" {abs(budget - args.budget_pct):g}%" if budget != args.budget_pct else ""
-        slack = own.get(("setup", (level, name)), (None,))[0]
-        now = "-" if slack is None else f"{slack:7.1f}"
-        then = "-" if slack is None else f"{slack - (budget - args.budget_pct) * period / 100:7.1f}"
+        now, then, present = bank_figures("setup", (level, name), budget * period / 100)
+        if not present:
+            verdict = "not timed"
+        elif len(present) > 1:
+            verdict = "mixed"
+        else:
+            now_pct = share(present.pop())
+            verdict = ("too loose" if budget > now_pct + 0.05 else "too tight" if budget < now_pct - 0.05 else "right")
+            verdict += f" {abs(budget - now_pct):.0f}%" if verdict != "right" else f" {now_pct:.0f}%"
         report.append(f"{level:14} {name:18} {time:9.1f} {clock:7.1f} {inside:7.1f} {share(delay):6.1f}% {budget:6d}%  "
-                      f"{verdict:12} {now:>7} {then:>7}  {pin} {data} ({kind})")
+                      f"{verdict:16} {shown(now):>7} {shown(then):>7}  {pin} {data} ({kind})")
     report += ["", "hold: the smallest minimum delay that the top's side allows, over the hold corners",
-               f"{'group':14} {'interface':18} {'pin time':>9} {'clock':>7} {'inside':>7} {'delay':>9} {'budget':>9} {'bank':>7} {'then':>7}  pin"]
+               f"{'group':14} {'interface':18} {'pin time':>9} {'clock':>7} {'inside':>7} {'delay':>9} {'budget':>9} "
+               f"{'present':>8} {'bank':>7} {'then':>7}  pin"]
     for level, name, _ in GROUPS:
         entry = worst.get(("hold", (level, name)))
         if entry is None:
@@ -227,14 +250,13 @@ def main():
         delay, pin, data, corner, kind, time, clock, inside = entry
         budget = math.floor(delay - args.hold_margin_pct * period / 100)
         flag = ""
-        if delay < 0:
+        now, then, present = bank_figures("hold", (level, name), budget)
+        if present and delay < max(present):
             status = 1
-            flag = "  FAIL below the present 0"
-        slack = own.get(("hold", (level, name)), (None,))[0]
-        now = "-" if slack is None else f"{slack:7.1f}"
-        then = "-" if slack is None else f"{slack + budget:7.1f}"
+            flag = f"  FAIL below the present {max(present):g} ps"
+        present_text = "-" if not present else f"{max(present):.1f}ps" if len(present) == 1 else "mixed"
         report.append(f"{level:14} {name:18} {time:9.1f} {clock:7.1f} {inside:7.1f} {delay:7.1f}ps {budget:7d}ps "
-                      f"{now:>7} {then:>7}  {pin} {data} at {corner} ({kind}){flag}")
+                      f"{present_text:>8} {shown(now):>7} {shown(then):>7}  {pin} {data} at {corner} ({kind}){flag}")
     notes = sorted({(check, group[1], pin) for (check, group), names in untimed.items() for pin in names})
     if notes:
         report += ["", "untimed pins (no check in the view or no reader in the top): "

@@ -102,21 +102,37 @@ if {$level eq "bank"} {
   puts $result [join [list $corner $period [mean_clock_arrival clk] [get_full_name $reference] \
     $reference_early $reference_late $port_early $port_late] "\t"]
 
-  # the bank's own slack at every port under its present budgets
-  set ports [open [file rootname $out]_ports.tsv w]
-  puts $ports "port\tdirection\tside\tslack"
-  foreach port [all_inputs -no_clocks] {
-    foreach side {max min} {
-      set end [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-      set slack [expr {$end eq "" ? "-" : [sta::time_sta_ui [$end slack]]}]
-      puts $ports [join [list [get_full_name $port] input $side $slack] "\t"]
+  # the delays of every port as the timer holds them
+  set copy [file rootname $out]_constraints.sdc
+  write_sdc -digits 4 $copy
+  set delays {}
+  set stream [open $copy]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^set_(?:input|output)_delay (\S+) .*-(min|max) .*\[get_ports \{(.+)\}\]$} $line -> value side names]} {
+      foreach name $names {
+        dict set delays $name,$side $value
+      }
     }
   }
-  foreach port [all_outputs] {
+  close $stream
+
+  # the bank's own slack at every port under its present budgets
+  set ports [open [file rootname $out]_ports.tsv w]
+  puts $ports "port\tdirection\tside\tslack\tdelay"
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
     foreach side {max min} {
-      set end [lindex [find_timing_paths -to $port -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+      if {![dict exists $delays $name,$side]} {
+        error "port budgets: the bank's constraints give $name no $side delay"
+      }
+      if {$direction eq "input"} {
+        set end [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+      } else {
+        set end [lindex [find_timing_paths -to $port -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+      }
       set slack [expr {$end eq "" ? "-" : [sta::time_sta_ui [$end slack]]}]
-      puts $ports [join [list [get_full_name $port] output $side $slack] "\t"]
+      puts $ports [join [list $name $direction $side $slack [dict get $delays $name,$side]] "\t"]
     }
   }
   close $ports
