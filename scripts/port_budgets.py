@@ -208,8 +208,14 @@ def main():
         if not ports:
             return None, None, set()
         now = min(slack for slack, _, _ in ports)
-        moved = [slack - (budget - delay) if check == "setup" else slack + (budget - delay)
-                 if (check, port) in shared else slack for slack, delay, port in ports]
+        moved = []
+        for slack, delay, port in ports:
+            if (check, port) not in shared:
+                moved.append(slack)
+            elif check == "setup":
+                moved.append(slack - (budget - delay))
+            else:
+                moved.append(slack + (budget - delay))
         present = {round(delay, 1) for _, delay, port in ports if (check, port) in shared}
         return now, min(moved), present
 
