@@ -120,6 +120,64 @@ clock     ``SS``    ``SS_aged``  ``TT``    ``FF``    ``FF_aged``
 ``hclk``  79.1 ps   83.8 ps      55.3 ps   42.4 ps   44.7 ps
 ========  ========  ===========  ========  ========  ===========
 
+Bank port timing
+----------------
+
+Each bank is closed alone, against port budgets that the top must keep. A
+budget is an external delay counted from the bank's reference register, the
+register whose clock arrives nearest the mean of the bank's tree. It assumes
+that the top's side of every path through the group's pins, from the top's
+launching register to the bank pin or from the bank pin to the top's
+capturing register, takes no more than that part of the period at
+``SS_aged``, including the skew between the two levels' registers. A minimum
+at an input assumes that data from the top changes no earlier than that
+many picoseconds after the bank's reference register is clocked at ``FF``
+and ``FF_aged``. A minimum of 0 at an output guarantees only the bank's own
+hold check, and the top's hold check at its capturing register covers the
+rest.
+
+==================  ============================================  ==============  ========  =================
+group               bank pins                                     top's side at   minimum   top on release
+                                                                  most (setup)              1.2, setup / min
+==================  ============================================  ==============  ========  =================
+lookup              ``bank_id``, ``lk_valid``, ``lk_addr``,       64%, 711 ps     41 ps     58.2% / 63.6 ps
+                    ``lk_op``, ``lk_core``, ``lk_seq``
+grant               ``ack_valid``, ``ack_entry``, ``ack_core``,   61%, 678 ps     29 ps     55.9% / 51.5 ps
+                    ``nom_req``, ``nom_txn``
+recall completion   ``rcl_valid``, ``rcl_entry``, ``rcl_txn``,    53%, 589 ps     63 ps     47.5% / 85.3 ps
+                    ``rcl_addr``
+configuration       ``cfg_*``                                     62%, 689 ps     54 ps     56.1% / 76.9 ps
+response            ``lk_credit``, ``ack_free``, ``rsp_*``        70%, 778 ps     0         64.2% / -22.5 ps
+nomination          ``nom_ack``, ``nom_granted``, ``nom_entry``,  65%, 722 ps     0         59.0% / -5.0 ps
+                    ``nom_addr``, ``nom_presence``,
+                    ``nom_dirty``
+status              ``bank_ready``, ``nom_avail``,                74%, 822 ps     0         68.9% / 7.2 ps
+                    ``nom_urgent``, ``rcl_answer*``
+events              ``evt_*``                                     59%, 655 ps     0         53.9% / -6.5 ps
+reset               ``rst_n``                                     49%, 544 ps     127 ps    43.2% / 149.6 ps
+pool count          ``pool_count``                                50%, 556 ps     0         not read
+scan enable         ``scan_en``                                   50%, 556 ps     0         held low
+scan chains         ``scan_in``, ``scan_out``                     64%, 711 ps     0         58.4% / 1.3 ps
+==================  ============================================  ==============  ========  =================
+
+The figures of the last column are the largest share and the smallest
+minimum delay over the four banks on the layouts of release 1.2. A negative
+minimum means that the top's capturing register needs the bank's data held
+that much longer than the bank guarantees; the top's own hold check is at
+least +31.0 ps at those pins. In the shift mode every bank port takes 40% of
+the 10 ns period, and the inputs of the first four groups and ``rst_n`` keep
+the minimums above.
+
+The layouts of release 1.2 leave at least 5.1% of the period between the
+top's share and the budget, for the skew between the levels and later
+changes of either layout. Against the bank layout that closes these budgets,
+whose reference register is clocked 13 ps earlier, at least 3.8% (42 ps,
+grant) is left. A change of the top that takes more
+than a group's budget, or that lets an input change earlier than its
+minimum, is no longer covered by the bank's own sign-off and needs new
+budgets and a new bank layout. ``make port-budgets`` gives the shares of any
+pair of layouts.
+
 Address interleave
 ------------------
 

@@ -1246,68 +1246,89 @@ Every bank port is registered on both sides: a top flip-flop drives each
 bank input and a top flip-flop captures each bank output. Of the 1,076 ps
 left after setup uncertainty, the spine wire takes 140 ps and the skew
 between the two levels' registers up to 100 ps. Every functional bank input
-and output (``rst_n`` and the scan ports included) therefore gets an external
-delay of **50% of the period, 0.556 ns**, with a minimum of zero. That leaves
+and output (``rst_n`` and the scan ports included) was therefore planned with
+an external delay of **50% of the period, 0.556 ns**, and a minimum of zero,
+until the layouts gave each group its own (section Bank port budgets). That leaves
 the bank 520 ps from its pin to a register, or from a register to its pin,
 and leaves the top 556 - 140 - 100 = 316 ps for its register's clock-to-output
 or setup and its buffering. In shift mode the bank's scan ports take 40% of
 10 ns. In the functional mode ``scan_en`` is held low, as the top holds
 it, by a second constraint file that synthesis does not read, so its budget
-there times nothing, and its tree is timed only in shift mode. Every bank input has a ``BUFx4_ASAP7_75t_R`` driver and every output a
-10 fF load. The bank's constraints name the recall completion inputs one by
+there times nothing, and its tree is timed only in shift mode. Every bank
+input has a ``BUFx4_ASAP7_75t_R`` driver and every output a 10 fF load. The bank's constraints name the recall completion inputs one by
 one (``rcl_valid``, ``rcl_entry``, ``rcl_txn``, ``rcl_addr``), because a
 pattern ``rcl_*`` would also give the ``rcl_answer`` outputs an input delay.
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
-The 50% of section Bank port delays was set before layout. On the layouts
-of release 1.1.1, ``make port-budgets`` times every bank pin in the top's ECO
-database with the bank's views and gives, for each pin, the external delay
-at which the bank's own check of that pin would show the top's slack,
-counted from the bank's reference register as its constraints count it
-(run record Bank port budgets). A group's setup budget is its largest share
-at ``SS_aged`` plus 5% of the period (55.6 ps) for the skew between the
-levels and later layout changes. Its minimum is the smallest delay at ``FF``
-and ``FF_aged`` less 2% of the period (22.2 ps).
+The 50% of section Bank port delays was set before layout. ``make
+port-budgets`` times every bank pin in the top's ECO database with the bank's
+views and gives, for each pin, the external delay at which the bank's own
+check of that pin would show the top's slack, counted from the bank's
+reference register as its constraints count it (run record Bank port
+budgets). A group's setup budget is its largest share at ``SS_aged`` plus 5%
+of the period (55.6 ps) for the skew between the levels and later layout
+changes, rounded up to a whole percent. Its minimum is the smallest delay at
+``FF`` and ``FF_aged`` less 2% of the period (22.2 ps), rounded down. The
+shares are read at the pin, on the top's side of the bank view, so they hold
+none of the view's own arcs and none of the derate that the top's
+constraints put on them.
 
-=================  ===================  ==============================  ======  ===========  =======
-group              share of the top     set by                          budget  smallest     minimum
-                   at ``SS_aged``                                               min delay
-=================  ===================  ==============================  ======  ===========  =======
-lookup             55.6%                ``u_bank1/lk_addr[20]``         61%     50.4 ps      28 ps
-grant              57.3%                ``u_bank1/ack_entry[4]``        63%     63.1 ps      40 ps
-recall completion  44.9%                ``u_bank1/rcl_addr[18]``        50%     82.3 ps      60 ps
-configuration      53.8%                ``u_bank1/cfg_high_water[2]``   59%     59.7 ps      37 ps
-response           64.7%                ``u_bank1/rsp_seq[3]``          70%     -11.6 ps     -34 ps
-nomination         57.9%                ``u_bank0/nom_ack``             63%     2.2 ps       -20 ps
-status             59.6%                ``u_bank1/rcl_answer``          65%     19.8 ps      -3 ps
-events             57.5%                ``u_bank1/evt_fill``            63%     5.9 ps       -17 ps
-reset              41.2%                ``u_bank3/rst_n``               47%     125.9 ps     103 ps
-scan enable        44.3%                ``u_bank3/scan_en``             50%     98.3 ps      76 ps
-scan chains        56.2%                ``u_bank1/scan_in[4]``          62%     1.2 ps       -21 ps
-=================  ===================  ==============================  ======  ===========  =======
+Since release 1.2 the bank's constraints give every group the budget derived
+on the release 1.2 layouts (run record Bank port budgets in release 1.2). The
+budgets of release 1.1.1 are given for comparison.
 
-The status group holds ``bank_ready``, ``nom_avail``, ``nom_urgent``,
-``pool_count`` and the ``rcl_answer`` outputs, and the response group
-``lk_credit``, ``ack_free`` and the ``rsp_`` outputs. The lookup, grant,
-recall completion, configuration and chain inputs are set by ``u_bank1``,
-the bank farthest from the top's registers, because one register of the top
-drives all four banks. The output groups are set by the
-top's logic behind the pin, in every bank. For all groups but the recall
-completion, the reset and the scan enable, 50% assumes more of the period
-than the top leaves the bank. The reset could give the bank 3% more.
+=================  ===========  ==============================  =======  =======  ==========  =======
+group              share of     set by                          budget   budget   smallest    minimum
+                   the top at                                   1.1.1    applied  min delay   applied
+                   ``SS_aged``
+=================  ===========  ==============================  =======  =======  ==========  =======
+lookup             58.2%        ``u_bank1/lk_addr[8]``          61%      64%      63.6 ps     41 ps
+grant              55.9%        ``u_bank1/ack_core[0]``         63%      61%      51.5 ps     29 ps
+recall completion  47.5%        ``u_bank2/rcl_txn[5]``          50%      53%      85.3 ps     63 ps
+configuration      56.1%        ``u_bank1/cfg_high_water[1]``   59%      62%      76.9 ps     54 ps
+response           64.2%        ``u_bank3/rsp_seq[0]``          70%      70%      -22.5 ps    0
+nomination         59.0%        ``u_bank3/nom_ack``             63%      65%      -5.0 ps     0
+status             68.9%        ``u_bank2/rcl_answer``          65%      74%      7.2 ps      0
+events             53.9%        ``u_bank1/evt_fill``            63%      59%      -6.5 ps     0
+reset              43.2%        ``u_bank1/rst_n``               47%      49%      149.6 ps    127 ps
+scan enable        72.7%        ``u_bank3/scan_en``             50%      50%      205.0 ps    0
+scan chains        58.4%        ``u_bank1/scan_out[5]``         62%      64%      1.3 ps      0
+=================  ===========  ==============================  =======  =======  ==========  =======
 
-The bank's present layout meets the derived budgets except on the response
-(29.3 ps short), nomination (18.2 ps) and status (10.3 ps) groups, where the
-two levels leave less than the margin between them and the release closes on
-the bank's spare slack. The minimum of 0 holds at every input. The top gives
-50 ps or more at the functional inputs and 1.2 ps at the chains. It does not
-hold on the response group, whose outputs
-into the order window of ``u_bank0`` and ``u_bank2`` must stay stable up to
-11.6 ps longer than the bank guarantees at ``FF_aged``. The top's own hold
-check covers that (+47.6 ps), and the bank's constraints still give every
-port 50% and 0.
+The status group holds ``bank_ready``, ``nom_avail``, ``nom_urgent`` and the
+``rcl_answer`` outputs, and the response group ``lk_credit``, ``ack_free``
+and the ``rsp_`` outputs. The status share rose from 59.6% in release 1.1.1,
+set by the recall tracker's busy count behind ``rcl_answer``. The input
+groups are set by ``u_bank1`` and ``u_bank2``, far from the top's registers
+at the west end of the spine, and the output groups by the top's logic
+behind the pin, in every bank.
+
+Two ports keep the 50% of section Bank port delays. The top reads no
+``pool_count``, so it has no share. Both levels hold ``scan_en`` low in the
+functional mode and time it only in the shift mode, so its share is that of
+a tree that neither level times there, and it grew from 44.3% once the top's
+flow repaired that tree for slew alone.
+
+A negative minimum stays 0. The outputs of the response, nomination, events
+and scan groups must then stay stable at the top's registers up to 22.5 ps
+longer than the bank guarantees, which the top's own hold check covers (at
+least +31.0 ps at these pins, ``u_bank2/rsp_presence[6]`` at ``FF``). The
+shift mode gives the functional inputs the same minimums, because the same
+registers and wires of the top drive them while shifting. The sign-off's
+port check holds the bank to every budget and minimum of this table, and to
+the same minimums in the shift mode.
+
+On the bank's layout of release 1.2 every group but the response (44.0 ps
+short) and the status (94.0 ps) met these budgets. The bank flow closes all
+of them, with the response and status registers
+placed by their pins (section Layout settings). On that layout the bank's own
+slack at ``SS_aged`` is +87.9 ps (status) or more in every group, and its hold
+slack at ``FF`` and ``FF_aged`` +15.8 ps (scan chains) or more. Its reference
+register lies 13 ps earlier than in release 1.2, which moves the shares by up
+to 1.3%, and every applied budget still lies at least 3.8% of the period
+above the share that the top takes (grant).
 
 Clock tree, power and cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1474,7 +1495,8 @@ Layout settings
 Release 1.2 keeps the netlists, outlines and macro places of release 1.1.1
 and changes only the constraints of the layout and the settings of its
 stages. Each setting below comes from a layout run of the release 1.2 work
-(run record Release 1.2 layout, where each run is listed).
+(run record Release 1.2 layout, where each run is listed), and the output
+registers' places from the run record Bank port budgets in release 1.2.
 
 =====================================  ==========================  =====================================================
 setting                                value                       reason
@@ -1491,6 +1513,14 @@ bank placement density                 0.75                        0.62 left 5% 
                                                                    route and added 270 um² of repeaters and hold cells
 bank placement draw                    seed 3                      the best of seeds 1 to 4 by cell area (the draws
                                                                    spread over 146 um²)
+response and status output registers   by their pins               the top takes up to 68.9% of the period behind these
+                                                                   pins; under the derived budgets the groups closed
+                                                                   at +50.6 and +48.3 ps with the registers by their
+                                                                   logic, and at +96.7 and +85.9 ps packed under their
+                                                                   pins through timing-driven placement, for 16 um² more
+                                                                   cells; the nomination registers stay by the grant
+                                                                   multiplexer (by their pins they cost 49 um² and 11 ps
+                                                                   of the worst slack)
 setup repair                           spare slack to area         set_opt_config -spend_slack, in every stage
 bank hold margin                       10 ps, missed ends only     flat hold inside a block reads 4 to 6 ps worse than
                                                                    the block alone (run record of the bank's hold
