@@ -66,7 +66,7 @@ set status [get_ports {bank_ready nom_avail nom_urgent rcl_answer*}]
 set_output_delay {*}$outside -max [expr {0.74 * $period}] $status
 set_output_delay {*}$outside -min 0 $status
 
-# The top reads no pool_count, so the half period of the plan stands there.
+# The top reads no pool_count, so it has no share and keeps half the period.
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports pool_count*]
 set_output_delay {*}$outside -min 0 [get_ports pool_count*]
 
@@ -80,8 +80,8 @@ set_input_delay {*}$outside -max [expr {0.49 * $period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 127 [get_ports rst_n]
 
 # Both levels hold scan_en low in this mode and time it in the shift mode
-# alone, so its share here is that of a tree that nothing times, and the
-# plan's half period stands.
+# alone, so its share here is that of a tree that nothing times, and it keeps
+# half the period.
 set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
