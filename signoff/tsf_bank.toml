@@ -47,8 +47,8 @@ max = 39.8
 # Port budgets of the bank, shared with the top: each port is registered at
 # both ends. The loosest of the groups below stands for every port, and each
 # group then holds the bank to its own budget (the specification, section
-# Bank port budgets). A minimum is given as a bound on the bank's -min, so
-# 3.70% lets the bank assume no more than 41 ps.
+# Bank port budgets). A minimum bounds the bank's -min from above, rounded up
+# to 0.01% of the period, so 3.70% (41.1 ps) holds the lookup inputs to 41 ps.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
