@@ -45,18 +45,11 @@ figure = "power_mw"
 max = 39.8
 
 # Port budgets of the bank, shared with the top: each port is registered at
-# both ends. The loosest of the groups below stands for every port, and each
-# group then holds the bank to its own budget (the specification, section
-# Bank port budgets). A minimum bounds the bank's -min from above, rounded up
-# to 0.01% of the period, so 3.70% (41.1 ps) holds the lookup inputs to 41 ps.
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_pct = [11.44, 49]
-output_pct = [0, 50]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
+# both ends. Each group's entry comes before "*", because the first entry that
+# names a port binds it, and the loosest group (the reset) stands under "*"
+# (the specification, section Bank port budgets). A minimum bounds the bank's
+# -min from above, rounded up to 0.01% of the period, so 3.70% (41.1 ps) holds
+# the lookup inputs to 41 ps.
 [[timing.port]]
 name = ["bank_id*", "lk_valid", "lk_addr*", "lk_op*", "lk_core*", "lk_seq*"]
 modes = ["func"]
@@ -117,15 +110,16 @@ name = ["scan_out*"]
 modes = ["func"]
 output_pct = [0, 64]
 
-# the same minimums while shifting, in parts of the 10 ns period
+
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
-input_pct = [1.27, 40]
-output_pct = [0, 40]
+modes = ["func"]
+input_pct = [11.44, 49]
+output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# the same minimums while shifting, in parts of the 10 ns period
 [[timing.port]]
 name = ["bank_id*", "lk_valid", "lk_addr*", "lk_op*", "lk_core*", "lk_seq*"]
 modes = ["shift"]
@@ -150,6 +144,14 @@ input_pct = [0.54, 40]
 name = ["scan_en", "scan_in*"]
 modes = ["shift"]
 input_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [1.27, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
 
 [[allow]]
 what = "unread_input"
