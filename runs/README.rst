@@ -52,6 +52,7 @@ record                         what it decided
 ``top_view_timing.rst``        the top's views against their session, read at the pins' own load
 ``bank_port_budgets.rst``      the share of the period that the top takes at each bank pin
 ``release_1_2_layout.rst``     the layout runs of release 1.2 for cell area and power
+``bank_port_budgets_1_2.rst``  the bank's port budgets from the release 1.2 layouts, applied and closed
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict

@@ -57,3 +57,7 @@ release_1_2_bank,sign-off,0.052,0.000,0.007,,0,17355,22234,signoff run --record 
 release_1_2_top,sign-off,0.045,0.000,0.010,,0,106380,44974,signoff run --record --only of every check but bench coverage mutants and drc in the working tree at e610689; goals cell_area_um2 (7272.8) and power_mw (192.26) fail and levels with the bank's run; every other check passed
 release_1_2_bank_release,sign-off,0.052,0.000,0.007,,0,17355,22234,make -k signoff SIGNOFF_FLAGS=--release from a clean checkout of b2c84a3; SIGNOFF FAIL on the open goals cell_area_um2 and power_mw alone; mutants 29 of 30 and 20 of 20
 release_1_2_top_release,sign-off,0.045,0.000,0.010,,0,106380,44974,make -k signoff SIGNOFF_FLAGS=--release from a clean checkout of b2c84a3; SIGNOFF FAIL on the open goals and on levels (the bank's run fails its goals); own-views misses by 11.2 ps at SS_aged
+bank_budgets_applied,final,0.028,0.000,0.010,0,0,9898,25378,port budgets derived on the release 1.2 layouts; registers placed by their logic; flow's last stage at SS_aged and FF
+bank_budgets_pinned_all,final,0.045,0.000,0.010,0,0,9962,25886,port budgets derived on the release 1.2 layouts; every response nomination and status register by its pin; flow's last stage at SS_aged and FF
+bank_budgets_pinned,final,0.056,0.000,0.010,0,0,9914,25336,port budgets derived on the release 1.2 layouts; response and status registers by their pins (commit f355618); flow's last stage at SS_aged and FF
+bank_budgets_pinned,sign-off,0.065,0.000,0.009,,,17355,25336,signoff run --only timing on the layout of f355618 with the shift minimums of fc32af9; every timing check passed (SIGNOFF PARTIAL)
