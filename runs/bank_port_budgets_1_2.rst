@@ -142,7 +142,8 @@ without it, so the flow pins response and status alone. The flow's log:
 Final layout
 ------------
 
-The last flow (commit f355618, layout in ``build/bank/final``) was timed with
+The last flow (commit f355618, layout in ``build/bank/final``; the flow of
+the branch's head gives the same DEF to the byte) was timed with
 ``make port-budgets``, the top of the release build and this layout's own
 views:
 
