@@ -55,6 +55,7 @@ record                         what it decided
 ``bank_synthesis_1_2.rst``     the bank synthesized with ``scan_en`` held, and clock gates placed by their registers
 ``sram_access.rst``            SRAM accesses by unit and the saving of clock gating
 ``view_timing_1_2.rst``        the bank views on sign-off's extraction, against flat timing
+``bank_port_budgets_1_2.rst``  the bank's port budgets from the release 1.2 layouts, applied and closed
 =============================  =====================================================
 
 ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict

@@ -64,3 +64,7 @@ bank_synth_s1_seed1,final,0.048,0.000,0.010,,0,9954,25831,s1 with placement seed
 bank_synth_s1_seed2,final,0.037,0.000,0.010,,0,9720,22007,s1 with placement seed 2; cell area 3684.4 um2
 bank_synth_s1_seed4,final,0.029,0.000,0.010,,0,9792,22861,s1 with placement seed 4; cell area 3756.5 um2
 bank_synth_s2,cts,0.039,0.000,0.010,,,9677,21346,s1 with each clock gate at its registers' centroid at placement; 16 more clock buffers and 520 um more tree wire; not kept; cell area 3640.8 um2
+bank_budgets_applied,final,0.028,0.000,0.010,0,0,9898,25378,port budgets derived on the release 1.2 layouts; registers placed by their logic; flow's last stage at SS_aged and FF
+bank_budgets_pinned_all,final,0.045,0.000,0.010,0,0,9962,25886,port budgets derived on the release 1.2 layouts; every response nomination and status register by its pin; flow's last stage at SS_aged and FF
+bank_budgets_pinned,final,0.056,0.000,0.010,0,0,9914,25336,port budgets derived on the release 1.2 layouts; response and status registers by their pins (commit f355618); flow's last stage at SS_aged and FF
+bank_budgets_pinned,sign-off,0.065,0.000,0.009,,,17355,25336,signoff run --only timing on the layout of f355618 with the shift minimums of fc32af9; every timing check passed (SIGNOFF PARTIAL)
