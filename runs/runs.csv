@@ -68,3 +68,10 @@ bank_budgets_applied,final,0.028,0.000,0.010,0,0,9898,25378,port budgets derived
 bank_budgets_pinned_all,final,0.045,0.000,0.010,0,0,9962,25886,port budgets derived on the release 1.2 layouts; every response nomination and status register by its pin; flow's last stage at SS_aged and FF
 bank_budgets_pinned,final,0.056,0.000,0.010,0,0,9914,25336,port budgets derived on the release 1.2 layouts; response and status registers by their pins (commit f355618); flow's last stage at SS_aged and FF
 bank_budgets_pinned,sign-off,0.065,0.000,0.009,,,17355,25336,signoff run --only timing on the layout of f355618 with the shift minimums of fc32af9; every timing check passed (SIGNOFF PARTIAL)
+bank_sram_gate_age,sign-off,0.048,0.000,0.008,,,17355,,age macro and top macros gated by ce on the release 1.2 flow (working tree of the SRAM clock gates); signoff run --only power slack placement clocks electrical; bank power 40.972 mW; cell area 3696.1 um2
+bank_sram_gate_ways,sign-off,0.070,0.000,0.009,,,17355,,tag ways gated by ce | !we as well (commit 95cfed8 before the port budgets); signoff run --only power slack placement; bank power 36.573 mW; cell area 3691.6 um2
+bank_part2_seed1,final,0.042,0.000,0.010,,,,,release 1.2 RTL with gates and port budgets (85acc32 flow) at placement seed 1; cell area 3864.3 um2 by sign-off's placement check
+bank_part2_seed2,final,0.040,0.000,0.010,,,,,as bank_part2_seed1 at seed 2; cell area 3868.2 um2
+bank_part2_seed3,final,0.047,0.000,0.010,,,9729,,as bank_part2_seed1 at seed 3 (the flow's seed); cell area 3692.9 um2
+bank_part2_seed4,final,0.035,0.000,0.010,,,,,as bank_part2_seed1 at seed 4; cell area 3699.9 um2
+bank_part2_seed5,final,-0.0001,0.000,0.010,,,,,as bank_part2_seed1 at seed 5; setup missed by 0.07 ps at the flow's last stage; cell area 4009.2 um2

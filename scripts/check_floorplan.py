@@ -11,6 +11,7 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
 OUTLINE_UM = (127.0, 132.0)
 OUTLINE_TOLERANCE = 0.10
+SITE_WIDTH_UM = 0.054
 SCAN_CHAINS = 8
 SCAN_CHAIN_LIMIT = 1000
 TOP_LAYER = "M6"
@@ -42,7 +43,7 @@ def read_settings(path):
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
-    for name in ("utilization", "scan_chains", "scan_chain_limit", "signal_layers", "clock_layers",
+    for name in ("core_sites", "scan_chains", "scan_chain_limit", "signal_layers", "clock_layers",
                  "pin_layer", "clock_pin_layer", "macro_halo_x", "macro_halo_y"):
         if name not in settings:
             raise CheckError(f"{path} sets no {name}")
@@ -184,8 +185,8 @@ def check_floorplan(floorplan, settings, sizes, faults):
     for size, target, name in ((width, OUTLINE_UM[0], "width"), (height, OUTLINE_UM[1], "height")):
         if abs(size - target) > OUTLINE_TOLERANCE * target:
             faults.append(f"core {name} {size:.1f} um is more than {100 * OUTLINE_TOLERANCE:.0f}% from {target} um")
-    if abs(float(settings["utilization"]) - UTILIZATION) > 1e-9:
-        faults.append(f"the flow sets utilization {settings['utilization']}, not {UTILIZATION}")
+    if abs(int(settings["core_sites"]) * SITE_WIDTH_UM - width) > 1e-6:
+        faults.append(f"the flow sets {settings['core_sites']} sites, but the core is {width:.3f} um wide")
 
 
 def macro_boxes(design, sizes):
