@@ -3,6 +3,9 @@
 
 eqcheck refuses paths through symbolic links and inputs in its own folder,
 so the job runs in the real build folder with its inputs one folder below.
+With --via, the synthesized netlist is proved equal to the RTL first and the
+layout's netlist equal to it, which eqcheck settles in minutes where the
+direct search on the gated SRAM clocks gave no answer.
 """
 
 import argparse
@@ -43,6 +46,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", default="8")
     parser.add_argument("--wall", default="3000")
+    parser.add_argument("--via", help="synthesized netlist, proved against the RTL first")
     arguments = parser.parse_args()
 
     libraries = []
@@ -80,32 +84,42 @@ def main():
 
     findings = open(os.path.join(inputs, "findings.txt")).read().split()
     unknowns = any(kind in findings for kind in ("x", "undriven", "full_case", "parallel_case"))
-    job = [
-        "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
-        "verilog_design1_top: 'tsf_bank'",
-        "verilog_design2_top: 'tsf_bank'",
-        "liberty_files: [" + ", ".join(f"'{library}'" for library in libraries + macros) + "]",
-        "mode: replace",
-        "golden_x: " + ("dont_care" if unknowns else "free"),
-        "coarse_cells: true",
-        "clock: ['clk']",
-        "constants: {scan_en: 0}",
-        f"threads: {arguments.threads}",
-        f"budget_wall_s: {arguments.wall}",
-        "report_json: report.json",
-        "log_file: eqcheck.log",
-    ]
-    if hints:
-        job.append("hints: [" + ", ".join(f"'{hint}'" for hint in hints) + "]")
-    with open(os.path.join(work, "job.yaml"), "w") as stream:
-        stream.write("\n".join(job) + "\n")
 
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
-    if result.returncode != 0:
-        print(f"equiv: eqcheck ended with {result.returncode}; only 0 is a proof", file=sys.stderr)
-        return result.returncode
+    steps = [("ref.v", "net.v", unknowns, hints)]
+    if arguments.via:
+        strip_scan_outputs(arguments.via, os.path.join(inputs, "synth.v"))
+        steps = [("ref.v", "synth.v", unknowns, hints), ("synth.v", "net.v", False, [])]
+
+    for number, (golden, candidate, golden_x, step_hints) in enumerate(steps):
+        job = [
+            "input_paths:",
+            f"  - ['in/{golden}', 'in/ref.v.boxes']",
+            f"  - ['in/{candidate}', 'in/ref.v.boxes']",
+            "verilog_design1_top: 'tsf_bank'",
+            "verilog_design2_top: 'tsf_bank'",
+            "liberty_files: [" + ", ".join(f"'{library}'" for library in libraries + macros) + "]",
+            "mode: replace",
+            "golden_x: " + ("dont_care" if golden_x else "free"),
+            "coarse_cells: true",
+            "clock: ['clk']",
+            "constants: {scan_en: 0}",
+            f"threads: {arguments.threads}",
+            f"budget_wall_s: {arguments.wall}",
+            f"report_json: report_{number}.json",
+            f"log_file: eqcheck_{number}.log",
+        ]
+        if step_hints:
+            job.append("hints: [" + ", ".join(f"'{hint}'" for hint in step_hints) + "]")
+        name = f"job_{number}.yaml"
+        with open(os.path.join(work, name), "w") as stream:
+            stream.write("\n".join(job) + "\n")
+
+        result = subprocess.run(["eqcheck", "--config", name], cwd=work)
+        if result.returncode != 0:
+            print(f"equiv: eqcheck ended with {result.returncode} on {candidate} against {golden}; "
+                  "only 0 is a proof", file=sys.stderr)
+            return result.returncode
+        print(f"equiv: {candidate} proved equal to {golden}")
     print("equiv: netlist proved equal to the RTL")
     return 0
 
