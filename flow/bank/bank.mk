@@ -84,8 +84,9 @@ gds-bank: eco-bank
 
 equiv-bank: global-bank
 	$(STAGE) --name equiv --dir $(BANK_BUILD)/equiv \
-	  --in $(BANK_BUILD)/global/global.v $(BANK_RTL) tools/equiv_bank.py \
-	  -- $(EQUIV_BANK) --netlist $(BANK_BUILD)/global/global.v --files $(BANK_BUILD)/synth/files.txt \
+	  --in $(BANK_BUILD)/global/global.v $(BANK_BUILD)/synth/tsf_bank.v $(BANK_RTL) tools/equiv_bank.py \
+	  -- $(EQUIV_BANK) --netlist $(BANK_BUILD)/global/global.v --via $(BANK_BUILD)/synth/tsf_bank.v \
+	  --files $(BANK_BUILD)/synth/files.txt \
 	  --stages $(BANK_BUILD)/synth/stages --work $(BANK_BUILD)/equiv/job
 
 check-floorplan-bank: place-bank
