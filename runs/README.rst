@@ -54,19 +54,20 @@ record                         what it decided
 ``release_1_2_layout.rst``     the layout runs of release 1.2 for cell area and power
 ``bank_synthesis_1_2.rst``     the bank synthesized with ``scan_en`` held, and clock gates placed by their registers
 ``sram_access.rst``            SRAM accesses by unit and the saving of clock gating
+``sram_clock_gating.rst``      the SRAM clock gates, and why a tag way is gated only against other ways' writes
+``release_1_2_rtl.rst``        release 1.2 on the gated RTL: outline, placement draws, the release run
 ``view_timing_1_2.rst``        the bank views on sign-off's extraction, against flat timing
 ``bank_port_budgets_1_2.rst``  the bank's port budgets from the release 1.2 layouts, applied and closed
 =============================  =====================================================
 
-``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` keep the verdict
-lines of the sign-off run of each level that recorded its figures, and
-``signoff.csv`` those figures. For release 1.2 these are runs with
-``--record`` in the working tree at e610689 of every check but the bench,
-coverage and mutants, whose RTL and bench are those of release 1.1.1, and at
-the top also but DRC. The top's power and levels ran again once the bank's
-run stood where the levels check looks for it.
-``release_tsf_bank.txt`` and ``release_torrent_sf.txt`` keep those of the
-release runs of release 1.2 (clean checkout of b2c84a3, ``make -k signoff
-SIGNOFF_FLAGS=--release``), with their notes, and ``release_handoff.txt``
-the lines of its own checks and hand-off checks. Those of release 1.1.1 are
-in the history at tag ``v1.1.1``.
+``release_tsf_bank.txt`` and ``release_torrent_sf.txt`` keep the verdict
+lines of the release runs of release 1.2, with their notes, and
+``release_handoff.txt`` the lines of its own checks and hand-off checks.
+These runs are ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of 85acc32, with the bank's run repeated at 5ecc1b5
+(``release_1_2_rtl.rst``), and ``signoff.csv`` holds their figures. The
+``release_1_2_part1_*.txt`` files keep the lines of the release run of part
+1 (clean checkout of b2c84a3, ``make -k signoff SIGNOFF_FLAGS=--release``),
+and ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` those of the
+runs in the working tree at e610689 that recorded part 1's figures. Those
+of release 1.1.1 are in the history at tag ``v1.1.1``.

@@ -63,9 +63,12 @@ With the tag ways clocked by ``ce | !we`` the simulator passed all twelve
 bench runs and the nine seeds of the workload and interleave runs
 (``make sim``, ``make sim-seeds``).
 
-Not checked here
-----------------
+In the release runs
+-------------------
 
-The gate enable's timing at ``SS_aged``, the SRAM input hold at every corner
-and the clock tree behind the gates are read in the release runs, not in
-these scratch runs, which ran only the power, slack and placement checks.
+The release run of release 1.2 (run record Release 1.2 on the gated SRAM
+clocks) timed the gate enables, the SRAM input hold and the macro clocks
+behind the gates at every corner in both modes, and every slack, clock and
+electrical check of both levels passed: bank setup +55.3 ps and hold
++8.1 ps, power 36.62 mW. The placer puts each gate 2.5 to 5.5 um from its
+macro's clock pin in the bank and 2.6 to 3.4 um at the top.

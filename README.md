@@ -18,151 +18,171 @@ review are in `doc/`. Run records are in `runs/`.
 
 ## Status
 
-Release 1.1.1 is signed off at both levels (tag `v1.1.1`). Release 1.2
-reworks the physical flow for standard-cell area and power (section Release
-1.2): the bank's cell area fell 7.8% and the top's 3.5%. Its release run,
-`make -k signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-b2c84a3 beside the locked files, passed every check of both levels but the
-goals, where the four area and power targets of release 1.2 are missed and
-stand in `tb/pending`, and the top's levels check, which needs the bank's
-run to pass. The verdict of both levels is therefore SIGNOFF FAIL, and
-release 1.2 is not signed off. Of the project's own checks, the views
-against flat timing fail at `SS_aged`, 11.2 ps apart against a limit of
-10 ps (section Release 1.2); the others pass.
+Release 1.2 is tagged `v1.2` (section Release 1.2). Its release run, `make
+-k signoff SIGNOFF_FLAGS=--record` from a clean checkout beside the locked
+files, ends in SIGNOFF OPEN at both levels: the bank on its cell area goal
+alone, and the top on its cell area goal and on its levels check, which
+takes only a bank run that passes. Both power goals of release 1.2 are met
+(bank 36.62 mW, top 166.38 mW), after the SRAM clocks were gated in the RTL.
+The open rows are in `tb/pending` with their figures. Release 1.2 is
+therefore not signed off, and release 1.1.1 (tag `v1.1.1`) remains the last
+release with SIGNOFF PASS under `--release` at both levels. Of the project's own checks, flat hold (-16.5 ps at SS on the top's
+input `hn_req_valid`) and the flat clock insertion at `SS_aged` (628.9 ps
+against 600 ps) fail, and the top's hold of +3.0 ps at FF is under the
+specification's +5 ps (section Release 1.2); the others pass, as do the
+hand-off checks.
 
 Release 1.1.1 kept the RTL, constraints
 and flow of release 1.1 and gives the bench a test for each mutant survivor
 of release 1.1. From a clean checkout of commit a49eef9, `make signoff
 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the bank `tsf_bank` and the
 top `torrent_sf`, with the lock check passing, and the layout figures are
-those of release 1.1 (section Release 1.1.1). Every project check that the
-sign-off command does not make passes (flat timing, flat clock skew and
-insertion, the views against flat timing, clock trunk share, SLVT share,
-scan shift).
+those of release 1.1 (section Release 1.1.1).
 
 The sustained lookup rate is 99.57% on the sign-off seed, and every one of
 the nine seeds of the workload and the interleave run is at 99.57% or more
-with a fill wait of 0.054% or less. The two mutant survivors that no port of
-the top can show are kept in `tb/pending` with their proofs.
+with a fill wait of 0.054% or less, on the RTL of release 1.2 as on that of
+release 1.1.1. The two mutant survivors that no port of the top can show
+are kept in `tb/pending` with their proofs.
 
 The table of section Targets and results comes from the release run of
-release 1.2 (commit b2c84a3, `runs/release_*.txt`) and the project's own
-checks of the same layouts, unless a row names another run. Later commits
-change only records and documents.
+release 1.2 (`runs/release_*.txt`) and the project's own checks of the same
+layouts, unless a row names another run.
 Figures through the SRAMs rest on their typical-only timing views and are
 estimates. What the sign-off's notes leave out of each passed check is in
 the section What the sign-off leaves out.
 
 ## Release 1.2
 
-Release 1.2 reworks the physical flow of both levels for standard-cell area
-and power, on the RTL, bench, outlines and macro places of release 1.1.1.
-Its RTL is that of commit 3652311, its bench that of 837a337. The figures
-below come from the release run from a clean checkout of commit b2c84a3
-(`runs/release_*.txt`), equal to those of the recording runs in the working
-tree at e610689 (`runs/signoff_*.txt`), and from the layout runs in
-`runs/release_1_2_layout.rst`. Later commits change only records and
-documents. What the runs found and changed:
+Release 1.2 is tagged `v1.2` on commit 5ecc1b5. It cuts standard-cell area
+and power in two parts: the physical flow (part 1, on the RTL of release
+1.1.1) and then the RTL, the bank's synthesis and constraints and the bank's
+timing views (part 2). Its bench is that of 837a337, locked. The figures
+come from `make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+85acc32 beside the locked files (the top's run, the project's own checks
+and the hand-off), with the bank's run repeated at 5ecc1b5, which changes
+only the bank's floorplan check script (`runs/release_1_2_rtl.rst` says why).
+The lines of the runs are in `runs/release_*.txt`. Later commits change
+only the equivalence path of CI, records and documents.
 
-* The bank's functional mode holds `scan_en` low, as the top's does, in a
-  second constraint file that synthesis does not read, so the bank's
-  netlist stays that of release 1.1.1. Both levels free the enable only for
-  the slew repair of its tree.
-* Timing-driven placement keeps none of its own repair. It had buffered on
-  rough wires and kept 568 um² in the bank, which no later stage took back.
-* The bank's east band region is gone (placement before,
-  `runs/bank_placement.png`, and after, `runs/bank_placement_1_2.png`), and
-  the bank places at a density of 0.75 with placement seed 3.
-* Setup repair gives spare slack to area, the bank's hold repair pads only
-  the ends that miss its 10 ps margin, and the bank's clock leaves drive at
-  most 30 pins.
-* Scan stitching removes the buffers behind a scan output's tie, which
-  placement no longer removed for it.
+Both levels end in SIGNOFF OPEN. The bank is open on its cell area goal
+alone, and the top on its cell area goal and on its levels check, which
+takes only a bank run that passes. Both power goals are met. Release 1.1.1
+remains the last release with SIGNOFF PASS under `--release`.
 
-Each setting and margin is derived in the specification, section Layout
-settings, and the bank's port budgets against what the top's side takes
-in section Bank port budgets. Where the area and power of release 1.1.1
-went is in `runs/area_power_baseline.rst`.
+Part 2 changed:
 
-| figure | release 1.1.1 | release 1.2 | target of release 1.2 |
-| --- | --- | --- | --- |
-| bank cell area | 4,021.0 um² | 3,707.4 um² (-7.8%) | 3,619 um², missed |
-| bank power | 41.91 mW | 41.93 mW | 39.8 mW, missed |
-| top cell area (own cells) | 7,540.0 um² | 7,272.8 um² (-3.5%) | 6,786 um², missed |
-| top power (all levels) | 192.71 mW | 192.26 mW | 183.1 mW, missed |
-| bank placed cells (taps out) | 27,851 | 22,234 | |
-| bank repeaters / hold cells / clock buffers | 8,363 / 2,147 / 518 | 3,726 / 846 / 621 | |
-| top placed cells (taps out) | 45,759 | 44,974 | |
-| top repeaters / hold cells / clock buffers | 13,446 / 1,510 / 1,227 | 12,742 / 1,566 / 1,103 | |
-| bank setup at `SS_aged` / hold at FF | +62.7 / +10.7 ps | +52.1 / +7.4 ps | +20 / +5 ps |
-| top setup at `SS_aged` / hold at FF | +53.8 / +8.9 ps | +44.9 / +9.5 ps | +20 / +5 ps |
-| flat hold at FF | +8.9 ps | +7.4 ps | +5 ps |
-| bank clock skew / insertion at `SS_aged` | 35.1 / 325.6 ps | 34.5 / 319.9 ps | 100 / 600 ps flat |
-| top clock skew / insertion at `SS_aged` | 26.6 / 553.6 ps | 28.3 / 520.0 ps | |
-| bank wire length | 228,966 um | 208,987 um | |
-| top wire length | 531,126 um | 526,365 um | |
+* Every SRAM takes its clock through the project's clock gate in its
+  wrapper (specification, section Memories). The age macro and the top's
+  three macros are gated by their own `ce`, and a tag way by `ce | !we`, so
+  that a way stops in the write cycles of another way. Gating a tag way by
+  `ce` alone failed the bench's `parity` run, whose soft-error model flips
+  a bit at the macro's falling clock edge, and the bench is locked
+  (`runs/sram_clock_gating.rst`, review cases G1 to G5). The bank's power
+  fell from 41.93 to 36.62 mW and the top's from 192.26 to 166.38 mW.
+* The bank's timing views rest on the same extraction as sign-off. The
+  layout tool's own extraction gave the bank 8.6% more wire capacitance,
+  which made the views read the response outputs up to 15 ps late at
+  `SS_aged` (`runs/view_timing_1_2.rst`).
+* The bank's constraints give each port group the budget that the top's
+  side leaves it (specification, section Bank port budgets), and the
+  sign-off holds the bank to them. The response and status registers are
+  placed under their pins (`runs/bank_port_budgets_1_2.rst`).
+* The bank is synthesized with `scan_en` held low, as its layout and
+  sign-off hold it (`runs/bank_synthesis_1_2.rst`).
+* The bank's outline is held at the width of release 1.1 whatever the
+  netlist's area.
 
-Power by group, in mW at the sign-off's power corner with the bench's
-activity (the SRAMs with the power that the limits add to their Liberty
-power):
+Part 1 changed the flow only (`runs/release_1_2_layout.rst`): timing-driven
+placement keeps none of its own repair, the bank's east band region is gone
+(`runs/bank_placement_1_2.png`), the bank places at a density of 0.75 with
+seed 3, setup repair gives spare slack to area, the bank's hold repair pads
+only the ends that miss its margin, its clock leaves drive at most 30 pins,
+scan stitching removes the buffers behind a scan output's tie, and the
+bank's functional mode holds `scan_en` low. Each setting is derived in the
+specification, section Layout settings. Where the area and power of release
+1.1.1 went is in `runs/area_power_baseline.rst`. The bank's placement in
+release 1.2 is `runs/bank_placement_1_2_gates.png`.
 
-| group | bank 1.1.1 | bank 1.2 | top's own cells 1.1.1 | top's own cells 1.2 |
+| figure | release 1.1.1 | release 1.2 part 1 | release 1.2 | target of release 1.2 |
 | --- | --- | --- | --- | --- |
-| clock network | 1.590 | 1.629 | 2.981 | 2.688 |
-| registers | 2.207 | 2.219 | 3.242 | 3.233 |
-| combinational logic | 0.537 | 0.569 | 0.737 | 0.800 |
-| repeaters | 0.753 | 0.648 | 2.546 | 2.296 |
-| hold cells | 0.067 | 0.035 | 0.096 | 0.067 |
-| port buffers | 0.023 | 0.075 | 0.202 | 0.213 |
-| SRAMs | 36.735 | 36.752 | 15.250 | 15.254 |
+| bank cell area | 4,021.0 um² | 3,707.4 um² | 3,692.9 um² (-8.2%) | 3,619 um², missed |
+| bank power | 41.91 mW | 41.93 mW | 36.62 mW (-12.6%) | 39.8 mW, met |
+| bank power in its SRAMs / standard cells | 36.74 / 5.18 mW | 36.75 / 5.18 mW | 31.66 / 4.97 mW | |
+| top cell area (own cells) | 7,540.0 um² | 7,272.8 um² | 7,441.1 um² (-1.3%) | 6,786 um², missed |
+| top power (all levels) | 192.71 mW | 192.26 mW | 166.38 mW (-13.7%) | 183.1 mW, met |
+| top power in SRAMs and banks / own cells | 182.90 / 9.81 mW | 182.96 / 9.30 mW | 156.80 / 9.58 mW | |
+| bank placed cells (taps out) | 27,851 | 22,234 | 22,000 | |
+| top placed cells (taps out) | 45,759 | 44,974 | 43,127 | |
+| bank setup at `SS_aged` / hold | +62.7 / +10.7 ps | +52.1 / +7.4 ps | +55.3 / +8.1 ps | +20 / +5 ps |
+| top setup at `SS_aged` / hold | +53.8 / +8.9 ps | +44.9 / +9.5 ps | +42.7 / +3.0 ps | +20 / +5 ps, hold missed |
+| bank wire length | 228,966 um | 208,987 um | 208,078 um | |
+| top wire length | 531,126 um | 526,365 um | 523,079 um | |
+| synthesized cells, bank / top | 16,768 / 28,599 | 16,768 / 28,491 | 16,667 / 29,719 | |
 
-The power targets are out of the layout's reach: the bank's SRAMs take
-36.75 of its 41.93 mW, their clock energy per edge and the limits' 1.5 mW
-each, and all its standard cells 5.18 mW, of which the repeaters and hold
-cells that the flow can take back are 0.68 mW. Five percent of the bank is
-2.1 mW. The top's power counts the four banks' at their own figure. The
-area targets were missed after the runs in `runs/release_1_2_layout.rst`:
-the repair at its cause, power recovery by the repair's own power mode and
-by giving spare slack to area, and the placement density and draw. The
-bank's area moves by up to 150 um² between placement draws. The four
-targets stay in `tb/pending` with their best figures.
+The SRAM power of each level is what the SRAMs' Liberty gives at the
+workload's clock activity plus the 1.5 mW a macro (3.0 mW for a
+`fakeram7_64x256`) that the limits add, and at the top the four banks at
+their own run's figure. On the sign-off's workload (`runs/sram_access.rst`,
+bank 0 and the top, whole run):
 
-The release run took 2 h 44 min. Every check of the sign-off command passed
-at both levels but these:
+| macro | read | write | idle | clock stops in |
+| --- | --- | --- | --- | --- |
+| tag way (each of 8) | 42.2% | 2.4 to 4.4% | 53.3 to 55.4% | the 19 to 21% of cycles that write another way |
+| age | 42.2% | 23.7% | 34.1% | every idle cycle |
+| recall tracker | 39.5% | 18.0% | 42.5% | every idle cycle |
+| dirty buffer beat 0 and beat 1 | 9.7% | 9.7% | 80.6% | every idle cycle |
 
-| level | check | reason |
+A tag way's reads are lookups (23.4% of cycles) and victim scanner reads
+(18.9%). The scanner reads in 47 to 49% of the cycles that lookups and
+writes leave free, not in most of them, so its reads were left as they are.
+Only 7.6 to 9.4% of its reads nominate a way that the pool takes.
+
+The release run's checks, besides the open goals:
+
+| level | check | result |
 | --- | --- | --- |
-| `tsf_bank` | goals `cell_area_um2`, `power_mw` | 3,707.4 um² and 41.93 mW against 3,619 um² and 39.8 mW, open in `tb/pending` |
-| `torrent_sf` | goals `cell_area_um2`, `power_mw` | 7,272.8 um² and 192.26 mW against 6,786 um² and 183.1 mW, open in `tb/pending` |
-| `torrent_sf` | levels | the bank's own run ends in FAIL on its goals |
+| `tsf_bank` | goals | cell area 3,692.9 um² against 3,619 um², open in `tb/pending`; power 36.62 mW and die area met |
+| `torrent_sf` | goals | cell area 7,441.1 um² against 6,786 um², open in `tb/pending`; power 166.38 mW, die area and the bench goals met |
+| `torrent_sf` | levels | the bank's run is open, not passed, open in `tb/pending` |
+| both | mutants | bank 29 of 30 and 20 of 20, top 30 of 30 and 19 of 20, the survivors of release 1.1.1 |
+| both | coverage | bank lines 100%, branches 99.5%; top lines 99.7%, branches 98.8% |
+| both | DRC, LVS, IR | pass; IR drop 0.19% in the bank and 0.71% at the top |
 
-Mutants and coverage are those of release 1.1.1 (bank 29 of 30 and 20 of
-20, top 30 of 30 and 19 of 20). The project's own checks gave flat setup
-+44.9 ps at `SS_aged` and hold +7.4 ps at FF, flat skew 64.3 ps and
-insertion 537.7 ps at `SS_aged`, trunk shares of 92.5% and 95.1%, SLVT
-8.6% and 0%, and every chain of both levels shifted as predicted. The
-hand-off checks passed, every view arc within 3.07 ps of its session. The
-check of the top's timing by the bank views against flat timing failed at
-`SS_aged`: through the bank pins the views read setup 48.5 ps where flat
-timing reads 59.7 ps, 11.2 ps apart against its limit of 10 ps (release
-1.1.1: 4.5 ps). The worst such path runs from a response output of
-`u_bank1` to `u_ingress.outstanding[5]`, so the bank's views give its
-response outputs a later clock-to-output than flat timing. The views err on
-the safe side there, and the cause was not traced.
+The project's own checks, on the same layouts (`runs/release_handoff.txt`):
+the views against flat timing agree within 0.8 ps at `SS_aged` and
+`FF_aged`, the trunk shares are 90.3% (bank) and 94.0% (top), SLVT 7.5% and
+0%, and every chain of both levels shifts as predicted. The hand-off checks
+pass, every view arc within 0.87 ps of its session in the bank and 3.87 ps
+at the top. Two own checks fail:
+
+| check | figure | limit |
+| --- | --- | --- |
+| flat hold, every corner and both modes | -16.5 ps at SS, -8.8 ps at FF, from the top's input `hn_req_valid` to `u_ingress.probing[0][5]` | +5 ps |
+| flat clock insertion at `SS_aged` | 628.9 ps (skew 94.5 ps), latest at `u_order_window` | 600 ps |
+
+Both come from the top's clock tree, which reaches the order window and the
+ingress 60 to 90 ps later than in part 1 (flat insertion at `SS` 595.3 ps
+against 508.4 ps). The top's sign-off times the same input path against
+its own mean arrival and reads +13.8 ps at SS, while flat timing counts from
+the mean of all 29,380 registers. The bank's views give the same clock
+latency as in part 1 (about 280 ps at `SS_aged`), and the top's netlist grew
+from 28,491 to 29,719 synthesized cells, so the longer tree follows the
+top's own netlist and layout; the cause was not traced further in this
+release.
 
 Still open, and candidates for a later release:
 
 | item | figure or reason |
 | --- | --- |
-| the bank views against flat timing | 11.2 ps at `SS_aged` through the bank's response outputs, over the check's 10 ps; the views were written on the layout tool's own extraction, and written again on sign-off's they agree within 0.7 ps (`runs/view_timing_1_2.rst`), which needs a new release run |
-| bank SRAM clocks | the tag and age SRAMs draw their clock energy on every edge whatever `ce_in` says; gating their clocks in the RTL when no lookup or fill uses them is the largest power at stake (21.9 mW of Liberty power a bank) |
-| synthesis of the bank with `scan_en` held | after release 1.2 the bank's synthesis holds the enable low; over four placement draws its cell area after the ECO moved by -60 to +64 um² against release 1.2's netlist, and neither sign-off nor the top ran on it (`runs/bank_synthesis_1_2.rst`) |
-| the top's netlist | the top's synthesis times the bank pins by the bank's new views, so its netlist changed from 28,599 to 28,491 cells with the same RTL and script |
-| bank port budgets | at `SS_aged` the top takes more than 50% of the period on eight of the eleven pin groups; the response, nomination and status groups would miss budgets derived with a 5% margin by 10 to 29 ps |
-| the bank's south band | at a density of 0.75 the cells leave the band's southern half empty, which a smaller outline could give back |
-| clock gates placed by their flip-flops | tried once and not kept: the tree builder moves the gates to their loads anyway, and the bank's tree grew by 16 buffers and 520 um of wire (`runs/bank_synthesis_1_2.rst`) |
-| the top's views, hold of `hn_req_op[2:0]` | 5.04 to 5.05 ps from the session at SS and `SS_aged` on release 1.1.1's views, through a full adder's output-to-output arc that the view writer does not follow (`runs/top_view_timing.rst`); on release 1.2's views every arc lies within 3.07 ps |
-| `rsp_seq[4]` of the bank | an output that the top never reads |
+| cell area goals | bank 3,692.9 um² (goal 3,619), top 7,441.1 um² (goal 6,786); the bank's five placement draws of the final netlist spread from 3,693 to 4,009 um², and the port budgets cost the bank about 170 um² on the netlist of part 1 (`runs/bank_port_budgets_1_2.rst`) |
+| top hold at FF | +3.0 ps at `mesh_rsp_core[4]` into `u_mesh_link.beat_core[4]`, under the specification's +5 ps (sign-off's slack check passes at 0); the top's ECO pads hold to just below zero on the layout tool's extraction, which reads more wire capacitance than sign-off's and so more hold |
+| tag ways gated by `ce` alone | about 6.5 mW more a bank, once the bench's soft-error model no longer needs the macro's clock in idle cycles |
+| ungated register banks | not reworked in this release |
+| `rsp_seq[4]` of the bank | an output that the top never reads, left in place |
+| the top's and the layout stages' extraction | only the bank's views and hand-off moved to sign-off's extraction; the flow's own slack figures remain those of the layout tool's extraction |
+| the views of the top | `hn_req_op[2:0]` hold as in release 1.1.1 (`runs/top_view_timing.rst`) |
+| the bank's south band | at a density of 0.75 the cells leave the band's southern half empty (`runs/bank_placement_1_2_gates.png`) |
 
 ## Release 1.1.1
 
@@ -268,21 +288,21 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 
 | target | limit | bank | top | source |
 | --- | --- | --- | --- | --- |
-| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +52.1 ps | +44.9 ps (banks by their views) | sign-off slack |
-| hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +7.4 ps | +9.5 ps | sign-off slack |
-| setup and hold flat across both levels | +20 / +5 ps or more | | setup +44.9 ps at `SS_aged`, hold +7.4 ps at `FF` | own-flat |
-| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -11.2 / -4.1 ps (missed at `SS_aged`), hold +5.8 / +1.5 ps at `SS_aged` / `FF_aged`; setup -0.7 / -0.1 ps, hold -0.3 / +0.0 ps on views written on sign-off's extraction (`runs/view_timing_1_2.rst`) | own-views |
+| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +55.3 ps | +42.7 ps (banks by their views) | sign-off slack |
+| hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +8.1 ps | +3.0 ps at FF, missed (`mesh_rsp_core[4]`); sign-off's slack check passes at 0 | sign-off slack |
+| setup and hold flat across both levels | +20 / +5 ps or more | | setup +43.5 ps at `SS_aged`; hold -16.5 ps at SS and -8.8 ps at FF, missed (input `hn_req_valid` of the top) | own-flat |
+| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -0.8 / -0.6 ps, hold +0.6 / +0.2 ps at `SS_aged` / `FF_aged` | own-views |
 | max transition, data / clock | 110 / 60 ps | met | met | sign-off electrical |
-| clock skew, flat | 100 ps | 34.5 ps in the bank | 64.3 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
-| insertion delay, flat | 600 ps | 320 ps in the bank | 537.7 ps at `SS_aged` | sign-off clocks, own-clock |
-| non-leaf clock wire on the trunk layers | 90% | 92.5% on M5 and M6 | 95.1% on M6 and M7 | own-trunk |
-| SLVT share | 25% | 8.6% | 0% | own-vt |
-| static IR drop | 0.6% bank, 1.4% top | 0.20% | 0.81% | sign-off ir, on the chip's feed points |
+| clock skew, flat | 100 ps | in the bank, the sign-off's port skew at most 14.6 ps | 94.5 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
+| insertion delay, flat | 600 ps | about 280 ps in the bank (its views) | 628.9 ps at `SS_aged`, missed; 595.3 ps at SS | sign-off clocks, own-clock |
+| non-leaf clock wire on the trunk layers | 90% | 90.3% on M5 and M6 | 94.0% on M6 and M7 | own-trunk |
+| SLVT share | 25% | 7.5% | 0% | own-vt |
+| static IR drop | 0.6% bank, 1.4% top | 0.19% | 0.71% | sign-off ir, on the chip's feed points |
 | supplies of the top | M7 at most | | M1 to M7, pins on the M7 straps | sign-off grid, routing |
 | die area | 17,600 um², 108,900 um² | 17,355 um² | 106,380 um² | sign-off goals |
-| standard-cell area, release 1.2 | 3,619 um², 6,786 um² | 3,707.4 um², missed | 7,272.8 um², missed | sign-off goals, open in `tb/pending` |
-| power, release 1.2 | 39.8 mW, 183.1 mW | 41.93 mW, missed | 192.26 mW, missed | sign-off goals, open in `tb/pending` |
-| starting utilization of the bank | 52% | 52.0% | | bank floorplan check |
+| standard-cell area, release 1.2 | 3,619 um², 6,786 um² | 3,692.9 um², missed | 7,441.1 um², missed | sign-off goals, open in `tb/pending` |
+| power, release 1.2 | 39.8 mW, 183.1 mW | 36.62 mW | 166.38 mW | sign-off goals |
+| bank outline | 2,355 sites (127.17 um core), that of release 1.1 | 2,355 sites, 52.0% at the floorplan | | bank floorplan check |
 | top channels | 12 um | | 11.76 um at most (beside the dirty buffer's SRAMs) | top floorplan check |
 | keep-out, 45 x 45 um, M1 to M7 | no cell or shape | | none | top floorplan check |
 | routing layers | M6 bank, M7 top | M6 | M7 | sign-off routing |
@@ -291,7 +311,7 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 | fills that wait on a recall | under 1% | | 0.038% of 5,323 fills; at most 0.054% on any seed | bench `workload`, sign-off goals |
 | lookup latency, uncontended | 7 cycles | | at most 7 on every such lookup of every run | bench |
 | update hand-over, once | second lookup behind a handed-over slot waits one cycle | | the bench's check passes in every bank | bench `same_set` |
-| cells | ceiling 52,000 top; plan 20,000 a bank | 24,522 placed, 16,768 synthesized | 48,895 placed, 28,491 synthesized | sign-off placement and size, `make cell-split` |
+| cells | ceiling 52,000 top; plan 20,000 a bank | 22,000 placed, 16,667 synthesized | 43,127 placed, 29,719 synthesized | sign-off placement and size |
 | DRC and LVS | no marker | pass | pass | sign-off drc, lvs |
 | mutants, coverage | 85% / 70%, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.5% | 30 of 30, 19 of 20; lines 99.7%, branches 98.8% | sign-off mutants, coverage |
 | protocol models | no error, each under 5 minutes | | every configuration, 617 s in all (`make -j2 model`) | `make model` |
