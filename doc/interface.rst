@@ -187,18 +187,22 @@ Registers
 ---------
 
 Word registers at byte offsets. Other offsets read zero and ignore writes.
+A write to ID or to a counter is ignored and answered OKAY. Bits outside a
+register's fields read zero, and a write ignores them.
 
 ======  =============  =======  ===========  ========================================
 offset  name           access   reset        content
 ======  =============  =======  ===========  ========================================
 0x000   ID             RO       0x5453_4601  identifier
 0x004   CTRL           RW       0x1          [0] sweep enable
-0x008   HIGH_WATER     RW       18           [6:0] pool high-water mark, clamped on
-                                             write to 20 and read back clamped
+0x008   HIGH_WATER     RW       18           [6:0] pool high-water mark, set from
+                                             bits 6:0 of a write and then clamped
+                                             to 20
 0x00C   RESERVE        RW       0x0008_1002  [5:0] snoop credit reserve, [14:8]
                                              tracker reserve, [21:16] dirty-buffer
                                              reserve
-0x010   STATUS         RO, W1C  0            [0] link active, [1] banks ready, [2]
+0x010   STATUS         RO, W1C  0            [0] ``mesh_link_active`` (the block's
+                                             side of the link), [1] banks ready, [2]
                                              parity error (sticky, write 1 to clear),
                                              [8:3] snoop credits at the last snapshot,
                                              [9] acknowledgement error (sticky, write
@@ -219,9 +223,10 @@ offset  name           access   reset        content
 ======  =============  =======  ===========  ========================================
 
 The counters are 32 bits, wrap, count in ``clk`` and read as their value at
-the last snapshot. STATUS is held on the ``hclk`` side. Its bits 0 to 2 and 9
-follow the ``clk`` domain within four ``hclk`` cycles, and bits 8:3 hold the
-snoop credit count returned with the last snapshot. Bit 9 (``ack_error``)
+the last snapshot. Either reset clears the counters' snapshot, so they read
+zero until the next one. STATUS is held on the ``hclk`` side. Its bits 0 to 2
+and 9 follow the ``clk`` domain within four ``hclk`` cycles, and bits 8:3 hold
+the snoop credit count returned with the last snapshot. Bit 9 (``ack_error``)
 takes the first free bit above the credit count (section Acknowledgement with
 a wrong tag).
 
