@@ -19,10 +19,11 @@ Overview
 
 A lookup enters on the home-node pipeline, is routed to one bank by its
 address, and is answered in request order with the line's presence before the
-update. A fill (a ReadShared, ReadUnique or CleanUnique that misses) takes a
-free way of its set. Where the set is full, the oldest way that no waiting
-grant names, or the oldest way if every way is named, moves into the bank's
-victim pool as nominated, and the fill takes that way in the same update.
+update. A fill (a ReadShared, ReadUnique or CleanUnique that misses) takes the
+lowest-numbered free way of its set. Where the set is full, the oldest way
+that no waiting grant names, or the oldest way if every way is named, moves
+into the bank's victim pool as nominated, and the fill takes that way in the
+same update.
 The top's probe slot scheduler asks a bank for a nominated entry, the bank
 grants it in order with lookups, and the scheduler sends a back-invalidation
 snoop (SnpInvalid) to each holder. When every holder has answered, and any
@@ -138,7 +139,8 @@ the dirty recall buffer is reserved for it. A snoop response to SnpShared
 from a core that held the line modified returns the data dirty, and the core
 keeps a shared copy.
 
-Every hit or fill makes the accessed way the youngest of its set.
+The set's ages change as section Age rule gives, even on a hit that the
+table marks no change.
 
 Bank pipeline
 -------------
@@ -169,7 +171,10 @@ ports as all of the following:
   bank holds no other lookup, queued, in flight or parked, and no other
   lookup's update still waits for the SRAM port,
 * every earlier lookup of any bank was answered by edge ``n + 6``, so no
-  older response holds it in the order window.
+  older response holds it in the order window,
+* it does not park on a recall or on a full pool (section Victim pool). A
+  lookup that does is answered after its replay, even where it meets no
+  other lookup.
 
 The bound then holds whatever the scanner, its sweep and the grants do.
 Background accesses never take the port that such a lookup needs (section
@@ -296,14 +301,16 @@ others.
 
 Entry rules:
 
+* A fill into a set that is not full takes its lowest-numbered free way.
 * A fill into a full set moves its victim into a free entry as nominated and
   takes its way, in one update. The victim is the oldest way that no waiting
   grant names, or the oldest way where every way is named. With no free entry
   the fill parks and ``nom_urgent`` is raised while it waits.
 * A ReadShared, ReadUnique or CleanUnique that hits a nominated entry cancels
-  it. The line returns to a free way of its set, or else swaps with a way
-  chosen as a fill's victim is, which takes the freed entry as nominated. The
-  lookup is then applied to the line as in the outcome table.
+  it. The line returns to the lowest-numbered free way of its set, or else
+  swaps with a way chosen as a fill's victim is, which takes the freed entry
+  as nominated. The lookup is then applied to the line as in the outcome
+  table.
 * An Evict or WriteBack that hits a nominated entry clears the core's
   presence bit. An empty presence frees the entry, else it stays nominated.
 * A ReadShared, ReadUnique or CleanUnique that hits an issued entry parks
@@ -638,8 +645,13 @@ full sets remain.
 Age rule
 ~~~~~~~~
 
-Each set has eight 4-bit ages in the age macro. A hit or fill makes the
-accessed way's age 0 and adds one, saturating at 15, to every other valid way.
+Each set has eight 4-bit ages in the age macro. A hit in the tags by a
+ReadShared, ReadUnique, CleanUnique, Evict or WriteBack, a fill, and a
+cancelled line's return to the tags make the accessed way's age 0 and add
+one, saturating at 15, to every other valid way. An Evict or WriteBack that
+frees its way ages the set in the same way. Reserved opcodes leave the ages
+unchanged, as do an Evict or WriteBack of a pooled line or of a way with a
+meta parity error.
 The oldest way is the valid way with the largest age, the lowest index on a
 tie. Where a victim is chosen, the ways that a waiting grant names are left
 out unless every valid way is named (section Grant acknowledgement). A freed
@@ -732,7 +744,9 @@ and low otherwise:
 * every bank keeps a lookup credit and a grant count of at least one after
   this cycle's accept,
 * every bank keeps a free window slot and the whole window holds fewer than
-  64 responses after this cycle's accept,
+  64 responses after this cycle's accept. A response that leaves the bank's
+  window in this cycle, and so is on ``hn_rsp`` in the next, counts as gone,
+  so with the next cycle's accept a bank's window fills to 16,
 * the demand queue has room for a probe of every probing lookup still at the
   banks, plus one. With ``q`` probes queued and ``p`` lookups (ReadShared,
   ReadUnique or CleanUnique) accepted whose bank response has not yet come
