@@ -2079,14 +2079,35 @@ The sustained workload models 32 cores, each with a private cache of 256 lines
 of this home node's share, over a footprint eight times the filter's capacity.
 It offers one lookup every cycle, with fills about one lookup in four, half of
 the core evictions notified and half silent, and the mesh answering after 20
-to 60 cycles with dirty data in one response in five. Over its measurement
-window after warm-up it prints ``FIGURE lookup_rate_pct`` (at least 99.0),
-``FIGURE fill_wait_pct`` (at most 0.99) and ``FIGURE fills`` (at least 4,000).
-They are measured at the sizes of the design's package. It also
-counts the cycles in which ``hn_req_ready`` is low because a bank has no
-waiting grant to spare. ``make sim-seeds`` runs the workload and the
-interleave run on seeds 1 to 9 (``+seed``), each held to the lookup rate
-and the fill wait by ``+rate_check``.
+to 60 cycles with dirty data in one response in five.
+
+Each request is made by a core drawn at random. In one case in four it is a
+ReadShared of one of the last 64 lines that the core evicted. Otherwise it is
+a ReadShared of a random line in the cache of another core drawn at random
+(64%), a CleanUnique of a line that the core holds but not unique (12%), or a
+read of a random line of the footprint (24%, a ReadUnique in 70% of them and
+a ReadShared in the rest). A line that the other core holds unique is drawn
+again with a chance of 70%, up to three times, so most of these reads find
+the line shared and raise no demand probe. A pick fails where the core holds
+or requests the line, or where an earlier read of the line awaits its
+acknowledgement. A failed re-read gives way to the other choices, and any
+other failed pick to a read of a random line of the footprint. Before a read
+that brings in a line, a core whose cache is full evicts a random line of its
+own, with a WriteBack where that line is dirty.
+
+Over its measurement window after warm-up the workload prints
+``FIGURE lookup_rate_pct`` (at least 99.0), ``FIGURE fill_wait_pct`` (at most
+0.99) and ``FIGURE fills`` (at least 4,000). They are measured at the sizes of the
+design's package. It also counts the cycles in which ``hn_req_ready`` is low
+because a bank has no waiting grant to spare. ``make sim-seeds`` runs the
+workload and the interleave run on seeds 1 to 9 (``+seed``), each held to
+the lookup rate and the fill wait by ``+rate_check``.
+
+The mix sets the lookup rate, because a probing read holds its waiting grant
+until its ``hn_cmp`` and each fill into a full set adds a victim to recall.
+The rate of 99% holds for this workload as defined and not for every
+sustained workload. With the same mesh and acknowledgement times, a mix with
+more fills or more probing reads can fall below it.
 
 Where the package says that the design joins reads (``JOINED_READS``), the
 reference model takes a read of a core outside an issued recall's presence,
