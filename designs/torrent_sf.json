@@ -79,7 +79,8 @@
       "+test=ahb_limits",
       "+test=hot_sets",
       "+test=ack_window",
-      "+test=parity"
+      "+test=parity",
+      "+test=probe_flood"
     ]
   },
   "spec": "doc/specification.rst",
