@@ -80,7 +80,8 @@
       "+test=hot_sets",
       "+test=ack_window",
       "+test=parity",
-      "+test=probe_flood"
+      "+test=probe_flood",
+      "+test=reserve_raise"
     ]
   },
   "spec": "doc/specification.rst",
