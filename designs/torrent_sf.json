@@ -79,7 +79,9 @@
       "+test=ahb_limits",
       "+test=hot_sets",
       "+test=ack_window",
-      "+test=parity"
+      "+test=parity",
+      "+test=probe_flood",
+      "+test=reserve_raise"
     ]
   },
   "spec": "doc/specification.rst",
