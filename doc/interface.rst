@@ -197,7 +197,8 @@ offset  name           access   reset        content
                                              write to 20 and read back clamped
 0x00C   RESERVE        RW       0x0008_1002  [5:0] snoop credit reserve, [14:8]
                                              tracker reserve, [21:16] dirty-buffer
-                                             reserve
+                                             reserve, each holding back grant
+                                             requests only
 0x010   STATUS         RO, W1C  0            [0] link active, [1] banks ready, [2]
                                              parity error (sticky, write 1 to clear),
                                              [8:3] snoop credits at the last snapshot,
@@ -225,9 +226,18 @@ snoop credit count returned with the last snapshot. Bit 9 (``ack_error``)
 takes the first free bit above the credit count (section Acknowledgement with
 a wrong tag).
 
+The scheduler asks a bank for a grant only while the snoop credits, free
+tracker entries and free dirty-buffer lines are each above their reserve in
+RESERVE, unless the bank is urgent. A recall that has been granted finishes
+whatever RESERVE holds. A grant request made before a write to RESERVE may
+still be granted after it, at most one a bank.
+
 While the ``hclk`` side sees the core domain in reset, an access to CTRL,
 HIGH_WATER, RESERVE, a write to STATUS or SNAPSHOT, or a read of a counter
 waits until the crossing is idle and then returns ERROR, with no effect.
+An access that the ``clk`` side served before it entered reset may instead
+end OKAY, a read with the value served and a snapshot with the credit count
+taken. The reset then returns a written register to its reset value.
 Reads of ID and STATUS and accesses to other offsets succeed. An access that
 begins within four ``hclk`` cycles of ``rst_n`` rising may get either answer.
 
@@ -539,7 +549,9 @@ AHB access during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 See section Registers. An access that is waiting on the crossing when the
-core domain enters reset ends with ERROR and has no effect in either domain.
+core domain enters reset ends with ERROR and has no effect in either domain,
+unless the ``clk`` side served it before entering reset, in which case it
+may end OKAY with the data served.
 An access in the first ``hclk`` cycle after ``hresetn`` ends is served
 normally.
 

@@ -736,7 +736,9 @@ and low otherwise:
 * the demand queue has room for a probe of every probing lookup still at the
   banks, plus one. With ``q`` probes queued and ``p`` lookups (ReadShared,
   ReadUnique or CleanUnique) accepted whose bank response has not yet come
-  back, this cycle's included, ``12 - q >= p + 1`` must hold.
+  back, this cycle's included, ``12 - q >= p + 1`` must hold,
+* no recall holds the ingress (``recall_hold``, section Probe slot
+  scheduler).
 
 The order window has 16 slots a bank, 64 in all, and releases responses in
 request order. A response takes 41 bits in its slot: ``hit``, the 32-bit
@@ -778,12 +780,21 @@ a dirty-buffer line if it is probe dirty, and moves to one of two allocated
 entries, where it waits for its tracker record to be written and then sends
 its flits.
 
-A back-invalidation is sent only in a slot that demand probes leave idle, and
-only while snoop credits, free tracker entries and free dirty-buffer lines
-are each above their demand reserve (``RESERVE``). While a bank raises ``nom_urgent``, that bank's
-request is made at demand priority and ignores the reserves. The scheduler
-asks the banks for grants in turn, one request outstanding a bank, and sends
-one SnpInvalid to each holder of a granted entry.
+A back-invalidation is sent only in a slot that demand probes leave idle. The
+scheduler asks the banks for grants in turn, one request outstanding a bank,
+and sends one SnpInvalid to each holder of a granted entry. It asks only
+while snoop credits, free tracker entries and free dirty-buffer lines are
+each above their demand reserve (``RESERVE``). While a bank raises
+``nom_urgent``, that bank's request is made at demand priority and ignores
+the reserves.
+
+The reserves hold back grant requests and nothing else. A granted recall
+already holds its tracker entry, sends each flit when a slot is idle and a
+snoop credit is free, and takes its dirty-buffer line when one is free. A
+reserve written above what the mesh or the buffer can ever offer would
+otherwise strand a recall that was granted before the write, together with
+every lookup that waits on it. A request made before a ``RESERVE`` write can
+still be granted after it, at most one a bank.
 
 The scheduler asks for no grant while the mesh link is not active (section
 Mesh link), even for an urgent bank. No snoop could leave, and a granted
@@ -793,14 +804,26 @@ the mesh raises ``mesh_link_ack``, so banks can hold nominated entries while
 the link is still down.
 
 A back-invalidation flit is sent only while no demand probe that has reached
-the top is waiting to be sent. A downgrade (SnpShared) leaves a line shared in
-the filter while its owner still holds it modified, and the line can then be
-granted for recall as shared. The owner must see the downgrade first, so that
-it answers the back-invalidation clean, and the mesh keeps the order of
-snoops to one core. A recall whose entry is unique takes its dirty-buffer
-line when the granted entry is written into the tracker, and only while the
-free lines are above the buffer's demand reserve, unless its bank is urgent.
-A demand probe needs only one free line.
+the top is waiting to be sent, whether the probe can send in that cycle or
+still waits for its tracker record. A downgrade (SnpShared) leaves a line
+shared in the filter while its owner still holds it modified, and the line
+can then be granted for recall as shared. The owner must see the downgrade
+first, so that it answers the back-invalidation clean, and the mesh keeps the
+order of snoops to one core. A recall whose entry is unique takes its
+dirty-buffer line when the granted entry is written into the tracker. A
+demand probe also needs only one free line.
+
+A steady stream of probing reads can keep a demand probe waiting in every
+cycle, and a read that joins a recall holds no slot of the order window, so
+nothing slows that stream while the recall waits. The scheduler therefore
+counts the cycles in which a recall is ready to send, a snoop credit is free
+and a waiting demand probe holds the recall back. After 64 such cycles
+without a flit of a recall it raises ``recall_hold``, which lowers
+``hn_req_ready`` until that recall's last flit has left. The lookups already
+taken then finish, the demand probes drain, and the recall's flits take the
+idle slots. A granted recall therefore waits on demand probes for at most 64
+counted cycles and the drain of the 12 queued and two allocated probes and
+of the lookups still at the banks, and otherwise only for snoop credits.
 
 Demand probes leave without waiting for their lookup's response to leave the
 order window. Only ``hn_cmp`` waits for that response. Otherwise a fill
@@ -915,7 +938,11 @@ request and acknowledge handshakes over two-flop synchronizers, so a request
 raised while the other side is in reset waits for it. Single-bit status is
 synchronized level by level. Event counters run in ``clk`` and are read
 through the snapshot. Each reset is synchronized into the other domain and
-clears both sides of every crossing.
+clears both sides of every crossing. A core reset clears the configuration
+crossing's request on the ``hclk`` side, and the ``clk`` side's acknowledge
+and read data stay until that request has fallen. An acknowledge cleared at
+once could still reach ``hclk`` for a cycle and end the access OKAY with the
+cleared data.
 
 Memories
 --------
