@@ -817,13 +817,19 @@ A steady stream of probing reads can keep a demand probe waiting in every
 cycle, and a read that joins a recall holds no slot of the order window, so
 nothing slows that stream while the recall waits. The scheduler therefore
 counts the cycles in which a recall is ready to send, a snoop credit is free
-and a waiting demand probe holds the recall back. After 64 such cycles
+and a waiting demand probe holds the recall back. After 256 such cycles
 without a flit of a recall it raises ``recall_hold``, which lowers
 ``hn_req_ready`` until that recall's last flit has left. The lookups already
 taken then finish, the demand probes drain, and the recall's flits take the
-idle slots. A granted recall therefore waits on demand probes for at most 64
+idle slots. A granted recall therefore waits on demand probes for at most 256
 counted cycles and the drain of the 12 queued and two allocated probes and
 of the lookups still at the banks, and otherwise only for snoop credits.
+
+The count of 256 is the shortest power of two that the sustained workload
+and the interleave run never reach on seeds 1 to 9, so the hold costs them
+no lookups. At 128 the ingress was held for 31 cycles on one workload seed,
+and at 64 for 722 cycles over the nine workload seeds and 429 over the
+interleave seeds, which took the lowest lookup rate from 99.58% to 99.13%.
 
 Demand probes leave without waiting for their lookup's response to leave the
 order window. Only ``hn_cmp`` waits for that response. Otherwise a fill
