@@ -15,12 +15,12 @@ include tools/tools.mk
 
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: help lock ci ci-function ci-function-bank ci-function-top ci-early-top signoff signoff-bank signoff-top
 
 help:
-	@echo "make ci        checks of every landing: bench and mutants, bank flow to placement, equivalence, early sign-off, floorplan checks"
+	@echo "make ci        checks of every landing: bench, mutants and coverage, bank flow to placement, equivalence, early sign-off, floorplan checks"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make sim       every bench run in the simulator"
 	@echo "make signoff   both levels from a clean checkout to GDS, the sign-off runs, the own checks and the hand-off"
