@@ -79,9 +79,7 @@
       "+test=ahb_limits",
       "+test=hot_sets",
       "+test=ack_window",
-      "+test=parity",
-      "+test=probe_flood",
-      "+test=reserve_raise"
+      "+test=parity"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2047,7 +2047,11 @@ run                covers
 ``dirty_stall``    ``cs_wb_ready`` held low while the line is requested
                    again, a long stall while demand probes go on, and,
                    where the design joins reads, twenty joined reads of
-                   dirty recalls of one bank while the slice stalls
+                   dirty recalls of one bank while the slice stalls, then
+                   the snoop reserve raised to 8 after a grant, with the
+                   mesh holding eight credits at most and a read joining
+                   the recall, and the dirty-buffer reserve raised to 63
+                   around the grant of a modified victim
 ``link_reset``     link handshake, credits across a link reset, old
                    responses after a reset, a lookup offered between
                    ``mesh_link_active`` and ``mesh_link_ack`` rising
@@ -2075,7 +2079,12 @@ run                covers
                    waiting grant 13 of bank 3 in pool entry 16 behind
                    sixteen nominated entries, and an Evict and a read of an
                    old holder accepted around the free of a joined entry in
-                   bank 0 (section Reads that join a recall)
+                   bank 0 (section Reads that join a recall), then every
+                   core on 88 lines of two sets a bank with a lookup
+                   offered every cycle and high-water mark 0, first with a
+                   snoop credit every cycle, then in 44% of cycles with
+                   slow answers, each joined read held to ``hn_cmp`` and
+                   each recall's flits to 2,500 cycles
 ``ack_window``     lookups of a line that awaits acknowledgement,
                    acknowledgements out of order and late, a bank with every
                    waiting grant taken, fills and cancels into a full set
@@ -2093,15 +2102,6 @@ run                covers
                    meta errors under CleanUnique, Evict and WriteBack, in the
                    way that swaps out and in a free way, and a tag error
                    followed by the flush and ``rst_n``
-``probe_flood``    every core on 88 lines of two sets a bank with a lookup
-                   offered every cycle and high-water mark 0, first with a
-                   snoop credit every cycle, then in 44% of cycles with
-                   slow answers, each joined read held to ``hn_cmp`` and
-                   each recall's flits to 2,500 cycles
-``reserve_raise``  the snoop reserve raised to 8 after a grant, with the
-                   mesh holding eight credits at most and a read joining
-                   the recall, then the dirty-buffer reserve raised to 63
-                   around the grant of a modified victim
 =================  =========================================================
 
 The ``parity`` run flips one stored bit of one word through the bench's own
