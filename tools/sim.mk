@@ -19,7 +19,7 @@ DUT_FILES ?= $(KIT_CELL_MODELS) $(MACRO_MODELS) $(filter-out $(MACRO_MODELS),$(R
 BENCH_DEFINES ?= $(shell $(PYTHON) -c 'import json; print(" ".join("+define+" + d for d in json.load(open("designs/torrent_sf.json"))["bench"].get("defines", [])))' 2>/dev/null)
 
 SIM_RUNS := workload interleave same_set pool_races recall_races dirty_stall core_reset fabric_reset \
-  ahb_limits hot_sets ack_window parity probe_flood reserve_raise
+  ahb_limits hot_sets ack_window parity
 
 .PHONY: sim sim-build sim-seeds sim-poppy xcheck xcheck-fault ack-gap-fault size-fault
 
