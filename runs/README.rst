@@ -58,6 +58,7 @@ record                         what it decided
 ``release_1_2_rtl.rst``        release 1.2 on the gated RTL: outline, placement draws, the release run
 ``view_timing_1_2.rst``        the bank views on sign-off's extraction, against flat timing
 ``bank_port_budgets_1_2.rst``  the bank's port budgets from the release 1.2 layouts, applied and closed
+``release_1_2_repairs.rst``    the three repairs of release 1.2's top RTL, their tests and the run
 =============================  =====================================================
 
 ``release_tsf_bank.txt`` and ``release_torrent_sf.txt`` keep the verdict

@@ -75,3 +75,6 @@ bank_part2_seed2,final,0.040,0.000,0.010,,,,,as bank_part2_seed1 at seed 2; cell
 bank_part2_seed3,final,0.047,0.000,0.010,,,9729,,as bank_part2_seed1 at seed 3 (the flow's seed); cell area 3692.9 um2
 bank_part2_seed4,final,0.035,0.000,0.010,,,,,as bank_part2_seed1 at seed 4; cell area 3699.9 um2
 bank_part2_seed5,final,-0.0001,0.000,0.010,,,,,as bank_part2_seed1 at seed 5; setup missed by 0.07 ps at the flow's last stage; cell area 4009.2 um2
+top_repairs_count64,sign-off,0.042,0.000,0.008,,,,,repaired top RTL with the ingress hold after 64 counted cycles on the bank of release 1.2; sign-off slack and electrical only; flow's last stage +0.032 setup and +0.009 hold
+top_repairs,sign-off,0.025,0.000,0.007,,,,,repaired top RTL with the ingress hold after 256 counted cycles; sign-off slack and electrical only; flow's last stage +0.007 setup and +0.006 hold
+top_repairs_release,sign-off,0.025,0.000,0.007,,0,,46469,make -k signoff-bank then signoff-top with --record from a clean checkout of 3bde203; SIGNOFF OPEN on the cell area goal (7375.6 um2) and the levels check; 27 checks passed; mutants 30 of 30 and 19 of 20

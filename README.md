@@ -18,39 +18,70 @@ review are in `doc/`. Run records are in `runs/`.
 
 ## Status
 
-Release 1.2 is tagged `v1.2` (section Release 1.2). Its release run, `make
--k signoff SIGNOFF_FLAGS=--record` from a clean checkout beside the locked
-files, ends in SIGNOFF OPEN at both levels: the bank on its cell area goal
-alone, and the top on its cell area goal and on its levels check, which
-takes only a bank run that passes. Both power goals of release 1.2 are met
-(bank 36.62 mW, top 166.38 mW), after the SRAM clocks were gated in the RTL.
-The open rows are in `tb/pending` with their figures. Release 1.2 is
-therefore not signed off, and release 1.1.1 (tag `v1.1.1`) remains the last
-release with SIGNOFF PASS under `--release` at both levels. Of the project's own checks, flat hold (-16.5 ps at SS on the top's
-input `hn_req_valid`) and the flat clock insertion at `SS_aged` (628.9 ps
-against 600 ps) fail, and the top's hold of +3.0 ps at FF is under the
-specification's +5 ps (section Release 1.2); the others pass, as do the
-hand-off checks.
+The present design is release 1.2 with three repairs of its top RTL
+(section Release 1.2 repairs). Its run, `make -k signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of 3bde203 beside the locked
+files, with the project's own checks and the hand-off beside the top's run,
+ends in SIGNOFF OPEN at both levels: the bank on its cell area goal alone
+(3,692.9 um² against 3,619), and the top on its cell area goal (7,375.6 um²
+against 6,786) and on its levels check, which takes only a bank run that
+passes. Every other check of both runs passes, the power goals are met
+(bank 36.54 mW, top 165.96 mW), and the top's hold is +6.5 ps at FF. The
+open rows are in `tb/pending` with their figures. Release 1.1.1 (tag
+`v1.1.1`) remains the last release with SIGNOFF PASS under `--release` at
+both levels (section Release 1.1.1).
 
-Release 1.1.1 kept the RTL, constraints
-and flow of release 1.1 and gives the bench a test for each mutant survivor
-of release 1.1. From a clean checkout of commit a49eef9, `make signoff
-SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for the bank `tsf_bank` and the
-top `torrent_sf`, with the lock check passing, and the layout figures are
-those of release 1.1 (section Release 1.1.1).
+Of the project's own checks, only the flat clock insertion at `SS_aged`
+fails (631.8 ps against 600 ps). Flat timing, the views against flat
+timing, the trunk and SLVT shares and the scan shift simulation pass, as do
+the hand-off checks (`runs/repairs_handoff.txt`).
 
-The sustained lookup rate is 99.57% on the sign-off seed, and every one of
-the nine seeds of the workload and the interleave run is at 99.57% or more
-with a fill wait of 0.054% or less, on the RTL of release 1.2 as on that of
-release 1.1.1. The two mutant survivors that no port of the top can show
-are kept in `tb/pending` with their proofs.
+The sustained lookup rate is 100.00% on the sign-off seed, and on seeds 1
+to 9 the workload's lowest is 99.58% and the interleave run's 99.79%, with
+a fill wait of 0.038% or less. The two mutant survivors that no port of the
+top can show are kept in `tb/pending` with their proofs.
 
-The table of section Targets and results comes from the release run of
-release 1.2 (`runs/release_*.txt`) and the project's own checks of the same
-layouts, unless a row names another run.
-Figures through the SRAMs rest on their typical-only timing views and are
-estimates. What the sign-off's notes leave out of each passed check is in
-the section What the sign-off leaves out.
+The table of section Targets and results comes from that run
+(`runs/repairs_*.txt`), unless a row names another run. Figures through the
+SRAMs rest on their typical-only timing views and are estimates. What the
+sign-off's notes leave out of each passed check is in the section What the
+sign-off leaves out.
+
+## Release 1.2 repairs
+
+Three faults of the top's RTL of release 1.2 were mended, each with a bench
+test that fails on the RTL of release 1.2 and passes on the repaired RTL
+(`runs/release_1_2_repairs.rst`). The bank's RTL and layout did not change,
+and the top was laid out again from synthesis.
+
+| fault | repair | bench |
+| --- | --- | --- |
+| a read that joined a recall waited for `hn_cmp` as long as demand probes kept coming | a recall that demand probes hold back for 256 counted cycles lowers `hn_req_ready` until its last flit has left (specification, section Probe slot scheduler) | `hot_sets`, last phase |
+| a snoop or dirty-buffer reserve written at or above what the mesh or the buffer offers stranded a granted recall | the reserves hold back grant requests only (interface, section Registers) | `dirty_stall`, last phases |
+| an AHB read that met the start of a core reset could end OKAY with 0 | the crossing's acknowledge and read data stay through a core reset until the request falls | `ahb_limits` |
+
+CI now runs the sign-off's coverage check at both levels with the bench and
+mutants. The specification and the interface also state eight points that
+they left open: the uncontended lookup's third condition, the sustained
+workload's request mix, the lowest-numbered free way, the ages on hits,
+writes to read-only registers and unused bits, the order window's count,
+the snapshot after a reset and STATUS bit 0.
+
+| figure | release 1.2 | release 1.2 with the repairs |
+| --- | --- | --- |
+| top cell area | 7,441.1 um² | 7,375.6 um² |
+| top power (all levels) | 166.38 mW | 165.96 mW |
+| bank power | 36.62 mW | 36.54 mW |
+| top setup at `SS_aged` / hold | +42.7 / +3.0 ps | +25.0 / +6.5 ps |
+| flat hold, worst corner | -16.5 ps at SS | +6.5 ps at FF |
+| flat clock insertion at `SS_aged` | 628.9 ps | 631.8 ps, missed |
+| top synthesized / placed cells | 29,719 / 43,127 | 28,864 / 46,469 |
+| top wire length | 523,079 um | 534,430 um |
+| lookup rate, workload / interleave, sign-off seed | 99.57% / 99.98% | 100.00% / 99.79% |
+| top coverage, lines / branches | 99.7% / 98.8% | 99.7% / 98.9% |
+
+The bank's power moves with the bench's workload run, whose traffic the
+repaired scheduler changes; its layout is the same.
 
 ## Release 1.2
 
@@ -62,8 +93,10 @@ come from `make -k signoff SIGNOFF_FLAGS=--record` from a clean checkout of
 85acc32 beside the locked files (the top's run, the project's own checks
 and the hand-off), with the bank's run repeated at 5ecc1b5, which changes
 only the bank's floorplan check script (`runs/release_1_2_rtl.rst` says why).
-The lines of the runs are in `runs/release_*.txt`. Later commits change
-only the equivalence path of CI, records and documents.
+The lines of the runs are in `runs/release_*.txt`. The commits up to
+9109225 change only the equivalence path of CI, records and documents, and
+the later ones are the repairs of section Release 1.2 repairs. The figures
+and open items of this section are those of release 1.2's own run.
 
 Both levels end in SIGNOFF OPEN. The bank is open on its cell area goal
 alone, and the top on its cell area goal and on its levels check, which
@@ -288,32 +321,32 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 
 | target | limit | bank | top | source |
 | --- | --- | --- | --- | --- |
-| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +55.3 ps | +42.7 ps (banks by their views) | sign-off slack |
-| hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +8.1 ps | +3.0 ps at FF, missed (`mesh_rsp_core[4]`); sign-off's slack check passes at 0 | sign-off slack |
-| setup and hold flat across both levels | +20 / +5 ps or more | | setup +43.5 ps at `SS_aged`; hold -16.5 ps at SS and -8.8 ps at FF, missed (input `hn_req_valid` of the top) | own-flat |
-| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -0.8 / -0.6 ps, hold +0.6 / +0.2 ps at `SS_aged` / `FF_aged` | own-views |
+| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +55.3 ps | +25.0 ps (banks by their views) | sign-off slack |
+| hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +8.1 ps | +6.5 ps at FF (`scan_in[42]`) | sign-off slack |
+| setup and hold flat across both levels | +20 / +5 ps or more | | setup +25.0 ps at `SS_aged`; hold +6.5 ps at FF | own-flat |
+| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -0.7 / -0.5 ps, hold +0.0 / +3.1 ps at `SS_aged` / `FF_aged` | own-views |
 | max transition, data / clock | 110 / 60 ps | met | met | sign-off electrical |
-| clock skew, flat | 100 ps | in the bank, the sign-off's port skew at most 14.6 ps | 94.5 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
-| insertion delay, flat | 600 ps | about 280 ps in the bank (its views) | 628.9 ps at `SS_aged`, missed; 595.3 ps at SS | sign-off clocks, own-clock |
-| non-leaf clock wire on the trunk layers | 90% | 90.3% on M5 and M6 | 94.0% on M6 and M7 | own-trunk |
+| clock skew, flat | 100 ps | in the bank, the sign-off's port skew at most 14.6 ps | 70.7 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
+| insertion delay, flat | 600 ps | about 280 ps in the bank (its views) | 631.8 ps at `SS_aged`, missed; 597.5 ps at SS | sign-off clocks, own-clock |
+| non-leaf clock wire on the trunk layers | 90% | 90.3% on M5 and M6 | 94.6% on M6 and M7 | own-trunk |
 | SLVT share | 25% | 7.5% | 0% | own-vt |
-| static IR drop | 0.6% bank, 1.4% top | 0.19% | 0.71% | sign-off ir, on the chip's feed points |
+| static IR drop | 0.6% bank, 1.4% top | 0.19% | 0.70% | sign-off ir, on the chip's feed points |
 | supplies of the top | M7 at most | | M1 to M7, pins on the M7 straps | sign-off grid, routing |
 | die area | 17,600 um², 108,900 um² | 17,355 um² | 106,380 um² | sign-off goals |
-| standard-cell area, release 1.2 | 3,619 um², 6,786 um² | 3,692.9 um², missed | 7,441.1 um², missed | sign-off goals, open in `tb/pending` |
-| power, release 1.2 | 39.8 mW, 183.1 mW | 36.62 mW | 166.38 mW | sign-off goals |
+| standard-cell area, release 1.2 | 3,619 um², 6,786 um² | 3,692.9 um², missed | 7,375.6 um², missed | sign-off goals, open in `tb/pending` |
+| power, release 1.2 | 39.8 mW, 183.1 mW | 36.54 mW | 165.96 mW | sign-off goals |
 | bank outline | 2,355 sites (127.17 um core), that of release 1.1 | 2,355 sites, 52.0% at the floorplan | | bank floorplan check |
 | top channels | 12 um | | 11.76 um at most (beside the dirty buffer's SRAMs) | top floorplan check |
 | keep-out, 45 x 45 um, M1 to M7 | no cell or shape | | none | top floorplan check |
 | routing layers | M6 bank, M7 top | M6 | M7 | sign-off routing |
-| lookup rate, sustained | 99% | | 99.57%; 99.57 to 99.98% on seeds 1 to 9 | bench `workload`, sign-off goals, `make sim-seeds` |
-| lookup rate with home nodes interleaved on `addr[10:6]` | 99% | | 99.98%; 99.74 to 100.00% on seeds 1 to 9 | bench `interleave`, sign-off goals, `make sim-seeds` |
-| fills that wait on a recall | under 1% | | 0.038% of 5,323 fills; at most 0.054% on any seed | bench `workload`, sign-off goals |
+| lookup rate, sustained | 99% | | 100.00%; 99.58 to 100.00% on seeds 1 to 9 | bench `workload`, sign-off goals, `make sim-seeds` |
+| lookup rate with home nodes interleaved on `addr[10:6]` | 99% | | 99.79%; 99.79 to 100.00% on seeds 1 to 9 | bench `interleave`, sign-off goals, `make sim-seeds` |
+| fills that wait on a recall | under 1% | | none of 5,471 fills; at most 0.038% on any seed | bench `workload`, sign-off goals |
 | lookup latency, uncontended | 7 cycles | | at most 7 on every such lookup of every run | bench |
 | update hand-over, once | second lookup behind a handed-over slot waits one cycle | | the bench's check passes in every bank | bench `same_set` |
-| cells | ceiling 52,000 top; plan 20,000 a bank | 22,000 placed, 16,667 synthesized | 43,127 placed, 29,719 synthesized | sign-off placement and size |
+| cells | ceiling 52,000 top; plan 20,000 a bank | 22,000 placed, 16,667 synthesized | 46,469 placed, 28,864 synthesized | sign-off placement and size |
 | DRC and LVS | no marker | pass | pass | sign-off drc, lvs |
-| mutants, coverage | 85% / 70%, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.5% | 30 of 30, 19 of 20; lines 99.7%, branches 98.8% | sign-off mutants, coverage |
+| mutants, coverage | 85% / 70%, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.5% | 30 of 30, 19 of 20; lines 99.7%, branches 98.9% | sign-off mutants, coverage |
 | protocol models | no error, each under 5 minutes | | every configuration, 617 s in all (`make -j2 model`) | `make model` |
 
 ## Building
@@ -327,7 +360,7 @@ protocol models need the Debian package `rumur`.
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make ci` | the test command: bench, mutants and coverage at both levels through the sign-off command, the bank through global placement with its equivalence proof, floorplan and scan check and early sign-off, and the top's early sign-off on its netlist, the top's function checks in a lane of their own | 11 to 17 minutes |
+| `make ci` | the test command: bench, mutants and coverage at both levels through the sign-off command, the bank through global placement with its equivalence proof, floorplan and scan check and early sign-off, and the top's early sign-off on its netlist, the top's function checks in a lane of their own | 30 minutes on four cores beside other runs |
 | `make model` | the two protocol models (outside CI) | 11 minutes with `-j2` |
 | `make sim`, `make xcheck` | every bench run in the simulator, and the short four-state check that no control output is unknown after reset (the four-state runs of every bench run are in `tools/sim.mk`) | 1 minute |
 | `make ack-gap-fault`, `make xcheck-fault` | the bench's check of back-invalidations after an acknowledgement, and the four-state check, each on its bad input, which it must report | 3 minutes |
@@ -337,7 +370,7 @@ protocol models need the Debian package `rumur`.
 | `tools/size_synthesis.sh`, `tools/compare_rtl.py` | synthesis of both levels at candidate sizes, and the netlists of an RTL change against a reference commit (`tools/README.rst`) | minutes |
 | `make gds-bank views-bank` | the bank from RTL to GDS, LEF and a Liberty view and SPEF for each corner | 3 minutes |
 | `make gds-top` | the top from RTL to GDS through its ECO stage, with the bank's views | 4 minutes |
-| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 60 minutes for release 1.0; 2 h 41 min for release 1.1, 3 h 1 min for release 1.1.1 and 2 h 44 min for release 1.2 (with `-k`, since its goals fail), each with other runs on the machine |
+| `make signoff` | both levels to GDS, the whole sign-off run of each, the project's own checks, the hand-off and its checks (`SIGNOFF_FLAGS=--release` for a release, `--record` after a change that moves the recorded figures) | 60 minutes for release 1.0; 2 h 41 min for release 1.1, 3 h 1 min for release 1.1.1 and 2 h 44 min for release 1.2 (with `-k`, since its goals fail), each with other runs on the machine, and 52 minutes for its repairs, run target by target with the own checks beside the top's run and CI on four other cores |
 | `make handoff` | the hand-off of both levels under `build/handoff`: routed database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of each mode (`doc/integration.rst`, section Hand-off views) | 4 minutes |
 | `make check-handoff`, `make check-handoff-cases` | the LEF pins against the netlists and each Liberty view against its level's port timing, then each of these checks on its bad input in `tests/cases/` | 3 minutes |
 | `make cell-split` | the placed cells and their area by class after every stage of each level, and the sign-off's power by group (`CENSUS_FROM` points it at another build) | seconds |
