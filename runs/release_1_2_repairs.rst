@@ -145,10 +145,9 @@ repaired RTL the flood took 7,012 cycles (1.1 s) and the reserve phases
 6,360 (1.0 s), and ``ahb_limits`` grew from 37,467 to 56,923 cycles (4.9 to
 8.1 s). The sign-off notes 76 s for all twelve runs. The workload run gives
 a lookup rate of 100.00% with no fill wait, and the interleave run 99.79%
-with 0.028%. On seeds 1 to 9 with ``+rate_check`` all 18 runs pass (with the
-tests still as runs of their own, which does not change the workload and
-interleave runs), the lowest lookup rates being 99.58% (workload) and
-99.79% (interleave) and the highest fill wait 0.038%.
+with 0.028%. On seeds 1 to 9 with ``+rate_check`` (``make sim-seeds`` at 8bc7b02) all
+18 runs pass, the lowest lookup rates being 99.58% (workload) and 99.79%
+(interleave) and the highest fill wait 0.038%.
 
 Layout
 ------
