@@ -91,8 +91,9 @@ First review
        deadlocks.
      - high
      - A buffer line is reserved when a snoop of a possibly dirty line is
-       issued, response credits return on arrival, and back-invalidations
-       stop at a demand reserve of lines, tracker entries and credits.
+       issued, response credits return on arrival, and grant requests for
+       back-invalidations stop at a demand reserve of lines, tracker entries
+       and credits.
      - message model (stall), ``dirty_stall``
    * - R9
      - A reset of one domain in mid-handshake leaves the other side
@@ -111,8 +112,10 @@ First review
      - medium
      - The high-water mark is clamped to leave four entries. While a fill
        waits on a full pool, its bank's oldest nominated entry is issued at
-       demand priority. The credit count is readable.
-     - ``ahb_limits``
+       demand priority. The credit count is readable. The reserves hold
+       back grant requests only, so a recall granted before a reserve is
+       raised still finishes.
+     - ``ahb_limits``, ``dirty_stall``
    * - R11
      - One datapath faced by four tag macros a side makes the bank 168 um
        tall and the top 265 x 353 um, not square.
@@ -667,7 +670,7 @@ and reproduced, apart from the joined fields' area (case C4).
        108,900 um² hold the outlines of 17,355 um² and 106,380 um² in
        the sign-off runs.
    * - C10
-     - At the dirty buffer's reserve, recall flits stop, and joined reads
+     - At the dirty buffer's reserve, no recall is granted, and joined reads
        can hold all 20 waiting grants of a bank, which stops the ingress for
        every bank until the slice moves.
      - low

@@ -927,8 +927,9 @@ slice after the writeback in both cases. A demand probe whose line came back
 dirty gives ``hn_cmp`` only then, and the home node holds later reads of the
 line until the probing read is acknowledged (integration notes). So the home
 node never reads stale data from the slice. When the slice stalls, free
-dirty-buffer lines fall to the demand reserve and back-invalidations stop,
-while demand probes and response credits go on. Fills then wait on a full
+dirty-buffer lines fall to the demand reserve and no further recall is
+granted, while demand probes, response credits and the recalls already
+granted go on. Fills then wait on a full
 pool. Reads that join the dirty recalls still waiting for their writebacks
 cannot be acknowledged before their ``hn_cmp``, so they can hold every waiting
 grant of a bank, and ``hn_req_ready`` then stays low until the slice moves.
