@@ -212,4 +212,6 @@ CI (``.ci/run`` with HOME empty, on a clean checkout of 3bde203, pinned to
 four cores beside the release run) passed all four pieces in 1,819 s, with
 the coverage check now in both function lanes. The bank's function checks
 ended 1,092 s after their start and the top's 1,808 s, coverage passing
-after 390 s and 425 s, beside the bench and the mutants.
+after 390 s and 425 s, beside the bench and the mutants. Alone and
+unpinned, CI of a clean checkout of 92e92b6 passed all four pieces in
+719 s.

@@ -360,7 +360,7 @@ protocol models need the Debian package `rumur`.
 
 | command | what it does | time |
 | --- | --- | --- |
-| `make ci` | the test command: bench, mutants and coverage at both levels through the sign-off command, the bank through global placement with its equivalence proof, floorplan and scan check and early sign-off, and the top's early sign-off on its netlist, the top's function checks in a lane of their own | 30 minutes on four cores beside other runs |
+| `make ci` | the test command: bench, mutants and coverage at both levels through the sign-off command, the bank through global placement with its equivalence proof, floorplan and scan check and early sign-off, and the top's early sign-off on its netlist, the top's function checks in a lane of their own | 12 minutes alone, 30 on four cores beside other runs |
 | `make model` | the two protocol models (outside CI) | 11 minutes with `-j2` |
 | `make sim`, `make xcheck` | every bench run in the simulator, and the short four-state check that no control output is unknown after reset (the four-state runs of every bench run are in `tools/sim.mk`) | 1 minute |
 | `make ack-gap-fault`, `make xcheck-fault` | the bench's check of back-invalidations after an acknowledgement, and the four-state check, each on its bad input, which it must report | 3 minutes |
