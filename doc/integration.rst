@@ -306,9 +306,10 @@ Cache slice
 -----------
 
 The slice takes writeback beats by valid and ready. It may stall for any
-time. While it stalls, back-invalidations stop and fills can wait on a full
-pool, but demand probes and their responses go on, so a slice that waits on a
-demand probe does not deadlock the block.
+time. While it stalls, no further recall is granted once the free buffer
+lines reach the reserve, recalls already granted go on, and fills can wait on
+a full pool, but demand probes and their responses go on, so a slice that
+waits on a demand probe does not deadlock the block.
 
 Configuration
 -------------

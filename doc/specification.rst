@@ -836,17 +836,16 @@ without a flit of a recall it raises ``recall_hold``, which lowers
 ``hn_req_ready`` until that recall's last flit has left. The lookups already
 taken then finish, the demand probes drain, and the recall's flits take the
 idle slots. A granted recall therefore waits on demand probes for at most 256
-counted cycles and the drain of the 12 queued and two allocated probes and
-of the lookups still at the banks, and otherwise only for snoop credits.
+counted cycles before each of its flits, and once it holds the ingress for
+the drain of the 12 queued and two allocated probes and of the lookups still
+at the banks, and otherwise only for snoop credits.
 Every cycle in which a flit can leave is counted, a cycle in which a demand
 flit takes the only credit included. Up to four granted recalls wait so in
 turn, each with a count of its own.
 
 The count of 256 is the shortest power of two that the sustained workload
 and the interleave run never reach on seeds 1 to 9, so the hold costs them
-no lookups. At 128 the ingress was held for 31 cycles on one workload seed,
-and at 64 for 722 cycles over the nine workload seeds and 429 over the
-interleave seeds, which took the lowest lookup rate from 99.58% to 99.13%.
+no lookups.
 
 Demand probes leave without waiting for their lookup's response to leave the
 order window. Only ``hn_cmp`` waits for that response. Otherwise a fill

@@ -47,7 +47,10 @@ count              workload, lowest rate       interleave, lowest rate       cyc
 no hold            99.58%                      99.79%                        0
 =================  ==========================  ============================  ===================
 
-Before the repair the lowest rates were 99.57% and 99.74%. Recalls that no
+At 128 the ingress was held for 31 cycles on one workload seed, and at 64
+for 722 cycles over the nine workload seeds and 429 over the interleave
+seeds, which took the lowest lookup rate from 99.58% to 99.13%. Before the
+repair the lowest rates were 99.57% and 99.74%. Recalls that no
 longer wait on the reserves (section Reserves) raised them, and a count of
 64 lost more than that gain again.
 
