@@ -11,14 +11,152 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_wire_rc -clock -layer M6
 
-# The banks' clock pins count with the insertion delay of their views, so the tree reaches them early by
-# what the bank spends inside.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+
+# The clock has three parts: a spine trunk from the root to the four banks' clock pins, the top's own tree,
+# and buffers ahead of that tree, which wait for the banks. The banks' pins are therefore left out of the
+# tree builder's work.
+set bank_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tsf_bank"} continue
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] ne [$clock_port getNet]} {
+    error "cts: bank [$inst getName] has no clock pin on the clock port's net"
+  }
+  $iterm disconnect
+  lappend bank_pins $iterm
+}
+if {[llength $bank_pins] != 4} {
+  error "cts: [llength $bank_pins] banks found, not four"
+}
+
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 40 -max_slew 48 -apply_ndr root_only
+
+# the root buffer, the one load of the clock port's net
+set port_loads [lmap iterm [[$clock_port getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+if {[llength $port_loads] != 1} {
+  error "cts: the clock port drives [llength $port_loads] cells, not one root buffer"
+}
+set root [[lindex $port_loads 0] getInst]
+set root_net [[$root findITerm Y] getNet]
+set tree_loads [lmap iterm [$root_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+
+# a placed clock buffer on a new clock net, with the rule of the tree's root net
+proc clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set rule [[[$inst findITerm A] getNet] getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# The spine trunk: from the root to a buffer midway between the banks' clock pins, and from there to one
+# buffer at each pin, which keeps the pin's transition sharp.
+set pins [lmap iterm $bank_pins { lassign [$iterm getAvgXY] found x y; list $iterm $x $y }]
+set x 0.0
+set y 0.0
+foreach pin $pins {
+  set x [expr {$x + [lindex $pin 1] / [llength $pins]}]
+  set y [expr {$y + [lindex $pin 2] / [llength $pins]}]
+}
+set spine [clock_buffer clkspine_mid BUFx16f_ASAP7_75t_R $x $y $root_net]
+foreach pin $pins {
+  lassign $pin iterm x y
+  set net [clock_buffer clkspine_[[$iterm getInst] getName] BUFx12f_ASAP7_75t_R $x $y $spine]
+  $iterm connect $net
+}
+global_connect
+detailed_placement
+
+# The bank's latest register, behind its clock pin: the view's max_clock_tree_path at the pin's transition.
+proc view_latest {lib slew} {
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+  set found [regexp -all -inline {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text]
+  if {[llength $found] != 3} {
+    error "cts: $lib has [expr {[llength $found] / 3}] max_clock_tree_path tables, not one"
+  }
+  lassign $found match template values
+  set at [string first "lu_table_template($template)" $text]
+  if {$at < 0 || ![regexp -start $at {index_1\("([^"]+)"\)} $text match index]} {
+    error "cts: $lib has no index for template $template"
+  }
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# mean clock arrival of the top's clk registers, late at the slow corner
+proc top_register_mean {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[lmap clock [get_property $pin clocks] { get_name $clock }] ne "clk"} continue
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# The top's registers are clocked on average with the banks' latest registers, as a tree balanced to the
+# views' insertion delay would clock them. Arrivals are compared without the derates of the constraints.
 set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+set latest {}
+foreach pin [get_pins u_bank*/clk] {
+  set arrival [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max_rise]
+  set inside [view_latest $::env(TOP_BANK_LIB) $slew]
+  puts [format "cts: %s at %.1f ps, transition %.1f ps, latest register %.1f ps behind it" [get_full_name $pin] $arrival $slew $inside]
+  lappend latest [expr {$arrival + $inside}]
+}
+set target [expr {[tcl::mathop::+ {*}$latest] / [llength $latest]}]
+set mean [top_register_mean]
+puts [format "cts: top registers at %.1f ps on average, the banks' latest registers at %.1f ps" $mean $target]
+
+# Buffers between the root and the top's tree, one by one, until one more would pass the banks by more
+# than it closes.
+set feed $root_net
+set count 0
+set step 0.0
+lassign [$root getLocation] root_x root_y
+while {$target - $mean > $step / 2} {
+  if {$count == 8} {
+    error "cts: the top's tree needs more than eight buffers to wait for the banks"
+  }
+  set net [clock_buffer clkwait_$count BUFx12f_ASAP7_75t_R $root_x $root_y $feed]
+  foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set feed $net
+  incr count
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set before $mean
+  set mean [top_register_mean]
+  set step [expr {$mean - $before}]
+  puts [format "cts: %d buffers ahead of the tree, top registers at %.1f ps on average" $count $mean]
+}
 
 # the top's own chains by leaf clock net
-set block [ord::get_db_block]
 reorder_scan_chains [lmap net [$block getNets] {
   if {![string match scan_in_buffered_* [$net getName]]} continue
   $net getName
