@@ -55,28 +55,29 @@ are described in section Power.
 Clocks
 ------
 
-``clk`` and ``hclk`` enter on M6 at the west edge. Each has one tree, and the
-``clk`` tree also drives the clock pins of the four banks, whose own trees
-continue to their flip-flops. The table gives the arrival of the rising edge
-at the flip-flops' clock pins, without derates, for the block's own flip-flops
-and for those in the banks. Insertion is the latest of these arrivals and skew
-the spread over both levels. The figures are release 1.1's. They come from the
-sessions of ``make handoff`` on the routed top (with its grid on M1 to M7) and
-the bank's final layout, each timed on its own extracted wires. Their reports
-are kept in the hand-off's ``work`` folder. The top reaches each bank's clock
-pin through the bank's LEF and Liberty view, and the banks' column adds the
-arrivals of the bank's own session to the top's arrival at that pin. The skew
-and insertion targets are therefore signed off on the flat timing of both
-levels together, which the own checks' record gives.
+``clk`` and ``hclk`` enter on M6 at the west edge. Each has one tree. From the
+root buffer of ``clk`` a trunk apart from that tree drives the clock pins of
+the four banks, whose own trees continue to their flip-flops. The table gives
+the arrival of the rising edge at the flip-flops' clock pins, without derates,
+for the block's own flip-flops and for those in the banks. Insertion is the
+latest of these arrivals and skew the spread over both levels. The figures are
+those of the top's run with its clock spine (run record Top clock spine). They
+come from the sessions of ``make handoff`` on the routed top (with its grid on
+M1 to M7) and the bank's final layout, each timed on its own extracted wires.
+Their reports are kept in the hand-off's ``work`` folder. The top reaches each
+bank's clock pin through the bank's LEF and Liberty view, and the banks' column
+adds the arrivals of the bank's own session to the top's arrival at that pin.
+The skew and insertion targets are therefore signed off on the flat timing of
+both levels together, which the own checks' record gives.
 
 ===========  =============  ==============  =========  =====  ========  =============
 corner       ``clk``, top   ``clk``, banks  insertion  skew   ``hclk``  ``hclk`` skew
 ===========  =============  ==============  =========  =====  ========  =============
-``SS``       508 to 533 ps  473 to 516 ps   533 ps     60 ps  68 ps     2 ps
-``SS_aged``  538 to 563 ps  499 to 544 ps   563 ps     64 ps  71 ps     2 ps
-``TT``       358 to 382 ps  341 to 374 ps   382 ps     41 ps  49 ps     2 ps
-``FF``       273 to 296 ps  264 to 292 ps   296 ps     32 ps  39 ps     2 ps
-``FF_aged``  287 to 310 ps  277 to 306 ps   310 ps     33 ps  41 ps     2 ps
+``SS``       474 to 500 ps  436 to 484 ps   500 ps     64 ps  61 ps     2 ps
+``SS_aged``  501 to 529 ps  460 to 510 ps   529 ps     69 ps  64 ps     2 ps
+``TT``       336 to 352 ps  317 to 352 ps   352 ps     35 ps  44 ps     2 ps
+``FF``       258 to 270 ps  247 to 277 ps   277 ps     30 ps  35 ps     2 ps
+``FF_aged``  271 to 284 ps  258 to 289 ps   289 ps     31 ps  37 ps     2 ps
 ===========  =============  ==============  =========  =====  ========  =============
 
 The clock pins load the chip with 2.24 to 2.66 fF (``clk``) and

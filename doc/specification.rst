@@ -1274,6 +1274,19 @@ The top's clock trunk runs on M6 and M7 from the west clock pin along the
 spine to each bank's clock pin at the middle of its spine edge. The bank's
 trunk runs on M5 and M6.
 
+The top's ``clk`` network has three parts. The trunk runs from the root buffer
+at the clock pin to a buffer midway between the four bank clock pins, and from
+there to a buffer at each pin. The tree builder builds the tree of the top's
+own registers, clock gates and SRAMs alone. Buffers between the root buffer
+and that tree delay it until the top's registers are clocked on average with
+the banks' latest registers, whose latency behind the bank's clock pin the
+bank's view gives (``max_clock_tree_path`` at the pin's transition). A tree
+that also took the bank pins as sinks balanced the top to about the same
+point, but reached the pins through its own middle, about 90 ps later at
+``SS_aged``. The tree stage adds these buffers one at a time on estimated
+wires, until one more would pass the target by more than the gap that it
+closes.
+
 Budgets
 -------
 
@@ -1429,9 +1442,11 @@ The top's 300 ps of insertion covers its trunk from the west clock pin to the
 farthest bank clock pin. In release 1.0's layout that is the southeast bank's
 (``u_bank1``), at about (250, 136) um on the south edge of the spine, some 274
 um of M6 and M7 from the clock pin at (0, 160) um. The northeast bank's, at
-about (207, 173) um, is some 219 um away. Hold repair at the SRAM inputs can
-add about 3,000 buffers a bank, which the placed count includes. At least 90%
-of the non-leaf clock wire lies on the trunk layers.
+about (207, 173) um, is some 219 um away. The spine trunk reaches the four
+pins at 193 to 202 ps late at ``SS_aged`` (run record Top clock spine). Hold
+repair at the SRAM inputs can add about 3,000 buffers a bank, which the placed
+count includes. At least 90% of the non-leaf clock wire lies on the trunk
+layers.
 
 The IR budget splits the 2% per rail between the levels because their drops
 add. Static drop is judged at the typical corner, whose supply is 0.70 V, so

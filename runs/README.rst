@@ -59,6 +59,7 @@ record                         what it decided
 ``view_timing_1_2.rst``        the bank views on sign-off's extraction, against flat timing
 ``bank_port_budgets_1_2.rst``  the bank's port budgets from the release 1.2 layouts, applied and closed
 ``release_1_2_repairs.rst``    the three repairs of release 1.2's top RTL, their tests and the run
+``top_clock_spine.rst``        the top's clock trunk to the bank pins, apart from its tree
 =============================  =====================================================
 
 ``release_tsf_bank.txt`` and ``release_torrent_sf.txt`` keep the verdict
@@ -66,9 +67,16 @@ lines of the release runs of release 1.2, with their notes, and
 ``release_handoff.txt`` the lines of its own checks and hand-off checks.
 These runs are ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout of 85acc32, with the bank's run repeated at 5ecc1b5
-(``release_1_2_rtl.rst``), and ``signoff.csv`` holds their figures. The
+(``release_1_2_rtl.rst``), and ``signoff.csv`` held their figures. The
 ``release_1_2_part1_*.txt`` files keep the lines of the release run of part
 1 (clean checkout of b2c84a3, ``make -k signoff SIGNOFF_FLAGS=--release``),
 and ``signoff_tsf_bank.txt`` and ``signoff_torrent_sf.txt`` those of the
 runs in the working tree at e610689 that recorded part 1's figures. Those
 of release 1.1.1 are in the history at tag ``v1.1.1``.
+
+``repairs_*.txt`` keep the lines of the run of the release 1.2 repairs
+(clean checkout of 3bde203), and ``clock_spine_torrent_sf.txt`` and
+``clock_spine_handoff.txt`` those of the top's run with its clock spine
+(clean checkout of 0411bfb, ``top_clock_spine.rst``). ``signoff.csv`` now
+holds the top's figures of that run and the bank's of 3bde203, whose layout
+the later run kept.

@@ -78,3 +78,6 @@ bank_part2_seed5,final,-0.0001,0.000,0.010,,,,,as bank_part2_seed1 at seed 5; se
 top_repairs_count64,sign-off,0.042,0.000,0.008,,,,,repaired top RTL with the ingress hold after 64 counted cycles on the bank of release 1.2; sign-off slack and electrical only; flow's last stage +0.032 setup and +0.009 hold
 top_repairs,sign-off,0.025,0.000,0.007,,,,,repaired top RTL with the ingress hold after 256 counted cycles; sign-off slack and electrical only; flow's last stage +0.007 setup and +0.006 hold
 top_repairs_release,sign-off,0.025,0.000,0.007,,0,,46469,make -k signoff-bank then signoff-top with --record from a clean checkout of 3bde203; SIGNOFF OPEN on the cell area goal (7375.6 um2) and the levels check; 27 checks passed; mutants 30 of 30 and 19 of 20
+top_clock_spine_pairs,final,0.045,0.000,0.006,,,7392,45570,spine trunk with one BUFx16f between each pair of bank clock pins and five BUFx12f ahead of the top's tree; flow's last stage; bank pin transitions 33 to 50 ps; flat insertion at SS_aged estimated 529.5 ps on the layout tool's extraction
+top_clock_spine,sign-off,0.042,0.000,0.006,,,7341,45420,spine trunk with one BUFx12f at each bank clock pin (0411bfb); sign-off slack and electrical only; flow's last stage +0.037 setup and +0.006 hold; flat insertion at SS_aged estimated 527.1 ps
+top_clock_spine_release,sign-off,0.042,0.000,0.006,,0,7341,45420,make -k gds-top then signoff-top with --record from a clean checkout of 0411bfb; SIGNOFF OPEN on the cell area goal (7340.7 um2) and the levels check; 27 checks passed; flat insertion at SS_aged 528.9 ps and skew 58.8 ps

@@ -19,33 +19,64 @@ review are in `doc/`. Run records are in `runs/`.
 ## Status
 
 The present design is release 1.2 with three repairs of its top RTL
-(section Release 1.2 repairs). Its run, `make -k signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of 3bde203 beside the locked
-files, with the project's own checks and the hand-off beside the top's run,
-ends in SIGNOFF OPEN at both levels: the bank on its cell area goal alone
-(3,692.9 um² against 3,619), and the top on its cell area goal (7,375.6 um²
+(section Release 1.2 repairs) and a new clock network of the top (section
+Top clock spine). The bank's run is that of the repairs, `make -k
+signoff-bank SIGNOFF_FLAGS=--record` from a clean checkout of 3bde203 beside
+the locked files. The top's run, `make -k signoff-top SIGNOFF_FLAGS=--record`
+from a clean checkout of 0411bfb, with the project's own checks beside it
+and the hand-off after it, ran on the build of 3bde203: its content stamps
+kept the bank's layout and run and the top's stages up to placement, whose
+inputs are unchanged. Both end in SIGNOFF OPEN: the bank on its cell area goal alone
+(3,692.9 um² against 3,619), and the top on its cell area goal (7,340.7 um²
 against 6,786) and on its levels check, which takes only a bank run that
 passes. Every other check of both runs passes, the power goals are met
-(bank 36.54 mW, top 165.96 mW), and the top's hold is +6.5 ps at FF. The
+(bank 36.54 mW, top 165.77 mW), and the top's hold is +6.5 ps at FF. The
 open rows are in `tb/pending` with their figures. Release 1.1.1 (tag
 `v1.1.1`) remains the last release with SIGNOFF PASS under `--release` at
 both levels (section Release 1.1.1).
 
-Of the project's own checks, only the flat clock insertion at `SS_aged`
-fails (631.8 ps against 600 ps). Flat timing, the views against flat
-timing, the trunk and SLVT shares and the scan shift simulation pass, as do
-the hand-off checks (`runs/repairs_handoff.txt`).
+The project's own checks all pass, the flat clock insertion at `SS_aged`
+included (528.9 ps against 600 ps), as do the hand-off checks
+(`runs/clock_spine_handoff.txt`).
 
 The sustained lookup rate is 100.00% on the sign-off seed, and on seeds 1
 to 9 the workload's lowest is 99.58% and the interleave run's 99.79%, with
 a fill wait of 0.038% or less. The two mutant survivors that no port of the
 top can show are kept in `tb/pending` with their proofs.
 
-The table of section Targets and results comes from that run
-(`runs/repairs_*.txt`), unless a row names another run. Figures through the
-SRAMs rest on their typical-only timing views and are estimates. What the
-sign-off's notes leave out of each passed check is in the section What the
-sign-off leaves out.
+The table of section Targets and results comes from these runs
+(`runs/repairs_tsf_bank.txt` for the bank, `runs/clock_spine_*.txt` for the
+top), unless a row names another run. Figures through the SRAMs rest on
+their typical-only timing views and are estimates. What the sign-off's
+notes leave out of each passed check is in the section What the sign-off
+leaves out.
+
+## Top clock spine
+
+The flat clock insertion at `SS_aged` was 631.8 ps in the repairs' run,
+against 600 ps. The tree builder reached the four bank clock pins through
+the middle of the die, about 290 ps late at `SS_aged`, and balanced the
+top's registers to the banks' latest registers, some 340 ps behind those
+pins. The top's clock now has a trunk of its own from the root buffer to a
+buffer at each bank pin, the tree builder builds the tree of the top's own
+sinks alone, and buffers between the root and that tree delay it until the
+top's registers are clocked on average with the banks' latest registers
+(`flow/top/cts.tcl`; specification, section Floorplan;
+`runs/top_clock_spine.rst`). The RTL and the bank's layout did not change,
+and the top was laid out again from its tree stage. No ECO or metal-change
+script was written for it.
+
+| figure | repairs' run (3bde203) | with the clock spine (0411bfb) |
+| --- | --- | --- |
+| flat clock insertion at `SS_aged` / SS | 631.8 / 597.5 ps, missed | 528.9 / 499.4 ps |
+| flat clock skew at `SS_aged` | 70.7 ps | 58.8 ps |
+| top setup at `SS_aged` / hold | +25.0 / +6.5 ps | +41.8 / +6.5 ps |
+| flat setup / hold, worst corner | +25.0 / +6.5 ps | +42.2 / +6.5 ps |
+| top cell area | 7,375.6 um² | 7,340.7 um² |
+| top power (all levels) | 165.96 mW | 165.77 mW |
+| trunk share on M6 and M7 | 94.6% | 94.9% |
+| top placed cells, clock / hold buffers | 46,469; 1,176 / 2,697 | 45,420; 1,129 / 1,702 |
+| top wire length | 534,430 um | 523,738 um |
 
 ## Release 1.2 repairs
 
@@ -321,20 +352,20 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 
 | target | limit | bank | top | source |
 | --- | --- | --- | --- | --- |
-| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +55.3 ps | +25.0 ps (banks by their views) | sign-off slack |
-| hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +8.1 ps | +6.5 ps at FF (`scan_in[42]`) | sign-off slack |
-| setup and hold flat across both levels | +20 / +5 ps or more | | setup +25.0 ps at `SS_aged`; hold +6.5 ps at FF | own-flat |
-| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -0.7 / -0.5 ps, hold +0.0 / +3.1 ps at `SS_aged` / `FF_aged` | own-views |
+| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +55.3 ps | +41.8 ps (banks by their views) | sign-off slack |
+| hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +8.1 ps | +6.5 ps at FF (`ahb_hwdata[20]`) | sign-off slack |
+| setup and hold flat across both levels | +20 / +5 ps or more | | setup +42.2 ps at `SS_aged`; hold +6.5 ps at FF | own-flat |
+| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -0.4 / -0.2 ps, hold +0.1 / -0.4 ps at `SS_aged` / `FF_aged` | own-views |
 | max transition, data / clock | 110 / 60 ps | met | met | sign-off electrical |
-| clock skew, flat | 100 ps | in the bank, the sign-off's port skew at most 14.6 ps | 70.7 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
-| insertion delay, flat | 600 ps | about 280 ps in the bank (its views) | 631.8 ps at `SS_aged`, missed; 597.5 ps at SS | sign-off clocks, own-clock |
-| non-leaf clock wire on the trunk layers | 90% | 90.3% on M5 and M6 | 94.6% on M6 and M7 | own-trunk |
+| clock skew, flat | 100 ps | in the bank, the sign-off's port skew at most 14.6 ps | 58.8 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
+| insertion delay, flat | 600 ps | about 280 ps in the bank (its views) | 528.9 ps at `SS_aged`; 499.4 ps at SS | sign-off clocks, own-clock |
+| non-leaf clock wire on the trunk layers | 90% | 90.3% on M5 and M6 | 94.9% on M6 and M7 | own-trunk |
 | SLVT share | 25% | 7.5% | 0% | own-vt |
 | static IR drop | 0.6% bank, 1.4% top | 0.19% | 0.70% | sign-off ir, on the chip's feed points |
 | supplies of the top | M7 at most | | M1 to M7, pins on the M7 straps | sign-off grid, routing |
 | die area | 17,600 um², 108,900 um² | 17,355 um² | 106,380 um² | sign-off goals |
-| standard-cell area, release 1.2 | 3,619 um², 6,786 um² | 3,692.9 um², missed | 7,375.6 um², missed | sign-off goals, open in `tb/pending` |
-| power, release 1.2 | 39.8 mW, 183.1 mW | 36.54 mW | 165.96 mW | sign-off goals |
+| standard-cell area, release 1.2 | 3,619 um², 6,786 um² | 3,692.9 um², missed | 7,340.7 um², missed | sign-off goals, open in `tb/pending` |
+| power, release 1.2 | 39.8 mW, 183.1 mW | 36.54 mW | 165.77 mW | sign-off goals |
 | bank outline | 2,355 sites (127.17 um core), that of release 1.1 | 2,355 sites, 52.0% at the floorplan | | bank floorplan check |
 | top channels | 12 um | | 11.76 um at most (beside the dirty buffer's SRAMs) | top floorplan check |
 | keep-out, 45 x 45 um, M1 to M7 | no cell or shape | | none | top floorplan check |
@@ -344,7 +375,7 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 | fills that wait on a recall | under 1% | | none of 5,471 fills; at most 0.038% on any seed | bench `workload`, sign-off goals |
 | lookup latency, uncontended | 7 cycles | | at most 7 on every such lookup of every run | bench |
 | update hand-over, once | second lookup behind a handed-over slot waits one cycle | | the bench's check passes in every bank | bench `same_set` |
-| cells | ceiling 52,000 top; plan 20,000 a bank | 22,000 placed, 16,667 synthesized | 46,469 placed, 28,864 synthesized | sign-off placement and size |
+| cells | ceiling 52,000 top; plan 20,000 a bank | 22,000 placed, 16,667 synthesized | 45,420 placed, 28,864 synthesized | sign-off placement and size |
 | DRC and LVS | no marker | pass | pass | sign-off drc, lvs |
 | mutants, coverage | 85% / 70%, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.5% | 30 of 30, 19 of 20; lines 99.7%, branches 98.9% | sign-off mutants, coverage |
 | protocol models | no error, each under 5 minutes | | every configuration, 617 s in all (`make -j2 model`) | `make model` |
