@@ -57,23 +57,71 @@ proc clock_buffer {name master x y input} {
     $net setNonDefaultRule $rule
   }
   [$inst findITerm Y] connect $net
+  puts [format "cts: %s %s at (%.1f, %.1f) um" $name $master [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   return $net
 }
 
-# The spine trunk: from the root to a buffer midway between the banks' clock pins, and from there to one
-# buffer at each pin, which keeps the pin's transition sharp.
-set pins [lmap iterm $bank_pins { lassign [$iterm getAvgXY] found x y; list $iterm $x $y }]
-set x 0.0
-set y 0.0
-foreach pin $pins {
-  set x [expr {$x + [lindex $pin 1] / [llength $pins]}]
-  set y [expr {$y + [lindex $pin 2] / [llength $pins]}]
+# The spine trunk: from the root to a buffer midway between the banks' clock pins, from there to a buffer
+# amid each side's pins, and from that to a buffer at each pin, which keeps the pin's transition sharp. A leg
+# longer than spine_reach gets repeaters evenly along its way, so that no wire between two of the trunk's
+# buffers is longer: 150 um of the trunk's M6 behind a BUFx16f reach about 80 ps of transition at SS, and
+# the clock paths' limit is 60 ps. The trunk's buffers are LVT: with RVT the pins are clocked about 40 ps
+# later at SS_aged (estimated at this stage), and the top's registers wait as long for the banks.
+set spine_reach 90.0
+
+# the net at the end of a leg from (x0, y0) to (x1, y1) that starts on net input, with repeaters evenly
+# along the way, across first and then up or down
+proc spine_leg {name x0 y0 x1 y1 input} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set across [expr {double($x1 - $x0)}]
+  set along [expr {double($y1 - $y0)}]
+  set length [expr {(abs($across) + abs($along)) / $dbu}]
+  set count [expr {int(ceil($length / $::spine_reach)) - 1}]
+  set net $input
+  for {set i 1} {$i <= $count} {incr i} {
+    set part [expr {(abs($across) + abs($along)) * $i / ($count + 1)}]
+    if {$part <= abs($across)} {
+      set x [expr {$x0 + ($across < 0 ? -$part : $part)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($along < 0 ? -1 : 1) * ($part - abs($across))}]
+    }
+    set net [clock_buffer ${name}_$i BUFx16f_ASAP7_75t_L $x $y $net]
+  }
+  return $net
 }
-set spine [clock_buffer clkspine_mid BUFx16f_ASAP7_75t_R $x $y $root_net]
-foreach pin $pins {
-  lassign $pin iterm x y
-  set net [clock_buffer clkspine_[[$iterm getInst] getName] BUFx12f_ASAP7_75t_R $x $y $spine]
-  $iterm connect $net
+
+proc mean_xy {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0] / [llength $points]}]
+    set y [expr {$y + [lindex $point 1] / [llength $points]}]
+  }
+  list $x $y
+}
+
+set pins [lmap iterm $bank_pins { lassign [$iterm getAvgXY] found x y; list $x $y $iterm }]
+lassign [mean_xy $pins] mid_x mid_y
+lassign [$root getLocation] root_x root_y
+set spine [clock_buffer clkspine_mid BUFx16f_ASAP7_75t_L $mid_x $mid_y \
+  [spine_leg clkspine_root $root_x $root_y $mid_x $mid_y $root_net]]
+foreach side {west east} {
+  set side_pins [lmap pin $pins {
+    if {([lindex $pin 0] < $mid_x) != ($side eq "west")} continue
+    set pin
+  }]
+  if {[llength $side_pins] == 0} continue
+  lassign [mean_xy $side_pins] side_x side_y
+  set side_net [clock_buffer clkspine_$side BUFx16f_ASAP7_75t_L $side_x $mid_y \
+    [spine_leg clkspine_$side $mid_x $mid_y $side_x $mid_y $spine]]
+  foreach pin $side_pins {
+    lassign $pin x y iterm
+    set name clkspine_[[$iterm getInst] getName]
+    set net [clock_buffer $name BUFx12f_ASAP7_75t_L $x $y [spine_leg $name $side_x $mid_y $x $y $side_net]]
+    $iterm connect $net
+  }
 }
 global_connect
 detailed_placement

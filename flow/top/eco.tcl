@@ -117,3 +117,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# The routed top goes no further with a pin over its slew, capacitance or fanout limit. The repair above
+# mends data nets only, so a clock net over the clock paths' limit stops the flow here.
+set stream [open $reports/5_eco_electrical.txt]
+set over [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+close $stream
+if {$over} {
+  error "eco: $over pins over a slew, capacitance or fanout limit on the routed top, listed in $reports/5_eco_electrical.txt"
+}
