@@ -59,8 +59,9 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 5 -cap_margin 5
   set_case_analysis 0 [get_ports scan_en]
   # A margin just below zero repairs only the endpoints that fail hold. From zero up, the repair also pads
-  # endpoints that meet it narrowly, and each padded net is one more to reroute through the spine.
-  repair_timing -setup -hold -hold_margin -0.001
+  # endpoints that meet it narrowly, and each padded net is one more to reroute through the spine. Setup is
+  # repaired to 25 ps, above the specification's 20 ps, which sign-off reads within a few ps of this timer.
+  repair_timing -setup -setup_margin 25 -hold -hold_margin -0.001
 
   # only new and resized cells move
   set locked {}
