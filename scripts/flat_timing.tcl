@@ -302,6 +302,53 @@ if {$setup eq "" || $hold eq "" || ($flat && ($cross_setup eq "" || $cross_hold 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/${mode}_${corner}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out/${mode}_${corner}_hold.rpt
 
+# Slew, capacitance and fanout at every pin of both levels against the
+# Liberty limits and the mode's constraints, the clock paths' limit
+# included. Every line of the report is read, and one that is not a heading,
+# a table's head or a pin over its limit stops the session.
+set electrical [capture {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
+set stream [open $out/${mode}_${corner}_electrical.rpt w]
+puts -nonewline $stream $electrical
+close $stream
+set over {}
+set kind ""
+foreach row [split $electrical \n] {
+  set row [string trim $row]
+  if {$row eq "" || [regexp {^-+$} $row] || [regexp {^Pin\s+Limit\s+\S+\s+Slack$} $row]} {
+    continue
+  }
+  if {[regexp {^max (slew|capacitance|fanout)$} $row match kind]} {
+    continue
+  }
+  if {$kind ne "" && [regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$} $row match pin limit value slack]} {
+    lappend over [list $slack $kind $pin $value $limit]
+    continue
+  }
+  error "flat timing: unread line in the electrical report: $row"
+}
+
+# The timer's report leaves out the clock paths' limit of the constraints
+# (set_max_transition -clock_path): it holds the trunk's pins to the data
+# limit alone. So every leaf pin that a clock reaches as a clock is held to
+# FLAT_CLOCK_SLEW here, the transition of the mode's clock paths.
+set clock_limit [input FLAT_CLOCK_SLEW]
+set clock_pins 0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} {
+    continue
+  }
+  incr clock_pins
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $clock_limit} {
+    lappend over [list [expr {$clock_limit - $slew}] "clock slew" [get_full_name $pin] $slew $clock_limit]
+  }
+}
+if {$clock_pins == 0} {
+  error "flat timing: no pin is reached by a clock"
+}
+puts "flat timing: $clock_pins pins in the clock network held to $clock_limit ps"
+set over [lsort -real -index 0 $over]
+
 # clock latency at every standard-cell register, for the clock report
 if {$mode eq "func"} {
   set table [open $out/${mode}_$corner.latency w]
@@ -332,7 +379,14 @@ if {$flat} {
 } else {
   append line " (bank alone)"
 }
-set missed 0
+if {[llength $over]} {
+  lassign [lindex $over 0] slack kind pin value limit
+  append line [format ", %d pins over a slew, capacitance or fanout limit, worst %s %s %.1f (at most %.1f)" \
+    [llength $over] $pin $kind $value $limit]
+} else {
+  append line ", no pin over a slew, capacitance or fanout limit"
+}
+set missed [expr {[llength $over] > 0}]
 foreach slack [list $setup $hold $cross_setup $cross_hold] {
   if {$slack ne "" && $slack < 0} {
     set missed 1

@@ -11,6 +11,9 @@ OWN_SLVT_PCT := 25
 OWN_SKEW_PS := 100
 OWN_INSERTION_PS := 600
 OWN_TRUNK_PCT := 90
+# the clock transition of the specification, which the constraints give as
+# set_max_transition -clock_path and which the timer's report leaves out
+OWN_CLOCK_SLEW_PS := 60
 
 # newest sign-off run of each level that holds a final netlist and parasitics at every corner
 OWN_CORNERS := SS SS_aged TT FF FF_aged
@@ -48,7 +51,7 @@ OWN_FLAT_ESTIMATE ?= 0
 OWN_FLAT := $(OWN_BUILD)/flat
 OWN_FLAT_RUNS := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/$(mode)_$(corner).txt))
 
-.PHONY: own-checks own-flat own-clock own-views own-views-extraction own-views-bad own-trunk own-vt own-scan own-force own-flat-estimate own-stitch-bad
+.PHONY: own-checks own-flat own-clock own-views own-views-extraction own-views-bad own-trunk own-vt own-scan own-force own-flat-estimate own-stitch-bad own-electrical-bad
 
 own-force:
 
@@ -65,7 +68,7 @@ $(OWN_FLAT)/inputs.txt: own-force
 	  cmp -s $(@D)/$$name.sdc.new $(@D)/$$name.sdc || mv $(@D)/$$name.sdc.new $(@D)/$$name.sdc; \
 	  rm -f $(@D)/$$name.sdc.new; \
 	done
-	@{ echo "estimate $(OWN_FLAT_ESTIMATE)"; git rev-parse HEAD:constraints/torrent_sf.sdc HEAD:constraints/torrent_sf_shift.sdc; \
+	@{ echo "estimate $(OWN_FLAT_ESTIMATE)"; echo "clock slew $(OWN_CLOCK_SLEW_PS)"; git rev-parse HEAD:constraints/torrent_sf.sdc HEAD:constraints/torrent_sf_shift.sdc; \
 	  ls -l --time-style=+%s $(OWN_BANK_NETLIST) $(OWN_TOP_NETLIST) \
 	  $(OWN_BANK_SPEF_DIR)/*.spef $(OWN_TOP_SPEF_DIR)/*.spef $(OWN_GRADE_DIR)/*/*.lib; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
@@ -91,7 +94,7 @@ $(OWN_FLAT)/%.txt: scripts/flat_timing.tcl $(OWN_FLAT)/inputs.txt
 	[ $$# -eq 3 ] || { echo "own checks: no libraries for corner $$corner"; exit 2; }; \
 	rm -f $@ $(@:.txt=.latency); \
 	env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(OWN_FLAT) FLAT_SDC=$(OWN_SDC_$(firstword $(subst _, ,$*))) \
-	  FLAT_LIB_DIR=$$1 FLAT_KIT_CORNER=$$2 FLAT_SRAM_DIR=$$3 FLAT_BANK_COUNT=4 FLAT_ESTIMATE=$(OWN_FLAT_ESTIMATE) \
+	  FLAT_LIB_DIR=$$1 FLAT_KIT_CORNER=$$2 FLAT_SRAM_DIR=$$3 FLAT_BANK_COUNT=4 FLAT_ESTIMATE=$(OWN_FLAT_ESTIMATE) FLAT_CLOCK_SLEW=$(OWN_CLOCK_SLEW_PS) \
 	  FLAT_BANK_NETLIST=$(OWN_BANK_NETLIST) FLAT_BANK_SPEF=$(OWN_BANK_SPEF_DIR)/$$corner.spef \
 	  FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF_DIR)/$$corner.spef \
 	  FLAT_STITCH_SPEF=$(OWN_FLAT)/stitch_$$corner.spef FLAT_STITCH_TABLE=$(OWN_FLAT)/stitch_$$corner.nets \
@@ -161,6 +164,18 @@ own-views-bad:
 	@if ( $(call own_same_extraction,$(OWN_BAD)/views_other_extraction.spef,$(OWN_BANK_SPEF_DIR)/SS_aged.spef) ); then \
 	  echo "own checks: views on another extraction passed"; exit 1; fi
 	@rm -f $(OWN_BAD)/views_other_extraction.spef
+
+# The flat session that holds the clock paths to 10 ps of transition must
+# report pins over that limit and fail.
+OWN_ELECTRICAL_BAD := $(OWN_BAD)/electrical
+
+own-electrical-bad:
+	@mkdir -p $(OWN_ELECTRICAL_BAD)
+	rm -f $(OWN_ELECTRICAL_BAD)/func_SS.txt
+	$(MAKE) --no-print-directory $(OWN_ELECTRICAL_BAD)/func_SS.txt OWN_FLAT=$(OWN_ELECTRICAL_BAD) OWN_CLOCK_SLEW_PS=10
+	@cat $(OWN_ELECTRICAL_BAD)/func_SS.txt
+	@grep -q 'pins over a slew, capacitance or fanout limit, worst .* clock slew .* (at most 10.0), FAIL$$' $(OWN_ELECTRICAL_BAD)/func_SS.txt \
+	  || { echo "own checks: the flat session passed the clock paths at 10 ps of transition"; exit 1; }
 
 own-clock: $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).txt)
 	$(PYTHON) scripts/clock_report.py latency --skew $(OWN_SKEW_PS) --insertion $(OWN_INSERTION_PS) \
