@@ -167,7 +167,7 @@ own-views-bad:
 
 # The flat session that holds the clock paths to 10 ps of transition must
 # report pins over that limit and fail.
-OWN_ELECTRICAL_BAD := $(OWN_BAD)/electrical
+OWN_ELECTRICAL_BAD = $(OWN_BAD)/electrical
 
 own-electrical-bad:
 	@mkdir -p $(OWN_ELECTRICAL_BAD)
