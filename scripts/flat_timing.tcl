@@ -333,12 +333,16 @@ foreach row [split $electrical \n] {
 # FLAT_CLOCK_SLEW here, the transition of the mode's clock paths.
 set clock_limit [input FLAT_CLOCK_SLEW]
 set clock_pins 0
+set clock_worst ""
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin is_hierarchical] || [llength [get_property $pin clocks]] == 0} {
     continue
   }
   incr clock_pins
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$clock_worst eq "" || $slew > [lindex $clock_worst 1]} {
+    set clock_worst [list [get_full_name $pin] $slew]
+  }
   if {$slew > $clock_limit} {
     lappend over [list [expr {$clock_limit - $slew}] "clock slew" [get_full_name $pin] $slew $clock_limit]
   }
@@ -386,6 +390,7 @@ if {[llength $over]} {
 } else {
   append line ", no pin over a slew, capacitance or fanout limit"
 }
+append line [format ", clock transition at most %.1f ps (%s)" [lindex $clock_worst 1] [lindex $clock_worst 0]]
 set missed [expr {[llength $over] > 0}]
 foreach slack [list $setup $hold $cross_setup $cross_hold] {
   if {$slack ne "" && $slack < 0} {

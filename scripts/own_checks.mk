@@ -174,7 +174,7 @@ own-electrical-bad:
 	rm -f $(OWN_ELECTRICAL_BAD)/func_SS.txt
 	$(MAKE) --no-print-directory $(OWN_ELECTRICAL_BAD)/func_SS.txt OWN_FLAT=$(OWN_ELECTRICAL_BAD) OWN_CLOCK_SLEW_PS=10
 	@cat $(OWN_ELECTRICAL_BAD)/func_SS.txt
-	@grep -q 'pins over a slew, capacitance or fanout limit, worst .* clock slew .* (at most 10.0), FAIL$$' $(OWN_ELECTRICAL_BAD)/func_SS.txt \
+	@grep -q 'pins over a slew, capacitance or fanout limit, worst .* clock slew [0-9.]* (at most 10.0), clock transition at most .*, FAIL$$' $(OWN_ELECTRICAL_BAD)/func_SS.txt \
 	  || { echo "own checks: the flat session passed the clock paths at 10 ps of transition"; exit 1; }
 
 own-clock: $(foreach corner,$(OWN_CORNERS),$(OWN_FLAT)/func_$(corner).txt)
