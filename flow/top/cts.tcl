@@ -64,8 +64,8 @@ proc clock_buffer {name master x y input} {
 # The spine trunk: from the root to a buffer midway between the banks' clock pins, from there to a buffer
 # amid each side's pins, and from that to a buffer at each pin, which keeps the pin's transition sharp. A leg
 # longer than spine_reach gets repeaters evenly along its way, so that no wire between two of the trunk's
-# buffers is longer: 150 um of the trunk's M6 behind a BUFx16f reach about 80 ps of transition at SS, and
-# the clock paths' limit is 60 ps. The trunk's buffers are LVT: with RVT the pins are clocked about 40 ps
+# buffers is longer: behind a BUFx16f, 150 um of the trunk's M6 reach about 72 ps of transition at SS_aged,
+# and the clock paths' limit is 60 ps. The trunk's buffers are LVT: with RVT the pins are clocked about 40 ps
 # later at SS_aged (estimated at this stage), and the top's registers wait as long for the banks.
 set spine_reach 90.0
 
