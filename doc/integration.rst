@@ -56,34 +56,37 @@ Clocks
 ------
 
 ``clk`` and ``hclk`` enter on M6 at the west edge. Each has one tree. From the
-root buffer of ``clk`` a trunk apart from that tree drives the clock pins of
-the four banks, whose own trees continue to their flip-flops. The table gives
-the arrival of the rising edge at the flip-flops' clock pins, without derates,
-for the block's own flip-flops and for those in the banks. Insertion is the
-latest of these arrivals and skew the spread over both levels. The figures are
-those of the top's run with its clock spine (run record Top clock spine). They
-come from the sessions of ``make handoff`` on the routed top (with its grid on
-M1 to M7) and the bank's final layout, each timed on its own extracted wires.
-Their reports are kept in the hand-off's ``work`` folder. The top reaches each
-bank's clock pin through the bank's LEF and Liberty view, and the banks' column
-adds the arrivals of the bank's own session to the top's arrival at that pin.
-The skew and insertion targets are therefore signed off on the flat timing of
-both levels together, which the own checks' record gives.
+root buffer of ``clk`` a trunk apart from that tree, with a buffer at each
+bank, drives the clock pins of the four banks, whose own trees continue to
+their flip-flops. The trunk's transitions stay under the clock limit of 60 ps
+(at most 46.4 ps at ``SS_aged``), and each bank's clock pin is driven with
+about 11 ps. The table gives the arrival of the rising edge at the flip-flops'
+clock pins, without derates, for the block's own flip-flops and for those in
+the banks. Insertion is the latest of these arrivals and skew the spread over
+both levels. The figures are those of the top's run with its repeated trunk
+(run record Trunk transitions). They come from the sessions of ``make handoff``
+on the routed top (with its grid on M1 to M7) and the bank's final layout, each
+timed on its own extracted wires. Their reports are kept in the hand-off's
+``work`` folder. The top reaches each bank's clock pin through the bank's LEF
+and Liberty view, and the banks' column adds the arrivals of the bank's own
+session to the top's arrival at that pin. The skew and insertion targets are
+therefore signed off on the flat timing of both levels together, which the own
+checks' record gives.
 
 ===========  =============  ==============  =========  =====  ========  =============
 corner       ``clk``, top   ``clk``, banks  insertion  skew   ``hclk``  ``hclk`` skew
 ===========  =============  ==============  =========  =====  ========  =============
-``SS``       474 to 500 ps  436 to 484 ps   500 ps     64 ps  61 ps     2 ps
-``SS_aged``  501 to 529 ps  460 to 510 ps   529 ps     69 ps  64 ps     2 ps
-``TT``       336 to 352 ps  317 to 352 ps   352 ps     35 ps  44 ps     2 ps
-``FF``       258 to 270 ps  247 to 277 ps   277 ps     30 ps  35 ps     2 ps
-``FF_aged``  271 to 284 ps  258 to 289 ps   289 ps     31 ps  37 ps     2 ps
+``SS``       473 to 498 ps  435 to 481 ps   498 ps     64 ps  61 ps     2 ps
+``SS_aged``  500 to 527 ps  458 to 508 ps   527 ps     69 ps  64 ps     2 ps
+``TT``       335 to 352 ps  316 to 349 ps   352 ps     36 ps  44 ps     2 ps
+``FF``       257 to 270 ps  248 to 276 ps   276 ps     28 ps  35 ps     2 ps
+``FF_aged``  270 to 284 ps  260 to 289 ps   289 ps     29 ps  37 ps     2 ps
 ===========  =============  ==============  =========  =====  ========  =============
 
-The clock pins load the chip with 2.24 to 2.66 fF (``clk``) and
-6.08 to 6.51 fF (``hclk``) over the corners, and each must be driven with a
-transition of at most 60 ps. ``clk`` and ``hclk`` are asynchronous, and the
-block bounds every crossing between them itself.
+The clock pins load the chip with 2.49 to 2.91 fF (``clk``) and 5.46 to 5.88 fF
+(``hclk``) over the corners (the hand-off's Liberty views), and each must be
+driven with a transition of at most 60 ps. ``clk`` and ``hclk`` are
+asynchronous, and the block bounds every crossing between them itself.
 
 Port budgets
 ------------

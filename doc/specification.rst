@@ -1275,17 +1275,20 @@ spine to each bank's clock pin at the middle of its spine edge. The bank's
 trunk runs on M5 and M6.
 
 The top's ``clk`` network has three parts. The trunk runs from the root buffer
-at the clock pin to a buffer midway between the four bank clock pins, and from
-there to a buffer at each pin. The tree builder builds the tree of the top's
-own registers, clock gates and SRAMs alone. Buffers between the root buffer
-and that tree delay it until the top's registers are clocked on average with
-the banks' latest registers, whose latency behind the bank's clock pin the
-bank's view gives (``max_clock_tree_path`` at the pin's transition). A tree
-that also took the bank pins as sinks balanced the top to about the same
-point, but reached the pins through its own middle, about 90 ps later at
-``SS_aged``. The tree stage adds these buffers one at a time on estimated
-wires, until one more would pass the target by more than the gap that it
-closes.
+at the clock pin to a buffer midway between the four bank clock pins, from
+there to a buffer amid each side's two pins, and from that to a buffer at each
+pin. A leg of the trunk longer than 90 um has repeaters evenly along it (the
+root's leg has one), so that every pin of the trunk stays inside the clock
+transition of 60 ps, and the trunk's buffers are LVT. The tree builder builds
+the tree of the top's own registers, clock gates and SRAMs alone. Buffers
+between the root buffer and that tree delay it until the top's registers are
+clocked on average with the banks' latest registers, whose latency behind the
+bank's clock pin the bank's view gives (``max_clock_tree_path`` at the pin's
+transition). A tree that also took the bank pins as sinks balanced the top to
+about the same point, but reached the pins through its own middle, about 90 ps
+later at ``SS_aged``. The tree stage adds these buffers one at a time on
+estimated wires, until one more would pass the target by more than the gap that
+it closes.
 
 Budgets
 -------
@@ -1443,7 +1446,7 @@ farthest bank clock pin. In release 1.0's layout that is the southeast bank's
 (``u_bank1``), at about (250, 136) um on the south edge of the spine, some 274
 um of M6 and M7 from the clock pin at (0, 160) um. The northeast bank's, at
 about (207, 173) um, is some 219 um away. The spine trunk reaches the four
-pins at 193 to 202 ps late at ``SS_aged`` (run record Top clock spine). Hold
+pins at 189 to 197 ps late at ``SS_aged`` (run record Trunk transitions). Hold
 repair at the SRAM inputs can add about 3,000 buffers a bank, which the placed
 count includes. At least 90% of the non-leaf clock wire lies on the trunk
 layers.

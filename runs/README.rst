@@ -60,6 +60,7 @@ record                         what it decided
 ``bank_port_budgets_1_2.rst``  the bank's port budgets from the release 1.2 layouts, applied and closed
 ``release_1_2_repairs.rst``    the three repairs of release 1.2's top RTL, their tests and the run
 ``top_clock_spine.rst``        the top's clock trunk to the bank pins, apart from its tree
+``trunk_transitions.rst``      repeaters on that trunk, which keep it inside the clock transition limit
 =============================  =====================================================
 
 ``release_tsf_bank.txt`` and ``release_torrent_sf.txt`` keep the verdict
@@ -77,6 +78,9 @@ of release 1.1.1 are in the history at tag ``v1.1.1``.
 ``repairs_*.txt`` keep the lines of the run of the release 1.2 repairs
 (clean checkout of 3bde203), and ``clock_spine_torrent_sf.txt`` and
 ``clock_spine_handoff.txt`` those of the top's run with its clock spine
-(clean checkout of 0411bfb, ``top_clock_spine.rst``). ``signoff.csv`` now
-holds the top's figures of that run and the bank's of 3bde203, whose layout
-the later run kept.
+(clean checkout of 0411bfb, ``top_clock_spine.rst``), and
+``trunk_transitions_torrent_sf.txt`` and ``trunk_transitions_handoff.txt``
+those of the top's run with its repeated trunk (clean checkout of 2e7c20a,
+``trunk_transitions.rst``). ``signoff.csv`` now holds the top's figures of
+that run and the bank's of the repairs' inputs, repeated on the machine of
+that run with the same figures.

@@ -15,6 +15,8 @@ target                         make target  script
 =============================  ===========  ==========================================
 setup and hold, flat           own-flat     scripts/flat_timing.tcl, one session a mode and corner, on the
                                             parasitics that scripts/spef_stitch.py joins
+transition 110 ps, clock 60    own-flat     the same sessions: every pin of both levels against its
+ps; capacitance; fanout                     slew, capacitance and fanout limits
 skew 100 ps, insertion 600 ps  own-clock    scripts/clock_report.py latency
 trunk share 90%                own-trunk    scripts/check_floorplan.py (bank), scripts/clock_report.py trunk (top)
 SLVT share 25%                 own-vt       scripts/vt_share.py
@@ -46,6 +48,19 @@ joined, and the wire capacitance at its driver must be the sum of its parts
 within 0.005 fF and 0.2%, or the session stops. Each session
 writes its worst paths to ``build/own/flat/MODE_CORNER_setup.rpt`` and
 ``_hold.rpt``.
+
+Each session also reads the timer's report of pins over a slew,
+capacitance or fanout limit, from Liberty and the mode's constraints, line
+by line; a line that is neither a heading nor a pin over its limit stops
+the session. That report holds the clock network to the data limit of 110
+ps alone and leaves out the constraints' ``set_max_transition -clock_path``
+of 60 ps, so the session also holds every leaf pin that a clock reaches as
+a clock (the ``clocks`` property of the pin, about 38,000 pins) to
+``OWN_CLOCK_SLEW_PS``, 60 ps, the clock transition of the specification
+(section Budgets). A pin over either limit fails the session, and its line
+names the count and the worst pin, and also the largest transition at a
+clock pin. The timer's own report is kept in
+``build/own/flat/MODE_CORNER_electrical.rpt``.
 
 A register's clock latency is taken midway between its early and late
 arrival, as the sign-off command takes it for one level. Insertion delay is
@@ -257,6 +272,11 @@ own-flat   the bank's SPEF without the net of ``rsp_seq[1]``        ``no *D_NET 
 own-flat   the bank's SPEF without the name of ``output8811``       ``unknown name index *70178``, exit 2 (``make own-stitch-bad``)
 own-flat   the joined SPEF without ``_09120_`` and                  ``2 of 1261 nets across the bank boundary lack a part``, exit 1
            ``clknet_leaf_0_clk``
+own-flat   the routed top of 0411bfb, with the layout tool's own      ``6 pins over a slew, capacitance or fanout limit, worst
+           extraction at every corner (``OWN_FLAT_ESTIMATE=1``)    clkspine_u_bank1/A clock slew 89.6 (at most 60.0)``
+                                                                   at ``SS_aged``, 3 pins at FF, ``FAIL``, exit 1
+own-flat   the clock paths held to 10 ps (``make                    ``worst ... clock slew ... (at most 10.0), FAIL``
+           own-electrical-bad``)                                   (run Trunk transitions)
 own-clock  a bank latency table with one register 150 ps late      ``FAIL clock SS clk: skew 160.8 ps``, exit 1
 own-clock  a table without its columns                             ``not a latency table``, exit 2
 own-trunk  the routed bank with its clock wires moved to M3         ``0.0% on M5 and M6 ... FAIL``, exit 1

@@ -81,3 +81,7 @@ top_repairs_release,sign-off,0.025,0.000,0.007,,0,,46469,make -k signoff-bank th
 top_clock_spine_pairs,final,0.045,0.000,0.006,,,7392,45570,spine trunk with one BUFx16f between each pair of bank clock pins and five BUFx12f ahead of the top's tree; flow's last stage; bank pin transitions 33 to 50 ps; flat insertion at SS_aged estimated 529.5 ps on the layout tool's extraction
 top_clock_spine,sign-off,0.042,0.000,0.006,,,7341,45420,spine trunk with one BUFx12f at each bank clock pin (0411bfb); sign-off slack and electrical only; flow's last stage +0.037 setup and +0.006 hold; flat insertion at SS_aged estimated 527.1 ps
 top_clock_spine_release,sign-off,0.042,0.000,0.006,,0,7341,45420,make -k gds-top then signoff-top with --record from a clean checkout of 0411bfb; SIGNOFF OPEN on the cell area goal (7340.7 um2) and the levels check; 27 checks passed; flat insertion at SS_aged 528.9 ps and skew 58.8 ps
+top_trunk_reach80,cts,,,,,,,,repeated trunk with a reach of 80 um and LVT buffers (a repeater on every leg); tree stage only; bank pins at 204 to 211 ps at SS_aged on estimated wires
+top_trunk_rvt,cts,,,,,,,,repeated trunk with a reach of 90 um and RVT buffers; tree stage only; bank pins at 228 to 239 ps at SS_aged on estimated wires
+top_trunk_transitions_no_margin,final,0.0196,0.000,0.0061,,,,,repeated trunk with a reach of 90 um and LVT buffers (ca86776); flow's last stage on its own extraction; ECO repair to zero setup; trunk pins at most 42.3 ps at SS_aged
+top_trunk_transitions_release,sign-off,0.034,0.000,0.006,,0,7311,45572,make gds-top then signoff-top with --record from a clean checkout of 2e7c20a (ECO setup margin 25 ps); SIGNOFF OPEN on the cell area goal (7311.2 um2) and the levels check; 27 checks passed; trunk pins at most 46.4 ps at SS_aged; flat insertion at SS_aged 525.5 ps and skew 61.8 ps

@@ -7,19 +7,19 @@ torrent_sf,bench_interleave_fill_wait_pct,0.028
 torrent_sf,bench_interleave_fills,3528
 torrent_sf,bench_interleave_lookup_rate_pct,99.79
 torrent_sf,bench_lookup_rate_pct,100
-torrent_sf,cell_area_um2,7340.74
+torrent_sf,cell_area_um2,7311.18
 torrent_sf,core_area_um2,91673.8
 torrent_sf,die_area_um2,106380
 torrent_sf,excepted_endpoints,432
 torrent_sf,exceptions,10
-torrent_sf,hold_slack_ns,0.006481
+torrent_sf,hold_slack_ns,0.005783
 torrent_sf,max_delays_ns,1.111
 torrent_sf,period_ns,1.111
-torrent_sf,power_mw,165.769
-torrent_sf,setup_slack_ns,0.041815
+torrent_sf,power_mw,165.743
+torrent_sf,setup_slack_ns,0.034313
 torrent_sf,synth_cells,28864
 torrent_sf,timed_endpoints,42970
-torrent_sf,wire_length_um,523738
+torrent_sf,wire_length_um,523948
 tsf_bank,bench_dirty_response_pct,19.8
 tsf_bank,bench_fill_wait_pct,0
 tsf_bank,bench_fills,5471

@@ -6,7 +6,10 @@ release 1.2 repairs (3bde203), against the limit of 600 ps: the top's
 registers lay at 601.8 to 631.8 ps, the latest at
 ``u_scheduler.slot_presence[0][21]``, and the banks' at 561.1 to 609.2 ps.
 This record gives the cause, the trial layouts and the run of the top with
-its new clock network. The bank's RTL and layout did not change.
+its new clock network. The bank's RTL and layout did not change. The trunk
+of this run had six pins over the clock transition limit of 60 ps, on which no
+check of that run failed; run record Trunk transitions gives the trunk that
+replaced it.
 
 Cause
 -----

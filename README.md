@@ -19,25 +19,26 @@ review are in `doc/`. Run records are in `runs/`.
 ## Status
 
 The present design is release 1.2 with three repairs of its top RTL
-(section Release 1.2 repairs) and a new clock network of the top (section
-Top clock spine). The bank's run is that of the repairs, `make -k
-signoff-bank SIGNOFF_FLAGS=--record` from a clean checkout of 3bde203 beside
-the locked files. The top's run, `make -k signoff-top SIGNOFF_FLAGS=--record`
-from a clean checkout of 0411bfb, with the project's own checks beside it
-and the hand-off after it, ran on the build of 3bde203: its content stamps
-kept the bank's layout and run and the top's stages up to placement, whose
-inputs are unchanged. Both end in SIGNOFF OPEN: the bank on its cell area goal alone
-(3,692.9 um² against 3,619), and the top on its cell area goal (7,340.7 um²
-against 6,786) and on its levels check, which takes only a bank run that
-passes. Every other check of both runs passes, the power goals are met
-(bank 36.54 mW, top 165.77 mW), and the top's hold is +6.5 ps at FF. The
-open rows are in `tb/pending` with their figures. Release 1.1.1 (tag
-`v1.1.1`) remains the last release with SIGNOFF PASS under `--release` at
-both levels (section Release 1.1.1).
+(section Release 1.2 repairs) and a new clock network of the top (sections
+Top clock spine and Trunk transitions). The bank's run is `make -k
+signoff-bank SIGNOFF_FLAGS=--record` on the inputs of the repairs (3bde203),
+repeated on this machine with the same figures. The top's run is `make -k
+signoff-top SIGNOFF_FLAGS=--record` from a clean checkout of 2e7c20a beside
+the locked files, with the project's own checks beside it and the hand-off
+after it; its build kept the bank's layout and run and the top's stages up to
+placement, whose inputs are unchanged. Both end in SIGNOFF OPEN: the bank on
+its cell area goal alone (3,692.9 um² against 3,619), and the top on its cell
+area goal (7,311.2 um² against 6,786) and on its levels check, which takes
+only a bank run that passes. Every other check of both runs passes, the power
+goals are met (bank 36.54 mW, top 165.74 mW), and the top's hold is +5.8 ps
+at FF. The open rows are in `tb/pending` with their figures. Release 1.1.1
+(tag `v1.1.1`) remains the last release with SIGNOFF PASS under `--release`
+at both levels (section Release 1.1.1).
 
 The project's own checks all pass, the flat clock insertion at `SS_aged`
-included (528.9 ps against 600 ps), as do the hand-off checks
-(`runs/clock_spine_handoff.txt`).
+included (525.5 ps against 600 ps) and the clock transition of 60 ps at
+every clock pin of both levels (at most 58.3 ps, in the bank's own tree), as
+do the hand-off checks (`runs/trunk_transitions_handoff.txt`).
 
 The sustained lookup rate is 100.00% on the sign-off seed, and on seeds 1
 to 9 the workload's lowest is 99.58% and the interleave run's 99.79%, with
@@ -45,11 +46,40 @@ a fill wait of 0.038% or less. The two mutant survivors that no port of the
 top can show are kept in `tb/pending` with their proofs.
 
 The table of section Targets and results comes from these runs
-(`runs/repairs_tsf_bank.txt` for the bank, `runs/clock_spine_*.txt` for the
-top), unless a row names another run. Figures through the SRAMs rest on
-their typical-only timing views and are estimates. What the sign-off's
-notes leave out of each passed check is in the section What the sign-off
-leaves out.
+(`runs/repairs_tsf_bank.txt` for the bank, `runs/trunk_transitions_*.txt`
+for the top), unless a row names another run. Figures through the SRAMs
+rest on their typical-only timing views and are estimates. What the
+sign-off's notes leave out of each passed check is in the section What the
+sign-off leaves out.
+
+## Trunk transitions
+
+Every pin of the top's clock trunk stays under the clock transition of
+60 ps: the trunk has a repeater on every leg longer than 90 um, a buffer
+amid each side's two bank pins and LVT buffers (`flow/top/cts.tcl`;
+specification, section Floorplan; `runs/trunk_transitions.rst`). The
+sign-off's electrical check holds every pin to the data paths' limit of
+110 ps, and the timer of the project's flat timing leaves the constraints'
+clock-path limit (`set_max_transition -clock_path 60`) out of its report.
+The flat sessions of the own checks therefore hold every pin that a clock
+reaches to 60 ps themselves (`runs/own_checks.rst`), and the top's flow
+stops at its ECO stage on any pin over a slew, capacitance or fanout limit,
+which the layout tool reads with the clock-path limit. The ECO stage
+repairs setup to 25 ps. The RTL and the bank's layout are those of the
+repairs.
+
+| figure | clock spine (0411bfb) | with the repeated trunk (2e7c20a) |
+| --- | --- | --- |
+| trunk pins over 60 ps at `SS_aged` | 6, up to 89.7 ps (layout tool's extraction) | none, at most 46.4 ps (sign-off's parasitics) |
+| largest clock transition, both levels, `SS_aged` | | 58.3 ps, in the bank's own tree |
+| flat clock insertion at `SS_aged` / SS | 528.9 / 499.4 ps | 525.5 / 496.5 ps |
+| flat clock skew at `SS_aged` | 58.8 ps | 61.8 ps |
+| top setup at `SS_aged` / hold | +41.8 / +6.5 ps | +34.3 / +5.8 ps |
+| flat setup / hold, worst corner | +42.2 / +6.5 ps | +37.8 / +5.8 ps |
+| top cell area | 7,340.7 um² | 7,311.2 um² |
+| top power (all levels) | 165.77 mW | 165.74 mW |
+| top placed cells | 45,420 | 45,572 |
+| top wire length | 523,738 um | 523,948 um |
 
 ## Top clock spine
 
@@ -305,6 +335,16 @@ note what it did not judge (`runs/release_*.txt`).
 | coverage | both | 3 points in constant functions or in code that constants switch off are not counted |
 | bench | both | the runs take longer than the 40 s that the command advises for its netlist simulation and mutants |
 
+Besides its notes, the electrical check holds every pin, clock pins
+included, to the data paths' limit of 110 ps, and leaves out the
+constraints' `set_max_transition -clock_path 60`, so that a clock pin
+between 60 and 110 ps passes it. Its clocks check judges the transition
+of the clock pins of registers at TT only. The project's flat timing holds
+every pin that a clock reaches to 60 ps at every corner of both modes, and
+the top's flow stops at its ECO stage on a pin over that limit (section
+Trunk transitions); no pending row is kept for it, since the sign-off's
+check passes.
+
 ## Release 1.1
 
 Release 1.1 is commit 3652311, tagged `v1.1`. It takes 20 waiting grants and 24 pool entries a bank, 7-bit grant
@@ -352,20 +392,20 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 
 | target | limit | bank | top | source |
 | --- | --- | --- | --- | --- |
-| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +55.3 ps | +41.8 ps (banks by their views) | sign-off slack |
-| hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +8.1 ps | +6.5 ps at FF (`ahb_hwdata[20]`) | sign-off slack |
-| setup and hold flat across both levels | +20 / +5 ps or more | | setup +42.2 ps at `SS_aged`; hold +6.5 ps at FF | own-flat |
-| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -0.4 / -0.2 ps, hold +0.1 / -0.4 ps at `SS_aged` / `FF_aged` | own-views |
-| max transition, data / clock | 110 / 60 ps | met | met | sign-off electrical |
-| clock skew, flat | 100 ps | in the bank, the sign-off's port skew at most 14.6 ps | 58.8 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
-| insertion delay, flat | 600 ps | about 280 ps in the bank (its views) | 528.9 ps at `SS_aged`; 499.4 ps at SS | sign-off clocks, own-clock |
+| setup at `SS_aged`, 5% OCV and aging, 35 ps uncertainty | +20 ps or more | +55.3 ps | +34.3 ps (banks by their views) | sign-off slack |
+| hold at SS and FF, fresh and aged, 10 ps uncertainty | +5 ps or more | +8.1 ps | +5.8 ps at FF (`scan_in[42]` into `u_ahb_slave.ahb_hrdata[8]`) | sign-off slack |
+| setup and hold flat across both levels | +20 / +5 ps or more | | setup +37.8 ps at `SS_aged`; hold +5.8 ps at FF | own-flat |
+| the top's timing by the bank views against flat, through bank pins | 10 ps | | setup -0.9 / -0.4 ps, hold +0.0 / +0.3 ps at `SS_aged` / `FF_aged` | own-views |
+| max transition, data / clock | 110 / 60 ps | met; clock at most 58.3 ps at `SS_aged` (a leaf buffer of the bank's tree) | met; clock at most 46.4 ps on the trunk at `SS_aged` | sign-off electrical (data); own-flat (clock, which the sign-off holds to the data limit) |
+| clock skew, flat | 100 ps | in the bank, the sign-off's port skew at most 14.6 ps | 61.8 ps over both levels at `SS_aged` | sign-off clocks, own-clock |
+| insertion delay, flat | 600 ps | about 280 ps in the bank (its views) | 525.5 ps at `SS_aged`; 496.5 ps at SS | sign-off clocks, own-clock |
 | non-leaf clock wire on the trunk layers | 90% | 90.3% on M5 and M6 | 94.9% on M6 and M7 | own-trunk |
 | SLVT share | 25% | 7.5% | 0% | own-vt |
 | static IR drop | 0.6% bank, 1.4% top | 0.19% | 0.70% | sign-off ir, on the chip's feed points |
 | supplies of the top | M7 at most | | M1 to M7, pins on the M7 straps | sign-off grid, routing |
 | die area | 17,600 um², 108,900 um² | 17,355 um² | 106,380 um² | sign-off goals |
-| standard-cell area, release 1.2 | 3,619 um², 6,786 um² | 3,692.9 um², missed | 7,340.7 um², missed | sign-off goals, open in `tb/pending` |
-| power, release 1.2 | 39.8 mW, 183.1 mW | 36.54 mW | 165.77 mW | sign-off goals |
+| standard-cell area, release 1.2 | 3,619 um², 6,786 um² | 3,692.9 um², missed | 7,311.2 um², missed | sign-off goals, open in `tb/pending` |
+| power, release 1.2 | 39.8 mW, 183.1 mW | 36.54 mW | 165.74 mW | sign-off goals |
 | bank outline | 2,355 sites (127.17 um core), that of release 1.1 | 2,355 sites, 52.0% at the floorplan | | bank floorplan check |
 | top channels | 12 um | | 11.76 um at most (beside the dirty buffer's SRAMs) | top floorplan check |
 | keep-out, 45 x 45 um, M1 to M7 | no cell or shape | | none | top floorplan check |
@@ -375,7 +415,7 @@ the sustained lookup rate (98.99% against 99%), which release 1.1 closes.
 | fills that wait on a recall | under 1% | | none of 5,471 fills; at most 0.038% on any seed | bench `workload`, sign-off goals |
 | lookup latency, uncontended | 7 cycles | | at most 7 on every such lookup of every run | bench |
 | update hand-over, once | second lookup behind a handed-over slot waits one cycle | | the bench's check passes in every bank | bench `same_set` |
-| cells | ceiling 52,000 top; plan 20,000 a bank | 22,000 placed, 16,667 synthesized | 45,420 placed, 28,864 synthesized | sign-off placement and size |
+| cells | ceiling 52,000 top; plan 20,000 a bank | 22,000 placed, 16,667 synthesized | 45,572 placed, 28,864 synthesized | sign-off placement and size |
 | DRC and LVS | no marker | pass | pass | sign-off drc, lvs |
 | mutants, coverage | 85% / 70%, 90% | 29 of 30, 20 of 20; lines 100%, branches 99.5% | 30 of 30, 19 of 20; lines 99.7%, branches 98.9% | sign-off mutants, coverage |
 | protocol models | no error, each under 5 minutes | | every configuration, 617 s in all (`make -j2 model`) | `make model` |
@@ -408,7 +448,7 @@ protocol models need the Debian package `rumur`.
 | `make repeater-census`, `make repeater-timing`, `make cell-density`, `make census-bad` | the repeaters and hold cells by net class and stage, a timed sample of each class, their density pictures, and each of these on bad inputs (`runs/area_power_baseline.rst`) | minutes |
 | `make port-budgets`, `make port-budgets-bad` | the share of the period that the top takes at each bank pin, and the check on bad inputs (`runs/bank_port_budgets.rst`) | minutes |
 | `make own-checks` | flat timing, flat clock skew and insertion, the views against flat timing, clock trunk share, SLVT share and the scan shift simulation | 10 minutes |
-| `make own-stitch-bad`, `make own-views-bad` | the join of the two levels' parasitics, the views' agreement with flat timing, and the views' extraction against the flat session's, on bad inputs, which must each fail | seconds |
+| `make own-stitch-bad`, `make own-views-bad`, `make own-electrical-bad` | the join of the two levels' parasitics, the views' agreement with flat timing, the views' extraction against the flat session's, and a flat session with the clock paths held to 10 ps, on bad inputs, which must each fail | seconds; a minute for the flat session |
 | `make miter-exhaust`, `make miter-exhaust-bad` | every value of the inputs of the compare points that the top's RTL proof leaves undecided, on the miter of the last top sign-off run, and the script on a bad miter | 18 minutes |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
